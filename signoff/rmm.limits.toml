@@ -1,0 +1,97 @@
+# Teterev-RMM meter block, the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 100000                 # twice the planned 50,000 instances
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"               # M8 and M9 carry power
+
+[power]
+corner = "SS"                  # the targets hold at the slow corner, IR drop included
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeram7_64x256 = 5.0
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# CLOCKS
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.943              # 1.06 GHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["export_clk"]
+modes = ["func"]
+period_ns = 2.0                # 500 MHz
+uncertainty_ns = [0.008, 0.060]
+
+[[timing.clock]]
+name = ["export_clk"]
+modes = ["shift"]
+period_ns = 10.0               # 100 MHz scan shift
+uncertainty_ns = [0.008, 0.060]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0               # 100 MHz scan shift
+uncertainty_ns = [0.008, 0.030]
+
+# PORTS
+
+[[timing.port]]
+name = ["desc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["tod_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["m_axis_tready"]
+modes = ["func"]
+input_ns = [0.0, 1.2]          # the sink keeps 2.0 - 0.8 ns, as the output budget gives us
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# GOALS
+
+[[goal]]
+figure = "bench_min_descriptors_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_max_flush_ns"
+max = 2500
