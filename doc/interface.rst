@@ -1,0 +1,667 @@
+=========================
+Teterev-RMM interface
+=========================
+
+The meter sees one 400G port. Frame and configuration descriptors arrive on a 64-bit
+valid-only bus together with a 64-bit time of day, both in the core clock domain. Rate
+records, burst events and register responses leave on a 128-bit AXI4-Stream in the export
+clock domain. This document gives everything that can be seen at the ports, so that the
+block can be verified from it alone. The design behind it, with its budgets, is in the
+Teterev-RMM specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 8 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west
+     - Core clock, 1.06 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - Core reset, active low, asserted asynchronously
+   * - ``desc_valid``
+     - in
+     - 1
+     - core
+     - west
+     - Qualifies ``desc_data`` at this edge
+   * - ``desc_data``
+     - in
+     - 64
+     - core
+     - west
+     - Descriptor (see Descriptors)
+   * - ``tod_ns``
+     - in
+     - 64
+     - core
+     - west
+     - Time of day in unsigned nanoseconds, sampled at every edge
+   * - ``export_clk``
+     - in
+     - 1
+     -
+     - east
+     - Export clock, 500 MHz, asynchronous to ``core_clk``
+   * - ``export_rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - Export reset, active low, asserted asynchronously
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - export
+     - east
+     - One message per beat (see Output stream)
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - export
+     - east
+     - Beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - export
+     - east
+     - Sink ready
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - south
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - shift
+     - south
+     - Scan chain inputs, one per chain
+   * - ``scan_out``
+     - out
+     - 16
+     - shift
+     - south
+     - Scan chain outputs, tied to 0 in the RTL and connected when the chains are stitched
+
+The bus has no backpressure and carries at most one descriptor per core cycle. Every
+target of the design holds for traffic inside the traffic envelope of the specification
+(section Traffic envelope). The output stream has no TLAST, TKEEP or TUSER, and every
+beat is a whole message.
+
+Descriptors
+===========
+
+A descriptor is sampled together with ``tod_ns`` at a rising edge of ``core_clk`` at which
+``desc_valid`` is 1. In this document T(c) is the value of ``tod_ns`` sampled at core edge c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Bits
+     - Frame (type 0x00)
+     - Write (0x01) and read (0x02)
+   * - [63:56]
+     - Type
+     - Type
+   * - [55:46]
+     - Stream, 0 to 1,023
+     - Register address in [55:44], 12 bits, word address
+   * - [45:32]
+     - Length in bytes, 0 to 16,383
+     - Tag in [43:32], 12 bits, echoed in the response
+   * - [31:0]
+     - Timestamp
+     - Write data (ignored for a read)
+
+- A frame is counted when ``CONTROL.count_enable`` and ``STATUS.ready`` are both 1. A
+  counted frame updates the word of its stream and adds one to ``FRAMES_COUNTED``. Any
+  other frame adds one to ``IGNORED_FRAMES`` and changes nothing else in the counting path.
+- The burst channels see a frame when ``CONTROL.burst_enable``, the channel's own enable
+  and ``STATUS.ready`` are all 1, whatever ``count_enable`` is.
+- The length is taken as given. No minimum or maximum frame size is checked.
+- The timestamp has one use. The header of a report carries the timestamp of the last frame
+  counted in the closed bin.
+- A write changes the register and sends nothing back. Its tag is not used.
+- A read sends one register response beat.
+- Any other type code is ignored and adds one to ``UNKNOWN_TYPES``.
+
+Bins and the timebase
+=====================
+
+Counts are kept in bins of ``BIN_PERIOD`` nanoseconds. The bin index is 24 bits and wraps.
+Its low 8 bits are the tag kept in each stream's word.
+
+Before the timebase is armed the open bin is 0 and no boundary happens. A write of
+``FIRST_BOUNDARY_HIGH`` arms it, with the next boundary at {``FIRST_BOUNDARY_HIGH``,
+``FIRST_BOUNDARY_LOW``} and the open bin set to 0. Arming creates no report. It is meant
+to happen once after a core reset. Arming again restarts the numbering at bin 0 without a
+report, and words that still hold counts are then handled by the tag rules of Stream words.
+
+At every sample c while armed, the timebase applies these rules in order:
+
+#. **Step detection.** T(c) < T(c-1) is a step back. T(c) >= next + ``BIN_PERIOD`` is a
+   forward step. Either marks a step boundary as pending. A further step while one is
+   pending changes nothing, and the cause stays that of the first.
+#. **Normal boundary.** If no step boundary is pending and T(c) >= next, the bin index goes
+   up by one and next becomes next + ``BIN_PERIOD``.
+#. **Step boundary.** A pending step boundary is taken at the first sample c that is at
+   least 2,652 core cycles after the edge of the previous boundary (the holdoff, 2.5 us
+   rounded up). If no boundary has happened since arming, the holdoff counts from the edge
+   of the arming write. When taken, the bin index goes up by one and next becomes
+   T(c) + ``BIN_PERIOD``. While a step boundary is pending, no normal boundary is taken.
+
+Every boundary closes one bin, and the bin index steps by one. The header of each report
+gives the cause: 0 normal, 1 step forward, 2 step back.
+
+A frame sampled at edge c belongs to the bin that is open after T(c) has been processed. A
+frame sampled at the edge of a boundary is therefore in the new bin.
+
+A register write sampled at edge c applies to samples from c+1 on. ``BIN_PERIOD`` is read
+at each sample for the forward-step test and when a boundary is taken, so a new period
+does not move a next boundary already computed.
+
+Slices
+------
+
+Slices are 2\ :sup:`n` ns long, with n = ``SLICE_SHIFT``. A slice boundary happens at
+sample c when T(c)[63:n] differs from T(c-1)[63:n], steps included. The frame sampled at c
+belongs to the new slice. Slice boundaries are taken only while ``STATUS.ready`` is 1, and
+they do not depend on the timebase being armed.
+
+Stream words
+============
+
+Each of the 1,024 streams has one word, {tag[7:0], frames[23:0], bytes[31:0]}. After a
+core reset every word is {0, 0, 0}. A counted frame stamped with bin b, whose low 8 bits
+are t, meets its stream's word with tag w as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Word
+     - Outcome
+   * - w = t
+     - Frames + 1 and bytes + length, each saturating at all ones
+   * - w = t - 1 (mod 256), frames not 0
+     - The old word leaves as an eviction record of bin w, and the word restarts as {t, 1, length}
+   * - w = t - 1 (mod 256), frames = 0
+     - The word restarts as {t, 1, length} with no record
+   * - any other tag
+     - The word restarts as {t, 1, length}. If frames was not 0, the old word is dropped and counted
+
+Frames of one stream accumulate exactly at any spacing, back to back included.
+
+Reports
+=======
+
+Each boundary that closes bin k opens report k. The report is a header beat, then every
+rate record of bin k, then a closing beat. Reports appear in bin order and never
+interleave. Every record of bin k enters the output after header k and before closing k,
+and closing k comes before header k+1. The records inside a report may come in any order
+and may be paired in any way. Register responses and burst events are not part of a report
+and may appear between any two beats.
+
+A stream whose word holds frames of bin k when the boundary is taken leaves exactly one
+record in report k, with the frames and bytes counted in bin k, unless the word is dropped
+and counted. The record's class is eviction if a frame of the stream met the word first
+and sweep if the sweep did. For a stream that receives frames while the sweep runs, either
+class may appear.
+
+The sweep
+---------
+
+After the boundary the sweep visits all 1,024 words:
+
+- A word with tag k and frames not 0 is sent as a sweep record and rewritten as
+  {k+1, 0, 0}.
+- A word with tag k+1 is left alone.
+- A word with any other tag and frames not 0 is stale. It is dropped, counted in this
+  report, and rewritten as {k+1, 0, 0}.
+- An empty word is retagged k+1.
+
+A word that would send a record is visited only while the output FIFO has at least 48 free
+beats as the core side sees it. All other visits go ahead whatever the FIFO holds, so
+retagging never stops, even with the sink stalled.
+
+If the next boundary comes before sweep k is done, sweep k ends there. Closing k is sent
+with what the report has, and the sweep of k+1 starts from the beginning. Words still
+tagged k are stale to it, so they are dropped and counted in report k+1.
+
+Closing k is sent only after every record of bin k, queued or still in the pipeline, has
+entered the output FIFO.
+
+Drops and their counts
+----------------------
+
+A dropped word adds one to ``DROPPED_WORDS`` and its frames to ``DROPPED_FRAMES``. It is
+also counted in the closing beat of a report:
+
+- A stale word met by the sweep of report k, or by a frame while report k is open, counts
+  in report k. A report is open from its header to its closing.
+- An eviction that finds the eviction queue full (8 records) is dropped and counts in the
+  open report.
+- A word dropped while no report is open counts in the next report that is sent.
+- A word of a lost report counts only in the cumulative registers.
+
+The closing beat of report k gives the records that entered the FIFO between header k and
+closing k, and the words, frames and bytes dropped in report k, each saturating.
+
+Lost reports
+------------
+
+Headers and closings wait in a control queue of 4 entries. A header is queued only when 2
+entries are free, which keeps room for its own closing. When they are not free, report k
+is lost: it has no header, no records and no closing, and ``LOST_REPORTS`` goes up by one.
+The sweep of a lost report still runs and retags every word, and each record it would have
+sent is dropped and counted in ``DROPPED_WORDS`` and ``DROPPED_FRAMES`` only.
+
+Output stream
+=============
+
+``m_axis_tvalid`` and ``m_axis_tdata`` come straight from the output register and do not
+depend combinationally on ``m_axis_tready``. A beat is transferred at an ``export_clk``
+edge where both ``m_axis_tvalid`` and ``m_axis_tready`` are 1. Once valid, a beat is held
+unchanged until it is transferred. The output register may take the next beat at the edge
+that transfers the current one, so the stream can move one beat every export cycle.
+
+Rate-record beat
+----------------
+
+A rate-record beat carries two 64-bit records of the same report, the first in [127:64]
+and the second in [63:0]. A lone record may leave with an empty second half (all zero).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Record bits
+     - Field
+     - Meaning
+   * - [63:62]
+     - class
+     - 01 eviction, 10 sweep, 00 empty half (only in beat bits [63:0])
+   * - [61:52]
+     - stream
+     - Stream number
+   * - [51:29]
+     - frames
+     - Frames in the bin, saturating at 2\ :sup:`23` - 1
+   * - [28:0]
+     - bytes
+     - Bytes in the bin, saturating at 2\ :sup:`29` - 1
+
+Control beats
+-------------
+
+A control beat has [127:126] = 11 and the kind in [125:122]. Bits not listed are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Kind
+     - Beat
+     - Fields
+   * - 0
+     - header
+     - [121:120] cause, [119:96] bin index k, [95:64] timestamp of the last frame counted
+       in bin k (0 if none), [63:0] T of the boundary sample
+   * - 1
+     - closing
+     - [119:96] bin index k, [95:80] records sent in report k, [79:64] words dropped in
+       report k, [63:32] frames dropped in report k, [31:0] bytes dropped in report k, all
+       saturating
+   * - 2
+     - burst start
+     - [121:118] channel, [117:96] window sum, [95:74] peak sum (equal to the window sum),
+       [63:0] T of the slice boundary
+   * - 3
+     - burst end
+     - [121:118] channel, [117:96] window sum at the end, [95:74] peak sum of the burst,
+       [63:0] T of the slice boundary of the peak
+   * - 4
+     - register response
+     - [119:108] address, [107:96] tag, [95:94] status (0 ok, 1 unknown address),
+       [31:0] data
+
+Sources and space
+-----------------
+
+The formatter writes at most one beat per core cycle into the 64-beat export FIFO. When
+several sources wait, it takes them in this order: register responses, headers and
+closings, eviction records, burst events, sweep records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Source
+     - Queue
+     - Enters the FIFO when it has, as the core side sees it
+   * - Register response
+     - 4 responses
+     - at least 40 free beats
+   * - Header, closing
+     - 4 entries
+     - one free beat
+   * - Eviction record
+     - 8 records
+     - one free beat
+   * - Burst event
+     - 1 per channel
+     - at least 40 free beats
+   * - Sweep record
+     - (sweep visits)
+     - at least 48 free beats at the visit
+
+- A read that finds the response queue full gets no response and adds one to
+  ``DROPPED_RESPONSES``.
+- Each channel copies an event into its own holding register when it happens. The
+  formatter serves channels with a full holding register in round-robin order. An event
+  that finds its channel's holding register full is dropped and adds one to
+  ``DROPPED_EVENTS``.
+- The core side's view of free space lags the sink by the pointer synchronizer, so it sees
+  at most the real free space.
+
+What the sink can rely on:
+
+- Reports in bin order, not interleaved, as Reports describes.
+- Register responses in the order of their reads.
+- The events of one channel in the order they happened. Events of different channels
+  may come in any order.
+- No beat is lost, repeated or reordered inside the FIFO. Beats are lost only where a reset
+  says so.
+
+Burst detector
+==============
+
+There are ``WATCH_CHANNELS`` channels, numbered from 0. The count is 16 in this release.
+The register blocks of higher channel numbers are unknown addresses.
+
+- **Match.** Channel c matches a frame if ((stream ^ ``MATCH_VALUE``) & ``MATCH_MASK``) = 0,
+  and adds the frame's exact length to its 22-bit slice accumulator, saturating.
+- **Slice close.** At a slice boundary the scale is max(0, n - 10). The closed count is the
+  accumulator shifted right by the scale and saturated to 16 bits. The accumulator keeps
+  its low scale bits as a remainder, and the frame sampled at the boundary goes into the
+  new slice.
+- **Window.** The ring slot written 64 slices ago is read, the window becomes window +
+  closed - oldest (22 bits, which cannot overflow), and the new count replaces that slot.
+  After a core reset the ring and every window are 0.
+- **Judgement.** After the window update, while ``CONTROL.burst_enable`` and the channel's
+  enable are both 1:
+
+  - An idle channel whose window is at least ``START_THRESHOLD`` enters burst, with peak =
+    window and peak time = T of this boundary, and raises a start event.
+  - A channel in burst takes the window as its new peak, with this boundary's time, when
+    the window exceeds the peak.
+  - A channel in burst whose window is then below ``END_THRESHOLD`` leaves burst and
+    raises an end event with the peak and its time.
+
+  A channel raises at most one event per slice boundary, and cannot start and end on the
+  same one. While either enable is 0 the window still moves at every slice boundary, the
+  channel's burst state and peak are held, and no event is raised.
+
+Registers
+=========
+
+Registers have 12-bit word addresses and 32-bit data. Bits outside a field read as 0, and
+writes to them are ignored. Any address not listed reads as 0 with status 1, and a write to
+it or to a read-only register is ignored. Counters clear only at a core reset. A read
+returns the effects of every descriptor sampled before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 24 6 14 47
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x524D4D01
+     - [31:0] block identifier
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] count_enable, [1] burst_enable
+   * - 0x002
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ready (memories cleared), [1] sweep running, [2] armed
+   * - 0x003
+     - ``BIN_PERIOD``
+     - RW
+     - 100,000
+     - [23:0] bin period in ns. A write is clamped to 10,000 .. 10,000,000
+   * - 0x004
+     - ``FIRST_BOUNDARY_LOW``
+     - RW
+     - 0
+     - [31:0] low word of the first boundary
+   * - 0x005
+     - ``FIRST_BOUNDARY_HIGH``
+     - RW
+     - 0
+     - [31:0] high word of the first boundary. A write arms the timebase
+   * - 0x006
+     - ``SLICE_SHIFT``
+     - RW
+     - 10
+     - [4:0] n, slice length 2\ :sup:`n` ns. A write is clamped to 6 .. 16
+   * - 0x007
+     - ``BIN_INDEX``
+     - RO
+     - 0
+     - [23:0] open bin
+   * - 0x008
+     - ``FRAMES_COUNTED``
+     - RO
+     - 0
+     - [31:0] frames counted in the banks, wrapping
+   * - 0x009
+     - ``IGNORED_FRAMES``
+     - RO
+     - 0
+     - [31:0] frames not counted, saturating
+   * - 0x00A
+     - ``UNKNOWN_TYPES``
+     - RO
+     - 0
+     - [31:0] descriptors of other types, saturating
+   * - 0x00B
+     - ``DROPPED_WORDS``
+     - RO
+     - 0
+     - [31:0] words dropped for any cause, saturating
+   * - 0x00C
+     - ``DROPPED_FRAMES``
+     - RO
+     - 0
+     - [31:0] frames in dropped words, saturating
+   * - 0x00D
+     - ``DROPPED_RESPONSES``
+     - RO
+     - 0
+     - [31:0] reads that found the response queue full, saturating
+   * - 0x00E
+     - ``DROPPED_EVENTS``
+     - RO
+     - 0
+     - [31:0] burst events that found their holding register full, saturating
+   * - 0x00F
+     - ``LOST_REPORTS``
+     - RO
+     - 0
+     - [31:0] reports lost for lack of control queue room, saturating
+
+Each channel c has a block of 16 addresses at 0x100 + 16c. Offsets 8 to 15 are unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 24 6 8 53
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``MATCH_VALUE``
+     - RW
+     - 0
+     - [9:0] stream value
+   * - 1
+     - ``MATCH_MASK``
+     - RW
+     - 0
+     - [9:0] stream bits that must equal the value
+   * - 2
+     - ``START_THRESHOLD``
+     - RW
+     - 0
+     - [21:0] window sum that starts a burst
+   * - 3
+     - ``END_THRESHOLD``
+     - RW
+     - 0
+     - [21:0] window sum below which a burst ends
+   * - 4
+     - ``CHANNEL_CONTROL``
+     - RW
+     - 0
+     - [0] enable
+   * - 5
+     - ``WINDOW_SUM``
+     - RO
+     - 0
+     - [21:0] window sum
+   * - 6
+     - ``PEAK_SUM``
+     - RO
+     - 0
+     - [21:0] peak of the current or last burst
+   * - 7
+     - ``CHANNEL_STATUS``
+     - RO
+     - 0
+     - [0] in burst, [1] event held
+
+- The clamps of ``BIN_PERIOD`` and ``SLICE_SHIFT`` apply to the whole 32-bit write data, and
+  a read returns the clamped value.
+- Values that change without a descriptor may be read on either side of their change.
+  ``BIN_INDEX`` read within 16 core cycles after a boundary sample may show the old or the
+  new bin. ``WINDOW_SUM``, ``PEAK_SUM`` and ``CHANNEL_STATUS`` read within 16 core cycles
+  after a slice boundary may show the values before or after it. ``STATUS.sweep_running``
+  is 1 from a boundary until its closing beat is queued, and is free while that may be so.
+  ``DROPPED_WORDS`` and ``DROPPED_FRAMES`` read during a sweep may include any part of that
+  sweep's own drops.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Frames of one stream on consecutive edges, or 2 or 3 edges apart
+     - Each frame adds to the sum left by the one before. Counts are exact
+   * - Frame sampled at the edge of a bin boundary
+     - The frame is in the new bin
+   * - Frame sampled at the edge of a slice boundary
+     - The frame is in the new slice
+   * - Sweep and a frame on one word
+     - Exactly one of them closes the word. The record of bin k appears once, with class
+       eviction or sweep
+   * - Configuration write and a frame that uses that register
+     - The write applies to every descriptor after it on the bus and to none before it
+   * - Write and read of one register on consecutive edges
+     - The read returns the written value (clamped where a clamp applies)
+   * - Read of a counter
+     - Includes every descriptor sampled before the read, even those still in the pipeline
+   * - Register write and a boundary on the same sample
+     - The sample is processed with the registers as they were before the write
+   * - Ring slot read and written at a slice boundary
+     - The old count is read before the new one is written. The channel sees the slice of 64
+       boundaries ago
+   * - Read and write of one bank row on the same edge
+     - Does not happen. The design does not rely on a macro's read-during-write result and
+       forwards the newer word instead
+   * - Two or more sources ready in one cycle
+     - Taken in the priority order of Sources and space. One beat per core cycle
+   * - Several channels with an event held
+     - Served in round-robin order. The order across channels is free
+   * - FIFO written and read in one cycle
+     - Both happen. The core counts the entry as free only once the read has crossed the
+       synchronizer, and the export side sees a new beat only once the write has crossed
+   * - Full FIFO, or a queue full
+     - Responses, events and evictions are dropped and counted as Sources and space says.
+       Headers and closings follow Lost reports. Sweep records wait
+
+Resets
+======
+
+Each reset is asserted asynchronously at its pin, passes a two-stage synchronizer in its own
+domain, and then resets every register of that domain synchronously. Each must be held low
+for at least 16 ns, which is at least 16 core cycles and 8 export cycles. The clocks must run
+while a reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - While low
+     - After it ends
+   * - ``core_rst_n`` alone
+     - Every core register returns to its reset value and descriptors are ignored. The FIFO
+       is emptied, and the export side drops every beat not already in the output register.
+       A beat in the output register with ``m_axis_tvalid`` high stays until transferred
+     - The banks are cleared (128 cycles) and the ring is cleared (64 cycles), then
+       ``STATUS.ready`` rises. Frames before ready count in ``IGNORED_FRAMES``
+   * - ``export_rst_n`` alone
+     - ``m_axis_tvalid`` is 0 and ``m_axis_tready`` is ignored. The FIFO is emptied. The core
+       sees a full FIFO, so beats wait in their queues or are dropped as Sources and space
+       says. Core state is kept
+     - The core sees free space once the release has crossed to it, and the stream resumes
+   * - Both
+     - Everything clears
+     - As for the core reset
+
+- The core leaves reset two core edges after ``core_rst_n`` rises. A descriptor sampled at
+  the third rising edge of ``core_clk`` after the rise is taken, and any before it is
+  ignored. A rise inside the synchronizer's setup window may add one edge.
+- A read in the first cycle after the core reset is answered. Registers read their reset
+  values, and ``STATUS.ready`` is 0 until the memories are cleared.
+- Beats in the FIFO when either reset starts are lost without a count. A report that was
+  leaving may therefore reach the sink without its header, some records or its closing.
+  The next complete report starts with a header.
+- The export side learns of a core reset within 4 export cycles of ``core_rst_n`` falling.
+  A beat already in the output register by then still leaves, and no other beat from before
+  the reset does.
