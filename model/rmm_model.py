@@ -1,0 +1,976 @@
+#!/usr/bin/env python3
+"""Transaction-level reference model of Teterev-RMM."""
+
+import argparse
+import json
+import sys
+
+# SIZES AND CODES
+WATCH_CHANNELS = 16
+STREAMS = 1024
+RING_SLICES = 64
+HOLDOFF_CYCLES = 2652
+SWEEP_CYCLES = 2652      # latest end of a sweep with the sink ready
+SETTLE_CYCLES = 16       # a read this close after a boundary may see either side of it
+LINE_RATE_FRAMES = 1489  # frame descriptors in any 2,651 cycles at line rate
+LINE_RATE_CYCLES = 2651
+
+TYPE_FRAME = 0x00
+TYPE_WRITE = 0x01
+TYPE_READ = 0x02
+
+CLASSES = {1: "eviction", 2: "sweep"}
+CLASS_CODES = {name: code for code, name in CLASSES.items()}
+KINDS = {0: "header", 1: "closing", 2: "burst_start", 3: "burst_end", 4: "response"}
+KIND_CODES = {name: code for code, name in KINDS.items()}
+CAUSES = {"normal": 0, "step_forward": 1, "step_back": 2}
+
+ID_VALUE = 0x524D4D01
+REG_ID = 0x000
+REG_CONTROL = 0x001
+REG_STATUS = 0x002
+REG_BIN_PERIOD = 0x003
+REG_FIRST_BOUNDARY_LOW = 0x004
+REG_FIRST_BOUNDARY_HIGH = 0x005
+REG_SLICE_SHIFT = 0x006
+REG_BIN_INDEX = 0x007
+REG_FRAMES_COUNTED = 0x008
+REG_IGNORED_FRAMES = 0x009
+REG_UNKNOWN_TYPES = 0x00A
+REG_DROPPED_WORDS = 0x00B
+REG_DROPPED_FRAMES = 0x00C
+REG_DROPPED_RESPONSES = 0x00D
+REG_DROPPED_EVENTS = 0x00E
+REG_LOST_REPORTS = 0x00F
+CHANNEL_BASE = 0x100
+CHANNEL_STRIDE = 16
+CH_MATCH_VALUE = 0
+CH_MATCH_MASK = 1
+CH_START_THRESHOLD = 2
+CH_END_THRESHOLD = 3
+CH_CONTROL = 4
+CH_WINDOW_SUM = 5
+CH_PEAK_SUM = 6
+CH_STATUS = 7
+
+BIN_PERIOD_MIN = 10_000
+BIN_PERIOD_MAX = 10_000_000
+BIN_PERIOD_RESET = 100_000
+SLICE_SHIFT_MIN = 6
+SLICE_SHIFT_MAX = 16
+SLICE_SHIFT_RESET = 10
+
+PLAIN_REGISTERS = {REG_CONTROL: "control", REG_BIN_PERIOD: "bin_period",
+                   REG_FIRST_BOUNDARY_LOW: "first_low", REG_FIRST_BOUNDARY_HIGH: "first_high",
+                   REG_SLICE_SHIFT: "slice_shift"}
+CHANNEL_FIELDS = {CH_MATCH_VALUE: ("match_value", 10), CH_MATCH_MASK: ("match_mask", 10),
+                  CH_START_THRESHOLD: ("start_threshold", 22),
+                  CH_END_THRESHOLD: ("end_threshold", 22), CH_CONTROL: ("enable", 1)}
+
+
+class NotModeled(Exception):
+    """The stimulus leaves the ground that the model covers."""
+
+
+def ones(bits):
+    return (1 << bits) - 1
+
+
+def saturate(value, bits):
+    return min(value, ones(bits))
+
+
+def field(value, high, low):
+    return (value >> low) & ones(high - low + 1)
+
+
+def place(value, high, low):
+    width = high - low + 1
+    if value < 0 or value > ones(width):
+        raise ValueError(f"{value} does not fit [{high}:{low}]")
+    return value << low
+
+
+# DESCRIPTORS
+def frame_descriptor(stream, length, timestamp):
+    return (place(TYPE_FRAME, 63, 56) | place(stream, 55, 46)
+            | place(length, 45, 32) | place(timestamp & ones(32), 31, 0))
+
+
+def config_descriptor(kind, address, tag, data=0):
+    return (place(kind, 63, 56) | place(address, 55, 44)
+            | place(tag, 43, 32) | place(data, 31, 0))
+
+
+def decode_descriptor(word):
+    kind = field(word, 63, 56)
+    if kind == TYPE_FRAME:
+        return {"type": "frame", "stream": field(word, 55, 46),
+                "length": field(word, 45, 32), "timestamp": field(word, 31, 0)}
+    if kind in (TYPE_WRITE, TYPE_READ):
+        return {"type": "write" if kind == TYPE_WRITE else "read",
+                "address": field(word, 55, 44), "tag": field(word, 43, 32),
+                "data": field(word, 31, 0)}
+    return {"type": "unknown", "code": kind}
+
+
+# BEAT ENCODING
+def encode_record(record):
+    return (place(CLASS_CODES[record["class"]], 63, 62) | place(record["stream"], 61, 52)
+            | place(saturate(record["frames"], 23), 51, 29)
+            | place(saturate(record["bytes"], 29), 28, 0))
+
+
+def decode_record(half):
+    code = field(half, 63, 62)
+    if code not in CLASSES:
+        raise ValueError(f"record half {half:016x} has class {code}")
+    return {"type": "record", "class": CLASSES[code], "stream": field(half, 61, 52),
+            "frames": field(half, 51, 29), "bytes": field(half, 28, 0)}
+
+
+def encode_rate_beat(first, second=None):
+    beat = encode_record(first) << 64
+    if second is not None:
+        beat |= encode_record(second)
+    return beat
+
+
+def encode_control(message):
+    kind = KIND_CODES[message["type"]]
+    beat = place(3, 127, 126) | place(kind, 125, 122)
+    if kind == 0:
+        beat |= (place(message["cause"], 121, 120) | place(message["bin"], 119, 96)
+                 | place(message["last_timestamp"], 95, 64) | place(message["tod"], 63, 0))
+    elif kind == 1:
+        beat |= (place(message["bin"], 119, 96)
+                 | place(saturate(message["records"], 16), 95, 80)
+                 | place(saturate(message["dropped_words"], 16), 79, 64)
+                 | place(saturate(message["dropped_frames"], 32), 63, 32)
+                 | place(saturate(message["dropped_bytes"], 32), 31, 0))
+    elif kind in (2, 3):
+        beat |= (place(message["channel"], 121, 118) | place(message["window"], 117, 96)
+                 | place(message["peak"], 95, 74) | place(message["tod"], 63, 0))
+    else:
+        beat |= (place(message["address"], 119, 108) | place(message["tag"], 107, 96)
+                 | place(message["status"], 95, 94) | place(message["data"], 31, 0))
+    return beat
+
+
+def decode_beat(beat):
+    """Return the messages of one 128-bit beat, in beat order."""
+    if field(beat, 127, 126) != 3:
+        first = decode_record(field(beat, 127, 64))
+        second = field(beat, 63, 0)
+        if second == 0:
+            return [first]
+        return [first, decode_record(second)]
+
+    kind = field(beat, 125, 122)
+    if kind not in KINDS:
+        raise ValueError(f"control beat {beat:032x} has kind {kind}")
+    name = KINDS[kind]
+    if kind == 0:
+        message = {"cause": field(beat, 121, 120), "bin": field(beat, 119, 96),
+                   "last_timestamp": field(beat, 95, 64), "tod": field(beat, 63, 0)}
+        unused = 0
+    elif kind == 1:
+        message = {"bin": field(beat, 119, 96), "records": field(beat, 95, 80),
+                   "dropped_words": field(beat, 79, 64), "dropped_frames": field(beat, 63, 32),
+                   "dropped_bytes": field(beat, 31, 0)}
+        unused = field(beat, 121, 120)
+    elif kind in (2, 3):
+        message = {"channel": field(beat, 121, 118), "window": field(beat, 117, 96),
+                   "peak": field(beat, 95, 74), "tod": field(beat, 63, 0)}
+        unused = field(beat, 73, 64)
+    else:
+        message = {"address": field(beat, 119, 108), "tag": field(beat, 107, 96),
+                   "status": field(beat, 95, 94), "data": field(beat, 31, 0)}
+        unused = field(beat, 121, 120) | field(beat, 93, 32)
+    if unused:
+        raise ValueError(f"control beat {beat:032x} sets unused bits")
+    message["type"] = name
+    return [message]
+
+
+def encode_message(message):
+    if message["type"] == "record":
+        return encode_rate_beat(message)
+    return encode_control(message)
+
+
+# STIMULUS
+class Run:
+    """Frame descriptors every `every` cycles in [first, last)."""
+
+    def __init__(self, spec):
+        self.first = spec["from"]
+        self.last = spec["to"]
+        self.every = spec.get("every", 1)
+        frame = spec["frame"]
+        self.streams = frame.get("streams", [frame.get("stream")])
+        self.lengths = frame.get("lengths", [frame.get("length")])
+        self.timestamp = frame.get("timestamp", "cycle")
+        if None in self.streams or None in self.lengths or self.every < 1:
+            raise ValueError(f"run at {self.first} needs streams, lengths and every >= 1")
+        self.pattern = max(len(self.streams), len(self.lengths))
+
+    def position(self, cycle):
+        return (cycle - self.first) // self.every
+
+    def frame_at(self, cycle):
+        index = self.position(cycle)
+        stream = self.streams[index % len(self.streams)]
+        length = self.lengths[index % len(self.lengths)]
+        timestamp = cycle if self.timestamp == "cycle" else self.timestamp
+        return stream, length, timestamp & ones(32)
+
+    def cycles_in(self, start, stop):
+        """First and count of this run's cycles in [start, stop)."""
+        low = max(start, self.first)
+        high = min(stop, self.last)
+        if low >= high:
+            return None, 0
+        offset = (-(low - self.first)) % self.every
+        first = low + offset
+        if first >= high:
+            return None, 0
+        return first, (high - 1 - first) // self.every + 1
+
+    def holds(self, cycle):
+        return self.first <= cycle < self.last and (cycle - self.first) % self.every == 0
+
+
+class Stimulus:
+    def __init__(self, spec):
+        self.cycles = spec["cycles"]
+        self.segments = sorted((segment["from"], segment["base"], segment.get("num", 1),
+                                segment.get("den", 1)) for segment in spec["tod"])
+        if not self.segments or self.segments[0][0] != 0:
+            raise ValueError("the first time-of-day segment must start at cycle 0")
+        sink = spec.get("sink", "ready")
+        if sink != "ready":
+            raise NotModeled("a stalled sink is described by freedom only; see the model notes")
+
+        self.singles = {}
+        self.runs = []
+        for entry in spec["descriptors"]:
+            if "from" in entry:
+                self.runs.append(Run(entry))
+                continue
+            cycle = entry["cycle"]
+            if cycle in self.singles:
+                raise ValueError(f"two descriptors at cycle {cycle}")
+            self.singles[cycle] = self.descriptor_word(entry)
+        self.check_collisions()
+
+    @staticmethod
+    def descriptor_word(entry):
+        if "frame" in entry:
+            frame = entry["frame"]
+            timestamp = frame.get("timestamp", entry["cycle"])
+            return frame_descriptor(frame["stream"], frame["length"], timestamp)
+        if "write" in entry:
+            write = entry["write"]
+            return config_descriptor(TYPE_WRITE, write["address"], write.get("tag", 0),
+                                     write["data"])
+        if "read" in entry:
+            read = entry["read"]
+            return config_descriptor(TYPE_READ, read["address"], read.get("tag", 0),
+                                     read.get("data", 0))
+        return int(entry["raw"], 0)
+
+    def check_collisions(self):
+        for cycle in self.singles:
+            for run in self.runs:
+                if run.holds(cycle):
+                    raise ValueError(f"descriptor at cycle {cycle} collides with a run")
+        for i, one in enumerate(self.runs):
+            for other in self.runs[i + 1:]:
+                first, count = one.cycles_in(other.first, other.last)
+                for step in range(min(count, other.every)):
+                    if other.holds(first + step * one.every):
+                        raise ValueError(f"runs at {one.first} and {other.first} collide")
+
+    def segment_of(self, cycle):
+        chosen = self.segments[0]
+        for segment in self.segments:
+            if segment[0] <= cycle:
+                chosen = segment
+        return chosen
+
+    def tod(self, cycle):
+        start, base, num, den = self.segment_of(cycle)
+        return (base + (cycle - start) * num // den) & ones(64)
+
+    def first_reaching(self, cycle, target):
+        """First cycle >= cycle in the segment of `cycle` whose time reaches target."""
+        start, base, num, den = self.segment_of(cycle)
+        if self.tod(cycle) >= target:
+            return cycle
+        if num == 0:
+            return None
+        return start + -(-(target - base) * den // num)
+
+    def next_segment(self, cycle):
+        for segment in self.segments:
+            if segment[0] > cycle:
+                return segment[0]
+        return None
+
+    def next_single(self, cycle):
+        later = [c for c in self.singles if c >= cycle]
+        return min(later) if later else None
+
+    def above_line_rate(self):
+        frames = sorted(c for c, word in self.singles.items() if field(word, 63, 56) == TYPE_FRAME)
+        for run in self.runs:
+            first, count = run.cycles_in(0, self.cycles)
+            if count > LINE_RATE_FRAMES and run.every * LINE_RATE_FRAMES < LINE_RATE_CYCLES:
+                return True
+            frames.extend(first + i * run.every for i in range(min(count, 4 * LINE_RATE_CYCLES)))
+        frames.sort()
+        for i in range(len(frames) - LINE_RATE_FRAMES):
+            if frames[i + LINE_RATE_FRAMES] - frames[i] < LINE_RATE_CYCLES:
+                return True
+        return False
+
+
+# MODEL STATE
+class Report:
+    def __init__(self, cycle, cause, bin_index, last_timestamp, tod):
+        self.cycle = cycle
+        self.header = {"cause": cause, "bin": bin_index, "last_timestamp": last_timestamp,
+                       "tod": tod}
+        self.records = {}
+        self.dropped_words = 0
+        self.dropped_frames = 0
+        self.dropped_bytes = 0
+
+    def drop(self, frames, count_bytes):
+        self.dropped_words += 1
+        self.dropped_frames += frames
+        self.dropped_bytes += count_bytes
+
+    def closing(self):
+        return {"bin": self.header["bin"], "records": saturate(len(self.records), 16),
+                "dropped_words": saturate(self.dropped_words, 16),
+                "dropped_frames": saturate(self.dropped_frames, 32),
+                "dropped_bytes": saturate(self.dropped_bytes, 32)}
+
+
+class Channel:
+    def __init__(self):
+        self.match_value = 0
+        self.match_mask = 0
+        self.start_threshold = 0
+        self.end_threshold = 0
+        self.enable = 0
+        self.accumulator = 0
+        self.window = 0
+        self.peak = 0
+        self.peak_tod = 0
+        self.in_burst = False
+        self.events = []
+        self.before = (0, 0, 0)   # window, peak and status ahead of the last slice boundary
+
+    def matches(self, stream):
+        return ((stream ^ self.match_value) & self.match_mask) == 0
+
+
+class Model:
+    def __init__(self, stimulus):
+        self.stimulus = stimulus
+        self.control = 0
+        self.bin_period = BIN_PERIOD_RESET
+        self.first_low = 0
+        self.first_high = 0
+        self.slice_shift = SLICE_SHIFT_RESET
+
+        self.armed = False
+        self.bin_index = 0
+        self.next_boundary = 0
+        self.pending_step = None
+        self.holdoff_from = 0
+        self.boundaries = 0
+        self.last_timestamp = 0
+        self.last_bin_cycle = None
+        self.last_slice_cycle = None
+
+        self.tags = [0] * STREAMS
+        self.frames = [0] * STREAMS
+        self.bytes = [0] * STREAMS
+        self.unswept = {}          # stream -> report, for the class of its record
+        self.reports = []
+        self.loose_drops = []      # drops seen with no report open
+
+        self.channels = [Channel() for _ in range(WATCH_CHANNELS)]
+        self.ring = [[0] * WATCH_CHANNELS for _ in range(RING_SLICES)]
+        self.ring_slot = 0
+
+        self.counters = {name: 0 for name in (
+            REG_FRAMES_COUNTED, REG_IGNORED_FRAMES, REG_UNKNOWN_TYPES, REG_DROPPED_WORDS,
+            REG_DROPPED_FRAMES, REG_DROPPED_RESPONSES, REG_DROPPED_EVENTS, REG_LOST_REPORTS)}
+        self.sweep_drops = (0, 0)  # words and frames dropped by the newest sweep
+        self.responses = []
+
+    @property
+    def count_enable(self):
+        return self.control & 1
+
+    @property
+    def burst_enable(self):
+        return (self.control >> 1) & 1
+
+    def bump(self, register, amount=1):
+        self.counters[register] = saturate(self.counters[register] + amount, 32)
+
+    # MAIN LOOP
+    def run(self):
+        stimulus = self.stimulus
+        cycle = 0
+        while cycle < stimulus.cycles:
+            self.sample(cycle)
+            word = stimulus.singles.get(cycle)
+            if word is not None:
+                self.descriptor(cycle, word)
+            else:
+                for run in stimulus.runs:
+                    if run.holds(cycle):
+                        self.frame(cycle, *run.frame_at(cycle))
+            following = self.next_event(cycle + 1)
+            self.quiet_span(cycle + 1, following)
+            cycle = following
+        return self.prediction()
+
+    def next_event(self, cycle):
+        """First cycle at or after `cycle` at which the timebase or a lone descriptor acts."""
+        stimulus = self.stimulus
+        candidates = [stimulus.cycles, stimulus.next_single(cycle), stimulus.next_segment(cycle - 1)]
+        if cycle < stimulus.cycles:
+            if self.armed and self.pending_step is None:
+                candidates.append(stimulus.first_reaching(cycle, self.next_boundary))
+            if self.pending_step is not None:
+                candidates.append(max(cycle, self.holdoff_from + HOLDOFF_CYCLES))
+            slice_end = ((stimulus.tod(cycle - 1) >> self.slice_shift) + 1) << self.slice_shift
+            candidates.append(stimulus.first_reaching(cycle, slice_end))
+        return max(cycle, min(c for c in candidates if c is not None))
+
+    def quiet_span(self, start, stop):
+        """Run frames of [start, stop), where no boundary of any kind falls."""
+        if start >= stop:
+            return
+        opening = []
+        bulk = []
+        for run in self.stimulus.runs:
+            first, count = run.cycles_in(start, stop)
+            if count == 0:
+                continue
+            single = min(count, run.pattern)
+            opening.extend((first + i * run.every, run) for i in range(single))
+            if count > single:
+                bulk.append((run, first + single * run.every, count - single))
+        opening.sort(key=lambda item: item[0])
+        for cycle, run in opening:
+            self.frame(cycle, *run.frame_at(cycle))
+        for run, first, count in bulk:
+            self.frame_bulk(run, first, count)
+        if bulk and self.count_enable:
+            ends = [(first + (count - 1) * run.every, index)
+                    for index, (run, first, count) in enumerate(bulk)]
+            cycle, index = max(ends)
+            if cycle > opening[-1][0]:
+                self.last_timestamp = bulk[index][0].frame_at(cycle)[2]
+
+    def frame_bulk(self, run, first, count):
+        """Frames that only add to words already of the open bin."""
+        per_position = {}
+        for position in range(run.pattern):
+            cycle = first + position * run.every
+            if position >= count:
+                break
+            repeats = (count - 1 - position) // run.pattern + 1
+            stream, length, _ = run.frame_at(cycle)
+            per_position[(stream, length)] = per_position.get((stream, length), 0) + repeats
+
+        if self.burst_enable:
+            for channel in self.channels:
+                if channel.enable:
+                    added = sum(length * repeats for (stream, length), repeats in per_position.items()
+                                if channel.matches(stream))
+                    channel.accumulator = saturate(channel.accumulator + added, 22)
+
+        if not self.count_enable:
+            self.bump(REG_IGNORED_FRAMES, count)
+            return
+        tag = self.bin_index & 0xFF
+        for (stream, length), repeats in per_position.items():
+            if self.tags[stream] != tag:
+                raise AssertionError("bulk frames reached a word of another bin")
+            self.frames[stream] = saturate(self.frames[stream] + repeats, 24)
+            self.bytes[stream] = saturate(self.bytes[stream] + length * repeats, 32)
+        self.counters[REG_FRAMES_COUNTED] = (self.counters[REG_FRAMES_COUNTED] + count) & ones(32)
+
+    # TIMEBASE
+    def sample(self, cycle):
+        stimulus = self.stimulus
+        now = stimulus.tod(cycle)
+        previous = stimulus.tod(cycle - 1) if cycle > 0 else None
+
+        if self.armed:
+            step = None
+            if previous is not None and now < previous:
+                step = "step_back"
+            elif now >= self.next_boundary + self.bin_period:
+                step = "step_forward"
+            if step is not None and self.pending_step is None:
+                self.pending_step = step
+
+            if self.pending_step is None:
+                if now >= self.next_boundary:
+                    self.next_boundary += self.bin_period
+                    self.bin_boundary(cycle, "normal", now)
+            elif cycle - self.holdoff_from >= HOLDOFF_CYCLES:
+                cause = self.pending_step
+                self.pending_step = None
+                self.next_boundary = now + self.bin_period
+                self.bin_boundary(cycle, cause, now)
+
+        if previous is not None and (now >> self.slice_shift) != (previous >> self.slice_shift):
+            self.slice_boundary(cycle, now)
+
+    def bin_boundary(self, cycle, cause, now):
+        closed = self.bin_index
+        report = Report(cycle, CAUSES[cause], closed, self.last_timestamp, now)
+        self.reports.append(report)
+        self.last_timestamp = 0
+        self.bin_index = (closed + 1) & ones(24)
+        self.holdoff_from = cycle
+        self.last_bin_cycle = cycle
+        self.boundaries += 1
+        for words, frames, count_bytes in self.loose_drops:
+            report.dropped_words += words
+            report.dropped_frames += frames
+            report.dropped_bytes += count_bytes
+        self.loose_drops = []
+
+        # The sweep is taken whole at the boundary. With the sink ready it ends well before
+        # the next boundary, and an update that meets a word first gives the same outcome.
+        self.unswept = {}
+        old_tag = closed & 0xFF
+        new_tag = self.bin_index & 0xFF
+        dropped_words = 0
+        dropped_frames = 0
+        for stream in range(STREAMS):
+            tag = self.tags[stream]
+            frames = self.frames[stream]
+            if tag == new_tag:
+                continue
+            if frames and tag == old_tag:
+                report.records[stream] = {"stream": stream,
+                                          "frames": saturate(frames, 23),
+                                          "bytes": saturate(self.bytes[stream], 29),
+                                          "class": ["sweep"]}
+                self.unswept[stream] = report
+            elif frames:
+                report.drop(frames, self.bytes[stream])
+                dropped_words += 1
+                dropped_frames += frames
+            self.tags[stream] = new_tag
+            self.frames[stream] = 0
+            self.bytes[stream] = 0
+        self.bump(REG_DROPPED_WORDS, dropped_words)
+        self.bump(REG_DROPPED_FRAMES, dropped_frames)
+        self.sweep_drops = (dropped_words, dropped_frames)
+
+    def slice_boundary(self, cycle, now):
+        scale = max(0, self.slice_shift - 10)
+        row = self.ring[self.ring_slot]
+        active = self.burst_enable
+        for number, channel in enumerate(self.channels):
+            channel.before = (channel.window, channel.peak, self.channel_status(channel))
+            closed = saturate(channel.accumulator >> scale, 16)
+            channel.accumulator &= ones(scale)
+            oldest = row[number]
+            row[number] = closed
+            channel.window = (channel.window + closed - oldest) & ones(22)
+            if not (active and channel.enable):
+                continue
+            if not channel.in_burst:
+                if channel.window >= channel.start_threshold:
+                    channel.in_burst = True
+                    channel.peak = channel.window
+                    channel.peak_tod = now
+                    channel.events.append({"kind": "start", "window": channel.window,
+                                           "peak": channel.window, "tod": now, "cycle": cycle})
+                continue
+            if channel.window > channel.peak:
+                channel.peak = channel.window
+                channel.peak_tod = now
+            if channel.window < channel.end_threshold:
+                channel.in_burst = False
+                channel.events.append({"kind": "end", "window": channel.window,
+                                       "peak": channel.peak, "tod": channel.peak_tod,
+                                       "cycle": cycle})
+        self.ring_slot = (self.ring_slot + 1) % RING_SLICES
+        self.last_slice_cycle = cycle
+
+    @staticmethod
+    def channel_status(channel):
+        return int(channel.in_burst)
+
+    # DESCRIPTORS
+    def descriptor(self, cycle, word):
+        decoded = decode_descriptor(word)
+        if decoded["type"] == "frame":
+            self.frame(cycle, decoded["stream"], decoded["length"], decoded["timestamp"])
+        elif decoded["type"] == "write":
+            self.write(cycle, decoded["address"], decoded["data"])
+        elif decoded["type"] == "read":
+            self.read(cycle, decoded["address"], decoded["tag"])
+        else:
+            self.bump(REG_UNKNOWN_TYPES)
+
+    def frame(self, cycle, stream, length, timestamp):
+        if self.burst_enable:
+            for channel in self.channels:
+                if channel.enable and channel.matches(stream):
+                    channel.accumulator = saturate(channel.accumulator + length, 22)
+
+        if not self.count_enable:
+            self.bump(REG_IGNORED_FRAMES)
+            return
+        self.counters[REG_FRAMES_COUNTED] = (self.counters[REG_FRAMES_COUNTED] + 1) & ones(32)
+        self.last_timestamp = timestamp
+
+        report = self.unswept.pop(stream, None)
+        if report is not None:
+            record = report.records[stream]
+            if cycle == report.cycle:
+                record["class"] = ["eviction"]
+            elif cycle - report.cycle < SWEEP_CYCLES:
+                record["class"] = ["eviction", "sweep"]
+
+        tag = self.bin_index & 0xFF
+        old_tag = self.tags[stream]
+        frames = self.frames[stream]
+        if old_tag == tag:
+            self.frames[stream] = saturate(frames + 1, 24)
+            self.bytes[stream] = saturate(self.bytes[stream] + length, 32)
+            return
+        if frames and old_tag == (tag - 1) & 0xFF:
+            raise NotModeled(f"cycle {cycle}: stream {stream} evicts a bin with no report open")
+        if frames:
+            self.drop_word(cycle, frames, self.bytes[stream])
+        self.tags[stream] = tag
+        self.frames[stream] = 1
+        self.bytes[stream] = length
+
+    def drop_word(self, cycle, frames, count_bytes):
+        self.bump(REG_DROPPED_WORDS)
+        self.bump(REG_DROPPED_FRAMES, frames)
+        if self.reports and cycle - self.reports[-1].cycle < SWEEP_CYCLES:
+            self.reports[-1].drop(frames, count_bytes)
+        else:
+            self.loose_drops.append((1, frames, count_bytes))
+
+    # REGISTERS
+    def channel_of(self, address):
+        offset = address - CHANNEL_BASE
+        if offset < 0 or offset >= CHANNEL_STRIDE * WATCH_CHANNELS or offset % CHANNEL_STRIDE > 7:
+            return None, None
+        return self.channels[offset // CHANNEL_STRIDE], offset % CHANNEL_STRIDE
+
+    def write(self, cycle, address, data):
+        if address == REG_CONTROL:
+            self.control = data & 3
+        elif address == REG_BIN_PERIOD:
+            self.bin_period = min(max(data, BIN_PERIOD_MIN), BIN_PERIOD_MAX)
+        elif address == REG_FIRST_BOUNDARY_LOW:
+            self.first_low = data
+        elif address == REG_FIRST_BOUNDARY_HIGH:
+            self.first_high = data
+            self.arm(cycle)
+        elif address == REG_SLICE_SHIFT:
+            self.slice_shift = min(max(data, SLICE_SHIFT_MIN), SLICE_SHIFT_MAX)
+        else:
+            channel, offset = self.channel_of(address)
+            if channel is not None and offset in CHANNEL_FIELDS:
+                name, bits = CHANNEL_FIELDS[offset]
+                setattr(channel, name, data & ones(bits))
+
+    def arm(self, cycle):
+        if self.boundaries or self.bin_index:
+            raise NotModeled(f"cycle {cycle}: arming again after a boundary")
+        self.armed = True
+        self.bin_index = 0
+        self.next_boundary = (self.first_high << 32) | self.first_low
+        self.pending_step = None
+        self.holdoff_from = cycle
+
+    def read(self, cycle, address, tag):
+        response = {"address": address, "tag": tag, "status": 0, "cycle": cycle}
+        value = self.register_value(cycle, address)
+        if value is None:
+            response["status"] = 1
+            value = 0
+        if isinstance(value, list):
+            values = sorted(set(value))
+            if len(values) == 1:
+                response["data"] = values[0]
+            else:
+                response["data_in"] = values
+        elif isinstance(value, tuple):
+            if value[0] == value[1]:
+                response["data"] = value[0]
+            else:
+                response["data_range"] = list(value)
+        else:
+            response["data"] = value
+        self.responses.append(response)
+
+    def in_sweep(self, cycle):
+        return self.last_bin_cycle is not None and cycle - self.last_bin_cycle <= SWEEP_CYCLES
+
+    def settling(self, last, cycle):
+        return last is not None and cycle - last < SETTLE_CYCLES
+
+    def register_value(self, cycle, address):
+        """Value of a read, a list of allowed values or a (low, high) range."""
+        if address == REG_ID:
+            return ID_VALUE
+        if address in PLAIN_REGISTERS:
+            return getattr(self, PLAIN_REGISTERS[address])
+        if address == REG_STATUS:
+            status = 1 | (int(self.armed) << 2)
+            if self.in_sweep(cycle):
+                return [status, status | 2]
+            return status
+        if address == REG_BIN_INDEX:
+            if self.settling(self.last_bin_cycle, cycle):
+                return [(self.bin_index - 1) & ones(24), self.bin_index]
+            return self.bin_index
+        if address in (REG_DROPPED_WORDS, REG_DROPPED_FRAMES):
+            value = self.counters[address]
+            if self.in_sweep(cycle):
+                pending = self.sweep_drops[0 if address == REG_DROPPED_WORDS else 1]
+                return (value - pending, value)
+            return value
+        if address in self.counters:
+            return self.counters[address]
+
+        channel, offset = self.channel_of(address)
+        if channel is None:
+            return None
+        if offset in CHANNEL_FIELDS:
+            return getattr(channel, CHANNEL_FIELDS[offset][0])
+
+        settling = self.settling(self.last_slice_cycle, cycle)
+        before_window, before_peak, before_status = channel.before
+        if offset == CH_WINDOW_SUM:
+            return [before_window, channel.window] if settling else channel.window
+        if offset == CH_PEAK_SUM:
+            return [before_peak, channel.peak] if settling else channel.peak
+        status = self.channel_status(channel)
+        if settling:
+            # The event may still sit in its holding register.
+            return [before_status, status, before_status | 2, status | 2]
+        return status
+
+    # OUTPUT
+    def prediction(self):
+        reports = []
+        for report in self.reports:
+            records = [dict(record, **{"class": sorted(record["class"])})
+                       for _, record in sorted(report.records.items())]
+            reports.append({"header": dict(report.header), "records": records,
+                            "closing": report.closing(), "cycle": report.cycle})
+        bursts = {}
+        for number, channel in enumerate(self.channels):
+            if channel.events:
+                bursts[str(number)] = [dict(event) for event in channel.events]
+        return {"reports": reports, "responses": self.responses, "bursts": bursts,
+                "above_line_rate": self.stimulus.above_line_rate()}
+
+
+def predict(case):
+    return Model(Stimulus(case["stimulus"])).run()
+
+
+# CHECKING
+def allowed(expected_response, value):
+    if "data" in expected_response:
+        return value == expected_response["data"]
+    if "data_in" in expected_response:
+        return value in expected_response["data_in"]
+    low, high = expected_response["data_range"]
+    return low <= value <= high
+
+
+def split_messages(messages):
+    """Sort decoded messages into reports, responses and per-channel burst events."""
+    errors = []
+    reports = []
+    responses = []
+    bursts = {}
+    open_report = None
+    for message in messages:
+        kind = message["type"]
+        if kind == "header":
+            if open_report is not None:
+                errors.append(f"header of bin {message['bin']} inside report {open_report['header']['bin']}")
+            open_report = {"header": message, "records": [], "closing": None}
+            reports.append(open_report)
+        elif kind == "record":
+            if open_report is None:
+                errors.append(f"record of stream {message['stream']} outside any report")
+            else:
+                open_report["records"].append(message)
+        elif kind == "closing":
+            if open_report is None or open_report["header"]["bin"] != message["bin"]:
+                errors.append(f"closing of bin {message['bin']} with no matching header")
+            else:
+                open_report["closing"] = message
+            open_report = None
+        elif kind == "response":
+            responses.append(message)
+        else:
+            bursts.setdefault(str(message["channel"]), []).append(message)
+    if open_report is not None:
+        errors.append(f"report of bin {open_report['header']['bin']} has no closing beat")
+    return reports, responses, bursts, errors
+
+
+def check_messages(prediction, messages):
+    """Compare decoded output messages with a prediction, honouring its freedoms."""
+    reports, responses, bursts, errors = split_messages(messages)
+
+    if len(reports) != len(prediction["reports"]):
+        errors.append(f"{len(reports)} reports, expected {len(prediction['reports'])}")
+    for seen, expected in zip(reports, prediction["reports"]):
+        name = f"report of bin {expected['header']['bin']}"
+        header = {key: seen["header"][key] for key in expected["header"]}
+        if header != expected["header"]:
+            errors.append(f"{name}: header {header}, expected {expected['header']}")
+        wanted = {record["stream"]: record for record in expected["records"]}
+        streams = set()
+        for record in seen["records"]:
+            stream = record["stream"]
+            if stream in streams:
+                errors.append(f"{name}: stream {stream} reported twice")
+            streams.add(stream)
+            target = wanted.get(stream)
+            if target is None:
+                errors.append(f"{name}: unexpected record {record}")
+            elif (record["frames"], record["bytes"]) != (target["frames"], target["bytes"]) \
+                    or record["class"] not in target["class"]:
+                errors.append(f"{name}: record {record}, expected {target}")
+        for stream in sorted(set(wanted) - streams):
+            errors.append(f"{name}: missing record of stream {stream}")
+        if seen["closing"] is not None:
+            closing = {key: seen["closing"][key] for key in expected["closing"]}
+            if closing != expected["closing"]:
+                errors.append(f"{name}: closing {closing}, expected {expected['closing']}")
+
+    if len(responses) != len(prediction["responses"]):
+        errors.append(f"{len(responses)} responses, expected {len(prediction['responses'])}")
+    for seen, expected in zip(responses, prediction["responses"]):
+        keys = ("address", "tag", "status")
+        if any(seen[key] != expected[key] for key in keys) or not allowed(expected, seen["data"]):
+            errors.append(f"response {seen}, expected {expected}")
+
+    for channel in sorted(set(bursts) | set(prediction["bursts"]), key=int):
+        seen = bursts.get(channel, [])
+        expected = prediction["bursts"].get(channel, [])
+        if len(seen) != len(expected):
+            errors.append(f"channel {channel}: {len(seen)} burst events, expected {len(expected)}")
+        for event, target in zip(seen, expected):
+            got = {"kind": event["type"].split("_")[1], "window": event["window"],
+                   "peak": event["peak"], "tod": event["tod"]}
+            want = {key: target[key] for key in got}
+            if got != want:
+                errors.append(f"channel {channel}: burst event {got}, expected {want}")
+    return errors
+
+
+def check_beats(prediction, beats):
+    messages = []
+    for number, beat in enumerate(beats):
+        try:
+            messages.extend(decode_beat(beat))
+        except ValueError as error:
+            return [f"beat {number}: {error}"]
+    return check_messages(prediction, messages)
+
+
+def example_beats(prediction):
+    """One legal beat sequence for a prediction: every freedom taken its first way."""
+    timed = []
+    for report in prediction["reports"]:
+        beats = [encode_control(dict(report["header"], type="header"))]
+        records = [dict(record, type="record", **{"class": record["class"][0]})
+                   for record in report["records"]]
+        for i in range(0, len(records), 2):
+            beats.append(encode_rate_beat(*records[i:i + 2]))
+        beats.append(encode_control(dict(report["closing"], type="closing")))
+        timed.append((report["cycle"], 0, beats))
+    for response in prediction["responses"]:
+        data = response.get("data")
+        if data is None:
+            data = (response.get("data_in") or response["data_range"])[0]
+        message = {"type": "response", "address": response["address"], "tag": response["tag"],
+                   "status": response["status"], "data": data}
+        timed.append((response["cycle"], 1, [encode_control(message)]))
+    for channel, events in prediction["bursts"].items():
+        for event in events:
+            message = {"type": "burst_" + event["kind"], "channel": int(channel),
+                       "window": event["window"], "peak": event["peak"], "tod": event["tod"]}
+            timed.append((event["cycle"], 2, [encode_control(message)]))
+    timed.sort(key=lambda item: (item[0], item[1]))
+    return [beat for _, _, beats in timed for beat in beats]
+
+
+# COMMAND LINE
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Teterev-RMM reference model")
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("predict", help="print the expected messages of a case")
+    command.add_argument("case")
+    command = commands.add_parser("check", help="check a beat dump (one hex beat a line)")
+    command.add_argument("case")
+    command.add_argument("beats")
+    command = commands.add_parser("vectors", help="print the descriptors of a case")
+    command.add_argument("case")
+    arguments = parser.parse_args(argv)
+
+    with open(arguments.case) as handle:
+        case = json.load(handle)
+    if arguments.command == "vectors":
+        stimulus = Stimulus(case["stimulus"])
+        for start, base, num, den in stimulus.segments:
+            print(f"tod {start} {base} {num} {den}")
+        for cycle in sorted(stimulus.singles):
+            print(f"desc {cycle} {stimulus.singles[cycle]:016x}")
+        for run in stimulus.runs:
+            for cycle in range(run.first, run.last, run.every):
+                stream, length, timestamp = run.frame_at(cycle)
+                print(f"desc {cycle} {frame_descriptor(stream, length, timestamp):016x}")
+        return 0
+
+    prediction = predict(case)
+    if arguments.command == "predict":
+        json.dump(prediction, sys.stdout, indent=1)
+        print()
+        return 0
+
+    with open(arguments.beats) as handle:
+        beats = [int(line.split()[-1], 16) for line in handle if line.strip()]
+    errors = check_beats(prediction, beats)
+    for error in errors:
+        print(error)
+    print("PASS" if not errors else f"FAIL ({len(errors)} mismatches)")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Run the directed cases against the reference model."""
+
+import argparse
+import json
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import rmm_model  # noqa: E402
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def normal_reports(reports):
+    result = []
+    for report in reports:
+        records = []
+        for record in report.get("records", []):
+            classes = record["class"]
+            if isinstance(classes, str):
+                classes = [classes]
+            records.append({"stream": record["stream"], "frames": record["frames"],
+                            "bytes": record["bytes"], "class": sorted(classes)})
+        records.sort(key=lambda record: record["stream"])
+        result.append({"header": report["header"], "records": records,
+                       "closing": report["closing"]})
+    return result
+
+
+def normal_responses(responses):
+    keys = ("address", "tag", "status", "data", "data_in", "data_range")
+    return [{key: response[key] for key in keys if key in response} for response in responses]
+
+
+def normal_bursts(bursts):
+    keys = ("kind", "window", "peak", "tod")
+    return {str(channel): [{key: event[key] for key in keys} for event in events]
+            for channel, events in bursts.items() if events}
+
+
+def differences(name, seen, wanted):
+    """Describe where two normalized lists or dicts part."""
+    if seen == wanted:
+        return []
+    if isinstance(seen, list) and isinstance(wanted, list):
+        lines = []
+        if len(seen) != len(wanted):
+            lines.append(f"{name}: model gives {len(seen)}, case expects {len(wanted)}")
+        for index, (one, other) in enumerate(zip(seen, wanted)):
+            lines.extend(differences(f"{name}[{index}]", one, other))
+        return lines
+    if isinstance(seen, dict) and isinstance(wanted, dict):
+        lines = []
+        for key in sorted(set(seen) | set(wanted)):
+            lines.extend(differences(f"{name}.{key}", seen.get(key), wanted.get(key)))
+        return lines
+    return [f"{name}: model gives {seen}, case expects {wanted}"]
+
+
+def beat_problems(case, prediction):
+    problems = []
+    for check in case.get("beats", []):
+        beat = int(check["hex"], 16)
+        message = check["message"]
+        encoded = rmm_model.encode_message(message)
+        if encoded != beat:
+            problems.append(f"beat of {message}: encoded {encoded:032x}, case has {beat:032x}")
+        try:
+            decoded = rmm_model.decode_beat(beat)
+        except ValueError as error:
+            problems.append(f"beat {beat:032x}: {error}")
+            continue
+        if decoded != [message]:
+            problems.append(f"beat {beat:032x}: decoded {decoded}, case has {message}")
+    if "output" in case:
+        beats = [int(text, 16) for text in case["output"]]
+        problems.extend("typed output: " + line
+                        for line in rmm_model.check_beats(prediction, beats))
+    return problems
+
+
+def run_case(path):
+    case = json.loads(path.read_text())
+    prediction = rmm_model.predict(case)
+    expect = case["expect"]
+    problems = []
+    problems += differences("reports", normal_reports(prediction["reports"]),
+                            normal_reports(expect.get("reports", [])))
+    problems += differences("responses", normal_responses(prediction["responses"]),
+                            normal_responses(expect.get("responses", [])))
+    problems += differences("bursts", normal_bursts(prediction["bursts"]),
+                            normal_bursts(expect.get("bursts", {})))
+    problems += beat_problems(case, prediction)
+
+    # The model's own output, packed into beats one legal way, must pass its checker.
+    problems.extend("round trip: " + line for line in
+                    rmm_model.check_beats(prediction, rmm_model.example_beats(prediction)))
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run the directed cases of the model")
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="every case must fail (default folder tests/cases/negative)")
+    parser.add_argument("paths", nargs="*", type=pathlib.Path)
+    arguments = parser.parse_args()
+
+    paths = arguments.paths or [CASES / "negative" if arguments.expect_fail else CASES]
+    files = []
+    for path in paths:
+        files.extend(sorted(path.glob("*.json")) if path.is_dir() else [path])
+    if not files:
+        print("no cases found")
+        return 1
+
+    passed = 0
+    failed = 0
+    for path in files:
+        try:
+            problems = run_case(path)
+        except (rmm_model.NotModeled, ValueError, KeyError, AssertionError) as error:
+            problems = [f"{type(error).__name__}: {error}"]
+        if arguments.expect_fail:
+            good = bool(problems)
+            verdict = "FAILS AS EXPECTED" if good else "PASSES BUT MUST FAIL"
+        else:
+            good = not problems
+            verdict = "PASS" if good else "FAIL"
+        print(f"{verdict} {path.name}")
+        for line in problems[:20]:
+            print("    " + line)
+        if len(problems) > 20:
+            print(f"    ... {len(problems) - 20} more")
+        passed += good
+        failed += not good
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
