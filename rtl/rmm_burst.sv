@@ -1,0 +1,292 @@
+// Burst detector: watch channels around the shared slice ring, with a round-robin event arbiter.
+module rmm_burst
+  import rmm_pkg::*;
+(
+  input  logic                                              clk,
+  input  logic                                              reset,
+  input  logic                                              test_enable,
+
+  input  logic                                              burst_enable,
+  input  logic [SLICE_SHIFT_WIDTH-1:0]                      slice_shift,
+  input  logic [WATCH_CHANNELS-1:0][STREAM_WIDTH-1:0]       match_value,
+  input  logic [WATCH_CHANNELS-1:0][STREAM_WIDTH-1:0]       match_mask,
+  input  logic [WATCH_CHANNELS-1:0][WINDOW_WIDTH-1:0]       start_threshold,
+  input  logic [WATCH_CHANNELS-1:0][WINDOW_WIDTH-1:0]       end_threshold,
+  input  logic [WATCH_CHANNELS-1:0]                         channel_enable,
+
+  input  logic                                              burst_frame_valid,
+  input  logic [STREAM_WIDTH-1:0]                           burst_frame_stream,
+  input  logic [LENGTH_WIDTH-1:0]                           burst_frame_length,
+  input  logic                                              slice_boundary,
+  input  logic [TOD_WIDTH-1:0]                              tod_sample,
+
+  output logic                                              event_valid,
+  output logic [CHANNEL_WIDTH-1:0]                          event_channel,
+  output logic                                              event_end,
+  output logic [WINDOW_WIDTH-1:0]                           event_window,
+  output logic [WINDOW_WIDTH-1:0]                           event_peak,
+  output logic [TOD_WIDTH-1:0]                              event_time,
+  input  logic                                              event_ready,
+
+  output logic [WATCH_CHANNELS-1:0][WINDOW_WIDTH-1:0]       window_sum,
+  output logic [WATCH_CHANNELS-1:0][WINDOW_WIDTH-1:0]       peak_sum,
+  output logic [WATCH_CHANNELS-1:0]                         in_burst,
+  output logic [WATCH_CHANNELS-1:0]                         event_held,
+  output logic [4:0]                                        events_dropped
+);
+
+  // FRAME STAGE
+  logic                     frame_valid;
+  logic [STREAM_WIDTH-1:0]  frame_stream;
+  logic [LENGTH_WIDTH-1:0]  frame_length;
+  logic                     frame_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_valid <= 1'b0;
+    end else begin
+      frame_valid <= burst_frame_valid & burst_enable;
+    end
+  end
+
+  rmm_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (burst_frame_valid),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_stream <= burst_frame_stream;
+    frame_length <= burst_frame_length;
+  end
+
+  // BOUNDARY PIPELINE
+  // One ring write and one ring read serve a boundary, so a boundary is taken
+  // only three cycles or more after the one before. A closer one is not taken
+  // and its frames stay in the open slice.
+  logic                 ring_ready;
+  logic                 boundary_accept;
+  logic                 boundary;
+  logic                 delta_step;
+  logic                 window_step;
+  logic                 compare_step;
+  logic                 decide_step;
+  logic [TOD_WIDTH-1:0] first_time;
+  logic [TOD_WIDTH-1:0] decide_time;
+  logic                 first_time_clk;
+  logic                 decide_time_clk;
+
+  assign boundary_accept = slice_boundary & ring_ready & ~boundary & ~delta_step;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      boundary <= 1'b0;
+      delta_step <= 1'b0;
+      window_step <= 1'b0;
+      compare_step <= 1'b0;
+      decide_step <= 1'b0;
+    end else begin
+      boundary <= boundary_accept;
+      delta_step <= boundary;
+      window_step <= delta_step;
+      compare_step <= window_step;
+      decide_step <= compare_step;
+    end
+  end
+
+  rmm_clock_gate u_first_time_gate (
+    .clk         (clk),
+    .enable      (boundary_accept),
+    .test_enable (test_enable),
+    .gated_clk   (first_time_clk)
+  );
+
+  always_ff @(posedge first_time_clk) begin
+    first_time <= tod_sample;
+  end
+
+  rmm_clock_gate u_decide_time_gate (
+    .clk         (clk),
+    .enable      (window_step),
+    .test_enable (test_enable),
+    .gated_clk   (decide_time_clk)
+  );
+
+  always_ff @(posedge decide_time_clk) begin
+    decide_time <= first_time;
+  end
+
+  // SLICE SCALE
+  logic [2:0] scale;
+
+  always_comb begin
+    if (slice_shift > 5'(SLICE_SCALE_BASE)) begin
+      scale = 3'(slice_shift - 5'(SLICE_SCALE_BASE));
+    end else begin
+      scale = '0;
+    end
+  end
+
+  // RING CONTROL
+  // After reset every slot is written with the zero counts of the closed
+  // registers, then slot 0 is fetched so that the oldest counts are always
+  // ready before the next boundary needs them.
+  logic                          clearing;
+  logic                          fetching;
+  logic [RING_ADDRESS_WIDTH-1:0] slot;
+  logic                          ring_enable;
+  logic                          ring_write;
+  logic [RING_ADDRESS_WIDTH-1:0] ring_address;
+  logic [RING_WIDTH-1:0]         ring_write_data;
+  logic [RING_WIDTH-1:0]         ring_read_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clearing <= 1'b1;
+      fetching <= 1'b0;
+      ring_ready <= 1'b0;
+      slot <= '0;
+    end else if (clearing) begin
+      slot <= slot + 1'b1;
+      if (slot == RING_ADDRESS_WIDTH'(RING_SLOTS - 1)) begin
+        clearing <= 1'b0;
+        fetching <= 1'b1;
+      end
+    end else if (fetching) begin
+      fetching <= 1'b0;
+      ring_ready <= 1'b1;
+    end else if (window_step) begin
+      slot <= slot + 1'b1;
+    end
+  end
+
+  assign ring_enable = clearing | fetching | delta_step | window_step;
+  assign ring_write = clearing | delta_step;
+  assign ring_address = window_step ? slot + 1'b1 : slot;
+
+  rmm_ring_ram u_ring (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .enable       (ring_enable),
+    .write_enable (ring_write),
+    .address      (ring_address),
+    .write_data   (ring_write_data),
+    .read_data    (ring_read_data)
+  );
+
+  // CHANNELS
+  logic [WATCH_CHANNELS-1:0]                         event_take;
+  logic [WATCH_CHANNELS-1:0]                         channel_dropped;
+  logic [WATCH_CHANNELS-1:0]                         held_end;
+  logic [WATCH_CHANNELS-1:0][WINDOW_WIDTH-1:0]       held_window;
+  logic [WATCH_CHANNELS-1:0][WINDOW_WIDTH-1:0]       held_peak;
+  logic [WATCH_CHANNELS-1:0][TOD_WIDTH-1:0]          held_time;
+
+  if (WATCH_CHANNELS * SLICE_COUNT_WIDTH < RING_WIDTH) begin : g_ring_spare
+    assign ring_write_data[RING_WIDTH-1:WATCH_CHANNELS*SLICE_COUNT_WIDTH] = '0;
+  end
+
+  for (genvar c = 0; c < WATCH_CHANNELS; c++) begin : g_channel
+    rmm_burst_channel u_channel (
+      .clk             (clk),
+      .reset           (reset),
+      .test_enable     (test_enable),
+      .match_value     (match_value[c]),
+      .match_mask      (match_mask[c]),
+      .start_threshold (start_threshold[c]),
+      .end_threshold   (end_threshold[c]),
+      .channel_enable  (channel_enable[c]),
+      .frame_valid     (frame_valid),
+      .frame_stream    (frame_stream),
+      .frame_length    (frame_length),
+      .boundary        (boundary),
+      .scale           (scale),
+      .closed_count    (ring_write_data[c*SLICE_COUNT_WIDTH +: SLICE_COUNT_WIDTH]),
+      .oldest_count    (ring_read_data[c*SLICE_COUNT_WIDTH +: SLICE_COUNT_WIDTH]),
+      .delta_step      (delta_step),
+      .window_step     (window_step),
+      .decide_step     (decide_step),
+      .boundary_time   (decide_time),
+      .window_sum      (window_sum[c]),
+      .peak_sum        (peak_sum[c]),
+      .in_burst        (in_burst[c]),
+      .event_held      (event_held[c]),
+      .event_dropped   (channel_dropped[c]),
+      .event_take      (event_take[c]),
+      .event_end       (held_end[c]),
+      .event_window    (held_window[c]),
+      .event_peak      (held_peak[c]),
+      .event_time      (held_time[c])
+    );
+  end
+
+  // EVENT ARBITER
+  logic [CHANNEL_WIDTH-1:0] pointer;
+  logic [CHANNEL_WIDTH-1:0] chosen;
+  logic                     event_load;
+  logic                     event_clk;
+
+  always_comb begin
+    chosen = pointer;
+    for (int i = WATCH_CHANNELS - 1; i >= 0; i--) begin
+      logic [CHANNEL_WIDTH:0] index;
+      index = {1'b0, pointer} + (CHANNEL_WIDTH+1)'(i);
+      if (index >= (CHANNEL_WIDTH+1)'(WATCH_CHANNELS)) begin
+        index = index - (CHANNEL_WIDTH+1)'(WATCH_CHANNELS);
+      end
+      if (event_held[index[CHANNEL_WIDTH-1:0]]) begin
+        chosen = index[CHANNEL_WIDTH-1:0];
+      end
+    end
+  end
+
+  assign event_load = (|event_held) & (~event_valid | event_ready);
+
+  always_comb begin
+    event_take = '0;
+    event_take[chosen] = event_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_valid <= 1'b0;
+      pointer <= '0;
+    end else if (event_load) begin
+      event_valid <= 1'b1;
+      if (chosen == CHANNEL_WIDTH'(WATCH_CHANNELS - 1)) begin
+        pointer <= '0;
+      end else begin
+        pointer <= chosen + 1'b1;
+      end
+    end else if (event_ready) begin
+      event_valid <= 1'b0;
+    end
+  end
+
+  rmm_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_load),
+    .test_enable (test_enable),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_channel <= chosen;
+    event_end <= held_end[chosen];
+    event_window <= held_window[chosen];
+    event_peak <= held_peak[chosen];
+    event_time <= held_time[chosen];
+  end
+
+  // DROPPED EVENTS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      events_dropped <= '0;
+    end else begin
+      events_dropped <= 5'($countones(channel_dropped));
+    end
+  end
+
+endmodule
