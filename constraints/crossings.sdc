@@ -1,0 +1,33 @@
+# CORE TO EXPORT
+
+set core_to_export [get_pins {*u_write_pointer_sync.first_stage*/D *u_core_reset_export.first_stage*/D}]
+# The write pointer is Gray coded and the core reset is a level, so only the skew between bits matters. One core period keeps each bit within one sample of the export synchronizer.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_export
+# The clocks are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_export
+
+set entries [get_pins {*.g_entry*.entry*/CLK}]
+# An entry is read only after the write pointer that covers it has passed both synchronizer stages, which leaves its word at least two export periods to settle. One export period bounds it.
+set_max_delay 2000 -ignore_clock_latency -from $entries -to [get_clocks export_clk]
+# The clocks are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from $entries -to [get_clocks export_clk]
+
+# EXPORT TO CORE
+
+set export_to_core [get_pins {*u_read_pointer_sync.first_stage*/D *u_export_reset_core.first_stage*/D *u_core_reset_ack.first_stage*/D}]
+# The read pointer is Gray coded and the export reset and its acknowledge are levels, so only the skew between bits matters. One core period keeps each bit within one sample of the core synchronizer.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks export_clk] -to $export_to_core
+# The clocks are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from [get_clocks export_clk] -to $export_to_core
+
+# RESET PINS
+
+# core_rst_n clears its synchronizer at once and is released through it, so it is bounded like a crossing, to one core period.
+set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+# The pin has no clock, so it has no hold relation.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# export_rst_n clears its synchronizer at once and is released through it, so it is bounded like a crossing, to one export period.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports export_rst_n]
+# The pin has no clock, so it has no hold relation.
+set_false_path -hold -from [get_ports export_rst_n]
