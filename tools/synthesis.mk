@@ -1,0 +1,40 @@
+SYNTH_DIR := build/synth
+SYNTH_VT ?= R L
+SYNTH_CORNER := SS
+
+# One file a kind and flavour. The sequential cells come first, so that ties between equal cells go to the flops' own flavour.
+SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VT),\
+  $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(SYNTH_CORNER)_*.lib) \
+  $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(SYNTH_CORNER)_*.lib.gz) \
+  $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(SYNTH_CORNER)_nldm_211120.lib.gz) \
+  $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)VT_$(SYNTH_CORNER)_*.lib.gz) \
+  $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)VT_$(SYNTH_CORNER)_*.lib.gz))
+SYNTH_MACRO_LIBS := $(LIBERTY_DIR)/fakeregfile_128x64.lib $(LIBERTY_DIR)/fakeram7_64x256.lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SYNTH_SDC := constraints/common.sdc constraints/func.sdc constraints/crossings.sdc
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/rmm.v $(SYNTH_DIR)/rmm.sdc
+
+$(SYNTH_DIR)/inputs.sha: $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),$(SYNTH_VT))
+
+$(SYNTH_DIR)/rmm.v: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) \
+	SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" \
+	SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(APPROVED_LIST) $(FLOW_DONT_USE_LIST)" \
+	SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_SDC="$(SYNTH_SDC)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log || true
+	@head -8 $(SYNTH_DIR)/report.txt
+
+# The layout reads the functional constraints as one file.
+$(SYNTH_DIR)/rmm.sdc: $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	cat $(SYNTH_SDC) > $@
