@@ -1,0 +1,42 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+RTL_FILES := rtl/rmm_pkg.sv $(sort $(filter-out rtl/rmm_pkg.sv,$(wildcard rtl/*.sv)))
+
+.PHONY: all approved FORCE
+all: synth
+
+FORCE:
+
+# INPUT STAMPS
+
+# A stamp holds the hash of a step's inputs and settings, and is rewritten only when that hash changes,
+# so each step reruns on a change of content and never on a file date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# APPROVED CELL LIST
+
+LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+APPROVED_DIR := build/approved
+APPROVED_LIST := $(APPROVED_DIR)/dont_use.txt
+FLOW_DONT_USE_LIST := $(APPROVED_DIR)/flow_dont_use.txt
+
+approved: $(APPROVED_LIST)
+
+$(APPROVED_DIR)/inputs.sha: FORCE
+	$(call stamp,scripts/approved_cells.py $(wildcard $(LIBERTY_DIR)/*.lib $(LIBERTY_DIR)/*.lib.gz))
+
+$(APPROVED_LIST): $(APPROVED_DIR)/inputs.sha
+	$(PYTHON) scripts/approved_cells.py --liberty-dir $(LIBERTY_DIR) --output-dir $(APPROVED_DIR) --jobs 4
+
+$(FLOW_DONT_USE_LIST): $(APPROVED_LIST)
+
+include tools/synthesis.mk
+include tools/eqcheck.mk
+-include tools/layout.mk
+-include flow/flow.mk
