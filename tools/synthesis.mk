@@ -3,12 +3,13 @@ SYNTH_VT ?= R L
 SYNTH_CORNER := SS
 
 # One file a kind and flavour. The sequential cells come first, so that ties between equal cells go to the flops' own flavour.
-SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VT),\
+cell_libs = $(foreach vt,$(1),\
   $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(SYNTH_CORNER)_*.lib) \
   $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(SYNTH_CORNER)_*.lib.gz) \
   $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(SYNTH_CORNER)_nldm_211120.lib.gz) \
   $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)VT_$(SYNTH_CORNER)_*.lib.gz) \
   $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)VT_$(SYNTH_CORNER)_*.lib.gz))
+SYNTH_CELL_LIBS := $(call cell_libs,$(SYNTH_VT))
 SYNTH_MACRO_LIBS := $(LIBERTY_DIR)/fakeregfile_128x64.lib $(LIBERTY_DIR)/fakeram7_64x256.lib
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
