@@ -36,7 +36,8 @@ $(APPROVED_LIST): $(APPROVED_DIR)/inputs.sha
 
 $(FLOW_DONT_USE_LIST): $(APPROVED_LIST)
 
+# The layout includes come before equivalence, which proves the netlist that they name.
 include tools/synthesis.mk
-include tools/eqcheck.mk
 -include tools/layout.mk
 -include flow/flow.mk
+include tools/eqcheck.mk
