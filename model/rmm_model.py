@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Transaction-level reference model of Teterev-RMM."""
 
 import argparse
+import bisect
+import heapq
 import json
 import sys
 
@@ -200,6 +201,14 @@ def encode_message(message):
 
 
 # STIMULUS
+def stream_list(streams):
+    """A list of streams, or {"first", "count", "step"} for an arithmetic run of them."""
+    if isinstance(streams, dict):
+        step = streams.get("step", 1)
+        return [streams["first"] + i * step for i in range(streams["count"])]
+    return streams
+
+
 class Run:
     """Frame descriptors every `every` cycles in [first, last)."""
 
@@ -208,7 +217,7 @@ class Run:
         self.last = spec["to"]
         self.every = spec.get("every", 1)
         frame = spec["frame"]
-        self.streams = frame.get("streams", [frame.get("stream")])
+        self.streams = stream_list(frame.get("streams", [frame.get("stream")]))
         self.lengths = frame.get("lengths", [frame.get("length")])
         self.timestamp = frame.get("timestamp", "cycle")
         if None in self.streams or None in self.lengths or self.every < 1:
@@ -237,6 +246,10 @@ class Run:
             return None, 0
         return first, (high - 1 - first) // self.every + 1
 
+    def words(self):
+        for cycle in range(self.first, self.last, self.every):
+            yield cycle, frame_descriptor(*self.frame_at(cycle))
+
     def holds(self, cycle):
         return self.first <= cycle < self.last and (cycle - self.first) % self.every == 0
 
@@ -249,8 +262,7 @@ class Stimulus:
         if not self.segments or self.segments[0][0] != 0:
             raise ValueError("the first time-of-day segment must start at cycle 0")
         sink = spec.get("sink", "ready")
-        if sink != "ready":
-            raise NotModeled("a stalled sink is described by freedom only; see the model notes")
+        self.stalls = [] if sink == "ready" else [tuple(stall) for stall in sink["stall"]]
 
         self.singles = {}
         self.runs = []
@@ -263,6 +275,7 @@ class Stimulus:
                 raise ValueError(f"two descriptors at cycle {cycle}")
             self.singles[cycle] = self.descriptor_word(entry)
         self.check_collisions()
+        self.single_cycles = sorted(self.singles)
 
     @staticmethod
     def descriptor_word(entry):
@@ -319,21 +332,23 @@ class Stimulus:
         return None
 
     def next_single(self, cycle):
-        later = [c for c in self.singles if c >= cycle]
-        return min(later) if later else None
+        index = bisect.bisect_left(self.single_cycles, cycle)
+        return self.single_cycles[index] if index < len(self.single_cycles) else None
+
+    def words(self):
+        """Every descriptor word with its cycle, in cycle order."""
+        sources = [[(cycle, self.singles[cycle]) for cycle in self.single_cycles]]
+        sources.extend(run.words() for run in self.runs)
+        return heapq.merge(*sources)
 
     def above_line_rate(self):
-        frames = sorted(c for c, word in self.singles.items() if field(word, 63, 56) == TYPE_FRAME)
+        """True if some 2,651 cycles carry more than 1,489 frame descriptors."""
         for run in self.runs:
-            first, count = run.cycles_in(0, self.cycles)
-            if count > LINE_RATE_FRAMES and run.every * LINE_RATE_FRAMES < LINE_RATE_CYCLES:
+            if run.every == 1 and run.cycles_in(0, self.cycles)[1] > LINE_RATE_FRAMES:
                 return True
-            frames.extend(first + i * run.every for i in range(min(count, 4 * LINE_RATE_CYCLES)))
-        frames.sort()
-        for i in range(len(frames) - LINE_RATE_FRAMES):
-            if frames[i + LINE_RATE_FRAMES] - frames[i] < LINE_RATE_CYCLES:
-                return True
-        return False
+        frames = [cycle for cycle, word in self.words() if field(word, 63, 56) == TYPE_FRAME]
+        return any(frames[i + LINE_RATE_FRAMES] - frames[i] < LINE_RATE_CYCLES
+                   for i in range(len(frames) - LINE_RATE_FRAMES))
 
 
 # MODEL STATE
@@ -343,6 +358,7 @@ class Report:
         self.header = {"cause": cause, "bin": bin_index, "last_timestamp": last_timestamp,
                        "tod": tod}
         self.records = {}
+        self.bank_frames = {}
         self.dropped_words = 0
         self.dropped_frames = 0
         self.dropped_bytes = 0
@@ -392,7 +408,6 @@ class Model:
         self.next_boundary = 0
         self.pending_step = None
         self.holdoff_from = 0
-        self.boundaries = 0
         self.last_timestamp = 0
         self.last_bin_cycle = None
         self.last_slice_cycle = None
@@ -547,7 +562,6 @@ class Model:
         self.bin_index = (closed + 1) & ones(24)
         self.holdoff_from = cycle
         self.last_bin_cycle = cycle
-        self.boundaries += 1
         for words, frames, count_bytes in self.loose_drops:
             report.dropped_words += words
             report.dropped_frames += frames
@@ -571,6 +585,7 @@ class Model:
                                           "frames": saturate(frames, 23),
                                           "bytes": saturate(self.bytes[stream], 29),
                                           "class": ["sweep"]}
+                report.bank_frames[stream] = frames
                 self.unswept[stream] = report
             elif frames:
                 report.drop(frames, self.bytes[stream])
@@ -644,12 +659,8 @@ class Model:
         self.last_timestamp = timestamp
 
         report = self.unswept.pop(stream, None)
-        if report is not None:
-            record = report.records[stream]
-            if cycle == report.cycle:
-                record["class"] = ["eviction"]
-            elif cycle - report.cycle < SWEEP_CYCLES:
-                record["class"] = ["eviction", "sweep"]
+        if report is not None and cycle - report.cycle < SWEEP_CYCLES:
+            report.records[stream]["class"] = ["eviction", "sweep"]
 
         tag = self.bin_index & 0xFF
         old_tag = self.tags[stream]
@@ -659,7 +670,8 @@ class Model:
             self.bytes[stream] = saturate(self.bytes[stream] + length, 32)
             return
         if frames and old_tag == (tag - 1) & 0xFF:
-            raise NotModeled(f"cycle {cycle}: stream {stream} evicts a bin with no report open")
+            raise NotModeled(f"cycle {cycle}: stream {stream} evicts bin {old_tag} "
+                             "after arming again, and no report of that bin is open")
         if frames:
             self.drop_word(cycle, frames, self.bytes[stream])
         self.tags[stream] = tag
@@ -667,12 +679,12 @@ class Model:
         self.bytes[stream] = length
 
     def drop_word(self, cycle, frames, count_bytes):
+        if self.in_sweep(cycle):
+            raise NotModeled(f"cycle {cycle}: a word dropped during a sweep counts in this "
+                             "report or the next, depending on when the closing leaves")
         self.bump(REG_DROPPED_WORDS)
         self.bump(REG_DROPPED_FRAMES, frames)
-        if self.reports and cycle - self.reports[-1].cycle < SWEEP_CYCLES:
-            self.reports[-1].drop(frames, count_bytes)
-        else:
-            self.loose_drops.append((1, frames, count_bytes))
+        self.loose_drops.append((1, frames, count_bytes))
 
     # REGISTERS
     def channel_of(self, address):
@@ -700,8 +712,9 @@ class Model:
                 setattr(channel, name, data & ones(bits))
 
     def arm(self, cycle):
-        if self.boundaries or self.bin_index:
-            raise NotModeled(f"cycle {cycle}: arming again after a boundary")
+        # Frames counted before a first arming are in bin 0 and keep their stamp for its header.
+        if self.bin_index:
+            self.last_timestamp = 0
         self.armed = True
         self.bin_index = 0
         self.next_boundary = (self.first_high << 32) | self.first_low
@@ -778,19 +791,77 @@ class Model:
         return status
 
     # OUTPUT
+    def exposed(self, start, stop, margin=0):
+        """True if [start, stop] meets a stall or the flush that follows it."""
+        return any(first - margin <= stop and start <= last + SWEEP_CYCLES
+                   for first, last in self.stimulus.stalls)
+
     def prediction(self):
         reports = []
+        at_risk = []   # (cycle, words, frames, reports) that a stall may drop
+        follows_loss = False
         for report in self.reports:
             records = [dict(record, **{"class": sorted(record["class"])})
                        for _, record in sorted(report.records.items())]
-            reports.append({"header": dict(report.header), "records": records,
-                            "closing": report.closing(), "cycle": report.cycle})
-        bursts = {}
-        for number, channel in enumerate(self.channels):
-            if channel.events:
-                bursts[str(number)] = [dict(event) for event in channel.events]
-        return {"reports": reports, "responses": self.responses, "bursts": bursts,
+            entry = {"header": dict(report.header), "records": records,
+                     "closing": report.closing(), "cycle": report.cycle}
+            relaxed = self.exposed(report.cycle, report.cycle + SWEEP_CYCLES)
+            if relaxed:
+                entry["relaxed"] = True
+                for record in records:
+                    record["class"] = ["eviction", "sweep"]
+                at_risk.append((report.cycle, len(records), sum(report.bank_frames.values()), 1))
+            elif follows_loss:
+                entry["drops_free"] = True
+            follows_loss = relaxed
+            reports.append(entry)
+
+        responses = self.mark_optional(self.responses)
+        bursts = {str(number): self.mark_optional(channel.events)
+                  for number, channel in enumerate(self.channels) if channel.events}
+        self.widen_counters(responses, bursts, at_risk)
+        return {"reports": reports, "responses": responses, "bursts": bursts,
                 "above_line_rate": self.stimulus.above_line_rate()}
+
+    def mark_optional(self, messages):
+        """Copies of responses or events, marked where a stall may drop them."""
+        marked = []
+        for message in messages:
+            message = dict(message)
+            if self.exposed(message["cycle"], message["cycle"], SETTLE_CYCLES):
+                message["optional"] = True
+            marked.append(message)
+        return marked
+
+    def widen_counters(self, responses, bursts, at_risk):
+        """Let reads of the loss counters include whatever a stall may have dropped."""
+        optional = [response["cycle"] for response in responses if response.get("optional")]
+        events = [event["cycle"] for channel in bursts.values() for event in channel
+                  if event.get("optional")]
+        for response in responses:
+            cycle = response["cycle"]
+            risk = [item for item in at_risk if item[0] <= cycle]
+            extra = {REG_DROPPED_WORDS: sum(item[1] for item in risk),
+                     REG_DROPPED_FRAMES: sum(item[2] for item in risk),
+                     REG_LOST_REPORTS: sum(item[3] for item in risk),
+                     REG_DROPPED_RESPONSES: sum(1 for c in optional if c < cycle),
+                     REG_DROPPED_EVENTS: sum(1 for c in events if c <= cycle)}
+            # A stall can hold a sweep or a burst event far longer than usual.
+            held_flag = (response["address"] == REG_STATUS and risk) \
+                or self.channel_of(response["address"])[1] == CH_STATUS
+            if held_flag and response["status"] == 0 and self.exposed(cycle, cycle):
+                status = response.pop("data", None)
+                values = response.pop("data_in", [status])
+                response["data_in"] = sorted({value | bit for value in values for bit in (0, 2)})
+                continue
+            more = extra.get(response["address"], 0) if response["status"] == 0 else 0
+            if not more:
+                continue
+            if "data" in response:
+                low = high = response.pop("data")
+            else:
+                low, high = response.pop("data_range")
+            response["data_range"] = [low, saturate(high + more, 32)]
 
 
 def predict(case):
@@ -841,55 +912,116 @@ def split_messages(messages):
     return reports, responses, bursts, errors
 
 
+def matches_response(seen, expected):
+    return (all(seen[key] == expected[key] for key in ("address", "tag", "status"))
+            and allowed(expected, seen["data"]))
+
+
+def matches_event(seen, expected):
+    return (seen["type"] == "burst_" + expected["kind"]
+            and all(seen[key] == expected[key] for key in ("window", "peak", "tod")))
+
+
+def check_in_order(name, seen, expected, matches):
+    """Every expected item in order; those marked optional may be missing."""
+    errors = []
+    position = 0
+    for item in expected:
+        if position < len(seen) and matches(seen[position], item):
+            position += 1
+        elif not item.get("optional"):
+            shown = seen[position] if position < len(seen) else "nothing"
+            errors.append(f"{name}: got {shown}, expected {item}")
+            return errors
+    for item in seen[position:]:
+        errors.append(f"{name}: unexpected {item}")
+    return errors
+
+
+def check_report(seen, expected):
+    name = f"report of bin {expected['header']['bin']}"
+    errors = []
+    header = {key: seen["header"][key] for key in expected["header"]}
+    if header != expected["header"]:
+        errors.append(f"{name}: header {header}, expected {expected['header']}")
+
+    wanted = {record["stream"]: record for record in expected["records"]}
+    streams = set()
+    for record in seen["records"]:
+        stream = record["stream"]
+        target = wanted.get(stream)
+        if stream in streams:
+            errors.append(f"{name}: stream {stream} reported twice")
+        elif target is None:
+            errors.append(f"{name}: unexpected record {record}")
+        elif (record["frames"], record["bytes"]) != (target["frames"], target["bytes"]) \
+                or record["class"] not in target["class"]:
+            errors.append(f"{name}: record {record}, expected {target}")
+        streams.add(stream)
+    if not expected.get("relaxed"):
+        for stream in sorted(set(wanted) - streams):
+            errors.append(f"{name}: missing record of stream {stream}")
+
+    closing = seen["closing"]
+    if closing is None:
+        return errors
+    if closing["records"] != saturate(len(seen["records"]), 16):
+        errors.append(f"{name}: closing counts {closing['records']} records, "
+                      f"{len(seen['records'])} were sent")
+    keys = ["bin"] if expected.get("relaxed") or expected.get("drops_free") else list(expected["closing"])
+    closing = {key: closing[key] for key in keys}
+    target = {key: expected["closing"][key] for key in keys}
+    if closing != target:
+        errors.append(f"{name}: closing {closing}, expected {target}")
+    return errors
+
+
+def check_conservation(group, lost, closed):
+    """Records missing from stalled reports must come back as dropped words."""
+    sent = sum(len(seen["records"]) + seen["closing"]["dropped_words"]
+               for seen, _ in group if seen["closing"] is not None)
+    due = sum(len(expected["records"]) + expected["closing"]["dropped_words"]
+              for _, expected in group)
+    bins = [expected["header"]["bin"] for _, expected in group]
+    if not lost and closed and sent != due:
+        return [f"reports of bins {bins}: {sent} records and dropped words, expected {due}"]
+    if sent > due:
+        return [f"reports of bins {bins}: {sent} records and dropped words, at most {due}"]
+    return []
+
+
 def check_messages(prediction, messages):
     """Compare decoded output messages with a prediction, honouring its freedoms."""
     reports, responses, bursts, errors = split_messages(messages)
 
-    if len(reports) != len(prediction["reports"]):
-        errors.append(f"{len(reports)} reports, expected {len(prediction['reports'])}")
-    for seen, expected in zip(reports, prediction["reports"]):
-        name = f"report of bin {expected['header']['bin']}"
-        header = {key: seen["header"][key] for key in expected["header"]}
-        if header != expected["header"]:
-            errors.append(f"{name}: header {header}, expected {expected['header']}")
-        wanted = {record["stream"]: record for record in expected["records"]}
-        streams = set()
-        for record in seen["records"]:
-            stream = record["stream"]
-            if stream in streams:
-                errors.append(f"{name}: stream {stream} reported twice")
-            streams.add(stream)
-            target = wanted.get(stream)
-            if target is None:
-                errors.append(f"{name}: unexpected record {record}")
-            elif (record["frames"], record["bytes"]) != (target["frames"], target["bytes"]) \
-                    or record["class"] not in target["class"]:
-                errors.append(f"{name}: record {record}, expected {target}")
-        for stream in sorted(set(wanted) - streams):
-            errors.append(f"{name}: missing record of stream {stream}")
-        if seen["closing"] is not None:
-            closing = {key: seen["closing"][key] for key in expected["closing"]}
-            if closing != expected["closing"]:
-                errors.append(f"{name}: closing {closing}, expected {expected['closing']}")
+    position = 0
+    group = []
+    lost = False
+    for expected in prediction["reports"]:
+        seen = reports[position] if position < len(reports) else None
+        if seen is not None and seen["header"]["bin"] == expected["header"]["bin"]:
+            position += 1
+            errors.extend(check_report(seen, expected))
+            group.append((seen, expected))
+        elif expected.get("relaxed"):
+            lost = True
+        else:
+            errors.append(f"report of bin {expected['header']['bin']} is missing")
+        if not expected.get("relaxed"):
+            if len(group) > 1 or lost:
+                errors.extend(check_conservation(group, lost, closed=True))
+            group = []
+            lost = False
+    if group and any(expected.get("relaxed") for _, expected in group):
+        errors.extend(check_conservation(group, lost, closed=False))
+    for seen in reports[position:]:
+        errors.append(f"unexpected report of bin {seen['header']['bin']}")
 
-    if len(responses) != len(prediction["responses"]):
-        errors.append(f"{len(responses)} responses, expected {len(prediction['responses'])}")
-    for seen, expected in zip(responses, prediction["responses"]):
-        keys = ("address", "tag", "status")
-        if any(seen[key] != expected[key] for key in keys) or not allowed(expected, seen["data"]):
-            errors.append(f"response {seen}, expected {expected}")
-
+    errors.extend(check_in_order("responses", responses, prediction["responses"],
+                                 matches_response))
     for channel in sorted(set(bursts) | set(prediction["bursts"]), key=int):
-        seen = bursts.get(channel, [])
-        expected = prediction["bursts"].get(channel, [])
-        if len(seen) != len(expected):
-            errors.append(f"channel {channel}: {len(seen)} burst events, expected {len(expected)}")
-        for event, target in zip(seen, expected):
-            got = {"kind": event["type"].split("_")[1], "window": event["window"],
-                   "peak": event["peak"], "tod": event["tod"]}
-            want = {key: target[key] for key in got}
-            if got != want:
-                errors.append(f"channel {channel}: burst event {got}, expected {want}")
+        errors.extend(check_in_order(f"channel {channel} events", bursts.get(channel, []),
+                                     prediction["bursts"].get(channel, []), matches_event))
     return errors
 
 
@@ -903,31 +1035,50 @@ def check_beats(prediction, beats):
     return check_messages(prediction, messages)
 
 
-def example_beats(prediction):
-    """One legal beat sequence for a prediction: every freedom taken its first way."""
+def example_messages(prediction):
+    """One legal message order for a prediction, every freedom taken its first way."""
     timed = []
     for report in prediction["reports"]:
-        beats = [encode_control(dict(report["header"], type="header"))]
-        records = [dict(record, type="record", **{"class": record["class"][0]})
-                   for record in report["records"]]
-        for i in range(0, len(records), 2):
-            beats.append(encode_rate_beat(*records[i:i + 2]))
-        beats.append(encode_control(dict(report["closing"], type="closing")))
-        timed.append((report["cycle"], 0, beats))
+        messages = [dict(report["header"], type="header")]
+        messages.extend(dict(record, type="record", **{"class": record["class"][0]})
+                        for record in report["records"])
+        messages.append(dict(report["closing"], type="closing"))
+        timed.append((report["cycle"], 0, messages))
     for response in prediction["responses"]:
         data = response.get("data")
         if data is None:
             data = (response.get("data_in") or response["data_range"])[0]
         message = {"type": "response", "address": response["address"], "tag": response["tag"],
                    "status": response["status"], "data": data}
-        timed.append((response["cycle"], 1, [encode_control(message)]))
+        timed.append((response["cycle"], 1, [message]))
     for channel, events in prediction["bursts"].items():
         for event in events:
             message = {"type": "burst_" + event["kind"], "channel": int(channel),
                        "window": event["window"], "peak": event["peak"], "tod": event["tod"]}
-            timed.append((event["cycle"], 2, [encode_control(message)]))
+            timed.append((event["cycle"], 2, [message]))
     timed.sort(key=lambda item: (item[0], item[1]))
-    return [beat for _, _, beats in timed for beat in beats]
+    return [message for _, _, messages in timed for message in messages]
+
+
+def pack_beats(messages):
+    """Encode messages, pairing neighbouring records into one beat."""
+    beats = []
+    waiting = None
+    for message in messages:
+        if message["type"] == "record" and waiting is None:
+            waiting = message
+            continue
+        if message["type"] == "record":
+            beats.append(encode_rate_beat(waiting, message))
+            waiting = None
+            continue
+        if waiting is not None:
+            beats.append(encode_rate_beat(waiting))
+            waiting = None
+        beats.append(encode_message(message))
+    if waiting is not None:
+        beats.append(encode_rate_beat(waiting))
+    return beats
 
 
 # COMMAND LINE
@@ -949,12 +1100,8 @@ def main(argv=None):
         stimulus = Stimulus(case["stimulus"])
         for start, base, num, den in stimulus.segments:
             print(f"tod {start} {base} {num} {den}")
-        for cycle in sorted(stimulus.singles):
-            print(f"desc {cycle} {stimulus.singles[cycle]:016x}")
-        for run in stimulus.runs:
-            for cycle in range(run.first, run.last, run.every):
-                stream, length, timestamp = run.frame_at(cycle)
-                print(f"desc {cycle} {frame_descriptor(stream, length, timestamp):016x}")
+        for cycle, word in stimulus.words():
+            print(f"desc {cycle} {word:016x}")
         return 0
 
     prediction = predict(case)

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Run the directed cases against the reference model."""
 
 import argparse
 import json
@@ -21,22 +20,27 @@ def normal_reports(reports):
             classes = record["class"]
             if isinstance(classes, str):
                 classes = [classes]
-            records.append({"stream": record["stream"], "frames": record["frames"],
-                            "bytes": record["bytes"], "class": sorted(classes)})
+            streams = record["streams"] if "streams" in record else [record["stream"]]
+            records.extend({"stream": stream, "frames": record["frames"],
+                            "bytes": record["bytes"], "class": sorted(classes)}
+                           for stream in rmm_model.stream_list(streams))
         records.sort(key=lambda record: record["stream"])
         result.append({"header": report["header"], "records": records,
-                       "closing": report["closing"]})
+                       "closing": report["closing"], "relaxed": report.get("relaxed", False),
+                       "drops_free": report.get("drops_free", False)})
     return result
 
 
 def normal_responses(responses):
     keys = ("address", "tag", "status", "data", "data_in", "data_range")
-    return [{key: response[key] for key in keys if key in response} for response in responses]
+    return [dict({key: response[key] for key in keys if key in response},
+                 optional=response.get("optional", False)) for response in responses]
 
 
 def normal_bursts(bursts):
     keys = ("kind", "window", "peak", "tod")
-    return {str(channel): [{key: event[key] for key in keys} for event in events]
+    return {str(channel): [dict({key: event[key] for key in keys},
+                                optional=event.get("optional", False)) for event in events]
             for channel, events in bursts.items() if events}
 
 
@@ -94,10 +98,63 @@ def run_case(path):
                             normal_bursts(expect.get("bursts", {})))
     problems += beat_problems(case, prediction)
 
-    # The model's own output, packed into beats one legal way, must pass its checker.
-    problems.extend("round trip: " + line for line in
-                    rmm_model.check_beats(prediction, rmm_model.example_beats(prediction)))
+    problems += checker_problems(prediction)
     return problems
+
+
+def checker_problems(prediction):
+    """The checker must pass legal outputs of the prediction and fail broken ones."""
+    messages = rmm_model.example_messages(prediction)
+    problems = ["legal output: " + line for line in
+                rmm_model.check_beats(prediction, rmm_model.pack_beats(messages))]
+
+    records = [i for i, message in enumerate(messages) if message["type"] == "record"]
+    exact = [i for i in records if not report_of(prediction, messages, i).get("relaxed")]
+    if exact:
+        # The closing is made to agree with what is left.
+        broken = [dict(message) for message in messages]
+        closing = next(i for i in range(exact[0], len(broken)) if broken[i]["type"] == "closing")
+        broken[closing]["records"] -= 1
+        del broken[exact[0]]
+        if not rmm_model.check_messages(prediction, broken):
+            problems.append("checker passes an output with a record missing")
+
+    cut = cut_short(prediction, messages)
+    if cut is not None:
+        counted, uncounted = cut
+        problems.extend("cut-short output: " + line
+                        for line in rmm_model.check_messages(prediction, counted))
+        if not rmm_model.check_messages(prediction, uncounted):
+            problems.append("checker passes a cut-short output whose drops are not counted")
+    return problems
+
+
+def report_of(prediction, messages, index):
+    headers = sum(1 for message in messages[:index] if message["type"] == "header")
+    return prediction["reports"][headers - 1]
+
+
+def cut_short(prediction, messages):
+    """Drop the last record of the first stalled report that has records and a report after
+    it, and count it in that next report, as a sweep cut by the next boundary would."""
+    reports = prediction["reports"]
+    for number, report in enumerate(reports[:-1]):
+        if not report.get("relaxed") or not report["records"]:
+            continue
+        closing = [i for i, message in enumerate(messages) if message["type"] == "closing"]
+        victim = closing[number] - 1
+        counted = [dict(message) for message in messages]
+        counted[closing[number]]["records"] -= 1
+        nearest = counted[closing[number + 1]]
+        nearest["dropped_words"] += 1
+        nearest["dropped_frames"] += counted[victim]["frames"]
+        nearest["dropped_bytes"] += counted[victim]["bytes"]
+        del counted[victim]
+        uncounted = [dict(message) for message in messages]
+        uncounted[closing[number]]["records"] -= 1
+        del uncounted[victim]
+        return counted, uncounted
+    return None
 
 
 def main():
