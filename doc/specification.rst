@@ -1,0 +1,561 @@
+===========================
+Teterev-RMM specification
+===========================
+
+Teterev-RMM is the interval rate and microburst meter of one 400G port of the analyzer
+ASIC. The chip carries eight of them. The meter takes frame descriptors from the port
+parser, counts bytes and frames for 1,024 streams in fixed time bins, watches groups of
+streams for microbursts, and sends rate records, burst events and register responses out
+on a 128-bit AXI4-Stream. It is closed flat as the level ``rmm`` on ASAP7 with the
+approved cell list, at 1.06 GHz.
+
+Every field, register and port rule is given in the Teterev-RMM interface, which this
+document refers to by section title. Here we describe how the block is built and derive
+its sizes and margins. Marks such as (D7) or (second reading, case 3) point to rows of the
+Teterev-RMM design review.
+
+Function
+========
+
+Descriptors arrive on a 64-bit valid-only bus, at most one per core cycle, with the time
+of day beside them. Frame descriptors update a per-stream word of byte count, frame count
+and bin tag. Configuration descriptors write and read registers, and a read answers with a
+beat on the output stream.
+
+At each bin boundary the meter reports the closed bin. A header beat opens the report,
+each stream that carried frames in the bin leaves one rate record, and a closing beat
+gives the record and drop counts. Records come from two places. A frame that finds its
+stream's word still holding the closed bin evicts it at once, and the sweeper visits every
+other word in the bank cycles that the update pipeline leaves free. With the sink ready,
+every closed bin is delivered within 2.5 us of its boundary.
+
+In parallel, ``WATCH_CHANNELS`` burst channels sum the bytes of their matching streams per
+slice of 2\ :sup:`n` ns, keep a running sum over the last 64 slices, and report when that
+sum crosses a start threshold and later falls below an end threshold.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Job
+   * - ``rmm_input``
+     - Registers descriptors and time of day at the west edge, decodes the type, stamps
+       each frame with the open bin
+   * - ``rmm_timebase``
+     - Bin boundaries, time-of-day steps with their holdoff, slice boundaries
+   * - ``rmm_update``
+     - Read-modify-write of stream words, forwarding, eviction, saturation
+   * - ``rmm_sweeper``
+     - Sweep of closed bins in free bank slots, clearing of all words after reset
+   * - ``rmm_bank_ram``
+     - Wrapper of ``fakeregfile_128x64``, eight instances
+   * - ``rmm_burst``, ``rmm_burst_channel``
+     - Slice accumulators, window sums, thresholds, peaks, event holding registers
+   * - ``rmm_ring_ram``
+     - Wrapper of ``fakeram7_64x256``, the 64-slice ring
+   * - ``rmm_regs``
+     - Configuration writes and reads, status and counters
+   * - ``rmm_formatter``
+     - Source arbitration, record pairing, report order, drop counts
+   * - ``rmm_export_fifo``
+     - 64-beat asynchronous FIFO with Gray pointers
+   * - ``rmm_axis_out``
+     - Export-side output register
+   * - ``rmm_sync``, ``rmm_reset_sync``, ``rmm_clock_gate``
+     - Synchronizer, reset synchronizer, clock gate
+
+``rmm_pkg`` holds the sizes, field positions and codes. Every unit is at full size from the
+first synthesis.
+
+Traffic envelope
+================
+
+Line rate at 400 Gb/s is 595.2 M frames/s, with 64-byte frames and 20 bytes of preamble
+and gap. The core clock period is 0.943 ns, so line rate is 0.56 frames per core cycle, and
+the 2.5 us flush target is 2,651 core cycles. The block is specified for traffic that holds
+**at most 1,489 frame descriptors in any 2,651 consecutive core cycles**, with at most one
+descriptor per cycle. Every target holds for all such traffic, in any stream mix.
+
+Above the envelope the counts stay exact. Only the flush time grows, and Late flush above
+the envelope derives by how much.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 18 36
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (setup, hold)
+     - Registers
+   * - core
+     - ``core_clk``
+     - 0.943 ns (1.06 GHz)
+     - 30 ps, 8 ps
+     - everything but the FIFO read side, banks and ring included
+   * - export
+     - ``export_clk``
+     - 2.0 ns (500 MHz)
+     - 60 ps, 8 ps
+     - FIFO read side, output register
+   * - shift
+     - both ports
+     - 10 ns (100 MHz)
+     - as in ``func`` for each clock (D9)
+     - all, in mode ``shift``
+
+The two functional clocks are asynchronous. Only three things cross between them: the
+FIFO's Gray-coded write pointer into the export domain, its read pointer into the core
+domain, and each domain's reset into the other. All pass two-stage synchronizers
+(``rmm_sync``). Nothing else crosses.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clock ports
+run at 100 MHz.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously, passes ``rmm_reset_sync`` in its own domain, and
+then resets all registers of the domain synchronously. The minimum length follows from the
+longest handshake a reset must complete, which is the FIFO's. After an export reset is
+asserted at the pin, the export side is in reset after two export edges (4 ns). The core
+learns of it after three core edges (2.8 ns) and clears its write pointer, and the cleared
+pointer reaches the export side after three more export edges (6 ns), 12.8 ns in all. The
+core reset takes 10.7 ns by the same count. We set the minimum at 16 ns for both, which is
+at least 16 core cycles and 8 export cycles. The pipeline needs no more, because a
+synchronous reset clears each stage at the first edge that sees it.
+
+What each reset alone does, and when the core takes its first descriptor, is given in the
+interface's section Resets. In short, the core reset clears all core state and the FIFO
+but lets the sink take a beat already offered, and the export reset clears the output and
+the FIFO while the core keeps its state and sees a full FIFO.
+
+Memory initialization
+---------------------
+
+The macros hold unknown data at power-up and are not reset. After the core reset ends,
+the sweeper writes an empty word with tag 0 to all 128 rows of the eight banks at once
+(128 cycles), and the burst detector writes zero to the 64 ring slots (64 cycles, at the
+same time). ``STATUS.ready`` then rises, about 0.13 us after the reset. Frames before
+ready are ignored, and slice boundaries before ready are not taken, so no logic ever reads
+a word that has not been written since the reset.
+
+Update pipeline
+===============
+
+Streams are interleaved over the banks by ``stream[2:0]``, with ``stream[9:3]`` as the row.
+A descriptor captured at edge i is written at edge i+5, against the bound of 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Edge
+     - Stage
+     - Work
+   * - i
+     - S1
+     - Input register takes the descriptor and the time of day
+   * - i+1
+     - S2
+     - Type decode, bin stamp, read enable and row registered for all eight banks
+   * - i+2
+     - bank
+     - The bank samples the read row. No read when one of the three frames ahead is of the
+       same stream
+   * - i+3
+     - S3
+     - Bank data (218 ps after the clock), eight-way select, forwarding compares, register
+   * - i+4
+     - S4
+     - Forwarding select, tag check, saturating add, result register A
+   * - i+5
+     - S5
+     - The selected bank writes A, unless one of the three frames behind is of the same
+       stream and will write the newer sum
+
+A frame in S4 takes its old word from the youngest match among A (one ahead), W1 (two ahead)
+and W2 (three ahead), else from the bank. W2 is needed because the read of the frame three
+behind is sampled on the same edge as the write, and we do not rely on the macro's result
+for a read of a row written on the same edge. Dual-clock RAM models treat that case in
+different ways (see the functional section of the IDT70914 dual-clock RAM behavioral
+model), so the design forwards the newer word instead. The two spare cycles of the 7-cycle
+bound may take one transport register on the read return and one on the write bus if
+placement needs them. Each adds a forwarding source.
+
+The stream and stamp compares for the selects are made in S3 and registered. The
+same-stream loop is therefore A, a four-way select, the 32-bit adder with its saturation
+select, the evict select, and A again, in one cycle.
+
+The tag check in S4 follows the table in the interface's section Stream words. Byte and
+frame counts saturate in S4 (D7). The select is taken from the old word's top bits, so the
+loop gains only one 2:1 select.
+
+Timebase
+========
+
+The timebase compares each time-of-day sample with the next boundary and with the last
+sample, as the interface's section Bins and the timebase gives. Two choices there need a
+reason.
+
+- The bin index steps by one per boundary, and a step of the time of day gives one boundary
+  with the next one armed a period after the new time (D6). The 8-bit bank tag then ages by
+  one per boundary, and every sweep brings each word it visits to the new tag.
+- A step boundary waits for the holdoff of 2,652 cycles after the previous boundary, which
+  is 2.5 us at 0.943 ns rounded up. A step just after a boundary would otherwise cut that
+  bin's sweep short and drop most of its records (second reading, case 6). While the step
+  waits, frames keep counting in the open bin.
+
+Slice boundaries come from the same samples, independent of arming and of steps.
+
+Sweeper
+=======
+
+At each boundary the sweeper visits all 1,024 words, one per cycle at most, in an order of
+its own choosing. A visit reads a row at edge r and writes it back at edge r+3. The frame
+captured at edge r-2 is the only one that reads at edge r, and it is also the one that
+writes at edge r+3. The sweeper may therefore take bank b at edge r whenever that one
+frame leaves both ports of bank b free, which it does when it uses another bank or when
+the skip rules of the update pipeline remove both its read and its write. Each frame
+descriptor blocks at most one sweep slot. A run of one to three streams of a bank at one
+per cycle skips both ports and leaves all slots free (D1).
+
+- **Rows in flight.** The sweeper does not read a row whose stream has an update in flight.
+  If that update carries the new bin's stamp, the row counts as visited, because the update
+  will evict or restart the word itself. Otherwise the sweeper returns to the row later
+  (second reading, case 3). At most four rows are deferred, the frames of the closed bin
+  still in the pipeline at the boundary.
+- **FIFO space.** Words that would send a record are visited only while the FIFO has at
+  least 48 free beats. Stale drops, retags and empty words go ahead regardless, so a
+  stalled sink never stops retagging (second reading, case 4).
+- **Cut short.** If the next boundary comes first, the sweep ends, its report closes with
+  what it has, and the new sweep drops the words still holding the old bin.
+- **Closing.** The sweeper signals the closing only when every record of the bin, queued or
+  in the pipeline, has been delivered to the formatter.
+
+After a core reset the same unit writes all rows empty before ready rises.
+
+Burst detector
+==============
+
+Each channel compares each frame's stream with its value and mask and adds the exact
+length to a 22-bit accumulator. Scaling happens only when the slice closes, with the
+remainder carried into the next slice, so short frames are not undercounted (D4). At line
+rate a 65,536 ns slice holds 3.28 MB, which fits 22 bits.
+
+At a slice boundary all channels' closed counts share one ring row. The row that holds the
+oldest slice is read first and written with the new counts later, both through the single
+port of ``fakeram7_64x256``. The ring output is registered at the macro, and the add,
+subtract and compare columns for the 22-bit windows follow in their own stages. The
+shortest slice is 64 ns, 68 core cycles, which is the time the whole update has.
+
+Each channel keeps its pending event in its own holding register beside its state, and
+the formatter serves full holding registers in round-robin order (D5, and second reading,
+case 5). Sixteen events need 16 beats, which the sink takes in 32 ns (34 core cycles),
+inside the shortest slice.
+
+We keep ``WATCH_CHANNELS`` at 16 for now. The first synthesis's cell count decides the
+final value within 12 to 16.
+
+Formatter and export FIFO
+=========================
+
+The formatter takes one beat per core cycle from its sources in the priority and space
+order of the interface's section Sources and space. Two reserves protect the records:
+sweep visits that would send a record need 48 free beats, and register responses and
+burst events need 40 (second reading, case 2). Evictions, headers and closings need one.
+
+Records carry the low 8 bits of their bin into the formatter. A record of bin k is written
+only between header k and closing k, and closing k waits for the sweeper's signal that no
+record of bin k remains. Reports therefore never interleave (second reading, case 1).
+
+The formatter pairs records of one report into a beat. A lone record waits in a half-beat
+register for a partner, and leaves alone only when its report's closing is due, because
+the flush budget counts two records a beat.
+
+Per report, the formatter counts records sent and the words, frames and bytes dropped, and
+puts them in the closing beat. The cumulative drop registers count all dropped words. The
+rules for where a drop is counted, and for lost reports when the control queue lacks room
+for a header and its closing, are in the interface's sections Drops and their counts and
+Lost reports. A lost report still sweeps and retags, so the tags stay in step.
+
+The export FIFO holds 64 beats of 128 bits in flip-flops, written in the core domain and
+read through a 64-way select in the export domain. Each side computes its own flag from
+its own pointer and the synchronized copy of the other's: the core side its free count,
+the export side its empty flag. Both are pessimistic, as in the IDT72845 flagged FIFO
+behavioral model, where the full flag follows the write clock and the empty flag the read
+clock (its path delay section). ``rmm_axis_out`` loads a beat whenever it is empty or its
+beat is being transferred, and drives ``m_axis_tdata`` and ``m_axis_tvalid`` from flops.
+
+Saturation
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Count
+     - Width
+     - Behaviour
+   * - Bank word frames and bytes
+     - 24, 32
+     - Saturate in S4. One descriptor a cycle of 1,518 bytes passes 2\ :sup:`32` bytes in
+       2.7 ms, so a plain add would wrap within one bin
+   * - Record frames and bytes
+     - 23, 29
+     - Saturate in the formatter. A 10 ms bin at line rate holds at most 5.95 M frames and
+       5.0e8 bytes, so only traffic beyond line rate or real frame sizes saturates
+   * - Closing counts
+     - 16, 16, 32, 32
+     - Saturate
+   * - Counter registers
+     - 32
+     - Saturate, except ``FRAMES_COUNTED``, which wraps
+   * - Slice accumulator, closed count
+     - 22, 16
+     - Saturate
+   * - Window sum
+     - 22
+     - Cannot overflow, since 64 slices of 65,535 are less than 2\ :sup:`22`
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 18 14 38
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Ports
+     - Use
+   * - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.60
+     - 1R1W
+     - One bank of stream words, both clocks on ``core_clk``, write mask all ones
+   * - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.80
+     - 1RW
+     - Slice ring, 16 bits per channel
+
+Both macros have their signal pins on one vertical edge on M4 and their supply pins on
+M4. Their Liberty views are typical only, so all timing figures that rest on them are
+estimates. For IR analysis we take 3 mW per bank and 5 mW for the ring at full rate.
+
+Sizes and margins
+=================
+
+Flush budget
+------------
+
+The flush time runs from the boundary sample to the sink's acceptance of the closing beat
+(D3). Two limits apply, and the slower one sets it.
+
+- **Bank ports.** The sweep needs 1,024 visits and at most 4 revisits. Each frame
+  descriptor blocks at most one slot, and the envelope allows 1,489 in 2,651 cycles, so the
+  last visit comes by cycle 2,517 (2,374 ns) even if all frames block the bank that the
+  sweeper needs.
+- **Sink.** The report takes a header, at most 512 record beats and a closing, 514 beats or
+  1,028 ns at one beat per export cycle. Register responses and burst events share the
+  sink. The sweeper waits for space only while at least 17 beats are queued, so the sink
+  does not idle while the report is unfinished.
+
+We allow 40 ns from the last visit to the acceptance of the closing beat, for the
+sweeper's pipeline, the formatter, the pointer synchronizer, the output register and the
+closing beat itself. The port limit then gives 2,414 ns. The sink limit stays below 2,500
+ns while responses and events take at most 716 beats in the 2.5 us after a boundary.
+Sixteen channels can raise at most 640 events there (one per channel per 64 ns slice),
+which leaves room for 76 register reads in the worst case of all channels changing state
+at each shortest slice.
+
+Late flush above the envelope
+-----------------------------
+
+Above line rate a rotation of four or more streams of one bank at one frame per cycle
+uses both ports of that bank in each cycle, and the sweeper cannot reach the bank's other
+rows (D1). The same counting as above gives the bound
+
+   flush <= max(0.943 ns x (1,028 + D), 2 ns x B) + 40 ns
+
+where D is the number of frame descriptors after the boundary that block a slot the
+sweeper needed, and B is the number of beats the sink must take for the report, the
+responses and the events. D is at most the number of frame descriptors between the
+boundary and the end of the sweep. For a four-stream rotation of L cycles from the
+boundary, D is at most L, so the flush ends within 0.943 ns x (1,028 + L) + 40 ns.
+
+A lockout that lasts until the next boundary cuts the sweep short, and the unvisited words
+are dropped and counted in the next report. A word can alias only if its bank stays locked
+for 256 boundaries, 2.56 ms at the shortest period, which needs such a rotation for that
+whole time.
+
+FIFO depth and reserves
+-----------------------
+
+At one descriptor per cycle to 1,024 streams just after a boundary, evictions arrive at
+1.06 G records/s and leave at 1.0 G records/s, which builds 58 records (29 beats) over the
+1,024 evictions. At line rate (0.60 G records/s) nothing builds. The FIFO has to hold this
+surplus on top of whatever the lower-priority sources may have queued. We count the levels
+as the core side sees them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Contents
+     - Beats
+   * - Responses and events, which stop at 40 free
+     - 24
+   * - One more admitted on the edge of the threshold
+     - 1
+   * - Sweep records already read or queued when visits stop (8 records)
+     - 4
+   * - Eviction surplus above line rate
+     - 29
+   * - Header and closing
+     - 2
+   * - Total
+     - 60
+
+The pointer synchronizer makes the core see up to 3 beats fewer free than there are, so
+61 beats are usable, and the 8-record eviction queue adds 4 beats more. Sweep visits stop
+earlier (at 48 free) than responses and events (at 40 free), so these may still enter
+while the sweep waits (D2). With 64 beats no eviction is dropped with the
+sink ready, in any traffic up to one descriptor per cycle.
+
+Input and output budgets
+------------------------
+
+- **Descriptors.** 943 - 425 - 30 = 488 ps from the pin to the input register.
+- **Time of day.** 943 - 470 - 30 = 443 ps. Both registers sit at the west pins with no
+  logic before them.
+- **Outputs.** 2,000 - 800 - 60 = 1,140 ps from the export clock pin to the output pins,
+  including the export clock's insertion delay. The output register sits at the east pins.
+- **Sink ready.** ``m_axis_tready`` arrives 1.2 ns after the export clock, which leaves
+  2,000 - 1,200 - 60 = 740 ps to the output register's load enable and the FIFO read
+  pointer.
+- **Scan.** 4 ns each way in ``shift``.
+
+Minimum input delays are 0, so the clock insertion delay at the input registers is covered
+by hold repair.
+
+Bank read budget
+----------------
+
+The bank's output is valid 218 ps after the clock in its typical view. With a 10% derate
+for the slow corner (240 ps), 30 ps of uncertainty and about 25 ps of setup, about 650 ps
+remain for the wire from the bank pins and the eight-way select into S3. This is an
+estimate until the macro has a slow-corner view.
+
+Area and outline
+----------------
+
+We expect about 14,000 scan flops (0.36 um\ :sup:`2` each) and 36,000 other cells (about
+0.085 um\ :sup:`2`), about 8,200 um\ :sup:`2` of cells. The export FIFO is 8,192 of the
+flops.
+
+The macros take 3,803 um\ :sup:`2`. Each has a 2 um halo, and each is flush with the north
+or south edge of the core, so the outer strip of its halo lies outside the core. Only the
+macro and halo area inside the core is subtracted (D10), 5,338 um\ :sup:`2` for this
+placement against 5,610 um\ :sup:`2` for whole halos. The core area is
+
+   A = cell area / 0.56 + 5,338 um\ :sup:`2`
+
+which is about 20,000 um\ :sup:`2`, or 161 x 124 um at 1.3:1. The outline is fixed at RTL
+freeze from the measured cell area of the scan-inserted netlist, and does not grow after
+that. The same rule holds in the floorplan check.
+
+Power
+-----
+
+The macros take 29 mW at full rate, 46 mA at 0.63 V. The logic at SS and 100 C, leakage
+included, adds an estimated 35 mA, so we plan for about 81 mA. Static IR drop must stay
+within 3% of 0.63 V, 18.9 mV per rail, taken at SS power (D8). The grid must therefore
+stay well under 0.23 ohm per rail from the M9 pins to the cells. The sign-off power check
+replaces these estimates with the routed netlist's power on the workload run's activity.
+
+Floorplan
+=========
+
+Data flows from west to east. The outline is the rectangle of Area and outline, width to
+height 1.3:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Region
+     - Contents
+   * - West band, about 25 um
+     - Input and time-of-day registers, decode, timebase, registers
+   * - North row
+     - Banks 0 to 3 flush with the north edge, in facing pairs (MY beside R0)
+   * - South row
+     - Banks 4 to 7 flush with the south edge, in facing pairs (R180 beside MX)
+   * - Centre band, about 53 um high
+     - Update pipeline and sweeper, between the rows
+   * - North-east
+     - Ring macro flush with the north edge near the east end, pins facing west, burst
+       channels west and south of it
+   * - South-east
+     - Formatter, export FIFO and output register by the east pins. The FIFO array spreads
+       west along the south of the centre band
+
+- In each pair the two pin edges face one channel, so two banks share it. The channel is
+  wide enough for about five hold buffers per macro input.
+- Only orientations that keep the pin edge vertical are used (R0, MY, MX, R180).
+- Descriptor, time-of-day, core clock and core reset pins are on the west edge, the
+  AXI4-Stream, export clock and export reset on the east edge, and scan on the south edge
+  between the bank pairs. West and east pins are on M4 or M6, south pins on M5.
+- Signals route on M1 to M7. M8 and M9 carry power only.
+- The core clock enters from the west, and its tree drives the banks and the ring as well
+  as the flops. The export clock has its own small tree in the south-east.
+
+The floorplan, macro and pin scripts find the macros and ports by query and place them
+from these rules.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails under the rows, M5 and M6 straps, M7 only where M6 joins
+M8, and M8 and M9 straps. The supply pins are on M9, through which the chip grid feeds the
+block. The macros join the grid where the M5 straps cross their M4 supply pins. Strap
+widths and pitches are set for the 18.9 mV budget of Power at SS. The 3% is this block's
+own share of the chip's drop, so the chip grid must hold its own share up to the M9 pins.
+
+Test
+====
+
+Scan is full, in 16 chains. Chains 0 to 14 hold the core flops and chain 15 the export
+flops, so no chain changes clock and no lockup latch is needed (the approved list has
+none). The chains are stitched in the layout flow by location. ``scan_out`` is tied to 0
+in the RTL until then.
+
+Clock gates are ``rmm_clock_gate``, an integrated clock gate cell with ``scan_en`` on its
+test enable, so every gated clock runs in ``shift``. They sit on the FIFO entries, the
+burst channel registers, the configuration registers and the pipeline stages.
+
+Cells
+=====
+
+The approved list removes from the kit:
+
+- every xp33 drive strength
+- NAND and NOR cells of four or more inputs
+- AOI and OAI cells of more than six inputs
+- latches outside integrated clock gates
+
+It is applied at build time as do-not-use patterns generated from the installed Liberty,
+in synthesis and in every repair step. A project script audits the routed netlist against
+the list, scan and repair cells included, and counts SLVT cells, which may be at most 28%
+of the instances other than fill, tap and decap. Timing is closed at SS with 5% OCV, and
+hold at SS and FF.
