@@ -6,7 +6,7 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_export
 
-set entries [get_pins {*.g_entry*.entry*/CLK}]
+set entries [get_pins {u_export_fifo.g_entry*.entry*/CLK}]
 # An entry is read only after the write pointer that covers it has passed both synchronizer stages, which leaves its word at least two export periods to settle. One export period bounds it.
 set_max_delay 2000 -ignore_clock_latency -from $entries -to [get_clocks export_clk]
 # The clocks are asynchronous, so the crossing has no hold relation.
