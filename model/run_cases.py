@@ -12,9 +12,21 @@ import rmm_model  # noqa: E402
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
+def expand_repeats(reports):
+    """A report line with "repeat": {"count": n, "tod_step": p} stands for n reports of
+    consecutive bins whose boundary times are p apart."""
+    for report in reports:
+        repeat = report.get("repeat", {"count": 1, "tod_step": 0})
+        for i in range(repeat["count"]):
+            header = dict(report["header"], bin=report["header"]["bin"] + i,
+                          tod=report["header"]["tod"] + i * repeat["tod_step"])
+            closing = dict(report["closing"], bin=report["closing"]["bin"] + i)
+            yield dict(report, header=header, closing=closing)
+
+
 def normal_reports(reports):
     result = []
-    for report in reports:
+    for report in expand_repeats(reports):
         records = []
         for record in report.get("records", []):
             classes = record["class"]
