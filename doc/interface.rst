@@ -627,10 +627,11 @@ Where requests meet
 Resets
 ======
 
-Each reset is asserted asynchronously at its pin, passes a two-stage synchronizer in its own
-domain, and then resets every register of that domain synchronously. Each must be held low
-for at least 16 ns, which is at least 16 core cycles and 8 export cycles. The clocks must run
-while a reset is low.
+A reset pin clears its domain's reset synchronizer at once, and the synchronized reset then
+resets every register of that domain synchronously. The synchronizer has three stages, so
+the release reaches the registers at the third clock edge after the pin rises. Each reset
+must be held low for at least 16 ns, which is at least 16 core cycles and 8 export cycles.
+The clocks must run while a reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -654,8 +655,8 @@ while a reset is low.
      - Everything clears
      - As for the core reset
 
-- The core leaves reset two core edges after ``core_rst_n`` rises. A descriptor sampled at
-  the third rising edge of ``core_clk`` after the rise is taken, and any before it is
+- The core leaves reset at the third rising edge of ``core_clk`` after ``core_rst_n``
+  rises. The descriptor sampled at that edge is the first one taken, and any before it is
   ignored. A rise inside the synchronizer's setup window may add one edge.
 - A read in the first cycle after the core reset is answered. Registers read their reset
   values, and ``STATUS.ready`` is 0 until the memories are cleared.

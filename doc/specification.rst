@@ -111,10 +111,10 @@ Clocks, resets and modes
      - as in ``func`` for each clock (D9)
      - all, in mode ``shift``
 
-The two functional clocks are asynchronous. Only three things cross between them: the
-FIFO's Gray-coded write pointer into the export domain, its read pointer into the core
-domain, and each domain's reset into the other. All pass two-stage synchronizers
-(``rmm_sync``). Nothing else crosses.
+The two functional clocks are asynchronous. Only these cross between them: the FIFO's
+Gray-coded write pointer into the export domain, its read pointer into the core domain,
+each domain's reset into the other, and the export side's acknowledgement of a core reset.
+All pass two-stage synchronizers (``rmm_sync``). Nothing else crosses.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clock ports
 run at 100 MHz.
@@ -122,15 +122,15 @@ run at 100 MHz.
 Resets
 ------
 
-Each reset pin is asserted asynchronously, passes ``rmm_reset_sync`` in its own domain, and
-then resets all registers of the domain synchronously. The minimum length follows from the
-longest handshake a reset must complete, which is the FIFO's. After an export reset is
-asserted at the pin, the export side is in reset after two export edges (4 ns). The core
-learns of it after three core edges (2.8 ns) and clears its write pointer, and the cleared
-pointer reaches the export side after three more export edges (6 ns), 12.8 ns in all. The
-core reset takes 10.7 ns by the same count. We set the minimum at 16 ns for both, which is
-at least 16 core cycles and 8 export cycles. The pipeline needs no more, because a
-synchronous reset clears each stage at the first edge that sees it.
+Each reset pin clears ``rmm_reset_sync`` in its own domain at once, and the synchronized
+reset then resets all registers of the domain synchronously. The synchronizer has three
+stages, so the release reaches the registers at the third edge after the pin rises. The
+minimum length follows from the longest handshake a reset must complete, which is the
+FIFO's. The other side learns of the reset through a two-stage synchronizer, within three
+of its own edges, and its answer crosses back the same way. That is 6 ns in the export
+domain and 2.8 ns in the core domain, 8.8 ns for either reset. We set the minimum at 16 ns
+for both, which is at least 16 core cycles and 8 export cycles. The pipeline needs no more,
+because a synchronous reset clears each stage at the first edge that sees it.
 
 What each reset alone does, and when the core takes its first descriptor, is given in the
 interface's section Resets. In short, the core reset clears all core state and the FIFO
@@ -276,9 +276,11 @@ Records carry the low 8 bits of their bin into the formatter. A record of bin k 
 only between header k and closing k, and closing k waits for the sweeper's signal that no
 record of bin k remains. Reports therefore never interleave (second reading, case 1).
 
-The formatter pairs records of one report into a beat. A lone record waits in a half-beat
-register for a partner, and leaves alone only when its report's closing is due, because
-the flush budget counts two records a beat.
+The formatter pairs records of one report into a beat. A lone record waits a few cycles
+for a partner, and leaves alone when none comes or when its report's closing is due. When
+the sink is the limit, records queue faster than that wait and each beat carries two,
+which the flush budget counts on. Lone records leave only while records arrive more
+slowly than the sink takes them.
 
 Per report, the formatter counts records sent and the words, frames and bytes dropped, and
 puts them in the closing beat. The cumulative drop registers count all dropped words. The
