@@ -1,0 +1,466 @@
+  // MODEL STATE
+  longint cycle = 0;
+  int epoch = 0;
+  bit model_in_reset = 1'b1;
+  longint core_fall_cycle = -1000;
+  longint core_rise_cycle = -1000;
+  longint export_fall_cycle = -1000;
+  bit model_ready = 1'b0;                      // set once a STATUS read has shown ready
+  bit have_previous_tod = 1'b0;
+  logic [63:0] previous_tod = '0;
+
+  logic [1:0] control;
+  logic [23:0] bin_period;
+  logic [31:0] first_low;
+  logic [31:0] first_high;
+  logic [4:0] slice_shift;
+  longint frames_counted;
+  longint ignored_frames;
+  longint unknown_types;
+
+  bit armed;
+  logic [63:0] next_boundary;
+  longint bin_open;                            // open bin of this epoch, not wrapped
+  longint last_boundary_cycle;
+  bit step_pending;
+  logic [1:0] step_cause;
+  longint boundaries;
+  logic [63:0] last_boundary_tod;
+  logic [1:0] last_boundary_cause;
+
+  longint pair_frames[longint];
+  longint pair_bytes[longint];
+  bit pair_received[longint];
+  int bin_pairs[longint];
+  logic [31:0] bin_last_stamp[longint];
+  longint boundary_ps[longint];
+
+  typedef struct packed {
+    int epoch;
+    longint bin;
+    logic [1:0] cause;
+    logic [31:0] last_stamp;
+    logic [63:0] tod;
+    longint time_ps;
+  } report_t;
+
+  report_t expected_reports[$];
+
+  logic [9:0] match_value[CHANNELS];
+  logic [9:0] match_mask[CHANNELS];
+  logic [21:0] start_threshold[CHANNELS];
+  logic [21:0] end_threshold[CHANNELS];
+  bit channel_enable[CHANNELS];
+  int accumulator[CHANNELS];
+  int window_sum[CHANNELS];
+  int ring[CHANNELS][RING_SLOTS];
+  int ring_slot;
+  bit in_burst[CHANNELS];
+  int peak_sum[CHANNELS];
+  logic [63:0] peak_tod[CHANNELS];
+  int window_before[CHANNELS];
+  int peak_before[CHANNELS];
+  bit in_burst_before[CHANNELS];
+  longint last_slice_cycle;
+  longint slice_boundaries;
+
+  typedef struct packed {
+    logic [3:0] kind;
+    logic [21:0] window;
+    logic [21:0] peak;
+    logic [63:0] tod;
+  } event_t;
+
+  event_t expected_events[CHANNELS][$];
+  longint events_predicted;
+
+  typedef struct packed {
+    logic [11:0] tag;
+    logic [11:0] address;
+    logic [1:0] status;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] alternative;
+    bit has_alternative;
+    bit optional;
+    bit forbidden;
+    int epoch;
+    longint cycle;
+  } read_t;
+
+  read_t outstanding_reads[$];
+
+  function automatic longint pair_key(int pair_epoch, longint bin, int stream);
+    return (longint'(pair_epoch) << 44) | (bin << 12) | longint'(stream);
+  endfunction
+
+  function automatic longint bin_key(int key_epoch, longint bin);
+    return (longint'(key_epoch) << 32) | bin;
+  endfunction
+
+  function automatic longint minimum(longint a, longint b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // RESET VALUES
+  function automatic void model_reset();
+    control = '0;
+    bin_period = BIN_PERIOD_RESET;
+    first_low = '0;
+    first_high = '0;
+    slice_shift = SLICE_SHIFT_RESET;
+    frames_counted = 0;
+    ignored_frames = 0;
+    unknown_types = 0;
+    armed = 1'b0;
+    next_boundary = '0;
+    bin_open = 0;
+    last_boundary_cycle = cycle;
+    step_pending = 1'b0;
+    step_cause = CAUSE_NORMAL;
+    boundaries = 0;
+    ring_slot = 0;
+    last_slice_cycle = -1000;
+    slice_boundaries = 0;
+    model_ready = 1'b0;
+    have_previous_tod = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      match_value[c] = '0;
+      match_mask[c] = '0;
+      start_threshold[c] = '0;
+      end_threshold[c] = '0;
+      channel_enable[c] = 1'b0;
+      accumulator[c] = 0;
+      window_sum[c] = 0;
+      in_burst[c] = 1'b0;
+      peak_sum[c] = 0;
+      peak_tod[c] = '0;
+      window_before[c] = 0;
+      peak_before[c] = 0;
+      in_burst_before[c] = 1'b0;
+      for (int s = 0; s < RING_SLOTS; s++)
+        ring[c][s] = 0;
+    end
+  endfunction
+
+  initial model_reset();
+
+  // TIMEBASE
+  function automatic void take_boundary(logic [1:0] cause, logic [63:0] tod);
+    report_t report;
+    longint key;
+    key = bin_key(epoch, bin_open);
+    report.epoch = epoch;
+    report.bin = bin_open;
+    report.cause = cause;
+    report.last_stamp = bin_last_stamp.exists(key) ? bin_last_stamp[key] : 32'h0;
+    report.tod = tod;
+    report.time_ps = now_ps();
+    expected_reports.push_back(report);
+    boundary_ps[key] = report.time_ps;
+    bin_open++;
+    last_boundary_cycle = cycle;
+    last_boundary_tod = tod;
+    last_boundary_cause = cause;
+    boundaries++;
+  endfunction
+
+  function automatic void model_timebase(logic [63:0] tod);
+    bit step;
+    logic [1:0] cause;
+    step = 1'b0;
+    cause = CAUSE_NORMAL;
+    if (have_previous_tod && tod < previous_tod) begin
+      step = 1'b1;
+      cause = CAUSE_STEP_BACK;
+    end else if ({1'b0, tod} >= {1'b0, next_boundary} + {41'b0, bin_period}) begin
+      step = 1'b1;
+      cause = CAUSE_STEP_FORWARD;
+    end
+    if (step && !step_pending) begin
+      step_pending = 1'b1;
+      step_cause = cause;
+    end
+    if (!step_pending && tod >= next_boundary) begin
+      take_boundary(CAUSE_NORMAL, tod);
+      next_boundary = next_boundary + {40'b0, bin_period};
+    end
+    if (step_pending && cycle - last_boundary_cycle >= STEP_HOLDOFF_CYCLES) begin
+      take_boundary(step_cause, tod);
+      next_boundary = tod + {40'b0, bin_period};
+      step_pending = 1'b0;
+    end
+  endfunction
+
+  // BURST DETECTOR
+  function automatic void push_event(int channel, logic [3:0] kind, int window, int peak, logic [63:0] tod);
+    event_t item;
+    item.kind = kind;
+    item.window = window[21:0];
+    item.peak = peak[21:0];
+    item.tod = tod;
+    expected_events[channel].push_back(item);
+    events_predicted++;
+  endfunction
+
+  function automatic void model_slice_boundary(logic [63:0] tod);
+    int scale;
+    scale = (slice_shift > SLICE_SCALE_BASE) ? int'(slice_shift) - SLICE_SCALE_BASE : 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int closed;
+      window_before[c] = window_sum[c];
+      peak_before[c] = peak_sum[c];
+      in_burst_before[c] = in_burst[c];
+      closed = accumulator[c] >> scale;
+      if (closed > 65535)
+        closed = 65535;
+      accumulator[c] = accumulator[c] & ((1 << scale) - 1);
+      window_sum[c] = (window_sum[c] + closed - ring[c][ring_slot]) & ((1 << WINDOW_WIDTH) - 1);
+      ring[c][ring_slot] = closed;
+      if (control[1] && channel_enable[c]) begin
+        if (!in_burst[c]) begin
+          if (window_sum[c] >= int'(start_threshold[c])) begin
+            in_burst[c] = 1'b1;
+            peak_sum[c] = window_sum[c];
+            peak_tod[c] = tod;
+            push_event(c, KIND_BURST_START, window_sum[c], window_sum[c], tod);
+          end
+        end else begin
+          if (window_sum[c] > peak_sum[c]) begin
+            peak_sum[c] = window_sum[c];
+            peak_tod[c] = tod;
+          end
+          if (window_sum[c] < int'(end_threshold[c])) begin
+            in_burst[c] = 1'b0;
+            push_event(c, KIND_BURST_END, window_sum[c], peak_sum[c], peak_tod[c]);
+          end
+        end
+      end
+    end
+    ring_slot = (ring_slot + 1) % RING_SLOTS;
+    last_slice_cycle = cycle;
+    slice_boundaries++;
+  endfunction
+
+  // DESCRIPTORS
+  function automatic void model_frame(logic [63:0] descriptor);
+    int stream;
+    int length;
+    longint key;
+    stream = int'(descriptor[STREAM_MSB:STREAM_LSB]);
+    length = int'(descriptor[LENGTH_MSB:LENGTH_LSB]);
+    if (model_ready && control[1]) begin
+      for (int c = 0; c < CHANNELS; c++)
+        if (channel_enable[c] && ((stream[9:0] ^ match_value[c]) & match_mask[c]) == 10'd0)
+          accumulator[c] = int'(minimum(longint'(accumulator[c]) + length, ACCUMULATOR_MAX));
+    end
+    if (!(model_ready && control[0])) begin
+      ignored_frames++;
+      return;
+    end
+    frames_counted++;
+    key = pair_key(epoch, bin_open, stream);
+    if (!pair_frames.exists(key)) begin
+      pair_frames[key] = 0;
+      pair_bytes[key] = 0;
+      if (bin_pairs.exists(bin_key(epoch, bin_open)))
+        bin_pairs[bin_key(epoch, bin_open)]++;
+      else
+        bin_pairs[bin_key(epoch, bin_open)] = 1;
+    end
+    pair_frames[key]++;
+    pair_bytes[key] += length;
+    bin_last_stamp[bin_key(epoch, bin_open)] = descriptor[TIMESTAMP_MSB:TIMESTAMP_LSB];
+  endfunction
+
+  function automatic void model_write(logic [11:0] address, logic [31:0] data);
+    int channel;
+    case (address)
+      ADDR_CONTROL: control = data[1:0];
+      ADDR_BIN_PERIOD: begin
+        if (data[23:0] < BIN_PERIOD_MIN)
+          bin_period = BIN_PERIOD_MIN;
+        else if (data[23:0] > BIN_PERIOD_MAX)
+          bin_period = BIN_PERIOD_MAX;
+        else
+          bin_period = data[23:0];
+      end
+      ADDR_FIRST_BOUNDARY_LOW: first_low = data;
+      ADDR_FIRST_BOUNDARY_HIGH: begin
+        first_high = data;
+        armed = 1'b1;
+        next_boundary = {data, first_low};
+        bin_open = 0;
+        step_pending = 1'b0;
+        last_boundary_cycle = cycle;
+      end
+      ADDR_SLICE_SHIFT: begin
+        if (data[4:0] < SLICE_SHIFT_MIN)
+          slice_shift = SLICE_SHIFT_MIN;
+        else if (data[4:0] > SLICE_SHIFT_MAX)
+          slice_shift = SLICE_SHIFT_MAX;
+        else
+          slice_shift = data[4:0];
+      end
+      default: begin
+        if (address >= ADDR_CHANNEL_BASE && address < ADDR_CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE) begin
+          channel = int'(address - ADDR_CHANNEL_BASE) / CHANNEL_STRIDE;
+          case (address[3:0])
+            CHANNEL_MATCH_VALUE: match_value[channel] = data[9:0];
+            CHANNEL_MATCH_MASK: match_mask[channel] = data[9:0];
+            CHANNEL_START_THRESHOLD: start_threshold[channel] = data[21:0];
+            CHANNEL_END_THRESHOLD: end_threshold[channel] = data[21:0];
+            CHANNEL_CONTROL: channel_enable[channel] = data[0];
+            default: ;
+          endcase
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic logic [31:0] saturated32(longint value);
+    return (value > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : value[31:0];
+  endfunction
+
+  function automatic read_t model_read(logic [11:0] address, logic [11:0] tag);
+    read_t item;
+    int channel;
+    bit settling;
+    item = '0;
+    item.tag = tag;
+    item.address = address;
+    item.status = STATUS_OK;
+    item.mask = 32'hFFFF_FFFF;
+    item.epoch = epoch;
+    item.cycle = cycle;
+    settling = (cycle - last_slice_cycle) < SLICE_SETTLE_CYCLES;
+    case (address)
+      ADDR_ID: item.value = ID_VALUE;
+      ADDR_CONTROL: item.value = {30'b0, control};
+      ADDR_STATUS: begin
+        item.value = {29'b0, armed, 1'b0, model_ready};
+        item.mask = {29'b0, 1'b1, 1'b0, model_ready};
+      end
+      ADDR_BIN_PERIOD: item.value = {8'b0, bin_period};
+      ADDR_FIRST_BOUNDARY_LOW: item.value = first_low;
+      ADDR_FIRST_BOUNDARY_HIGH: item.value = first_high;
+      ADDR_SLICE_SHIFT: item.value = {27'b0, slice_shift};
+      ADDR_BIN_INDEX: begin
+        logic [23:0] current;
+        logic [23:0] earlier;
+        current = bin_open[23:0];
+        earlier = current - 24'd1;
+        item.value = {8'b0, current};
+        if (boundaries != 0 && cycle - last_boundary_cycle <= RESET_SETTLE_CYCLES) begin
+          item.alternative = {8'b0, earlier};
+          item.has_alternative = 1'b1;
+        end
+      end
+      ADDR_FRAMES_COUNTED: item.value = frames_counted[31:0];
+      ADDR_IGNORED_FRAMES: item.value = saturated32(ignored_frames);
+      ADDR_UNKNOWN_TYPES: item.value = saturated32(unknown_types);
+      ADDR_DROPPED_WORDS, ADDR_DROPPED_FRAMES, ADDR_DROPPED_RESPONSES, ADDR_DROPPED_EVENTS, ADDR_LOST_REPORTS:
+        item.mask = '0;                        // checked against the output at the end of the run
+      default: begin
+        if (address >= ADDR_CHANNEL_BASE && address < ADDR_CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE
+            && address[3:0] <= CHANNEL_STATUS) begin
+          channel = int'(address - ADDR_CHANNEL_BASE) / CHANNEL_STRIDE;
+          case (address[3:0])
+            CHANNEL_MATCH_VALUE: item.value = {22'b0, match_value[channel]};
+            CHANNEL_MATCH_MASK: item.value = {22'b0, match_mask[channel]};
+            CHANNEL_START_THRESHOLD: item.value = {10'b0, start_threshold[channel]};
+            CHANNEL_END_THRESHOLD: item.value = {10'b0, end_threshold[channel]};
+            CHANNEL_CONTROL: item.value = {31'b0, channel_enable[channel]};
+            CHANNEL_WINDOW_SUM: begin
+              item.value = window_sum[channel];
+              item.alternative = window_before[channel];
+              item.has_alternative = settling;
+            end
+            CHANNEL_PEAK_SUM: begin
+              item.value = peak_sum[channel];
+              item.alternative = peak_before[channel];
+              item.has_alternative = settling;
+            end
+            default: begin
+              item.value = {31'b0, in_burst[channel]};
+              item.alternative = {31'b0, in_burst_before[channel]};
+              item.has_alternative = settling;
+              item.mask = 32'hFFFF_FFFD;       // event-held bit follows the formatter
+            end
+          endcase
+        end else begin
+          item.status = STATUS_UNKNOWN_ADDRESS;
+          item.value = '0;
+        end
+      end
+    endcase
+    return item;
+  endfunction
+
+  // ONE CORE EDGE
+  function automatic void model_edge();
+    logic [63:0] tod;
+    logic [63:0] descriptor;
+    bit valid;
+    tod = tod_ns;
+    descriptor = desc_data;
+    valid = desc_valid;
+
+    if (!core_rst_n) begin
+      if (!model_in_reset) begin
+        model_in_reset = 1'b1;
+        core_fall_cycle = cycle;
+        checker_core_reset();
+      end
+      if (valid && descriptor[TYPE_MSB:TYPE_LSB] == TYPE_READ) begin
+        read_t item;
+        item = model_read(descriptor[CFG_ADDRESS_MSB:CFG_ADDRESS_LSB], descriptor[CFG_TAG_MSB:CFG_TAG_LSB]);
+        item.optional = 1'b1;
+        item.forbidden = (cycle - core_fall_cycle) >= RESET_SETTLE_CYCLES;
+        outstanding_reads.push_back(item);
+      end
+      return;
+    end
+
+    if (model_in_reset) begin
+      model_in_reset = 1'b0;
+      core_rise_cycle = cycle;
+      epoch++;
+      model_reset();
+      checker_new_epoch();
+    end
+
+    if (armed)
+      model_timebase(tod);
+    if (have_previous_tod && (tod >> slice_shift) != (previous_tod >> slice_shift))
+      model_slice_boundary(tod);
+
+    if (valid) begin
+      case (descriptor[TYPE_MSB:TYPE_LSB])
+        TYPE_FRAME: model_frame(descriptor);
+        TYPE_WRITE: model_write(descriptor[CFG_ADDRESS_MSB:CFG_ADDRESS_LSB], descriptor[CFG_DATA_MSB:CFG_DATA_LSB]);
+        TYPE_READ: begin
+          read_t item;
+          item = model_read(descriptor[CFG_ADDRESS_MSB:CFG_ADDRESS_LSB], descriptor[CFG_TAG_MSB:CFG_TAG_LSB]);
+          item.optional = (cycle - core_rise_cycle) < RESET_SETTLE_CYCLES || !export_rst_n
+                          || (cycle - export_fall_cycle) <= 8;
+          outstanding_reads.push_back(item);
+        end
+        default: unknown_types++;
+      endcase
+    end
+
+    previous_tod = tod;
+    have_previous_tod = 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin : model
+    cycle++;
+    model_edge();
+  end
+
+  always @(negedge export_rst_n) begin : export_reset_seen
+    export_fall_cycle = cycle;
+    for (int i = 0; i < outstanding_reads.size(); i++)
+      outstanding_reads[i].optional = 1'b1;
+  end
