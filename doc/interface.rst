@@ -261,7 +261,9 @@ also counted in the closing beat of a report:
 - An eviction that finds the eviction queue full (8 records) is dropped and counts in the
   open report.
 - A word dropped while no report is open counts in the next report that is sent.
-- A word of a lost report counts only in the cumulative registers.
+- A record that a lost report would have sent counts only in the cumulative registers. A
+  lost report is never open, so other drops during it count in the next report that is
+  sent.
 
 The closing beat of report k gives the records that entered the FIFO between header k and
 closing k, and the words, frames and bytes dropped in report k, each saturating.
