@@ -180,8 +180,9 @@ def main():
     files = []
     for path in paths:
         files.extend(sorted(path.glob("*.json")) if path.is_dir() else [path])
-    if not files:
-        print("no cases found")
+    missing = [path for path in files if not path.is_file()]
+    if not files or missing:
+        print("no cases found" if not files else f"no such case: {missing[0]}")
         return 1
 
     passed = 0
