@@ -37,6 +37,9 @@ foreach sdc_file $::env(SYNTH_SDC) {
   read_sdc -read_dir /opt/signoff $sdc_file
 }
 
+# Synthesis aims at a late derate 5% above the layout's, to leave room for what placement and the clock tree lose.
+set_timing_derate -late -cell_delay $::env(SYNTH_LATE_DERATE)
+
 # An always-enabled gate would otherwise be removed, and every gate must stay for scan and the clock tree.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "clock gates kept: [llength $clock_gates]"

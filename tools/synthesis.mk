@@ -1,6 +1,7 @@
 SYNTH_DIR := build/synth
 SYNTH_VT ?= R L
 SYNTH_CORNER := SS
+SYNTH_LATE_DERATE ?= 1.10
 
 # One file a kind and flavour. The sequential cells come first, so that ties between equal cells go to the flops' own flavour.
 cell_libs = $(foreach vt,$(1),\
@@ -20,7 +21,7 @@ SYNTH_SDC := constraints/common.sdc constraints/func.sdc constraints/crossings.s
 synth: $(SYNTH_DIR)/rmm.v $(SYNTH_DIR)/rmm.sdc
 
 $(SYNTH_DIR)/inputs.sha: $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),$(SYNTH_VT))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),$(SYNTH_VT) $(SYNTH_LATE_DERATE))
 
 $(SYNTH_DIR)/rmm.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -30,6 +31,7 @@ $(SYNTH_DIR)/rmm.v: $(SYNTH_DIR)/inputs.sha
 	SYNTH_DONT_USE="$(APPROVED_LIST) $(FLOW_DONT_USE_LIST)" \
 	SYNTH_RTL="$(RTL_FILES)" \
 	SYNTH_SDC="$(SYNTH_SDC)" \
+	SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log || true
