@@ -1,0 +1,70 @@
+FLOW_WORK = $(LAYOUT_WORK)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rmm/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/rmm/base
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+.PHONY: floorplan place placed-def floorplan-check layout-picture
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+placed-def: $(FLOW_WORK)/placed.def
+floorplan-check: $(FLOW_WORK)/floorplan_check.txt
+layout-picture: doc/floorplan.png
+
+# OUTLINE
+$(FLOW_WORK)/outline.mk: $(LAYOUT_NETLIST) scripts/outline.py
+	mkdir -p $(FLOW_WORK)
+	$(PYTHON) scripts/outline.py --netlist $< --lef $(FLOW_LEFS) --output $@ | tee $(FLOW_WORK)/outline.txt
+
+# FLOORPLAN
+$(FLOW_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk $(FLOW_WORK)/outline.mk
+	$(call layout_step,do-yosys do-1_synth)
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_DONT_USE)
+	$(call layout_step,do-2_1_floorplan do-2_floorplan.sdc)
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl
+	$(call layout_step,do-2_2_floorplan_macro)
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	$(call layout_step,do-2_3_floorplan_tapcell)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(call layout_step,do-2_4_floorplan_pdn do-2_floorplan)
+
+# PLACEMENT
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(call layout_step,do-3_1_place_gp_skip_io)
+
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl
+	$(call layout_step,do-3_2_place_iop)
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb $(LAYOUT_DONT_USE)
+	$(call layout_step,do-3_3_place_gp)
+
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(call layout_step,do-3_4_place_resized)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
+	$(call layout_step,do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# DEF AND CHECKS
+$(FLOW_WORK)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+	$(call layout_def,$<,$@)
+
+$(FLOW_WORK)/placed.def: $(FLOW_RESULTS)/3_place.odb
+	$(call layout_def,$<,$@)
+
+$(FLOW_WORK)/floorplan_check.txt: $(FLOW_WORK)/placed.def $(FLOW_WORK)/floorplan.def scripts/check_floorplan.py flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --placed $(FLOW_WORK)/placed.def --floorplan $(FLOW_WORK)/floorplan.def \
+		--config flow/config.mk --lef $(FLOW_LEFS) > $@.part; status=$$?; cat $@.part; \
+		test $$status -eq 0 && mv $@.part $@
+
+doc/floorplan.png: $(FLOW_WORK)/placed.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
+		$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl

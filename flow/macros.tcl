@@ -1,0 +1,96 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+proc on_grid {value} {
+  return [expr {round($value * 1000.0) / 1000.0}]
+}
+
+proc place {inst x y orientation} {
+  set x [on_grid $x]
+  set y [on_grid $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts "macro [$inst getName] [[$inst getMaster] getName] at $x $y $orientation"
+}
+
+# FIND MACROS
+set banks [macros_of fakeregfile_128x64]
+set rings [macros_of fakeram7_64x256]
+if {[llength $banks] != 8 || [llength $rings] != 1} {
+  error "expected 8 fakeregfile_128x64 banks and 1 fakeram7_64x256 ring, found [llength $banks] and [llength $rings]"
+}
+set ring [lindex $rings 0]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set ring_width [expr {double([[$ring getMaster] getWidth]) / $dbu}]
+set ring_height [expr {double([[$ring getMaster] getHeight]) / $dbu}]
+set halo 2.0
+
+# PIN CHANNEL
+# Two facing banks share one channel. It holds about five hold buffers for
+# every data, address and enable input of both banks, at half density so
+# that the read return registers also fit.
+set bank_inputs 0
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && ![string match *clk* [$mterm getName]]} {
+    incr bank_inputs
+  }
+}
+set hold_buffer [[ord::get_db] findMaster [lindex $::env(HOLD_BUF_CELL) 0]]
+set buffer_area [expr {double([$hold_buffer getWidth]) * [$hold_buffer getHeight] / $dbu / $dbu}]
+set buffer_room [expr {2 * $bank_inputs * 5 * $buffer_area / ($bank_height * 0.5)}]
+set channel [expr {2 * $halo + ceil($buffer_room / 0.108) * 0.108}]
+set pair_width [expr {2 * $bank_width + $channel}]
+puts "bank channel $channel um for $bank_inputs inputs a bank"
+
+# RING
+# Flush with the north and east edges, pins facing west toward the burst
+# channels.
+set ring_x [expr {$core_right - $ring_width}]
+set ring_y [expr {$core_top - $ring_height}]
+place $ring $ring_x $ring_y R0
+
+# BANK PAIRS
+# The west band holds the input, timebase and register logic. The two pairs
+# of each row follow it back to back, so that the update pipeline sits in the
+# band between the rows and reaches all eight pin channels.
+set west_band 25.0
+set pair_gap [expr {2 * $halo}]
+set first_pair [expr {$core_left + $west_band}]
+set rows_end [expr {$first_pair + 2 * $pair_width + $pair_gap}]
+if {$rows_end + 2 * $halo > $ring_x} {
+  error "bank rows end at $rows_end um and run into the ring at $ring_x um"
+}
+
+# North banks read out at their bottom ends in R0, next to the centre band.
+# The south banks are flipped about the x axis to keep that.
+set north_y [expr {$core_top - $bank_height}]
+set south_y $core_bottom
+foreach pair {0 1} {
+  set left [expr {$first_pair + $pair * ($pair_width + $pair_gap)}]
+  set right [expr {$left + $bank_width + $channel}]
+  place [lindex $banks [expr {2 * $pair}]] $left $north_y MY
+  place [lindex $banks [expr {2 * $pair + 1}]] $right $north_y R0
+  place [lindex $banks [expr {4 + 2 * $pair}]] $left $south_y R180
+  place [lindex $banks [expr {5 + 2 * $pair}]] $right $south_y MX
+}

@@ -1,0 +1,61 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set halo 2.0
+
+proc ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# EDGES CLOSED BY MACROS
+# A macro flush with the core edge leaves no room for pin wires, so the
+# stretch of die edge beside it and its halo gets no pins.
+set excluded {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set from_x [expr {[$box xMin] / double($dbu) - $halo}]
+  set to_x [expr {[$box xMax] / double($dbu) + $halo}]
+  set from_y [expr {[$box yMin] / double($dbu) - $halo}]
+  set to_y [expr {[$box yMax] / double($dbu) + $halo}]
+  if {[$box yMin] == [$core yMin]} {
+    lappend excluded -exclude bottom:$from_x-$to_x
+  }
+  if {[$box yMax] == [$core yMax]} {
+    lappend excluded -exclude top:$from_x-$to_x
+  }
+  if {[$box xMax] == [$core xMax]} {
+    lappend excluded -exclude right:$from_y-$to_y
+  }
+  if {[$box xMin] == [$core xMin]} {
+    lappend excluded -exclude left:$from_y-$to_y
+  }
+}
+set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $excluded]
+
+# WEST EDGE
+# The core clock and reset enter at the middle of the edge, which the
+# clock tree's root then shares with the input registers.
+set middle [expr {$die_height / 2}]
+set_io_pin_constraint -pin_names {core_clk core_rst_n} -region left:[expr {$middle - 2}]-[expr {$middle + 2}]
+set_io_pin_constraint -pin_names [ports {desc_*}] -region left:*
+set_io_pin_constraint -pin_names [ports {tod_*}] -region left:*
+
+# EAST EDGE
+set_io_pin_constraint -pin_names [ports {m_axis_* export_clk export_rst_n}] -region right:*
+
+# SOUTH EDGE
+set_io_pin_constraint -pin_names [ports {scan_*}] -region bottom:*
