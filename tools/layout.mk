@@ -1,0 +1,21 @@
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_EXE := /usr/local/bin/laypnr
+LAYOUT_WORK := $(CURDIR)/build/flow
+LAYOUT_NETLIST := $(CURDIR)/build/synth/rmm.v
+LAYOUT_SDC := $(CURDIR)/build/synth/rmm.sdc
+LAYOUT_DONT_USE := build/approved/dont_use.txt build/approved/flow_dont_use.txt
+
+# The flow scripts' own dependencies would redo every step on each call, so
+# each step runs by its do- target and the project's rules decide what is
+# out of date.
+layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
+	RMM_OUTLINE=$(LAYOUT_WORK)/outline.mk \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4 \
+	SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+	DONT_USE_CELLS="$$(cat $(LAYOUT_DONT_USE))" \
+	$(1)
+
+# The router's databases open only in the router, so layouts leave it as DEF.
+layout_def = ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) \
+	$(LAYOUT_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
