@@ -44,8 +44,10 @@ module rmm_sweeper
 );
 
   // Drain cycles before a closing beat, so that evictions from updates still in flight go out first.
+  // After a boundary the closing leaves with the last eviction of its bin and the next header with it,
+  // one cycle ahead of the first eviction of the new bin.
   localparam logic [1:0] DRAIN_AFTER_SWEEP = 2'd2;
-  localparam logic [1:0] DRAIN_AFTER_BOUNDARY = 2'd1;
+  localparam logic [1:0] DRAIN_AFTER_BOUNDARY = 2'd0;
 
   typedef enum logic [1:0] {
     PHASE_IDLE,
@@ -62,7 +64,8 @@ module rmm_sweeper
   logic [TAG_WIDTH-1:0]                new_tag;
   logic [BANKS-1:0][ROW_WIDTH:0]       row_pointer;
   logic [BANKS-1:0]                    bank_busy;
-  logic [BANK_WIDTH-1:0]               round_robin;
+  logic                                candidate_valid;
+  logic [BANK_WIDTH-1:0]               candidate_bank;
 
   logic                                header_pending;
   logic [1:0]                          pending_cause;
@@ -83,9 +86,11 @@ module rmm_sweeper
 
   logic [BANKS-1:0]                    bank_done;
   logic [BANKS-1:0]                    eligible;
+  logic                                choice_valid;
+  logic [BANK_WIDTH-1:0]               choice_bank;
   logic                                issue;
-  logic [BANK_WIDTH-1:0]               issue_bank;
   logic                                sweep_complete;
+  logic                                closing_now;
   logic                                start;
 
   logic [STREAM_WIDTH-1:0]             op3_stream;
@@ -96,36 +101,57 @@ module rmm_sweeper
   logic                                word_stale;
   logic                                resolve;
   logic                                visited;
+  logic                                write_wanted;
   logic                                commit;
 
   // ISSUE
+  // The bank to visit is chosen a cycle ahead, so that only the read port test is late.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_done[b] = row_pointer[b][ROW_WIDTH];
     end
   end
 
-  assign eligible = (phase == PHASE_SWEEP && !boundary_valid) ? (~bank_done & ~bank_busy & ~update_read) : '0;
+  always_comb begin
+    eligible = ~bank_done & ~bank_busy;
+    eligible[candidate_bank] = eligible[candidate_bank] && !candidate_valid;
+  end
 
   always_comb begin
-    logic [BANK_WIDTH-1:0] candidate;
-    issue = 1'b0;
-    issue_bank = '0;
-    for (int i = BANKS - 1; i >= 0; i--) begin
-      candidate = round_robin + BANK_WIDTH'(i);
-      if (eligible[candidate]) begin
-        issue = 1'b1;
-        issue_bank = candidate;
+    logic [BANK_WIDTH-1:0] bank;
+    choice_valid = 1'b0;
+    choice_bank = '0;
+    for (int i = BANKS; i >= 1; i--) begin
+      bank = candidate_bank + BANK_WIDTH'(i);
+      if (eligible[bank]) begin
+        choice_valid = 1'b1;
+        choice_bank = bank;
       end
     end
   end
 
-  always_comb begin
-    sweep_read = '0;
-    sweep_read[issue_bank] = issue;
+  always_ff @(posedge core_clk) begin
+    if (core_reset || start || boundary_valid || phase != PHASE_SWEEP) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= choice_valid;
+    end
   end
 
-  assign sweep_read_row = row_pointer[issue_bank][ROW_WIDTH-1:0];
+  always_ff @(posedge core_clk) begin
+    if (choice_valid) begin
+      candidate_bank <= choice_bank;
+    end
+  end
+
+  assign issue = candidate_valid && !boundary_valid && !update_read[candidate_bank];
+
+  always_comb begin
+    sweep_read = '0;
+    sweep_read[candidate_bank] = issue;
+  end
+
+  assign sweep_read_row = row_pointer[candidate_bank][ROW_WIDTH-1:0];
 
   // READ PIPELINE
   always_ff @(posedge core_clk) begin
@@ -141,7 +167,7 @@ module rmm_sweeper
   end
 
   always_ff @(posedge core_clk) begin
-    op1_bank <= issue_bank;
+    op1_bank <= candidate_bank;
     op1_row <= sweep_read_row;
     op2_bank <= op1_bank;
     op2_row <= op1_row;
@@ -167,9 +193,10 @@ module rmm_sweeper
 
   assign resolve = op3_valid && !boundary_valid;
 
+  // The update pipeline keeps the write port when both want it.
   always_comb begin
     visited = 1'b0;
-    commit = 1'b0;
+    write_wanted = 1'b0;
     if (resolve) begin
       if (conflict != '0) begin
         visited = conflict_new != '0;
@@ -177,16 +204,16 @@ module rmm_sweeper
         visited = 1'b1;
       end else if (word_record && !sweep_space) begin
         visited = 1'b0;
-      end else if (update_write[op3_bank]) begin
-        visited = 1'b0;
       end else if (word_stale && update_drop) begin
         visited = 1'b0;
       end else begin
-        visited = 1'b1;
-        commit = 1'b1;
+        write_wanted = 1'b1;
+        visited = !update_write[op3_bank];
       end
     end
   end
+
+  assign commit = write_wanted && !update_write[op3_bank];
 
   // BANK WRITES
   always_comb begin
@@ -194,7 +221,7 @@ module rmm_sweeper
     if (clearing) begin
       sweep_write = '1;
     end else begin
-      sweep_write[op3_bank] = commit;
+      sweep_write[op3_bank] = write_wanted;
     end
   end
 
@@ -207,13 +234,13 @@ module rmm_sweeper
 
   // ROW POINTERS
   assign sweep_complete = (phase == PHASE_SWEEP) && (bank_done == '1) && !op1_valid && !op2_valid && !op3_valid;
-  assign start = (phase == PHASE_IDLE) && header_pending && !clearing;
+  assign closing_now = (phase == PHASE_DRAIN) && (drain_count == '0) && !boundary_valid;
+  assign start = ((phase == PHASE_IDLE) || closing_now) && header_pending && !clearing;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       row_pointer <= '0;
       bank_busy <= '0;
-      round_robin <= '0;
     end else if (start) begin
       row_pointer <= '0;
       bank_busy <= '0;
@@ -221,8 +248,7 @@ module rmm_sweeper
       bank_busy <= '0;
     end else begin
       if (issue) begin
-        bank_busy[issue_bank] <= 1'b1;
-        round_robin <= issue_bank + 1'b1;
+        bank_busy[candidate_bank] <= 1'b1;
       end
       if (op3_valid) begin
         bank_busy[op3_bank] <= 1'b0;
@@ -285,10 +311,10 @@ module rmm_sweeper
         default: begin
           if (boundary_valid) begin
             drain_count <= DRAIN_AFTER_BOUNDARY;
-          end else if (drain_count != '0) begin
+          end else if (!closing_now) begin
             drain_count <= drain_count - 1'b1;
           end else begin
-            phase <= PHASE_IDLE;
+            phase <= start ? PHASE_SWEEP : PHASE_IDLE;
             closing_valid <= 1'b1;
           end
         end
@@ -312,7 +338,7 @@ module rmm_sweeper
       header_last_timestamp <= pending_last_timestamp;
       header_tod <= pending_tod;
     end
-    if (phase == PHASE_DRAIN && drain_count == '0 && !boundary_valid) begin
+    if (closing_now) begin
       closing_bin <= sweep_bin;
     end
   end

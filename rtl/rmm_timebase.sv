@@ -26,6 +26,7 @@ module rmm_timebase
 
   logic [TOD_WIDTH-1:0]       next_boundary;
   logic [TOD_WIDTH-1:0]       next_plus_period;
+  logic                       next_settled;     // next_plus_period follows next_boundary
   logic [TOD_WIDTH-1:0]       previous_tod;
   logic                       previous_valid;
   logic [HOLDOFF_WIDTH-1:0]   holdoff_count;
@@ -47,10 +48,13 @@ module rmm_timebase
   assign period = {{(TOD_WIDTH-BIN_PERIOD_WIDTH){1'b0}}, bin_period};
 
   // BOUNDARY DECISION
+  // The sum one period past the next boundary is registered a cycle after the boundary moves, and that
+  // sample takes no forward step and no normal boundary. Neither can be due so soon after a boundary,
+  // and a forward step seen a sample late still waits out the holdoff.
   assign step_back = previous_valid && (tod < previous_tod);
-  assign step_forward = tod >= next_plus_period;
+  assign step_forward = next_settled && (tod >= next_plus_period);
   assign step_now = armed && !arm && (step_back || step_forward);
-  assign normal_boundary = armed && !arm && !step_now && !step_pending && (tod >= next_boundary);
+  assign normal_boundary = armed && !arm && next_settled && !step_now && !step_pending && (tod >= next_boundary);
   assign step_boundary = armed && !arm && (step_pending || step_now) && holdoff_done;
   assign boundary_now = normal_boundary || step_boundary;
 
@@ -87,29 +91,24 @@ module rmm_timebase
       holdoff_count <= '0;
       holdoff_done <= 1'b0;
       next_boundary <= '0;
-      next_plus_period <= '0;
+      next_settled <= 1'b0;
     end else begin
+      next_settled <= !(arm || boundary_now);
       if (arm) begin
         armed <= 1'b1;
         bin_index <= '0;
         step_pending <= 1'b0;
         next_boundary <= first_boundary;
-        next_plus_period <= first_boundary + period;
       end else if (normal_boundary) begin
         bin_index <= bin_index + 1'b1;
         next_boundary <= next_plus_period;
-        next_plus_period <= next_plus_period + period;
       end else if (step_boundary) begin
         bin_index <= bin_index + 1'b1;
         step_pending <= 1'b0;
         next_boundary <= tod + period;
-        next_plus_period <= tod + (period << 1);
-      end else begin
-        if (step_now && !step_pending) begin
-          step_pending <= 1'b1;
-          step_cause <= cause_now;
-        end
-        next_plus_period <= next_boundary + period;
+      end else if (step_now && !step_pending) begin
+        step_pending <= 1'b1;
+        step_cause <= cause_now;
       end
 
       if (arm || boundary_now) begin
@@ -120,6 +119,10 @@ module rmm_timebase
         holdoff_done <= holdoff_count == HOLDOFF_WIDTH'(STEP_HOLDOFF_CYCLES - 1);
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    next_plus_period <= next_boundary + period;
   end
 
   // PREVIOUS SAMPLE AND SLICES
