@@ -54,6 +54,9 @@ write_netlist $out_dir/rmm.v
 
 # REPORTS
 
+# Reports time at the constraints' own derate.
+set_timing_derate -late -cell_delay 1.05
+
 set report [open $out_dir/report.txt w]
 set cells [get_cells *]
 set flops [all_registers -cells -edge_triggered]

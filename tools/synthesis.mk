@@ -34,7 +34,7 @@ $(SYNTH_DIR)/rmm.v: $(SYNTH_DIR)/inputs.sha
 	SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log || true
+	grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/report.txt || true
 	@head -8 $(SYNTH_DIR)/report.txt
 
 # The layout reads the functional constraints as one file.
