@@ -260,16 +260,17 @@ module rmm_sweeper
   end
 
   // INITIAL CLEAR
+  // Ready rises at the edge that writes the last row.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       clearing <= 1'b1;
       clear_row <= '0;
       ready <= 1'b0;
-    end else if (clearing) begin
-      clear_row <= clear_row + 1'b1;
-      if (clear_row == '1) begin
-        clearing <= 1'b0;
-        ready <= 1'b1;
+    end else begin
+      ready <= !clearing;
+      if (clearing) begin
+        clear_row <= clear_row + 1'b1;
+        clearing <= clear_row != '1;
       end
     end
   end
