@@ -24,6 +24,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # FLOORPLAN
 # The outline is computed from the netlist until it is frozen.
 include $(RMM_OUTLINE)
+export PRE_FLOORPLAN_TCL = $(RMM_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RMM_FLOW)/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
 
@@ -41,6 +42,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RMM_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(RMM_FLOW)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.64

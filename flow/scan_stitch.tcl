@@ -220,6 +220,7 @@ proc build_level {net loads fanout master_name level} {
 
 set leaves [build_level $scan_en $loads 32 BUFx4_ASAP7_75t_R 0]
 set branches [build_level $scan_en $leaves 16 BUFx12_ASAP7_75t_R 1]
+global_connect
 set_dont_touch [get_cells scan_en_tree_*]
 set_dont_touch [get_nets scan_en_tree_*]
 puts "scan: scan_en drives [llength $branches] branches and [llength $leaves] leaves over [llength $loads] pins"
