@@ -13,7 +13,7 @@ layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RMM_OUTLINE=$(LAYOUT_WORK)/outline.mk \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4 \
 	SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-	DONT_USE_CELLS="$$(cat $(LAYOUT_DONT_USE))" \
+	DONT_USE_CELLS="$(shell cat $(LAYOUT_DONT_USE))" \
 	$(1)
 
 # The router's databases open only in the router, so layouts leave it as DEF.
