@@ -105,7 +105,7 @@ module rmm_sweeper
   logic                                commit;
 
   // ISSUE
-  // The bank to visit is chosen a cycle ahead, so that only the read port test is late.
+  // The bank to visit is chosen a cycle ahead, so that no choice waits for the update pipeline's reads.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_done[b] = row_pointer[b][ROW_WIDTH];
@@ -144,12 +144,13 @@ module rmm_sweeper
     end
   end
 
-  assign issue = candidate_valid && !boundary_valid && !update_read[candidate_bank];
-
+  // The update pipeline keeps the read port when both want it, and the sweeper then tries again.
   always_comb begin
     sweep_read = '0;
-    sweep_read[candidate_bank] = issue;
+    sweep_read[candidate_bank] = candidate_valid && !boundary_valid;
   end
+
+  assign issue = candidate_valid && !boundary_valid && !update_read[candidate_bank];
 
   assign sweep_read_row = row_pointer[candidate_bank][ROW_WIDTH-1:0];
 

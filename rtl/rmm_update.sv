@@ -42,7 +42,7 @@ module rmm_update
 
   localparam int INFLIGHT = 7;
 
-  // S2: lookup against the three frames ahead
+  // S2 lookup against the three frames ahead
   logic                          match_p2;
   logic                          match_p2b;
   logic                          match_p3;
@@ -218,7 +218,7 @@ module rmm_update
     end
   end
 
-  // Tag checks of forwarded words were registered in S3; only a bank word is compared here.
+  // Tag checks of forwarded words were registered in S3, so only a bank word is compared here.
   assign forwarded = p3_from_a || p3_from_w1 || p3_from_w2;
   assign same_bin = forwarded ? p3_forward_same : (p3_word.tag == p3_stamp);
   assign previous_bin = forwarded ? p3_forward_previous : (p3_word.tag + 1'b1 == p3_stamp);
