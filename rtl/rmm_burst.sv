@@ -13,6 +13,8 @@ module rmm_burst
   input  logic [WATCH_CHANNELS-1:0][WINDOW_WIDTH-1:0]       start_threshold,
   input  logic [WATCH_CHANNELS-1:0][WINDOW_WIDTH-1:0]       end_threshold,
   input  logic [WATCH_CHANNELS-1:0]                         channel_enable,
+  input  logic                                              burst_judge_enable,
+  input  logic [WATCH_CHANNELS-1:0]                         channel_judge_enable,
 
   input  logic                                              burst_frame_valid,
   input  logic [STREAM_WIDTH-1:0]                           burst_frame_stream,
@@ -198,6 +200,7 @@ module rmm_burst
       .start_threshold (start_threshold[c]),
       .end_threshold   (end_threshold[c]),
       .channel_enable  (channel_enable[c]),
+      .judge_enable    (burst_judge_enable & channel_judge_enable[c]),
       .frame_valid     (frame_valid),
       .frame_stream    (frame_stream),
       .frame_length    (frame_length),

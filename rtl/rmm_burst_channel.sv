@@ -11,6 +11,7 @@ module rmm_burst_channel
   input  logic [WINDOW_WIDTH-1:0]      start_threshold,
   input  logic [WINDOW_WIDTH-1:0]      end_threshold,
   input  logic                         channel_enable,
+  input  logic                         judge_enable,
 
   input  logic                         frame_valid,
   input  logic [STREAM_WIDTH-1:0]      frame_stream,
@@ -138,14 +139,18 @@ module rmm_burst_channel
   end
 
   // COMPARE COLUMN
+  // The thresholds and the enables are taken here, in the cycle that lines up
+  // with their register writes.
   logic start_reached;
   logic above_peak;
   logic below_end;
+  logic judged;
 
   always_ff @(posedge clk) begin
     start_reached <= window_sum >= start_threshold;
     above_peak <= window_sum > peak_sum;
     below_end <= window_sum < end_threshold;
+    judged <= judge_enable;
   end
 
   // BURST STATE
@@ -158,9 +163,9 @@ module rmm_burst_channel
   logic [TOD_WIDTH-1:0]    peak_time_next;
   logic                    peak_clk;
 
-  assign burst_start = decide_step & ~in_burst & start_reached;
-  assign peak_update = decide_step & in_burst & above_peak;
-  assign burst_end = decide_step & in_burst & below_end;
+  assign burst_start = decide_step & judged & ~in_burst & start_reached;
+  assign peak_update = decide_step & judged & in_burst & above_peak;
+  assign burst_end = decide_step & judged & in_burst & below_end;
   assign burst_event = burst_start | burst_end;
   assign peak_next = peak_update ? window_sum : peak_sum;
   assign peak_time_next = peak_update ? boundary_time : peak_time;

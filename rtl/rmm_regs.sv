@@ -40,6 +40,8 @@ module rmm_regs
   output logic [WATCH_CHANNELS-1:0][WINDOW_WIDTH-1:0]  start_threshold,
   output logic [WATCH_CHANNELS-1:0][WINDOW_WIDTH-1:0]  end_threshold,
   output logic [WATCH_CHANNELS-1:0]                    channel_enable,
+  output logic                                         burst_judge_enable,
+  output logic [WATCH_CHANNELS-1:0]                    channel_judge_enable,
 
   output logic                                         response_valid,
   output logic [CFG_ADDRESS_WIDTH-1:0]                 response_address,
@@ -49,10 +51,13 @@ module rmm_regs
   input  logic                                         response_ready
 );
 
-  // Reads are answered this many cycles after the descriptor, so that they see
-  // every effect of the descriptors ahead of them in the update pipeline, the
-  // formatter queues and the burst channels.
-  localparam int READ_DELAY = 8;
+  // Every register takes effect where its unit uses it, as many cycles after
+  // the write as that unit lies behind the input stage, so that a write
+  // applies to the descriptors after it and to none before it. A read samples
+  // each register at the same offset.
+  localparam int MATCH_STAGE = 2;               // frames are matched two cycles after the input stage
+  localparam int JUDGE_STAGE = 5;               // windows are compared five cycles after it
+  localparam int READ_STAGES = JUDGE_STAGE + 1;
 
   function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [31:0] increment);
     logic [32:0] sum;
@@ -163,31 +168,96 @@ module rmm_regs
   end
 
 
-  // CHANNEL CONFIGURATION
-  // Fields 0 to 3 of a channel are match value, match mask, start threshold
-  // and end threshold, each behind its own clock gate.
-  for (genvar c = 0; c < WATCH_CHANNELS; c++) begin : g_channel
-    logic selected;
+  // CHANNEL WRITE PIPELINE
+  logic [JUDGE_STAGE:0]                           late_valid;
+  logic [JUDGE_STAGE:0][CHANNEL_WIDTH-1:0]        late_channel;
+  logic [JUDGE_STAGE:0][2:0]                      late_field;
+  logic [JUDGE_STAGE:0][WINDOW_WIDTH-1:0]         late_data;
 
-    assign selected = channel_write & (write_channel == CHANNEL_WIDTH'(c));
+  assign late_valid[0] = channel_write & (write_field <= CHANNEL_CONTROL);
+  assign late_channel[0] = write_channel;
+  assign late_field[0] = write_field[2:0];
+  assign late_data[0] = cfg_data[WINDOW_WIDTH-1:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_valid[JUDGE_STAGE:1] <= '0;
+    end else begin
+      late_valid[JUDGE_STAGE:1] <= late_valid[JUDGE_STAGE-1:0];
+    end
+  end
+
+  for (genvar s = 1; s <= JUDGE_STAGE; s++) begin : g_late
+    logic                     stage_clk;
+    logic [CHANNEL_WIDTH-1:0] stage_channel;
+    logic [2:0]               stage_field;
+    logic [WINDOW_WIDTH-1:0]  stage_data;
+
+    rmm_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (late_valid[s-1]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_channel <= late_channel[s-1];
+      stage_field <= late_field[s-1];
+      stage_data <= late_data[s-1];
+    end
+
+    assign late_channel[s] = stage_channel;
+    assign late_field[s] = stage_field;
+    assign late_data[s] = stage_data;
+  end
+
+  // CHANNEL CONFIGURATION
+  // Match value, match mask and the channel enable serve the frame match.
+  // The thresholds and a second copy of the enable serve the judgement.
+  logic [JUDGE_STAGE-1:0] burst_enable_delay;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      burst_enable_delay <= '0;
+    end else begin
+      burst_enable_delay <= {burst_enable_delay[JUDGE_STAGE-2:0], burst_enable};
+    end
+  end
+
+  assign burst_judge_enable = burst_enable_delay[JUDGE_STAGE-1];
+
+  for (genvar c = 0; c < WATCH_CHANNELS; c++) begin : g_channel
+    logic match_selected;
+    logic judge_selected;
+
+    assign match_selected = late_valid[MATCH_STAGE] & (late_channel[MATCH_STAGE] == CHANNEL_WIDTH'(c));
+    assign judge_selected = late_valid[JUDGE_STAGE] & (late_channel[JUDGE_STAGE] == CHANNEL_WIDTH'(c));
 
     always_ff @(posedge clk) begin
       if (reset) begin
         channel_enable[c] <= 1'b0;
-      end else if (selected & (write_field == CHANNEL_CONTROL)) begin
-        channel_enable[c] <= cfg_data[0];
+        channel_judge_enable[c] <= 1'b0;
+      end else begin
+        if (match_selected & (late_field[MATCH_STAGE] == CHANNEL_CONTROL[2:0])) begin
+          channel_enable[c] <= late_data[MATCH_STAGE][0];
+        end
+        if (judge_selected & (late_field[JUDGE_STAGE] == CHANNEL_CONTROL[2:0])) begin
+          channel_judge_enable[c] <= late_data[JUDGE_STAGE][0];
+        end
       end
     end
 
     for (genvar f = 0; f < 4; f++) begin : g_field
       localparam int WIDTH = (f < 2) ? STREAM_WIDTH : WINDOW_WIDTH;
+      localparam int STAGE = (f < 2) ? MATCH_STAGE : JUDGE_STAGE;
 
       logic             field_clk;
       logic [WIDTH-1:0] field;
 
       rmm_clock_gate u_field_gate (
         .clk         (clk),
-        .enable      ((selected & (write_field == 4'(f))) | reset),
+        .enable      ((late_valid[STAGE] & (late_channel[STAGE] == CHANNEL_WIDTH'(c))
+                       & (late_field[STAGE] == 3'(f))) | reset),
         .test_enable (test_enable),
         .gated_clk   (field_clk)
       );
@@ -196,7 +266,7 @@ module rmm_regs
         if (reset) begin
           field <= '0;
         end else begin
-          field <= cfg_data[WIDTH-1:0];
+          field <= late_data[STAGE][WIDTH-1:0];
         end
       end
 
@@ -213,6 +283,12 @@ module rmm_regs
   end
 
   // COUNTERS
+  // Descriptor pulses from the input stage are delayed to meet the drops,
+  // which reach here from the update pipeline, at the late read sample.
+  logic [JUDGE_STAGE-1:0][2:0] pulse_delay;
+  logic                        late_counted;
+  logic                        late_ignored;
+  logic                        late_unknown;
   logic [31:0] frames_counted_count;
   logic [31:0] ignored_frames_count;
   logic [31:0] unknown_types_count;
@@ -225,6 +301,16 @@ module rmm_regs
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      pulse_delay <= '0;
+    end else begin
+      pulse_delay <= {pulse_delay[JUDGE_STAGE-2:0], {frame_counted, frame_ignored, unknown_type}};
+    end
+  end
+
+  assign {late_counted, late_ignored, late_unknown} = pulse_delay[JUDGE_STAGE-1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       frames_counted_count <= '0;
       ignored_frames_count <= '0;
       unknown_types_count <= '0;
@@ -234,9 +320,9 @@ module rmm_regs
       dropped_events_count <= '0;
       lost_reports_count <= '0;
     end else begin
-      frames_counted_count <= frames_counted_count + 32'(frame_counted);
-      ignored_frames_count <= saturating_add(ignored_frames_count, 32'(frame_ignored));
-      unknown_types_count <= saturating_add(unknown_types_count, 32'(unknown_type));
+      frames_counted_count <= frames_counted_count + 32'(late_counted);
+      ignored_frames_count <= saturating_add(ignored_frames_count, 32'(late_ignored));
+      unknown_types_count <= saturating_add(unknown_types_count, 32'(late_unknown));
       dropped_words_count <= saturating_add(dropped_words_count, 32'(words_dropped));
       dropped_frames_count <= saturating_add(dropped_frames_count, 32'(frames_dropped));
       dropped_responses_count <= saturating_add(dropped_responses_count, 32'(response_dropped));
@@ -245,94 +331,130 @@ module rmm_regs
     end
   end
 
-  // READ DELAY LINE
-  logic [READ_DELAY-1:0]                              read_valid;
-  logic [READ_DELAY-1:0][CFG_ADDRESS_WIDTH-1:0]       read_address;
-  logic [READ_DELAY-1:0][CFG_TAG_WIDTH-1:0]           read_tag;
-  logic [READ_DELAY-1:0]                              stage_load;
+  // READ PIPELINE
+  // Stage s holds a read s cycles after the input stage. The data is taken
+  // from the global registers at the input stage, from the match registers
+  // at stage MATCH_STAGE + 1 and from everything else at the last stage.
+  logic [READ_STAGES:0]                          read_valid;
+  logic [READ_STAGES:0][CFG_ADDRESS_WIDTH-1:0]   read_address;
+  logic [READ_STAGES:0][CFG_TAG_WIDTH-1:0]       read_tag;
+  logic [READ_STAGES:0][CFG_DATA_WIDTH:0]        read_result;
+  logic [CFG_DATA_WIDTH:0]                       global_result;
+  logic [CFG_DATA_WIDTH:0]                       match_result;
+  logic [CFG_DATA_WIDTH:0]                       late_result;
 
-  assign stage_load = {read_valid[READ_DELAY-2:0], cfg_valid & ~cfg_write};
+  assign read_valid[0] = cfg_valid & ~cfg_write;
+  assign read_address[0] = cfg_address;
+  assign read_tag[0] = cfg_tag;
+  assign read_result[0] = global_result;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_valid <= '0;
+      read_valid[READ_STAGES:1] <= '0;
     end else begin
-      read_valid <= stage_load;
+      read_valid[READ_STAGES:1] <= read_valid[READ_STAGES-1:0];
     end
   end
 
-  for (genvar s = 0; s < READ_DELAY; s++) begin : g_delay
+  for (genvar s = 1; s <= READ_STAGES; s++) begin : g_read
     logic                         stage_clk;
     logic [CFG_ADDRESS_WIDTH-1:0] stage_address;
     logic [CFG_TAG_WIDTH-1:0]     stage_tag;
+    logic [CFG_DATA_WIDTH:0]      stage_result;
 
     rmm_clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (stage_load[s]),
+      .enable      (read_valid[s-1]),
       .test_enable (test_enable),
       .gated_clk   (stage_clk)
     );
 
-    if (s == 0) begin : g_first
-      always_ff @(posedge stage_clk) begin
-        stage_address <= cfg_address;
-        stage_tag <= cfg_tag;
-      end
-    end else begin : g_next
-      always_ff @(posedge stage_clk) begin
-        stage_address <= read_address[s-1];
-        stage_tag <= read_tag[s-1];
-      end
+    always_ff @(posedge stage_clk) begin
+      stage_address <= read_address[s-1];
+      stage_tag <= read_tag[s-1];
+      stage_result <= (s == MATCH_STAGE + 2) ? match_result : read_result[s-1];
     end
 
     assign read_address[s] = stage_address;
     assign read_tag[s] = stage_tag;
+    assign read_result[s] = stage_result;
   end
 
-  // READ MULTIPLEXER
-  logic [CFG_ADDRESS_WIDTH-1:0] address;
-  logic [CHANNEL_WIDTH-1:0]     read_channel;
-  logic [CFG_DATA_WIDTH-1:0]    read_data;
-  logic                         read_unknown;
+  // GLOBAL REGISTERS AT THE INPUT STAGE
+  // A result is {unknown, data}. Addresses that are not global pass a
+  // placeholder that a later stage replaces.
+  always_comb begin
+    global_result = '0;
+    if (cfg_address[11:4] != 8'h00) begin
+      global_result = {1'b1, 32'd0};
+    end else begin
+      case (cfg_address[3:0])
+        ADDR_ID[3:0]:                  global_result = {1'b0, ID_VALUE};
+        ADDR_CONTROL[3:0]:             global_result = {1'b0, 30'd0, burst_enable, count_enable};
+        ADDR_BIN_PERIOD[3:0]:          global_result = {1'b0, 32'(bin_period)};
+        ADDR_FIRST_BOUNDARY_LOW[3:0]:  global_result = {1'b0, first_boundary[31:0]};
+        ADDR_FIRST_BOUNDARY_HIGH[3:0]: global_result = {1'b0, first_boundary[63:32]};
+        ADDR_SLICE_SHIFT[3:0]:         global_result = {1'b0, 32'(slice_shift)};
+        default:                       global_result = '0;
+      endcase
+    end
+  end
 
-  assign address = read_address[READ_DELAY-1];
-  assign read_channel = address[7:4];
+  // CHANNEL MATCH REGISTERS
+  logic [CFG_ADDRESS_WIDTH-1:0] match_address;
+  logic [CHANNEL_WIDTH-1:0]     match_channel;
+  logic                         match_known;
+
+  assign match_address = read_address[MATCH_STAGE + 1];
+  assign match_channel = match_address[7:4];
+  assign match_known = (match_address[11:8] == ADDR_CHANNEL_BASE[11:8]) && (32'(match_channel) < WATCH_CHANNELS);
 
   always_comb begin
-    read_data = '0;
-    read_unknown = 1'b0;
+    match_result = read_result[MATCH_STAGE + 1];
+    if (match_known) begin
+      case (match_address[3:0])
+        CHANNEL_MATCH_VALUE: match_result = {1'b0, 32'(match_value[match_channel])};
+        CHANNEL_MATCH_MASK:  match_result = {1'b0, 32'(match_mask[match_channel])};
+        CHANNEL_CONTROL:     match_result = {1'b0, 32'(channel_enable[match_channel])};
+        default:             match_result = read_result[MATCH_STAGE + 1];
+      endcase
+    end
+  end
+
+  // LATE REGISTERS
+  logic [CFG_ADDRESS_WIDTH-1:0] address;
+  logic [CHANNEL_WIDTH-1:0]     read_channel;
+  logic                         channel_known;
+
+  assign address = read_address[READ_STAGES];
+  assign read_channel = address[7:4];
+  assign channel_known = (address[11:8] == ADDR_CHANNEL_BASE[11:8]) && (32'(read_channel) < WATCH_CHANNELS);
+
+  always_comb begin
+    late_result = read_result[READ_STAGES];
     if (address[11:4] == 8'h00) begin
       case (address[3:0])
-        ADDR_ID[3:0]:                  read_data = ID_VALUE;
-        ADDR_CONTROL[3:0]:             read_data = {30'd0, burst_enable, count_enable};
-        ADDR_STATUS[3:0]:              read_data = {29'd0, armed, sweep_running, ready};
-        ADDR_BIN_PERIOD[3:0]:          read_data = 32'(bin_period);
-        ADDR_FIRST_BOUNDARY_LOW[3:0]:  read_data = first_boundary[31:0];
-        ADDR_FIRST_BOUNDARY_HIGH[3:0]: read_data = first_boundary[63:32];
-        ADDR_SLICE_SHIFT[3:0]:         read_data = 32'(slice_shift);
-        ADDR_BIN_INDEX[3:0]:           read_data = 32'(bin_index);
-        ADDR_FRAMES_COUNTED[3:0]:      read_data = frames_counted_count;
-        ADDR_IGNORED_FRAMES[3:0]:      read_data = ignored_frames_count;
-        ADDR_UNKNOWN_TYPES[3:0]:       read_data = unknown_types_count;
-        ADDR_DROPPED_WORDS[3:0]:       read_data = dropped_words_count;
-        ADDR_DROPPED_FRAMES[3:0]:      read_data = dropped_frames_count;
-        ADDR_DROPPED_RESPONSES[3:0]:   read_data = dropped_responses_count;
-        ADDR_DROPPED_EVENTS[3:0]:      read_data = dropped_events_count;
-        default:                       read_data = lost_reports_count;
+        ADDR_STATUS[3:0]:            late_result = {1'b0, 29'd0, armed, sweep_running, ready};
+        ADDR_BIN_INDEX[3:0]:         late_result = {1'b0, 32'(bin_index)};
+        ADDR_FRAMES_COUNTED[3:0]:    late_result = {1'b0, frames_counted_count};
+        ADDR_IGNORED_FRAMES[3:0]:    late_result = {1'b0, ignored_frames_count};
+        ADDR_UNKNOWN_TYPES[3:0]:     late_result = {1'b0, unknown_types_count};
+        ADDR_DROPPED_WORDS[3:0]:     late_result = {1'b0, dropped_words_count};
+        ADDR_DROPPED_FRAMES[3:0]:    late_result = {1'b0, dropped_frames_count};
+        ADDR_DROPPED_RESPONSES[3:0]: late_result = {1'b0, dropped_responses_count};
+        ADDR_DROPPED_EVENTS[3:0]:    late_result = {1'b0, dropped_events_count};
+        ADDR_LOST_REPORTS[3:0]:      late_result = {1'b0, lost_reports_count};
+        default:                     late_result = read_result[READ_STAGES];
       endcase
-    end else if (address[11:8] == ADDR_CHANNEL_BASE[11:8] && 32'(read_channel) < WATCH_CHANNELS && !address[3]) begin
+    end else if (channel_known) begin
       case (address[3:0])
-        CHANNEL_MATCH_VALUE:     read_data = 32'(match_value[read_channel]);
-        CHANNEL_MATCH_MASK:      read_data = 32'(match_mask[read_channel]);
-        CHANNEL_START_THRESHOLD: read_data = 32'(start_threshold[read_channel]);
-        CHANNEL_END_THRESHOLD:   read_data = 32'(end_threshold[read_channel]);
-        CHANNEL_CONTROL:         read_data = 32'(channel_enable[read_channel]);
-        CHANNEL_WINDOW_SUM:      read_data = 32'(window_sum[read_channel]);
-        CHANNEL_PEAK_SUM:        read_data = 32'(peak_sum[read_channel]);
-        default:                 read_data = {30'd0, event_held[read_channel], in_burst[read_channel]};
+        CHANNEL_START_THRESHOLD: late_result = {1'b0, 32'(start_threshold[read_channel])};
+        CHANNEL_END_THRESHOLD:   late_result = {1'b0, 32'(end_threshold[read_channel])};
+        CHANNEL_WINDOW_SUM:      late_result = {1'b0, 32'(window_sum[read_channel])};
+        CHANNEL_PEAK_SUM:        late_result = {1'b0, 32'(peak_sum[read_channel])};
+        CHANNEL_STATUS:          late_result = {1'b0, 30'd0, event_held[read_channel], in_burst[read_channel]};
+        default:                 late_result = read_result[READ_STAGES];
       endcase
-    end else begin
-      read_unknown = 1'b1;
     end
   end
 
@@ -347,8 +469,8 @@ module rmm_regs
   logic                                             pop;
 
   assign pop = response_valid & response_ready;
-  assign push = read_valid[READ_DELAY-1] & (count != 3'(RESPONSE_QUEUE_DEPTH));
-  assign response_dropped = read_valid[READ_DELAY-1] & (count == 3'(RESPONSE_QUEUE_DEPTH));
+  assign push = read_valid[READ_STAGES] & (count != 3'(RESPONSE_QUEUE_DEPTH));
+  assign response_dropped = read_valid[READ_STAGES] & (count == 3'(RESPONSE_QUEUE_DEPTH));
   assign response_valid = count != '0;
   assign {response_address, response_tag, response_unknown, response_data} = queue[head];
 
@@ -380,7 +502,7 @@ module rmm_regs
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {address, read_tag[READ_DELAY-1], read_unknown, read_data};
+      entry <= {address, read_tag[READ_STAGES], late_result};
     end
 
     assign queue[e] = entry;
