@@ -6,7 +6,7 @@ export RMM_FLOW = $(abspath $(dir $(DESIGN_CONFIG)))
 export RMM_SCRIPTS = $(abspath $(RMM_FLOW)/../scripts)
 
 # LIBRARIES
-export ASAP7_USE_VT = RVT LVT SLVT
+export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 
 export RMM_MACROS = fakeregfile_128x64 fakeram7_64x256

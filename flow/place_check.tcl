@@ -15,3 +15,9 @@ check_placement -verbose -report_file_name $::env(REPORTS_DIR)/3_check_placement
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_check_grid_$net.rpt
 }
+
+# CONGESTION
+# A trial route of a copy shows where the placement crowds the wiring.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set routable [check_routability -report_file $::env(REPORTS_DIR)/3_congestion.rpt]
+puts "placed design routes without overflow: [expr {$routable ? "yes" : "no"}]"

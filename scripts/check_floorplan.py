@@ -363,9 +363,11 @@ def check_scan(report, layout, masters):
     netlist = Netlist(layout, masters)
     flops = {name for name, component in layout.components.items() if component[0].startswith("SDF")}
     plain = [name for name, component in layout.components.items()
-             if re.match(r"DFF|DHL|DLL", component[0])]
-    report.item(not plain, f"every flop is a scan flop ({len(flops)})" +
+             if re.match(r"DFF[HL]Q|DHL|DLL", component[0])]
+    report.item(not plain, f"every flop with a scan twin is a scan flop ({len(flops)})" +
                 (f": {len(plain)} are not, such as {plain[0]}" if plain else ""))
+    unscanned = [name for name, component in layout.components.items() if component[0].startswith("DFFASRHQN")]
+    print(f"info  {len(unscanned)} flops with an asynchronous clear stay off the chains")
 
     clocks = {flop: netlist.clock(flop) for flop in flops}
     chained = set()
