@@ -47,9 +47,9 @@ set ring_height [expr {double([[$ring getMaster] getHeight]) / $dbu}]
 set halo 2.0
 
 # PIN CHANNEL
-# Two facing banks share one channel. It holds about five hold buffers for
-# every data, address and enable input of both banks, at half density so
-# that the read return registers also fit.
+# Two facing banks share one channel, wide enough for about five hold
+# buffers for every data, address and enable input of both banks at half
+# density.
 set bank_inputs 0
 foreach mterm [$bank_master getMTerms] {
   if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && ![string match *clk* [$mterm getName]]} {
@@ -86,6 +86,7 @@ if {$rows_end + 2 * $halo > $ring_x} {
 # The south banks are flipped about the x axis to keep that.
 set north_y [expr {$core_top - $bank_height}]
 set south_y $core_bottom
+set channels {}
 foreach pair {0 1} {
   set left [expr {$first_pair + $pair * ($pair_width + $pair_gap)}]
   set right [expr {$left + $bank_width + $channel}]
@@ -93,4 +94,35 @@ foreach pair {0 1} {
   place [lindex $banks [expr {2 * $pair + 1}]] $right $north_y R0
   place [lindex $banks [expr {4 + 2 * $pair}]] $left $south_y R180
   place [lindex $banks [expr {5 + 2 * $pair}]] $right $south_y MX
+  set from_x [expr {$left + $bank_width + $halo}]
+  set to_x [expr {$right - $halo}]
+  set strip [expr {($to_x - $from_x) / 4}]
+  foreach {y0 y1} [list $north_y $core_top $south_y [expr {$south_y + $bank_height}]] {
+    lappend channels [list $from_x $y0 [expr {$from_x + $strip}] $y1]
+    lappend channels [list [expr {$to_x - $strip}] $y0 $to_x $y1]
+  }
+}
+
+# The ring's pins get a channel of the same kind on its west side.
+set ring_inputs 0
+foreach mterm [[$ring getMaster] getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && ![string match *clk* [$mterm getName]]} {
+    incr ring_inputs
+  }
+}
+set ring_room [expr {$ring_inputs * 5 * $buffer_area / ($ring_height * 0.5)}]
+set ring_channel [expr {ceil($ring_room / 0.108) * 0.108}]
+lappend channels [list [expr {$ring_x - $halo - $ring_channel}] $ring_y [expr {$ring_x - $halo}] $core_top]
+
+# PIN CHANNELS
+# Global placement leaves a strip along every macro pin edge empty, a
+# quarter of each bank channel and the whole ring channel, for the hold
+# buffers that the clock tree stage adds. The blockages are soft, so that
+# legalization may put those buffers there.
+foreach box $channels {
+  lassign $box from_x from_y to_x to_y
+  set blockage [odb::dbBlockage_create $block [expr {round($from_x * $dbu)}] [expr {round($from_y * $dbu)}] \
+    [expr {round($to_x * $dbu)}] [expr {round($to_y * $dbu)}]]
+  $blockage setSoft
+  puts "hold buffer strip [format {%.3f %.3f %.3f %.3f} {*}$box]"
 }
