@@ -139,7 +139,9 @@ module rmm_sweeper
   end
 
   always_ff @(posedge core_clk) begin
-    if (choice_valid) begin
+    if (core_reset) begin
+      candidate_bank <= '0;
+    end else if (choice_valid) begin
       candidate_bank <= choice_bank;
     end
   end
