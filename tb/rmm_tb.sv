@@ -11,9 +11,10 @@ module rmm_tb;
   localparam longint BANK_BYTES_MAX = (64'd1 << BYTES_WIDTH) - 1;
   localparam int ACCUMULATOR_MAX = (1 << SLICE_SUM_WIDTH) - 1;
   localparam int EXPORT_PHASE_PS = 371;        // keeps the export edges off the core grid
-  localparam int RESET_SETTLE_CYCLES = 3;      // pin to synchronized reset, either way
-  localparam int SLICE_SETTLE_CYCLES = 24;     // window registers may still show the last slice
+  localparam int RESET_SETTLE_CYCLES = 3;      // edges from a reset pin's rise to the first one taken
+  localparam int SETTLE_CYCLES = 16;           // registers that move without a descriptor may lag
   localparam int DRAIN_EXPORT_CYCLES = 40;     // old beats may still leave after a core reset
+  localparam int CUT_EXPORT_CYCLES = 4;        // the export side has seen a core reset by then
 
   // PORTS
   logic core_clk = 1'b0;
@@ -38,11 +39,25 @@ module rmm_tb;
   string first_error = "";
   real watchdog_ns = 0.0;
 
+  int errors_of_kind[string];
+
+  // Prints the first few failures of each kind, named by the message without its numbers.
   function automatic void fail(string message);
+    string kind;
+    kind = message;
+    for (int i = 0; i < message.len(); i++)
+      if (message[i] inside {["0":"9"]} || i == 40) begin
+        kind = message.substr(0, i - 1);
+        break;
+      end
     errors++;
     if (errors == 1)
       first_error = message;
-    if (errors <= 30)
+    if (errors_of_kind.exists(kind))
+      errors_of_kind[kind]++;
+    else
+      errors_of_kind[kind] = 1;
+    if (errors_of_kind[kind] <= 4)
       $display("ERROR %0.3f ns: %s", $realtime, message);
   endfunction
 
@@ -129,6 +144,7 @@ module rmm_tb;
   longint traffic_frame_limit = 0;              // 0 keeps the traffic going
   logic [31:0] stamp_counter = 32'h1000_0000;
   longint tod_offset = 64'h0000_0001_FFFF_0000;
+  longint tod_jump_to = 0;                      // time of day for the next sample, then onwards from it
   logic [11:0] tag_counter = '0;
 
   function automatic logic [63:0] frame_descriptor(int stream, int length, logic [31:0] stamp);
@@ -187,6 +203,10 @@ module rmm_tb;
     bit valid;
     bit frame_due;
     bit active;
+    if (tod_jump_to != 0) begin
+      tod_offset = tod_jump_to - (now_ps() + core_period_ps) / 1000;
+      tod_jump_to = 0;
+    end
     next_tod = tod_offset + (now_ps() + core_period_ps) / 1000;
     valid = 1'b0;
     data = '0;

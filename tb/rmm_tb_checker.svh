@@ -26,6 +26,19 @@
   longint flush_reports = 0;
   longint late_flush_reports = 0;
 
+  bit late_bound_check = 1'b0;
+  real late_bound_ns = 0.0;
+
+  // Flush bound above the envelope: the sweep needs 1,028 slots plus one for every frame
+  // descriptor that may have blocked it, or the sink needs its beats, plus 40 ns of latency.
+  function automatic real late_flush_bound(longint blocking, longint beats);
+    real by_slots;
+    real by_sink;
+    by_slots = core_period_ns * real'(1028 + blocking);
+    by_sink = 2.0 * real'(beats);
+    return ((by_slots > by_sink) ? by_slots : by_sink) + 40.0;
+  endfunction
+
   logic [31:0] response_data[int];
   logic [1:0] response_status[int];
 
@@ -194,9 +207,20 @@
       if (flush_limit_ns > 0.0 && flush_ns > flush_limit_ns)
         fail($sformatf("report %0d flushed in %0.1f ns", open_report.bin, flush_ns));
     end else begin
-      if (flush_ns > late_flush_max_ns)
+      real bound_ns;
+      longint blocking;
+      longint next_key;
+      next_key = bin_key(open_report.epoch, open_report.bin + 1);
+      blocking = (boundary_frames.exists(next_key) ? boundary_frames[next_key] : frames_sampled) - boundary_frames[key];
+      bound_ns = late_flush_bound(blocking, beats_received - boundary_beats[key]);
+      if (flush_ns > late_flush_max_ns) begin
         late_flush_max_ns = flush_ns;
+        late_bound_ns = bound_ns;
+      end
       late_flush_reports++;
+      if (late_bound_check && flush_ns > bound_ns)
+        fail($sformatf("report %0d flushed in %0.1f ns above the envelope, bound %0.1f ns", open_report.bin, flush_ns,
+                       bound_ns));
     end
     report_open = 1'b0;
   endfunction
@@ -280,8 +304,28 @@
     response_status[int'(item.tag)] = beat[95:94];
   endfunction
 
+  longint core_cut_ps = 0;
+  int old_beats_after_cut = 0;
+
+  always @(negedge core_rst_n) begin : core_reset_seen
+    core_cut_ps = now_ps() + 2000 * CUT_EXPORT_CYCLES + 1000;
+    old_beats_after_cut = 0;
+  end
+
+  bit trace = 1'b0;
+
+  initial trace = $test$plusargs("trace");
+
   function automatic void take_beat(logic [127:0] beat);
     beats_received++;
+    if (trace)
+      $display("TRACE %0.3f beat %h", $realtime, beat);
+    if ((!core_rst_n || drain_pending) && now_ps() > core_cut_ps
+        && !(beat[127:126] == CLASS_CONTROL && beat[125:122] == KIND_RESPONSE)) begin
+      old_beats_after_cut++;
+      if (old_beats_after_cut > 1)
+        fail("more than the output register's beat left after the core reset reached the export side");
+    end
     if (beat[127:126] == CLASS_CONTROL) begin
       case (beat[125:122])
         KIND_HEADER: check_header(beat);
@@ -303,12 +347,12 @@
   bit export_reset_done = 1'b0;
 
   always @(posedge export_clk) begin : monitor
+    // The synchronizer clears at the pin, so the output register is reset at the first edge
+    // and no beat is transferred while the pin is low.
     if (!export_rst_n) begin
       export_reset_edges++;
-      if (export_reset_edges >= RESET_SETTLE_CYCLES && m_axis_tvalid !== 1'b0)
+      if (export_reset_edges >= 2 && m_axis_tvalid !== 1'b0)
         fail("m_axis_tvalid not low during export reset");
-      else if (export_reset_edges < RESET_SETTLE_CYCLES && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
-        take_beat(m_axis_tdata);
       beat_held = 1'b0;
     end else begin
       if (export_reset_edges != 0)

@@ -6,6 +6,7 @@
   longint core_rise_cycle = -1000;
   longint export_fall_cycle = -1000;
   bit model_ready = 1'b0;                      // set once a STATUS read has shown ready
+  bit release_aligned = 1'b0;                  // the last core reset rose well clear of an edge
   bit have_previous_tod = 1'b0;
   logic [63:0] previous_tod = '0;
 
@@ -34,6 +35,9 @@
   int bin_pairs[longint];
   logic [31:0] bin_last_stamp[longint];
   longint boundary_ps[longint];
+  longint boundary_frames[longint];
+  longint boundary_beats[longint];
+  longint frames_sampled = 0;
 
   typedef struct packed {
     int epoch;
@@ -158,6 +162,8 @@
     report.time_ps = now_ps();
     expected_reports.push_back(report);
     boundary_ps[key] = report.time_ps;
+    boundary_frames[key] = frames_sampled;
+    boundary_beats[key] = beats_received;
     bin_open++;
     last_boundary_cycle = cycle;
     last_boundary_tod = tod;
@@ -200,6 +206,9 @@
     item.peak = peak[21:0];
     item.tod = tod;
     expected_events[channel].push_back(item);
+    if (trace)
+      $display("TRACE %0.3f core %0d: channel %0d event %0d window %0d peak %0d tod %0d", $realtime, cycle, channel,
+               kind, window, peak, tod);
     events_predicted++;
   endfunction
 
@@ -216,6 +225,9 @@
         closed = 65535;
       accumulator[c] = accumulator[c] & ((1 << scale) - 1);
       window_sum[c] = (window_sum[c] + closed - ring[c][ring_slot]) & ((1 << WINDOW_WIDTH) - 1);
+      if (trace && closed != 0)
+        $display("TRACE %0.3f core %0d: slice %0d closes %0d on channel %0d, window %0d", $realtime, cycle, tod,
+                 closed, c, window_sum[c]);
       ring[c][ring_slot] = closed;
       if (control[1] && channel_enable[c]) begin
         if (!in_burst[c]) begin
@@ -278,9 +290,9 @@
     case (address)
       ADDR_CONTROL: control = data[1:0];
       ADDR_BIN_PERIOD: begin
-        if (data[23:0] < BIN_PERIOD_MIN)
+        if (data < {8'b0, BIN_PERIOD_MIN})
           bin_period = BIN_PERIOD_MIN;
-        else if (data[23:0] > BIN_PERIOD_MAX)
+        else if (data > {8'b0, BIN_PERIOD_MAX})
           bin_period = BIN_PERIOD_MAX;
         else
           bin_period = data[23:0];
@@ -295,9 +307,9 @@
         last_boundary_cycle = cycle;
       end
       ADDR_SLICE_SHIFT: begin
-        if (data[4:0] < SLICE_SHIFT_MIN)
+        if (data < {27'b0, SLICE_SHIFT_MIN})
           slice_shift = SLICE_SHIFT_MIN;
-        else if (data[4:0] > SLICE_SHIFT_MAX)
+        else if (data > {27'b0, SLICE_SHIFT_MAX})
           slice_shift = SLICE_SHIFT_MAX;
         else
           slice_shift = data[4:0];
@@ -333,7 +345,7 @@
     item.mask = 32'hFFFF_FFFF;
     item.epoch = epoch;
     item.cycle = cycle;
-    settling = (cycle - last_slice_cycle) < SLICE_SETTLE_CYCLES;
+    settling = (cycle - last_slice_cycle) <= SETTLE_CYCLES;
     case (address)
       ADDR_ID: item.value = ID_VALUE;
       ADDR_CONTROL: item.value = {30'b0, control};
@@ -351,7 +363,7 @@
         current = bin_open[23:0];
         earlier = current - 24'd1;
         item.value = {8'b0, current};
-        if (boundaries != 0 && cycle - last_boundary_cycle <= RESET_SETTLE_CYCLES) begin
+        if (boundaries != 0 && cycle - last_boundary_cycle <= SETTLE_CYCLES) begin
           item.alternative = {8'b0, earlier};
           item.has_alternative = 1'b1;
         end
@@ -397,6 +409,16 @@
     return item;
   endfunction
 
+  function automatic void model_ignored_read(bit valid, logic [63:0] descriptor, bit forbidden);
+    read_t item;
+    if (valid && descriptor[TYPE_MSB:TYPE_LSB] == TYPE_READ) begin
+      item = model_read(descriptor[CFG_ADDRESS_MSB:CFG_ADDRESS_LSB], descriptor[CFG_TAG_MSB:CFG_TAG_LSB]);
+      item.optional = 1'b1;
+      item.forbidden = forbidden;
+      outstanding_reads.push_back(item);
+    end
+  endfunction
+
   // ONE CORE EDGE
   function automatic void model_edge();
     logic [63:0] tod;
@@ -412,13 +434,7 @@
         core_fall_cycle = cycle;
         checker_core_reset();
       end
-      if (valid && descriptor[TYPE_MSB:TYPE_LSB] == TYPE_READ) begin
-        read_t item;
-        item = model_read(descriptor[CFG_ADDRESS_MSB:CFG_ADDRESS_LSB], descriptor[CFG_TAG_MSB:CFG_TAG_LSB]);
-        item.optional = 1'b1;
-        item.forbidden = (cycle - core_fall_cycle) >= RESET_SETTLE_CYCLES;
-        outstanding_reads.push_back(item);
-      end
+      model_ignored_read(valid, descriptor, 1'b1);
       return;
     end
 
@@ -430,19 +446,30 @@
       checker_new_epoch();
     end
 
+    // The synchronized reset ends at the third edge after the pin rises
+    if (cycle - core_rise_cycle < RESET_SETTLE_CYCLES - 1) begin
+      model_ignored_read(valid, descriptor, 1'b1);
+      return;
+    end
+
     if (armed)
       model_timebase(tod);
     if (have_previous_tod && (tod >> slice_shift) != (previous_tod >> slice_shift))
       model_slice_boundary(tod);
 
+    if (trace && valid)
+      $display("TRACE %0.3f core %0d: descriptor %h tod %0d", $realtime, cycle, descriptor, tod);
     if (valid) begin
       case (descriptor[TYPE_MSB:TYPE_LSB])
-        TYPE_FRAME: model_frame(descriptor);
+        TYPE_FRAME: begin
+          frames_sampled++;
+          model_frame(descriptor);
+        end
         TYPE_WRITE: model_write(descriptor[CFG_ADDRESS_MSB:CFG_ADDRESS_LSB], descriptor[CFG_DATA_MSB:CFG_DATA_LSB]);
         TYPE_READ: begin
           read_t item;
           item = model_read(descriptor[CFG_ADDRESS_MSB:CFG_ADDRESS_LSB], descriptor[CFG_TAG_MSB:CFG_TAG_LSB]);
-          item.optional = (cycle - core_rise_cycle) < RESET_SETTLE_CYCLES || !export_rst_n
+          item.optional = (!release_aligned && cycle - core_rise_cycle < RESET_SETTLE_CYCLES) || !export_rst_n
                           || (cycle - export_fall_cycle) <= 8;
           outstanding_reads.push_back(item);
         end

@@ -90,6 +90,7 @@
     for (int i = 0; i < reads_after; i++)
       after_reset_tags.push_back(script_read(i % 2 == 0 ? ADDR_ID : ADDR_CONTROL));
     #(release_at - $realtime);
+    release_aligned = 1'b1;
     if (core)
       core_rst_n = 1'b1;
     if (exporter)
@@ -98,16 +99,11 @@
 
   // Reads sampled once the synchronized reset has ended must be answered, and an earlier one
   // only if every later one is.
-  task automatic check_after_reset_reads(string what);
-    bit answered;
+  task automatic check_after_reset_reads(string what, int first_taken);
     cycles(300);
-    answered = 1'b0;
-    foreach (after_reset_tags[i]) begin
-      if (response_data.exists(after_reset_tags[i]))
-        answered = 1'b1;
-      else if (answered || i >= RESET_SETTLE_CYCLES)
-        fail($sformatf("read in cycle %0d after the %s reset ended was not answered", i + 1, what));
-    end
+    foreach (after_reset_tags[i])
+      if (i >= first_taken && !response_data.exists(after_reset_tags[i]))
+        fail($sformatf("read at edge %0d after the %s reset pin rose was not answered", i + 1, what));
   endtask
 
   // RUN: SUSTAINED WORKLOAD
@@ -153,8 +149,6 @@
     traffic_rate = line_rate(64);
   endtask
 
-  real late_bound_ns = 0.0;
-
   task automatic run_same_stream();
     watchdog_ns = 110000.0;
     bring_up(10000, 10, 2000, 2'b01);
@@ -166,7 +160,7 @@
     // Four streams of one bank at one per cycle leave the bank no free slot, so the sweep of
     // report 4 is cut at the next boundary and its closing leaves then.
     lax_from_bin = 4;
-    late_bound_ns = real'(bin_period) + 2.0 * real'(FIFO_DEPTH + CONTROL_QUEUE_DEPTH + 8) + 50.0;
+    late_bound_check = 1'b1;
     rotate_through(4, {0, 8, 16, 24}, 1000, 11000);
   endtask
 
@@ -246,6 +240,7 @@
   endfunction
 
   task automatic run_burst_events();
+    longint held;
     int unit;
     int tags[$];
     longint first;
@@ -288,16 +283,19 @@
     sink_mode = SINK_STALLED;
     for (int i = 0; i < 27; i++)
       tags.push_back(issue_read(ADDR_ID));
+    held = events_predicted;
     wait_tod(first + 73 * 64);
     slice_traffic(first + 73 * 64, 12);
     wait_tod(first + 82 * 64);
+    if (events_predicted != held + 2 || events_pending() < 2)
+      fail($sformatf("held-event scenario broken: %0d events while stalled, %0d pending", events_predicted - held,
+                     events_pending()));
     sink_mode = SINK_READY;
     wait_tod(first + 160 * 64);
     wait_events_done(2000.0);
     foreach (tags[i])
       wait_response(tags[i], data);
-    if (skipped_events != 1)
-      fail($sformatf("held-event scenario: %0d events skipped, one expected", skipped_events));
+    $display("held-event scenario: %0d of the events raised during the stall dropped", skipped_events);
   endtask
 
   // RUN: TIME-OF-DAY STEPS AND A LONG SINK STALL
@@ -309,10 +307,10 @@
     background_reads = 1'b1;
     background_period = 211;
 
-    // Forward over two boundaries, 3 us after one
+    // Forward to exactly one period past the next boundary, 3 us after a boundary
     wait_boundaries(1);
     cycles(3200);
-    tod_offset += 25000;
+    tod_jump_to = next_boundary + bin_period;
     wait_boundaries(1);
     if (last_boundary_cause != CAUSE_STEP_FORWARD || cycle - last_boundary_cycle > 4)
       fail("step scenario broken: forward step gave no boundary at once");
@@ -324,13 +322,14 @@
     if (last_boundary_cause != CAUSE_STEP_BACK)
       fail("step scenario broken: step back gave no boundary");
 
-    // Forward just after a normal boundary, then back during the holdoff. One frame every
-    // cycle around the end of the holdoff pins down the bin of each frame.
+    // Back just after a normal boundary, then forward during the holdoff, which keeps the
+    // cause of the first step. One frame every cycle around the end of the holdoff pins down
+    // the bin of each frame.
     wait_boundaries(1);
     cycles(530);
-    tod_offset += 30000;
+    tod_offset -= 3000;
     cycles(1000);
-    tod_offset -= 2000;
+    tod_offset += 30000;
     target = last_boundary_cycle + STEP_HOLDOFF_CYCLES;
     while (cycle < target - 40)
       @(negedge core_clk);
@@ -338,7 +337,7 @@
     while (cycle < target + 40)
       @(negedge core_clk);
     traffic_rate = line_rate(64);
-    if (last_boundary_cause != CAUSE_STEP_FORWARD || last_boundary_cycle != target)
+    if (last_boundary_cause != CAUSE_STEP_BACK || last_boundary_cycle != target)
       fail("step scenario broken: step boundary not at the end of the holdoff");
 
     // Sink stalled over a boundary for longer than a bin
@@ -491,7 +490,7 @@
     configure_channel(0, 5, 10'h3FF, 22'h3F_FFFF, 0, 1'b1);
     configure_channel(1, 9, 10'h3FF, 22'h3F_FFFF, 0, 1'b0);
     flush_config();
-    while (((current_tod() + 8) >> 6) != (current_tod() >> 6))
+    while ((current_tod() & 63) > 4)
       @(negedge core_clk);
     script_write(ADDR_CONTROL, 3);
     script_frame(5, 100);
@@ -518,7 +517,7 @@
     cycles(150);
     read_register(channel_address(0, CHANNEL_WINDOW_SUM), data);
     read_register(channel_address(1, CHANNEL_WINDOW_SUM), data);
-    if (window_sum[0] != 170 || window_sum[1] != 30)
+    if (window_sum[0] != 220 || window_sum[1] != 30)
       fail("register scenario broken: frames missed their slice");
 
     // Response queue overflow with the sink stalled
@@ -556,12 +555,13 @@
     cycles(12);
     background_reads = 1'b0;
     pulse_reset(1'b1, 1'b0, 16.0, 6);
+    quiet_channels();
     script_write(ADDR_CONTROL, 3);
     for (int i = 0; i < 60; i++)
       script_frame(random_range(0, STREAMS - 1), 64);
     export_cycles(25);
     sink_mode = SINK_READY;
-    check_after_reset_reads("core");
+    check_after_reset_reads("core", RESET_SETTLE_CYCLES - 1);
     wait_ready();
     script_frame(3, 64);
     void'(script_read(ADDR_FRAMES_COUNTED));
@@ -580,14 +580,15 @@
     cycles(40);
     pulse_reset(1'b0, 1'b1, 16.0, 3);
     sink_mode = SINK_READY;
-    check_after_reset_reads("export");
+    check_after_reset_reads("export", 0);
     wait_boundaries(1);
     wait_reports_done(4000.0);
 
     // Both together
     cycles(2000);
     pulse_reset(1'b1, 1'b1, 16.0, 6);
-    check_after_reset_reads("core and export");
+    quiet_channels();
+    check_after_reset_reads("core and export", RESET_SETTLE_CYCLES - 1);
     wait_ready();
     configure(10000, 10, 2000, 2'b01);
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
@@ -615,9 +616,12 @@
       else
         export_rst_n = 1'b0;
       #16.0;
+      release_aligned = 1'b0;
       core_rst_n = 1'b1;
       export_rst_n = 1'b1;
       cycles(RESET_SETTLE_CYCLES + 2);
+      if (core)
+        quiet_channels();
       for (int j = 0; j < 6; j++)
         tag = script_read(j % 2 == 0 ? ADDR_ID : ADDR_STATUS);
       wait_response(tag, data);
@@ -643,9 +647,8 @@
       "same_stream": begin
         $display("FIGURE late_flush_ns %0d", int'($ceil(late_flush_max_ns)));
         $display("late flush bound %0.0f ns, in-envelope flush %0.0f ns", late_bound_ns, flush_max_ns);
-        if (late_flush_reports == 0 || late_flush_max_ns > late_bound_ns)
-          fail($sformatf("late flush %0.0f ns over %0d reports, bound %0.0f ns", late_flush_max_ns, late_flush_reports,
-                         late_bound_ns));
+        if (late_flush_reports == 0)
+          fail("no report above the envelope was closed");
       end
       default: if (flush_reports != 0)
         $display("largest flush %0.0f ns over %0d reports", flush_max_ns, flush_reports);

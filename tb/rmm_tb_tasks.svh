@@ -66,6 +66,7 @@
     core_rst_n = 1'b0;
     export_rst_n = 1'b0;
     #(length_ns);
+    release_aligned = 1'b0;
     export_rst_n = 1'b1;
     #(3.3);
     core_rst_n = 1'b1;
@@ -88,9 +89,17 @@
     flush_config();
   endtask
 
+  // Start thresholds go to their maximum before ready, so that no channel can start a burst
+  // before the run has set it up.
+  function automatic void quiet_channels();
+    for (int c = 0; c < CHANNELS; c++)
+      write_register(channel_address(c, CHANNEL_START_THRESHOLD), 32'h003F_FFFF);
+  endfunction
+
   task automatic bring_up(int period_ns, int shift, longint first_delay_ns, logic [1:0] control_value);
     reset_both(40.0);
     cycles(8);
+    quiet_channels();
     wait_ready();
     configure(period_ns, shift, first_delay_ns, control_value);
   endtask
@@ -255,6 +264,8 @@
       final_checks();
     end
     print_figures();
+    foreach (errors_of_kind[kind])
+      $display("%0d failures like: %s", errors_of_kind[kind], kind);
     if (errors == 0)
       $display("BENCH PASS");
     else
