@@ -38,18 +38,8 @@ module rmm_burst
 );
 
   // FRAME STAGE
-  logic                     frame_valid;
-  logic [STREAM_WIDTH-1:0]  frame_stream;
   logic [LENGTH_WIDTH-1:0]  frame_length;
   logic                     frame_clk;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      frame_valid <= 1'b0;
-    end else begin
-      frame_valid <= burst_frame_valid & burst_enable;
-    end
-  end
 
   rmm_clock_gate u_frame_gate (
     .clk         (clk),
@@ -59,7 +49,6 @@ module rmm_burst
   );
 
   always_ff @(posedge frame_clk) begin
-    frame_stream <= burst_frame_stream;
     frame_length <= burst_frame_length;
   end
 
@@ -201,8 +190,8 @@ module rmm_burst
       .end_threshold   (end_threshold[c]),
       .channel_enable  (channel_enable[c]),
       .judge_enable    (burst_judge_enable & channel_judge_enable[c]),
-      .frame_valid     (frame_valid),
-      .frame_stream    (frame_stream),
+      .arrival_valid   (burst_frame_valid & burst_enable),
+      .arrival_stream  (burst_frame_stream),
       .frame_length    (frame_length),
       .boundary        (boundary),
       .scale           (scale),
@@ -226,43 +215,67 @@ module rmm_burst
   end
 
   // EVENT ARBITER
-  logic [CHANNEL_WIDTH-1:0] pointer;
-  logic [CHANNEL_WIDTH-1:0] chosen;
-  logic                     event_load;
-  logic                     event_clk;
+  // The choice is registered first and the holding register is read a cycle
+  // later through a registered select. The channel keeps its event held until
+  // that read, and is left out of the choice meanwhile. Round robin keeps a
+  // mask of the channels after the last one served.
+  logic [WATCH_CHANNELS-1:0] request;
+  logic [WATCH_CHANNELS-1:0] after_last;
+  logic [WATCH_CHANNELS-1:0] masked_request;
+  logic [WATCH_CHANNELS-1:0] candidates;
+  logic [WATCH_CHANNELS-1:0] chosen_one;
+  logic [WATCH_CHANNELS-1:0] grant_one;
+  logic [CHANNEL_WIDTH-1:0]  chosen;
+  logic                      grant_valid;
+  logic [CHANNEL_WIDTH-1:0]  grant_channel;
+  logic                      grant_move;
+  logic                      grant_load;
+  logic                      event_clk;
+
+  assign request = event_held & ~(grant_valid ? grant_one : '0);
+  assign masked_request = request & after_last;
+  assign candidates = (masked_request != '0) ? masked_request : request;
+  assign chosen_one = candidates & (~candidates + 1'b1);
 
   always_comb begin
-    chosen = pointer;
-    for (int i = WATCH_CHANNELS - 1; i >= 0; i--) begin
-      logic [CHANNEL_WIDTH:0] index;
-      index = {1'b0, pointer} + (CHANNEL_WIDTH+1)'(i);
-      if (index >= (CHANNEL_WIDTH+1)'(WATCH_CHANNELS)) begin
-        index = index - (CHANNEL_WIDTH+1)'(WATCH_CHANNELS);
-      end
-      if (event_held[index[CHANNEL_WIDTH-1:0]]) begin
-        chosen = index[CHANNEL_WIDTH-1:0];
+    chosen = '0;
+    for (int i = 0; i < WATCH_CHANNELS; i++) begin
+      if (chosen_one[i]) begin
+        chosen = CHANNEL_WIDTH'(i);
       end
     end
   end
 
-  assign event_load = (|event_held) & (~event_valid | event_ready);
+  // The grant moves only into an empty output register, which keeps the
+  // formatter's ready off the channels' holding registers. Two cycles an
+  // event still serve all channels well inside the shortest slice.
+  assign grant_move = grant_valid & ~event_valid;
+  assign grant_load = (request != '0) & (~grant_valid | grant_move);
+  assign event_take = grant_move ? grant_one : '0;
 
-  always_comb begin
-    event_take = '0;
-    event_take[chosen] = event_load;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_valid <= 1'b0;
+      grant_one <= '0;
+      grant_channel <= '0;
+      after_last <= '1;
+    end else begin
+      if (grant_load) begin
+        grant_valid <= 1'b1;
+        grant_one <= chosen_one;
+        grant_channel <= chosen;
+        after_last <= ~((chosen_one << 1) - 1'b1);
+      end else if (grant_move) begin
+        grant_valid <= 1'b0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       event_valid <= 1'b0;
-      pointer <= '0;
-    end else if (event_load) begin
+    end else if (grant_move) begin
       event_valid <= 1'b1;
-      if (chosen == CHANNEL_WIDTH'(WATCH_CHANNELS - 1)) begin
-        pointer <= '0;
-      end else begin
-        pointer <= chosen + 1'b1;
-      end
     end else if (event_ready) begin
       event_valid <= 1'b0;
     end
@@ -270,25 +283,30 @@ module rmm_burst
 
   rmm_clock_gate u_event_gate (
     .clk         (clk),
-    .enable      (event_load),
+    .enable      (grant_move),
     .test_enable (test_enable),
     .gated_clk   (event_clk)
   );
 
   always_ff @(posedge event_clk) begin
-    event_channel <= chosen;
-    event_end <= held_end[chosen];
-    event_window <= held_window[chosen];
-    event_peak <= held_peak[chosen];
-    event_time <= held_time[chosen];
+    event_channel <= grant_channel;
+    event_end <= held_end[grant_channel];
+    event_window <= held_window[grant_channel];
+    event_peak <= held_peak[grant_channel];
+    event_time <= held_time[grant_channel];
   end
 
   // DROPPED EVENTS
+  // Registered before the count, because the drops wait for the arbiter's choice.
+  logic [WATCH_CHANNELS-1:0] dropped_flags;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      dropped_flags <= '0;
       events_dropped <= '0;
     end else begin
-      events_dropped <= 5'($countones(channel_dropped));
+      dropped_flags <= channel_dropped;
+      events_dropped <= 5'($countones(dropped_flags));
     end
   end
 

@@ -13,8 +13,8 @@ module rmm_burst_channel
   input  logic                         channel_enable,
   input  logic                         judge_enable,
 
-  input  logic                         frame_valid,
-  input  logic [STREAM_WIDTH-1:0]      frame_stream,
+  input  logic                         arrival_valid,
+  input  logic [STREAM_WIDTH-1:0]      arrival_stream,
   input  logic [LENGTH_WIDTH-1:0]      frame_length,
   input  logic                         boundary,
   input  logic [2:0]                   scale,
@@ -39,8 +39,20 @@ module rmm_burst_channel
   output logic [TOD_WIDTH-1:0]         event_time
 );
 
+  // MATCH
+  // The match is registered beside the frame stage, so the add below starts
+  // from flip-flops.
+  logic match;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      match <= 1'b0;
+    end else begin
+      match <= arrival_valid & channel_enable & (((arrival_stream ^ match_value) & match_mask) == '0);
+    end
+  end
+
   // SLICE ACCUMULATOR
-  logic                        match;
   logic [SLICE_SUM_WIDTH-1:0]  accumulator;
   logic [SLICE_SUM_WIDTH:0]    accumulator_sum;
   logic [SLICE_SUM_WIDTH-1:0]  accumulator_next;
@@ -49,7 +61,6 @@ module rmm_burst_channel
   logic [SLICE_SUM_WIDTH-1:0]  frame_added;
   logic                        accumulator_clk;
 
-  assign match = frame_valid & channel_enable & (((frame_stream ^ match_value) & match_mask) == '0);
   assign frame_added = match ? SLICE_SUM_WIDTH'(frame_length) : '0;
   assign accumulator_sum = {1'b0, accumulator} + {1'b0, frame_added};
   assign scaled = accumulator >> scale;

@@ -74,6 +74,7 @@ module rmm_export_fifo
   logic [POINTER_WIDTH-1:0] read_pointer_core;
   logic [POINTER_WIDTH-1:0] used;
   logic                     write_accept;
+  logic [POINTER_WIDTH-1:0] read_gray;
 
   assign used = write_pointer - read_pointer_core;
   assign write_accept = write_valid & core_open & (used != POINTER_WIDTH'(FIFO_DEPTH));
@@ -129,7 +130,6 @@ module rmm_export_fifo
 
   // READ POINTER
   logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [POINTER_WIDTH-1:0] read_gray;
   logic [POINTER_WIDTH-1:0] write_gray_export;
   logic                     empty;
 

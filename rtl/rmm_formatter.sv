@@ -93,7 +93,7 @@ module rmm_formatter
   // REPORT ON THE INPUT SIDE
   // The active report is the last one whose header came in and whose closing
   // has not. Records are checked against it when they arrive, and drops are
-  // counted in it.
+  // counted in it. A record in the cycle of the closing still belongs to it.
   logic                   report_active;
   logic                   report_dead;
   logic [TAG_WIDTH-1:0]   report_tag;
@@ -120,15 +120,10 @@ module rmm_formatter
     end
   end
 
-  always_comb begin
-    if (report_active) begin
-      record_live = ~report_dead;
-      record_tag = report_tag;
-    end else begin
-      record_live = header_accept;
-      record_tag = header_bin[TAG_WIDTH-1:0];
-    end
-  end
+  // A record never arrives in the cycle of its own header, because the update
+  // pipeline and the sweeper lie several cycles behind the boundary.
+  assign record_live = report_active & ~report_dead;
+  assign record_tag = report_tag;
 
   // RECORD QUEUES
   logic [1:0]                                     arrive;
@@ -157,6 +152,7 @@ module rmm_formatter
     logic [RECORD_QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] entries;
     logic [QUEUE_POINTER_WIDTH-1:0]                 head;
     logic [QUEUE_POINTER_WIDTH-1:0]                 tail;
+    logic [QUEUE_POINTER_WIDTH:0]                   count;
 
     assign arrive_match[q] = record_live & (arrive_entry[q][ENTRY_WIDTH-1:RECORD_WIDTH] == record_tag);
     assign queue_full[q] = queue_count[q] == (QUEUE_POINTER_WIDTH+1)'(RECORD_QUEUE_DEPTH);
@@ -166,13 +162,15 @@ module rmm_formatter
       if (reset) begin
         head <= '0;
         tail <= '0;
-        queue_count <= '0;
+        count <= '0;
       end else begin
         head <= head + QUEUE_POINTER_WIDTH'(pop_count[q]);
         tail <= tail + QUEUE_POINTER_WIDTH'(push[q]);
-        queue_count[q] <= queue_count[q] + (QUEUE_POINTER_WIDTH+1)'(push[q]) - (QUEUE_POINTER_WIDTH+1)'(pop_count[q]);
+        count <= count + (QUEUE_POINTER_WIDTH+1)'(push[q]) - (QUEUE_POINTER_WIDTH+1)'(pop_count[q]);
       end
     end
+
+    assign queue_count[q] = count;
 
     for (genvar e = 0; e < RECORD_QUEUE_DEPTH; e++) begin : g_entry
       logic                   entry_clk;
@@ -222,37 +220,57 @@ module rmm_formatter
   end
 
   // REPORT DROP COUNTERS
+  // Drops are summed in one cycle and added in the next. Headers and closings
+  // reach the control queue CONTROL_DELAY cycles after they arrive, when the
+  // counters hold every drop up to the closing.
+  localparam int CONTROL_DELAY = 2;
+
+  logic [1:0]                  words_increment;
+  logic [FRAMES_WIDTH+1:0]     frames_increment;
+  logic [BYTES_WIDTH+1:0]      bytes_increment;
   logic [15:0]                 report_words;
   logic [31:0]                 report_frames;
   logic [31:0]                 report_bytes;
-  logic [15:0]                 report_words_next;
-  logic [31:0]                 report_frames_next;
-  logic [31:0]                 report_bytes_next;
-  logic [FRAMES_WIDTH+1:0]     frames_increment;
-  logic [BYTES_WIDTH+1:0]      bytes_increment;
+  logic [15:0]                 report_words_base;
+  logic [31:0]                 report_frames_base;
+  logic [31:0]                 report_bytes_base;
+  logic                        closing_late;
 
-  assign frames_increment = (drop_valid ? (FRAMES_WIDTH+2)'(drop_frames) : '0)
-                            + (dropped_in_report[EVICT] ? (FRAMES_WIDTH+2)'(arrive_frames[EVICT]) : '0)
-                            + (dropped_in_report[SWEEP] ? (FRAMES_WIDTH+2)'(arrive_frames[SWEEP]) : '0);
-  assign bytes_increment = (drop_valid ? (BYTES_WIDTH+2)'(drop_bytes) : '0)
-                           + (dropped_in_report[EVICT] ? (BYTES_WIDTH+2)'(arrive_bytes[EVICT]) : '0)
-                           + (dropped_in_report[SWEEP] ? (BYTES_WIDTH+2)'(arrive_bytes[SWEEP]) : '0);
-  assign report_words_next = saturating_add16(report_words, report_word_increment);
-  assign report_frames_next = saturating_add(report_frames, 32'(frames_increment));
-  assign report_bytes_next = (bytes_increment[BYTES_WIDTH+1:BYTES_WIDTH] != '0) ? '1
-                             : saturating_add(report_bytes, bytes_increment[BYTES_WIDTH-1:0]);
-
-  // A closing takes the counts with this cycle's drops, and the counters
-  // start again for the next report.
   always_ff @(posedge clk) begin
-    if (reset || closing_valid) begin
+    if (reset) begin
+      words_increment <= '0;
+      frames_increment <= '0;
+      bytes_increment <= '0;
+    end else begin
+      words_increment <= report_word_increment;
+      frames_increment <= (drop_valid ? (FRAMES_WIDTH+2)'(drop_frames) : '0)
+                          + (dropped_in_report[EVICT] ? (FRAMES_WIDTH+2)'(arrive_frames[EVICT]) : '0)
+                          + (dropped_in_report[SWEEP] ? (FRAMES_WIDTH+2)'(arrive_frames[SWEEP]) : '0);
+      bytes_increment <= (drop_valid ? (BYTES_WIDTH+2)'(drop_bytes) : '0)
+                         + (dropped_in_report[EVICT] ? (BYTES_WIDTH+2)'(arrive_bytes[EVICT]) : '0)
+                         + (dropped_in_report[SWEEP] ? (BYTES_WIDTH+2)'(arrive_bytes[SWEEP]) : '0);
+    end
+  end
+
+  // The cycle a closing enters the queue, the next report starts from the
+  // drops that came after it.
+  assign report_words_base = closing_late ? '0 : report_words;
+  assign report_frames_base = closing_late ? '0 : report_frames;
+  assign report_bytes_base = closing_late ? '0 : report_bytes;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       report_words <= '0;
       report_frames <= '0;
       report_bytes <= '0;
     end else begin
-      report_words <= report_words_next;
-      report_frames <= report_frames_next;
-      report_bytes <= report_bytes_next;
+      report_words <= saturating_add16(report_words_base, words_increment);
+      report_frames <= saturating_add(report_frames_base, 32'(frames_increment));
+      if (bytes_increment[BYTES_WIDTH+1:BYTES_WIDTH] != '0) begin
+        report_bytes <= '1;
+      end else begin
+        report_bytes <= saturating_add(report_bytes_base, bytes_increment[BYTES_WIDTH-1:0]);
+      end
     end
   end
 
@@ -282,10 +300,67 @@ module rmm_formatter
   logic [TAG_WIDTH-1:0]                            control_head_tag;
   logic [2:0]                                      control_count;
 
-  assign closing_entry = {1'b1, closing_bin, report_words_next, report_frames_next, report_bytes_next, 18'd0};
-  assign header_entry = {1'b0, header_cause, header_bin, header_last_timestamp, header_tod};
-  assign control_first = closing_accept ? closing_entry : header_entry;
-  assign control_push_count = 2'(closing_accept) + 2'(header_accept);
+  logic [CONTROL_DELAY:0]                          closing_stage;
+  logic [CONTROL_DELAY:0]                          closing_kept;
+  logic [CONTROL_DELAY:0]                          header_stage;
+  logic [CONTROL_DELAY:0][BIN_INDEX_WIDTH-1:0]     closing_bin_stage;
+  logic [CONTROL_DELAY:0][PAYLOAD_WIDTH:0]         header_entry_stage;
+
+  assign closing_stage[0] = closing_valid;
+  assign closing_kept[0] = closing_accept;
+  assign header_stage[0] = header_accept;
+  assign closing_bin_stage[0] = closing_bin;
+  assign header_entry_stage[0] = {1'b0, header_cause, header_bin, header_last_timestamp, header_tod};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closing_stage[CONTROL_DELAY:1] <= '0;
+      closing_kept[CONTROL_DELAY:1] <= '0;
+      header_stage[CONTROL_DELAY:1] <= '0;
+    end else begin
+      closing_stage[CONTROL_DELAY:1] <= closing_stage[CONTROL_DELAY-1:0];
+      closing_kept[CONTROL_DELAY:1] <= closing_kept[CONTROL_DELAY-1:0];
+      header_stage[CONTROL_DELAY:1] <= header_stage[CONTROL_DELAY-1:0];
+    end
+  end
+
+  for (genvar d = 1; d <= CONTROL_DELAY; d++) begin : g_delay
+    logic                       closing_clk;
+    logic                       header_clk;
+    logic [BIN_INDEX_WIDTH-1:0] bin;
+    logic [PAYLOAD_WIDTH:0]     entry;
+
+    rmm_clock_gate u_closing_gate (
+      .clk         (clk),
+      .enable      (closing_kept[d-1]),
+      .test_enable (test_enable),
+      .gated_clk   (closing_clk)
+    );
+
+    always_ff @(posedge closing_clk) begin
+      bin <= closing_bin_stage[d-1];
+    end
+
+    rmm_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (header_stage[d-1]),
+      .test_enable (test_enable),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      entry <= header_entry_stage[d-1];
+    end
+
+    assign closing_bin_stage[d] = bin;
+    assign header_entry_stage[d] = entry;
+  end
+
+  assign closing_late = closing_stage[CONTROL_DELAY];
+  assign closing_entry = {1'b1, closing_bin_stage[CONTROL_DELAY], report_words, report_frames, report_bytes, 18'd0};
+  assign header_entry = header_entry_stage[CONTROL_DELAY];
+  assign control_first = closing_kept[CONTROL_DELAY] ? closing_entry : header_entry;
+  assign control_push_count = 2'(closing_kept[CONTROL_DELAY]) + 2'(header_stage[CONTROL_DELAY]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -333,6 +408,7 @@ module rmm_formatter
 
   // BEAT SELECTION
   logic [FIFO_ADDRESS_WIDTH:0] free_beats;
+  logic                        take_any;
   logic                        space_one;
   logic                        space_reserve;
   logic                        closing_blocked;
@@ -365,8 +441,21 @@ module rmm_formatter
       free_beats = '0;
     end
   end
-  assign space_one = free_beats != '0;
-  assign space_reserve = free_beats >= (FIFO_ADDRESS_WIDTH+1)'(RESERVE_BEATS);
+
+  // The space flags are registered. They count the beat chosen in this cycle
+  // as written and ignore reads still crossing, so they never overstate.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      space_one <= 1'b0;
+      space_reserve <= 1'b0;
+    end else if (take_any) begin
+      space_one <= free_beats > (FIFO_ADDRESS_WIDTH+1)'(1);
+      space_reserve <= free_beats > (FIFO_ADDRESS_WIDTH+1)'(RESERVE_BEATS);
+    end else begin
+      space_one <= free_beats > (FIFO_ADDRESS_WIDTH+1)'(0);
+      space_reserve <= free_beats > (FIFO_ADDRESS_WIDTH+1)'(RESERVE_BEATS - 1);
+    end
+  end
 
   assign closing_blocked = (first_entry[EVICT][ENTRY_WIDTH-1:RECORD_WIDTH] == control_head_tag
                             && queue_count[EVICT] != '0)
@@ -464,7 +553,6 @@ module rmm_formatter
 
   // BEAT REGISTER
   logic beat_clk;
-  logic take_any;
 
   assign take_any = take_response | take_control | record_beat | take_event;
 
@@ -476,9 +564,17 @@ module rmm_formatter
     end
   end
 
+  // The gate opens whenever any source has something, which is known from
+  // flip-flops early in the cycle. A beat loaded without take_any is never
+  // written, because beat_valid stays low.
+  logic beat_pending;
+
+  assign beat_pending = response_valid | control_head_valid | event_valid
+                        | (queue_count[EVICT] != '0) | (queue_count[SWEEP] != '0);
+
   rmm_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (take_any),
+    .enable      (beat_pending),
     .test_enable (test_enable),
     .gated_clk   (beat_clk)
   );

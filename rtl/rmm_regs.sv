@@ -55,7 +55,7 @@ module rmm_regs
   // the write as that unit lies behind the input stage, so that a write
   // applies to the descriptors after it and to none before it. A read samples
   // each register at the same offset.
-  localparam int MATCH_STAGE = 2;               // frames are matched two cycles after the input stage
+  localparam int MATCH_STAGE = 1;               // frames are matched one cycle after the input stage
   localparam int JUDGE_STAGE = 5;               // windows are compared five cycles after it
   localparam int READ_STAGES = JUDGE_STAGE + 1;
 
@@ -462,15 +462,39 @@ module rmm_regs
   localparam int ENTRY_WIDTH = CFG_ADDRESS_WIDTH + CFG_TAG_WIDTH + 1 + CFG_DATA_WIDTH;
 
   logic [RESPONSE_QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] queue;
+  logic                                             answer_valid;
+  logic [ENTRY_WIDTH-1:0]                           answer;
+  logic                                             answer_clk;
   logic [1:0]                                       head;
   logic [1:0]                                       tail;
   logic [2:0]                                       count;
   logic                                             push;
   logic                                             pop;
 
+  // The answer is registered once more before the queue, to keep the late
+  // multiplexer off the queue's write path.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= read_valid[READ_STAGES];
+    end
+  end
+
+  rmm_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (read_valid[READ_STAGES]),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer <= {address, read_tag[READ_STAGES], late_result};
+  end
+
   assign pop = response_valid & response_ready;
-  assign push = read_valid[READ_STAGES] & (count != 3'(RESPONSE_QUEUE_DEPTH));
-  assign response_dropped = read_valid[READ_STAGES] & (count == 3'(RESPONSE_QUEUE_DEPTH));
+  assign push = answer_valid & (count != 3'(RESPONSE_QUEUE_DEPTH));
+  assign response_dropped = answer_valid & (count == 3'(RESPONSE_QUEUE_DEPTH));
   assign response_valid = count != '0;
   assign {response_address, response_tag, response_unknown, response_data} = queue[head];
 
@@ -502,7 +526,7 @@ module rmm_regs
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {address, read_tag[READ_STAGES], late_result};
+      entry <= answer;
     end
 
     assign queue[e] = entry;
