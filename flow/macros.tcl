@@ -24,12 +24,32 @@ proc on_grid {value} {
   return [expr {round($value * 1000.0) / 1000.0}]
 }
 
-proc place {inst x y orientation} {
-  set x [on_grid $x]
-  set y [on_grid $y]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+# The macros' M4 pins must sit on M4 tracks. A macro flush with an edge
+# moves inward by less than one track pitch where the edge is off that grid.
+proc place {inst x y orientation inward} {
+  place_macro -macro_name [$inst getName] -location [list [on_grid $x] [on_grid $y]] -orientation $orientation -exact
+
+  set block [ord::get_db_block]
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $origin) % $step}]
+  $inst setPlacementStatus PLACED
+  if {$offset != 0} {
+    lassign [$inst getLocation] location_x location_y
+    set shift [expr {$inward eq "down" ? -$offset : $step - $offset}]
+    $inst setLocation $location_x [expr {$location_y + $shift}]
+  }
   $inst setPlacementStatus FIRM
-  puts "macro [$inst getName] [[$inst getMaster] getName] at $x $y $orientation"
+  lassign [$inst getLocation] location_x location_y
+  set dbu [$block getDbUnitsPerMicron]
+  puts "macro [$inst getName] [[$inst getMaster] getName] at [expr {double($location_x) / $dbu}] [expr {double($location_y) / $dbu}] $orientation"
 }
 
 # FIND MACROS
@@ -68,7 +88,7 @@ puts "bank channel $channel um for $bank_inputs inputs a bank"
 # channels.
 set ring_x [expr {$core_right - $ring_width}]
 set ring_y [expr {$core_top - $ring_height}]
-place $ring $ring_x $ring_y R0
+place $ring $ring_x $ring_y R0 down
 
 # BANK PAIRS
 # The west band holds the input, timebase and register logic. The two pairs
@@ -90,10 +110,10 @@ set channels {}
 foreach pair {0 1} {
   set left [expr {$first_pair + $pair * ($pair_width + $pair_gap)}]
   set right [expr {$left + $bank_width + $channel}]
-  place [lindex $banks [expr {2 * $pair}]] $left $north_y MY
-  place [lindex $banks [expr {2 * $pair + 1}]] $right $north_y R0
-  place [lindex $banks [expr {4 + 2 * $pair}]] $left $south_y R180
-  place [lindex $banks [expr {5 + 2 * $pair}]] $right $south_y MX
+  place [lindex $banks [expr {2 * $pair}]] $left $north_y MY down
+  place [lindex $banks [expr {2 * $pair + 1}]] $right $north_y R0 down
+  place [lindex $banks [expr {4 + 2 * $pair}]] $left $south_y R180 up
+  place [lindex $banks [expr {5 + 2 * $pair}]] $right $south_y MX up
   set from_x [expr {$left + $bank_width + $halo}]
   set to_x [expr {$right - $halo}]
   set strip [expr {($to_x - $from_x) / 4}]

@@ -20,7 +20,9 @@ proc ports {patterns} {
 
 # EDGES CLOSED BY MACROS
 # A macro flush with the core edge leaves no room for pin wires, so the
-# stretch of die edge beside it and its halo gets no pins.
+# stretch of die edge beside it and its halo gets no pins. Flush macros may
+# stand up to one M4 track inside the edge.
+set near [expr {round(0.048 * $dbu)}]
 set excluded {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -31,16 +33,16 @@ foreach inst [$block getInsts] {
   set to_x [expr {[$box xMax] / double($dbu) + $halo}]
   set from_y [expr {[$box yMin] / double($dbu) - $halo}]
   set to_y [expr {[$box yMax] / double($dbu) + $halo}]
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMin] - [$core yMin] < $near} {
     lappend excluded -exclude bottom:$from_x-$to_x
   }
-  if {[$box yMax] == [$core yMax]} {
+  if {[$core yMax] - [$box yMax] < $near} {
     lappend excluded -exclude top:$from_x-$to_x
   }
-  if {[$box xMax] == [$core xMax]} {
+  if {[$core xMax] - [$box xMax] < $near} {
     lappend excluded -exclude right:$from_y-$to_y
   }
-  if {[$box xMin] == [$core xMin]} {
+  if {[$box xMin] - [$core xMin] < $near} {
     lappend excluded -exclude left:$from_y-$to_y
   }
 }

@@ -39,3 +39,7 @@ puts "scan: $swapped flops swapped to scan flops"
 if {[llength $kept] > 0} {
   error "scan: [llength $kept] flops have no scan twin, such as [lrange $kept 0 4]"
 }
+
+# Replacing a flop drops every constraint that named its pins, such as the
+# crossing exceptions, so the constraints are read again for the new flops.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

@@ -17,6 +17,7 @@ PIN_EDGES = [
     (("scan_*",), "south", {"M5"}),
 ]
 ALLOWED_ORIENTATIONS = {"N", "FN", "S", "FS"}          # R0, MY, R180, MX
+FLUSH_TOLERANCE = 0.048               # um, one M4 track, for pins on tracks
 PINS_FACE_WEST = {"N", "FS"}                           # R0 and MX keep the pins on the left
 
 
@@ -309,8 +310,9 @@ def check_macros(report, layout, masters, core):
     rings = [name for name in macros if macros[name][0] == RING]
     report.item(len(banks) == 8 and len(rings) == 1, f"{len(banks)} banks and {len(rings)} ring")
 
-    north = [name for name in banks[:4] if boxes[name][3] == core[3]]
-    south = [name for name in banks[4:] if boxes[name][1] == core[1]]
+    near = round(FLUSH_TOLERANCE * units)
+    north = [name for name in banks[:4] if 0 <= core[3] - boxes[name][3] < near]
+    south = [name for name in banks[4:] if 0 <= boxes[name][1] - core[1] < near]
     report.item(len(north) == 4, "banks 0 to 3 flush with the north edge")
     report.item(len(south) == 4, "banks 4 to 7 flush with the south edge")
     for row_name, row in (("north", banks[:4]), ("south", banks[4:])):
@@ -320,7 +322,7 @@ def check_macros(report, layout, masters, core):
                     f"{row_name} banks face each other in pairs (pins {', '.join(sides)})")
     for ring in rings:
         box = boxes[ring]
-        report.item(box[3] == core[3] and box[2] == core[2] and macros[ring][3] in PINS_FACE_WEST,
+        report.item(0 <= core[3] - box[3] < near and box[2] == core[2] and macros[ring][3] in PINS_FACE_WEST,
                     f"ring {ring} flush with the north and east edges, pins facing west")
 
     report.item(all(b[0] % 1 == 0 for b in boxes.values()) and units % 1000 == 0,

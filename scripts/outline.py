@@ -9,11 +9,9 @@ ASPECT_RATIO = 1.3                     # width over height
 HALO = 2.0                             # um on every side of a macro
 DIE_MARGIN = 2.16                      # um between die and core edges
 
-# Heights step by 2.16 um, the common multiple of the 0.27 um row and the
-# 0.048 um M4 pitch. Macros that are flush with the north or south edge then
-# land with their M4 pins on tracks. Widths step by 0.108 um, the common
+# Heights step by the 0.27 um row. Widths step by 0.108 um, the common
 # multiple of the 0.054 um site and the 0.036 um M1 and M3 pitch.
-HEIGHT_STEP = 2.16
+HEIGHT_STEP = 0.27
 WIDTH_STEP = 0.108
 
 # Core edges that each macro touches in the floorplan. The halo strips on
