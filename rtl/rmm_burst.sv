@@ -109,13 +109,28 @@ module rmm_burst
   end
 
   // SLICE SCALE
+  // Two registers bring the scale to the boundary stage at the same offset
+  // as the slice boundary itself, so a SLICE_SHIFT write applies from the
+  // next sample on.
+  logic [2:0] scale_next;
+  logic [2:0] scale_early;
   logic [2:0] scale;
 
   always_comb begin
     if (slice_shift > 5'(SLICE_SCALE_BASE)) begin
-      scale = 3'(slice_shift - 5'(SLICE_SCALE_BASE));
+      scale_next = 3'(slice_shift - 5'(SLICE_SCALE_BASE));
     end else begin
-      scale = '0;
+      scale_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scale_early <= '0;
+      scale <= '0;
+    end else begin
+      scale_early <= scale_next;
+      scale <= scale_early;
     end
   end
 
