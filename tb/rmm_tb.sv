@@ -18,12 +18,12 @@ module rmm_tb;
 
   // PORTS
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;                   // falls at time 0, so that the pin edge clears the synchronizer
   logic desc_valid = 1'b0;
   logic [63:0] desc_data = '0;
   logic [63:0] tod_ns = '0;
   logic export_clk = 1'b0;
-  logic export_rst_n = 1'b0;
+  logic export_rst_n = 1'b1;
   logic [127:0] m_axis_tdata;
   logic m_axis_tvalid;
   logic m_axis_tready = 1'b0;
@@ -38,6 +38,10 @@ module rmm_tb;
   int errors = 0;
   string first_error = "";
   real watchdog_ns = 0.0;
+  longint beats_received = 0;
+  bit trace = 1'b0;
+
+  initial trace = $test$plusargs("trace");
 
   int errors_of_kind[string];
 
@@ -281,7 +285,10 @@ module rmm_tb;
   end
 
   initial begin
+    longint unsigned seed;
     void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      random_state ^= seed * 64'h9E37_79B9_7F4A_7C15;
     case (test_name)
       "workload": run_workload();
       "full_rate": run_full_rate();

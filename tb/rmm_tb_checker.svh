@@ -1,9 +1,10 @@
   // CHECKER STATE
   bit report_open = 1'b0;
+  int last_closed_epoch = -1;
+  longint last_closed_bin = -1;
   report_t open_report;
   int report_records;
   int bin_received[longint];
-  longint beats_received = 0;
   longint records_received;
   longint record_frames_received;
   longint closing_words;
@@ -222,6 +223,8 @@
         fail($sformatf("report %0d flushed in %0.1f ns above the envelope, bound %0.1f ns", open_report.bin, flush_ns,
                        bound_ns));
     end
+    last_closed_epoch = open_report.epoch;
+    last_closed_bin = open_report.bin;
     report_open = 1'b0;
   endfunction
 
@@ -311,10 +314,6 @@
     core_cut_ps = now_ps() + 2000 * CUT_EXPORT_CYCLES + 1000;
     old_beats_after_cut = 0;
   end
-
-  bit trace = 1'b0;
-
-  initial trace = $test$plusargs("trace");
 
   function automatic void take_beat(logic [127:0] beat);
     beats_received++;

@@ -350,8 +350,18 @@
       ADDR_ID: item.value = ID_VALUE;
       ADDR_CONTROL: item.value = {30'b0, control};
       ADDR_STATUS: begin
-        item.value = {29'b0, armed, 1'b0, model_ready};
-        item.mask = {29'b0, 1'b1, 1'b0, model_ready};
+        bit running;
+        bit running_known;
+        running = 1'b0;
+        running_known = 1'b0;
+        if (boundaries != 0 && cycle - last_boundary_cycle >= SETTLE_CYCLES && cycle - last_boundary_cycle <= 100) begin
+          running = 1'b1;
+          running_known = 1'b1;
+        end else if (boundaries != 0 && last_closed_epoch == epoch && last_closed_bin == bin_open - 1) begin
+          running_known = 1'b1;
+        end
+        item.value = {29'b0, armed, running, model_ready};
+        item.mask = {29'b0, 1'b1, running_known, model_ready};
       end
       ADDR_BIN_PERIOD: item.value = {8'b0, bin_period};
       ADDR_FIRST_BOUNDARY_LOW: item.value = first_low;

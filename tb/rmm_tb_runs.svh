@@ -50,6 +50,20 @@
     cycles(4);
   endtask
 
+  // Reads on consecutive cycles from a few samples before the time of day reaches the target
+  // until a few after, so that some land just before a change and some just after it.
+  task automatic read_around(logic [11:0] address, longint target);
+    longint sampled;
+    forever begin
+      @(negedge core_clk);
+      sampled = tod_offset + (now_ps() + (core_period_ps - core_period_ps / 2) + core_period_ps) / 1000;
+      if (sampled >= target - 4)
+        break;
+    end
+    repeat (8)
+      void'(script_read(address));
+  endtask
+
   task automatic read_every_register();
     logic [31:0] data;
     for (int address = 0; address < 16; address++)
@@ -411,15 +425,17 @@
       write_register(channel_address(c, CHANNEL_CONTROL), 0);
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
 
-    // Sink stalled from before a boundary until after the next one
+    // Sink stalled from before a boundary over three more, so that evictions wait while the
+    // next boundary comes and the control queue then loses reports
     wait_tod(boundary_tod(3) - 1000);
     lax_from_bin = 3;
     events_may_drop = 1'b1;
     sink_mode = SINK_STALLED;
-    wait_tod(boundary_tod(4) + 2000);
+    wait_tod(boundary_tod(6) + 2000);
     sink_mode = SINK_READY;
-    wait_tod(boundary_tod(4) + 6000);
+    wait_tod(boundary_tod(6) + 6000);
     background_reads = 1'b0;
+    expect_lost_reports = 1'b1;
   endtask
 
   // RUN: REGISTERS
@@ -477,7 +493,10 @@
     foreach (read_only[i])
       write_register(read_only[i], 32'hFFFF_FFFF);
     flush_config();
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = 70;
     read_every_register();
+    sink_mode = SINK_READY;
 
     // Unknown descriptor types
     script_queue.push_back({1'b1, 8'h03, 56'h12_3456_789A_BCDE});
@@ -514,6 +533,7 @@
     void'(script_read(ADDR_BIN_PERIOD));
     void'(script_read(ADDR_ID));
     void'(script_read(ADDR_UNKNOWN_TYPES));
+    read_around(channel_address(0, CHANNEL_WINDOW_SUM), ((current_tod() >> 6) + 1) << 6);
     cycles(150);
     read_register(channel_address(0, CHANNEL_WINDOW_SUM), data);
     read_register(channel_address(1, CHANNEL_WINDOW_SUM), data);
@@ -532,8 +552,9 @@
     if (skipped_reads == 0 || longint'(data) != skipped_reads)
       fail($sformatf("DROPPED_RESPONSES %0d after %0d reads were lost", data, skipped_reads));
 
-    // Frames through a boundary
+    // Frames through a boundary, with reads on the cycles around it
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
+    read_around(ADDR_BIN_INDEX, next_boundary);
     wait_boundaries(1);
     cycles(3000);
   endtask

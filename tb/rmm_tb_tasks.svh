@@ -238,6 +238,8 @@
     if (frames_counted != record_frames_received + longint'(dropped_frames) + open_frames)
       fail($sformatf("frames counted %0d, in records %0d, dropped %0d", frames_counted, record_frames_received,
                      dropped_frames));
+    if (expect_lost_reports && lost_reports_seen == 0)
+      fail("scenario broken: no report was lost");
     if (longint'(lost_reports) != lost_reports_seen)
       fail($sformatf("LOST_REPORTS %0d, %0d reports missing", lost_reports, lost_reports_seen));
     if (lost_reports == 0 && (closing_words != longint'(dropped_words) || closing_frames != longint'(dropped_frames)
@@ -252,11 +254,13 @@
         || longint'(dropped_responses) > skipped_reads + skipped_optional_reads)
       fail($sformatf("DROPPED_RESPONSES %0d, %0d responses missing (%0d more were allowed)", dropped_responses,
                      skipped_reads, skipped_optional_reads));
-    $display("checked %0d beats, %0d records, %0d closings, %0d frames counted, %0d dropped, %0d events predicted",
-             beats_received, records_received, closings_received, frames_counted, dropped_frames, events_predicted);
+    $display("checked %0d beats, %0d records, %0d closings, %0d lost reports, %0d frames counted, %0d dropped, %0d events predicted",
+             beats_received, records_received, closings_received, lost_reports_seen, frames_counted, dropped_frames,
+             events_predicted);
   endtask
 
   bit skip_final_checks = 1'b0;
+  bit expect_lost_reports = 1'b0;
 
   task automatic end_run();
     if (!skip_final_checks) begin
