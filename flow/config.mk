@@ -40,7 +40,7 @@ export PDN_TCL = $(RMM_FLOW)/pdn.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RMM_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(RMM_FLOW)/pins.tcl
-export POST_DETAIL_PLACE_TCL = $(RMM_FLOW)/place_check.tcl
+export POST_DETAIL_PLACE_TCL = $(RMM_FLOW)/placement.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R

@@ -50,7 +50,7 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb $(LAYOUT_DON
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(call layout_step,do-3_4_place_resized)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb flow/place_check.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb flow/placement.tcl
 	$(call layout_step,do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # DEF AND CHECKS

@@ -1,7 +1,22 @@
-# The placed design stops the flow here if the constraints leave endpoints
-# untimed, a cell or macro is placed illegally, or a supply is open.
+# SETUP REPAIR
+# Hold waits for the clock tree, so only setup is repaired here.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPORT
+set timing_report $::env(REPORTS_DIR)/3_placed_timing.rpt
+report_tns > $timing_report
+report_wns >> $timing_report
+report_worst_slack -max >> $timing_report
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end >> $timing_report
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} >> $timing_report
 
 # CONSTRAINTS
+# The flow stops here if the constraints leave endpoints untimed, a cell or
+# macro is placed illegally, or a supply is open.
 set setup_report $::env(REPORTS_DIR)/3_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
 if {[file size $setup_report] > 0} {
