@@ -281,6 +281,7 @@ module rmm_tb;
     wait (watchdog_ns > 0.0);
     #(watchdog_ns);
     $display("BENCH FAIL watchdog: run %s still busy after %0.0f ns", test_name, watchdog_ns);
+    $error("run %s hung", test_name);
     $finish;
   end
 

@@ -6,6 +6,7 @@
   int report_records;
   int bin_received[longint];
   longint records_received;
+  longint eviction_records = 0;
   longint record_frames_received;
   longint closing_words;
   longint closing_frames;
@@ -124,6 +125,8 @@
       return;
     end
     pair_received[key] = 1'b1;
+    if (record_class == CLASS_EVICTION)
+      eviction_records++;
     if (frames != minimum(pair_frames[key], RECORD_FRAMES_MAX) || bytes != minimum(pair_bytes[key], RECORD_BYTES_MAX))
       fail($sformatf("record of stream %0d in report %0d: frames %0d bytes %0d, expected %0d and %0d",
                      stream, open_report.bin, frames, bytes, minimum(pair_frames[key], RECORD_FRAMES_MAX),
@@ -341,6 +344,7 @@
 
   // AXI4-STREAM MONITOR
   bit beat_held = 1'b0;
+  bit scan_out_failed = 1'b0;
   logic [127:0] held_data;
   int export_reset_edges = 0;
   bit export_reset_done = 1'b0;
@@ -372,6 +376,10 @@
           held_data = m_axis_tdata;
         end
       end
+    end
+    if (scan_out !== 16'h0 && !scan_out_failed) begin
+      scan_out_failed = 1'b1;
+      fail("scan_out not 0 in functional mode");
     end
     checker_tick();
   end

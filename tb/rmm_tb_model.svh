@@ -34,7 +34,6 @@
   bit pair_received[longint];
   int bin_pairs[longint];
   logic [31:0] bin_last_stamp[longint];
-  longint boundary_ps[longint];
   longint boundary_frames[longint];
   longint boundary_beats[longint];
   longint frames_sampled = 0;
@@ -161,7 +160,6 @@
     report.tod = tod;
     report.time_ps = now_ps();
     expected_reports.push_back(report);
-    boundary_ps[key] = report.time_ps;
     boundary_frames[key] = frames_sampled;
     boundary_beats[key] = beats_received;
     bin_open++;

@@ -137,6 +137,7 @@
     stream_fixed_value = 0;
     wait_tod(first_boundary_tod + 34000);
     stream_fixed_mask = 0;
+    write_register(ADDR_SLICE_SHIFT, 9);
     wait_tod(first_boundary_tod + 48000);
     background_reads = 1'b0;
   endtask
@@ -353,6 +354,10 @@
     traffic_rate = line_rate(64);
     if (last_boundary_cause != CAUSE_STEP_BACK || last_boundary_cycle != target)
       fail("step scenario broken: step boundary not at the end of the holdoff");
+
+    // A new period leaves the next boundary where it is and spaces the ones after it
+    cycles(2000);
+    write_register(ADDR_BIN_PERIOD, 12000);
 
     // Sink stalled over a boundary for longer than a bin
     wait_tod(last_boundary_tod + 9000);

@@ -254,9 +254,9 @@
         || longint'(dropped_responses) > skipped_reads + skipped_optional_reads)
       fail($sformatf("DROPPED_RESPONSES %0d, %0d responses missing (%0d more were allowed)", dropped_responses,
                      skipped_reads, skipped_optional_reads));
-    $display("checked %0d beats, %0d records, %0d closings, %0d lost reports, %0d frames counted, %0d dropped, %0d events predicted",
-             beats_received, records_received, closings_received, lost_reports_seen, frames_counted, dropped_frames,
-             events_predicted);
+    $display("checked %0d beats, %0d records (%0d evictions), %0d closings, %0d lost reports, %0d frames counted, %0d dropped, %0d events predicted",
+             beats_received, records_received, eviction_records, closings_received, lost_reports_seen, frames_counted,
+             dropped_frames, events_predicted);
   endtask
 
   bit skip_final_checks = 1'b0;
@@ -272,7 +272,9 @@
       $display("%0d failures like: %s", errors_of_kind[kind], kind);
     if (errors == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL %0d checks failed, first: %s", errors, first_error);
+      $error("run %s failed", test_name);
+    end
     $finish;
   endtask
