@@ -219,20 +219,21 @@ class Netlist:
         return None
 
     def reached(self, net):
-        """Loads behind buffers and inverters, and the ports that a net reaches."""
+        """Loads and ports behind buffers and inverters, each with the number of inversions on the way, mod 2."""
         found = []
-        ports = [pin for instance, pin in self.layout.nets.get(net, []) if instance == "PIN"]
-        stack = [net]
+        ports = {pin: 0 for instance, pin in self.layout.nets.get(net, []) if instance == "PIN"}
+        stack = [(net, 0)]
         while stack:
-            current = stack.pop()
+            current, parity = stack.pop()
             for instance, pin in self.loads.get(current, []):
                 if self.is_buffer(instance):
                     out = self.pin_net.get((instance, "Y"))
                     if out:
-                        stack.append(out)
-                        ports += [p for i, p in self.layout.nets.get(out, []) if i == "PIN"]
+                        inverted = parity ^ self.master(instance).startswith(("INV", "CKINV"))
+                        stack.append((out, inverted))
+                        ports.update({p: inverted for i, p in self.layout.nets.get(out, []) if i == "PIN"})
                 else:
-                    found.append((instance, pin))
+                    found.append((instance, pin, parity))
         return found, ports
 
 
@@ -379,20 +380,23 @@ def check_scan(report, layout, masters):
         start = netlist.port_net.get(f"scan_in[{number}]")
         chain = []
         problem = None
+        inversions = 0
         net = start
         while net and problem is None:
             loads, ports = netlist.reached(net)
             if f"scan_out[{number}]" in ports:
+                inversions += ports[f"scan_out[{number}]"]
                 break
-            scan_loads = [instance for instance, pin in loads if pin == "SI"]
+            scan_loads = [(instance, parity) for instance, pin, parity in loads if pin == "SI"]
             if len(scan_loads) != 1:
                 problem = f"{len(scan_loads)} scan inputs after {chain[-1] if chain else 'the port'}"
                 break
-            flop = scan_loads[0]
+            flop, parity = scan_loads[0]
             if flop in chained or flop in chain:
                 problem = f"{flop} met twice"
                 break
             chain.append(flop)
+            inversions += parity + 1
             net = netlist.pin_net.get((flop, "QN"))
         if net is None:
             problem = "the chain ends on an open net"
@@ -406,7 +410,8 @@ def check_scan(report, layout, masters):
         chained.update(chain)
         lengths[number] = len(chain)
         report.item(problem is None and not crossing and not ends_badly,
-                    f"chain {number} from scan_in[{number}] to scan_out[{number}]: {len(chain)} {expected} flops"
+                    f"chain {number} from scan_in[{number}] to scan_out[{number}]: {len(chain)} {expected} flops, "
+                    + ("inverting" if inversions % 2 else "not inverting")
                     + (f", {problem}" if problem else "")
                     + (f", {len(crossing)} on another clock such as {crossing[0]}" if crossing else "")
                     + (f", ends on {chain[-1]} whose data comes from outside its clock" if ends_badly else ""))
@@ -419,7 +424,7 @@ def check_scan(report, layout, masters):
     enable = netlist.port_net.get("scan_en")
     loads, _ = netlist.reached(enable)
     direct = [instance for instance, pin in netlist.loads.get(enable, []) if not netlist.is_buffer(instance)]
-    enables = [instance for instance, pin in loads if pin == "SE" and netlist.is_flop(instance)]
+    enables = [instance for instance, pin, parity in loads if pin == "SE" and netlist.is_flop(instance) and not parity]
     report.item(not direct and len(enables) == len(flops),
                 f"scan_en reaches {len(enables)} scan flops through a buffer tree"
                 + (f", {len(direct)} loads on the port net itself" if direct else ""))
