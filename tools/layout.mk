@@ -1,8 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_WORK := $(CURDIR)/build/flow
-LAYOUT_NETLIST := $(CURDIR)/build/synth/rmm.v
-LAYOUT_SDC := $(CURDIR)/build/synth/rmm.sdc
+LAYOUT_NETLIST := build/synth/rmm.v
+LAYOUT_SDC := build/synth/rmm.sdc
 LAYOUT_DONT_USE := build/approved/dont_use.txt build/approved/flow_dont_use.txt
 
 # The flow scripts' own dependencies would redo every step on each call, so
@@ -12,7 +12,7 @@ layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
 	RMM_OUTLINE=$(LAYOUT_WORK)/outline.mk \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4 \
-	SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	DONT_USE_CELLS="$(shell cat $(LAYOUT_DONT_USE))" \
 	$(1)
 
