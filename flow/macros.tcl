@@ -26,7 +26,7 @@ proc on_grid {value} {
 
 # The macros' M4 pins must sit on M4 tracks. A macro flush with an edge
 # moves inward by less than one track pitch where the edge is off that grid.
-proc place {inst x y orientation inward} {
+proc place_on_tracks {inst x y orientation inward} {
   place_macro -macro_name [$inst getName] -location [list [on_grid $x] [on_grid $y]] -orientation $orientation -exact
 
   set block [ord::get_db_block]
@@ -88,7 +88,7 @@ puts "bank channel $channel um for $bank_inputs inputs a bank"
 # channels.
 set ring_x [expr {$core_right - $ring_width}]
 set ring_y [expr {$core_top - $ring_height}]
-place $ring $ring_x $ring_y R0 down
+place_on_tracks $ring $ring_x $ring_y R0 down
 
 # BANK PAIRS
 # The west band holds the input, timebase and register logic. The two pairs
@@ -110,10 +110,10 @@ set channels {}
 foreach pair {0 1} {
   set left [expr {$first_pair + $pair * ($pair_width + $pair_gap)}]
   set right [expr {$left + $bank_width + $channel}]
-  place [lindex $banks [expr {2 * $pair}]] $left $north_y MY down
-  place [lindex $banks [expr {2 * $pair + 1}]] $right $north_y R0 down
-  place [lindex $banks [expr {4 + 2 * $pair}]] $left $south_y R180 up
-  place [lindex $banks [expr {5 + 2 * $pair}]] $right $south_y MX up
+  place_on_tracks [lindex $banks [expr {2 * $pair}]] $left $north_y MY down
+  place_on_tracks [lindex $banks [expr {2 * $pair + 1}]] $right $north_y R0 down
+  place_on_tracks [lindex $banks [expr {4 + 2 * $pair}]] $left $south_y R180 up
+  place_on_tracks [lindex $banks [expr {5 + 2 * $pair}]] $right $south_y MX up
   set from_x [expr {$left + $bank_width + $halo}]
   set to_x [expr {$right - $halo}]
   set strip [expr {($to_x - $from_x) / 4}]

@@ -109,7 +109,7 @@ proc fix_end {chain clock} {
   error "scan: every flop of a $clock chain takes its data from outside the clock"
 }
 
-proc port_net {name} {
+proc port {name} {
   set bterm [$::scan_block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "scan: port $name is missing"
@@ -118,7 +118,7 @@ proc port_net {name} {
 }
 
 proc stitch {number chain} {
-  set previous [[port_net "scan_in\[$number\]"] getNet]
+  set previous [[port "scan_in\[$number\]"] getNet]
   foreach flop $chain {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
@@ -126,7 +126,7 @@ proc stitch {number chain} {
 
   # The RTL ties each scan output low. The tie cell goes once the port
   # moves to the last flop.
-  set out [port_net "scan_out\[$number\]"]
+  set out [port "scan_out\[$number\]"]
   set tied [$out getNet]
   $out disconnect
   $out connect $previous
@@ -180,7 +180,7 @@ puts "scan: chain 15 export_clk [llength $chain] flops"
 # Leaves of at most 32 enable pins along the same serpentine, then one level
 # of 16 leaves a branch. The tree is kept from later repair, which would
 # otherwise remove it as it removes the netlist's buffers.
-set scan_en [[port_net scan_en] getNet]
+set scan_en [[port scan_en] getNet]
 set loads {}
 foreach iterm [$scan_en getITerms] {
   lappend loads $iterm
