@@ -22,10 +22,6 @@
   end
 
   // SCRIPTED CYCLES
-  function automatic void script_idle();
-    script_queue.push_back(65'h0);
-  endfunction
-
   function automatic void script_frame(int stream, int length);
     script_queue.push_back({1'b1, frame_descriptor(stream, length, stamp_counter)});
     stamp_counter++;
@@ -104,15 +100,16 @@
     for (int i = 0; i < reads_after; i++)
       after_reset_tags.push_back(script_read(i % 2 == 0 ? ADDR_ID : ADDR_CONTROL));
     #(release_at - $realtime);
-    release_aligned = 1'b1;
-    if (core)
+    if (core) begin
+      release_aligned = 1'b1;
       core_rst_n = 1'b1;
+    end
     if (exporter)
       export_rst_n = 1'b1;
   endtask
 
-  // Reads sampled once the synchronized reset has ended must be answered, and an earlier one
-  // only if every later one is.
+  // Reads from the first edge that the block takes must be answered. The model already fails
+  // any answer to an earlier one.
   task automatic check_after_reset_reads(string what, int first_taken);
     cycles(300);
     foreach (after_reset_tags[i])
@@ -314,16 +311,33 @@
   endtask
 
   // RUN: TIME-OF-DAY STEPS AND A LONG SINK STALL
+  // One frame every cycle from 40 cycles before a step boundary is due until 40 after it pins
+  // down the bin of each frame around it.
+  task automatic frames_around(longint due);
+    while (cycle < due - 40)
+      @(negedge core_clk);
+    traffic_rate = 1.0;
+    while (cycle < due + 40)
+      @(negedge core_clk);
+    traffic_rate = line_rate(64);
+  endtask
+
   task automatic run_time_steps();
     longint target;
     watchdog_ns = 110000.0;
-    bring_up(10000, 10, 2000, 2'b01);
+
+    // The first boundary lies 25 us in the past, which is a forward step. With no boundary
+    // since arming, its holdoff counts from the arming write.
+    bring_up(10000, 10, -25000, 2'b01);
+    target = last_boundary_cycle + STEP_HOLDOFF_CYCLES;
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
     background_reads = 1'b1;
     background_period = 211;
+    frames_around(target);
+    if (boundaries != 1 || last_boundary_cause != CAUSE_STEP_FORWARD || last_boundary_cycle != target)
+      fail("step scenario broken: the first boundary was not a step at the end of the holdoff");
 
     // Forward to exactly one period past the next boundary, 3 us after a boundary
-    wait_boundaries(1);
     cycles(3200);
     tod_jump_to = next_boundary + bin_period;
     wait_boundaries(1);
@@ -346,12 +360,7 @@
     cycles(1000);
     tod_offset += 30000;
     target = last_boundary_cycle + STEP_HOLDOFF_CYCLES;
-    while (cycle < target - 40)
-      @(negedge core_clk);
-    traffic_rate = 1.0;
-    while (cycle < target + 40)
-      @(negedge core_clk);
-    traffic_rate = line_rate(64);
+    frames_around(target);
     if (last_boundary_cause != CAUSE_STEP_BACK || last_boundary_cycle != target)
       fail("step scenario broken: step boundary not at the end of the holdoff");
 
