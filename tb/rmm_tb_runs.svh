@@ -326,18 +326,13 @@
     longint target;
     watchdog_ns = 110000.0;
 
-    // The first boundary lies 25 us in the past, which is a forward step. With no boundary
-    // since arming, its holdoff counts from the arming write.
-    bring_up(10000, 10, -25000, 2'b01);
-    target = last_boundary_cycle + STEP_HOLDOFF_CYCLES;
+    bring_up(10000, 10, 2000, 2'b01);
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
     background_reads = 1'b1;
     background_period = 211;
-    frames_around(target);
-    if (boundaries != 1 || last_boundary_cause != CAUSE_STEP_FORWARD || last_boundary_cycle != target)
-      fail("step scenario broken: the first boundary was not a step at the end of the holdoff");
 
     // Forward to exactly one period past the next boundary, 3 us after a boundary
+    wait_boundaries(1);
     cycles(3200);
     tod_jump_to = next_boundary + bin_period;
     wait_boundaries(1);
@@ -575,7 +570,7 @@
 
   // RUN: RESETS IN MID-TRAFFIC
   task automatic run_resets();
-    int tag;
+    longint target;
     logic [31:0] data;
     watchdog_ns = 120000.0;
     bring_up(10000, 10, 2000, 2'b01);
@@ -625,9 +620,15 @@
     quiet_channels();
     check_after_reset_reads("core and export", RESET_SETTLE_CYCLES - 1);
     wait_ready();
-    configure(10000, 10, 2000, 2'b01);
+
+    // The first boundary of the new epoch lies 25 us in the past, which is a forward step.
+    // With no boundary since arming, its holdoff counts from the arming write.
+    configure(10000, 10, -25000, 2'b01);
+    target = last_boundary_cycle + STEP_HOLDOFF_CYCLES;
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
-    wait_boundaries(1);
+    frames_around(target);
+    if (boundaries != 1 || last_boundary_cause != CAUSE_STEP_FORWARD || last_boundary_cycle != target)
+      fail("reset scenario broken: the first boundary was not a step at the end of the holdoff");
     cycles(2000);
     background_reads = 1'b0;
   endtask
