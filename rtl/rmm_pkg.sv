@@ -99,7 +99,7 @@ package rmm_pkg;
   localparam int CONTROL_QUEUE_DEPTH = 4;
 
   // BURST DETECTOR
-  localparam int WATCH_CHANNELS = 16;
+  localparam int WATCH_CHANNELS = 13;          // nearest 50,000 instances at the first synthesis
   localparam int CHANNEL_WIDTH = 4;
   localparam int SLICE_SUM_WIDTH = 22;
   localparam int SLICE_COUNT_WIDTH = 16;
