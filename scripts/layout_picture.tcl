@@ -4,4 +4,4 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Supply straps would hide the cells, so the picture shows placement alone.
-save_image -width 1200 -display_option {Layers/* false} $::env(PICTURE_FILE)
+save_image -width 800 -display_option {Layers/* false} $::env(PICTURE_FILE)
