@@ -66,6 +66,7 @@
 
   function automatic void checker_new_epoch();
     checker_counters_clear();
+    broken_report.delete();
     drain_pending = 1'b1;
     drain_until_ps = now_ps() + 2000 * DRAIN_EXPORT_CYCLES;
   endfunction
@@ -77,15 +78,52 @@
       drain_pending = 1'b0;
       if (report_open && open_report.epoch != epoch)
         report_open = 1'b0;
+      export_loss = 1'b0;
       while (expected_reports.size() != 0 && expected_reports[0].epoch != epoch)
         void'(expected_reports.pop_front());
-      for (int c = 0; c < CHANNELS; c++)
-        expected_events[c].delete();
+      expected_events.delete();
     end
   endfunction
 
+  // An export reset loses the beats in the FIFO without a count, so the reports that were
+  // leaving may lack their header, records or closing. The stream is whole again from the next
+  // header on.
+  bit export_loss = 1'b0;
+  bit broken_report[longint];
+
+  always @(negedge export_rst_n) begin : export_reset_cut
+    export_loss = 1'b1;
+    if (report_open)
+      broken_report[bin_key(open_report.epoch, open_report.bin)] = 1'b1;
+    foreach (expected_reports[i])
+      broken_report[bin_key(expected_reports[i].epoch, expected_reports[i].bin)] = 1'b1;
+  end
+
+  function automatic bit is_broken(report_t report);
+    return broken_report.exists(bin_key(report.epoch, report.bin));
+  endfunction
+
   function automatic bit report_is_strict(report_t report);
-    return report.bin < lax_from_bin;
+    return report.bin < lax_from_bin && !is_broken(report);
+  endfunction
+
+  // Takes the first waiting report that holds an unsent record of the stream as the open one,
+  // its header having been lost.
+  function automatic bit adopt_report(int stream);
+    report_t report;
+    longint key;
+    for (int i = 0; i < expected_reports.size(); i++) begin
+      key = pair_key(expected_reports[i].epoch, expected_reports[i].bin, stream);
+      if (is_broken(expected_reports[i]) && pair_frames.exists(key) && !pair_received.exists(key)) begin
+        for (int j = 0; j <= i; j++)
+          report = expected_reports.pop_front();
+        open_report = report;
+        report_open = 1'b1;
+        report_records = 0;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // RATE RECORDS
@@ -110,6 +148,10 @@
       fail($sformatf("second half of a rate-record beat has class 11: %h", record));
       return;
     end
+    key = pair_key(open_report.epoch, open_report.bin, stream);
+    if (export_loss && (!report_open || is_broken(open_report))
+        && (!report_open || !pair_frames.exists(key) || pair_received.exists(key)))
+      void'(adopt_report(stream));
     if (!report_open) begin
       fail($sformatf("record of stream %0d outside any report", stream));
       return;
@@ -146,7 +188,7 @@
   function automatic void check_header(logic [127:0] beat);
     int index;
     report_t report;
-    if (report_open)
+    if (report_open && !(export_loss && is_broken(open_report)))
       fail($sformatf("header of bin %0d while report %0d is open", beat[119:96], open_report.bin));
     index = -1;
     for (int i = 0; i < expected_reports.size(); i++)
@@ -160,12 +202,14 @@
     end
     for (int i = 0; i < index; i++) begin
       report = expected_reports.pop_front();
-      if (report.epoch == epoch)
+      if (report.epoch == epoch && !is_broken(report))
         lost_reports_seen++;
       if (report_is_strict(report))
         fail($sformatf("report %0d never opened", report.bin));
     end
     report = expected_reports.pop_front();
+    if (export_rst_n)
+      export_loss = 1'b0;
     if (beat[121:120] != report.cause || beat[95:64] != report.last_stamp || beat[63:0] != report.tod)
       fail($sformatf("header of bin %0d: cause %0d stamp %h tod %0d, expected %0d %h %0d", report.bin,
                      beat[121:120], beat[95:64], beat[63:0], report.cause, report.last_stamp, report.tod));
@@ -180,13 +224,27 @@
     int received;
     if (beat[121:120] != 2'b00)
       fail($sformatf("closing beat with unused bits set: %h", beat));
+    if (export_loss && (!report_open || beat[119:96] != open_report.bin[23:0])) begin
+      for (int i = 0; i < expected_reports.size(); i++)
+        if (expected_reports[i].bin[23:0] == beat[119:96] && is_broken(expected_reports[i])) begin
+          for (int j = 0; j <= i; j++)
+            open_report = expected_reports.pop_front();
+          report_open = 1'b1;
+          report_records = 0;
+          break;
+        end
+    end
     if (!report_open) begin
       fail($sformatf("closing of bin %0d outside any report", beat[119:96]));
       return;
     end
     if (beat[119:96] != open_report.bin[23:0])
       fail($sformatf("closing of bin %0d while report %0d is open", beat[119:96], open_report.bin));
-    if (beat[95:80] != minimum(report_records, 65535))
+    if (is_broken(open_report)) begin
+      if (beat[95:80] < minimum(report_records, 65535))
+        fail($sformatf("closing of bin %0d counts %0d records, %0d arrived", open_report.bin, beat[95:80],
+                       report_records));
+    end else if (beat[95:80] != minimum(report_records, 65535))
       fail($sformatf("closing of bin %0d counts %0d records, %0d arrived", open_report.bin, beat[95:80],
                      report_records));
     key = bin_key(open_report.epoch, open_report.bin);
@@ -210,7 +268,7 @@
       flush_reports++;
       if (flush_limit_ns > 0.0 && flush_ns > flush_limit_ns)
         fail($sformatf("report %0d flushed in %0.1f ns", open_report.bin, flush_ns));
-    end else begin
+    end else if (!is_broken(open_report)) begin
       real bound_ns;
       longint blocking;
       longint next_key;
@@ -235,6 +293,7 @@
   function automatic void check_event(logic [127:0] beat);
     int channel;
     int index;
+    int earlier[$];
     event_t item;
     channel = int'(beat[121:118]);
     if (beat[73:64] != 10'h0)
@@ -243,30 +302,37 @@
       fail($sformatf("burst event of channel %0d", channel));
       return;
     end
+    item.channel = beat[121:118];
     item.kind = beat[125:122];
     item.window = beat[117:96];
     item.peak = beat[95:74];
     item.tod = beat[63:0];
     index = -1;
-    for (int i = 0; i < expected_events[channel].size(); i++)
-      if (expected_events[channel][i] == item) begin
-        index = i;
-        break;
+    for (int i = 0; i < expected_events.size(); i++)
+      if (expected_events[i].channel == item.channel) begin
+        if (expected_events[i] == item) begin
+          index = i;
+          break;
+        end
+        earlier.push_back(i);
       end
     if (index < 0) begin
       fail($sformatf("unexpected burst event: channel %0d kind %0d window %0d peak %0d tod %0d%s", channel,
                      item.kind, item.window, item.peak, item.tod,
-                     expected_events[channel].size() != 0 ?
-                     $sformatf(", next expected kind %0d window %0d peak %0d tod %0d", expected_events[channel][0].kind,
-                               expected_events[channel][0].window, expected_events[channel][0].peak,
-                               expected_events[channel][0].tod) : ""));
+                     earlier.size() != 0 ?
+                     $sformatf(", next expected kind %0d window %0d peak %0d tod %0d", expected_events[earlier[0]].kind,
+                               expected_events[earlier[0]].window, expected_events[earlier[0]].peak,
+                               expected_events[earlier[0]].tod) : ""));
       return;
     end
-    if (index > 0 && !events_may_drop)
-      fail($sformatf("%0d burst events of channel %0d lost", index, channel));
-    skipped_events += index;
-    for (int i = 0; i <= index; i++)
-      void'(expected_events[channel].pop_front());
+
+    // Events of the channel that were due before this one were dropped
+    if (earlier.size() != 0 && !events_may_drop)
+      fail($sformatf("%0d burst events of channel %0d lost", earlier.size(), channel));
+    skipped_events += earlier.size();
+    expected_events.delete(index);
+    for (int i = earlier.size() - 1; i >= 0; i--)
+      expected_events.delete(earlier[i]);
   endfunction
 
   // REGISTER RESPONSES

@@ -68,13 +68,14 @@
   longint slice_boundaries;
 
   typedef struct packed {
+    logic [3:0] channel;
     logic [3:0] kind;
     logic [21:0] window;
     logic [21:0] peak;
     logic [63:0] tod;
   } event_t;
 
-  event_t expected_events[CHANNELS][$];
+  event_t expected_events[$];                  // one queue, since arrays of queues misbehave in Verilator
   longint events_predicted;
 
   typedef struct packed {
@@ -199,11 +200,12 @@
   // BURST DETECTOR
   function automatic void push_event(int channel, logic [3:0] kind, int window, int peak, logic [63:0] tod);
     event_t item;
+    item.channel = 4'(channel);
     item.kind = kind;
     item.window = window[21:0];
     item.peak = peak[21:0];
     item.tod = tod;
-    expected_events[channel].push_back(item);
+    expected_events.push_back(item);
     if (trace)
       $display("TRACE %0.3f core %0d: channel %0d event %0d window %0d peak %0d tod %0d", $realtime, cycle, channel,
                kind, window, peak, tod);

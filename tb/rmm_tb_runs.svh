@@ -611,10 +611,25 @@
     pulse_reset(1'b0, 1'b1, 16.0, 3);
     sink_mode = SINK_READY;
     check_after_reset_reads("export", 0);
+
+    // Export reset alone while a report leaves, after a short stall has filled the FIFO. The
+    // reports that were leaving may be cut, and the next one must be whole.
+    wait_boundaries(1);
+    cycles(250);
+    sink_mode = SINK_STALLED;
+    cycles(60);
+    pulse_reset(1'b0, 1'b1, 16.0, 3);
+    sink_mode = SINK_READY;
+    check_after_reset_reads("export", 0);
+    if (broken_report.size() == 0)
+      fail("reset scenario broken: no report was leaving at the export reset");
     wait_boundaries(1);
     wait_reports_done(4000.0);
+    finish_traffic();
+    final_checks();
 
     // Both together
+    start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
     cycles(2000);
     pulse_reset(1'b1, 1'b1, 16.0, 6);
     quiet_channels();

@@ -164,11 +164,7 @@
   endtask
 
   function automatic int events_pending();
-    int count;
-    count = 0;
-    for (int c = 0; c < CHANNELS; c++)
-      count += expected_events[c].size();
-    return count;
+    return expected_events.size();
   endfunction
 
   task automatic wait_events_done(real timeout_ns);
@@ -203,7 +199,9 @@
     longint missing_frames;
     longint missing_bytes;
     longint open_frames;
-    int tag;
+    longint broken_words;
+    longint broken_frames;
+    longint broken_bytes;
 
     read_register(ADDR_FRAMES_COUNTED, ignored);
     read_register(ADDR_IGNORED_FRAMES, ignored);
@@ -214,15 +212,23 @@
     read_register(ADDR_DROPPED_EVENTS, dropped_events);
     read_register(ADDR_DROPPED_RESPONSES, dropped_responses);
 
+    // Records of reports cut by an export reset may be missing without a count.
     missing_words = 0;
     missing_frames = 0;
     missing_bytes = 0;
+    broken_words = 0;
+    broken_frames = 0;
+    broken_bytes = 0;
     open_frames = 0;
     foreach (pair_frames[key]) begin
       if ((key >> 44) == longint'(epoch)) begin
         if (((key >> 12) & 64'hFFFF_FFFF) >= bin_open)
           open_frames += pair_frames[key];
-        else if (!pair_received.exists(key)) begin
+        else if (!pair_received.exists(key) && broken_report.exists(key >> 12)) begin
+          broken_words++;
+          broken_frames += minimum(pair_frames[key], BANK_FRAMES_MAX);
+          broken_bytes += minimum(pair_bytes[key], BANK_BYTES_MAX);
+        end else if (!pair_received.exists(key)) begin
           missing_words++;
           missing_frames += minimum(pair_frames[key], BANK_FRAMES_MAX);
           missing_bytes += minimum(pair_bytes[key], BANK_BYTES_MAX);
@@ -232,18 +238,23 @@
 
     if (open_frames != 0)
       fail($sformatf("%0d frames still in the open bin at the end of the run", open_frames));
-    if (longint'(dropped_words) != missing_words || longint'(dropped_frames) != missing_frames)
-      fail($sformatf("DROPPED_WORDS %0d and DROPPED_FRAMES %0d, but %0d records with %0d frames never arrived",
-                     dropped_words, dropped_frames, missing_words, missing_frames));
-    if (frames_counted != record_frames_received + longint'(dropped_frames) + open_frames)
+    if (longint'(dropped_words) < missing_words || longint'(dropped_words) > missing_words + broken_words
+        || longint'(dropped_frames) < missing_frames || longint'(dropped_frames) > missing_frames + broken_frames)
+      fail($sformatf("DROPPED_WORDS %0d and DROPPED_FRAMES %0d, but %0d records with %0d frames never arrived%s",
+                     dropped_words, dropped_frames, missing_words, missing_frames,
+                     broken_words != 0 ? $sformatf(" and %0d with %0d frames were cut by a reset", broken_words,
+                                                   broken_frames) : ""));
+    if (frames_counted < record_frames_received + longint'(dropped_frames) + open_frames
+        || frames_counted > record_frames_received + longint'(dropped_frames) + open_frames + broken_frames)
       fail($sformatf("frames counted %0d, in records %0d, dropped %0d", frames_counted, record_frames_received,
                      dropped_frames));
     if (expect_lost_reports && lost_reports_seen == 0)
       fail("scenario broken: no report was lost");
     if (longint'(lost_reports) != lost_reports_seen)
       fail($sformatf("LOST_REPORTS %0d, %0d reports missing", lost_reports, lost_reports_seen));
-    if (lost_reports == 0 && (closing_words != longint'(dropped_words) || closing_frames != longint'(dropped_frames)
-                              || closing_bytes != missing_bytes))
+    if (lost_reports == 0 && broken_report.size() == 0
+        && (closing_words != longint'(dropped_words) || closing_frames != longint'(dropped_frames)
+            || closing_bytes != missing_bytes))
       fail($sformatf("closing beats drop %0d words %0d frames %0d bytes, expected %0d %0d %0d", closing_words,
                      closing_frames, closing_bytes, dropped_words, dropped_frames, missing_bytes));
     if (events_pending() != 0 && !events_may_drop)
@@ -254,9 +265,9 @@
         || longint'(dropped_responses) > skipped_reads + skipped_optional_reads)
       fail($sformatf("DROPPED_RESPONSES %0d, %0d responses missing (%0d more were allowed)", dropped_responses,
                      skipped_reads, skipped_optional_reads));
-    $display("checked %0d beats, %0d records (%0d evictions), %0d closings, %0d lost reports, %0d frames counted, %0d dropped, %0d events predicted",
+    $display("checked %0d beats, %0d records (%0d evictions), %0d closings, %0d lost reports, %0d frames counted, %0d dropped, %0d cut by a reset, %0d events predicted",
              beats_received, records_received, eviction_records, closings_received, lost_reports_seen, frames_counted,
-             dropped_frames, events_predicted);
+             dropped_frames, broken_frames, events_predicted);
   endtask
 
   bit skip_final_checks = 1'b0;
