@@ -3,7 +3,6 @@ export DESIGN_NICKNAME = rmm
 export PLATFORM = asap7
 
 export RMM_FLOW = $(abspath $(dir $(DESIGN_CONFIG)))
-export RMM_SCRIPTS = $(abspath $(RMM_FLOW)/../scripts)
 
 # LIBRARIES
 export ASAP7_USE_VT = RVT LVT
@@ -26,7 +25,6 @@ export GDS_ALLOW_EMPTY = fake.*
 include $(RMM_OUTLINE)
 export PRE_FLOORPLAN_TCL = $(RMM_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RMM_FLOW)/scan_swap.tcl
-export REMOVE_ABC_BUFFERS = 0
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(RMM_FLOW)/macros.tcl

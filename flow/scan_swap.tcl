@@ -9,7 +9,8 @@ if {$scan_en_net eq "NULL"} {
 # FLOP TO SCAN FLOP
 # DFFHQNx1 to x3 and DFFLQNx1 to x3 have twins with the same QN output. The
 # flops with a Q output have none, and they are kept out of the netlist by
-# the do-not-use list.
+# the do-not-use list. The reset synchronizers' flops with an asynchronous
+# clear have none either, and they stay off the chains.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
