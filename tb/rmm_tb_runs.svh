@@ -649,19 +649,23 @@
   endtask
 
   // RUN: RESETS AT EVERY PHASE OF A TRANSFER BETWEEN THE CLOCKS
+  // A response leaves about 16 ns after its read is sampled, so reset edges from 0.5 to 20 ns
+  // after the read fall before, during and after its crossing to the export side.
   task automatic run_reset_phase();
+    int probes[$];
+    int delivered;
     int tag;
     logic [31:0] data;
     watchdog_ns = 40000.0;
     bring_up(10000, 10, 1000000, 2'b00);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 44; i++) begin
       bit core;
-      core = i >= 12;
+      core = i >= 22;
       sink_mode = (i % 3 == 2) ? SINK_RANDOM : SINK_READY;
       sink_ready_percent = 60;
       @(negedge core_clk);
-      void'(script_read(ADDR_ID));
-      #(1.0 + 0.83 * real'(i % 12));
+      probes.push_back(script_read(ADDR_ID));
+      #(0.5 + 0.91 * real'(i % 22));
       if (core)
         core_rst_n = 1'b0;
       else
@@ -678,6 +682,12 @@
       wait_response(tag, data);
       cycles(20);
     end
+    delivered = 0;
+    foreach (probes[i])
+      delivered += response_data.exists(probes[i]);
+    $display("%0d of %0d responses crossing at a reset were delivered", delivered, probes.size());
+    if (delivered == 0 || delivered == probes.size())
+      fail("reset phase scenario broken: the resets missed the crossing");
     sink_mode = SINK_READY;
     wait_ready();
     configure(10000, 10, 2000, 2'b01);
