@@ -578,6 +578,11 @@
     background_period = 50;
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
 
+    // The sink takes 85% of the beats offered, so the flush target does not apply
+    flush_limit_ns = 0.0;
+    sink_ready_percent = 85;
+    sink_mode = SINK_RANDOM;
+
     // Core reset alone while report 1 flushes and a beat waits at the output
     wait_boundaries(2);
     cycles(300);
@@ -590,7 +595,7 @@
     for (int i = 0; i < 60; i++)
       script_frame(random_range(0, STREAMS - 1), 64);
     export_cycles(25);
-    sink_mode = SINK_READY;
+    sink_mode = SINK_RANDOM;
     check_after_reset_reads("core", RESET_SETTLE_CYCLES - 1);
     wait_ready();
     script_frame(3, 64);
@@ -609,7 +614,7 @@
       void'(issue_read(ADDR_ID));
     cycles(40);
     pulse_reset(1'b0, 1'b1, 16.0, 3);
-    sink_mode = SINK_READY;
+    sink_mode = SINK_RANDOM;
     check_after_reset_reads("export", 0);
 
     // Export reset alone while a report leaves, after a short stall has filled the FIFO. The
@@ -619,7 +624,7 @@
     sink_mode = SINK_STALLED;
     cycles(60);
     pulse_reset(1'b0, 1'b1, 16.0, 3);
-    sink_mode = SINK_READY;
+    sink_mode = SINK_RANDOM;
     check_after_reset_reads("export", 0);
     if (broken_report.size() == 0)
       fail("reset scenario broken: no report was leaving at the export reset");
