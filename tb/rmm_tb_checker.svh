@@ -42,7 +42,6 @@
   endfunction
 
   logic [31:0] response_data[int];
-  logic [1:0] response_status[int];
 
   function automatic void checker_counters_clear();
     records_received = 0;
@@ -373,7 +372,6 @@
       fail($sformatf("read of %h: %h, expected %h%s", item.address, data, item.value & item.mask,
                      item.has_alternative ? $sformatf(" or %h", item.alternative & item.mask) : ""));
     response_data[int'(item.tag)] = data;
-    response_status[int'(item.tag)] = beat[95:94];
   endfunction
 
   longint core_cut_ps = 0;
