@@ -472,7 +472,11 @@
     read_paced(ADDR_FIRST_BOUNDARY_LOW);
     write_register(ADDR_FIRST_BOUNDARY_LOW, 32'h5A5A_A5A5);
     read_paced(ADDR_FIRST_BOUNDARY_LOW);
-    write_register(ADDR_FIRST_BOUNDARY_HIGH, 32'h7FFF_FFFF);
+    flush_config();
+    void'(script_read(ADDR_STATUS));
+    script_write(ADDR_FIRST_BOUNDARY_HIGH, 32'h7FFF_FFFF);
+    void'(script_read(ADDR_STATUS));
+    flush_config();
     read_paced(ADDR_FIRST_BOUNDARY_HIGH);
     read_paced(ADDR_STATUS);
     foreach (shifts[i]) begin
