@@ -542,10 +542,27 @@
     void'(script_read(ADDR_CONTROL));
     script_frame(5, 10);
     void'(script_read(ADDR_FRAMES_COUNTED));
+    void'(script_read(ADDR_BIN_PERIOD));
     script_write(ADDR_BIN_PERIOD, 20000);
     void'(script_read(ADDR_BIN_PERIOD));
     void'(script_read(ADDR_ID));
     void'(script_read(ADDR_UNKNOWN_TYPES));
+
+    // Reads just ahead of the descriptor that changes what they read
+    void'(script_read(ADDR_FRAMES_COUNTED));
+    script_frame(700, 64);
+    void'(script_read(ADDR_UNKNOWN_TYPES));
+    script_queue.push_back({1'b1, 8'h7E, 56'h0});
+    void'(script_read(channel_address(0, CHANNEL_MATCH_VALUE)));
+    script_write(channel_address(0, CHANNEL_MATCH_VALUE), 5);
+    void'(script_read(channel_address(0, CHANNEL_MATCH_VALUE)));
+    void'(script_read(ADDR_CONTROL));
+    script_write(ADDR_CONTROL, 2);
+    void'(script_read(ADDR_IGNORED_FRAMES));
+    script_frame(700, 64);
+    void'(script_read(ADDR_IGNORED_FRAMES));
+    void'(script_read(ADDR_FRAMES_COUNTED));
+    script_write(ADDR_CONTROL, 3);
     read_around(channel_address(0, CHANNEL_WINDOW_SUM), ((current_tod() >> 6) + 1) << 6);
     cycles(150);
     read_register(channel_address(0, CHANNEL_WINDOW_SUM), data);
