@@ -45,15 +45,22 @@ module rmm_tb;
 
   int errors_of_kind[string];
 
-  // Prints the first few failures of each kind, named by the message without its numbers.
+  // Prints the first few failures of each kind, named by the message up to its colon or, where
+  // it has none, up to its first number.
   function automatic void fail(string message);
     string kind;
     kind = message;
-    for (int i = 0; i < message.len(); i++)
-      if (message[i] inside {["0":"9"]} || i == 40) begin
+    for (int i = 0; i < message.len() && i < 40; i++)
+      if (message[i] == ":") begin
         kind = message.substr(0, i - 1);
         break;
       end
+    if (kind == message)
+      for (int i = 0; i < message.len(); i++)
+        if (message[i] inside {["0":"9"]} || i == 40) begin
+          kind = message.substr(0, i - 1);
+          break;
+        end
     errors++;
     if (errors == 1)
       first_error = message;
