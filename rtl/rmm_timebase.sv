@@ -111,7 +111,12 @@ module rmm_timebase
         step_cause <= cause_now;
       end
 
-      if (arm || boundary_now) begin
+      // Start at 2 on arm, because the arm pulse comes one cycle after the edge of the arming write and
+      // the holdoff counts from that edge.
+      if (arm) begin
+        holdoff_count <= HOLDOFF_WIDTH'(2);
+        holdoff_done <= 1'b0;
+      end else if (boundary_now) begin
         holdoff_count <= HOLDOFF_WIDTH'(1);
         holdoff_done <= 1'b0;
       end else if (!holdoff_done) begin
