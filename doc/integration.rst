@@ -46,6 +46,9 @@ Resets
 - Each must stay low for at least 16 ns with both clocks running. The derivation is in the
   specification's section Resets, and the effect of each reset alone in the interface's
   section Resets.
+- Both resets must be applied at power-up. The export FIFO's pointers are set only by the
+  export reset, and a core reset alone empties the FIFO without setting them, so a chip
+  reset sequence that pulses only ``core_rst_n`` leaves the output stream undefined.
 - After the core reset the block clears its memories, which takes about 130 core cycles,
   and then sets ``STATUS.ready``. Frames before that are not counted.
 - A reset of the export side alone keeps all counts, and the sink sees ``m_axis_tvalid``
@@ -109,8 +112,8 @@ Pins and layers
 
 The block routes its signals on M1 to M7 and uses M8 and M9 for its grid. Chip signals do
 not cross the block. Over it, only the chip grid on M8 and M9 meets the block's straps.
-The outline is 1.3:1, about 161 x 124 um, fixed at RTL freeze. The LEF gives the exact
-size.
+The outline is 1.3:1, with a core of about 171 x 131 um in the current layout, and is fixed
+at RTL freeze. The LEF gives the exact size.
 
 Supply and power
 ================
@@ -161,16 +164,18 @@ the descriptor bus, and read responses come back on the output stream with the r
 tag. Writes have no response, so software confirms them by reading back.
 
 #. Hold both resets low for at least 16 ns with both clocks running, then release them.
+   Both are needed at power-up, as Resets above says.
 #. Read ``STATUS`` until ``ready`` is 1. ``ID`` reads 0x524D4D01.
 #. Write ``BIN_PERIOD`` in ns (10,000 to 10,000,000).
 #. Write ``SLICE_SHIFT`` (6 to 16).
-#. For each channel in use, write ``MATCH_VALUE``, ``MATCH_MASK``, ``START_THRESHOLD`` and
-   ``END_THRESHOLD``, then set ``CHANNEL_CONTROL.enable``. Thresholds go in before the
-   enable, since an enabled channel with a start threshold of 0 enters burst at its first
-   slice boundary.
+#. For each channel in use (0 to 12), write ``MATCH_VALUE``, ``MATCH_MASK``,
+   ``START_THRESHOLD`` and ``END_THRESHOLD``, then set ``CHANNEL_CONTROL.enable``.
+   Thresholds go in before the enable, since an enabled channel with a start threshold of 0
+   enters burst at its first slice boundary.
 #. Write ``FIRST_BOUNDARY_LOW``, then ``FIRST_BOUNDARY_HIGH``, which arms the timebase.
    The first boundary should lie ahead of the time of day and less than one period
-   away. One further away is taken as a forward step after the holdoff.
+   away. One further away is taken as a forward step after the holdoff. Arm again only
+   while ``STATUS.sweep_running`` is 0.
 #. Write ``CONTROL`` with ``count_enable`` and ``burst_enable`` set.
 
 From then on the sink should stay ready. The block delivers each closed bin within 2.5 us

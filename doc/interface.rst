@@ -151,12 +151,15 @@ Counts are kept in bins of ``BIN_PERIOD`` nanoseconds. The bin index is 24 bits 
 Its low 8 bits are the tag kept in each stream's word.
 
 Before the timebase is armed the open bin is 0 and no boundary happens. A write of
-``FIRST_BOUNDARY_HIGH`` arms it, with the next boundary at {``FIRST_BOUNDARY_HIGH``,
-``FIRST_BOUNDARY_LOW``} and the open bin set to 0. Arming creates no report. It is meant
-to happen once after a core reset. Arming again restarts the numbering at bin 0 without a
-report, and words that still hold counts are then handled by the tag rules of Stream words.
+``FIRST_BOUNDARY_HIGH`` sampled at edge a arms it, with the next boundary at
+{``FIRST_BOUNDARY_HIGH``, ``FIRST_BOUNDARY_LOW``} and the open bin set to 0. Sample a+1 is
+the arm sample. It is in bin 0, takes no boundary and sees no step. Arming creates no
+report. It is meant to happen once after a core reset. Arming again restarts the numbering
+at bin 0 without a report, and words that still hold counts are then handled by the tag
+rules of Stream words. Arming while ``STATUS.sweep_running`` is 1 is not supported, because
+the running sweep then takes the words of the new bin 0 for stale ones and may drop them.
 
-At every sample c while armed, the timebase applies these rules in order:
+At every later sample c while armed, the timebase applies these rules in order:
 
 #. **Step detection.** T(c) < T(c-1) is a step back. T(c) >= next + ``BIN_PERIOD`` is a
    forward step. Either marks a step boundary as pending. A further step while one is
@@ -165,9 +168,17 @@ At every sample c while armed, the timebase applies these rules in order:
    up by one and next becomes next + ``BIN_PERIOD``.
 #. **Step boundary.** A pending step boundary is taken at the first sample c that is at
    least 2,652 core cycles after the edge of the previous boundary (the holdoff, 2.5 us
-   rounded up). If no boundary has happened since arming, the holdoff counts from the edge
-   of the arming write. When taken, the bin index goes up by one and next becomes
-   T(c) + ``BIN_PERIOD``. While a step boundary is pending, no normal boundary is taken.
+   rounded up). If no boundary has happened since arming, the holdoff counts from edge a,
+   so the step boundary is taken at the first sample at or after a + 2,652. When taken,
+   the bin index goes up by one and next becomes T(c) + ``BIN_PERIOD``. While a step
+   boundary is pending, no normal boundary is taken.
+
+The sample right after the arm sample, and the sample right after a boundary, test for a
+step back only. They take no normal boundary and do not test for a forward step. A forward
+step that first shows there is found one sample later, which changes nothing because it
+waits for the holdoff anyway. A first boundary that is already past at arming is therefore
+taken at sample a+3, and two boundaries are at least two samples apart. Normal boundaries
+come closer than a bin period only when the time of day jumps ahead by less than a step.
 
 Every boundary closes one bin, and the bin index steps by one. The header of each report
 gives the cause: 0 normal, 1 step forward, 2 step back.
@@ -186,6 +197,11 @@ Slices are 2\ :sup:`n` ns long, with n = ``SLICE_SHIFT``. A slice boundary happe
 sample c when T(c)[63:n] differs from T(c-1)[63:n], steps included. The frame sampled at c
 belongs to the new slice. Slice boundaries are taken only while ``STATUS.ready`` is 1, and
 they do not depend on the timebase being armed.
+
+A slice boundary less than 3 core cycles after the last slice boundary taken is not taken,
+and the frames after it stay in the open slice, which closes at the next slice boundary
+taken. Since a slice is at least 64 ns long, this happens only around a step of the time
+of day.
 
 Stream words
 ============
@@ -223,9 +239,10 @@ and may appear between any two beats.
 
 A stream whose word holds frames of bin k when the boundary is taken leaves exactly one
 record in report k, with the frames and bytes counted in bin k, unless the word is dropped
-and counted. The record's class is eviction if a frame of the stream met the word first
-and sweep if the sweep did. For a stream that receives frames while the sweep runs, either
-class may appear.
+and counted. The record's class is eviction when a frame of the stream closed the word and
+sweep when the sweep did. Which of the two closes it depends on cycle timing inside the
+block, so for a stream that receives a frame while the sweep runs the class cannot be
+predicted, and a testbench must accept either.
 
 The sweep
 ---------
@@ -370,7 +387,7 @@ closings, eviction records, burst events, sweep records.
      - 8 records
      - one free beat
    * - Burst event
-     - 1 per channel
+     - 1 per channel, 1 shared
      - at least 40 free beats
    * - Sweep record
      - (sweep visits)
@@ -379,9 +396,14 @@ closings, eviction records, burst events, sweep records.
 - A read that finds the response queue full gets no response and adds one to
   ``DROPPED_RESPONSES``.
 - Each channel copies an event into its own holding register when it happens. The
-  formatter serves channels with a full holding register in round-robin order. An event
-  that finds its channel's holding register full is dropped and adds one to
-  ``DROPPED_EVENTS``.
+  formatter serves channels with a full holding register in round-robin order and copies
+  the chosen event into its event stage, which all channels share. The holding register is
+  free from that copy on, and the event waits in the stage until it enters the FIFO. While
+  the FIFO is short of space, one event of a channel can therefore wait in the stage and a
+  second one in the channel's holding register.
+- An event that finds its channel's holding register full is dropped and adds one to
+  ``DROPPED_EVENTS``. This includes a register whose event has been chosen but not yet
+  copied.
 - The core side's view of free space lags the sink by the pointer synchronizer, so it sees
   at most the real free space.
 
@@ -397,8 +419,9 @@ What the sink can rely on:
 Burst detector
 ==============
 
-There are ``WATCH_CHANNELS`` channels, numbered from 0. The count is 16 in this release.
-The register blocks of higher channel numbers are unknown addresses.
+There are ``WATCH_CHANNELS`` channels, numbered 0 to 12, so ``WATCH_CHANNELS`` is 13 in
+this release. The register blocks of channels 13 to 15 (0x1D0 to 0x1FF) are unknown
+addresses.
 
 - **Match.** Channel c matches a frame if ((stream ^ ``MATCH_VALUE``) & ``MATCH_MASK``) = 0,
   and adds the frame's exact length to its 22-bit slice accumulator, saturating.
@@ -428,8 +451,10 @@ Registers
 
 Registers have 12-bit word addresses and 32-bit data. Bits outside a field read as 0, and
 writes to them are ignored. Any address not listed reads as 0 with status 1, and a write to
-it or to a read-only register is ignored. Counters clear only at a core reset. A read
-returns the effects of every descriptor sampled before it.
+it or to a read-only register is ignored. Counters clear only at a core reset.
+
+Except for the live values below, a read returns the effects of every descriptor sampled
+before it and of none sampled after it.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +546,8 @@ returns the effects of every descriptor sampled before it.
      - 0
      - [31:0] reports lost for lack of control queue room, saturating
 
-Each channel c has a block of 16 addresses at 0x100 + 16c. Offsets 8 to 15 are unused.
+Each channel c from 0 to 12 has a block of 16 addresses at 0x100 + 16c. Offsets 8 to 15
+are unused.
 
 .. list-table::
    :header-rows: 1
@@ -571,16 +597,17 @@ Each channel c has a block of 16 addresses at 0x100 + 16c. Offsets 8 to 15 are u
      - ``CHANNEL_STATUS``
      - RO
      - 0
-     - [0] in burst, [1] event held
+     - [0] in burst, [1] event held in the channel's holding register
 
 - The clamps of ``BIN_PERIOD`` and ``SLICE_SHIFT`` apply to the whole 32-bit write data, and
   a read returns the clamped value.
-- Values that change without a descriptor may be read on either side of their change.
-  ``BIN_INDEX`` read within 16 core cycles after a boundary sample may show the old or the
-  new bin. ``WINDOW_SUM``, ``PEAK_SUM`` and ``CHANNEL_STATUS`` read within 16 core cycles
-  after a slice boundary may show the values before or after it. ``STATUS.sweep_running``
-  is 1 from a boundary until its closing beat is queued, and is free while that may be so.
-  ``DROPPED_WORDS`` and ``DROPPED_FRAMES`` read during a sweep may include any part of that
+- ``STATUS`` (every bit), ``BIN_INDEX``, ``WINDOW_SUM``, ``PEAK_SUM`` and ``CHANNEL_STATUS``
+  are live values. A read of one of them may return any value that the register held from
+  16 core cycles before the edge of the read to 16 core cycles after it. This includes
+  ``STATUS.armed`` around the arming write.
+- ``STATUS.sweep_running`` is 1 from a boundary until its closing beat is queued. The ports
+  do not show when that happens, so a read is free while it may be so.
+- ``DROPPED_WORDS`` and ``DROPPED_FRAMES`` read during a sweep may include any part of that
   sweep's own drops.
 
 Where requests meet
@@ -604,7 +631,8 @@ Where requests meet
    * - Configuration write and a frame that uses that register
      - The write applies to every descriptor after it on the bus and to none before it
    * - Write and read of one register on consecutive edges
-     - The read returns the written value (clamped where a clamp applies)
+     - The read returns the written value (clamped where a clamp applies). Live values
+       follow the 16-cycle rule of Registers
    * - Read of a counter
      - Includes every descriptor sampled before the read, even those still in the pipeline
    * - Register write and a boundary on the same sample
@@ -668,3 +696,6 @@ The clocks must run while a reset is low.
 - The export side learns of a core reset within 4 export cycles of ``core_rst_n`` falling.
   A beat already in the output register by then still leaves, and no other beat from before
   the reset does.
+- Both resets must be applied at power-up. Only the export reset sets the FIFO pointers,
+  and a core reset alone empties the FIFO by moving the export side's read pointer to the
+  write pointer, which keeps its value.

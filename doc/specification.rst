@@ -194,15 +194,24 @@ The stream and stamp compares for the selects are made in S3 and registered. The
 same-stream loop is therefore A, a four-way select, the 32-bit adder with its saturation
 select, the evict select, and A again, in one cycle.
 
-The tag check in S4 follows the table in the interface's section Stream words. Byte and
-frame counts saturate in S4 (D7). The select is taken from the old word's top bits, so the
-loop gains only one 2:1 select.
+The tag check in S4 follows the table in the interface's section Stream words. Both counts
+saturate in S4 (D7). The byte count saturates on the carry out of the 32-bit add, which is
+exact, and the frame count when the old count is all ones. Each adds one 2:1 select to the
+loop.
+
+The update pipeline has priority on both ports of every bank. A sweep read or write that
+meets an update access of the same bank in the same cycle loses and is retried later. The
+sweeper picks its bank a cycle ahead, so that its choice never waits for the update
+pipeline's reads.
+
+The pipeline and the sweeper report at most one dropped word per cycle between them. A
+sweep visit that would drop a word in a cycle where the pipeline drops one is retried.
 
 Timebase
 ========
 
 The timebase compares each time-of-day sample with the next boundary and with the last
-sample, as the interface's section Bins and the timebase gives. Two choices there need a
+sample, as the interface's section Bins and the timebase gives. Some choices there need a
 reason.
 
 - The bin index steps by one per boundary, and a step of the time of day gives one boundary
@@ -212,6 +221,14 @@ reason.
   is 2.5 us at 0.943 ns rounded up. A step just after a boundary would otherwise cut that
   bin's sweep short and drop most of its records (second reading, case 6). While the step
   waits, frames keep counting in the open bin.
+- The sum of the next boundary and one period is registered, to keep the 64-bit add out of
+  the compare path. It is valid one cycle after the next boundary moves, so the sample right
+  after an arming or a boundary makes no normal-boundary or forward-step test. In normal
+  operation neither can be due so soon, and a forward step found one sample late still
+  waits for its holdoff.
+- The arm pulse is registered in ``rmm_regs`` and reaches the timebase with the sample
+  after the arming write, which is why that sample is the arm sample. The holdoff counter
+  starts so that a pending step still counts from the edge of the arming write.
 
 Slice boundaries come from the same samples, independent of arming and of steps.
 
@@ -219,26 +236,47 @@ Sweeper
 =======
 
 At each boundary the sweeper visits all 1,024 words, one per cycle at most, in an order of
-its own choosing. A visit reads a row at edge r and writes it back at edge r+3. The frame
-captured at edge r-2 is the only one that reads at edge r, and it is also the one that
-writes at edge r+3. The sweeper may therefore take bank b at edge r whenever that one
-frame leaves both ports of bank b free, which it does when it uses another bank or when
-the skip rules of the update pipeline remove both its read and its write. Each frame
-descriptor blocks at most one sweep slot. A run of one to three streams of a bank at one
-per cycle skips both ports and leaves all slots free (D1).
+its own choosing. A visit reads a row at edge r when the update pipeline leaves that read
+port free, and decides at edge r+3, when the word is back. The row is written in that
+cycle if the update pipeline leaves the write port free, and is visited again otherwise.
+The frame that reads a bank at edge r is also the one that would write it at edge r+3, so
+each frame descriptor costs the sweep at most one visit. A run of one to three streams of
+a bank at one per cycle skips reads and writes by forwarding and leaves all slots free
+(D1).
 
-- **Rows in flight.** The sweeper does not read a row whose stream has an update in flight.
-  If that update carries the new bin's stamp, the row counts as visited, because the update
-  will evict or restart the word itself. Otherwise the sweeper returns to the row later
-  (second reading, case 3). At most four rows are deferred, the frames of the closed bin
-  still in the pipeline at the boundary.
-- **FIFO space.** Words that would send a record are visited only while the FIFO has at
-  least 48 free beats. Stale drops, retags and empty words go ahead regardless, so a
-  stalled sink never stops retagging (second reading, case 4).
+- **Rows in flight.** The sweeper reads without looking at the pipeline and decides after
+  the read. If an update of the same stream is in flight across that read and its write,
+  the sweeper writes nothing and sends nothing. The row counts as visited when that update
+  carries the new bin's stamp, because the update evicts or restarts the word itself, and
+  is visited again otherwise (second reading, case 3). No sweep write ever meets an update
+  of its row, so the plan's rule that an update treats a word under sweep as freshly
+  cleared is not needed. The same timing decides whether a closed word leaves as an
+  eviction or a sweep record.
+- **FIFO space.** Words that would send a record are visited only while the formatter's
+  ``sweep_space`` is 1. The formatter sets it while the FIFO has at least 49 free beats and
+  its 8-record sweep queue holds at most 2 records. The flag is registered and up to 5
+  records may follow its fall (4 in the sweeper's read pipeline and 1 for the flag), so the
+  queue cannot overflow and a visit still finds the 48 beats that the interface gives.
+  Stale drops, retags and empty words go ahead regardless, so a stalled sink never stops
+  retagging (second reading, case 4).
 - **Cut short.** If the next boundary comes first, the sweep ends, its report closes with
   what it has, and the new sweep drops the words still holding the old bin.
 - **Closing.** The sweeper signals the closing only when every record of the bin, queued or
-  in the pipeline, has been delivered to the formatter.
+  in the pipeline, has been delivered to the formatter. It waits 2 cycles after its last
+  visit so that evictions from updates still in flight go first.
+
+The sweeper presents the report to the formatter in a fixed pattern:
+
+- Header k comes 3 cycles after the boundary sample, at least one cycle before any record
+  of bin k.
+- Closing k comes in the cycle of the last record of bin k or later.
+- When a boundary cuts sweep k short, closing k and header k+1 come in the same cycle,
+  closing first, 3 cycles after that boundary sample. An eviction of bin k may arrive in
+  that cycle, and the first eviction of bin k+1 one cycle later.
+
+A sweep keeps the old and new tags of its own report to the end. After an arming it
+therefore takes the words that the new bin 0 has counted for stale ones, which is why the
+interface does not support arming while a sweep runs.
 
 After a core reset the same unit writes all rows empty before ready rises.
 
@@ -252,17 +290,45 @@ rate a 65,536 ns slice holds 3.28 MB, which fits 22 bits.
 
 At a slice boundary all channels' closed counts share one ring row. The row that holds the
 oldest slice is read first and written with the new counts later, both through the single
-port of ``fakeram7_64x256``. The ring output is registered at the macro, and the add,
-subtract and compare columns for the 22-bit windows follow in their own stages. The
-shortest slice is 64 ns, 68 core cycles, which is the time the whole update has.
+port of ``fakeram7_64x256``. The 13 channels use 208 of the 256 bits, and the bits above
+are written as zero. The ring output is registered at the macro, and the add, subtract and
+compare columns for the 22-bit windows follow in their own stages. The shortest slice is
+64 ns, 68 core cycles, which is the time the whole update has.
+
+One ring write and one ring read serve a boundary, and they hold the ring for 3 cycles.
+This is why the interface's section Slices skips a slice boundary less than 3 cycles after
+the last one taken.
 
 Each channel keeps its pending event in its own holding register beside its state, and
 the formatter serves full holding registers in round-robin order (D5, and second reading,
-case 5). Sixteen events need 16 beats, which the sink takes in 32 ns (34 core cycles),
-inside the shortest slice.
+case 5). The arbiter registers its choice and copies the chosen event a cycle later into
+the single event stage in front of the formatter. The holding register frees at that copy,
+not when the event enters the FIFO. The stage takes a new event only when it is empty,
+which keeps the formatter's ready signal off the holding registers, so events leave at
+most one every 2 core cycles. Thirteen events need 26 core cycles there
+and 26 ns (28 core cycles) at the sink, well inside the shortest slice.
 
-We keep ``WATCH_CHANNELS`` at 16 for now. The first synthesis's cell count decides the
-final value within 12 to 16.
+``WATCH_CHANNELS`` is 13. The first synthesis gave 48,478 instances at 12 channels, 49,564
+at 13, 50,833 at 14 and 53,398 at 16. The plan accepts 12 to 16 and aims at about 50,000,
+and 13 comes nearest.
+
+Register timing
+===============
+
+Configuration descriptors reach ``rmm_regs`` from the input stage. Every register takes
+effect where its unit uses it, as many cycles after the write as that unit lies behind the
+input stage. The global registers take effect at the next sample. The match values and
+masks, and the channel enables that gate the match, take effect 2 cycles after the write.
+The thresholds and the copies of ``burst_enable`` and the channel enables that gate the
+judgement take effect 6 cycles after it. A read samples each register at the same offset,
+and the counter pulses are delayed to the late offset, so the descriptor-order rule of the
+interface holds exactly for every register that is not a live value. The answer leaves for
+the response queue about 8 cycles after the read.
+
+The live values (``STATUS``, ``BIN_INDEX``, ``WINDOW_SUM``, ``PEAK_SUM`` and
+``CHANNEL_STATUS``) are sampled at the late offset from state that moves without a
+descriptor, and the state itself lags the sample that changed it by a few cycles. The
+interface therefore allows 16 cycles on either side of the read.
 
 Formatter and export FIFO
 =========================
@@ -276,7 +342,14 @@ Records carry the low 8 bits of their bin into the formatter. A record of bin k 
 only between header k and closing k, and closing k waits for the sweeper's signal that no
 record of bin k remains. Reports therefore never interleave (second reading, case 1).
 
-The formatter pairs records of one report into a beat. A lone record waits a few cycles
+On its input side the formatter keeps the report that the last header opened. A header
+opens it at the next edge, so a record in the same cycle as its own header would be
+dropped, while a record in the same cycle as its closing still counts in that report. The
+sweeper's pattern above never puts a record beside its own header. Headers and closings
+enter the control queue 2 cycles after they arrive, when the report's drop counters hold
+every drop up to the closing.
+
+The formatter pairs records of one report into a beat. A lone record waits up to 3 cycles
 for a partner, and leaves alone when none comes or when its report's closing is due. When
 the sink is the limit, records queue faster than that wait and each beat carries two,
 which the flush budget counts on. Lone records leave only while records arrive more
@@ -295,6 +368,13 @@ the export side its empty flag. Both are pessimistic, as in the IDT72845 flagged
 behavioral model, where the full flag follows the write clock and the empty flag the read
 clock (its path delay section). ``rmm_axis_out`` loads a beat whenever it is empty or its
 beat is being transferred, and drives ``m_axis_tdata`` and ``m_axis_tvalid`` from flops.
+
+Only the export reset zeroes both pointers. A core reset alone keeps the write pointer,
+and the export side empties the FIFO by taking the write pointer it sees as its read
+pointer. After its own reset the core side also waits until the export side has seen that
+reset end, so that no beat is written while the export side still drops the old contents.
+The pointers are therefore defined only after an export reset, which is why both resets
+are needed at power-up.
 
 Saturation
 ==========
@@ -369,16 +449,16 @@ The flush time runs from the boundary sample to the sink's acceptance of the clo
   sweeper needs.
 - **Sink.** The report takes a header, at most 512 record beats and a closing, 514 beats or
   1,028 ns at one beat per export cycle. Register responses and burst events share the
-  sink. The sweeper waits for space only while at least 17 beats are queued, so the sink
+  sink. The sweeper waits for space only while at least 16 beats are queued, so the sink
   does not idle while the report is unfinished.
 
 We allow 40 ns from the last visit to the acceptance of the closing beat, for the
 sweeper's pipeline, the formatter, the pointer synchronizer, the output register and the
 closing beat itself. The port limit then gives 2,414 ns. The sink limit stays below 2,500
 ns while responses and events take at most 716 beats in the 2.5 us after a boundary.
-Sixteen channels can raise at most 640 events there (one per channel per 64 ns slice),
-which leaves room for 76 register reads in the worst case of all channels changing state
-at each shortest slice.
+Thirteen channels can raise at most 520 events there (one per channel per 64 ns slice, 40
+slices), which leaves room for 196 register reads in the worst case of all channels
+changing state at each shortest slice.
 
 Late flush above the envelope
 -----------------------------
@@ -419,7 +499,7 @@ as the core side sees them:
      - 24
    * - One more admitted on the edge of the threshold
      - 1
-   * - Sweep records already read or queued when visits stop (8 records)
+   * - Sweep records queued or still coming when visits stop (2 and 5 records)
      - 4
    * - Eviction surplus above line rate
      - 29
@@ -430,8 +510,8 @@ as the core side sees them:
 
 The pointer synchronizer makes the core see up to 3 beats fewer free than there are, so
 61 beats are usable, and the 8-record eviction queue adds 4 beats more. Sweep visits stop
-earlier (at 48 free) than responses and events (at 40 free), so these may still enter
-while the sweep waits (D2). With 64 beats no eviction is dropped with the
+earlier (below 49 free) than responses and events (below 40 free), so these may still
+enter while the sweep waits (D2). With 64 beats no eviction is dropped with the
 sink ready, in any traffic up to one descriptor per cycle.
 
 Input and output budgets
@@ -461,20 +541,22 @@ estimate until the macro has a slow-corner view.
 Area and outline
 ----------------
 
-We expect about 14,000 scan flops (0.36 um\ :sup:`2` each) and 36,000 other cells (about
-0.085 um\ :sup:`2`), about 8,200 um\ :sup:`2` of cells. The export FIFO is 8,192 of the
-flops.
+The plan estimated about 14,000 scan flops and 36,000 other cells, about 8,200
+um\ :sup:`2` of cells, with 16 channels. At 13 channels the first synthesis gave 49,564
+instances, and the scan-inserted netlist has 9,651 um\ :sup:`2` of cells with 19,234 scan
+flops. The export FIFO is 8,192 of the flops.
 
-The macros take 3,803 um\ :sup:`2`. Each has a 2 um halo, and each is flush with the north
-or south edge of the core, so the outer strip of its halo lies outside the core. Only the
-macro and halo area inside the core is subtracted (D10), 5,338 um\ :sup:`2` for this
-placement against 5,610 um\ :sup:`2` for whole halos. The core area is
+The macros take 3,803 um\ :sup:`2`. Each has a 2 um halo, and each is flush with a core
+edge, so the outer strips of its halo lie outside the core. Only the macro and halo area
+inside the core is subtracted (D10). The banks are flush with the north or south edge and
+the ring with the north and east edges, which leaves 5,240 um\ :sup:`2` inside the core
+against 5,610 um\ :sup:`2` for whole halos. The core area is
 
-   A = cell area / 0.56 + 5,338 um\ :sup:`2`
+   A = cell area / 0.56 + 5,240 um\ :sup:`2`
 
-which is about 20,000 um\ :sup:`2`, or 161 x 124 um at 1.3:1. The outline is fixed at RTL
-freeze from the measured cell area of the scan-inserted netlist, and does not grow after
-that. The same rule holds in the floorplan check.
+and the placed design has a core of 170.964 x 131.49 um (1.300:1) at 55.98% utilization.
+The outline is fixed at RTL freeze from the measured cell area of the scan-inserted
+netlist, and does not grow after that. The same rule holds in the floorplan check.
 
 Power
 -----
@@ -506,8 +588,8 @@ height 1.3:1.
    * - Centre band, about 53 um high
      - Update pipeline and sweeper, between the rows
    * - North-east
-     - Ring macro flush with the north edge near the east end, pins facing west, burst
-       channels west and south of it
+     - Ring macro flush with the north and east edges, pins facing west, burst channels
+       west and south of it
    * - South-east
      - Formatter, export FIFO and output register by the east pins. The FIFO array spreads
        west along the south of the centre band
