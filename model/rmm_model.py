@@ -7,12 +7,14 @@ import json
 import sys
 
 # SIZES AND CODES
-WATCH_CHANNELS = 16
+WATCH_CHANNELS = 13
 STREAMS = 1024
 RING_SLICES = 64
 HOLDOFF_CYCLES = 2652
 SWEEP_CYCLES = 2652      # latest end of a sweep with the sink ready
-SETTLE_CYCLES = 16       # a read this close after a boundary may see either side of it
+LIVE_CYCLES = 16         # a live register may show any value it held this close to the read
+SLICE_GAP_CYCLES = 3     # a slice boundary closer than this to the last one taken is not taken
+EVENT_HELD_CYCLES = 68   # with the sink ready an event leaves its channel within the shortest slice
 LINE_RATE_FRAMES = 1489  # frame descriptors in any 2,651 cycles at line rate
 LINE_RATE_CYCLES = 2651
 
@@ -388,7 +390,7 @@ class Channel:
         self.peak_tod = 0
         self.in_burst = False
         self.events = []
-        self.before = (0, 0, 0)   # window, peak and status ahead of the last slice boundary
+        self.history = [(None, 0, 0, False, False)]   # cycle, window, peak, in burst, event raised
 
     def matches(self, stream):
         return ((stream ^ self.match_value) & self.match_mask) == 0
@@ -408,9 +410,15 @@ class Model:
         self.next_boundary = 0
         self.pending_step = None
         self.holdoff_from = 0
+        self.boundary_from = 0     # first sample that may take a normal boundary or a forward step
+        self.step_back_from = 0    # first sample that may see a step back
         self.last_timestamp = 0
         self.last_bin_cycle = None
         self.last_slice_cycle = None
+        self.bin_history = [(None, 0)]
+        self.armed_history = [(None, False)]
+        self.boundary_cycles = []
+        self.live_reads = []
 
         self.tags = [0] * STREAMS
         self.frames = [0] * STREAMS
@@ -456,6 +464,7 @@ class Model:
             following = self.next_event(cycle + 1)
             self.quiet_span(cycle + 1, following)
             cycle = following
+        self.resolve_live_reads()
         return self.prediction()
 
     def next_event(self, cycle):
@@ -464,7 +473,9 @@ class Model:
         candidates = [stimulus.cycles, stimulus.next_single(cycle), stimulus.next_segment(cycle - 1)]
         if cycle < stimulus.cycles:
             if self.armed and self.pending_step is None:
-                candidates.append(stimulus.first_reaching(cycle, self.next_boundary))
+                due = stimulus.first_reaching(cycle, self.next_boundary)
+                if due is not None:
+                    candidates.append(max(due, self.boundary_from))
             if self.pending_step is not None:
                 candidates.append(max(cycle, self.holdoff_from + HOLDOFF_CYCLES))
             slice_end = ((stimulus.tod(cycle - 1) >> self.slice_shift) + 1) << self.slice_shift
@@ -532,17 +543,20 @@ class Model:
         now = stimulus.tod(cycle)
         previous = stimulus.tod(cycle - 1) if cycle > 0 else None
 
-        if self.armed:
+        # The sample after an arming write takes no boundary and sees no step. The sample after
+        # that, like the sample after a boundary, takes no normal boundary and no forward step.
+        if self.armed and cycle >= self.step_back_from:
+            settled = cycle >= self.boundary_from
             step = None
             if previous is not None and now < previous:
                 step = "step_back"
-            elif now >= self.next_boundary + self.bin_period:
+            elif settled and now >= self.next_boundary + self.bin_period:
                 step = "step_forward"
             if step is not None and self.pending_step is None:
                 self.pending_step = step
 
             if self.pending_step is None:
-                if now >= self.next_boundary:
+                if settled and now >= self.next_boundary:
                     self.next_boundary += self.bin_period
                     self.bin_boundary(cycle, "normal", now)
             elif cycle - self.holdoff_from >= HOLDOFF_CYCLES:
@@ -552,16 +566,25 @@ class Model:
                 self.bin_boundary(cycle, cause, now)
 
         if previous is not None and (now >> self.slice_shift) != (previous >> self.slice_shift):
-            self.slice_boundary(cycle, now)
+            if self.last_slice_cycle is None or cycle - self.last_slice_cycle >= SLICE_GAP_CYCLES:
+                self.slice_boundary(cycle, now)
 
     def bin_boundary(self, cycle, cause, now):
         closed = self.bin_index
+        if self.reports and cycle - self.last_bin_cycle < SWEEP_CYCLES:
+            earlier = self.reports[-1]
+            if earlier.records or earlier.dropped_words:
+                raise NotModeled(f"cycle {cycle}: the boundary may cut the sweep of bin "
+                                 f"{earlier.header['bin']} short")
         report = Report(cycle, CAUSES[cause], closed, self.last_timestamp, now)
         self.reports.append(report)
         self.last_timestamp = 0
         self.bin_index = (closed + 1) & ones(24)
         self.holdoff_from = cycle
+        self.boundary_from = cycle + 2
         self.last_bin_cycle = cycle
+        self.boundary_cycles.append(cycle)
+        self.bin_history.append((cycle, self.bin_index))
         for words, frames, count_bytes in self.loose_drops:
             report.dropped_words += words
             report.dropped_frames += frames
@@ -603,36 +626,36 @@ class Model:
         row = self.ring[self.ring_slot]
         active = self.burst_enable
         for number, channel in enumerate(self.channels):
-            channel.before = (channel.window, channel.peak, self.channel_status(channel))
             closed = saturate(channel.accumulator >> scale, 16)
             channel.accumulator &= ones(scale)
             oldest = row[number]
             row[number] = closed
             channel.window = (channel.window + closed - oldest) & ones(22)
-            if not (active and channel.enable):
-                continue
-            if not channel.in_burst:
-                if channel.window >= channel.start_threshold:
-                    channel.in_burst = True
-                    channel.peak = channel.window
-                    channel.peak_tod = now
-                    channel.events.append({"kind": "start", "window": channel.window,
-                                           "peak": channel.window, "tod": now, "cycle": cycle})
-                continue
-            if channel.window > channel.peak:
-                channel.peak = channel.window
-                channel.peak_tod = now
-            if channel.window < channel.end_threshold:
-                channel.in_burst = False
-                channel.events.append({"kind": "end", "window": channel.window,
-                                       "peak": channel.peak, "tod": channel.peak_tod,
-                                       "cycle": cycle})
+            events = len(channel.events)
+            if active and channel.enable:
+                self.judge(channel, cycle, now)
+            channel.history.append((cycle, channel.window, channel.peak, channel.in_burst,
+                                    len(channel.events) > events))
         self.ring_slot = (self.ring_slot + 1) % RING_SLICES
         self.last_slice_cycle = cycle
 
     @staticmethod
-    def channel_status(channel):
-        return int(channel.in_burst)
+    def judge(channel, cycle, now):
+        if not channel.in_burst:
+            if channel.window >= channel.start_threshold:
+                channel.in_burst = True
+                channel.peak = channel.window
+                channel.peak_tod = now
+                channel.events.append({"kind": "start", "window": channel.window,
+                                       "peak": channel.window, "tod": now, "cycle": cycle})
+            return
+        if channel.window > channel.peak:
+            channel.peak = channel.window
+            channel.peak_tod = now
+        if channel.window < channel.end_threshold:
+            channel.in_burst = False
+            channel.events.append({"kind": "end", "window": channel.window,
+                                   "peak": channel.peak, "tod": channel.peak_tod, "cycle": cycle})
 
     # DESCRIPTORS
     def descriptor(self, cycle, word):
@@ -712,6 +735,8 @@ class Model:
                 setattr(channel, name, data & ones(bits))
 
     def arm(self, cycle):
+        if self.in_sweep(cycle):
+            raise NotModeled(f"cycle {cycle}: arming while a sweep runs is not supported")
         # Frames counted before a first arming are in bin 0 and keep their stamp for its header.
         if self.bin_index:
             self.last_timestamp = 0
@@ -720,14 +745,25 @@ class Model:
         self.next_boundary = (self.first_high << 32) | self.first_low
         self.pending_step = None
         self.holdoff_from = cycle
+        self.step_back_from = cycle + 2
+        self.boundary_from = cycle + 3
+        self.armed_history.append((cycle, True))
+        self.bin_history.append((cycle, 0))
 
     def read(self, cycle, address, tag):
         response = {"address": address, "tag": tag, "status": 0, "cycle": cycle}
-        value = self.register_value(cycle, address)
+        self.responses.append(response)
+        if self.is_live(address):
+            self.live_reads.append(response)
+            return
+        self.answer(response, self.register_value(cycle, address))
+
+    @staticmethod
+    def answer(response, value):
         if value is None:
             response["status"] = 1
             value = 0
-        if isinstance(value, list):
+        if isinstance(value, (list, set)):
             values = sorted(set(value))
             if len(values) == 1:
                 response["data"] = values[0]
@@ -740,13 +776,9 @@ class Model:
                 response["data_range"] = list(value)
         else:
             response["data"] = value
-        self.responses.append(response)
 
     def in_sweep(self, cycle):
         return self.last_bin_cycle is not None and cycle - self.last_bin_cycle <= SWEEP_CYCLES
-
-    def settling(self, last, cycle):
-        return last is not None and cycle - last < SETTLE_CYCLES
 
     def register_value(self, cycle, address):
         """Value of a read, a list of allowed values or a (low, high) range."""
@@ -754,15 +786,6 @@ class Model:
             return ID_VALUE
         if address in PLAIN_REGISTERS:
             return getattr(self, PLAIN_REGISTERS[address])
-        if address == REG_STATUS:
-            status = 1 | (int(self.armed) << 2)
-            if self.in_sweep(cycle):
-                return [status, status | 2]
-            return status
-        if address == REG_BIN_INDEX:
-            if self.settling(self.last_bin_cycle, cycle):
-                return [(self.bin_index - 1) & ones(24), self.bin_index]
-            return self.bin_index
         if address in (REG_DROPPED_WORDS, REG_DROPPED_FRAMES):
             value = self.counters[address]
             if self.in_sweep(cycle):
@@ -775,20 +798,46 @@ class Model:
         channel, offset = self.channel_of(address)
         if channel is None:
             return None
-        if offset in CHANNEL_FIELDS:
-            return getattr(channel, CHANNEL_FIELDS[offset][0])
+        return getattr(channel, CHANNEL_FIELDS[offset][0])
 
-        settling = self.settling(self.last_slice_cycle, cycle)
-        before_window, before_peak, before_status = channel.before
+    # LIVE VALUES
+    def is_live(self, address):
+        if address in (REG_STATUS, REG_BIN_INDEX):
+            return True
+        channel, offset = self.channel_of(address)
+        return channel is not None and offset not in CHANNEL_FIELDS
+
+    def resolve_live_reads(self):
+        """A live register may show any value it held within LIVE_CYCLES of the read."""
+        for response in self.live_reads:
+            low = response["cycle"] - LIVE_CYCLES
+            high = response["cycle"] + LIVE_CYCLES
+            address = response["address"]
+            if address == REG_BIN_INDEX:
+                values = held_values(self.bin_history, low, high)
+            elif address == REG_STATUS:
+                armed = held_values(self.armed_history, low, high)
+                sweeping = {0}
+                if any(b <= high and low <= b + SWEEP_CYCLES for b in self.boundary_cycles):
+                    sweeping.add(1)
+                values = {1 | running << 1 | int(flag) << 2 for running in sweeping for flag in armed}
+            else:
+                channel, offset = self.channel_of(address)
+                values = self.channel_values(channel, offset, low, high)
+            self.answer(response, values)
+
+    @staticmethod
+    def channel_values(channel, offset, low, high):
         if offset == CH_WINDOW_SUM:
-            return [before_window, channel.window] if settling else channel.window
+            return held_values([(c, window) for c, window, _, _, _ in channel.history], low, high)
         if offset == CH_PEAK_SUM:
-            return [before_peak, channel.peak] if settling else channel.peak
-        status = self.channel_status(channel)
-        if settling:
-            # The event may still sit in its holding register.
-            return [before_status, status, before_status | 2, status | 2]
-        return status
+            return held_values([(c, peak) for c, _, peak, _, _ in channel.history], low, high)
+        bursting = held_values([(c, flag) for c, _, _, flag, _ in channel.history], low, high)
+        held = {0}
+        if any(raised and c is not None and c <= high and low < c + EVENT_HELD_CYCLES
+               for c, _, _, _, raised in channel.history):
+            held.add(1)
+        return {int(flag) | bit << 1 for flag in bursting for bit in held}
 
     # OUTPUT
     def exposed(self, start, stop, margin=0):
@@ -828,7 +877,7 @@ class Model:
         marked = []
         for message in messages:
             message = dict(message)
-            if self.exposed(message["cycle"], message["cycle"], SETTLE_CYCLES):
+            if self.exposed(message["cycle"], message["cycle"], LIVE_CYCLES):
                 message["optional"] = True
             marked.append(message)
         return marked
@@ -862,6 +911,20 @@ class Model:
             else:
                 low, high = response.pop("data_range")
             response["data_range"] = [low, saturate(high + more, 32)]
+
+
+def held_values(history, low, high):
+    """Values of a (cycle, value) history, ordered by cycle, in force at some cycle of
+    [low, high]. A cycle of None stands before every other."""
+    values = set()
+    current = None
+    for cycle, value in history:
+        if cycle is None or cycle <= low:
+            current = value
+        elif cycle <= high:
+            values.add(value)
+    values.add(current)
+    return values
 
 
 def predict(case):
