@@ -12,7 +12,10 @@ module rmm_tb;
   localparam int ACCUMULATOR_MAX = (1 << SLICE_SUM_WIDTH) - 1;
   localparam int EXPORT_PHASE_PS = 371;        // keeps the export edges off the core grid
   localparam int RESET_SETTLE_CYCLES = 3;      // edges from a reset pin's rise to the first one taken
-  localparam int SETTLE_CYCLES = 16;           // registers that move without a descriptor may lag
+  localparam int LIVE_CYCLES = 16;             // live registers may show a value from this many edges either side
+  localparam int LIVE_CHOICES = 8;             // distinct values kept for one live read
+  localparam int HISTORY_DEPTH = 64;           // edges of live values kept, at least 2 * LIVE_CYCLES + 1
+  localparam int CHANNEL_SLOTS = 1 << CHANNEL_WIDTH;
   localparam int DRAIN_EXPORT_CYCLES = 40;     // old beats may still leave after a core reset
   localparam int CUT_EXPORT_CYCLES = 4;        // the export side has seen a core reset by then
 

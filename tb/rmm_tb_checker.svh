@@ -1,7 +1,7 @@
   // CHECKER STATE
   bit report_open = 1'b0;
-  int last_closed_epoch = -1;
-  longint last_closed_bin = -1;
+  bit export_loss = 1'b0;                      // an export reset may have cut the reports leaving
+  bit broken_report[longint];
   report_t open_report;
   int report_records;
   int bin_received[longint];
@@ -87,9 +87,6 @@
   // An export reset loses the beats in the FIFO without a count, so the reports that were
   // leaving may lack their header, records or closing. The stream is whole again from the next
   // header on.
-  bit export_loss = 1'b0;
-  bit broken_report[longint];
-
   always @(negedge export_rst_n) begin : export_reset_cut
     export_loss = 1'b1;
     if (report_open)
@@ -329,12 +326,37 @@
     if (earlier.size() != 0 && !events_may_drop)
       fail($sformatf("%0d burst events of channel %0d lost", earlier.size(), channel));
     skipped_events += earlier.size();
+    delivered_events.push_back(item);
     expected_events.delete(index);
     for (int i = earlier.size() - 1; i >= 0; i--)
       expected_events.delete(earlier[i]);
   endfunction
 
   // REGISTER RESPONSES
+  function automatic string choice_text(read_t item);
+    string text;
+    if (!item.live)
+      return $sformatf("%h", item.value & item.mask);
+    text = "";
+    for (int i = 0; i < item.choices; i++) begin
+      text = {text, i == 0 ? "" : " or ", $sformatf("%h", item.choice_value[i])};
+      if (item.choice_mask[i] != 32'hFFFF_FFFF)
+        text = {text, $sformatf(" under mask %h", item.choice_mask[i])};
+    end
+    return text;
+  endfunction
+
+  function automatic void judge_read(read_t item, logic [31:0] data);
+    bit match;
+    match = !item.live && (data & item.mask) == (item.value & item.mask);
+    for (int i = 0; i < item.choices; i++)
+      if ((data & item.choice_mask[i]) == item.choice_value[i])
+        match = 1'b1;
+    if (!match)
+      fail($sformatf("read of %h: %h, expected %s (tag %0d, edge %0d)", item.address, data, choice_text(item), item.tag,
+                     item.cycle));
+  endfunction
+
   function automatic void check_response(logic [127:0] beat);
     int index;
     read_t item;
@@ -367,10 +389,13 @@
     if (beat[119:108] != item.address || beat[95:94] != item.status)
       fail($sformatf("response tag %0d: address %h status %0d, expected %h %0d", item.tag, beat[119:108],
                      beat[95:94], item.address, item.status));
-    else if ((data & item.mask) != (item.value & item.mask)
-             && !(item.has_alternative && (data & item.mask) == (item.alternative & item.mask)))
-      fail($sformatf("read of %h: %h, expected %h%s", item.address, data, item.value & item.mask,
-                     item.has_alternative ? $sformatf(" or %h", item.alternative & item.mask) : ""));
+    else if (item.live && !item.judged) begin
+      item.answer = data;
+      early_answers.push_back(item);
+    end else
+      judge_read(item, data);
+    if (item.address == ADDR_STATUS && data[0] && item.epoch == epoch && ready_from < 0)
+      ready_from = item.cycle + LIVE_CYCLES;
     response_data[int'(item.tag)] = data;
   endfunction
 

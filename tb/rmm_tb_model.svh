@@ -6,6 +6,7 @@
   longint core_rise_cycle = -1000;
   longint export_fall_cycle = -1000;
   bit model_ready = 1'b0;                      // set once a STATUS read has shown ready
+  longint ready_from = -1;                     // edge from which ready is known to be 1
   bit release_aligned = 1'b0;                  // the last core reset rose well clear of an edge
   bit have_previous_tod = 1'b0;
   logic [63:0] previous_tod = '0;
@@ -23,9 +24,13 @@
   logic [63:0] next_boundary;
   longint bin_open;                            // open bin of this epoch, not wrapped
   longint last_boundary_cycle;
+  longint arm_cycle;
+  longint sweep_start_cycle;
   bit step_pending;
   logic [1:0] step_cause;
   longint boundaries;
+  int last_closed_epoch = -1;                  // report whose closing the sink took last
+  longint last_closed_bin = -1;
   logic [63:0] last_boundary_tod;
   logic [1:0] last_boundary_cause;
 
@@ -61,9 +66,6 @@
   bit in_burst[CHANNELS];
   int peak_sum[CHANNELS];
   logic [63:0] peak_tod[CHANNELS];
-  int window_before[CHANNELS];
-  int peak_before[CHANNELS];
-  bit in_burst_before[CHANNELS];
   longint last_slice_cycle;
   longint slice_boundaries;
 
@@ -76,6 +78,7 @@
   } event_t;
 
   event_t expected_events[$];                  // one queue, since arrays of queues misbehave in Verilator
+  event_t delivered_events[$];
   longint events_predicted;
 
   typedef struct packed {
@@ -84,8 +87,12 @@
     logic [1:0] status;
     logic [31:0] value;
     logic [31:0] mask;
-    logic [31:0] alternative;
-    bit has_alternative;
+    bit live;
+    bit judged;                                // the live window has passed
+    int choices;
+    logic [LIVE_CHOICES-1:0][31:0] choice_value;
+    logic [LIVE_CHOICES-1:0][31:0] choice_mask;
+    logic [31:0] answer;
     bit optional;
     bit forbidden;
     int epoch;
@@ -93,6 +100,8 @@
   } read_t;
 
   read_t outstanding_reads[$];
+  read_t early_answers[$];                     // answered before their live window closed
+  longint read_cycle[int];
 
   function automatic longint pair_key(int pair_epoch, longint bin, int stream);
     return (longint'(pair_epoch) << 44) | (bin << 12) | longint'(stream);
@@ -120,6 +129,8 @@
     next_boundary = '0;
     bin_open = 0;
     last_boundary_cycle = cycle;
+    arm_cycle = -1000;
+    sweep_start_cycle = -1000;
     step_pending = 1'b0;
     step_cause = CAUSE_NORMAL;
     boundaries = 0;
@@ -127,6 +138,7 @@
     last_slice_cycle = -1000;
     slice_boundaries = 0;
     model_ready = 1'b0;
+    ready_from = -1;
     have_previous_tod = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       match_value[c] = '0;
@@ -139,9 +151,6 @@
       in_burst[c] = 1'b0;
       peak_sum[c] = 0;
       peak_tod[c] = '0;
-      window_before[c] = 0;
-      peak_before[c] = 0;
-      in_burst_before[c] = 1'b0;
       for (int s = 0; s < RING_SLOTS; s++)
         ring[c][s] = 0;
     end
@@ -165,20 +174,27 @@
     boundary_beats[key] = beats_received;
     bin_open++;
     last_boundary_cycle = cycle;
+    sweep_start_cycle = cycle;
     last_boundary_tod = tod;
     last_boundary_cause = cause;
     boundaries++;
   endfunction
 
+  // The arm sample, right after the arming write, is left alone. The sample after it and the
+  // sample after a boundary look for a step back only.
   function automatic void model_timebase(logic [63:0] tod);
     bit step;
+    bit back_only;
     logic [1:0] cause;
+    if (cycle == arm_cycle + 1)
+      return;
+    back_only = cycle == arm_cycle + 2 || cycle == last_boundary_cycle + 1;
     step = 1'b0;
     cause = CAUSE_NORMAL;
     if (have_previous_tod && tod < previous_tod) begin
       step = 1'b1;
       cause = CAUSE_STEP_BACK;
-    end else if ({1'b0, tod} >= {1'b0, next_boundary} + {41'b0, bin_period}) begin
+    end else if (!back_only && {1'b0, tod} >= {1'b0, next_boundary} + {41'b0, bin_period}) begin
       step = 1'b1;
       cause = CAUSE_STEP_FORWARD;
     end
@@ -186,7 +202,7 @@
       step_pending = 1'b1;
       step_cause = cause;
     end
-    if (!step_pending && tod >= next_boundary) begin
+    if (!back_only && !step_pending && tod >= next_boundary) begin
       take_boundary(CAUSE_NORMAL, tod);
       next_boundary = next_boundary + {40'b0, bin_period};
     end
@@ -217,9 +233,6 @@
     scale = (slice_shift > SLICE_SCALE_BASE) ? int'(slice_shift) - SLICE_SCALE_BASE : 0;
     for (int c = 0; c < CHANNELS; c++) begin
       int closed;
-      window_before[c] = window_sum[c];
-      peak_before[c] = peak_sum[c];
-      in_burst_before[c] = in_burst[c];
       closed = accumulator[c] >> scale;
       if (closed > 65535)
         closed = 65535;
@@ -305,6 +318,7 @@
         bin_open = 0;
         step_pending = 1'b0;
         last_boundary_cycle = cycle;
+        arm_cycle = cycle;
       end
       ADDR_SLICE_SHIFT: begin
         if (data < {27'b0, SLICE_SHIFT_MIN})
@@ -334,10 +348,118 @@
     return (value > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : value[31:0];
   endfunction
 
+  // LIVE VALUES
+  typedef struct packed {
+    logic [2:0] status;
+    logic [2:0] status_known;
+    logic [23:0] bin_index;
+    logic [CHANNELS-1:0][WINDOW_WIDTH-1:0] window;
+    logic [CHANNELS-1:0][WINDOW_WIDTH-1:0] peak;
+    logic [CHANNELS-1:0] in_burst;
+    logic [CHANNELS-1:0] none_held;             // no event of the channel still to come out
+  } live_t;
+
+  typedef struct packed {
+    logic [31:0] value;
+    logic [31:0] mask;
+  } reading_t;
+
+  live_t live_history[HISTORY_DEPTH];
+
+  function automatic bit is_live(logic [11:0] address);
+    if (address == ADDR_STATUS || address == ADDR_BIN_INDEX)
+      return 1'b1;
+    return address >= ADDR_CHANNEL_BASE && address < ADDR_CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE
+           && address[3:0] inside {CHANNEL_WINDOW_SUM, CHANNEL_PEAK_SUM, CHANNEL_STATUS};
+  endfunction
+
+  // The sweep visits one word per cycle at most, so its closing cannot be queued within 1,024
+  // edges of the boundary. Ready stays low while the 128 rows are cleared after a core reset,
+  // and is known high only from 16 edges after a read that showed it.
+  function automatic live_t live_now();
+    live_t state;
+    longint reset_end;
+    state = '0;
+    state.status_known = 3'b111;
+    state.none_held = '1;
+    reset_end = core_rise_cycle + RESET_SETTLE_CYCLES - 1;
+    if (model_in_reset || cycle < reset_end)
+      return state;
+
+    if (ready_from >= 0 && cycle >= ready_from)
+      state.status[0] = 1'b1;
+    else if (cycle >= reset_end + ROWS - 1)
+      state.status_known[0] = 1'b0;
+    if (boundaries != 0 && cycle - sweep_start_cycle < STREAMS)
+      state.status[1] = 1'b1;
+    else if (boundaries != 0 && !(last_closed_epoch == epoch && last_closed_bin == bin_open - 1))
+      state.status_known[1] = 1'b0;
+    state.status[2] = armed;
+    state.bin_index = bin_open[23:0];
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      state.window[c] = window_sum[c][WINDOW_WIDTH-1:0];
+      state.peak[c] = peak_sum[c][WINDOW_WIDTH-1:0];
+      state.in_burst[c] = in_burst[c];
+    end
+    foreach (expected_events[i])
+      state.none_held[int'(expected_events[i].channel)] = 1'b0;
+    return state;
+  endfunction
+
+  function automatic reading_t live_view(live_t state, logic [11:0] address);
+    reading_t reading;
+    int channel;
+    reading.value = '0;
+    reading.mask = 32'hFFFF_FFFF;
+    channel = int'(address - ADDR_CHANNEL_BASE) / CHANNEL_STRIDE;
+    if (address == ADDR_STATUS) begin
+      reading.value = {29'b0, state.status};
+      reading.mask = {29'h1FFF_FFFF, state.status_known};
+    end else if (address == ADDR_BIN_INDEX)
+      reading.value = {8'b0, state.bin_index};
+    else if (address[3:0] == CHANNEL_WINDOW_SUM)
+      reading.value = {10'b0, state.window[channel]};
+    else if (address[3:0] == CHANNEL_PEAK_SUM)
+      reading.value = {10'b0, state.peak[channel]};
+    else begin
+      reading.value = {31'b0, state.in_burst[channel]};
+      reading.mask = {30'h3FFF_FFFF, state.none_held[channel], 1'b1};
+    end
+    return reading;
+  endfunction
+
+  // Collects every distinct value that the read's register held over its window.
+  function automatic read_t with_choices(read_t item);
+    reading_t reading;
+    bit seen;
+    item.choices = 0;
+    item.judged = 1'b1;
+    for (longint x = item.cycle - LIVE_CYCLES; x <= item.cycle + LIVE_CYCLES; x++) begin
+      if (x < 0)
+        continue;
+      reading = live_view(live_history[int'(x % HISTORY_DEPTH)], item.address);
+      seen = 1'b0;
+      for (int i = 0; i < item.choices; i++)
+        if (item.choice_mask[i] == reading.mask && item.choice_value[i] == (reading.value & reading.mask))
+          seen = 1'b1;
+      if (seen)
+        continue;
+      if (item.choices == LIVE_CHOICES) begin
+        fail($sformatf("read of %h at edge %0d: more than %0d values to keep", item.address, item.cycle, LIVE_CHOICES));
+        break;
+      end
+      item.choice_value[item.choices] = reading.value & reading.mask;
+      item.choice_mask[item.choices] = reading.mask;
+      item.choices++;
+    end
+    return item;
+  endfunction
+
   function automatic read_t model_read(logic [11:0] address, logic [11:0] tag);
     read_t item;
+    reading_t reading;
     int channel;
-    bit settling;
     item = '0;
     item.tag = tag;
     item.address = address;
@@ -345,39 +467,21 @@
     item.mask = 32'hFFFF_FFFF;
     item.epoch = epoch;
     item.cycle = cycle;
-    settling = (cycle - last_slice_cycle) <= SETTLE_CYCLES;
+    read_cycle[int'(tag)] = cycle;
+    if (is_live(address)) begin
+      reading = live_view(live_now(), address);
+      item.value = reading.value;
+      item.mask = reading.mask;
+      item.live = 1'b1;
+      return item;
+    end
     case (address)
       ADDR_ID: item.value = ID_VALUE;
       ADDR_CONTROL: item.value = {30'b0, control};
-      ADDR_STATUS: begin
-        bit running;
-        bit running_known;
-        running = 1'b0;
-        running_known = 1'b0;
-        if (boundaries != 0 && cycle - last_boundary_cycle >= SETTLE_CYCLES && cycle - last_boundary_cycle <= 100) begin
-          running = 1'b1;
-          running_known = 1'b1;
-        end else if (boundaries != 0 && last_closed_epoch == epoch && last_closed_bin == bin_open - 1) begin
-          running_known = 1'b1;
-        end
-        item.value = {29'b0, armed, running, model_ready};
-        item.mask = {29'b0, 1'b1, running_known, model_ready};
-      end
       ADDR_BIN_PERIOD: item.value = {8'b0, bin_period};
       ADDR_FIRST_BOUNDARY_LOW: item.value = first_low;
       ADDR_FIRST_BOUNDARY_HIGH: item.value = first_high;
       ADDR_SLICE_SHIFT: item.value = {27'b0, slice_shift};
-      ADDR_BIN_INDEX: begin
-        logic [23:0] current;
-        logic [23:0] earlier;
-        current = bin_open[23:0];
-        earlier = current - 24'd1;
-        item.value = {8'b0, current};
-        if (boundaries != 0 && cycle - last_boundary_cycle <= SETTLE_CYCLES) begin
-          item.alternative = {8'b0, earlier};
-          item.has_alternative = 1'b1;
-        end
-      end
       ADDR_FRAMES_COUNTED: item.value = frames_counted[31:0];
       ADDR_IGNORED_FRAMES: item.value = saturated32(ignored_frames);
       ADDR_UNKNOWN_TYPES: item.value = saturated32(unknown_types);
@@ -385,30 +489,14 @@
         item.mask = '0;                        // checked against the output at the end of the run
       default: begin
         if (address >= ADDR_CHANNEL_BASE && address < ADDR_CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE
-            && address[3:0] <= CHANNEL_STATUS) begin
+            && address[3:0] <= CHANNEL_CONTROL) begin
           channel = int'(address - ADDR_CHANNEL_BASE) / CHANNEL_STRIDE;
           case (address[3:0])
             CHANNEL_MATCH_VALUE: item.value = {22'b0, match_value[channel]};
             CHANNEL_MATCH_MASK: item.value = {22'b0, match_mask[channel]};
             CHANNEL_START_THRESHOLD: item.value = {10'b0, start_threshold[channel]};
             CHANNEL_END_THRESHOLD: item.value = {10'b0, end_threshold[channel]};
-            CHANNEL_CONTROL: item.value = {31'b0, channel_enable[channel]};
-            CHANNEL_WINDOW_SUM: begin
-              item.value = window_sum[channel];
-              item.alternative = window_before[channel];
-              item.has_alternative = settling;
-            end
-            CHANNEL_PEAK_SUM: begin
-              item.value = peak_sum[channel];
-              item.alternative = peak_before[channel];
-              item.has_alternative = settling;
-            end
-            default: begin
-              item.value = {31'b0, in_burst[channel]};
-              item.alternative = {31'b0, in_burst_before[channel]};
-              item.has_alternative = settling;
-              item.mask = 32'hFFFF_FFFD;       // event-held bit follows the formatter
-            end
+            default: item.value = {31'b0, channel_enable[channel]};
           endcase
         end else begin
           item.status = STATUS_UNKNOWN_ADDRESS;
@@ -464,7 +552,9 @@
 
     if (armed)
       model_timebase(tod);
-    if (have_previous_tod && (tod >> slice_shift) != (previous_tod >> slice_shift))
+    // A slice boundary within 3 edges of the last one taken is skipped, and its frames stay in
+    // the open slice
+    if (have_previous_tod && (tod >> slice_shift) != (previous_tod >> slice_shift) && cycle - last_slice_cycle >= 3)
       model_slice_boundary(tod);
 
     if (trace && valid)
@@ -491,9 +581,24 @@
     have_previous_tod = 1'b1;
   endfunction
 
+  // Gives each live read its values once the edges after it are known. A read answered
+  // before then waits in early_answers.
+  function automatic void close_live_windows();
+    read_t item;
+    for (int i = outstanding_reads.size() - 1; i >= 0 && outstanding_reads[i].cycle >= cycle - LIVE_CYCLES; i--)
+      if (outstanding_reads[i].live && outstanding_reads[i].cycle == cycle - LIVE_CYCLES)
+        outstanding_reads[i] = with_choices(outstanding_reads[i]);
+    while (early_answers.size() != 0 && early_answers[0].cycle <= cycle - LIVE_CYCLES) begin
+      item = with_choices(early_answers.pop_front());
+      judge_read(item, item.answer);
+    end
+  endfunction
+
   always @(posedge core_clk) begin : model
     cycle++;
     model_edge();
+    live_history[int'(cycle % HISTORY_DEPTH)] = live_now();
+    close_live_windows();
   end
 
   always @(negedge export_rst_n) begin : export_reset_seen

@@ -46,19 +46,35 @@
     cycles(4);
   endtask
 
-  // Reads on consecutive cycles from a few samples before the time of day reaches the target
-  // until a few after, so that some land just before a change and some just after it.
-  task automatic read_around(logic [11:0] address, longint target);
+  function automatic void script_idle(int count);
+    repeat (count)
+      script_queue.push_back({1'b0, 64'h0});
+  endfunction
+
+  // Reads on every other cycle from 26 ns before the time of day reaches the target until
+  // about as long after it, so that the reads nearest the change fall inside its live window
+  // and the outer ones outside it.
+  task automatic read_around(logic [11:0] address, longint target, output int tags[$]);
     longint sampled;
+    tags.delete();
     forever begin
       @(negedge core_clk);
       sampled = tod_offset + (now_ps() + (core_period_ps - core_period_ps / 2) + core_period_ps) / 1000;
-      if (sampled >= target - 4)
+      if (sampled >= target - 26)
         break;
     end
-    repeat (8)
-      void'(script_read(address));
+    repeat (28) begin
+      tags.push_back(script_read(address));
+      cycles(2);
+    end
+    flush_config();
   endtask
+
+  function automatic void check_spread(int tags[$], longint change, string what);
+    if (read_cycle[tags[0]] >= change - LIVE_CYCLES || read_cycle[tags[tags.size() - 1]] < change + LIVE_CYCLES)
+      fail($sformatf("register scenario broken: reads at edges %0d to %0d do not leave the window of the %s at %0d",
+                     read_cycle[tags[0]], read_cycle[tags[tags.size() - 1]], what, change));
+  endfunction
 
   task automatic read_every_register();
     logic [31:0] data;
@@ -69,9 +85,23 @@
         read_paced(channel_address(c, 4'(offset)));
     read_paced(12'h010);
     read_paced(12'h0FF);
-    read_paced(ADDR_CHANNEL_BASE + 12'(CHANNELS * CHANNEL_STRIDE));
     read_paced(12'h7FF);
     read_register(12'hFFF, data);
+    read_missing_channels();
+  endtask
+
+  // Channels from WATCH_CHANNELS to 15 have no registers, so each of their addresses must
+  // answer with status 1.
+  task automatic read_missing_channels();
+    int tags[$];
+    logic [31:0] data;
+    for (int c = CHANNELS; c < CHANNEL_SLOTS; c++)
+      for (int offset = 0; offset < CHANNEL_STRIDE; offset++) begin
+        tags.push_back(issue_read(channel_address(c, 4'(offset))));
+        cycles(4);
+      end
+    foreach (tags[i])
+      wait_response(tags[i], data);
   endtask
 
   // RESET PULSES
@@ -238,7 +268,7 @@
     $display("slice window %0d against start threshold %0d", window_sum[0], threshold);
   endtask
 
-  // RUN: SIXTEEN CHANNELS ON ONE SLICE, AND A HELD EVENT
+  // RUN: EVERY CHANNEL ON ONE SLICE, AND HELD EVENTS
   task automatic slice_traffic(longint first_slice, int slices);
     traffic_pattern = PATTERN_SLICE_BURST;
     traffic_start_tod = first_slice;
@@ -255,7 +285,12 @@
     longint held;
     int unit;
     int tags[$];
+    int status_tags[$];
     longint first;
+    int peak_a;
+    logic [63:0] peak_a_tod;
+    event_t dropped;
+    logic [31:0] dropped_before;
     logic [31:0] data;
     watchdog_ns = 40000.0;
     bring_up(10000000, 6, 5000000, 2'b10);
@@ -280,34 +315,76 @@
     read_register(channel_address(7, CHANNEL_PEAK_SUM), data);
 
     // Burst A ends while the sink is stalled and the FIFO is too full for events, so its end
-    // event waits in the channel. Burst B then starts and its start event is dropped.
+    // event waits in the formatter's event stage. The start event of burst B then waits in the
+    // channel's holding register, and B's end event finds both taken and is dropped.
     for (int c = 1; c < CHANNELS; c++)
       write_register(channel_address(c, CHANNEL_CONTROL), 0);
     unit = 2 * CHANNELS * 100;
     configure_channel(0, 0, 10'h3C0, 5 * unit, 3 * unit, 1'b1);
     flush_config();
+    read_register(ADDR_DROPPED_EVENTS, dropped_before);
     stream_fixed_mask = 10'h3C0;
     stream_fixed_value = 0;
-    events_may_drop = 1'b1;
     first = next_slice(2);
     slice_traffic(first, 10);
     wait_tod(first + 60 * 64);
     sink_mode = SINK_STALLED;
     for (int i = 0; i < 27; i++)
       tags.push_back(issue_read(ADDR_ID));
+    delivered_events.delete();
     held = events_predicted;
+
     wait_tod(first + 73 * 64);
+    peak_a = peak_sum[0];
+    peak_a_tod = peak_tod[0];
+    if (in_burst[0] || events_predicted != held + 1)
+      fail("held-event scenario broken: burst A did not end during the stall");
     slice_traffic(first + 73 * 64, 12);
-    wait_tod(first + 82 * 64);
-    if (events_predicted != held + 2 || events_pending() < 2)
+    wait_tod(first + 100 * 64);
+    status_tags.push_back(issue_read(channel_address(0, CHANNEL_STATUS)));
+    wait_tod(first + 160 * 64);
+    status_tags.push_back(issue_read(channel_address(0, CHANNEL_STATUS)));
+    flush_config();
+    cycles(LIVE_CYCLES + 4);
+    if (in_burst[0] || events_predicted != held + 3 || events_pending() != 3)
       fail($sformatf("held-event scenario broken: %0d events while stalled, %0d pending", events_predicted - held,
                      events_pending()));
+    dropped = expected_events.pop_back();
+    if (dropped.channel != 0 || dropped.kind != KIND_BURST_END)
+      fail("held-event scenario broken: the third event is not the end of burst B");
+    skipped_events++;
+
     sink_mode = SINK_READY;
-    wait_tod(first + 160 * 64);
     wait_events_done(2000.0);
     foreach (tags[i])
       wait_response(tags[i], data);
-    $display("held-event scenario: %0d of the events raised during the stall dropped", skipped_events);
+    if (delivered_events.size() != 2)
+      fail($sformatf("%0d burst events delivered after the stall, expected the end of A and the start of B",
+                     delivered_events.size()));
+    else if (delivered_events[0].kind != KIND_BURST_END || delivered_events[0].peak != 22'(peak_a)
+             || delivered_events[0].tod != peak_a_tod || delivered_events[1].kind != KIND_BURST_START
+             || delivered_events[1].peak != delivered_events[1].window)
+      fail($sformatf({"held events: kind %0d peak %0d tod %0d and kind %0d peak %0d, expected the end of A with ",
+                      "peak %0d tod %0d and the start of B"}, delivered_events[0].kind, delivered_events[0].peak,
+                     delivered_events[0].tod, delivered_events[1].kind, delivered_events[1].peak, peak_a, peak_a_tod));
+    wait_response(status_tags[0], data);
+    if (data != 32'h3)
+      fail($sformatf("CHANNEL_STATUS during burst B with its start held: %h, expected 3", data));
+    wait_response(status_tags[1], data);
+    if (data != 32'h2)
+      fail($sformatf("CHANNEL_STATUS after burst B with its start held: %h, expected 2", data));
+
+    // Burst C after the stall comes out as usual
+    first = next_slice(2);
+    slice_traffic(first, 6);
+    wait_tod(first + 12 * 64);
+    wait_events_done(2000.0);
+    if (events_predicted != held + 4 || events_pending() != 0)
+      fail("held-event scenario broken: burst C did not start");
+    read_register(ADDR_DROPPED_EVENTS, data);
+    if (data != dropped_before + 1)
+      fail($sformatf("DROPPED_EVENTS went from %0d to %0d over the stall, expected one drop", dropped_before, data));
+    $display("held events: end of A with peak %0d and start of B delivered, end of B dropped", peak_a);
   endtask
 
   // RUN: TIME-OF-DAY STEPS AND A LONG SINK STALL
@@ -450,6 +527,7 @@
   // RUN: REGISTERS
   task automatic run_registers();
     logic [31:0] data;
+    int tags[$];
     logic [11:0] read_only[$];
     logic [31:0] periods[5] = '{32'hFFFF_FFFF, 32'h0, 32'd9_999, 32'd10_000_001, 32'd123_456};
     logic [31:0] shifts[5] = '{32'hFFFF_FFFF, 32'h0, 32'd5, 32'd17, 32'd9};
@@ -472,9 +550,16 @@
     read_paced(ADDR_FIRST_BOUNDARY_LOW);
     write_register(ADDR_FIRST_BOUNDARY_LOW, 32'h5A5A_A5A5);
     read_paced(ADDR_FIRST_BOUNDARY_LOW);
+
+    // STATUS is live, so only the reads more than 16 edges from the arming write are bound to
+    // show armed as 0 and then 1
     flush_config();
     void'(script_read(ADDR_STATUS));
+    script_idle(LIVE_CYCLES + 4);
+    void'(script_read(ADDR_STATUS));
     script_write(ADDR_FIRST_BOUNDARY_HIGH, 32'h7FFF_FFFF);
+    void'(script_read(ADDR_STATUS));
+    script_idle(LIVE_CYCLES + 4);
     void'(script_read(ADDR_STATUS));
     flush_config();
     read_paced(ADDR_FIRST_BOUNDARY_HIGH);
@@ -499,9 +584,11 @@
     for (int c = 0; c < CHANNELS; c++)
       for (int offset = 5; offset < CHANNEL_STRIDE; offset++)
         read_only.push_back(channel_address(c, 4'(offset)));
+    for (int c = CHANNELS; c < CHANNEL_SLOTS; c++)
+      for (int offset = 0; offset < CHANNEL_STRIDE; offset++)
+        read_only.push_back(channel_address(c, 4'(offset)));
     read_only.push_back(12'h010);
     read_only.push_back(12'h0FF);
-    read_only.push_back(ADDR_CHANNEL_BASE + 12'(CHANNELS * CHANNEL_STRIDE));
     read_only.push_back(12'hFFF);
     foreach (read_only[i])
       write_register(read_only[i], 32'hFFFF_FFFF);
@@ -563,7 +650,8 @@
     void'(script_read(ADDR_IGNORED_FRAMES));
     void'(script_read(ADDR_FRAMES_COUNTED));
     script_write(ADDR_CONTROL, 3);
-    read_around(channel_address(0, CHANNEL_WINDOW_SUM), ((current_tod() >> 6) + 1) << 6);
+    read_around(channel_address(0, CHANNEL_WINDOW_SUM), ((current_tod() >> 6) + 1) << 6, tags);
+    check_spread(tags, last_slice_cycle, "slice boundary");
     cycles(150);
     read_register(channel_address(0, CHANNEL_WINDOW_SUM), data);
     read_register(channel_address(1, CHANNEL_WINDOW_SUM), data);
@@ -584,8 +672,8 @@
 
     // Frames through a boundary, with reads on the cycles around it
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
-    read_around(ADDR_BIN_INDEX, next_boundary);
-    wait_boundaries(1);
+    read_around(ADDR_BIN_INDEX, next_boundary, tags);
+    check_spread(tags, last_boundary_cycle, "boundary");
     cycles(3000);
   endtask
 
@@ -716,7 +804,13 @@
       fail("reset phase scenario broken: the resets missed the crossing");
     sink_mode = SINK_READY;
     wait_ready();
-    configure(10000, 10, 2000, 2'b01);
+
+    // A first boundary less than a period in the past is taken at the third sample after the
+    // arming write
+    configure(10000, 10, -500, 2'b01);
+    cycles(8);
+    if (boundaries != 1 || last_boundary_cause != CAUSE_NORMAL || last_boundary_cycle != arm_cycle + 3)
+      fail("reset phase scenario broken: the past first boundary was not taken three samples after arming");
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
     wait_boundaries(1);
   endtask

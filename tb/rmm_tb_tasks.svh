@@ -49,11 +49,16 @@
   endfunction
 
   // BRING-UP
+
+  // A read that shows ready proves only that ready had risen by the end of its live window,
+  // so frames are taken as counted from there on.
   task automatic wait_ready();
     logic [31:0] status;
     repeat (300) begin
       read_register(ADDR_STATUS, status);
       if (status[0]) begin
+        while (ready_from < 0 || cycle < ready_from)
+          @(negedge core_clk);
         model_ready = 1'b1;
         return;
       end
@@ -188,6 +193,9 @@
   endtask
 
   // END OF RUN
+  bit skip_final_checks = 1'b0;
+  bit expect_lost_reports = 1'b0;
+
   task automatic final_checks();
     logic [31:0] dropped_words;
     logic [31:0] dropped_frames;
@@ -270,14 +278,13 @@
              dropped_frames, broken_frames, events_predicted);
   endtask
 
-  bit skip_final_checks = 1'b0;
-  bit expect_lost_reports = 1'b0;
-
   task automatic end_run();
     if (!skip_final_checks) begin
       finish_traffic();
       final_checks();
     end
+    while (early_answers.size() != 0)
+      @(negedge core_clk);
     print_figures();
     foreach (errors_of_kind[kind])
       $display("%0d failures like: %s", errors_of_kind[kind], kind);
