@@ -49,12 +49,13 @@ module rmm_timebase
 
   // BOUNDARY DECISION
   // The sum one period past the next boundary is registered a cycle after the boundary moves, and that
-  // sample takes no forward step and no normal boundary. Neither can be due so soon after a boundary,
-  // and a forward step seen a sample late still waits out the holdoff.
+  // sample makes no forward-step test. A forward step seen a sample late still waits out the holdoff.
+  // Normal boundaries wait out the same holdoff, to avoid cutting a running sweep short when the time
+  // of day jumps ahead by less than a step.
   assign step_back = previous_valid && (tod < previous_tod);
   assign step_forward = next_settled && (tod >= next_plus_period);
   assign step_now = armed && !arm && (step_back || step_forward);
-  assign normal_boundary = armed && !arm && next_settled && !step_now && !step_pending && (tod >= next_boundary);
+  assign normal_boundary = armed && !arm && holdoff_done && !step_now && !step_pending && (tod >= next_boundary);
   assign step_boundary = armed && !arm && (step_pending || step_now) && holdoff_done;
   assign boundary_now = normal_boundary || step_boundary;
 
