@@ -6,12 +6,17 @@ Before any design work the plan was reviewed by readers who had no part in it an
 the requirements and the plan. They worked concrete cases through it, recomputed its
 budgets, and reported only faults they could show with a failing case. Rows D1 to D10 come
 from that review. Cases 1 to 6 come from a second reading of the plan after those fixes.
-Every fix below is part of the specification and the interface.
+Rows R1 to R11 come from the same kind of review of the changed architecture. Every fix
+below is part of the specification and the interface.
 
 Tests are runs of the self-checking testbench ``tb/rmm_tb.sv``, selected with
-``+test=NAME``. The status of each row is that of its runs on the current RTL, in
-Verilator and in the sign-off bench check. Rows covered by sign-off runs that have not been
-made yet are marked not run.
+``+test=NAME``, and directed cases of the reference model in ``tests/cases``. A status is
+that of a Verilator run of the bench on the RTL just before normal boundaries began to wait
+for the holdoff (R2), where all twelve runs pass. On the RTL with that change, ten runs fail,
+first at the header of bin 0 or at a read of ``STATUS`` near it, because the bench still
+expects the first boundary before the holdoff from the arming write has passed. Only
+``burst_events`` and ``registers`` pass there. Rows covered by sign-off runs that have not
+been made yet are marked not run.
 
 First review
 ============
@@ -78,7 +83,8 @@ First review
      - medium
      - Each channel holds its pending event beside its state, and the formatter serves
        channels round robin. The 13 channels of this release need 26 core cycles at one
-       event every 2 cycles and 28 at the sink, against a shortest slice of 68
+       event every 2 cycles and 28 at the sink, against slice boundaries at least 67 cycles
+       apart
      - ``burst_events``: every channel starts and ends a burst on the same slice, and
        every event is checked
      - passes
@@ -198,6 +204,113 @@ Second reading
      - ``time_steps``
      - passes
 
+Changed architecture
+====================
+
+The architecture changed after the first RTL: 13 watch channels, a sweep that decides after
+its read, one event stage shared by all channels, live register values, the arming rules,
+the FIFO reserves and the resets. A review of these changes from the requirements and the
+documents found the rows below. It also recomputed four figures, which the specification
+now carries: the centre band is 60.3 um high, the bank read margin may be about 570 ps
+rather than 650 ps if the macro slows like the kit's cells (an estimate), slice boundaries
+can be 67 cycles apart, and the tail from the last visit to the accepted closing is 55 to
+60 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Register reads keep the FIFO at 24 beats, so sweep visits that send records wait for
+       about 1,100 cycles, and a four-stream rotation inside the envelope then locks bank 0.
+       The delays add, and the closing is accepted about 2,620 ns after the boundary,
+       although the budget took only the larger of the port and sink limits
+     - medium
+     - The flush is budgeted as the sum 0.943 ns x (D + 2.12 B) + 1,088 ns, and the traffic
+       envelope of the interface adds D + 2.12 B <= 1,497 in any 2,651 cycles, for frame
+       descriptors D and register reads and burst events B. Above it the same sum bounds
+       the late flush
+     - Planned: a flush run with reads at the joint envelope
+   * - R2
+     - Shortly after a boundary the time of day jumps ahead by less than a step but past
+       the next boundary. A normal boundary was taken at once and cut the running sweep
+       after about 96 visits, dropping about 928 words
+     - medium
+     - Every boundary waits for the 2,652-cycle holdoff after the previous boundary or the
+       arming write, so a first boundary less than 2.5 us after arming is taken late
+     - Model case ``sub_step_jump_waits_for_holdoff``. Planned in ``time_steps``
+   * - R3
+     - The documents let closing k overtake records of bin k that are already inside the
+       formatter, in the eviction queue, the sweep queue or waiting for a partner
+     - medium
+     - None in the design. The formatter holds closing k while the head of either record
+       queue carries the tag of bin k, and meanwhile lets a lone record leave at once. The
+       specification now states it
+     - ``backpressure``, with the sink stalled across boundaries
+   * - R4
+     - A read of ``DROPPED_RESPONSES`` on the edge after a read whose response is dropped
+       misses that drop, because the counter moves after the late sample of the second read
+     - low
+     - ``DROPPED_RESPONSES`` and ``DROPPED_EVENTS`` are live values, 16 cycles either side
+     - None at the race. ``registers`` reads the counter 200 cycles after a queue overflow
+   * - R5
+     - The documents did not pin down which edge after a core reset takes the first
+       descriptor
+     - low
+     - The third rising edge after ``core_rst_n`` rises takes it. The input register has no
+       reset, and its decode is released with the synchronized reset
+     - ``resets`` and ``reset_phase``, which read from the first edge after each reset and
+       fail any answer to an earlier read
+   * - R6
+     - Beats sent in the up to 3 core cycles after ``export_rst_n`` falls, before the core
+       side sees the export reset, are lost without a count, which the documents did not
+       say
+     - low
+     - None in the design, because the FIFO is emptied anyway. The interface states the loss
+       window
+     - ``resets`` and ``reset_phase``, with export resets while beats leave
+   * - R7
+     - A ``BIN_PERIOD`` write meets the registered sum of next boundary and period, so the
+       next sample still uses the old period for the forward-step test and a normal
+       boundary, against the stated rule
+     - low
+     - The rule is stated as built: from sample c+2 for the forward-step test and normal
+       boundaries, from c+1 for a step boundary
+     - Model case ``bin_period_write_before_boundary``. No bench run writes the period next
+       to a boundary
+   * - R8
+     - Arming while a step boundary is pending had no stated outcome
+     - low
+     - Arming clears the pending step, as the timebase already did, and restarts the holdoff
+     - Model case ``rearm_clears_pending_step``. No bench run arms again while a step waits
+   * - R9
+     - The integration notes called a first boundary more than one period away a forward
+       step, but only one a full period or more in the past is
+     - low
+     - Sentence corrected, together with the holdoff from arming
+     - None, a wording fix. ``resets`` checks a first boundary 25 us in the past
+   * - R10
+     - The six flops of the two reset synchronizers cannot be scan flops, since the kit has
+       no scan flop with an asynchronous clear, while the documents claimed full scan
+     - low
+     - The test section of the specification lists them as the only flops off the chains,
+       with the reason
+     - Floorplan check, which reports the flops with an asynchronous clear off the chains
+   * - R11
+     - With the sink ready and traffic inside the envelope, evictions keep the FIFO above 24
+       beats for many slices while 13 channels change state at every 64 ns slice, and burst
+       events are dropped
+     - low
+     - None in the design. Events yield to reports by design, and every loss counts in
+       ``DROPPED_EVENTS``. The interface now says so
+     - None, because no run holds evictions that long while channels burst.
+       ``burst_events`` checks that an event behind a full holding register is counted
+
 Bench runs
 ==========
 
@@ -224,7 +337,8 @@ throughput and gives the activity for power.
    * - ``same_stream``
      - D1
      - passes
-     - ``late_flush_ns`` 10015 against the specification's bound of 11009 ns
+     - ``late_flush_ns`` 10015. The bench checks it against 11009 ns, from the earlier
+       bound, which the sum bound of R1 only widens
    * - ``descending``
      - D2
      - passes
@@ -240,26 +354,25 @@ throughput and gives the activity for power.
    * - ``time_steps``
      - D6, cases 4 and 6
      - passes
-     -
+     - The sub-step jump of R2 is planned here
    * - ``saturation``
      - D7
      - passes
      -
    * - ``backpressure``
-     - Cases 1, 2 and 3, the stalled sink
+     - Cases 1, 2 and 3, R3, the stalled sink
+     - passes
+     - flush 2049 ns
+   * - ``registers``
+     - Register map, live values around their change
      - passes
      -
-   * - ``registers``
-     - Register map
-     - fails
-     - On reads of live values near their change. Being fixed
    * - ``resets``
-     - Each reset alone and both together, in mid-traffic
-     - fails
-     - On the holdoff of a step pending since arming, and on live-value reads. Both being
-       fixed
+     - Each reset alone and both together, in mid-traffic, R5, R6
+     - passes
+     -
    * - ``reset_phase``
-     - Resets around a transfer between the clocks
+     - Resets around a transfer between the clocks, R5, R6
      - passes
      -
 

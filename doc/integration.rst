@@ -173,15 +173,16 @@ tag. Writes have no response, so software confirms them by reading back.
    Thresholds go in before the enable, since an enabled channel with a start threshold of 0
    enters burst at its first slice boundary.
 #. Write ``FIRST_BOUNDARY_LOW``, then ``FIRST_BOUNDARY_HIGH``, which arms the timebase.
-   The first boundary should lie ahead of the time of day and less than one period
-   away. One further away is taken as a forward step after the holdoff. Arm again only
-   while ``STATUS.sweep_running`` is 0.
+   No boundary comes sooner than 2.5 us after the arming write, so the first boundary
+   should lie at least that far ahead of the time of day. An earlier one is taken late,
+   2.5 us after the write, and one that is a full period or more in the past is taken
+   there as a forward step. Arm again only while ``STATUS.sweep_running`` is 0.
 #. Write ``CONTROL`` with ``count_enable`` and ``burst_enable`` set.
 
 From then on the sink should stay ready. The block delivers each closed bin within 2.5 us
-when the traffic is inside the specification's traffic envelope and register reads are
-few. When the sink stalls, reports are cut short or lost, and every loss is counted in the
-closing beats and the drop registers.
+when the traffic is inside the traffic envelope of the interface, which limits register
+reads and burst events together with frames. When the sink stalls, reports are cut short
+or lost, and every loss is counted in the closing beats and the drop registers.
 
 Hand-off views
 ==============

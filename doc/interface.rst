@@ -101,10 +101,22 @@ Ports
      - south
      - Scan chain outputs, tied to 0 in the RTL and connected when the chains are stitched
 
-The bus has no backpressure and carries at most one descriptor per core cycle. Every
-target of the design holds for traffic inside the traffic envelope of the specification
-(section Traffic envelope). The output stream has no TLAST, TKEEP or TUSER, and every
-beat is a whole message.
+The bus has no backpressure and carries at most one descriptor per core cycle. The output
+stream has no TLAST, TKEEP or TUSER, and every beat is a whole message.
+
+Traffic envelope
+----------------
+
+Every target of the design holds for traffic that meets both of these in any 2,651
+consecutive core cycles (2.5 us):
+
+- At most 1,489 frame descriptors, which is 400G line rate.
+- D + 2.12 B is at most 1,497, where D is the number of frame descriptors and B the number
+  of register reads plus the number of burst events raised.
+
+The second limit keeps the flush within 2.5 us, because reads and events share the sink with
+the report. Above the envelope the counts stay exact and only the flush comes later. The
+specification derives both limits and the bound on a late flush.
 
 Descriptors
 ===========
@@ -152,33 +164,41 @@ Its low 8 bits are the tag kept in each stream's word.
 
 Before the timebase is armed the open bin is 0 and no boundary happens. A write of
 ``FIRST_BOUNDARY_HIGH`` sampled at edge a arms it, with the next boundary at
-{``FIRST_BOUNDARY_HIGH``, ``FIRST_BOUNDARY_LOW``} and the open bin set to 0. Sample a+1 is
-the arm sample. It is in bin 0, takes no boundary and sees no step. Arming creates no
-report. It is meant to happen once after a core reset. Arming again restarts the numbering
-at bin 0 without a report, and words that still hold counts are then handled by the tag
-rules of Stream words. Arming while ``STATUS.sweep_running`` is 1 is not supported, because
-the running sweep then takes the words of the new bin 0 for stale ones and may drop them.
+{``FIRST_BOUNDARY_HIGH``, ``FIRST_BOUNDARY_LOW``} and the open bin set to 0. Sample a is
+still handled under the previous arming. Sample a+1 is the arm sample. It is in bin 0, takes
+no boundary and sees no step. Arming creates no report, clears a pending step boundary and
+restarts the holdoff from edge a. The header of bin 0 then carries the timestamp of the last
+frame counted from sample a+1 on, or 0 if there is none.
+
+Arming is meant to happen once after a core reset. Arming again restarts the numbering at
+bin 0 without a report, and words that still hold counts are then handled by the tag rules
+of Stream words. Arming while ``STATUS.sweep_running`` is 1 is not supported, because the
+running sweep then takes the words of the new bin 0 for stale ones and may drop them.
 
 At every later sample c while armed, the timebase applies these rules in order:
 
 #. **Step detection.** T(c) < T(c-1) is a step back. T(c) >= next + ``BIN_PERIOD`` is a
    forward step. Either marks a step boundary as pending. A further step while one is
    pending changes nothing, and the cause stays that of the first.
+#. **Holdoff.** No boundary of any cause is taken at a sample less than 2,652 core cycles
+   (2.5 us rounded up) after the edge of the previous boundary. If no boundary has happened
+   since arming, the holdoff counts from edge a, so the first boundary is taken at sample
+   a + 2,652 at the earliest.
 #. **Normal boundary.** If no step boundary is pending and T(c) >= next, the bin index goes
    up by one and next becomes next + ``BIN_PERIOD``.
-#. **Step boundary.** A pending step boundary is taken at the first sample c that is at
-   least 2,652 core cycles after the edge of the previous boundary (the holdoff, 2.5 us
-   rounded up). If no boundary has happened since arming, the holdoff counts from edge a,
-   so the step boundary is taken at the first sample at or after a + 2,652. When taken,
-   the bin index goes up by one and next becomes T(c) + ``BIN_PERIOD``. While a step
+#. **Step boundary.** A pending step boundary is taken at the first sample that the holdoff
+   allows. The bin index goes up by one and next becomes T(c) + ``BIN_PERIOD``. While a step
    boundary is pending, no normal boundary is taken.
 
-The sample right after the arm sample, and the sample right after a boundary, test for a
-step back only. They take no normal boundary and do not test for a forward step. A forward
-step that first shows there is found one sample later, which changes nothing because it
-waits for the holdoff anyway. A first boundary that is already past at arming is therefore
-taken at sample a+3, and two boundaries are at least two samples apart. Normal boundaries
-come closer than a bin period only when the time of day jumps ahead by less than a step.
+Sample a+2, and the sample right after a boundary, test for a step back only. A forward step
+that first shows there is found one sample later, which changes nothing because it waits for
+the holdoff anyway.
+
+Boundaries are therefore always at least 2,652 cycles apart. A normal boundary that the
+holdoff delays is taken late, but next still moves by one period, so the bin after it is
+shorter. This happens when the time of day jumps ahead by less than a step, and when a first
+boundary lies less than 2,652 cycles after edge a or is already past at arming. A first
+boundary that is a full period or more in the past is a forward step instead.
 
 Every boundary closes one bin, and the bin index steps by one. The header of each report
 gives the cause: 0 normal, 1 step forward, 2 step back.
@@ -186,17 +206,23 @@ gives the cause: 0 normal, 1 step forward, 2 step back.
 A frame sampled at edge c belongs to the bin that is open after T(c) has been processed. A
 frame sampled at the edge of a boundary is therefore in the new bin.
 
-A register write sampled at edge c applies to samples from c+1 on. ``BIN_PERIOD`` is read
-at each sample for the forward-step test and when a boundary is taken, so a new period
-does not move a next boundary already computed.
+A register write sampled at edge c applies to samples from c+1 on, with one exception. The
+timebase keeps next + ``BIN_PERIOD`` in a register, so a ``BIN_PERIOD`` write sampled at
+edge c is used for the forward-step test and for the next boundary that a normal boundary
+computes only from sample c+2 on. A step boundary at sample c+1 already uses it. A new
+period never moves a next boundary that is already computed.
 
 Slices
 ------
 
 Slices are 2\ :sup:`n` ns long, with n = ``SLICE_SHIFT``. A slice boundary happens at
 sample c when T(c)[63:n] differs from T(c-1)[63:n], steps included. The frame sampled at c
-belongs to the new slice. Slice boundaries are taken only while ``STATUS.ready`` is 1, and
-they do not depend on the timebase being armed.
+belongs to the new slice. Slice boundaries do not depend on the timebase being armed.
+
+After a core reset, slice boundaries are taken as soon as the ring is cleared, which is
+before ``STATUS.ready`` rises (see Resets for the samples). The slices in between close with
+no frames, the windows move, and a channel that software has already enabled is judged at
+them.
 
 A slice boundary less than 3 core cycles after the last slice boundary taken is not taken,
 and the frames after it stay in the open slice, which closes at the next slice boundary
@@ -404,6 +430,11 @@ closings, eviction records, burst events, sweep records.
 - An event that finds its channel's holding register full is dropped and adds one to
   ``DROPPED_EVENTS``. This includes a register whose event has been chosen but not yet
   copied.
+- Events yield to reports, so they can be dropped with the sink ready and traffic inside the
+  envelope. Evictions rank above events and need only one free beat, so a long run of
+  evictions can keep the FIFO below 40 free beats for many slices. Channels that change
+  state at every 64 ns slice meanwhile fill the event stage and their holding registers, and
+  their further events are dropped and counted.
 - The core side's view of free space lags the sink by the pointer synchronizer, so it sees
   at most the real free space.
 
@@ -601,10 +632,10 @@ are unused.
 
 - The clamps of ``BIN_PERIOD`` and ``SLICE_SHIFT`` apply to the whole 32-bit write data, and
   a read returns the clamped value.
-- ``STATUS`` (every bit), ``BIN_INDEX``, ``WINDOW_SUM``, ``PEAK_SUM`` and ``CHANNEL_STATUS``
-  are live values. A read of one of them may return any value that the register held from
-  16 core cycles before the edge of the read to 16 core cycles after it. This includes
-  ``STATUS.armed`` around the arming write.
+- ``STATUS`` (every bit), ``BIN_INDEX``, ``DROPPED_RESPONSES``, ``DROPPED_EVENTS``,
+  ``WINDOW_SUM``, ``PEAK_SUM`` and ``CHANNEL_STATUS`` are live values. A read of one of them
+  may return any value that the register held from 16 core cycles before the edge of the
+  read to 16 core cycles after it. This includes ``STATUS.armed`` around the arming write.
 - ``STATUS.sweep_running`` is 1 from a boundary until its closing beat is queued. The ports
   do not show when that happens, so a read is free while it may be so.
 - ``DROPPED_WORDS`` and ``DROPPED_FRAMES`` read during a sweep may include any part of that
@@ -634,7 +665,12 @@ Where requests meet
      - The read returns the written value (clamped where a clamp applies). Live values
        follow the 16-cycle rule of Registers
    * - Read of a counter
-     - Includes every descriptor sampled before the read, even those still in the pipeline
+     - Includes every descriptor sampled before the read, even those still in the pipeline.
+       ``DROPPED_RESPONSES`` and ``DROPPED_EVENTS`` are live values instead
+   * - ``BIN_PERIOD`` write on the sample before a boundary
+     - As the last paragraph of Bins and the timebase gives
+   * - Arming write while a step boundary is pending
+     - As Bins and the timebase gives for arming
    * - Register write and a boundary on the same sample
      - The sample is processed with the registers as they were before the write
    * - Ring slot read and written at a slice boundary
@@ -659,7 +695,7 @@ Resets
 
 A reset pin clears its domain's reset synchronizer at once, and the synchronized reset then
 resets every register of that domain synchronously. The synchronizer has three stages, so
-the release reaches the registers at the third clock edge after the pin rises. Each reset
+the synchronized reset is released after the third clock edge after the pin rises. Each reset
 must be held low for at least 16 ns, which is at least 16 core cycles and 8 export cycles.
 The clocks must run while a reset is low.
 
@@ -674,8 +710,8 @@ The clocks must run while a reset is low.
      - Every core register returns to its reset value and descriptors are ignored. The FIFO
        is emptied, and the export side drops every beat not already in the output register.
        A beat in the output register with ``m_axis_tvalid`` high stays until transferred
-     - The banks are cleared (128 cycles) and the ring is cleared (64 cycles), then
-       ``STATUS.ready`` rises. Frames before ready count in ``IGNORED_FRAMES``
+     - The ring (64 cycles) and the banks (128 cycles) are cleared, then ``STATUS.ready``
+       rises. Frames before ready count in ``IGNORED_FRAMES``
    * - ``export_rst_n`` alone
      - ``m_axis_tvalid`` is 0 and ``m_axis_tready`` is ignored. The FIFO is emptied. The core
        sees a full FIFO, so beats wait in their queues or are dropped as Sources and space
@@ -685,14 +721,21 @@ The clocks must run while a reset is low.
      - Everything clears
      - As for the core reset
 
-- The core leaves reset at the third rising edge of ``core_clk`` after ``core_rst_n``
-  rises. The descriptor sampled at that edge is the first one taken, and any before it is
-  ignored. A rise inside the synchronizer's setup window may add one edge.
-- A read in the first cycle after the core reset is answered. Registers read their reset
-  values, and ``STATUS.ready`` is 0 until the memories are cleared.
-- Beats in the FIFO when either reset starts are lost without a count. A report that was
-  leaving may therefore reach the sink without its header, some records or its closing.
-  The next complete report starts with a header.
+- Edge f, the third rising edge of ``core_clk`` after ``core_rst_n`` rises, takes the first
+  descriptor after a core reset. The input register is not reset, and its descriptor is
+  decoded in the cycle after edge f, when the synchronized reset is already low.
+  Descriptors sampled at the first two edges are ignored and counted nowhere. A rise inside
+  the synchronizer's setup window may move f one edge later.
+- A read sampled at edge f is answered. Registers read their reset values, and
+  ``STATUS.ready`` is 0 until the memories are cleared.
+- Counting from edge f, the ring is cleared and slice boundaries are taken from sample f+64
+  on. The banks are cleared, ``STATUS.ready`` rises and frames count from sample f+129 on.
+- Beats in the FIFO when either reset starts are lost without a count. So are beats that
+  the formatter sends in the up to 3 core cycles after ``export_rst_n`` falls, before the
+  core side sees the export reset through its synchronizer. A report that was leaving may
+  therefore reach the sink without its header, some records or its closing. A closing that
+  arrives still counts the lost records as sent. The next complete report starts with a
+  header.
 - The export side learns of a core reset within 4 export cycles of ``core_rst_n`` falling.
   A beat already in the output register by then still leaves, and no other beat from before
   the reset does.

@@ -11,8 +11,8 @@ approved cell list, at 1.06 GHz.
 
 Every field, register and port rule is given in the Teterev-RMM interface, which this
 document refers to by section title. Here we describe how the block is built and derive
-its sizes and margins. Marks such as (D7) or (second reading, case 3) point to rows of the
-Teterev-RMM design review.
+its sizes and margins. Marks such as (D7), (second reading, case 3) or (R2) point to rows
+of the Teterev-RMM design review.
 
 Function
 ========
@@ -76,12 +76,12 @@ Traffic envelope
 
 Line rate at 400 Gb/s is 595.2 M frames/s, with 64-byte frames and 20 bytes of preamble
 and gap. The core clock period is 0.943 ns, so line rate is 0.56 frames per core cycle, and
-the 2.5 us flush target is 2,651 core cycles. The block is specified for traffic that holds
-**at most 1,489 frame descriptors in any 2,651 consecutive core cycles**, with at most one
-descriptor per cycle. Every target holds for all such traffic, in any stream mix.
+the 2.5 us flush target is 2,651 core cycles, which carry at most 1,489 frames at line rate.
 
-Above the envelope the counts stay exact. Only the flush time grows, and Late flush above
-the envelope derives by how much.
+The interface's section Traffic envelope states the traffic for which every target holds.
+Besides line rate, it limits frames, register reads and burst events together, because all
+three delay the flush. Flush budget derives that limit. Above the envelope the counts stay
+exact. Only the flush time grows, and Late flush above the envelope derives by how much.
 
 Clocks, resets and modes
 ========================
@@ -143,9 +143,11 @@ Memory initialization
 The macros hold unknown data at power-up and are not reset. After the core reset ends,
 the sweeper writes an empty word with tag 0 to all 128 rows of the eight banks at once
 (128 cycles), and the burst detector writes zero to the 64 ring slots (64 cycles, at the
-same time). ``STATUS.ready`` then rises, about 0.13 us after the reset. Frames before
-ready are ignored, and slice boundaries before ready are not taken, so no logic ever reads
-a word that has not been written since the reset.
+same time). ``STATUS.ready`` then rises, about 0.13 us after the reset, and frames before
+it are ignored, so no update reads a word that has not been written since the reset. The
+burst detector takes slice boundaries as soon as its own clear is done, about 65 cycles
+after the reset and before ready. Its first ring read then finds a cleared slot, and the
+slices before ready close empty.
 
 Update pipeline
 ===============
@@ -217,18 +219,23 @@ reason.
 - The bin index steps by one per boundary, and a step of the time of day gives one boundary
   with the next one armed a period after the new time (D6). The 8-bit bank tag then ages by
   one per boundary, and every sweep brings each word it visits to the new tag.
-- A step boundary waits for the holdoff of 2,652 cycles after the previous boundary, which
-  is 2.5 us at 0.943 ns rounded up. A step just after a boundary would otherwise cut that
-  bin's sweep short and drop most of its records (second reading, case 6). While the step
-  waits, frames keep counting in the open bin.
+- Every boundary waits for the holdoff of 2,652 cycles after the previous boundary or the
+  arming write, which is 2.5 us at 0.943 ns rounded up. With the sink ready and traffic
+  inside the envelope a sweep ends within that time, so no boundary cuts it short. A step
+  just after a boundary would otherwise drop most of that bin's records (second reading,
+  case 6), and so would a forward jump of less than a step, which is no step but passes the
+  next boundary (R2). While a boundary waits, frames keep counting in the open bin.
 - The sum of the next boundary and one period is registered, to keep the 64-bit add out of
   the compare path. It is valid one cycle after the next boundary moves, so the sample right
-  after an arming or a boundary makes no normal-boundary or forward-step test. In normal
-  operation neither can be due so soon, and a forward step found one sample late still
-  waits for its holdoff.
+  after an arming or a boundary makes no forward-step test. A forward step found one sample
+  late still waits for its holdoff. The same register makes a new ``BIN_PERIOD`` reach the
+  forward-step test and normal boundaries one sample later than step boundaries, which add
+  the period to the sample itself.
 - The arm pulse is registered in ``rmm_regs`` and reaches the timebase with the sample
   after the arming write, which is why that sample is the arm sample. The holdoff counter
-  starts so that a pending step still counts from the edge of the arming write.
+  starts at 2 on the arm pulse, so that the holdoff still counts from the edge of the
+  arming write. The arm pulse also clears a pending step (R8) and the last counted
+  timestamp, except that a frame on the arm sample itself is kept, because it is in bin 0.
 
 Slice boundaries come from the same samples, independent of arming and of steps.
 
@@ -260,7 +267,9 @@ a bank at one per cycle skips reads and writes by forwarding and leaves all slot
   Stale drops, retags and empty words go ahead regardless, so a stalled sink never stops
   retagging (second reading, case 4).
 - **Cut short.** If the next boundary comes first, the sweep ends, its report closes with
-  what it has, and the new sweep drops the words still holding the old bin.
+  what it has, and the new sweep drops the words still holding the old bin. Because of the
+  holdoff this needs a sweep longer than 2.5 us, which only a stalled sink or traffic above
+  the envelope can cause.
 - **Closing.** The sweeper signals the closing only when every record of the bin, queued or
   in the pipeline, has been delivered to the formatter. It waits 2 cycles after its last
   visit so that evictions from updates still in flight go first.
@@ -293,7 +302,8 @@ oldest slice is read first and written with the new counts later, both through t
 port of ``fakeram7_64x256``. The 13 channels use 208 of the 256 bits, and the bits above
 are written as zero. The ring output is registered at the macro, and the add, subtract and
 compare columns for the 22-bit windows follow in their own stages. The shortest slice is
-64 ns, 68 core cycles, which is the time the whole update has.
+64 ns, 67.9 core cycles, so two slice boundaries can be as close as 67 cycles, which is the
+time the whole update has.
 
 One ring write and one ring read serve a boundary, and they hold the ring for 3 cycles.
 This is why the interface's section Slices skips a slice boundary less than 3 cycles after
@@ -317,10 +327,11 @@ Register timing
 
 Configuration descriptors reach ``rmm_regs`` from the input stage. Every register takes
 effect where its unit uses it, as many cycles after the write as that unit lies behind the
-input stage. The global registers take effect at the next sample. The match values and
-masks, and the channel enables that gate the match, take effect 2 cycles after the write.
-The thresholds and the copies of ``burst_enable`` and the channel enables that gate the
-judgement take effect 6 cycles after it. A read samples each register at the same offset,
+input stage. The global registers take effect at the next sample, except for the part of
+``BIN_PERIOD`` given in Timebase. The match values and masks, and the channel enables that
+gate the match, take effect 2 cycles after the write. The thresholds and the copies of
+``burst_enable`` and the channel enables that gate the judgement take effect 6 cycles after
+it. A read samples each register at the same offset,
 and the counter pulses are delayed to the late offset, so the descriptor-order rule of the
 interface holds exactly for every register that is not a live value. The answer leaves for
 the response queue about 8 cycles after the read.
@@ -329,6 +340,11 @@ The live values (``STATUS``, ``BIN_INDEX``, ``WINDOW_SUM``, ``PEAK_SUM`` and
 ``CHANNEL_STATUS``) are sampled at the late offset from state that moves without a
 descriptor, and the state itself lags the sample that changed it by a few cycles. The
 interface therefore allows 16 cycles on either side of the read.
+
+``DROPPED_RESPONSES`` and ``DROPPED_EVENTS`` are live values too (R4). A response is dropped
+when it reaches the full response queue, 7 cycles after its read, and a read on the next
+edge has sampled the counter by then. An event is dropped when its channel raises it, which
+no descriptor orders.
 
 Formatter and export FIFO
 =========================
@@ -339,8 +355,13 @@ sweep visits that would send a record need 48 free beats, and register responses
 burst events need 40 (second reading, case 2). Evictions, headers and closings need one.
 
 Records carry the low 8 bits of their bin into the formatter. A record of bin k is written
-only between header k and closing k, and closing k waits for the sweeper's signal that no
-record of bin k remains. Reports therefore never interleave (second reading, case 1).
+only between header k and closing k, and records of bin k+1 wait for header k+1. Closing k
+arrives with the sweeper's signal that no record of bin k remains outside the formatter, but
+records of bin k can still wait in the eviction queue or the sweep queue when closing k
+reaches the head of the control queue. Closing k is therefore held while the head of either
+record queue carries bin k's tag, and while it is held, a lone record at a queue head leaves
+at once without waiting for a partner (R3). Reports therefore never interleave (second
+reading, case 1).
 
 On its input side the formatter keeps the report that the last header opened. A header
 opens it at the next edge, so a record in the same cycle as its own header would be
@@ -350,10 +371,9 @@ enter the control queue 2 cycles after they arrive, when the report's drop count
 every drop up to the closing.
 
 The formatter pairs records of one report into a beat. A lone record waits up to 3 cycles
-for a partner, and leaves alone when none comes or when its report's closing is due. When
-the sink is the limit, records queue faster than that wait and each beat carries two,
-which the flush budget counts on. Lone records leave only while records arrive more
-slowly than the sink takes them.
+for a partner, and leaves alone when none comes. When the sink is the limit, records queue
+faster than that wait and each beat carries two, which the flush budget counts on. Lone
+records leave only while records arrive more slowly than the sink takes them.
 
 Per report, the formatter counts records sent and the words, frames and bytes dropped, and
 puts them in the closing beat. The cumulative drop registers count all dropped words. The
@@ -374,7 +394,9 @@ and the export side empties the FIFO by taking the write pointer it sees as its 
 pointer. After its own reset the core side also waits until the export side has seen that
 reset end, so that no beat is written while the export side still drops the old contents.
 The pointers are therefore defined only after an export reset, which is why both resets
-are needed at power-up.
+are needed at power-up. The core side sees an export reset only through a two-stage
+synchronizer, which is why the interface lets beats sent in the first 3 core cycles of an
+export reset go uncounted (R6).
 
 Saturation
 ==========
@@ -441,39 +463,52 @@ Flush budget
 ------------
 
 The flush time runs from the boundary sample to the sink's acceptance of the closing beat
-(D3). Two limits apply, and the slower one sets it.
+(D3). Four parts make it up. Traffic can arrange the delays one after another, so the budget
+adds them (R1).
 
-- **Bank ports.** The sweep needs 1,024 visits and at most 4 revisits. Each frame
-  descriptor blocks at most one slot, and the envelope allows 1,489 in 2,651 cycles, so the
-  last visit comes by cycle 2,517 (2,374 ns) even if all frames block the bank that the
-  sweeper needs.
-- **Sink.** The report takes a header, at most 512 record beats and a closing, 514 beats or
-  1,028 ns at one beat per export cycle. Register responses and burst events share the
-  sink. The sweeper waits for space only while at least 16 beats are queued, so the sink
-  does not idle while the report is unfinished.
+- **Report.** A header, at most 512 record beats and a closing, 514 beats or 1,028 ns at one
+  beat per export cycle. The 1,024 visits and at most 4 revisits take less at one per core
+  cycle (969 ns).
+- **Blocked slots.** Each frame descriptor blocks at most one slot that the sweeper needed,
+  and the sink can run dry meanwhile. D frame descriptors cost up to 0.943 ns x D.
+- **Held visits.** A visit that would send a record waits while the FIFO holds more than 16
+  beats. Register responses and burst events rank above sweep records and enter until 24
+  beats are used, so they can hold the sweep for as long as the sink takes them, 2 ns or
+  2.12 core cycles each. B responses and events cost up to 0.943 ns x 2.12 B.
+- **Tail.** From the last visit to the acceptance of the closing beat: 3 cycles to the
+  decision, the sweeper's 2-cycle wait, 2 cycles into the control queue, up to 4 cycles for
+  pairing and the beat register, 16 beats in the FIFO and 4 in the sweep queue ahead of the
+  closing (40 ns), the write pointer synchronizer (6 ns), and the output register and the
+  closing beat (4 ns). That is about 60 ns.
 
-We allow 40 ns from the last visit to the acceptance of the closing beat, for the
-sweeper's pipeline, the formatter, the pointer synchronizer, the output register and the
-closing beat itself. The port limit then gives 2,414 ns. The sink limit stays below 2,500
-ns while responses and events take at most 716 beats in the 2.5 us after a boundary.
-Thirteen channels can raise at most 520 events there (one per channel per 64 ns slice, 40
-slices), which leaves room for 196 register reads in the worst case of all channels
-changing state at each shortest slice.
+Together
+
+   flush <= 0.943 ns x (D + 2.12 B) + 1,088 ns
+
+When the sink is the limit, the beats ahead of the closing belong to the report or to B, so
+the tail counts them twice and the bound stays safe. The flush meets 2,500 ns while
+D + 2.12 B stays at or below (2,500 - 1,088) / 0.943 = 1,497 in the 2,651 cycles after the
+boundary. This is the joint limit of the interface's traffic envelope.
+
+Frames alone at line rate (D = 1,489) give 2,492 ns, and each response or event adds
+2 ns, so at full line rate only 3 of them fit. These are worst cases in which every frame
+blocks the bank that the sweeper needs next. Frames spread over many streams block few
+slots, and the ``workload`` run measures 1,263 ns with reads every 97 cycles. With frames
+alone and no hold, the last visit comes by cycle 2,517 (2,374 ns) and the closing is
+accepted about 2,430 ns after the boundary. Thirteen channels can raise at most 520 events
+in 2.5 us (one per channel per 64 ns slice, 40 slices). These alone use 1,103 of the 1,497,
+which leaves at most 394 frame descriptors when every channel changes state at each
+shortest slice.
 
 Late flush above the envelope
 -----------------------------
 
-Above line rate a rotation of four or more streams of one bank at one frame per cycle
-uses both ports of that bank in each cycle, and the sweeper cannot reach the bank's other
-rows (D1). The same counting as above gives the bound
-
-   flush <= max(0.943 ns x (1,028 + D), 2 ns x B) + 40 ns
-
-where D is the number of frame descriptors after the boundary that block a slot the
-sweeper needed, and B is the number of beats the sink must take for the report, the
-responses and the events. D is at most the number of frame descriptors between the
-boundary and the end of the sweep. For a four-stream rotation of L cycles from the
-boundary, D is at most L, so the flush ends within 0.943 ns x (1,028 + L) + 40 ns.
+Above the envelope the counts stay exact and the same sum bounds the flush, with D the
+frame descriptors and B the register reads and burst events from the boundary to the
+closing. Above line rate a rotation of four or more streams of one bank at one frame per
+cycle uses both ports of that bank in each cycle, and the sweeper cannot reach the bank's
+other rows (D1). For such a rotation of L cycles from the boundary, D is at most L, so the
+flush ends within 0.943 ns x (L + 2.12 B) + 1,088 ns.
 
 A lockout that lasts until the next boundary cuts the sweep short, and the unvisited words
 are dropped and counted in the next report. A word can alias only if its bank stays locked
@@ -533,10 +568,12 @@ by hold repair.
 Bank read budget
 ----------------
 
-The bank's output is valid 218 ps after the clock in its typical view. With a 10% derate
-for the slow corner (240 ps), 30 ps of uncertainty and about 25 ps of setup, about 650 ps
-remain for the wire from the bank pins and the eight-way select into S3. This is an
-estimate until the macro has a slow-corner view.
+The bank's output is valid 218 ps after the clock in its typical view. We derate a
+typical-only view by 10% for the slow corner (240 ps), and with 30 ps of uncertainty and
+about 25 ps of setup, about 650 ps remain for the wire from the bank pins and the eight-way
+select into S3. The kit's cells are about 1.47 times slower at SS than at TT, though. If the
+macro slows as much, its output comes at about 320 ps and the margin is about 570 ps. Both
+are estimates until the macro has a slow-corner view.
 
 Area and outline
 ----------------
@@ -585,7 +622,7 @@ height 1.3:1.
      - Banks 0 to 3 flush with the north edge, in facing pairs (MY beside R0)
    * - South row
      - Banks 4 to 7 flush with the south edge, in facing pairs (R180 beside MX)
-   * - Centre band, about 53 um high
+   * - Centre band, 60.3 um high
      - Update pipeline and sweeper, between the rows
    * - North-east
      - Ring macro flush with the north and east edges, pins facing west, burst channels
@@ -623,6 +660,10 @@ Scan is full, in 16 chains. Chains 0 to 14 hold the core flops and chain 15 the 
 flops, so no chain changes clock and no lockup latch is needed (the approved list has
 none). The chains are stitched in the layout flow by location. ``scan_out`` is tied to 0
 in the RTL until then.
+
+The six flops of the two reset synchronizers, three in ``rmm_reset_sync`` for each clock,
+are the only flops off the chains. They need an asynchronous clear, and the kit has no scan
+flop with one (R10).
 
 Clock gates are ``rmm_clock_gate``, an integrated clock gate cell with ``scan_en`` on its
 test enable, so every gated clock runs in ``shift``. They sit on the FIFO entries, the
