@@ -401,6 +401,7 @@ class Model:
         self.stimulus = stimulus
         self.control = 0
         self.bin_period = BIN_PERIOD_RESET
+        self.period_write = (None, BIN_PERIOD_RESET)   # cycle of the last write, period before it
         self.first_low = 0
         self.first_high = 0
         self.slice_shift = SLICE_SHIFT_RESET
@@ -475,7 +476,7 @@ class Model:
             if self.armed and self.pending_step is None:
                 due = stimulus.first_reaching(cycle, self.next_boundary)
                 if due is not None:
-                    candidates.append(max(due, self.boundary_from))
+                    candidates.append(max(due, self.holdoff_from + HOLDOFF_CYCLES))
             if self.pending_step is not None:
                 candidates.append(max(cycle, self.holdoff_from + HOLDOFF_CYCLES))
             slice_end = ((stimulus.tod(cycle - 1) >> self.slice_shift) + 1) << self.slice_shift
@@ -544,38 +545,40 @@ class Model:
         previous = stimulus.tod(cycle - 1) if cycle > 0 else None
 
         # The sample after an arming write takes no boundary and sees no step. The sample after
-        # that, like the sample after a boundary, takes no normal boundary and no forward step.
+        # that, like the sample after a boundary, makes no forward-step test.
         if self.armed and cycle >= self.step_back_from:
             settled = cycle >= self.boundary_from
+            summed = self.summed_period(cycle)
             step = None
             if previous is not None and now < previous:
                 step = "step_back"
-            elif settled and now >= self.next_boundary + self.bin_period:
+            elif settled and now >= self.next_boundary + summed:
                 step = "step_forward"
             if step is not None and self.pending_step is None:
                 self.pending_step = step
 
-            if self.pending_step is None:
-                if settled and now >= self.next_boundary:
-                    self.next_boundary += self.bin_period
+            # Boundaries of either cause wait out the holdoff.
+            if cycle - self.holdoff_from >= HOLDOFF_CYCLES:
+                if self.pending_step is not None:
+                    cause = self.pending_step
+                    self.pending_step = None
+                    self.next_boundary = now + self.bin_period
+                    self.bin_boundary(cycle, cause, now)
+                elif now >= self.next_boundary:
+                    self.next_boundary += summed
                     self.bin_boundary(cycle, "normal", now)
-            elif cycle - self.holdoff_from >= HOLDOFF_CYCLES:
-                cause = self.pending_step
-                self.pending_step = None
-                self.next_boundary = now + self.bin_period
-                self.bin_boundary(cycle, cause, now)
 
         if previous is not None and (now >> self.slice_shift) != (previous >> self.slice_shift):
             if self.last_slice_cycle is None or cycle - self.last_slice_cycle >= SLICE_GAP_CYCLES:
                 self.slice_boundary(cycle, now)
 
+    def summed_period(self, cycle):
+        """Period in next + BIN_PERIOD, which the timebase registers a sample late."""
+        written, before = self.period_write
+        return before if written is not None and cycle == written + 1 else self.bin_period
+
     def bin_boundary(self, cycle, cause, now):
         closed = self.bin_index
-        if self.reports and cycle - self.last_bin_cycle < SWEEP_CYCLES:
-            earlier = self.reports[-1]
-            if earlier.records or earlier.dropped_words:
-                raise NotModeled(f"cycle {cycle}: the boundary may cut the sweep of bin "
-                                 f"{earlier.header['bin']} short")
         report = Report(cycle, CAUSES[cause], closed, self.last_timestamp, now)
         self.reports.append(report)
         self.last_timestamp = 0
@@ -720,6 +723,7 @@ class Model:
         if address == REG_CONTROL:
             self.control = data & 3
         elif address == REG_BIN_PERIOD:
+            self.period_write = (cycle, self.bin_period)
             self.bin_period = min(max(data, BIN_PERIOD_MIN), BIN_PERIOD_MAX)
         elif address == REG_FIRST_BOUNDARY_LOW:
             self.first_low = data
@@ -737,9 +741,7 @@ class Model:
     def arm(self, cycle):
         if self.in_sweep(cycle):
             raise NotModeled(f"cycle {cycle}: arming while a sweep runs is not supported")
-        # Frames counted before a first arming are in bin 0 and keep their stamp for its header.
-        if self.bin_index:
-            self.last_timestamp = 0
+        self.last_timestamp = 0
         self.armed = True
         self.bin_index = 0
         self.next_boundary = (self.first_high << 32) | self.first_low
@@ -893,8 +895,9 @@ class Model:
             extra = {REG_DROPPED_WORDS: sum(item[1] for item in risk),
                      REG_DROPPED_FRAMES: sum(item[2] for item in risk),
                      REG_LOST_REPORTS: sum(item[3] for item in risk),
-                     REG_DROPPED_RESPONSES: sum(1 for c in optional if c < cycle),
-                     REG_DROPPED_EVENTS: sum(1 for c in events if c <= cycle)}
+                     REG_DROPPED_RESPONSES: sum(1 for c in optional
+                                                if c != cycle and c <= cycle + LIVE_CYCLES),
+                     REG_DROPPED_EVENTS: sum(1 for c in events if c <= cycle + LIVE_CYCLES)}
             # A stall can hold a sweep or a burst event far longer than usual.
             held_flag = (response["address"] == REG_STATUS and risk) \
                 or self.channel_of(response["address"])[1] == CH_STATUS
