@@ -24,5 +24,5 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha
 	sed -e 's|@LIBERTY@|$(foreach lib,$(EQCHECK_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' \
 	  -e 's|@WALL@|$(EQCHECK_WALL_S)|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-	  tail -20 eqcheck.out; test $$status -eq 0
+	  tail -3 eqcheck.out; test $$status -eq 0
 	touch $@
