@@ -155,11 +155,11 @@
     key = pair_key(open_report.epoch, open_report.bin, stream);
     if (!pair_frames.exists(key)) begin
       fail($sformatf("record of stream %0d in report %0d, which counted no frame of it (frames %0d bytes %0d)",
-                     stream, open_report.bin, frames, bytes));
+                     stream, open_report.bin[23:0], frames, bytes));
       return;
     end
     if (pair_received.exists(key)) begin
-      fail($sformatf("second record of stream %0d in report %0d", stream, open_report.bin));
+      fail($sformatf("second record of stream %0d in report %0d", stream, open_report.bin[23:0]));
       return;
     end
     pair_received[key] = 1'b1;
@@ -167,7 +167,7 @@
       eviction_records++;
     if (frames != minimum(pair_frames[key], RECORD_FRAMES_MAX) || bytes != minimum(pair_bytes[key], RECORD_BYTES_MAX))
       fail($sformatf("record of stream %0d in report %0d: frames %0d bytes %0d, expected %0d and %0d",
-                     stream, open_report.bin, frames, bytes, minimum(pair_frames[key], RECORD_FRAMES_MAX),
+                     stream, open_report.bin[23:0], frames, bytes, minimum(pair_frames[key], RECORD_FRAMES_MAX),
                      minimum(pair_bytes[key], RECORD_BYTES_MAX)));
     report_records++;
     if (bin_received.exists(bin_key(open_report.epoch, open_report.bin)))
@@ -185,7 +185,7 @@
     int index;
     report_t report;
     if (report_open && !(export_loss && is_broken(open_report)))
-      fail($sformatf("header of bin %0d while report %0d is open", beat[119:96], open_report.bin));
+      fail($sformatf("header of bin %0d while report %0d is open", beat[119:96], open_report.bin[23:0]));
     index = -1;
     for (int i = 0; i < expected_reports.size(); i++)
       if (expected_reports[i].bin[23:0] == beat[119:96]) begin
@@ -201,13 +201,13 @@
       if (report.epoch == epoch && !is_broken(report))
         lost_reports_seen++;
       if (report_is_strict(report))
-        fail($sformatf("report %0d never opened", report.bin));
+        fail($sformatf("report %0d never opened", report.bin[23:0]));
     end
     report = expected_reports.pop_front();
     if (export_rst_n)
       export_loss = 1'b0;
     if (beat[121:120] != report.cause || beat[95:64] != report.last_stamp || beat[63:0] != report.tod)
-      fail($sformatf("header of bin %0d: cause %0d stamp %h tod %0d, expected %0d %h %0d", report.bin,
+      fail($sformatf("header of bin %0d: cause %0d stamp %h tod %0d, expected %0d %h %0d", report.bin[23:0],
                      beat[121:120], beat[95:64], beat[63:0], report.cause, report.last_stamp, report.tod));
     open_report = report;
     report_open = 1'b1;
@@ -235,13 +235,13 @@
       return;
     end
     if (beat[119:96] != open_report.bin[23:0])
-      fail($sformatf("closing of bin %0d while report %0d is open", beat[119:96], open_report.bin));
+      fail($sformatf("closing of bin %0d while report %0d is open", beat[119:96], open_report.bin[23:0]));
     if (is_broken(open_report)) begin
       if (beat[95:80] < minimum(report_records, 65535))
-        fail($sformatf("closing of bin %0d counts %0d records, %0d arrived", open_report.bin, beat[95:80],
+        fail($sformatf("closing of bin %0d counts %0d records, %0d arrived", open_report.bin[23:0], beat[95:80],
                        report_records));
     end else if (beat[95:80] != minimum(report_records, 65535))
-      fail($sformatf("closing of bin %0d counts %0d records, %0d arrived", open_report.bin, beat[95:80],
+      fail($sformatf("closing of bin %0d counts %0d records, %0d arrived", open_report.bin[23:0], beat[95:80],
                      report_records));
     key = bin_key(open_report.epoch, open_report.bin);
     received = bin_received.exists(key) ? bin_received[key] : 0;
@@ -254,16 +254,16 @@
     end
     if (report_is_strict(open_report)) begin
       if (beat[79:0] != 80'h0)
-        fail($sformatf("closing of bin %0d drops %0d words %0d frames %0d bytes", open_report.bin, beat[79:64],
+        fail($sformatf("closing of bin %0d drops %0d words %0d frames %0d bytes", open_report.bin[23:0], beat[79:64],
                        beat[63:32], beat[31:0]));
       if (received != (bin_pairs.exists(key) ? bin_pairs[key] : 0))
-        fail($sformatf("report %0d closed with %0d of %0d records", open_report.bin, received,
+        fail($sformatf("report %0d closed with %0d of %0d records", open_report.bin[23:0], received,
                        bin_pairs.exists(key) ? bin_pairs[key] : 0));
       if (flush_ns > flush_max_ns)
         flush_max_ns = flush_ns;
       flush_reports++;
       if (flush_limit_ns > 0.0 && flush_ns > flush_limit_ns)
-        fail($sformatf("report %0d flushed in %0.1f ns", open_report.bin, flush_ns));
+        fail($sformatf("report %0d flushed in %0.1f ns", open_report.bin[23:0], flush_ns));
     end else if (!is_broken(open_report)) begin
       real bound_ns;
       longint blocking;
@@ -277,8 +277,8 @@
       end
       late_flush_reports++;
       if (late_bound_check && flush_ns > bound_ns)
-        fail($sformatf("report %0d flushed in %0.1f ns above the envelope, bound %0.1f ns", open_report.bin, flush_ns,
-                       bound_ns));
+        fail($sformatf("report %0d flushed in %0.1f ns above the envelope, bound %0.1f ns", open_report.bin[23:0],
+                       flush_ns, bound_ns));
     end
     last_closed_epoch = open_report.epoch;
     last_closed_bin = open_report.bin;

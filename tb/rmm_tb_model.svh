@@ -13,6 +13,8 @@
 
   logic [1:0] control;
   logic [23:0] bin_period;
+  logic [23:0] period_before;                  // period in force before the last BIN_PERIOD write
+  longint period_write_cycle;
   logic [31:0] first_low;
   logic [31:0] first_high;
   logic [4:0] slice_shift;
@@ -67,6 +69,7 @@
   int peak_sum[CHANNELS];
   logic [63:0] peak_tod[CHANNELS];
   longint last_slice_cycle;
+  longint first_slice_cycle;
   longint slice_boundaries;
 
   typedef struct packed {
@@ -119,6 +122,8 @@
   function automatic void model_reset();
     control = '0;
     bin_period = BIN_PERIOD_RESET;
+    period_before = BIN_PERIOD_RESET;
+    period_write_cycle = -1000;
     first_low = '0;
     first_high = '0;
     slice_shift = SLICE_SHIFT_RESET;
@@ -136,6 +141,7 @@
     boundaries = 0;
     ring_slot = 0;
     last_slice_cycle = -1000;
+    first_slice_cycle = -1;
     slice_boundaries = 0;
     model_ready = 1'b0;
     ready_from = -1;
@@ -181,20 +187,29 @@
   endfunction
 
   // The arm sample, right after the arming write, is left alone. The sample after it and the
-  // sample after a boundary look for a step back only.
+  // sample after a boundary look for a step back only. No boundary of either kind is taken
+  // within the holdoff, which runs from the last boundary or from the arming write.
   function automatic void model_timebase(logic [63:0] tod);
     bit step;
     bit back_only;
+    bit holdoff_over;
+    logic [23:0] period;
     logic [1:0] cause;
     if (cycle == arm_cycle + 1)
       return;
+
+    // The timebase holds next + BIN_PERIOD in a register, so a new period reaches the forward
+    // test and the next boundary one sample after the write. A step boundary uses it at once.
+    period = (cycle == period_write_cycle + 1) ? period_before : bin_period;
     back_only = cycle == arm_cycle + 2 || cycle == last_boundary_cycle + 1;
+    holdoff_over = cycle - last_boundary_cycle >= STEP_HOLDOFF_CYCLES;
+
     step = 1'b0;
     cause = CAUSE_NORMAL;
     if (have_previous_tod && tod < previous_tod) begin
       step = 1'b1;
       cause = CAUSE_STEP_BACK;
-    end else if (!back_only && {1'b0, tod} >= {1'b0, next_boundary} + {41'b0, bin_period}) begin
+    end else if (!back_only && {1'b0, tod} >= {1'b0, next_boundary} + {41'b0, period}) begin
       step = 1'b1;
       cause = CAUSE_STEP_FORWARD;
     end
@@ -202,14 +217,16 @@
       step_pending = 1'b1;
       step_cause = cause;
     end
-    if (!back_only && !step_pending && tod >= next_boundary) begin
-      take_boundary(CAUSE_NORMAL, tod);
-      next_boundary = next_boundary + {40'b0, bin_period};
-    end
-    if (step_pending && cycle - last_boundary_cycle >= STEP_HOLDOFF_CYCLES) begin
+
+    if (!holdoff_over)
+      return;
+    if (step_pending) begin
       take_boundary(step_cause, tod);
       next_boundary = tod + {40'b0, bin_period};
       step_pending = 1'b0;
+    end else if (tod >= next_boundary) begin
+      take_boundary(CAUSE_NORMAL, tod);
+      next_boundary = next_boundary + {40'b0, period};
     end
   endfunction
 
@@ -263,6 +280,8 @@
       end
     end
     ring_slot = (ring_slot + 1) % RING_SLOTS;
+    if (slice_boundaries == 0)
+      first_slice_cycle = cycle;
     last_slice_cycle = cycle;
     slice_boundaries++;
   endfunction
@@ -303,6 +322,8 @@
     case (address)
       ADDR_CONTROL: control = data[1:0];
       ADDR_BIN_PERIOD: begin
+        period_before = bin_period;
+        period_write_cycle = cycle;
         if (data < {8'b0, BIN_PERIOD_MIN})
           bin_period = BIN_PERIOD_MIN;
         else if (data > {8'b0, BIN_PERIOD_MAX})
@@ -315,8 +336,12 @@
         first_high = data;
         armed = 1'b1;
         next_boundary = {data, first_low};
-        bin_open = 0;
         step_pending = 1'b0;
+        // Unless the open bin is already 0, the new bin 0 is numbered from the next multiple of
+        // 2^24, so that its frames stay apart from those of the bin that the arming abandons.
+        if (bin_open[23:0] != 0)
+          bin_open = ((bin_open >> 24) + 1) << 24;
+        bin_last_stamp.delete(bin_key(epoch, bin_open));
         last_boundary_cycle = cycle;
         arm_cycle = cycle;
       end
@@ -552,9 +577,11 @@
 
     if (armed)
       model_timebase(tod);
-    // A slice boundary within 3 edges of the last one taken is skipped, and its frames stay in
-    // the open slice
-    if (have_previous_tod && (tod >> slice_shift) != (previous_tod >> slice_shift) && cycle - last_slice_cycle >= 3)
+    // Slices start once the ring is cleared, 64 edges after the first edge taken. A slice
+    // boundary within 3 edges of the last one taken is skipped, and its frames stay in the
+    // open slice.
+    if (have_previous_tod && (tod >> slice_shift) != (previous_tod >> slice_shift) && cycle - last_slice_cycle >= 3
+        && cycle - core_rise_cycle >= RESET_SETTLE_CYCLES - 1 + RING_SLOTS)
       model_slice_boundary(tod);
 
     if (trace && valid)

@@ -209,7 +209,7 @@
   // RUN: EVICTIONS IN DESCENDING ORDER AFTER A FULL BIN
   task automatic run_descending();
     watchdog_ns = 60000.0;
-    bring_up(10000, 10, 2000, 2'b01);
+    bring_up(10000, 10, 3000, 2'b01);
     descend_next = STREAMS - 1;
     start_traffic(PATTERN_DESCEND, line_rate(64), 64, 512);
     traffic_start_tod = boundary_tod(0);
@@ -399,9 +399,23 @@
     traffic_rate = line_rate(64);
   endtask
 
+  // Puts a write on the sample just before the next normal boundary. The time of day then
+  // jumps by about 50 ns to the boundary, so that the sample of the boundary is known when the
+  // write is queued.
+  task automatic write_before_boundary(logic [11:0] address, logic [31:0] data);
+    flush_config();
+    while (tod_ns < next_boundary - 50)
+      @(negedge core_clk);
+    script_write(address, data);
+    @(negedge core_clk);
+    tod_jump_to = next_boundary;
+  endtask
+
   task automatic run_time_steps();
     longint target;
-    watchdog_ns = 110000.0;
+    longint skipped;
+    longint held;
+    watchdog_ns = 160000.0;
 
     bring_up(10000, 10, 2000, 2'b01);
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
@@ -436,9 +450,27 @@
     if (last_boundary_cause != CAUSE_STEP_BACK || last_boundary_cycle != target)
       fail("step scenario broken: step boundary not at the end of the holdoff");
 
-    // A new period leaves the next boundary where it is and spaces the ones after it
-    cycles(2000);
-    write_register(ADDR_BIN_PERIOD, 12000);
+    // Forward by 4 us past the next boundary right after a normal boundary, which is less than
+    // a step. The boundary waits for the holdoff, so the sweep of the bin just closed runs to
+    // its end, and next then moves by one period.
+    wait_boundaries(1);
+    cycles(8);
+    skipped = next_boundary;
+    tod_jump_to = next_boundary + 4000;
+    target = last_boundary_cycle + STEP_HOLDOFF_CYCLES;
+    frames_around(target);
+    if (last_boundary_cause != CAUSE_NORMAL || last_boundary_cycle != target
+        || next_boundary != skipped + bin_period)
+      fail("step scenario broken: the jump below a step was not held to the end of the holdoff");
+
+    // A new period written on the sample before a boundary is not yet used for that boundary's
+    // next, so the bin after it still has the old length
+    write_before_boundary(ADDR_BIN_PERIOD, 12000);
+    wait_boundaries(1);
+    if (last_boundary_cycle != period_write_cycle + 1 || last_boundary_tod != skipped + 10000
+        || next_boundary != skipped + 20000)
+      fail("step scenario broken: the new period did not meet the boundary after the short bin");
+    wait_boundaries(1);
 
     // Sink stalled over a boundary for longer than a bin
     wait_tod(last_boundary_tod + 9000);
@@ -448,21 +480,46 @@
     cycles(12800);
     sink_mode = SINK_READY;
     wait_boundaries(1);
-    cycles(4000);
+
+    // Re-arm while a step back waits for its holdoff, once the report before it has left. The
+    // step must be forgotten and bin 0 closed at its own first boundary. No frame comes between
+    // the arming and that boundary, so its header carries no stamp. The words of the bin left
+    // open are dropped as stale.
+    target = last_boundary_cycle + STEP_HOLDOFF_CYCLES - 200;
+    while (!(last_closed_epoch == epoch && last_closed_bin == bin_open - 1) && cycle < target)
+      @(negedge core_clk);
+    tod_offset -= 3000;
+    stop_traffic();
+    cycles(20);
+    held = boundaries;
+    if (cycle >= target || !step_pending || bin_open[7:0] inside {8'hFF, 8'h00, 8'h01})
+      fail("step scenario broken: no step pending after the last report left");
+    configure(10000, 10, 5000, 2'b01);
+    if (step_pending || boundaries != held)
+      fail("step scenario broken: the step was taken before the re-arm");
+    wait_boundaries(1);
+    if (last_boundary_cause != CAUSE_NORMAL || last_boundary_tod != first_boundary_tod)
+      fail("step scenario broken: bin 0 after the re-arm did not close at its first boundary");
+    start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
+    cycles(3000);
     background_reads = 1'b0;
   endtask
 
   // RUN: BYTES PAST 2^32 IN ONE BIN
   task automatic run_saturation();
     watchdog_ns = 280000.0;
-    bring_up(300000, 10, 2000, 2'b01);
+
+    // The first boundary lies beyond the holdoff of the arming write, so it falls at its own
+    // time and the traffic after it stays in bin 1. 262,400 frames of 16,383 bytes pass 2^32
+    // bytes by 240 frames.
+    bring_up(300000, 10, 3000, 2'b01);
     script_frame(6, 1000);
     script_frame(6, 1000);
     rotation = {5};
     rotation_index = 0;
     start_traffic(PATTERN_ROTATE, 1.0, 16383, 16383);
     traffic_start_tod = first_boundary_tod;
-    traffic_frame_limit = frames_driven + 262200;
+    traffic_frame_limit = frames_driven + 262400;
     wait (frames_driven >= traffic_frame_limit);
     cycles(20);
     stop_traffic();
@@ -473,8 +530,8 @@
     // A forward step closes the long bin at once
     tod_offset += 700000;
     wait_boundaries(1);
-    if (pair_bytes[pair_key(epoch, bin_open - 1, 5)] <= BANK_BYTES_MAX)
-      fail("saturation scenario broken: stream 5 stayed below 2^32 bytes");
+    if (bin_open != 2 || pair_bytes[pair_key(epoch, 1, 5)] < BANK_BYTES_MAX + 200 * 16383)
+      fail("saturation scenario broken: stream 5 did not pass 2^32 bytes in bin 1 by 200 frames");
   endtask
 
   // RUN: BACKPRESSURE, RESERVES AND A SINGLE STREAM
@@ -769,6 +826,8 @@
     int probes[$];
     int delivered;
     int tag;
+    longint predicted;
+    longint first_taken;
     logic [31:0] data;
     watchdog_ns = 40000.0;
     bring_up(10000, 10, 1000000, 2'b00);
@@ -805,13 +864,38 @@
     sink_mode = SINK_READY;
     wait_ready();
 
-    // A first boundary less than a period in the past is taken at the third sample after the
-    // arming write
+    // Slices restart when the ring clear ends, before ready. Channel 0, enabled with 64 ns
+    // slices right after a core reset, starts a burst with an empty window at the first slice
+    // boundary taken. The reset is timed so that this boundary comes between the end of the
+    // ring clear and ready.
+    while (current_tod() % 64 != 22)
+      @(negedge core_clk);
+    predicted = events_predicted;
+    pulse_reset(1'b1, 1'b0, 16.0, RESET_SETTLE_CYCLES - 1);
+    script_write(ADDR_SLICE_SHIFT, 6);
+    script_write(ADDR_CONTROL, 2);
+    script_write(channel_address(0, CHANNEL_CONTROL), 1);
+    wait_ready();
+    first_taken = core_rise_cycle + RESET_SETTLE_CYCLES - 1;
+    $display("first slice boundary %0d edges after the first edge taken", first_slice_cycle - first_taken);
+    if (events_predicted != predicted + 1 || first_slice_cycle < first_taken + RING_SLOTS
+        || first_slice_cycle > first_taken + ROWS)
+      fail("reset phase scenario broken: no burst start between the end of the ring clear and ready");
+    wait_events_done(2000.0);
+
+    // A first boundary 500 ns in the past waits for the holdoff from the arming write. Frames
+    // counted before the arming share bin 0 with those after it, and one frame every cycle
+    // around the end of the holdoff pins down the boundary.
+    script_write(ADDR_CONTROL, 1);
+    for (int i = 0; i < 8; i++)
+      script_frame(random_range(0, STREAMS - 1), random_range(64, 1518));
+    flush_config();
     configure(10000, 10, -500, 2'b01);
-    cycles(8);
-    if (boundaries != 1 || last_boundary_cause != CAUSE_NORMAL || last_boundary_cycle != arm_cycle + 3)
-      fail("reset phase scenario broken: the past first boundary was not taken three samples after arming");
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
+    frames_around(arm_cycle + STEP_HOLDOFF_CYCLES);
+    if (boundaries != 1 || last_boundary_cause != CAUSE_NORMAL
+        || last_boundary_cycle != arm_cycle + STEP_HOLDOFF_CYCLES)
+      fail("reset phase scenario broken: the past first boundary was not taken at the end of the holdoff");
     wait_boundaries(1);
   endtask
 
