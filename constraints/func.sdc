@@ -13,6 +13,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable is held low in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 
+# DRIVERS, LOADS AND DERATES
+
+set constraints [file dirname [file normalize [info script]]]
+source $constraints/common.sdc
+
 source /opt/signoff/sdc.tcl
 
 # DESCRIPTORS AND TIME OF DAY
@@ -46,3 +51,7 @@ set_input_delay {*}$export_edge -max 0 [get_ports {scan_in[15]}]
 set_input_delay {*}$export_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$export_edge -max 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$export_edge -min 0 [get_ports {scan_out[15]}]
+
+# CROSSINGS AND RESETS
+
+source $constraints/crossings.sdc

@@ -13,6 +13,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable is held high while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 
+# DRIVERS, LOADS AND DERATES
+
+set constraints [file dirname [file normalize [info script]]]
+source $constraints/common.sdc
+
 source /opt/signoff/sdc.tcl
 
 # CORE CHAINS AND PORTS
@@ -35,3 +40,7 @@ set_input_delay {*}$export_edge -max 4000 $export_inputs
 set_input_delay {*}$export_edge -min 0 $export_inputs
 set_output_delay {*}$export_edge -max 4000 $export_outputs
 set_output_delay {*}$export_edge -min 0 $export_outputs
+
+# CROSSINGS AND RESETS
+
+source $constraints/crossings.sdc
