@@ -15,13 +15,14 @@ SYNTH_MACRO_LIBS := $(LIBERTY_DIR)/fakeregfile_128x64.lib $(LIBERTY_DIR)/fakeram
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-SYNTH_SDC := constraints/common.sdc constraints/func.sdc constraints/crossings.sdc
+SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC_PARTS := constraints/common.sdc constraints/crossings.sdc
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/rmm.v $(SYNTH_DIR)/rmm.sdc
 
 $(SYNTH_DIR)/inputs.sha: $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),$(SYNTH_VT) $(SYNTH_LATE_DERATE))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SDC_PARTS) tools/synth.tcl $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),$(SYNTH_VT) $(SYNTH_LATE_DERATE))
 
 $(SYNTH_DIR)/rmm.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -37,7 +38,8 @@ $(SYNTH_DIR)/rmm.v: $(SYNTH_DIR)/inputs.sha
 	grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/report.txt || true
 	@head -8 $(SYNTH_DIR)/report.txt
 
-# The layout reads the functional constraints as one file.
+# The layout reads the functional constraints as one file, with the parts that the mode file sources written in.
 $(SYNTH_DIR)/rmm.sdc: $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(@D)
-	cat $(SYNTH_SDC) > $@
+	awk '/^set constraints /{next} /^source \$$constraints\//{file = $$2; sub(/.*\//, "constraints/", file); while ((getline line < file) > 0) print line; close(file); next} {print}' \
+	  $(SYNTH_SDC) > $@
