@@ -50,7 +50,7 @@ set_dont_touch $clock_gates
 set out_dir $::env(SYNTH_DIR)
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/rmm.v
+write_netlist $out_dir/rmm.new.v
 
 # REPORTS
 

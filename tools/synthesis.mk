@@ -24,7 +24,9 @@ synth: $(SYNTH_DIR)/rmm.v $(SYNTH_DIR)/rmm.sdc
 $(SYNTH_DIR)/inputs.sha: $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SDC_PARTS) tools/synth.tcl $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),$(SYNTH_VT) $(SYNTH_LATE_DERATE))
 
-$(SYNTH_DIR)/rmm.v: $(SYNTH_DIR)/inputs.sha
+# The netlist and the constraints are replaced only when their content changes, so that the layout reruns
+# on a new netlist and never on a rewritten copy of the old one.
+$(SYNTH_DIR)/synth.done: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) \
 	SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" \
@@ -37,9 +39,11 @@ $(SYNTH_DIR)/rmm.v: $(SYNTH_DIR)/inputs.sha
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/report.txt || true
 	@head -8 $(SYNTH_DIR)/report.txt
-
-# The layout reads the functional constraints as one file, with the parts that the mode file sources written in.
-$(SYNTH_DIR)/rmm.sdc: $(SYNTH_DIR)/inputs.sha
-	@mkdir -p $(@D)
+	cmp -s $(SYNTH_DIR)/rmm.new.v $(SYNTH_DIR)/rmm.v || cp $(SYNTH_DIR)/rmm.new.v $(SYNTH_DIR)/rmm.v
 	awk '/^set constraints /{next} /^source \$$constraints\//{file = $$2; sub(/.*\//, "constraints/", file); while ((getline line < file) > 0) print line; close(file); next} {print}' \
-	  $(SYNTH_SDC) > $@
+	  $(SYNTH_SDC) > $(SYNTH_DIR)/rmm.new.sdc
+	cmp -s $(SYNTH_DIR)/rmm.new.sdc $(SYNTH_DIR)/rmm.sdc || cp $(SYNTH_DIR)/rmm.new.sdc $(SYNTH_DIR)/rmm.sdc
+	touch $@
+
+$(SYNTH_DIR)/rmm.v $(SYNTH_DIR)/rmm.sdc: $(SYNTH_DIR)/synth.done
+	@test -f $@
