@@ -38,18 +38,18 @@ set_output_delay {*}$export_edge -min 0 [get_ports {m_axis_tvalid m_axis_tdata[*
 
 # SCAN PORTS
 
-# With scan_en low the chain ends carry no data, so they get a whole period with no outside delay. That keeps every
-# chain end constrained, and shift mode holds them to their own budget. Chains 0 to 14 hold core registers, chain 15
-# the export registers.
+# With scan_en low the chain ends carry no data. They are held to the budgets of the functional ports of their
+# clock, so that every chain end stays timed, and shift mode holds them to their own budget. Chains 0 to 14 hold
+# core registers, chain 15 the export registers.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay {*}$core_edge -max 0 $core_scan_in
+set_input_delay {*}$core_edge -max 425 $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay {*}$core_edge -max 0 $core_scan_out
+set_output_delay {*}$core_edge -max 800 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$export_edge -max 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$export_edge -max 425 [get_ports {scan_in[15]}]
 set_input_delay {*}$export_edge -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$export_edge -max 0 [get_ports {scan_out[15]}]
+set_output_delay {*}$export_edge -max 800 [get_ports {scan_out[15]}]
 set_output_delay {*}$export_edge -min 0 [get_ports {scan_out[15]}]
 
 # CROSSINGS AND RESETS
