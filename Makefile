@@ -40,4 +40,26 @@ $(FLOW_DONT_USE_LIST): $(APPROVED_LIST)
 include tools/synthesis.mk
 -include tools/layout.mk
 -include flow/flow.mk
+include tools/ci.mk
 include tools/eqcheck.mk
+
+# CONTINUOUS INTEGRATION
+
+CHECK_DIR := build/check
+
+.PHONY: check model-check doc-check function-check early-check
+check: model-check doc-check function-check floorplan-check eqcheck early-check
+	@echo "check: model, documents, function, floorplan, equivalence and early sign-off passed"
+
+model-check:
+	$(PYTHON) model/run_cases.py
+	$(PYTHON) model/run_cases.py --expect-fail
+
+doc-check:
+	@for file in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$file /dev/null || exit 1; done
+
+function-check:
+	signoff run signoff/rmm.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
+
+early-check: $(FLOW_WORK)/placed.def
+	signoff run signoff/rmm.toml --early $< --out $(CHECK_DIR)/early
