@@ -16,11 +16,9 @@ channels  instances  flops    clock gates   cell area (um2)
 16        53,398     20,341   286           12,512.1
 ========  =========  =======  ============  ====================
 
-Cell area includes the nine macros (3,803 um2). Each channel costs about 1,230 instances, most of them the
-22-bit slice accumulator, the window, peak and peak-time registers and their clock-gated enables. Thirteen
+Cell area includes the nine macros (3,803 um2). Each channel costs about 1,230 instances. Thirteen
 channels come nearest 50,000 (436 instances short), so ``WATCH_CHANNELS`` is 13 from commit 1aa229b on. The
 15-channel count comes from a separate run whose flop and gate counts were not kept.
 
-The flop count is well above the plan's 14,000 because the export FIFO alone holds 8,192 data flops and the
-per-channel state grew with the exact 22-bit accumulator of finding D4. Standard-cell area (8,243 um2 at 13
+The flop count is well above the plan's 14,000, and the export FIFO alone holds 8,192 of them. Standard-cell area (8,243 um2 at 13
 channels) still matches the plan's 8,200 um2.
