@@ -18,6 +18,12 @@ module rmm_tb;
   localparam int CHANNEL_SLOTS = 1 << CHANNEL_WIDTH;
   localparam int DRAIN_EXPORT_CYCLES = 40;     // old beats may still leave after a core reset
   localparam int CUT_EXPORT_CYCLES = 4;        // the export side has seen a core reset by then
+  localparam int EXPORT_LOSS_CYCLES = 3;       // beats sent this many core edges after export_rst_n falls may be lost
+
+  // Time of day offsets for some runs. Between them and the default every bit from 16 to 62 of
+  // the times in headers and events is seen both set and clear.
+  localparam longint TOD_ODD_BITS = 64'h2AAA_AAAA_AAAA_0000;
+  localparam longint TOD_EVEN_BITS = 64'h5555_5555_5555_0000;
 
   // PORTS
   logic core_clk = 1'b0;

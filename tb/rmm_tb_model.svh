@@ -596,8 +596,8 @@
         TYPE_READ: begin
           read_t item;
           item = model_read(descriptor[CFG_ADDRESS_MSB:CFG_ADDRESS_LSB], descriptor[CFG_TAG_MSB:CFG_TAG_LSB]);
-          item.optional = (!release_aligned && cycle - core_rise_cycle < RESET_SETTLE_CYCLES) || !export_rst_n
-                          || (cycle - export_fall_cycle) <= 8;
+          item.optional = (!release_aligned && cycle - core_rise_cycle < RESET_SETTLE_CYCLES)
+                          || cycle - export_fall_cycle <= EXPORT_LOSS_CYCLES;
           outstanding_reads.push_back(item);
         end
         default: unknown_types++;

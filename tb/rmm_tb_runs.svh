@@ -105,11 +105,13 @@
   endtask
 
   // RESET PULSES
+  int during_reset_tags[$];
   int after_reset_tags[$];
 
   // Releases the reset just after a falling core edge, so that the first read in the script is
-  // sampled at the first core edge after the reset ends.
-  task automatic pulse_reset(bit core, bit exporter, real length_ns, int reads_after);
+  // sampled at the first core edge after the reset ends. Reads during the reset start once the
+  // beats that the reset may still cut have been sent.
+  task automatic pulse_reset(bit core, bit exporter, real length_ns, int reads_during, int reads_after);
     real start;
     real release_at;
     int count;
@@ -124,6 +126,12 @@
     end
     if (exporter)
       export_rst_n = 1'b0;
+    during_reset_tags.delete();
+    if (reads_during != 0) begin
+      cycles(EXPORT_LOSS_CYCLES + 1);
+      for (int i = 0; i < reads_during; i++)
+        during_reset_tags.push_back(script_read(ADDR_ID));
+    end
     while ($realtime < release_at - 1.5 * real'(core_period_ps) / 1000.0)
       @(negedge core_clk);
     after_reset_tags.delete();
@@ -147,9 +155,30 @@
         fail($sformatf("read at edge %0d after the %s reset pin rose was not answered", i + 1, what));
   endtask
 
+  // While the core sees the export reset it has no free space, so the first reads fill the
+  // response queue and are answered after the reset, and the rest are dropped and counted.
+  task automatic check_during_reset_reads(logic [31:0] dropped_before);
+    logic [31:0] dropped_after;
+    int answered;
+    cycles(300);
+    read_register(ADDR_DROPPED_RESPONSES, dropped_after);
+    answered = 0;
+    foreach (during_reset_tags[i])
+      answered += int'(response_data.exists(during_reset_tags[i]));
+    $display("%0d reads during the export reset: %0d answered, %0d dropped", during_reset_tags.size(), answered,
+             dropped_after - dropped_before);
+    if (answered + int'(dropped_after - dropped_before) != during_reset_tags.size())
+      fail($sformatf("%0d reads during the export reset, %0d answered and %0d counted in DROPPED_RESPONSES",
+                     during_reset_tags.size(), answered, dropped_after - dropped_before));
+    if (answered != RESPONSE_QUEUE_DEPTH)
+      fail($sformatf("%0d reads during the export reset answered, expected the %0d that the response queue holds",
+                     answered, RESPONSE_QUEUE_DEPTH));
+  endtask
+
   // RUN: SUSTAINED WORKLOAD
   task automatic run_workload();
     watchdog_ns = 120000.0;
+    tod_offset = TOD_ODD_BITS;
     bring_up(10000, 8, 2000, 2'b11);
     for (int c = 0; c < CHANNELS; c++)
       configure_channel(c, c << 6, 10'h3C0, 30000, 20000, 1'b1);
@@ -209,6 +238,7 @@
   // RUN: EVICTIONS IN DESCENDING ORDER AFTER A FULL BIN
   task automatic run_descending();
     watchdog_ns = 60000.0;
+    tod_offset = TOD_EVEN_BITS;
     bring_up(10000, 10, 3000, 2'b01);
     descend_next = STREAMS - 1;
     start_traffic(PATTERN_DESCEND, line_rate(64), 64, 512);
@@ -293,6 +323,7 @@
     logic [31:0] dropped_before;
     logic [31:0] data;
     watchdog_ns = 40000.0;
+    tod_offset = TOD_EVEN_BITS;
     bring_up(10000000, 6, 5000000, 2'b10);
     length_min = 100;
     length_max = 100;
@@ -755,7 +786,7 @@
     sink_mode = SINK_STALLED;
     cycles(12);
     background_reads = 1'b0;
-    pulse_reset(1'b1, 1'b0, 16.0, 6);
+    pulse_reset(1'b1, 1'b0, 16.0, 0, 6);
     quiet_channels();
     script_write(ADDR_CONTROL, 3);
     for (int i = 0; i < 60; i++)
@@ -779,9 +810,17 @@
     for (int i = 0; i < 10; i++)
       void'(issue_read(ADDR_ID));
     cycles(40);
-    pulse_reset(1'b0, 1'b1, 16.0, 3);
+    pulse_reset(1'b0, 1'b1, 16.0, 0, 3);
     sink_mode = SINK_RANDOM;
     check_after_reset_reads("export", 0);
+
+    // Export reset alone with eight reads during it
+    background_reads = 1'b0;
+    cycles(200);
+    read_register(ADDR_DROPPED_RESPONSES, data);
+    pulse_reset(1'b0, 1'b1, 16.0, 8, 0);
+    check_during_reset_reads(data);
+    background_reads = 1'b1;
 
     // Export reset alone while a report leaves, after a short stall has filled the FIFO. The
     // reports that were leaving may be cut, and the next one must be whole.
@@ -789,7 +828,7 @@
     cycles(250);
     sink_mode = SINK_STALLED;
     cycles(60);
-    pulse_reset(1'b0, 1'b1, 16.0, 3);
+    pulse_reset(1'b0, 1'b1, 16.0, 0, 3);
     sink_mode = SINK_RANDOM;
     check_after_reset_reads("export", 0);
     if (broken_report.size() == 0)
@@ -802,7 +841,7 @@
     // Both together
     start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);
     cycles(2000);
-    pulse_reset(1'b1, 1'b1, 16.0, 6);
+    pulse_reset(1'b1, 1'b1, 16.0, 0, 6);
     quiet_channels();
     check_after_reset_reads("core and export", RESET_SETTLE_CYCLES - 1);
     wait_ready();
@@ -871,7 +910,7 @@
     while (current_tod() % 64 != 22)
       @(negedge core_clk);
     predicted = events_predicted;
-    pulse_reset(1'b1, 1'b0, 16.0, RESET_SETTLE_CYCLES - 1);
+    pulse_reset(1'b1, 1'b0, 16.0, 0, RESET_SETTLE_CYCLES - 1);
     script_write(ADDR_SLICE_SHIFT, 6);
     script_write(ADDR_CONTROL, 2);
     script_write(channel_address(0, CHANNEL_CONTROL), 1);
