@@ -33,8 +33,7 @@ placed, setup repair          +97.06        0
 
 The worst paths after repair are the burst channels' saturating accumulators
 (``u_burst.g_channel[2].u_channel.accumulator[13]`` at +97.06 ps). The export clock's worst path has +422 ps. A
-trial global route of the placed design showed no overflow, with the tightest spot at 100% of capacity near the
-south-west bank pair. Hold was not judged before the clock tree.
+trial global route of the placed design showed no overflow, with the tightest spot at 100% of capacity at (45.6, 28.5) um. Hold was not judged before the clock tree.
 
 Outline
 -------
