@@ -63,3 +63,6 @@ function-check:
 
 early-check: $(FLOW_WORK)/placed.def
 	signoff run signoff/rmm.toml --early $< --out $(CHECK_DIR)/early
+
+-include tools/checks.mk
+-include scripts/checks.mk

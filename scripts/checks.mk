@@ -1,0 +1,189 @@
+CHECKS_DIR := build/checks
+CASES_DIR := $(CHECKS_DIR)/cases
+CHECK_MODELS := rtl/sim/fakeregfile_128x64.sv rtl/sim/fakeram7_64x256.sv
+
+# The checks judge the final layout once it exists, and the placed one until then.
+CHECK_STAGE ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.def),final,placed)
+ifeq ($(CHECK_STAGE),final)
+CHECK_NETLIST := $(FLOW_RESULTS)/6_final.v
+CHECK_DEF := $(FLOW_RESULTS)/6_final.def
+CHECK_ODB := $(FLOW_RESULTS)/6_final.odb
+else
+CHECK_NETLIST := $(FLOW_WORK)/placed.v
+CHECK_DEF := $(FLOW_WORK)/placed.def
+CHECK_ODB := $(FLOW_RESULTS)/3_place.odb
+endif
+
+CHECKS := scan-shift reset-x-rtl reset-x-netlist cell-audit clock-tree update-latency
+CHECK_CASES := scan-shift-case reset-x-case cell-audit-case clock-tree-case update-latency-case
+SIGNOFF_CHECKS += $(CHECKS)
+
+.PHONY: checks check-cases $(CHECKS) $(CHECK_CASES)
+checks: $(CHECKS)
+check-cases: $(CHECK_CASES)
+
+# A case passes only when its check prints its own FAIL line, so a check that could not run fails the case too.
+expect_failure = if $(1); then echo "case $(strip $(2)): the check passed a bad input"; exit 1; fi; \
+	grep -q '^FAIL $(3)' $(4) && echo "case $(strip $(2)): the check failed as it should"
+
+# $(1) folder that receives a copy of the RTL with the patch $(2) applied
+patched_rtl = rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/rtl && patch -s -p1 -d $(1) < $(2)
+case_rtl = $(abspath $(addprefix $(1)/,$(RTL_FILES) $(CHECK_MODELS)))
+
+# CELL MODELS
+
+# The kit's models name the RVT cells only. The LVT and SLVT copies get the suffix of their flavour, without
+# the primitives, which the RVT files already define.
+KIT_MODELS_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODEL_FILES := $(addprefix $(KIT_MODELS_DIR)/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v)
+RTL_CELL_MODELS := $(addprefix $(KIT_MODELS_DIR)/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+CELL_MODELS_DIR := $(CHECKS_DIR)/cells
+NETLIST_CELL_MODELS := $(KIT_MODEL_FILES) $(CELL_MODELS_DIR)/lvt.v $(CELL_MODELS_DIR)/slvt.v $(CELL_MODELS_DIR)/physical.v
+
+$(CELL_MODELS_DIR)/lvt.v $(CELL_MODELS_DIR)/slvt.v: $(KIT_MODEL_FILES)
+	mkdir -p $(dir $@)
+	cat $^ | sed -e '/^primitive/,/^endprimitive/d' \
+	  -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(if $(findstring slvt,$@),SL,L)/g' > $@
+
+# Fill, tap and decap cells have no function, and the netlist may still name them.
+$(CELL_MODELS_DIR)/physical.v:
+	mkdir -p $(dir $@)
+	for flavour in R L SL; do \
+	  for cell in TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do \
+	    echo "module $${cell}_ASAP7_75t_$${flavour}; endmodule"; \
+	  done; \
+	done > $@
+
+# UPDATE LATENCY
+
+update-latency: $(RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv
+	rm -rf $(CHECKS_DIR)/update_latency
+	mkdir -p $(CHECKS_DIR)/update_latency
+	@$(call simulate,$(CHECKS_DIR)/update_latency,update_latency_tb,\
+	  $(abspath $(RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv),$(RTL_CELL_MODELS))
+
+update-latency-case: $(RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv tests/cases/update_latency/write_bus_stage.patch
+	$(call patched_rtl,$(CASES_DIR)/update_latency,tests/cases/update_latency/write_bus_stage.patch)
+	@$(call expect_failure,$(call simulate,$(CASES_DIR)/update_latency,update_latency_tb,\
+	  $(call case_rtl,$(CASES_DIR)/update_latency) $(abspath scripts/update_latency_tb.sv),$(RTL_CELL_MODELS)),\
+	  write bus stage,update latency,$(CASES_DIR)/update_latency/sim.log)
+
+# RESET X
+
+reset-x-rtl: $(RTL_FILES) $(CHECK_MODELS) scripts/reset_x_tb.sv
+	rm -rf $(CHECKS_DIR)/reset_x_rtl
+	mkdir -p $(CHECKS_DIR)/reset_x_rtl
+	@$(call simulate,$(CHECKS_DIR)/reset_x_rtl,reset_x_tb,\
+	  $(abspath $(RTL_FILES) $(CHECK_MODELS) scripts/reset_x_tb.sv),$(RTL_CELL_MODELS),+view=rtl)
+
+reset-x-netlist: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/reset_x_tb.sv $(NETLIST_CELL_MODELS)
+	rm -rf $(CHECKS_DIR)/reset_x_netlist
+	mkdir -p $(CHECKS_DIR)/reset_x_netlist
+	@$(call simulate_cells,$(CHECKS_DIR)/reset_x_netlist,reset_x_tb,\
+	  $(abspath $(CHECK_NETLIST) $(CHECK_MODELS) scripts/reset_x_tb.sv),$(abspath $(NETLIST_CELL_MODELS)),+view=$(CHECK_STAGE))
+
+reset-x-case: $(RTL_FILES) $(CHECK_MODELS) scripts/reset_x_tb.sv tests/cases/reset_x/valid_without_reset.patch
+	$(call patched_rtl,$(CASES_DIR)/reset_x,tests/cases/reset_x/valid_without_reset.patch)
+	@$(call expect_failure,$(call simulate,$(CASES_DIR)/reset_x,reset_x_tb,\
+	  $(call case_rtl,$(CASES_DIR)/reset_x) $(abspath scripts/reset_x_tb.sv),$(RTL_CELL_MODELS),+view=rtl),\
+	  valid without reset,reset x,$(CASES_DIR)/reset_x/sim.log)
+
+# SCAN SHIFT
+
+# The floorplan check gives each chain's length and whether it inverts.
+SCAN_CHAINS_REPORT := $(FLOW_WORK)/floorplan_check.txt
+SCAN_ARGS := $(CHECKS_DIR)/scan_shift/chains.args
+SCAN_CASES := swapped_scan_inputs open_scan_input
+SCAN_SOURCES = $(abspath $(1) $(CHECK_MODELS) scripts/scan_shift_tb.sv)
+
+$(SCAN_ARGS): $(SCAN_CHAINS_REPORT)
+	mkdir -p $(dir $@)
+	awk '/ chain [0-9]+ from scan_in/ { \
+	  match($$0, /chain [0-9]+/); chain = substr($$0, RSTART + 6, RLENGTH - 6); \
+	  match($$0, /: [0-9]+ /); length_flops = substr($$0, RSTART + 2, RLENGTH - 3); \
+	  printf "+length%s=%s +inverts%s=%d\n", chain, length_flops, chain, ($$0 !~ /not inverting/) }' $< > $@
+	test $$(wc -l < $@) -eq 16 || { echo "FAIL scan shift: $< does not describe 16 chains"; exit 1; }
+
+scan-shift: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/scan_shift_tb.sv $(NETLIST_CELL_MODELS) $(SCAN_ARGS)
+	rm -rf $(CHECKS_DIR)/scan_shift/run
+	mkdir -p $(CHECKS_DIR)/scan_shift/run
+	@$(call simulate_cells,$(CHECKS_DIR)/scan_shift/run,scan_shift_tb,$(call SCAN_SOURCES,$(CHECK_NETLIST)),\
+	  $(abspath $(NETLIST_CELL_MODELS)),$$(cat $(abspath $(SCAN_ARGS))))
+
+scan-shift-case: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/scan_shift_tb.sv scripts/edit_layout.py $(NETLIST_CELL_MODELS) \
+	$(SCAN_ARGS) $(SCAN_CASES:%=tests/cases/scan_shift/%.txt)
+	rm -rf $(CASES_DIR)/scan_shift
+	@$(foreach case,$(SCAN_CASES),\
+	  mkdir -p $(CASES_DIR)/scan_shift/$(case) && \
+	  $(PYTHON) scripts/edit_layout.py --edits tests/cases/scan_shift/$(case).txt --input $(CHECK_NETLIST) \
+	    --output $(CASES_DIR)/scan_shift/$(case)/netlist.v && \
+	  $(call expect_failure,$(call simulate_cells,$(CASES_DIR)/scan_shift/$(case),scan_shift_tb,\
+	    $(call SCAN_SOURCES,$(CASES_DIR)/scan_shift/$(case)/netlist.v),$(abspath $(NETLIST_CELL_MODELS)),\
+	    $$(cat $(abspath $(SCAN_ARGS)))),$(case),scan shift,$(CASES_DIR)/scan_shift/$(case)/sim.log) || exit 1;)
+
+# CELL AUDIT
+
+CELL_AUDIT_CASES := nand4 xp33
+cell_audit = $(PYTHON) scripts/cell_audit.py --def $(1) --dont-use $(APPROVED_LIST) --lef $(FLOW_LEFS) > $(2)
+
+cell-audit: $(CHECK_DEF) $(APPROVED_LIST) scripts/cell_audit.py
+	mkdir -p $(CHECKS_DIR)/cell_audit
+	@$(call cell_audit,$(CHECK_DEF),$(CHECKS_DIR)/cell_audit/report.txt); status=$$?; \
+	  cat $(CHECKS_DIR)/cell_audit/report.txt; exit $$status
+
+cell-audit-case: $(CHECK_DEF) $(APPROVED_LIST) scripts/cell_audit.py scripts/edit_layout.py \
+	$(CELL_AUDIT_CASES:%=tests/cases/cell_audit/%.txt)
+	rm -rf $(CASES_DIR)/cell_audit
+	mkdir -p $(CASES_DIR)/cell_audit
+	@$(foreach case,$(CELL_AUDIT_CASES),\
+	  $(PYTHON) scripts/edit_layout.py --edits tests/cases/cell_audit/$(case).txt --input $(CHECK_DEF) \
+	    --output $(CASES_DIR)/cell_audit/$(case).def && \
+	  $(call expect_failure,($(call cell_audit,$(CASES_DIR)/cell_audit/$(case).def,$(CASES_DIR)/cell_audit/$(case).txt); \
+	    status=$$?; grep '^FAIL' $(CASES_DIR)/cell_audit/$(case).txt; exit $$status),\
+	    $(case),cell audit,$(CASES_DIR)/cell_audit/$(case).txt) || exit 1;)
+
+# CLOCK TREE
+
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES := func shift
+CLOCK_DIR := $(CHECKS_DIR)/clock_tree
+CLOCK_MACRO_LIBS := $(LIBERTY_DIR)/fakeregfile_128x64.lib $(LIBERTY_DIR)/fakeram7_64x256.lib
+CLOCK_SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
+
+# The routed database is timed on the flow's extracted parasitics, and the placed one with ideal clocks.
+ifeq ($(CHECK_STAGE),final)
+CLOCK_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
+else
+CLOCK_PARASITICS ?= ideal
+endif
+
+clock_libs = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
+	$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_*.lib*)))) $(CLOCK_MACRO_LIBS)
+
+# $(1) folder, $(2) constraints added to each mode's own
+clock_tables = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),\
+	CLOCK_CORNER=$(corner) CLOCK_MODE=$(mode) CLOCK_TABLE=$(abspath $(1)/$(corner)_$(mode).tsv) \
+	CLOCK_LIBS="$(call clock_libs,$(corner))" CLOCK_ODB=$(abspath $(CHECK_ODB)) \
+	CLOCK_PARASITICS=$(if $(filter %.spef,$(CLOCK_PARASITICS)),$(abspath $(CLOCK_PARASITICS)),$(CLOCK_PARASITICS)) \
+	CLOCK_SDC="$(abspath constraints/$(mode).sdc $(2))" \
+	$(call layout_report,scripts/clock_tree.tcl,$(1)/$(corner)_$(mode).log) \
+	|| { tail -20 $(1)/$(corner)_$(mode).log; echo "FAIL clock tree: the $(corner) $(mode) run stopped"; exit 1; };))
+clock_summary = $(PYTHON) scripts/clock_tree_summary.py --corners $(CLOCK_CORNERS) --modes $(CLOCK_MODES) \
+	--tables $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(1)/$(corner)_$(mode).tsv))
+
+clock-tree: $(CHECK_ODB) $(filter %.spef,$(CLOCK_PARASITICS)) $(CLOCK_SDC_FILES) scripts/clock_tree.tcl \
+	scripts/clock_tree_summary.py
+	rm -rf $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)
+	@$(call clock_tables,$(CLOCK_DIR))
+	@$(call clock_summary,$(CLOCK_DIR)) > $(CLOCK_DIR)/summary.txt; status=$$?; cat $(CLOCK_DIR)/summary.txt; exit $$status
+
+clock-tree-case: $(CHECK_ODB) $(filter %.spef,$(CLOCK_PARASITICS)) $(CLOCK_SDC_FILES) scripts/clock_tree.tcl \
+	scripts/clock_tree_summary.py tests/cases/clock_tree/clock_slew_limit.sdc
+	rm -rf $(CASES_DIR)/clock_tree
+	mkdir -p $(CASES_DIR)/clock_tree
+	@$(call clock_tables,$(CASES_DIR)/clock_tree,tests/cases/clock_tree/clock_slew_limit.sdc)
+	@$(call expect_failure,($(call clock_summary,$(CASES_DIR)/clock_tree) > $(CASES_DIR)/clock_tree/summary.txt; \
+	  status=$$?; grep '^FAIL' $(CASES_DIR)/clock_tree/summary.txt; exit $$status),\
+	  clock slew limit,clock tree,$(CASES_DIR)/clock_tree/summary.txt)
