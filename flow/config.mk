@@ -51,3 +51,27 @@ export PLACE_DENSITY = 0.64
 # starts at M2 because M1 holds the cells' pins and rails.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Repair waits for the hook, which first reads the constraints again on the built tree.
+export PRE_CTS_TCL = $(RMM_FLOW)/clock_tree.tcl
+export POST_CTS_TCL = $(RMM_FLOW)/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RMM_SDC = $(SDC_FILE)
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+	-sink_clustering_size 24 -max_sink_slew 60 -max_skew 25
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(RMM_FLOW)/global_route.tcl
+
+# FILL
+# Fillers alone: decap cells placed after routing can break spacing to the wires over them.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(RMM_FLOW)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(RMM_FLOW)/final_report.tcl

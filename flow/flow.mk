@@ -8,13 +8,16 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-.PHONY: floorplan place placed-def floorplan-check layout-picture
+.PHONY: floorplan place placed-def floorplan-check layout-picture cts route final signoff
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 placed-def: $(FLOW_WORK)/placed.def
 floorplan-check: $(FLOW_WORK)/floorplan_check.txt
-layout-picture: doc/floorplan.png
+layout-picture: doc/floorplan.png doc/layout.png
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
 
 # OUTLINE
 $(FLOW_WORK)/outline.mk: $(LAYOUT_NETLIST) scripts/outline.py
@@ -53,6 +56,28 @@ $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb flow/placement.tcl
 	$(call layout_step,do-3_5_place_dp do-3_place do-3_place.sdc)
 
+# CLOCK TREE
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_tree.tcl flow/clock_tree_repair.tcl
+	$(call layout_step,do-4_1_cts do-4_cts)
+
+# ROUTING
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
+	$(call layout_step,do-5_1_grt)
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(call layout_step,do-5_2_route)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(call layout_step,do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# FINAL VIEWS
+# The DEF and the netlist are written before extraction, which drops the router's patches.
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(FLOW_RESULTS)/5_route.odb flow/final_setup.tcl flow/final_report.tcl
+	$(call layout_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(call layout_step,do-gds)
+
 # DEF AND CHECKS
 $(FLOW_WORK)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
 	$(call layout_def,$<,$@)
@@ -68,3 +93,17 @@ $(FLOW_WORK)/floorplan_check.txt: $(FLOW_WORK)/placed.def $(FLOW_WORK)/floorplan
 doc/floorplan.png: $(FLOW_WORK)/placed.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
 		$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+
+doc/layout.png: $(FLOW_RESULTS)/6_final.def flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
+		$(OPENROAD) -exit -no_splash flow/routed_picture.tcl
+
+# SIGN-OFF
+# A whole run from a clean checkout: every view is rebuilt first. SIGNOFF_CHECKS lists the make targets of
+# the project's own checks, which run after the command.
+SIGNOFF_OUT ?= build/signoff_runs/full
+SIGNOFF_CHECKS ?=
+
+signoff: final
+	signoff run signoff/rmm.toml --out $(SIGNOFF_OUT)
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) --no-print-directory $(SIGNOFF_CHECKS))

@@ -46,6 +46,19 @@ proc place_on_tracks {inst x y orientation inward} {
     set shift [expr {$inward eq "down" ? -$offset : $step - $offset}]
     $inst setLocation $location_x [expr {$location_y + $shift}]
   }
+
+  # The pins are 24 nm squares, 24 nm from the ends of the macro's own M4 supply stripes. A pin centred on an
+  # M5 track gets its via right on it, and the via's M4 enclosure then breaks spacing to those stripes, so the
+  # macro moves west until its pins lie midway between M5 tracks.
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set pin [$iterm getBBox]
+  set offset [expr {(([$pin xMin] + [$pin xMax]) / 2 - $origin - $step / 2) % $step}]
+  if {$offset != 0} {
+    lassign [$inst getLocation] location_x location_y
+    $inst setLocation [expr {$location_x - $offset}] $location_y
+  }
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] location_x location_y
   set dbu [$block getDbUnitsPerMicron]

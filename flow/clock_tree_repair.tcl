@@ -1,0 +1,146 @@
+set block [ord::get_db_block]
+
+# Nets of the tree that reach register clock pins through buffers alone, with no clock gate or inverter
+# on the way. Every register is rising-edge, so these nets carry the clock in its own polarity.
+proc register_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set is_leaf 1
+      }
+    }
+    if {$is_leaf && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# MACROS ON THE REGISTER TREE
+# A macro clock pin loads 25 fF, as much as fifty register clock pins, so a leaf net of the tree cannot take
+# it. Each macro gets a buffer of its own beside its pins, driven from the net that feeds the nearest leaf
+# buffer, which clocks it with the registers around it.
+set clock_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set macros {}
+set index 0
+foreach pin $::macro_clock_pins {
+  lassign $pin inst_name pin_name port
+  dict lappend macros $inst_name [list $pin_name $port]
+}
+dict for {inst_name pins} $macros {
+  set inst [$block findInst $inst_name]
+  set port [lindex $pins 0 1]
+  set iterms {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set iterm [$inst findITerm [lindex $pin 0]]
+    lappend iterms $iterm
+    lassign [pin_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set pin_x [expr {$sum_x / [llength $iterms]}]
+  set pin_y [expr {$sum_y / [llength $iterms]}]
+
+  if {![info exists leaves($port)]} {
+    set leaves($port) [register_leaves [[$block findBTerm $port] getNet]]
+  }
+  set best "NULL"
+  set best_distance 0
+  foreach net $leaves($port) {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "clock tree: no register leaf of $port for $inst_name"
+  }
+  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+
+  set name "macro_clock_$index"
+  incr index
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s clocked by %s from %s, leaf %s" $inst_name $name [$feed getName] [$best getName]]
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port delays count from the mean clock arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(RMM_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+set tree_report $::env(REPORTS_DIR)/4_tree.rpt
+report_clock_skew -setup > $tree_report
+report_clock_skew -hold >> $tree_report
+report_clock_min_period >> $tree_report
+report_tns >> $tree_report
+report_wns >> $tree_report
+report_worst_slack -max >> $tree_report
+report_worst_slack -min >> $tree_report
+
+# TIMING REPAIR
+# The macros' data pins need 50 ps of hold from a typical-only view that also stands in at the fast corner.
+# Their clock pins get 20 ps more hold uncertainty during the repair, and the constraint's own value after.
+set macro_clock_pins {}
+foreach pin $::macro_clock_pins {
+  lappend macro_clock_pins [get_pins "[lindex $pin 0]/[lindex $pin 1]"]
+}
+set_clock_uncertainty -hold 28 $macro_clock_pins
+repair_timing_helper
+unset_clock_uncertainty -hold $macro_clock_pins
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORT
+set tree_report $::env(REPORTS_DIR)/4_tree_repaired.rpt
+report_tns > $tree_report
+report_wns >> $tree_report
+report_worst_slack -max >> $tree_report
+report_worst_slack -min >> $tree_report
+report_clock_skew -setup >> $tree_report
+report_clock_skew -hold >> $tree_report
+report_checks -path_delay max -group_path_count 5 -format end >> $tree_report
+report_checks -path_delay min -group_path_count 5 -format end >> $tree_report
+foreach pin $::macro_clock_pins {
+  report_checks -path_delay min -to [get_pins -filter "direction == input" "[lindex $pin 0]/*"] -format end >> $tree_report
+}
