@@ -11,7 +11,7 @@ LAYOUT_DONT_USE := build/approved/dont_use.txt build/approved/flow_dont_use.txt
 layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
 	RMM_OUTLINE=$(LAYOUT_WORK)/outline.mk \
-	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4 \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=8 \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	DONT_USE_CELLS="$(shell cat $(LAYOUT_DONT_USE))" \
 	$(1)
