@@ -63,11 +63,16 @@ update-latency: $(RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv
 	@$(call simulate,$(CHECKS_DIR)/update_latency,update_latency_tb,\
 	  $(abspath $(RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv),$(RTL_CELL_MODELS))
 
-update-latency-case: $(RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv tests/cases/update_latency/write_bus_stage.patch
-	$(call patched_rtl,$(CASES_DIR)/update_latency,tests/cases/update_latency/write_bus_stage.patch)
-	@$(call expect_failure,$(call simulate,$(CASES_DIR)/update_latency,update_latency_tb,\
-	  $(call case_rtl,$(CASES_DIR)/update_latency) $(abspath scripts/update_latency_tb.sv),$(RTL_CELL_MODELS)),\
-	  write bus stage,update latency,$(CASES_DIR)/update_latency/sim.log)
+# One stage on the bank write bus breaks accumulation at a spacing of four frames. Three input stages keep
+# the counts and break the latency bound alone.
+UPDATE_CASES := write_bus_stage three_input_stages
+
+update-latency-case: $(RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv $(UPDATE_CASES:%=tests/cases/update_latency/%.patch)
+	@$(foreach case,$(UPDATE_CASES),\
+	  $(call patched_rtl,$(CASES_DIR)/update_latency/$(case),tests/cases/update_latency/$(case).patch) && \
+	  $(call expect_failure,$(call simulate,$(CASES_DIR)/update_latency/$(case),update_latency_tb,\
+	    $(call case_rtl,$(CASES_DIR)/update_latency/$(case)) $(abspath scripts/update_latency_tb.sv),$(RTL_CELL_MODELS)),\
+	    $(case),update latency,$(CASES_DIR)/update_latency/$(case)/sim.log) || exit 1;)
 
 # RESET X
 

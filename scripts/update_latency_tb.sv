@@ -23,6 +23,7 @@ module update_latency_tb;
     int          frames;
     longint      bytes;
     bit          written;
+    bit          own_write;
   } frame_t;
 
   frame_t  history [STREAMS][$];
@@ -31,6 +32,7 @@ module update_latency_tb;
   int      writes_seen = 0;
   int      worst_latency = 0;
   int      longest_exact_run = 0;
+  int      carried = 0;
   bit      counting = 1'b0;
 
   function automatic void complain(string text);
@@ -52,6 +54,7 @@ module update_latency_tb;
       frame.frames = 1;
       frame.bytes = length;
       frame.written = 1'b0;
+      frame.own_write = 1'b0;
       if (history[stream].size() != 0) begin
         frame.frames = history[stream][$].frames + 1;
         frame.bytes = history[stream][$].bytes + length;
@@ -92,6 +95,7 @@ module update_latency_tb;
     if (latency > worst_latency) begin
       worst_latency = latency;
     end
+    history[stream][match].own_write = 1'b1;
     for (int k = 0; k <= match; k++) begin
       history[stream][k].written = 1'b1;
     end
@@ -133,10 +137,20 @@ module update_latency_tb;
     if (history[stream][$].bytes != expected_bytes) begin
       complain($sformatf("stream %0d: reference holds %0d bytes, %0d sent", stream, history[stream][$].bytes, expected_bytes));
     end
+    // A frame may leave its write to the next frame of its stream, which carries its count, but only when
+    // that frame follows within the bound.
     for (int k = 0; k < history[stream].size(); k++) begin
       if (!history[stream][k].written) begin
         complain($sformatf("stream %0d: frame %0d of %0d never reached its bank", stream, k, expected_frames));
         return;
+      end
+      if (!history[stream][k].own_write) begin
+        carried++;
+        if (k + 1 == history[stream].size()
+            || history[stream][k + 1].captured - history[stream][k].captured > LATENCY_LIMIT) begin
+          complain($sformatf("stream %0d: frame %0d has no write of its own and no younger frame within %0d cycles",
+                             stream, k, LATENCY_LIMIT));
+        end
       end
     end
   endfunction
@@ -212,8 +226,8 @@ module update_latency_tb;
       complain("no bank write was seen");
     end
     if (errors == 0) begin
-      $display("PASS update latency: capture to bank write %0d cycles at most (limit %0d), same-stream runs of up to %0d frames at one a cycle exact, %0d frames, %0d writes",
-               worst_latency, LATENCY_LIMIT, longest_exact_run, frames_sent, writes_seen);
+      $display("PASS update latency: capture to bank write %0d cycles at most (limit %0d), same-stream runs of up to %0d frames at one a cycle exact, %0d frames, %0d writes, %0d frames carried by the next frame's write",
+               worst_latency, LATENCY_LIMIT, longest_exact_run, frames_sent, writes_seen, carried);
     end else begin
       $display("FAIL update latency: %0d errors, capture to bank write %0d cycles at most (limit %0d), %0d frames, %0d writes",
                errors, worst_latency, LATENCY_LIMIT, frames_sent, writes_seen);
