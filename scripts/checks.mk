@@ -96,19 +96,26 @@ reset-x-case: $(RTL_FILES) $(CHECK_MODELS) scripts/reset_x_tb.sv tests/cases/res
 
 # SCAN SHIFT
 
-# The floorplan check gives each chain's length and whether it inverts.
-SCAN_CHAINS_REPORT := $(FLOW_WORK)/floorplan_check.txt
+# The chains as stitched at placement are the reference. The floorplan check traces them and tells each one's
+# length and whether it inverts. Its other items do not matter here, so its exit status is not used, and only
+# chains that it passes are taken.
+SCAN_REFERENCE := $(CHECKS_DIR)/scan_shift/floorplan_check.txt
 SCAN_ARGS := $(CHECKS_DIR)/scan_shift/chains.args
 SCAN_CASES := swapped_scan_inputs open_scan_input
 SCAN_SOURCES = $(abspath $(1) $(CHECK_MODELS) scripts/scan_shift_tb.sv)
 
-$(SCAN_ARGS): $(SCAN_CHAINS_REPORT)
+$(SCAN_REFERENCE): $(FLOW_WORK)/placed.def $(FLOW_WORK)/floorplan.def scripts/check_floorplan.py flow/config.mk
 	mkdir -p $(dir $@)
-	awk '/ chain [0-9]+ from scan_in/ { \
+	$(PYTHON) scripts/check_floorplan.py --placed $(FLOW_WORK)/placed.def --floorplan $(FLOW_WORK)/floorplan.def \
+	  --config flow/config.mk --lef $(FLOW_LEFS) > $@; true
+
+$(SCAN_ARGS): $(SCAN_REFERENCE)
+	mkdir -p $(dir $@)
+	awk '/^PASS +chain [0-9]+ from scan_in/ { \
 	  match($$0, /chain [0-9]+/); chain = substr($$0, RSTART + 6, RLENGTH - 6); \
 	  match($$0, /: [0-9]+ /); length_flops = substr($$0, RSTART + 2, RLENGTH - 3); \
 	  printf "+length%s=%s +inverts%s=%d\n", chain, length_flops, chain, ($$0 !~ /not inverting/) }' $< > $@
-	test $$(wc -l < $@) -eq 16 || { echo "FAIL scan shift: $< does not describe 16 chains"; exit 1; }
+	test $$(wc -l < $@) -eq 16 || { echo "FAIL scan shift: $< passes $$(wc -l < $@) of 16 chains"; exit 1; }
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/scan_shift_tb.sv $(NETLIST_CELL_MODELS) $(SCAN_ARGS)
 	rm -rf $(CHECKS_DIR)/scan_shift/run
@@ -156,12 +163,17 @@ CLOCK_DIR := $(CHECKS_DIR)/clock_tree
 CLOCK_MACRO_LIBS := $(LIBERTY_DIR)/fakeregfile_128x64.lib $(LIBERTY_DIR)/fakeram7_64x256.lib
 CLOCK_SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
 
-# The routed database is timed on the flow's extracted parasitics, and the placed one with ideal clocks.
+# The routed database is timed on the parasitics that sign-off extracted for each corner, where they are newer
+# than the database, else on the flow's own extraction. The placed database has ideal clocks.
 ifeq ($(CHECK_STAGE),final)
 CLOCK_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
 else
 CLOCK_PARASITICS ?= ideal
 endif
+CLOCK_SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
+clock_parasitics = $(if $(filter %.spef,$(CLOCK_PARASITICS)),$(abspath $(or $(shell test -f $(CHECK_ODB) && \
+	test $(call CLOCK_SIGNOFF_SPEF,$(1)) -nt $(CHECK_ODB) 2>/dev/null && echo $(call CLOCK_SIGNOFF_SPEF,$(1))),\
+	$(CLOCK_PARASITICS))),$(CLOCK_PARASITICS))
 
 clock_libs = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_*.lib*)))) $(CLOCK_MACRO_LIBS)
@@ -170,7 +182,7 @@ clock_libs = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
 clock_tables = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),\
 	CLOCK_CORNER=$(corner) CLOCK_MODE=$(mode) CLOCK_TABLE=$(abspath $(1)/$(corner)_$(mode).tsv) \
 	CLOCK_LIBS="$(call clock_libs,$(corner))" CLOCK_ODB=$(abspath $(CHECK_ODB)) \
-	CLOCK_PARASITICS=$(if $(filter %.spef,$(CLOCK_PARASITICS)),$(abspath $(CLOCK_PARASITICS)),$(CLOCK_PARASITICS)) \
+	CLOCK_PARASITICS=$(call clock_parasitics,$(corner)) \
 	CLOCK_SDC="$(abspath constraints/$(mode).sdc $(2))" \
 	$(call layout_report,scripts/clock_tree.tcl,$(1)/$(corner)_$(mode).log) \
 	|| { tail -20 $(1)/$(corner)_$(mode).log; echo "FAIL clock tree: the $(corner) $(mode) run stopped"; exit 1; };))

@@ -35,6 +35,7 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
+puts "clock tree: parasitics $::env(CLOCK_PARASITICS)"
 switch -glob $::env(CLOCK_PARASITICS) {
   ideal -
   placed {
