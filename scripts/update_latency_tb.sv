@@ -3,7 +3,7 @@
 module update_latency_tb;
   import rmm_pkg::*;
 
-  localparam int LATENCY_LIMIT = 7;
+  localparam int LATENCY_LIMIT = 7;            // the specification's bound from capture edge to bank write
   localparam int LONGEST_RUN = 100;
   localparam int WATCHDOG_CYCLES = 20000;
 
