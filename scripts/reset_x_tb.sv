@@ -62,8 +62,8 @@ module reset_x_tb;
 
     // Two register reads, for beats whose data must be known.
     repeat (200) @(posedge core_clk);
-    send({8'h02, 12'h000, 12'h001, 32'h0});
-    send({8'h02, 12'h002, 12'h002, 32'h0});
+    send({8'h02, 12'h000, 12'h001, 32'h0});   // read ID
+    send({8'h02, 12'h002, 12'h002, 32'h0});   // read STATUS
     idle(1);
     repeat (RUN_EXPORT_CYCLES) @(posedge export_clk);
 
