@@ -48,8 +48,8 @@ include tools/eqcheck.mk
 CHECK_DIR := build/check
 
 .PHONY: check model-check doc-check function-check early-check
-check: model-check doc-check function-check floorplan-check eqcheck early-check
-	@echo "check: model, documents, function, floorplan, equivalence and early sign-off passed"
+check: model-check doc-check function-check floorplan-check eqcheck early-check update-latency reset-x-rtl cell-audit scan-shift
+	@echo "check: model, documents, function, floorplan, equivalence, early sign-off, latency, reset, cell audit and scan shift passed"
 
 model-check:
 	$(PYTHON) model/run_cases.py
