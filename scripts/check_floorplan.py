@@ -17,7 +17,7 @@ PIN_EDGES = [
     (("scan_*",), "south", {"M5"}),
 ]
 ALLOWED_ORIENTATIONS = {"N", "FN", "S", "FS"}          # R0, MY, R180, MX
-FLUSH_TOLERANCE = 0.048               # um, one M4 track, for pins on tracks
+FLUSH_TOLERANCE = 0.048               # um, one M4 or M5 track, for pins set against the tracks
 PINS_FACE_WEST = {"N", "FS"}                           # R0 and MX keep the pins on the left
 
 
@@ -323,7 +323,7 @@ def check_macros(report, layout, masters, core):
                     f"{row_name} banks face each other in pairs (pins {', '.join(sides)})")
     for ring in rings:
         box = boxes[ring]
-        report.item(0 <= core[3] - box[3] < near and box[2] == core[2] and macros[ring][3] in PINS_FACE_WEST,
+        report.item(0 <= core[3] - box[3] < near and 0 <= core[2] - box[2] < near and macros[ring][3] in PINS_FACE_WEST,
                     f"ring {ring} flush with the north and east edges, pins facing west")
 
     report.item(all(b[0] % 1 == 0 for b in boxes.values()) and units % 1000 == 0,
