@@ -84,10 +84,9 @@ dict for {inst_name pins} $macros {
   }
   set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
 
-  set name "macro_clock_$index"
+  set buffer [odb::dbInst_create $block $clock_buffer "macro_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "macro_clock_$index"]
   incr index
-  set buffer [odb::dbInst_create $block $clock_buffer $name]
-  set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
@@ -96,7 +95,7 @@ dict for {inst_name pins} $macros {
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s clocked by %s from %s, leaf %s" $inst_name $name [$feed getName] [$best getName]]
+  puts [format "clock tree: %s clocked by %s from %s, leaf %s" $inst_name [$buffer getName] [$feed getName] [$best getName]]
 }
 global_connect
 detailed_placement
@@ -116,6 +115,16 @@ report_tns >> $tree_report
 report_wns >> $tree_report
 report_worst_slack -max >> $tree_report
 report_worst_slack -min >> $tree_report
+
+# SCAN ENABLE TREE
+# The scan enable tree is kept from repair, which would take its buffers out. Its leaves are sized here for
+# slew alone, with a fifth of the limit in hand, because extracted wires came out 12% slower at the scan
+# enable pins than the estimate.
+unset_dont_touch [get_cells scan_en_tree_*]
+unset_dont_touch [get_nets scan_en_branch_*]
+repair_design -slew_margin 20
+set_dont_touch [get_cells scan_en_tree_*]
+set_dont_touch [get_nets scan_en_branch_*]
 
 # TIMING REPAIR
 # The macros' data pins need 50 ps of hold from a typical-only view that also stands in at the fast corner.

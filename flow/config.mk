@@ -67,6 +67,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(RMM_FLOW)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(RMM_FLOW)/detail_route.tcl
 
 # FILL
 # Fillers alone: decap cells placed after routing can break spacing to the wires over them.

@@ -64,7 +64,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_tree.tcl flow/
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
 	$(call layout_step,do-5_1_grt)
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/detail_route.tcl
 	$(call layout_step,do-5_2_route)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
@@ -100,10 +100,12 @@ doc/layout.png: $(FLOW_RESULTS)/6_final.def flow/routed_picture.tcl
 
 # SIGN-OFF
 # A whole run from a clean checkout: every view is rebuilt first. SIGNOFF_CHECKS lists the make targets of
-# the project's own checks, which run after the command.
+# the project's own checks, which run after the command whatever its verdict.
 SIGNOFF_OUT ?= build/signoff_runs/full
 SIGNOFF_CHECKS ?=
 
 signoff: final
-	signoff run signoff/rmm.toml --out $(SIGNOFF_OUT)
-	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) --no-print-directory $(SIGNOFF_CHECKS))
+	status=0; \
+	signoff run signoff/rmm.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \
+	exit $$status

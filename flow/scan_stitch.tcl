@@ -199,7 +199,7 @@ proc build_level {net loads fanout master_name level} {
     set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
     set index [llength $drivers]
     set buffer [odb::dbInst_create $::scan_block $master "scan_en_tree_${level}_$index"]
-    set branch [odb::dbNet_create $::scan_block "scan_en_tree_${level}_$index"]
+    set branch [odb::dbNet_create $::scan_block "scan_en_branch_${level}_$index"]
     set sum_x 0
     set sum_y 0
     foreach load $group {
@@ -222,5 +222,5 @@ set leaves [build_level $scan_en $loads 32 BUFx4_ASAP7_75t_R 0]
 set branches [build_level $scan_en $leaves 16 BUFx12_ASAP7_75t_R 1]
 global_connect
 set_dont_touch [get_cells scan_en_tree_*]
-set_dont_touch [get_nets scan_en_tree_*]
+set_dont_touch [get_nets scan_en_branch_*]
 puts "scan: scan_en drives [llength $branches] branches and [llength $leaves] leaves over [llength $loads] pins"
