@@ -99,7 +99,8 @@ Ports
      - 16
      - shift
      - south
-     - Scan chain outputs, tied to 0 in the RTL and connected when the chains are stitched
+     - Scan chain outputs, tied to 0 in the RTL and connected when the chains are stitched; in
+       functional mode they carry the last register of each chain and have no meaning
 
 The bus has no backpressure and carries at most one descriptor per core cycle. The output
 stream has no TLAST, TKEEP or TUSER, and every beat is a whole message.

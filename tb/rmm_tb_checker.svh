@@ -433,7 +433,6 @@
 
   // AXI4-STREAM MONITOR
   bit beat_held = 1'b0;
-  bit scan_out_failed = 1'b0;
   logic [127:0] held_data;
   int export_reset_edges = 0;
   bit export_reset_done = 1'b0;
@@ -465,10 +464,6 @@
           held_data = m_axis_tdata;
         end
       end
-    end
-    if (scan_out !== 16'h0 && !scan_out_failed) begin
-      scan_out_failed = 1'b1;
-      fail("scan_out not 0 in functional mode");
     end
     checker_tick();
   end
