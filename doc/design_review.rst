@@ -10,13 +10,12 @@ Rows R1 to R11 come from the same kind of review of the changed architecture. Ev
 below is part of the specification and the interface.
 
 Tests are runs of the self-checking testbench ``tb/rmm_tb.sv``, selected with
-``+test=NAME``, and directed cases of the reference model in ``tests/cases``. A status is
-that of a Verilator run of the bench on the RTL just before normal boundaries began to wait
-for the holdoff (R2), where all twelve runs pass. On the RTL with that change, ten runs fail,
-first at the header of bin 0 or at a read of ``STATUS`` near it, because the bench still
-expects the first boundary before the holdoff from the arming write has passed. Only
-``burst_events`` and ``registers`` pass there. Rows covered by sign-off runs that have not
-been made yet are marked not run.
+``+test=NAME`` and described in ``tb/README.rst``, and directed cases of the reference model
+in ``tests/cases``. A status is that of the sign-off command's bench, coverage and mutant
+checks on bench 436522a and RTL 7f68ca7. All twelve runs pass there, coverage reaches 99.1%
+of lines and 97.5% of branches, and the runs catch 28 of 30 mutants over all modules and 18
+of 20 in control logic. Rows that need a sign-off run of the routed layout are marked not yet
+run.
 
 First review
 ============
@@ -117,7 +116,7 @@ First review
      - Power is taken at SS in the specification's limits, and the grid is sized for
        18.9 mV per rail there
      - Sign-off power and ir checks
-     - not run
+     - not yet run
    * - D9
      - The catch-all clock entry of mode ``shift`` gave ``export_clk`` 30 ps of setup
        uncertainty against the required 60 ps
@@ -127,7 +126,7 @@ First review
        the planned size because synthesis settings alone move the count by half, and the
        planned 50,000 is tracked by the project's size report and ``WATCH_CHANNELS``
      - Sign-off sdc check in mode ``shift``
-     - not run
+     - not yet run
    * - D10
      - Every macro is flush with a core edge, so the outer 2 um of each halo lies outside
        the core. Subtracting whole halos (5,610 um\ :sup:`2`) gives 55.0% utilization
@@ -158,7 +157,8 @@ Second reading
      - high
      - Reports never interleave. Records carry their bin tag, and closing k waits until
        every record of bin k has entered the FIFO
-     - ``backpressure``, and the report check of every run
+     - ``backpressure``, with the sink stalled across boundaries while evictions are
+       queued, and the report check of every run
      - passes
    * - 2
      - Register responses and burst events fill the FIFO while no eviction waits. The
@@ -168,7 +168,7 @@ Second reading
      - Responses and burst events enter only while the FIFO has at least 40 free beats,
        which keeps room for evictions, headers and closings
      - ``backpressure``: evictions at one per cycle after a boundary while responses
-       and burst events arrive
+       and burst events arrive, with the sink ready and none lost
      - passes
    * - 3
      - One stream at line rate through a boundary always has an update in flight, and the
@@ -177,7 +177,8 @@ Second reading
      - A row counts as visited when its update in flight carries the new bin's stamp,
        because that update evicts or restarts the word. Otherwise the sweeper comes back
        to the row
-     - ``backpressure``: one stream at line rate through a boundary
+     - ``backpressure``: one stream at line rate through a boundary, where the sweep
+       ends and the closing leaves
      - passes
    * - 4
      - If every sweep visit waits for FIFO space, a stalled sink also stops retagging, and
@@ -185,7 +186,9 @@ Second reading
      - high
      - Only visits that send a record wait for 48 free beats. Stale words are dropped and
        empty words retagged regardless
-     - ``time_steps``, during its sink stall
+     - ``time_steps`` and ``backpressure``, with stalls longer than a bin in which stale
+       words are dropped, counted and retagged. The full alias after 256 bins is argued
+       from the retag rule and covered by the model case ``tag_wrap``, not simulated
      - passes
    * - 5
      - A channel's pending event is read out from its live state, so an event that waits
@@ -194,14 +197,15 @@ Second reading
      - Each channel copies the event's kind, sums and time into its own holding register
        when the event happens. An event that finds the register full is dropped and
        counted
-     - ``burst_events``, with an event held while the channel bursts again
+     - ``burst_events``: the held event keeps its own peak, and a third event is dropped
+       and counted
      - passes
    * - 6
      - A step of the time of day just after a boundary takes a new boundary at once, which
        cuts the closed bin's sweep short and drops most of its records
      - high
      - A step boundary waits for a holdoff of 2,652 cycles after the previous boundary
-     - ``time_steps``
+     - ``time_steps``: a step right after a boundary waits for the holdoff
      - passes
 
 Changed architecture
@@ -218,13 +222,14 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 8 33 22
+   :widths: 5 30 8 31 18 8
 
    * - Row
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Status
    * - R1
      - Register reads keep the FIFO at 24 beats, so sweep visits that send records wait for
        about 1,100 cycles, and a four-stream rotation inside the envelope then locks bank 0.
@@ -236,6 +241,7 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
        descriptors D and register reads and burst events B. Above it the same sum bounds
        the late flush
      - Planned: a flush run with reads at the joint envelope
+     - not run
    * - R2
      - Shortly after a boundary the time of day jumps ahead by less than a step but past
        the next boundary. A normal boundary was taken at once and cut the running sweep
@@ -243,7 +249,9 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
      - medium
      - Every boundary waits for the 2,652-cycle holdoff after the previous boundary or the
        arming write, so a first boundary less than 2.5 us after arming is taken late
-     - Model case ``sub_step_jump_waits_for_holdoff``. Planned in ``time_steps``
+     - Model case ``sub_step_jump_waits_for_holdoff``, and ``time_steps``: a jump of
+       4 us past the next boundary right after a boundary, held to the end of the holdoff
+     - passes
    * - R3
      - The documents let closing k overtake records of bin k that are already inside the
        formatter, in the eviction queue, the sweep queue or waiting for a partner
@@ -252,12 +260,14 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
        queue carries the tag of bin k, and meanwhile lets a lone record leave at once. The
        specification now states it
      - ``backpressure``, with the sink stalled across boundaries
+     - passes
    * - R4
      - A read of ``DROPPED_RESPONSES`` on the edge after a read whose response is dropped
        misses that drop, because the counter moves after the late sample of the second read
      - low
      - ``DROPPED_RESPONSES`` and ``DROPPED_EVENTS`` are live values, 16 cycles either side
      - None at the race. ``registers`` reads the counter 200 cycles after a queue overflow
+     - passes
    * - R5
      - The documents did not pin down which edge after a core reset takes the first
        descriptor
@@ -266,6 +276,7 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
        reset, and its decode is released with the synchronized reset
      - ``resets`` and ``reset_phase``, which read from the first edge after each reset and
        fail any answer to an earlier read
+     - passes
    * - R6
      - Beats sent in the up to 3 core cycles after ``export_rst_n`` falls, before the core
        side sees the export reset, are lost without a count, which the documents did not
@@ -274,6 +285,7 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
      - None in the design, because the FIFO is emptied anyway. The interface states the loss
        window
      - ``resets`` and ``reset_phase``, with export resets while beats leave
+     - passes
    * - R7
      - A ``BIN_PERIOD`` write meets the registered sum of next boundary and period, so the
        next sample still uses the old period for the forward-step test and a normal
@@ -281,26 +293,32 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
      - low
      - The rule is stated as built: from sample c+2 for the forward-step test and normal
        boundaries, from c+1 for a step boundary
-     - Model case ``bin_period_write_before_boundary``. No bench run writes the period next
-       to a boundary
+     - Model case ``bin_period_write_before_boundary``, and ``time_steps``: a write on the
+       sample before a normal boundary. No run drives a step boundary right after a write
+     - passes
    * - R8
      - Arming while a step boundary is pending had no stated outcome
      - low
      - Arming clears the pending step, as the timebase already did, and restarts the holdoff
-     - Model case ``rearm_clears_pending_step``. No bench run arms again while a step waits
+     - Model case ``rearm_clears_pending_step``, and ``time_steps``: a re-arm over a
+       pending step back
+     - passes
    * - R9
      - The integration notes called a first boundary more than one period away a forward
        step, but only one a full period or more in the past is
      - low
      - Sentence corrected, together with the holdoff from arming
      - None, a wording fix. ``resets`` checks a first boundary 25 us in the past
+     - passes
    * - R10
      - The six flops of the two reset synchronizers cannot be scan flops, since the kit has
        no scan flop with an asynchronous clear, while the documents claimed full scan
      - low
      - The test section of the specification lists them as the only flops off the chains,
        with the reason
-     - Floorplan check, which reports the flops with an asynchronous clear off the chains
+     - Floorplan check, which reports the 6 flops with an asynchronous clear off the
+       chains
+     - passes
    * - R11
      - With the sink ready and traffic inside the envelope, evictions keep the FIFO above 24
        beats for many slices while 13 channels change state at every 64 ns slice, and burst
@@ -310,6 +328,7 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
        ``DROPPED_EVENTS``. The interface now says so
      - None, because no run holds evictions that long while channels burst.
        ``burst_events`` checks that an event behind a full holding register is counted
+     - not run
 
 Bench runs
 ==========
@@ -329,46 +348,46 @@ throughput and gives the activity for power.
    * - ``workload``
      - Sustained mixed traffic, D3
      - passes
-     - ``flush_ns`` 1263
+     - ``flush_ns`` 1266
    * - ``full_rate``
      - One frame descriptor per cycle, D3
      - passes
-     - ``flush_ns`` 997, ``descriptors_per_cycle`` 1.0000
+     - ``flush_ns`` 1000, ``descriptors_per_cycle`` 1.0000
    * - ``same_stream``
      - D1
      - passes
-     - ``late_flush_ns`` 10015. The bench checks it against 11009 ns, from the earlier
-       bound, which the sum bound of R1 only widens
+     - ``late_flush_ns`` 10015 against the bench's bound of 11009 ns, which the sum bound
+       of R1 only widens. Largest flush inside the envelope 1117 ns
    * - ``descending``
      - D2
      - passes
-     - flush 1956 ns
+     - Largest flush 1961 ns
    * - ``slice_accuracy``
      - D4
      - passes
-     - window 45583 against a start threshold of 34188
+     - Window 45583 against a start threshold of 34188
    * - ``burst_events``
      - D5, case 5
      - passes
      -
    * - ``time_steps``
-     - D6, cases 4 and 6
+     - D6, cases 4 and 6, R2, R7, R8
      - passes
-     - The sub-step jump of R2 is planned here
+     -
    * - ``saturation``
      - D7
      - passes
      -
    * - ``backpressure``
-     - Cases 1, 2 and 3, R3, the stalled sink
+     - Cases 1 to 4, R3, the stalled sink
      - passes
-     - flush 2049 ns
+     - Largest flush 2043 ns
    * - ``registers``
-     - Register map, live values around their change
+     - Register map, live values around their change, R4
      - passes
      -
    * - ``resets``
-     - Each reset alone and both together, in mid-traffic, R5, R6
+     - Each reset alone and both together, in mid-traffic, R5, R6, R9
      - passes
      -
    * - ``reset_phase``
@@ -376,5 +395,5 @@ throughput and gives the activity for power.
      - passes
      -
 
-The floorplan check passes on the placed design, with 55.98% utilization at a core of
-170.964 x 131.49 um (D10).
+The floorplan check passes on the placed design, with 56.00% utilization at a core of
+170.856 x 131.49 um (D10).
