@@ -117,14 +117,16 @@ report_worst_slack -max >> $tree_report
 report_worst_slack -min >> $tree_report
 
 # SCAN ENABLE TREE
-# The scan enable tree is kept from repair, which would take its buffers out. Its leaves are sized here for
-# slew alone, with a fifth of the limit in hand, because extracted wires came out 12% slower at the scan
-# enable pins than the estimate.
+# The scan enable tree is kept from repair, which would take its buffers out, and the constraints hold
+# scan_en constant, so the timer gives its nets no slew at all. Both are lifted for a repair of its slew,
+# with a fifth of the limit in hand for the routed wires.
+unset_case_analysis [get_ports scan_en]
 unset_dont_touch [get_cells scan_en_tree_*]
 unset_dont_touch [get_nets scan_en_branch_*]
 repair_design -slew_margin 20
 set_dont_touch [get_cells scan_en_tree_*]
 set_dont_touch [get_nets scan_en_branch_*]
+set_case_analysis 0 [get_ports scan_en]
 
 # TIMING REPAIR
 # The macros' data pins need 50 ps of hold from a typical-only view that also stands in at the fast corner.

@@ -6,5 +6,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # REPAIR ON EXTRACTED WIRES
 # Scan chain hold met its margin on global routes but missed by a few ps at some scan inputs once the wires
-# were extracted, so hold and the limits are repaired again on the routed design.
-repair_routed_timing -hold_margin 8 -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+# were extracted, so hold and the limits are repaired again on the routed design. The scan enable tree is
+# open to this repair, with its constant lifted, because sign-off holds its slew to the limit in every mode.
+unset_case_analysis [get_ports scan_en]
+unset_dont_touch [get_cells scan_en_tree_*]
+unset_dont_touch [get_nets scan_en_branch_*]
+repair_routed_timing -hold_margin 8 -design_args "-slew_margin 10" \
+  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+set_dont_touch [get_cells scan_en_tree_*]
+set_dont_touch [get_nets scan_en_branch_*]
+set_case_analysis 0 [get_ports scan_en]

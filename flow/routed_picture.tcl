@@ -24,4 +24,4 @@ foreach net {VDD VSS} {
     }
   }
 }
-save_image -width 1000 $::env(PICTURE_FILE)
+save_image -width 800 $::env(PICTURE_FILE)
