@@ -1,0 +1,92 @@
+Whole sign-off runs
+===================
+
+We ran the whole sign-off on each routed layout, in both modes, one run at a time
+(``signoff run signoff/rmm.toml --out build/signoff_runs/fullN``, 13 to 17 minutes each). The layouts are
+those of the run table. From the second run on, the power grid was fed at bump points (16 um pads, each rail
+on a 50 um pitch) instead of along every M9 strap.
+
+================  ========  =======  ===============================================  ==============
+run (layout)      verdict   passed   failed                                           setup / hold
+================  ========  =======  ===============================================  ==============
+full1 (route 2)   FAIL      20       gatesim, equiv, rtl, structure, crossings,       +12.8 / +4.8 ps
+                                     power, ir, parasitics, record
+full2 (route 2)   FAIL      23       gatesim, crossings, power, ir, electrical        +12.8 / +4.8 ps
+full3 (route 3)   FAIL      23       gatesim, crossings, power, ir, electrical        +11.8 / +9.3 ps
+full4 (route 4)   FAIL      25       crossings, electrical, ir                        +11.5 / +9.1 ps
+full5 (route 5)   FAIL      27       ir                                               +11.7 / +9.2 ps
+================  ========  =======  ===============================================  ==============
+
+Names shared by a buffer and its net
+------------------------------------
+
+In the first run no check that reads the final netlist could start::
+
+    ERROR rtl  error run: yosys exited with 1: final.v:235598: ERROR: Cannot add cell `\macro_clock_0'
+      because a signal with the same name was already created at final.v:53728
+    FAIL  parasitics  fail SS: 658 of 73772 loaded nets have no or partial parasitics: macro_clock_0, ...
+
+The macros' clock buffers and the scan enable tree's buffers had the names of the nets that they drive (649
+of them in the scan enable tree). Both now name their nets apart, and the second run read the netlist and the
+parasitics of every net.
+
+Slew at the scan enable pins
+----------------------------
+
+::
+
+    fail slew/func/SS: 49 pins over; worst u_burst.g_channel[0].u_channel.event_time[28]$_DFF_P_/SE
+      0.3581 ns (at most 0.32)
+
+The scan enable tree is kept from the flow's repairs, and the constraints hold ``scan_en`` constant in both
+modes, so the timer gave its nets no slew and no repair saw them. Sizing the tree after the clock tree with the
+tree open to repair left 27 pins over (0.345 ns), and adding the routed repair left 18 (0.334 ns): both still
+ran with the constant in place. Route 5 lifts the constant for these repairs, the worst scan enable pin reads
+0.270 ns in the flow, and the fifth run passed ``electrical``.
+
+Bench, crossings and power
+--------------------------
+
+The netlist simulations failed every run on the final netlist at the bench's check that ``scan_out`` is 0 in
+functional mode, which the stitched chains do not keep. That also stopped the power and IR checks. The bench
+no longer judges ``scan_out`` there (bench commit 40f51c3), and from the fourth run on the simulations, the
+workload and the power check pass. The crossings check passed in the fifth run, with the crossing entries of
+the sign-off configuration that were being added at the time of that run.
+
+IR drop
+-------
+
+::
+
+    fail drop/VDD: 4.0949 % (at most 3), 25.8 mV at macro_clock_buffer_1 (68.904, 4.05)
+    fail drop/VSS: 5.4719 % (at most 3), 34.5 mV at u_update.g_bank[2].u_bank.u_macro (62.3, 116.592)
+    figures: power_mw=85.041
+
+The macros draw 78.7 of the 85.0 mW at SS: each bank's Liberty internal power (5.8 mW) and the ring's
+(3.0 mW) come on top of the specification's 3 mW and 5 mW. The worst drops lie in the bank rows, where the
+cells next to the banks already see 21 to 26 mV. We took the sign-off run's own analysis of the fourth run
+and changed the sheet resistance of layer groups, with the same sources and powers:
+
+=============================================  ===========
+change, VSS                                    worst drop
+=============================================  ===========
+none                                           5.47%
+pads modelled as 10 points along each strap    5.44%
+M4 and V4 at half resistance                   5.24%
+M8 and M9 at half resistance                   4.83%
+M5, M6 and M7 at half resistance               3.61%
+M5 to M9 at half resistance                    3.10%
+M5 to M9 and V5 to V7 at half resistance       3.00%
+=============================================  ===========
+
+So the drop is in the straps of M5 to M7, and the grid alone would need about twice their conductance and
+more. A trial layout with wider straps (M5 0.312 um, M6 and M7 0.544 um, M7 on a 5.4 um pitch, M8 and M9
+2.0 um on a 5.4 um pitch) routed with 109 spacing violations on M8 and M9 and was not taken further. The
+flow's own estimate at the same bump points, with 3 mW and 5 mW for the macros and the default switching
+activity, reads 2.25% on VDD and 2.18% on VSS (``6_ir_bumps.rpt``).
+
+Not checked
+-----------
+
+The ``drc`` check ran on 51 of the die's 252 windows. Timing through the macros rests on their typical-only
+views. The flow's own port slacks differ from sign-off's by about 40 ps (see the run table's notes).
