@@ -591,9 +591,32 @@ against 5,610 um\ :sup:`2` for whole halos. The core area is
 
    A = cell area / 0.56 + 5,240 um\ :sup:`2`
 
-and the placed design has a core of 170.964 x 131.49 um (1.300:1) at 55.98% utilization.
 The outline is fixed at RTL freeze from the measured cell area of the scan-inserted
 netlist, and does not grow after that. The same rule holds in the floorplan check.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7f68ca7. Its scan-inserted netlist has 49,524 cells and
+9,644.8 um\ :sup:`2` of cell area, of which scan adds 1,402.2 um\ :sup:`2`, and the macros
+with the parts of their halos inside the core take 5,240.3 um\ :sup:`2`. The frozen outline
+is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 170.856 x 131.49 um (1.299:1), at (2.16, 2.16)
+   * - die
+     - 175.176 x 135.81 um
+   * - die area (``die_area_um2``)
+     - 23,790.65 um\ :sup:`2`
+   * - utilization by the rule above
+     - 56.00%
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Power
 -----

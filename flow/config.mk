@@ -21,8 +21,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The outline is computed from the netlist until it is frozen.
-include $(RMM_OUTLINE)
+# Frozen at RTL freeze from the scan-inserted netlist of the RTL of commit 7f68ca7: 9,644.8 um2 of cells and
+# 5,240.3 um2 of macros and halos inside the core give 56% utilization at 1.3:1. scripts/outline.py still
+# reports what the current netlist would need.
+export CORE_AREA = 2.16 2.16 173.016 133.65
+export DIE_AREA = 0 0 175.176 135.81
 export PRE_FLOORPLAN_TCL = $(RMM_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RMM_FLOW)/scan_swap.tcl
 
