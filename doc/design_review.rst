@@ -116,7 +116,9 @@ First review
      - Power is taken at SS in the specification's limits, and the grid is sized for
        18.9 mV per rail there
      - Sign-off power and ir checks
-     - not yet run
+     - fails: the routed layout drops 4.09% on VDD and 5.47% on VSS at SS (85.0 mW, of
+       which the macros take 78.7 mW because their Liberty power comes on top of the
+       specification's macro power); open in ``signoff/pending``, see ``runs/signoff.rst``
    * - D9
      - The catch-all clock entry of mode ``shift`` gave ``export_clk`` 30 ps of setup
        uncertainty against the required 60 ps
@@ -126,7 +128,7 @@ First review
        the planned size because synthesis settings alone move the count by half, and the
        planned 50,000 is tracked by the project's size report and ``WATCH_CHANNELS``
      - Sign-off sdc check in mode ``shift``
-     - not yet run
+     - passes in the whole sign-off run of the routed layout (``runs/signoff.rst``)
    * - D10
      - Every macro is flush with a core edge, so the outer 2 um of each halo lies outside
        the core. Subtracting whole halos (5,610 um\ :sup:`2`) gives 55.0% utilization
