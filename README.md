@@ -6,49 +6,65 @@ of streams for microbursts, and sends rate records, burst events and register re
 The block is closed flat as the level `rmm` on ASAP7 with the yield-approved cell list, at 1.06 GHz for the core
 clock and 500 MHz for the export clock.
 
-![placed layout](doc/floorplan.png)
+![routed layout](doc/layout.png)
 
-The picture shows the placed design: eight 128x64 register-file banks in facing pairs along the north and south
-edges, the 64x256 slice ring in the north-east corner, descriptors entering from the west and the stream leaving on
-the east.
+The picture shows the routed design (supply straps of M8 and M9 left out): eight 128x64 register-file banks in
+facing pairs along the north and south edges, the 64x256 slice ring in the north-east corner, descriptors entering
+from the west and the stream leaving on the east. The placed picture is [doc/floorplan.png](doc/floorplan.png).
 
 ## Status
 
-The design is not signed off. The RTL, testbench, model, constraints and the flow through placement are in place;
-clock trees, routing and the whole sign-off run are the open work.
+The design is not signed off. The whole sign-off run of the routed layout gives SIGNOFF OPEN: 28 checks pass, and
+static IR drop misses the specification's 3% on both rails and stands in [signoff/pending](signoff/pending). The RTL
+is frozen at commit 7f68ca7 with the outline below. Figures come from the sixth whole sign-off run (layout of route
+5, recorded in commit cd17d2f and [runs/signoff.rst](runs/signoff.rst)) unless the row says otherwise.
 
-| target (the specification's) | limit | measured | from |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV and scan | 0.943 ns | placed WNS +97 ps, TNS 0 (ideal clocks) | placement, commit 3dc3692 |
-| descriptors per cycle (bench) | at least 1.0 | 1.0000 | bench `full_rate`, commit 303c203 |
-| flush after a boundary (bench) | at most 2,500 ns | 1,266 ns | bench `workload`, commit 303c203 |
-| starting utilization (macros and halos inside the core left out) | 56% | 56.00% | floorplan check, commit 3dc3692 |
-| outline width to height | 1.3:1 | 170.856 x 131.49 um core, 1.299 | floorplan, commit 3dc3692 |
-| SLVT share | at most 28% | 0% at synthesis (RVT and LVT only) | synthesis, commit 7f68ca7 |
-| cells outside the approved list | none | none at synthesis and placement | synthesis and floorplan check |
-| same-stream update in one cycle | one cycle | exact counts at one frame a cycle | bench `full_rate`, `same_stream` |
-| descriptor capture to bank write | at most 7 cycles | 5 cycles by design | not yet checked by a script |
-| setup and hold at SS and FF with parasitics | no violation | not run | |
-| static IR drop per rail at SS | at most 3% | not run | |
-| DRC and LVS | clean | not run | |
+| target (the specification's) | limit | measured |
+|---|---|---|
+| setup at SS, FF and TT with parasitics, 5% OCV, both modes | no violation | worst +11.7 ps |
+| hold at SS, FF and TT | no violation | worst +9.2 ps |
+| clock slew at the registers at TT | at most 60 ps | passes (sign-off clocks check) |
+| port budgets 425, 470, 800 and 1,200 ps | as given | passes (sign-off sdc check) |
+| static IR drop per rail at SS | at most 3% | **4.09% VDD, 5.47% VSS (open)** |
+| descriptors per cycle (bench) | at least 1.0 | 1.0000 |
+| flush after a boundary (bench) | at most 2,500 ns | 1,266 ns |
+| starting utilization (D10 rule) | 56% | 56.00% at the frozen outline |
+| outline width to height | 1.3:1 | core 170.856 x 131.49 um, die 175.176 x 135.81 um (23,790.65 um2) |
+| SLVT share | at most 28% | 0% (cell audit of the routed DEF) |
+| cells outside the approved list | none | none (cell audit of the routed DEF, scan and repair cells included) |
+| same-stream update in one cycle | one cycle | exact accumulation at one frame a cycle (update-latency check, bench) |
+| descriptor capture to bank write | at most 7 cycles | 5 cycles (update-latency check) |
+| DRC and LVS | no class beyond a stock block's | pass |
 
-Instances: 49,533 at synthesis with 13 watch channels (commit 7f68ca7), nearest the planned 50,000 within the
-allowed 12 to 16 channels ([runs/synthesis-channels.rst](runs/synthesis-channels.rst)).
+The IR miss has one main cause: the sign-off power adds the specification's 3 mW per bank and 5 mW for the ring
+on top of the macros' own Liberty power, so the macros count 78.7 of the block's 85.0 mW instead of 29 mW. The
+locked macro figures therefore do not state the requirement's macro power, and the item stays open with that
+reason. With the same grid, the analysis with halved resistance of M5 to M9 reached 3.00%, so the grid alone
+would need about twice its conductance.
 
-Closed so far:
+Instances: 49,524 at synthesis with 13 watch channels, nearest the planned 50,000 within the allowed 12 to 16
+channels ([runs/synthesis-channels.rst](runs/synthesis-channels.rst)). The routed design holds 73,790 cells, about
+16,600 of them hold buffers, mostly on scan-chain inputs stitched across clock-gated branches.
 
-- specification, interface, integration notes and the design review table ([doc/](doc/));
-- full-size RTL ([rtl/](rtl/)), the self-checking testbench ([tb/](tb/)) and the Python reference model with its
-  directed cases ([model/](model/), [tests/cases/](tests/cases/));
-- bench, coverage (90% of lines and branches) and mutants pass in the sign-off command;
-- synthesis, floorplan, power grid, 16 scan chains and placement, with the floorplan and scan targets checked;
-- equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design.
+Closed:
+
+- specification, interface, integration notes and the design review table ([doc/](doc/)), with the second
+  reading's cases and the review of the changed architecture;
+- full-size RTL ([rtl/](rtl/)), frozen; the self-checking testbench ([tb/](tb/), notes in
+  [tb/README.rst](tb/README.rst)) and the Python reference model with its directed cases ([model/](model/),
+  [tests/cases/](tests/cases/));
+- bench, coverage (99.1% of lines, 97.5% of branches), mutants (28 of 30 and 18 of 20 caught; the four survivors
+  and their reasons are in tb/README.rst), gate-level simulation, equivalence and crossings in the sign-off command;
+- synthesis, floorplan, power grid, 16 scan chains, clock trees, routing, fill and GDS;
+- the project's own checks in `make signoff`: scan shift through every chain, unknown outputs after reset, cell
+  audit and SLVT share, clock skew, insertion delay and slew at every corner, and the update latency.
 
 Open:
 
-- clock trees, routing, GDS and the whole sign-off run in both modes;
-- the project's own checks of scan shift, four-state outputs, cell audit, clock skew and the pipeline depth;
-- RTL freeze and the frozen outline.
+- IR drop (above);
+- the hold buffers on the scan chains, which stitching within each gated branch would mostly remove;
+- DRC was judged on 51 of the die's 252 windows, and timing through the macros rests on their typical-only views,
+  so those figures are estimates.
 
 ## Building and testing
 
@@ -58,10 +74,12 @@ The test command is
 
 It runs the model's cases, builds the documents, runs the sign-off command's bench, coverage and mutant checks,
 synthesizes and places the design, checks the floorplan and scan targets, proves the placed netlist equal to the
-RTL, and runs the early sign-off checks on the placed design. `.ci/run` installs what it needs and calls it.
+RTL, runs the early sign-off checks on the placed design, and runs the latency, reset, cell audit and scan shift
+checks on it. `.ci/run` installs what it needs and calls it.
 
-`make synth`, `make floorplan`, `make place` and `make floorplan-check` run single stages. Each stage reruns when the
-content of its inputs changes.
+`make signoff` builds every view from a clean checkout to GDS (`make final`), runs the whole sign-off command and
+then the project's own checks. `make synth`, `make place`, `make cts`, `make route` and `make final` run single
+stages. The runs and their records are in [runs/](runs/).
 
 ## Tools
 
