@@ -597,7 +597,7 @@ netlist, and does not grow after that. The same rule holds in the floorplan chec
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7f68ca7. Its scan-inserted netlist has 49,524 cells and
+The RTL is frozen at commit bd71d1e. Its scan-inserted netlist has 49,524 cells and
 9,644.8 um\ :sup:`2` of cell area, of which scan adds 1,402.2 um\ :sup:`2`, and the macros
 with the parts of their halos inside the core take 5,240.3 um\ :sup:`2`. The frozen outline
 is therefore:

@@ -21,7 +21,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Frozen at RTL freeze from the scan-inserted netlist of the RTL of commit 7f68ca7: 9,644.8 um2 of cells and
+# Frozen at RTL freeze from the scan-inserted netlist of the RTL of commit bd71d1e: 9,644.8 um2 of cells and
 # 5,240.3 um2 of macros and halos inside the core give 56% utilization at 1.3:1. scripts/outline.py still
 # reports what the current netlist would need.
 export CORE_AREA = 2.16 2.16 173.016 133.65

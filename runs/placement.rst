@@ -11,7 +11,7 @@ Lost crossing bounds after the scan swap
 In the first placed run the export FIFO's crossing paths showed -424 ps. The scan swap replaces every flop, and
 the exceptions of the constraints named the old flops' pins, so the ``set_max_delay`` bounds on the FIFO pointers
 and entries were gone and the paths were timed as ordinary single-cycle paths between asynchronous clocks. The
-swap hook now reads the constraints again once the flops are replaced (commit 620bde2), and the crossing bounds
+swap hook now reads the constraints again once the flops are replaced (commit 0a6180d), and the crossing bounds
 came back with at least +554 ps.
 
 Banned cells from the floorplan's resizing
@@ -19,7 +19,7 @@ Banned cells from the floorplan's resizing
 
 A test layout held 5,115 xp33 cells. The floorplan stage resized cells before any do-not-use list was set, and
 the list reached the tools as several lines. The list is now one line and is applied before the floorplan's
-resizing (commits 6be8b99 and b80118a). The port buffers, which had been SLVT delay cells, are ``BUFx2``.
+resizing (commits 1fdc7ec and d53630d). The port buffers, which had been SLVT delay cells, are ``BUFx2``.
 
 Setup repair after detailed placement
 -------------------------------------

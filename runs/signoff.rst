@@ -51,7 +51,7 @@ Bench, crossings and power
 
 The netlist simulations failed every run on the final netlist at the bench's check that ``scan_out`` is 0 in
 functional mode, which the stitched chains do not keep. That also stopped the power and IR checks. The bench
-no longer judges ``scan_out`` there (bench commit 40f51c3), and from the fourth run on the simulations, the
+no longer judges ``scan_out`` there (bench commit 147da2a), and from the fourth run on the simulations, the
 workload and the power check pass. The crossings check passed in the fifth run, with the crossing entries of
 the sign-off configuration that were being added at the time of that run.
 

@@ -17,7 +17,7 @@ channels  instances  flops    clock gates   cell area (um2)
 ========  =========  =======  ============  ====================
 
 Cell area includes the nine macros (3,803 um2). Each channel costs about 1,230 instances. Thirteen
-channels come nearest 50,000 (436 instances short), so ``WATCH_CHANNELS`` is 13 from commit 1aa229b on. The
+channels come nearest 50,000 (436 instances short), so ``WATCH_CHANNELS`` is 13 from commit cb38684 on. The
 15-channel count comes from a separate run whose flop and gate counts were not kept.
 
 The flop count is well above the plan's 14,000, and the export FIFO alone holds 8,192 of them. Standard-cell area (8,243 um2 at 13
