@@ -92,3 +92,18 @@ Not checked
 
 The ``drc`` check ran on 51 of the die's 252 windows. Timing through the macros rests on their typical-only
 views. The flow's own port slacks differ from sign-off's by about 40 ps (see the run table's notes).
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` ran in a fresh clone of commit 59af63e with an empty build folder: synthesis, layout to GDS,
+the whole sign-off command and the project's own checks, in 15 min 27 s on 8 cores. The command gave::
+
+    OPEN  ir           0 of 2 items passed, 670 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN rmm (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and every project check passed: scan shift through all 16 chains (19,234 flops), unknown outputs after reset on
+the RTL and the final netlist, the cell audit (73,803 instances, none off the approved list, SLVT 0%), the clock
+tree at three corners in both modes (core registers 407 ps insertion and 28 ps skew at worst), and the update
+latency (5 cycles against 7). The ``record`` check held the rebuilt figures to ``runs/signoff.csv``.

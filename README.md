@@ -17,7 +17,8 @@ from the west and the stream leaving on the east. The placed picture is [doc/flo
 The design is not signed off. The whole sign-off run of the routed layout gives SIGNOFF OPEN: 28 checks pass, and
 static IR drop misses the specification's 3% on both rails and stands in [signoff/pending](signoff/pending). The RTL
 is frozen at commit bd71d1e with the outline below. Figures come from the sixth whole sign-off run (layout of route
-5, recorded in commit 5a04140 and [runs/signoff.rst](runs/signoff.rst)) unless the row says otherwise.
+5, recorded in commit 5a04140 and [runs/signoff.rst](runs/signoff.rst)) unless the row says otherwise. `make signoff` from a clean checkout of commit 59af63e rebuilt the layout and gave the
+same verdict, with every project check passing.
 
 | target (the specification's) | limit | measured |
 |---|---|---|
