@@ -136,24 +136,61 @@ scan-shift-case: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/scan_shift_tb.sv scrip
 
 # CELL AUDIT
 
+# The cells' functions are the same at every corner, so the typical models alone are read.
+CELL_AUDIT_LIBS := $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_TT_*.lib*) \
+	$(LIBERTY_DIR)/fakeregfile_128x64.lib $(LIBERTY_DIR)/fakeram7_64x256.lib
+CELL_AUDIT_INPUTS := $(APPROVED_LIST) $(CELL_AUDIT_LIBS) scripts/cell_audit.py scripts/approved_cells.py
+CELL_AUDIT_DIR := $(CASES_DIR)/cell_audit
 CELL_AUDIT_CASES := nand4 xp33
-cell_audit = $(PYTHON) scripts/cell_audit.py --def $(1) --dont-use $(APPROVED_LIST) --lef $(FLOW_LEFS) > $(2)
+CELL_AUDIT_TABLE_CASES := rule_counts netlist_mismatch
+CELL_AUDIT_OPTIONS_netlist_mismatch := --netlist $(CHECK_NETLIST)
+CELL_AUDIT_DOC := doc/cell_audit.rst
+CELL_AUDIT_RUN ?=
 
-cell-audit: $(CHECK_DEF) $(APPROVED_LIST) scripts/cell_audit.py
+.PHONY: cell-audit-doc
+
+# $(1) DEF, $(2) do-not-use list, $(3) report, $(4) options
+cell_audit = $(PYTHON) scripts/cell_audit.py --def $(1) --dont-use $(2) --lef $(FLOW_LEFS) --liberty $(CELL_AUDIT_LIBS) \
+	$(4) > $(3)
+cell_audit_case = ($(call cell_audit,$(1),$(2),$(3),$(4)); status=$$?; grep '^FAIL' $(3); exit $$status)
+
+cell-audit: $(CHECK_DEF) $(CHECK_NETLIST) $(CELL_AUDIT_INPUTS)
 	mkdir -p $(CHECKS_DIR)/cell_audit
-	@$(call cell_audit,$(CHECK_DEF),$(CHECKS_DIR)/cell_audit/report.txt); status=$$?; \
-	  cat $(CHECKS_DIR)/cell_audit/report.txt; exit $$status
+	@$(call cell_audit,$(CHECK_DEF),$(APPROVED_LIST),$(CHECKS_DIR)/cell_audit/report.txt,--netlist $(CHECK_NETLIST)); \
+	  status=$$?; cat $(CHECKS_DIR)/cell_audit/report.txt; exit $$status
 
-cell-audit-case: $(CHECK_DEF) $(APPROVED_LIST) scripts/cell_audit.py scripts/edit_layout.py \
-	$(CELL_AUDIT_CASES:%=tests/cases/cell_audit/%.txt)
-	rm -rf $(CASES_DIR)/cell_audit
-	mkdir -p $(CASES_DIR)/cell_audit
+# The document is written even when the audit fails, so that it names the offenders.
+cell-audit-doc: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(CELL_AUDIT_INPUTS)
+	mkdir -p $(CHECKS_DIR)/cell_audit
+	@$(call cell_audit,$(FLOW_RESULTS)/6_final.def,$(APPROVED_LIST),$(CHECKS_DIR)/cell_audit/final.txt,\
+	  --netlist $(FLOW_RESULTS)/6_final.v --rst $(CELL_AUDIT_DOC) $(if $(CELL_AUDIT_RUN),--run '$(CELL_AUDIT_RUN)')); \
+	  status=$$?; cat $(CHECKS_DIR)/cell_audit/final.txt; \
+	  $(PYTHON) -m docutils --halt=warning $(CELL_AUDIT_DOC) /dev/null && exit $$status
+
+# A table case is given the list without the masters that it adds, so that only the rules or the netlist can
+# catch them, and every line of its .expect file must match a line of its tables.
+cell-audit-case: $(CHECK_DEF) $(CHECK_NETLIST) $(CELL_AUDIT_INPUTS) scripts/edit_layout.py \
+	$(CELL_AUDIT_CASES:%=tests/cases/cell_audit/%.txt) $(CELL_AUDIT_TABLE_CASES:%=tests/cases/cell_audit/%.txt) \
+	$(CELL_AUDIT_TABLE_CASES:%=tests/cases/cell_audit/%.expect)
+	rm -rf $(CELL_AUDIT_DIR)
+	mkdir -p $(CELL_AUDIT_DIR)
 	@$(foreach case,$(CELL_AUDIT_CASES),\
 	  $(PYTHON) scripts/edit_layout.py --edits tests/cases/cell_audit/$(case).txt --input $(CHECK_DEF) \
-	    --output $(CASES_DIR)/cell_audit/$(case).def && \
-	  $(call expect_failure,($(call cell_audit,$(CASES_DIR)/cell_audit/$(case).def,$(CASES_DIR)/cell_audit/$(case).txt); \
-	    status=$$?; grep '^FAIL' $(CASES_DIR)/cell_audit/$(case).txt; exit $$status),\
-	    $(case),cell audit,$(CASES_DIR)/cell_audit/$(case).txt) || exit 1;)
+	    --output $(CELL_AUDIT_DIR)/$(case).def && \
+	  $(call expect_failure,$(call cell_audit_case,$(CELL_AUDIT_DIR)/$(case).def,$(APPROVED_LIST),\
+	    $(CELL_AUDIT_DIR)/$(case).txt),$(case),cell audit,$(CELL_AUDIT_DIR)/$(case).txt) || exit 1;)
+	@$(foreach case,$(CELL_AUDIT_TABLE_CASES),\
+	  $(PYTHON) scripts/edit_layout.py --edits tests/cases/cell_audit/$(case).txt --input $(CHECK_DEF) \
+	    --output $(CELL_AUDIT_DIR)/$(case).def && \
+	  awk '$$1 == "add" { print $$3 }' tests/cases/cell_audit/$(case).txt > $(CELL_AUDIT_DIR)/$(case).added && \
+	  { grep -v -x -F -f $(CELL_AUDIT_DIR)/$(case).added $(APPROVED_LIST) > $(CELL_AUDIT_DIR)/$(case).list; true; } && \
+	  $(call expect_failure,$(call cell_audit_case,$(CELL_AUDIT_DIR)/$(case).def,$(CELL_AUDIT_DIR)/$(case).list,\
+	    $(CELL_AUDIT_DIR)/$(case).txt,--rst $(CELL_AUDIT_DIR)/$(case).rst $(CELL_AUDIT_OPTIONS_$(case))),\
+	    $(case),cell audit,$(CELL_AUDIT_DIR)/$(case).txt) && \
+	  $(PYTHON) -m docutils --halt=warning $(CELL_AUDIT_DIR)/$(case).rst /dev/null && \
+	  grep -v '^#' tests/cases/cell_audit/$(case).expect | while read -r pattern; do \
+	    grep -Eq -- "$$pattern" $(CELL_AUDIT_DIR)/$(case).rst || { echo "case $(case): no table line matches $$pattern"; exit 1; }; \
+	  done && echo "case $(case): the tables name every offender" || exit 1;)
 
 # CLOCK TREE
 
