@@ -40,6 +40,7 @@ $(FLOW_DONT_USE_LIST): $(APPROVED_LIST)
 include tools/synthesis.mk
 -include tools/layout.mk
 -include flow/flow.mk
+include flow/handoff.mk
 include tools/ci.mk
 include tools/eqcheck.mk
 
