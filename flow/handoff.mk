@@ -25,7 +25,7 @@ HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PHYS
 HANDOFF_REREAD := $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_reread.sdc)
 HANDOFF_EXPANDED := $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_expanded.sdc)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-case
 handoff: $(HANDOFF_VIEWS)
 
 # $(1) script, $(2) log
@@ -72,3 +72,35 @@ $(HANDOFF_DIR)/rmm_%.lib $(HANDOFF_DIR)/rmm_%.spef: $(HANDOFF_ODB) $(HANDOFF_WOR
 	  HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/rmm_$*.spef HANDOFF_LIBERTY=$(HANDOFF_DIR)/rmm_$*.lib \
 	  $(call handoff_session,scripts/handoff/timing_model.tcl,$(HANDOFF_WORK)/$*_model.log)
+
+# CHECK
+# $(1) LEF, $(2) SS Liberty, $(3) report
+handoff_check = $(PYTHON) scripts/check_handoff.py --gds $(HANDOFF_GDS) --lef $(1) --def $(HANDOFF_INPUT)/6_final.def \
+	--netlist $(HANDOFF_NETLIST) --physical-netlist $(HANDOFF_PHYSICAL_NETLIST) \
+	--liberty $(2) $(filter-out %_SS.lib,$(HANDOFF_LIBERTY)) --spef $(HANDOFF_SPEF) \
+	--sdc $(HANDOFF_SDC) --expanded $(HANDOFF_EXPANDED) --reread $(HANDOFF_REREAD) > $(3)
+
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_REREAD) scripts/check_handoff.py
+	@$(call handoff_check,$(HANDOFF_LEF),$(HANDOFF_DIR)/rmm_SS.lib,$(HANDOFF_WORK)/check.txt); \
+	  status=$$?; cat $(HANDOFF_WORK)/check.txt; exit $$status
+
+# Each case edits one view with its sed script and must make the check print the FAIL line of that view.
+HANDOFF_CASE_DIR := $(HANDOFF_DIR)/cases
+HANDOFF_CASES := lef_without_pin liberty_without_pin
+handoff_case_view = $(if $(filter lef_%,$(1)),$(HANDOFF_LEF),$(HANDOFF_DIR)/rmm_SS.lib)
+handoff_case_copy = $(HANDOFF_CASE_DIR)/$(1)/$(notdir $(call handoff_case_view,$(1)))
+handoff_case_lef = $(if $(filter lef_%,$(1)),$(call handoff_case_copy,$(1)),$(HANDOFF_LEF))
+handoff_case_liberty = $(if $(filter liberty_%,$(1)),$(call handoff_case_copy,$(1)),$(HANDOFF_DIR)/rmm_SS.lib)
+handoff_case_line = $(if $(filter lef_%,$(1)),handoff LEF pins,handoff Liberty SS pins)
+
+handoff-check-case: $(HANDOFF_VIEWS) $(HANDOFF_REREAD) scripts/check_handoff.py $(HANDOFF_CASES:%=tests/cases/handoff/%.sed)
+	rm -rf $(HANDOFF_CASE_DIR)
+	@$(foreach case,$(HANDOFF_CASES),\
+	  mkdir -p $(HANDOFF_CASE_DIR)/$(case) && \
+	  sed -f tests/cases/handoff/$(case).sed $(call handoff_case_view,$(case)) > $(call handoff_case_copy,$(case)) && \
+	  { ! cmp -s $(call handoff_case_view,$(case)) $(call handoff_case_copy,$(case)) || \
+	    { echo "case $(case): the edit changed nothing"; exit 1; }; } && \
+	  $(call expect_failure,($(call handoff_check,$(call handoff_case_lef,$(case)),$(call handoff_case_liberty,$(case)),\
+	      $(HANDOFF_CASE_DIR)/$(case)/check.txt); \
+	    status=$$?; grep '^FAIL' $(HANDOFF_CASE_DIR)/$(case)/check.txt; exit $$status),\
+	    $(case),$(call handoff_case_line,$(case)),$(HANDOFF_CASE_DIR)/$(case)/check.txt) || exit 1;)

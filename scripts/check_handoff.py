@@ -1,0 +1,558 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import re
+import sys
+from collections import Counter
+from fnmatch import fnmatchcase
+
+from check_floorplan import FLUSH_TOLERANCE, PIN_EDGES, union_area
+
+SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
+SUPPLY_LAYER = "M9"
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+
+# The kit's corners, as their libraries state them.
+CORNERS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
+CLOCKS = {"core_clk", "export_clk"}
+
+# Port budgets: mode, direction, ports, clock, largest delay in ps. The least delay is 0 in every case.
+BUDGETS = [
+    ("func", "input", r"desc_valid|desc_data\[\d+\]", "core_clk", 425.0),
+    ("func", "input", r"tod_ns\[\d+\]", "core_clk", 470.0),
+    ("func", "input", r"m_axis_tready", "export_clk", 1200.0),
+    ("func", "output", r"m_axis_tvalid|m_axis_tdata\[\d+\]", "export_clk", 800.0),
+    ("shift", "input", r"scan_in\[\d+\]", None, 4000.0),
+    ("shift", "output", r"scan_out\[\d+\]", None, 4000.0),
+]
+
+PHYSICAL_MASTER = re.compile(r"(FILLER|FILLERxp5|TAPCELL|TAPCELL_WITH_FILLER|DECAPx\d+)_ASAP7_75t_(R|L|SL)")
+
+results = []
+
+
+def report(item, passed, detail):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} handoff {item}: {detail}")
+
+
+def run(item, check):
+    try:
+        passed, detail = check()
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        passed, detail = False, f"could not be read ({error})"
+    report(item, passed, detail)
+
+
+def listed(names, most=6, separator=" "):
+    names = sorted(names)
+    shown = separator.join(names[:most])
+    return shown + (f" and {len(names) - most} more" if len(names) > most else "")
+
+
+def compare_ports(expected, found, what):
+    missing = set(expected) - set(found)
+    extra = set(found) - set(expected)
+    turned = {name for name in set(expected) & set(found) if expected[name] != found[name]}
+    if not (missing or extra or turned):
+        return True, f"{len(found)} {what} equal the netlist's ports in name and direction"
+    faults = []
+    if missing:
+        faults.append(f"missing {listed(missing)}")
+    if extra:
+        faults.append(f"not in the netlist {listed(extra)}")
+    if turned:
+        faults.append(f"other direction {listed(turned)}")
+    return False, f"{what} differ from the netlist's ports: " + ", ".join(faults)
+
+
+# VERILOG
+
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", re.MULTILINE)
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+
+
+def read_verilog(path):
+    with open(path) as handle:
+        text = handle.read()
+    if len(re.findall(r"^\s*module\s", text, re.MULTILINE)) != 1:
+        raise ValueError(f"{path} does not hold exactly one module")
+    ports = {}
+    for direction, high, low, names in DECLARATION.findall(text):
+        for name in (part.strip() for part in names.split(",")):
+            if high:
+                step = 1 if int(low) >= int(high) else -1
+                for bit in range(int(high), int(low) + step, step):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    instances = {}
+    for master, name in INSTANCE.findall(text):
+        if master not in KEYWORDS:
+            instances[name.lstrip("\\")] = master
+    return ports, instances
+
+
+# LEF
+
+def read_lef(path):
+    macro = {"pins": {}, "obstructions": {}, "size": None}
+    pin = None
+    section = None
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words or words[0].startswith("#"):
+                continue
+            keyword = words[0]
+            if keyword == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif keyword == "PIN":
+                pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+                macro["pins"][words[1]] = pin
+                section = "pin"
+            elif keyword == "OBS":
+                section = "obs"
+            elif keyword == "DIRECTION" and section == "pin":
+                pin["direction"] = words[1]
+            elif keyword == "USE" and section == "pin":
+                pin["use"] = words[1]
+            elif keyword == "LAYER":
+                layer = words[1]
+            elif keyword == "RECT":
+                rect = tuple(float(value) for value in words[1:5])
+                if section == "pin":
+                    pin["shapes"].append((layer, rect))
+                elif section == "obs":
+                    macro["obstructions"].setdefault(layer, []).append(rect)
+                else:
+                    raise ValueError(f"RECT outside a pin or obstruction: {line.strip()}")
+            elif keyword == "END" and len(words) == 2 and section == "pin" and words[1] in macro["pins"]:
+                section = None
+    if macro["size"] is None:
+        raise ValueError(f"{path} gives no SIZE")
+    return macro
+
+
+def read_die(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("DIEAREA"):
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                return (numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units
+            if line.startswith("COMPONENTS"):
+                break
+    raise ValueError(f"{path} gives no DIEAREA")
+
+
+def count_components(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                return int(line.split()[1])
+    raise ValueError(f"{path} has no COMPONENTS section")
+
+
+def edge_of(rect, size):
+    width, height = size
+    if rect[0] <= FLUSH_TOLERANCE:
+        return "west"
+    if rect[2] >= width - FLUSH_TOLERANCE:
+        return "east"
+    if rect[1] <= FLUSH_TOLERANCE:
+        return "south"
+    if rect[3] >= height - FLUSH_TOLERANCE:
+        return "north"
+    return "inside"
+
+
+# LIBERTY
+
+GROUP = re.compile(r"^(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{$")
+ATTRIBUTE = re.compile(r"^(\w+)\s*:\s*\"?([^\";]*)\"?\s*;$")
+
+
+def read_liberty(path):
+    with open(path) as handle:
+        text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.DOTALL)
+    stack = []
+    library = {"name": None, "attributes": {}, "cells": {}}
+    cell = None
+    pin = None
+    timing = None
+    table = None
+    for raw in text.split("\n"):
+        line = raw.strip()
+        if not line:
+            continue
+        group = GROUP.match(line)
+        if group:
+            kind, argument = group.groups()
+            stack.append(kind)
+            if kind == "library":
+                library["name"] = argument
+            elif kind == "cell":
+                cell = {"pins": {}, "pg_pins": set(), "arcs": []}
+                library["cells"][argument] = cell
+            elif kind == "pg_pin":
+                cell["pg_pins"].add(argument)
+            elif kind == "bus":
+                pin = {"name": argument, "bus": True, "direction": None}
+            elif kind == "pin" and cell is not None:
+                pin = {"name": argument, "bus": False, "direction": None, "clock": False,
+                       "parent": pin if pin and pin["bus"] else None}
+                cell["pins"][argument] = pin
+            elif kind == "timing":
+                timing = {"pin": pin["name"], "related": None, "type": None, "early": False, "rise": []}
+                cell["arcs"].append(timing)
+            elif kind == "cell_rise" and timing is not None:
+                table = timing["rise"]
+            continue
+        if line.startswith("}"):
+            if not stack:
+                raise ValueError(f"{path} closes more groups than it opens")
+            kind = stack.pop()
+            if kind == "pin" and pin is not None:
+                pin = pin["parent"]
+            elif kind == "bus":
+                pin = None
+            elif kind == "timing":
+                timing = None
+            elif kind == "cell_rise":
+                table = None
+            elif kind == "cell":
+                cell = None
+            continue
+        attribute = ATTRIBUTE.match(line)
+        if attribute:
+            name, value = attribute.groups()
+            if len(stack) == 1:
+                library["attributes"][name] = value
+            elif timing is not None:
+                if name == "related_pin":
+                    timing["related"] = value
+                elif name == "timing_type":
+                    timing["type"] = value
+                elif name == "sdf_cond":
+                    timing["early"] = True
+            elif pin is not None:
+                if name == "direction":
+                    pin["direction"] = value
+                elif name == "clock":
+                    pin["clock"] = value == "true"
+            continue
+        if table is not None:
+            table.extend(float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", line))
+    if stack:
+        raise ValueError(f"{path} ends inside a {stack[-1]} group")
+    for current in library["cells"].values():
+        for entry in current["pins"].values():
+            if entry["direction"] is None and entry["parent"] is not None:
+                entry["direction"] = entry["parent"]["direction"]
+    return library
+
+
+# SPEF
+
+def read_spef_ports(path):
+    design = None
+    ports = {}
+    nets = 0
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*DESIGN "):
+                design = line.split('"')[1]
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET"):
+                nets += 1
+                break
+            elif line.startswith("*"):
+                if section == "ports":
+                    section = None
+                    continue
+            elif section == "ports" and line.split():
+                name, direction = line.split()[:2]
+                ports[name] = direction
+    return design, ports, nets
+
+
+def net_totals(path):
+    """Digest of every net's name and total capacitance."""
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if line.startswith(b"*D_NET"):
+                hasher.update(line)
+    return hasher.hexdigest()
+
+
+# SDC
+
+DELAY = re.compile(r"^set_(input|output)_delay ([\d.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) .*\[get_ports \{([^}]+)\}\]$")
+
+
+def constraint_lines(path):
+    with open(path) as handle:
+        return [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the hand-off views of rmm against its final netlist")
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="the final DEF, for the die and the cell count")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--physical-netlist", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--spef", nargs="+", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True, help="resolved constraints, one file a mode, named rmm_MODE.sdc")
+    parser.add_argument("--expanded", nargs="+", required=True, help="MODE_expanded.sdc: the committed constraints as read")
+    parser.add_argument("--reread", nargs="+", required=True, help="MODE_reread.sdc: the resolved constraints as read")
+    args = parser.parse_args()
+
+    # VIEWS
+    views = [args.gds, args.lef, args.netlist, args.physical_netlist] + args.liberty + args.spef + args.sdc
+    absent = [path for path in views if not os.path.isfile(path) or os.path.getsize(path) == 0]
+    report("views", not absent, f"missing or empty: {' '.join(absent)}" if absent else f"{len(views)} views present")
+    if absent:
+        print(f"FAIL handoff: {results.count(False)} of {len(results)} items failed")
+        return 1
+
+    # NETLISTS
+    ports, logical = read_verilog(args.netlist)
+    physical_ports, physical = read_verilog(args.physical_netlist)
+
+    def netlists():
+        faults = []
+        supplies = {name: "inout" for name in SUPPLIES}
+        if physical_ports != {**ports, **supplies}:
+            faults.append("the physical netlist's ports are not the netlist's and VDD and VSS")
+        physical_in_logical = {name for name, master in logical.items() if PHYSICAL_MASTER.fullmatch(master)}
+        if physical_in_logical:
+            faults.append(f"physical-only cells in the netlist: {listed(physical_in_logical)}")
+        lost = set(logical) - set(physical)
+        if lost:
+            faults.append(f"instances missing from the physical netlist: {listed(lost)}")
+        changed = {name for name in set(logical) & set(physical) if logical[name] != physical[name]}
+        if changed:
+            faults.append(f"instances of other masters: {listed(changed)}")
+        added = {name: physical[name] for name in set(physical) - set(logical)}
+        logic_added = {name for name, master in added.items() if not PHYSICAL_MASTER.fullmatch(master)}
+        if logic_added:
+            faults.append(f"logic only in the physical netlist: {listed(logic_added)}")
+        if not added:
+            faults.append("the physical netlist adds no fill, tap or decap cell")
+        components = count_components(args.def_file)
+        if len(physical) != components:
+            faults.append(f"the physical netlist has {len(physical)} instances and the DEF {components}")
+        families = {}
+        for master in added.values():
+            family = re.sub(r"(xp5|x\d+|_WITH_FILLER)?_ASAP7_75t_\w+$", "", master)
+            families[family] = families.get(family, 0) + 1
+        detail = (f"{len(logical)} instances, and {len(physical)} with "
+                  + ", ".join(f"{count} {family}" for family, count in sorted(families.items())))
+        return not faults, "; ".join(faults) if faults else detail
+
+    run("netlists", netlists)
+
+    # LEF
+    macro = read_lef(args.lef)
+    signal_pins = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+
+    run("LEF pins", lambda: compare_ports(
+        ports, {name: pin["direction"].lower() for name, pin in signal_pins.items()}, "LEF pins"))
+
+    def lef_size():
+        die = read_die(args.def_file)
+        passed = all(abs(a - b) < 1e-6 for a, b in zip(macro["size"], die))
+        return passed, f"SIZE {macro['size'][0]} by {macro['size'][1]} um against the DEF's die {die[0]} by {die[1]} um"
+
+    run("LEF size", lef_size)
+
+    def lef_supply():
+        faults = []
+        for name, use in SUPPLIES.items():
+            pin = macro["pins"].get(name)
+            if pin is None:
+                faults.append(f"no pin {name}")
+                continue
+            if pin["use"] != use:
+                faults.append(f"{name} is USE {pin['use']}")
+            layers = {layer for layer, rect in pin["shapes"]}
+            if not pin["shapes"] or layers != {SUPPLY_LAYER}:
+                faults.append(f"{name} on {' '.join(sorted(layers)) or 'no layer'}")
+        counts = ", ".join(f"{name} {len(macro['pins'].get(name, {'shapes': []})['shapes'])}" for name in SUPPLIES)
+        return not faults, "; ".join(faults) if faults else f"straps on {SUPPLY_LAYER} only ({counts})"
+
+    run("LEF supply", lef_supply)
+
+    def lef_obstructions():
+        width, height = macro["size"]
+        shares = {}
+        for layer in SIGNAL_LAYERS:
+            rects = macro["obstructions"].get(layer, [])
+            shares[layer] = union_area(rects) / (width * height) if rects else 0.0
+        short = {layer: share for layer, share in shares.items() if share < 1.0 - 1e-9}
+        if short:
+            return False, "not covered: " + ", ".join(f"{layer} {share:.1%}" for layer, share in short.items())
+        others = sorted(set(macro["obstructions"]) - set(SIGNAL_LAYERS))
+        return True, f"{' '.join(SIGNAL_LAYERS)} blocked over the whole block; also blocked: {' '.join(others) or 'none'}"
+
+    run("LEF obstructions", lef_obstructions)
+
+    def lef_edges():
+        faults = []
+        sides = {}
+        for name, pin in sorted(signal_pins.items()):
+            base = name.split("[")[0]
+            rule = next(((side, layers) for patterns, side, layers in PIN_EDGES
+                         if any(fnmatchcase(base, pattern) for pattern in patterns)), None)
+            if rule is None:
+                faults.append(f"{name} has no side in the floorplan")
+                continue
+            side, layers = rule
+            for layer, rect in pin["shapes"]:
+                found = edge_of(rect, macro["size"])
+                if found != side or layer not in layers:
+                    faults.append(f"{name} on the {found} edge on {layer}")
+            sides[side] = sides.get(side, 0) + 1
+        if faults:
+            return False, listed(faults, 4, "; ")
+        return True, ", ".join(f"{count} pins {side}" for side, count in sides.items())
+
+    run("LEF edges", lef_edges)
+
+    # LIBERTY
+    models = {}
+    for path in args.liberty:
+        library = read_liberty(path)
+        corner = (library["name"] or "").rsplit("_", 1)[-1]
+        models[corner] = library
+
+        def liberty_pins(library=library, path=path):
+            cell = library["cells"].get("rmm")
+            if cell is None:
+                return False, f"{path} has no cell rmm"
+            found = {name: pin["direction"] for name, pin in cell["pins"].items() if not pin["bus"]}
+            passed, detail = compare_ports(ports, found, "Liberty pins")
+            faults = [] if passed else [detail]
+            if cell["pg_pins"] != set(SUPPLIES):
+                faults.append(f"supply pins {' '.join(sorted(cell['pg_pins'])) or 'none'}")
+            flagged = {name for name, pin in cell["pins"].items() if pin.get("clock")}
+            if flagged != CLOCKS:
+                faults.append(f"clock pins {' '.join(sorted(flagged)) or 'none'}")
+            related = {arc["related"] for arc in cell["arcs"] if arc["related"]}
+            if not related or not related <= CLOCKS:
+                faults.append(f"arcs related to {' '.join(sorted(related)) or 'nothing'}")
+            return not faults, "; ".join(faults) if faults else f"{detail}, arcs from {' and '.join(sorted(related))}"
+
+        run(f"Liberty {corner} pins", liberty_pins)
+
+    def liberty_corners():
+        faults = []
+        if sorted(models) != sorted(CORNERS):
+            return False, f"models for {' '.join(sorted(models))}, not {' '.join(CORNERS)}"
+        output_delay = {}
+        for corner, (voltage, temperature) in CORNERS.items():
+            attributes = models[corner]["attributes"]
+            stated = (float(attributes.get("nom_voltage", "nan")), float(attributes.get("nom_temperature", "nan")))
+            if abs(stated[0] - voltage) > 1e-6 or abs(stated[1] - temperature) > 1e-6:
+                faults.append(f"{corner} states {stated[0]} V and {stated[1]} C")
+            arcs = [arc for arc in models[corner]["cells"]["rmm"]["arcs"]
+                    if arc["type"] == "rising_edge" and not arc["early"] and arc["rise"]]
+            if not arcs:
+                faults.append(f"{corner} has no clock-to-output arc")
+                continue
+            output_delay[corner] = max(arc["rise"][0] for arc in arcs)
+        if len(output_delay) == len(CORNERS) and not output_delay["FF"] < output_delay["TT"] < output_delay["SS"]:
+            faults.append("clock to output does not rise from FF to TT to SS")
+        delays = ", ".join(f"{corner} {delay:.1f} ps" for corner, delay in output_delay.items())
+        return not faults, "; ".join(faults) if faults else f"corner conditions as the kit's; slowest clock to output {delays}"
+
+    run("Liberty corners", liberty_corners)
+
+    # SPEF
+    digests = {}
+    for path in args.spef:
+        def spef(path=path):
+            design, found, nets = read_spef_ports(path)
+            directions = {"I": "input", "O": "output", "B": "inout"}
+            passed, detail = compare_ports(ports, {name: directions.get(value, value) for name, value in found.items()},
+                                           "SPEF ports")
+            faults = [] if passed else [detail]
+            if design != "rmm":
+                faults.append(f"design {design}")
+            if nets == 0:
+                faults.append("no D_NET")
+            digests[path] = net_totals(path)
+            return not faults, "; ".join(faults) if faults else detail
+
+        run(f"SPEF {os.path.basename(path)}", spef)
+    if len(digests) > 1:
+        same = len(set(digests.values())) == 1
+        print(f"note: the nets' total capacitances are {'equal' if same else 'not equal'} in "
+              f"{' '.join(os.path.basename(path) for path in digests)}")
+
+    # SDC
+    for resolved in args.sdc:
+        mode = re.sub(r"^rmm_|\.sdc$", "", os.path.basename(resolved))
+        expanded = next((path for path in args.expanded if os.path.basename(path) == f"{mode}_expanded.sdc"), None)
+        reread = next((path for path in args.reread if os.path.basename(path) == f"{mode}_reread.sdc"), None)
+
+        def sdc(mode=mode, resolved=resolved, expanded=expanded, reread=reread):
+            faults = []
+            with open(resolved) as handle:
+                text = handle.read()
+            if re.search(r"^\s*source\s", text, re.MULTILINE) or "at_mean_arrival" in text:
+                faults.append("still sources a file or calls the mean arrival")
+            if expanded is None or reread is None:
+                return False, f"no expanded or reread constraints for {mode}"
+            committed = constraint_lines(expanded)
+            again = constraint_lines(reread)
+            if committed != again:
+                only_committed = sum((Counter(committed) - Counter(again)).values())
+                only_resolved = sum((Counter(again) - Counter(committed)).values())
+                faults.append(f"{only_committed} constraint lines only from the committed files and "
+                              f"{only_resolved} only from the resolved ones")
+            delays = {}
+            for line in again:
+                match = DELAY.match(line)
+                if match:
+                    direction, value, clock, side, port = match.groups()
+                    delays[(direction, side, port)] = (float(value), clock)
+            for budget_mode, direction, pattern, clock, largest in BUDGETS:
+                if budget_mode != mode:
+                    continue
+                for port in (name for name in ports if re.fullmatch(pattern, name)):
+                    late = delays.get((direction, "max", port))
+                    early = delays.get((direction, "min", port))
+                    if late is None or early is None or late[0] != largest or early[0] != 0.0 or \
+                            (clock and {late[1], early[1]} != {clock}):
+                        faults.append(f"{port} {direction} delay {late} {early} against {largest} ps")
+            if faults:
+                return False, listed(faults, 3, "; ")
+            return True, f"{len(again)} constraint lines as the committed files give, port budgets as specified"
+
+        run(f"SDC {mode}", sdc)
+
+    failed = results.count(False)
+    if failed:
+        print(f"FAIL handoff: {failed} of {len(results)} items failed")
+        return 1
+    print(f"PASS handoff: {len(results)} items")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL handoff: the check could not run ({error})")
+        sys.exit(1)

@@ -1,0 +1,2 @@
+# The slow model loses the ready input of the stream.
+/^    pin("m_axis_tready") {$/,/^    }$/d
