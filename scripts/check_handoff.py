@@ -40,7 +40,7 @@ def report(item, passed, detail):
 def run(item, check):
     try:
         passed, detail = check()
-    except (OSError, ValueError, KeyError, IndexError) as error:
+    except (OSError, ValueError, KeyError, IndexError, ImportError, RuntimeError) as error:
         passed, detail = False, f"could not be read ({error})"
     report(item, passed, detail)
 
@@ -361,6 +361,24 @@ def main():
         return not faults, "; ".join(faults) if faults else detail
 
     run("netlists", netlists)
+
+    # GDS
+    def gds():
+        import klayout.db
+
+        layout = klayout.db.Layout()
+        layout.read(args.gds)
+        tops = layout.top_cells()
+        if [cell.name for cell in tops] != ["rmm"]:
+            return False, f"top cells {' '.join(cell.name for cell in tops) or 'none'}, not rmm alone"
+        box = tops[0].dbbox()
+        die = read_die(args.def_file)
+        extent = (box.left, box.bottom, box.right, box.top)
+        if any(abs(a - b) > 1e-6 for a, b in zip(extent, (0.0, 0.0) + die)):
+            return False, f"rmm spans {extent} um, the DEF's die 0 0 {die[0]} {die[1]} um"
+        return True, f"top cell rmm spans the DEF's die, {die[0]} by {die[1]} um"
+
+    run("GDS", gds)
 
     # LEF
     macro = read_lef(args.lef)
