@@ -187,7 +187,10 @@ or lost, and every loss is counted in the closing beats and the drop registers.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds the views from the final routed database of the flow (``6_final.odb``
+with its DEF and GDS) into ``build/handoff``. The GDS is copied. The other views are written by
+the router on that database, in a session for the abstract and the netlists, one for each
+mode's constraints, and one for each corner's timing model and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -195,17 +198,100 @@ The Makefile builds every view from a clean checkout.
 
    * - View
      - Contents
-   * - GDS
-     - Routed layout of ``rmm`` with the macros merged
-   * - LEF
-     - Abstract with pins, supply straps on M9 and routing blockages on M1 to M9
-   * - Liberty
-     - Timing views of the block at SS, TT and FF
-   * - Netlist
-     - Final Verilog netlist with scan stitched
-   * - SPEF
+   * - ``rmm.gds``
+     - The flow's routed layout with fill, as sign-off checks it. The kit has no layout for
+       the bank and ring macros, so their cells are empty
+   * - ``rmm.lef``
+     - Abstract of ``rmm``: the die size, the signal pins on M4 at the west and east edges and
+       on M5 at the south edge (current layout), ``VDD`` and ``VSS`` as the M9 straps, and
+       obstructions over the whole block on every layer that the block uses
+   * - ``rmm.v``
+     - Final netlist without fill, tap and decap cells and without supply connections
+   * - ``rmm_physical.v``
+     - The same netlist with every fill, tap and decap cell and with ``VDD`` and ``VSS``
+       connected, for LVS and power analysis
+   * - ``rmm_SS.lib``, ``rmm_TT.lib``, ``rmm_FF.lib``
+     - Timing model of the functional mode at each corner
+   * - ``rmm_SS.spef``, ``rmm_TT.spef``, ``rmm_FF.spef``
      - Extracted parasitics of the routed block
-   * - SDC
-     - Constraints of the modes ``func`` and ``shift``
+   * - ``rmm_func.sdc``, ``rmm_shift.sdc``
+     - Constraints of each mode, readable alone
    * - Cell audit
-     - Instance counts against the approved list, with the Vt mix
+     - Instance counts against the approved list, with the Vt mix (``make cell-audit``, apart
+       from ``make handoff``)
+
+The abstract blocks M1 to M7 over the whole block, so chip signals neither cross the block nor
+route between its wires. M8 and M9 are blocked as well, and the chip grid joins the block only
+at the M9 supply pins. The abstract also lists the threshold implant layers of the cells (LVTN,
+LVTP, RVTN and RVTP) as obstructions over the whole block.
+
+Both netlists are written from one database, so they name every instance alike. The physical
+netlist adds only fill, tap and decap cells, and ``make handoff-check`` holds it to that.
+
+Parasitics
+----------
+
+ASAP7 has one set of extraction rules, so each corner's SPEF is extracted in that corner's
+session from the same rules, and the three describe the same wires. Every net has the same
+total capacitance in all three. They differ only in the numbering of some internal nodes and in
+the last digits of a few wire resistances.
+
+Constraints
+-----------
+
+Each mode's file is ``constraints/func.sdc`` or ``constraints/shift.sdc`` with the files that it
+sources (``common.sdc`` and ``crossings.sdc``) written in place. The port delays of the
+committed files count from the mean clock arrival at the registers, which the sign-off helper
+finds on the built tree. In the hand-off files that call is replaced by what it returned on the
+routed layout at SS: the clock and the clock pin of the register nearest the mean arrival, as
+``-reference_pin``. The files begin with ``set ::clock_tree_built 1``, so the clocks are
+propagated. Read back alone, each file gives the same constraints line for line as the
+committed files do, and the port budgets are those of the table above.
+
+The reference pins belong to the block's netlist. The files therefore serve where that netlist is
+loaded (flat timing of the chip with the block's SPEF). With the timing model, the chip uses the
+budgets of the table above.
+
+Timing model
+------------
+
+The models are written from ``rmm_func.sdc`` without its ``set_driving_cell`` line, because the
+model would otherwise count the buffer that drives each input into every arc. The chip gives
+its own drivers. Each corner is written in its own session, because a session with several
+corners loaded can give the fast model the slow corner's clock to output. Each model holds:
+
+- setup and hold checks of the clocked inputs against ``core_clk`` or ``export_clk``;
+- clock to output of ``m_axis_tvalid``, ``m_axis_tdata`` and ``scan_out``;
+- the shortest and longest clock tree paths, the minimum period and the pulse widths of both
+  clock pins;
+- pin capacitances and the slew and load limits at the pins.
+
+The models leave out:
+
+- The shift mode. The scan ports carry only their functional budgets, and shift timing is
+  checked on the netlist and SPEF with ``rmm_shift.sdc``.
+- The reset pins as the constraints time them. ``core_rst_n`` and ``export_rst_n`` appear as
+  inputs with a setup check against their own clock, taken from the recovery check at their
+  reset synchronizer, and with no hold or removal check. The constraints' bound of one period
+  from the pin, with clock latency ignored, is not kept as such.
+- ``scan_en``, which is held at 0 in the functional mode and so has no arc.
+- The crossings between the clock domains, which lie between registers inside the block and
+  touch no port arc.
+- Corner views of the macros. The bank and ring macros have a typical view only, which the
+  models use at all three corners with a 10% derate, so figures that pass through them are
+  estimates.
+- Derates on the output arcs. The input checks carry the block's 5% derates, while the clock to
+  output and clock tree paths carry none, so the chip applies its own.
+
+Checking the views
+------------------
+
+``make handoff-check`` fails when a view is missing or empty, when the GDS holds another top
+cell than ``rmm`` or does not span the die, when the pins of the LEF, of any
+Liberty model or of any SPEF differ from the netlist's ports in name or direction, when the
+supply pins leave M9, when M1 to M7 are not blocked over the whole block, when a pin leaves its
+edge, when a model does not state its corner's voltage and temperature or its clock to output
+does not rise from FF to TT to SS, when the netlists differ by more than fill, tap and decap
+cells, or when a mode's constraints read back otherwise than the committed files.
+``make handoff-check-case`` runs it on a LEF without one pin and on a slow model without one pin,
+and passes only when it reports each.
