@@ -241,10 +241,10 @@ Constraints
 
 Each mode's file is ``constraints/func.sdc`` or ``constraints/shift.sdc`` with the files that it
 sources (``common.sdc`` and ``crossings.sdc``) written in place. The port delays of the
-committed files count from the mean clock arrival at the registers, which the sign-off helper
-finds on the built tree. In the hand-off files that call is replaced by what it returned on the
-routed layout at SS: the clock and the clock pin of the register nearest the mean arrival, as
-``-reference_pin``. The files begin with ``set ::clock_tree_built 1``, so the clocks are
+committed files count from the mean clock arrival at the registers, which the sign-off
+command's ``at_mean_arrival`` finds on the built tree. In the hand-off files that call is
+replaced by what it returned on the routed layout at SS: the clock and the clock pin of the
+register nearest the mean arrival, as ``-reference_pin``. The files begin with ``set ::clock_tree_built 1``, so the clocks are
 propagated. Read back alone, each file gives the same constraints line for line as the
 committed files do, and the port budgets are those of the table above.
 

@@ -14,9 +14,9 @@ read_sdc $::env(HANDOFF_MODE_SDC)
 write_sdc $::env(HANDOFF_EXPANDED)
 
 # RESOLVED TEXT
-# Each file that the mode sources is written in its place, and the sign-off helper's mean arrival becomes the
-# clock and reference pin that it returned in this session. A name set twice from the helper could not be
-# told apart afterwards, so it stops the script.
+# Each file that the mode sources is written in its place, and every call of the sign-off command's
+# at_mean_arrival becomes the clock and reference pin that it returned in this session. A name set twice
+# from that call could not be told apart afterwards, so it stops the script.
 set repository [file normalize [pwd]]
 set arrivals [dict create]
 

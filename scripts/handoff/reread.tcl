@@ -1,7 +1,7 @@
 set_thread_count $::env(HANDOFF_THREADS)
 
-# The resolved constraints are read alone, without the sign-off helper, and written again for comparison with
-# what the committed ones give.
+# The resolved constraints are read alone, without the sign-off command's procedures, and written again for
+# comparison with what the committed ones give.
 foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
 }
