@@ -42,14 +42,14 @@ include tools/synthesis.mk
 -include flow/flow.mk
 include flow/handoff.mk
 include tools/ci.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # CONTINUOUS INTEGRATION
 
 CHECK_DIR := build/check
 
 .PHONY: check model-check doc-check function-check early-check
-check: model-check doc-check function-check floorplan-check eqcheck early-check update-latency reset-x-rtl cell-audit scan-shift
+check: model-check doc-check function-check floorplan-check equivalence early-check update-latency reset-x-rtl cell-audit scan-shift
 	@echo "check: model, documents, function, floorplan, equivalence, early sign-off, latency, reset, cell audit and scan shift passed"
 
 model-check:

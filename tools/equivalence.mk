@@ -6,8 +6,8 @@ EQCHECK_WALL_S ?= 3600
 # Layout may size cells into any flavour, so the checker reads all three.
 EQCHECK_LIBS := $(call cell_libs,R L SL) $(SYNTH_MACRO_LIBS)
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_DIR)/pass
+.PHONY: equivalence
+equivalence: $(EQCHECK_DIR)/pass
 
 $(EQCHECK_DIR)/inputs.sha: $(EQCHECK_NETLIST) $(SYNTH_DIR)/rmm.v FORCE
 	$(call stamp,$(EQCHECK_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/rmm.v tools/eqcheck.yaml $(EQCHECK_LIBS),$(EQCHECK_WALL_S))
