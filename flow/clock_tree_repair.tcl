@@ -100,6 +100,9 @@ dict for {inst_name pins} $macros {
 global_connect
 detailed_placement
 
+# SCAN ORDER ON THE BUILT TREE
+source $::env(RMM_FLOW)/scan_reorder.tcl
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port delays count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1

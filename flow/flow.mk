@@ -57,7 +57,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb flow/placemen
 	$(call layout_step,do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # CLOCK TREE
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_tree.tcl flow/clock_tree_repair.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_reorder.tcl
 	$(call layout_step,do-4_1_cts do-4_cts)
 
 # ROUTING

@@ -99,16 +99,6 @@ proc ends_badly {flop clock} {
   return 0
 }
 
-proc fix_end {chain clock} {
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![ends_badly [lindex $chain $index] $clock]} {
-      set flop [lindex $chain $index]
-      return [concat [lreplace $chain $index $index] [list $flop]]
-    }
-  }
-  error "scan: every flop of a $clock chain takes its data from outside the clock"
-}
-
 proc port {name} {
   set bterm [$::scan_block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -144,6 +134,105 @@ proc stitch {number chain} {
   }
 }
 
+# Clock gate or port that clocks a flop, through buffers.
+proc gate_of {flop} {
+  lassign [source_of [[$flop findITerm CLK] getNet]] kind object
+  if {$kind eq "inst"} {
+    return [$object getName]
+  }
+  return $object
+}
+
+# Orders flops so that the flops of one clock gate follow each other, with the
+# gates in the order of their flops' centre on the serpentine. Neighbours on a
+# chain then share a gated branch except at one hop a gate.
+proc by_gate {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [gate_of $flop] $flop
+  }
+  set entries {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend entries [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [by_place $members]]
+  }
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y members
+    set row [expr {int($y / ($::scan_band * $::scan_dbu))}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[lindex $entry 2]
+  }
+  return [list [dict size $groups] $ordered]
+}
+
+# Chain ends near the south edge, where the scan ports go. The core is cut
+# into one strip a chain, and each strip gives its chain the two flops lowest
+# in it, the lower one as the last flop unless it may not end a chain.
+proc south_ends {flops chains clock} {
+  set core [$::scan_block getCoreArea]
+  set width [expr {double([$core xMax] - [$core xMin]) / $chains}]
+  set strips [dict create]
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set strip [expr {min($chains - 1, int(($x - [$core xMin]) / $width))}]
+    dict lappend strips $strip [list $y $flop]
+  }
+  set ends {}
+  for {set number 0} {$number < $chains} {incr number} {
+    if {![dict exists $strips $number]} {
+      error "scan: no $clock flop in strip $number of the core"
+    }
+    set candidates [lsort -integer -index 0 [dict get $strips $number]]
+    set tail ""
+    foreach candidate $candidates {
+      if {![ends_badly [lindex $candidate 1] $clock]} {
+        set tail [lindex $candidate 1]
+        break
+      }
+    }
+    if {$tail eq ""} {
+      error "scan: every $clock flop of strip $number takes its data from outside the clock"
+    }
+    set head ""
+    foreach candidate $candidates {
+      if {[lindex $candidate 1] ne $tail} {
+        set head [lindex $candidate 1]
+        break
+      }
+    }
+    if {$head eq ""} {
+      error "scan: strip $number holds a single $clock flop"
+    }
+    lappend ends [list $head $tail]
+  }
+  return $ends
+}
+
+proc without {list items} {
+  set drop [dict create]
+  foreach item $items {
+    dict set drop $item 1
+  }
+  set kept {}
+  foreach item $list {
+    if {![dict exists $drop $item]} {
+      lappend kept $item
+    }
+  }
+  return $kept
+}
+
 # CLOCK OF EVERY SCAN FLOP
 set ::scan_clock [dict create]
 set core_flops {}
@@ -159,22 +248,26 @@ foreach flop [scan_flops] {
 }
 
 # CORE CHAINS 0 TO 14
-set ordered [by_place $core_flops]
 set chains 15
+set ends [south_ends $core_flops $chains core_clk]
+lassign [by_gate [without $core_flops [concat {*}$ends]]] gates ordered
 set total [llength $ordered]
 set start 0
 for {set number 0} {$number < $chains} {incr number} {
   set end [expr {($number + 1) * $total / $chains}]
-  set chain [fix_end [lrange $ordered $start [expr {$end - 1}]] core_clk]
+  lassign [lindex $ends $number] head tail
+  set chain [concat [list $head] [lrange $ordered $start [expr {$end - 1}]] [list $tail]]
   stitch $number $chain
   puts "scan: chain $number core_clk [llength $chain] flops"
   set start $end
 }
+puts "scan: core chains cross $gates clock branches"
 
 # EXPORT CHAIN 15
-set chain [fix_end [by_place $export_flops] export_clk]
-stitch 15 $chain
-puts "scan: chain 15 export_clk [llength $chain] flops"
+lassign [lindex [south_ends $export_flops 1 export_clk] 0] head tail
+lassign [by_gate [without $export_flops [list $head $tail]]] gates ordered
+stitch 15 [concat [list $head] $ordered [list $tail]]
+puts "scan: chain 15 export_clk [expr {[llength $ordered] + 2}] flops over $gates clock branches"
 
 # SCAN ENABLE TREE
 # Leaves of at most 32 enable pins along the same serpentine, then one level
