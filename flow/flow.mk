@@ -78,6 +78,29 @@ $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(FLOW_RESULTS)/5_route
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(call layout_step,do-gds)
 
+# TIMING BY CORNER AND MODE
+TIMING_CORNERS := SS FF
+TIMING_MODES := func shift
+TIMING_REPORTS := $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),$(FLOW_REPORTS)/6_timing_$(corner)_$(mode).rpt))
+corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+	$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+
+.PHONY: corner-timing
+final: $(TIMING_REPORTS)
+corner-timing: $(TIMING_REPORTS)
+	@head -qn 1 $(TIMING_REPORTS)
+
+$(FLOW_REPORTS)/6_timing_%.rpt: $(FLOW_RESULTS)/6_final.def flow/corner_timing.tcl constraints/func.sdc constraints/shift.sdc \
+	constraints/common.sdc constraints/crossings.sdc
+	TIMING_DEF=$(FLOW_RESULTS)/6_final.def TIMING_LEFS="$(FLOW_LEFS)" TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	TIMING_CORNER=$(firstword $(subst _, ,$*)) TIMING_MODE=$(lastword $(subst _, ,$*)) \
+	TIMING_LIBS="$(call corner_libs,$(firstword $(subst _, ,$*)))" \
+	TIMING_SDC=$(abspath constraints/$(lastword $(subst _, ,$*)).sdc) TIMING_REPORT=$@ \
+	  $(OPENROAD) -exit -no_splash -threads 2 flow/corner_timing.tcl > $(FLOW_REPORTS)/6_timing_$*.log 2>&1 \
+	  || { tail -5 $(FLOW_REPORTS)/6_timing_$*.log; exit 1; }
+
 # DEF AND CHECKS
 $(FLOW_WORK)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
 	$(call layout_def,$<,$@)
