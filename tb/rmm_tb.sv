@@ -291,6 +291,7 @@ module rmm_tb;
 `include "rmm_tb_checker.svh"
 `include "rmm_tb_tasks.svh"
 `include "rmm_tb_runs.svh"
+`include "rmm_tb_long_runs.svh"
 
   // WATCHDOG
   initial begin
@@ -319,6 +320,8 @@ module rmm_tb;
       "registers": run_registers();
       "resets": run_resets();
       "reset_phase": run_reset_phase();
+      "tag_alias": run_tag_alias();
+      "envelope": run_envelope();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

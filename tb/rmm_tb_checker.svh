@@ -12,6 +12,7 @@
   longint closing_frames;
   longint closing_bytes;
   longint closings_received;
+  bit closing_saturated;
   longint lost_reports_seen;
   longint skipped_reads;
   longint skipped_optional_reads;
@@ -21,10 +22,12 @@
 
   // per-run expectations, set by the runs
   longint lax_from_bin = 64'h7FFF_FFFF_FFFF_FFFF;  // reports from this bin on may drop words
+  longint lax_until_bin = 64'h7FFF_FFFF_FFFF_FFFF; // and strict again from this bin
   bit events_may_drop = 1'b0;
   real flush_limit_ns = 2500.0;
   real flush_max_ns = 0.0;
   real late_flush_max_ns = 0.0;
+  real last_flush_ns = 0.0;
   longint flush_reports = 0;
   longint late_flush_reports = 0;
 
@@ -50,6 +53,7 @@
     closing_frames = 0;
     closing_bytes = 0;
     closings_received = 0;
+    closing_saturated = 1'b0;
     lost_reports_seen = 0;
     skipped_reads = 0;
     skipped_optional_reads = 0;
@@ -100,8 +104,13 @@
   endfunction
 
   function automatic bit report_is_strict(report_t report);
-    return report.bin < lax_from_bin && !is_broken(report);
+    return (report.bin < lax_from_bin || report.bin >= lax_until_bin) && !is_broken(report);
   endfunction
+
+  // Drops counted while no report was open go into the next report sent, so a report that follows lost
+  // ones may carry drops that are not its own.
+  bit lost_bin[longint];
+  bit report_carries_drops = 1'b0;
 
   // Takes the first waiting report that holds an unsent record of the stream as the open one,
   // its header having been lost.
@@ -196,10 +205,14 @@
       fail($sformatf("header of bin %0d with no boundary behind it", beat[119:96]));
       return;
     end
+    report_carries_drops = 1'b0;
     for (int i = 0; i < index; i++) begin
       report = expected_reports.pop_front();
-      if (report.epoch == epoch && !is_broken(report))
+      if (report.epoch == epoch && !is_broken(report)) begin
         lost_reports_seen++;
+        lost_bin[bin_key(report.epoch, report.bin)] = 1'b1;
+        report_carries_drops = 1'b1;
+      end
       if (report_is_strict(report))
         fail($sformatf("report %0d never opened", report.bin[23:0]));
     end
@@ -251,9 +264,11 @@
       closing_frames += beat[63:32];
       closing_bytes += beat[31:0];
       closings_received++;
+      if (beat[79:64] == 16'hFFFF || beat[63:32] == 32'hFFFF_FFFF || beat[31:0] == 32'hFFFF_FFFF)
+        closing_saturated = 1'b1;
     end
     if (report_is_strict(open_report)) begin
-      if (beat[79:0] != 80'h0)
+      if (beat[79:0] != 80'h0 && !report_carries_drops)
         fail($sformatf("closing of bin %0d drops %0d words %0d frames %0d bytes", open_report.bin[23:0], beat[79:64],
                        beat[63:32], beat[31:0]));
       if (received != (bin_pairs.exists(key) ? bin_pairs[key] : 0))
@@ -261,6 +276,7 @@
                        bin_pairs.exists(key) ? bin_pairs[key] : 0));
       if (flush_ns > flush_max_ns)
         flush_max_ns = flush_ns;
+      last_flush_ns = flush_ns;
       flush_reports++;
       if (flush_limit_ns > 0.0 && flush_ns > flush_limit_ns)
         fail($sformatf("report %0d flushed in %0.1f ns", open_report.bin[23:0], flush_ns));

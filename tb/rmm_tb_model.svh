@@ -44,6 +44,7 @@
   longint boundary_frames[longint];
   longint boundary_beats[longint];
   longint frames_sampled = 0;
+  longint reads_sampled = 0;
 
   typedef struct packed {
     int epoch;
@@ -595,6 +596,7 @@
         TYPE_WRITE: model_write(descriptor[CFG_ADDRESS_MSB:CFG_ADDRESS_LSB], descriptor[CFG_DATA_MSB:CFG_DATA_LSB]);
         TYPE_READ: begin
           read_t item;
+          reads_sampled++;
           item = model_read(descriptor[CFG_ADDRESS_MSB:CFG_ADDRESS_LSB], descriptor[CFG_TAG_MSB:CFG_TAG_LSB]);
           item.optional = (!release_aligned && cycle - core_rise_cycle < RESET_SETTLE_CYCLES)
                           || cycle - export_fall_cycle <= EXPORT_LOSS_CYCLES;
@@ -621,9 +623,57 @@
     end
   endfunction
 
+  // TRAFFIC ENVELOPE
+  // Frame descriptors D, and register reads and burst events B, over the last 2,651 edges
+  localparam int ENVELOPE_CYCLES = 2651;
+  localparam int ENVELOPE_FRAMES = 1489;
+  localparam real ENVELOPE_JOINT = 1497.0;
+  localparam real ENVELOPE_WEIGHT = 2.12;
+
+  int envelope_frames[ENVELOPE_CYCLES];
+  int envelope_others[ENVELOPE_CYCLES];
+  longint envelope_frames_seen = 0;
+  longint envelope_others_seen = 0;
+  int window_frames = 0;
+  int window_others = 0;
+  int envelope_frames_max = 0;
+  real envelope_joint_max = 0.0;
+  longint envelope_joint_cycle = 0;
+  bit envelope_check = 1'b0;
+  bit envelope_failed = 1'b0;
+
+  function automatic void envelope_step();
+    int slot;
+    int frames;
+    int others;
+    real joint;
+    slot = int'(cycle % ENVELOPE_CYCLES);
+    frames = int'(frames_sampled - envelope_frames_seen);
+    others = int'(reads_sampled + events_predicted - envelope_others_seen);
+    envelope_frames_seen = frames_sampled;
+    envelope_others_seen = reads_sampled + events_predicted;
+    window_frames += frames - envelope_frames[slot];
+    window_others += others - envelope_others[slot];
+    envelope_frames[slot] = frames;
+    envelope_others[slot] = others;
+    joint = real'(window_frames) + ENVELOPE_WEIGHT * real'(window_others);
+    if (window_frames > envelope_frames_max)
+      envelope_frames_max = window_frames;
+    if (joint > envelope_joint_max) begin
+      envelope_joint_max = joint;
+      envelope_joint_cycle = cycle;
+    end
+    if (envelope_check && !envelope_failed && (window_frames > ENVELOPE_FRAMES || joint > ENVELOPE_JOINT)) begin
+      envelope_failed = 1'b1;
+      fail($sformatf("traffic above the envelope at edge %0d: %0d frame descriptors and %0d reads and events in %0d edges",
+                     cycle, window_frames, window_others, ENVELOPE_CYCLES));
+    end
+  endfunction
+
   always @(posedge core_clk) begin : model
     cycle++;
     model_edge();
+    envelope_step();
     live_history[int'(cycle % HISTORY_DEPTH)] = live_now();
     close_live_windows();
   end

@@ -194,6 +194,9 @@
 
   // END OF RUN
   bit skip_final_checks = 1'b0;
+  bit lost_drops_check = 1'b0;
+
+  initial lost_drops_check = $test$plusargs("lost_drops_check");
   bit expect_lost_reports = 1'b0;
 
   task automatic final_checks();
@@ -210,6 +213,9 @@
     longint broken_words;
     longint broken_frames;
     longint broken_bytes;
+    longint lost_words;
+    longint lost_frames;
+    longint lost_bytes;
 
     read_register(ADDR_FRAMES_COUNTED, ignored);
     read_register(ADDR_IGNORED_FRAMES, ignored);
@@ -228,6 +234,9 @@
     broken_frames = 0;
     broken_bytes = 0;
     open_frames = 0;
+    lost_words = 0;
+    lost_frames = 0;
+    lost_bytes = 0;
     foreach (pair_frames[key]) begin
       if ((key >> 44) == longint'(epoch)) begin
         if (((key >> 12) & 64'hFFFF_FFFF) >= bin_open)
@@ -265,6 +274,25 @@
             || closing_bytes != missing_bytes))
       fail($sformatf("closing beats drop %0d words %0d frames %0d bytes, expected %0d %0d %0d", closing_words,
                      closing_frames, closing_bytes, dropped_words, dropped_frames, missing_bytes));
+    // With reports lost, the closings miss only what those reports would have sent
+    if (lost_drops_check && lost_reports != 0 && broken_report.size() == 0) begin
+      foreach (pair_frames[key])
+        if ((key >> 44) == longint'(epoch) && lost_bin.exists(key >> 12) && !pair_received.exists(key)) begin
+          lost_words++;
+          lost_frames += minimum(pair_frames[key], BANK_FRAMES_MAX);
+          lost_bytes += minimum(pair_bytes[key], BANK_BYTES_MAX);
+        end
+      if (closing_words > longint'(dropped_words) || closing_frames > longint'(dropped_frames)
+          || closing_bytes > missing_bytes
+          || (!closing_saturated && (longint'(dropped_words) > closing_words + lost_words
+                                     || longint'(dropped_frames) > closing_frames + lost_frames
+                                     || missing_bytes > closing_bytes + lost_bytes)))
+        fail($sformatf("closings drop %0d words %0d frames %0d bytes of %0d %0d %0d, lost reports explain %0d %0d %0d",
+                       closing_words, closing_frames, closing_bytes, dropped_words, dropped_frames, missing_bytes,
+                       lost_words, lost_frames, lost_bytes));
+      $display("drops: %0d words in closings, %0d in the counters alone, %0d records of lost reports",
+               closing_words, longint'(dropped_words) - closing_words, lost_words);
+    end
     if (events_pending() != 0 && !events_may_drop)
       fail($sformatf("%0d burst events never arrived", events_pending()));
     if (longint'(dropped_events) != skipped_events + events_pending())
