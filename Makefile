@@ -67,3 +67,4 @@ early-check: $(FLOW_WORK)/placed.def
 
 -include tools/checks.mk
 -include scripts/checks.mk
+include tb/long.mk
