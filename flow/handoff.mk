@@ -75,8 +75,11 @@ $(HANDOFF_DIR)/rmm_%.lib $(HANDOFF_DIR)/rmm_%.spef: $(HANDOFF_ODB) $(HANDOFF_WOR
 	  $(call handoff_session,scripts/handoff/timing_model.tcl,$(HANDOFF_WORK)/$*_model.log)
 
 # CHECK
+HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
 # $(1) LEF, $(2) SS Liberty, $(3) report
 handoff_check = $(PYTHON) scripts/check_handoff.py --gds $(HANDOFF_GDS) --lef $(1) --def $(HANDOFF_INPUT)/6_final.def \
+	--tech-lef $(HANDOFF_TECH_LEF) \
 	--netlist $(HANDOFF_NETLIST) --physical-netlist $(HANDOFF_PHYSICAL_NETLIST) \
 	--liberty $(2) $(filter-out %_SS.lib,$(HANDOFF_LIBERTY)) --spef $(HANDOFF_SPEF) \
 	--sdc $(HANDOFF_SDC) --expanded $(HANDOFF_EXPANDED) --reread $(HANDOFF_REREAD) > $(3)
@@ -85,14 +88,18 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_REREAD) scripts/check_handoff.py
 	@$(call handoff_check,$(HANDOFF_LEF),$(HANDOFF_DIR)/rmm_SS.lib,$(HANDOFF_WORK)/check.txt); \
 	  status=$$?; cat $(HANDOFF_WORK)/check.txt; exit $$status
 
-# Each case edits one view with its sed script and must make the check print the FAIL line of that view.
+# Each case edits one view with its sed script and must make the check print the FAIL line named for it.
 HANDOFF_CASE_DIR := $(HANDOFF_DIR)/cases
-HANDOFF_CASES := lef_without_pin liberty_without_pin
+HANDOFF_CASES := lef_without_pin lef_with_implants lef_with_m9_blocked lef_with_m8_blocked liberty_without_pin
+handoff_line_lef_without_pin := handoff LEF pins
+handoff_line_lef_with_implants := handoff LEF obstructions
+handoff_line_lef_with_m9_blocked := handoff LEF supply access
+handoff_line_lef_with_m8_blocked := handoff LEF supply access
+handoff_line_liberty_without_pin := handoff Liberty SS pins
 handoff_case_view = $(if $(filter lef_%,$(1)),$(HANDOFF_LEF),$(HANDOFF_DIR)/rmm_SS.lib)
 handoff_case_copy = $(HANDOFF_CASE_DIR)/$(1)/$(notdir $(call handoff_case_view,$(1)))
 handoff_case_lef = $(if $(filter lef_%,$(1)),$(call handoff_case_copy,$(1)),$(HANDOFF_LEF))
 handoff_case_liberty = $(if $(filter liberty_%,$(1)),$(call handoff_case_copy,$(1)),$(HANDOFF_DIR)/rmm_SS.lib)
-handoff_case_line = $(if $(filter lef_%,$(1)),handoff LEF pins,handoff Liberty SS pins)
 
 handoff-check-case: $(HANDOFF_VIEWS) $(HANDOFF_REREAD) scripts/check_handoff.py $(HANDOFF_CASES:%=tests/cases/handoff/%.sed)
 	rm -rf $(HANDOFF_CASE_DIR)
@@ -104,4 +111,4 @@ handoff-check-case: $(HANDOFF_VIEWS) $(HANDOFF_REREAD) scripts/check_handoff.py 
 	  $(call expect_failure,($(call handoff_check,$(call handoff_case_lef,$(case)),$(call handoff_case_liberty,$(case)),\
 	      $(HANDOFF_CASE_DIR)/$(case)/check.txt); \
 	    status=$$?; grep '^FAIL' $(HANDOFF_CASE_DIR)/$(case)/check.txt; exit $$status),\
-	    $(case),$(call handoff_case_line,$(case)),$(HANDOFF_CASE_DIR)/$(case)/check.txt) || exit 1;)
+	    $(case),$(handoff_line_$(case)),$(HANDOFF_CASE_DIR)/$(case)/check.txt) || exit 1;)

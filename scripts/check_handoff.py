@@ -10,6 +10,7 @@ from fnmatch import fnmatchcase
 from check_floorplan import FLUSH_TOLERANCE, PIN_EDGES, union_area
 
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
+STRAP_LAYER = "M8"
 SUPPLY_LAYER = "M9"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
@@ -135,6 +136,79 @@ def read_lef(path):
     if macro["size"] is None:
         raise ValueError(f"{path} gives no SIZE")
     return macro
+
+
+def read_layer_types(path):
+    types = {}
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            start = re.match(r"^LAYER (\S+)\s*$", line)
+            if start:
+                layer = start.group(1)
+                continue
+            kind = re.match(r"^\s+TYPE (\w+) ;", line)
+            if kind and layer is not None:
+                types[layer] = kind.group(1)
+                layer = None
+    if not types:
+        raise ValueError(f"{path} defines no layers")
+    return types
+
+
+def overlap(first, second):
+    box = (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+# DEF
+
+SPECIAL_VIA = re.compile(r"\( -?\d+ -?\d+ \) \w+\s*;?$")
+SPECIAL_WIRE = re.compile(r"(?:\+ (?:ROUTED|FIXED|COVER)|NEW) (\w+) (\d+)(?: \+ SHAPE \w+)? "
+                          r"\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)\s*;?$")
+
+
+def read_layer_wiring(path, layer):
+    """Rectangles of the special wiring on one layer in um, and the count of signal wires on it."""
+    units = None
+    section = None
+    straps = []
+    signals = 0
+    wire = re.compile(rf"(?:\+ (?:ROUTED|FIXED|COVER)|NEW) {layer} ")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith(("SPECIALNETS", "NETS")):
+                section = line.split()[0]
+            elif line.startswith("END "):
+                section = None
+            elif section == "NETS" and wire.search(line):
+                signals += 1
+            elif section == "SPECIALNETS" and wire.search(line):
+                if SPECIAL_VIA.search(line):
+                    continue
+                match = SPECIAL_WIRE.search(line.strip())
+                if match is None or units is None:
+                    raise ValueError(f"unparsed special wire on {layer}: {line.strip()}")
+                width, x1, y1, x2, y2 = match.groups()[1:]
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                half = int(width) / 2
+                left, right = sorted((int(x1), int(x2)))
+                bottom, top = sorted((int(y1), int(y2)))
+                if bottom == top:
+                    bottom, top = bottom - half, top + half
+                elif left == right:
+                    left, right = left - half, right + half
+                else:
+                    raise ValueError(f"diagonal special wire on {layer}: {line.strip()}")
+                straps.append(tuple(value / units for value in (left, bottom, right, top)))
+    return straps, signals
 
 
 def read_die(path):
@@ -307,7 +381,9 @@ def main():
     parser = argparse.ArgumentParser(description="Checks the hand-off views of rmm against its final netlist")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="the final DEF, for the die and the cell count")
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="the final DEF, for the die, the cell count and the M8 straps")
+    parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF, for the layer types")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--physical-netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -418,12 +494,56 @@ def main():
             rects = macro["obstructions"].get(layer, [])
             shares[layer] = union_area(rects) / (width * height) if rects else 0.0
         short = {layer: share for layer, share in shares.items() if share < 1.0 - 1e-9}
+        faults = []
         if short:
-            return False, "not covered: " + ", ".join(f"{layer} {share:.1%}" for layer, share in short.items())
+            faults.append("not covered: " + ", ".join(f"{layer} {share:.1%}" for layer, share in short.items()))
+        types = read_layer_types(args.tech_lef)
+        foreign = {layer for layer in macro["obstructions"] if types.get(layer) != "ROUTING"}
+        if foreign:
+            named = ", ".join(f"{layer} ({types.get(layer, 'not in the kit')})" for layer in sorted(foreign))
+            faults.append(f"obstructions on layers that are not for routing: {named}")
+        if faults:
+            return False, "; ".join(faults)
         others = sorted(set(macro["obstructions"]) - set(SIGNAL_LAYERS))
-        return True, f"{' '.join(SIGNAL_LAYERS)} blocked over the whole block; also blocked: {' '.join(others) or 'none'}"
+        return True, (f"{' '.join(SIGNAL_LAYERS)} blocked over the whole block; other layers blocked: "
+                      f"{' '.join(others) or 'none'}; no layer other than a routing layer")
 
     run("LEF obstructions", lef_obstructions)
+
+    # The chip joins the supply pins on M9. An M8 obstruction may lie under a pin only where the block's
+    # own strap does.
+    def lef_supply_access():
+        pins = [rect for name in SUPPLIES for layer, rect in macro["pins"].get(name, {"shapes": []})["shapes"]
+                if layer == SUPPLY_LAYER]
+        if not pins:
+            return False, f"no supply pin on {SUPPLY_LAYER}"
+        straps, signals = read_layer_wiring(args.def_file, STRAP_LAYER)
+        faults = []
+        if not straps:
+            faults.append(f"the DEF has no {STRAP_LAYER} straps")
+        if signals:
+            faults.append(f"the DEF has {signals} signal wires on {STRAP_LAYER}")
+        covering = [rect for rect in macro["obstructions"].get(SUPPLY_LAYER, [])
+                    if any(overlap(rect, pin) for pin in pins)]
+        if covering:
+            faults.append(f"{SUPPLY_LAYER} obstructions over supply pins: {len(covering)}")
+        beyond = 0.0
+        for rect in macro["obstructions"].get(STRAP_LAYER, []):
+            for pin in pins:
+                crossing = overlap(rect, pin)
+                if crossing:
+                    covered = [box for box in (overlap(crossing, strap) for strap in straps) if box]
+                    beyond += area(crossing) - (union_area(covered) if covered else 0.0)
+        if beyond > 1e-6:
+            faults.append(f"{STRAP_LAYER} obstructions under supply pins beyond the block's straps, {beyond:.1f} um2")
+        if faults:
+            return False, "; ".join(faults)
+        blocked = macro["obstructions"].get(STRAP_LAYER, [])
+        share = union_area(blocked) / (macro["size"][0] * macro["size"][1]) if blocked else 0.0
+        return True, (f"no {SUPPLY_LAYER} obstruction over the {len(pins)} supply pins; {STRAP_LAYER} blocked on "
+                      f"{share:.1%} of the block, under the pins only on the block's {len(straps)} straps")
+
+    run("LEF supply access", lef_supply_access)
 
     def lef_edges():
         faults = []
