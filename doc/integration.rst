@@ -203,8 +203,8 @@ mode's constraints, and one for each corner's timing model and parasitics.
        the bank and ring macros, so their cells are empty
    * - ``rmm.lef``
      - Abstract of ``rmm``: the die size, the signal pins on M4 at the west and east edges and
-       on M5 at the south edge (current layout), ``VDD`` and ``VSS`` as the M9 straps, and
-       obstructions over the whole block on every layer that the block uses
+       on M5 at the south edge (current layout), ``VDD`` and ``VSS`` as the M9 straps, M1 to M7
+       blocked over the whole block and M8 blocked on the block's straps
    * - ``rmm.v``
      - Final netlist without fill, tap and decap cells and without supply connections
    * - ``rmm_physical.v``
@@ -221,9 +221,19 @@ mode's constraints, and one for each corner's timing model and parasitics.
        from ``make handoff``)
 
 The abstract blocks M1 to M7 over the whole block, so chip signals neither cross the block nor
-route between its wires. M8 and M9 are blocked as well, and the chip grid joins the block only
-at the M9 supply pins. The abstract also lists the threshold implant layers of the cells (LVTN,
-LVTP, RVTN and RVTP) as obstructions over the whole block.
+route between its wires. The router leaves no opening in them for the signal pins, so the
+obstructions on M4 and M5 cover the pins too, and the chip must reach each pin from outside the
+block on the pin's own layer. On M8 only the block's own supply straps are obstructions (1.6 um
+wide, a ``VDD`` and a ``VSS`` strap every 10.8 um), so the chip may route M8 between them. M9
+has no obstruction. It holds only the ``VDD`` and ``VSS`` pins, and the chip grid joins the
+block there. No implant, well or cut layer is listed.
+
+The router writes an abstract either with each layer in use blocked over the whole die or with
+every shape grown, and both list the threshold implants (LVTN, LVTP, RVTN and RVTP) as
+obstructions. We take the whole-die abstract, which also blocks M8 and M9, and keep it as
+``build/handoff/work/rmm_occupied.lef``. The abstract script then rewrites its obstructions. It
+keeps M1 to M7 as written, puts the M8 straps from the database in place of the M8 obstruction,
+and drops the rest. Signals are routed on M2 to M7 only, so M8 holds nothing else.
 
 Both netlists are written from one database, so they name every instance alike. The physical
 netlist adds only fill, tap and decap cells, and ``make handoff-check`` holds it to that.
@@ -289,9 +299,17 @@ Checking the views
 ``make handoff-check`` fails when a view is missing or empty, when the GDS holds another top
 cell than ``rmm`` or does not span the die, when the pins of the LEF, of any
 Liberty model or of any SPEF differ from the netlist's ports in name or direction, when the
-supply pins leave M9, when M1 to M7 are not blocked over the whole block, when a pin leaves its
-edge, when a model does not state its corner's voltage and temperature or its clock to output
-does not rise from FF to TT to SS, when the netlists differ by more than fill, tap and decap
+supply pins leave M9, when M1 to M7 are not blocked over the whole block, when a layer other
+than a routing layer of the kit's technology LEF is listed as an obstruction, when an M9
+obstruction overlaps a supply pin, when an M8 obstruction lies under a supply pin where the
+final DEF has no M8 strap or the DEF has signal wires on M8, when a pin leaves its edge, when a
+model does not state its corner's voltage and temperature or its clock to output does not rise
+from FF to TT to SS, when the netlists differ by more than fill, tap and decap
 cells, or when a mode's constraints read back otherwise than the committed files.
-``make handoff-check-case`` runs it on a LEF without one pin and on a slow model without one pin,
-and passes only when it reports each.
+``make handoff-check-case`` runs it on five bad inputs, and passes only when it reports each:
+
+- a LEF without one pin;
+- a LEF with the implant obstructions put back;
+- a LEF with M9 blocked over the whole block;
+- a LEF with M8 blocked over the whole block;
+- a slow model without one pin.
