@@ -1,0 +1,90 @@
+Scan chains along the clock tree
+================================
+
+Route 5 carried 16,499 hold cells, 14,092 of them on scan inputs. The chains were stitched by place after the
+first global placement, and neighbours on a chain often sat behind different clock gates or on leaves whose
+common point was high in the tree. With 5% derates on the unshared part of the clock path, such a hop misses
+hold by 30 to 50 ps at FF, and an SDFH flop gives only about 25 ps of clock-to-output over its scan input hold
+time. Route 6 changes the chains at their cause, in two steps, and leaves the rest of the flow as it was.
+
+- At placement (``flow/scan_stitch.tcl``) the core flops are ordered by the clock gate that drives them, the
+  gates by the centre of their flops on the serpentine, and each gate's flops by place. The 15 core chains
+  are equal slices of that order, so a chain changes gated branch once a gate (256 gates in the core, 2 in the
+  export domain). Each chain starts and ends on the two lowest flops of its own strip of the core, so that the
+  pin placer puts both scan pins close to them on the south edge. The end flop is never one whose data comes
+  from a port or the other clock.
+- After the tree is built and before hold repair (``flow/scan_reorder.tcl``), each chain keeps its flops and
+  its first and last flop, and the flops between are put in the depth-first order of the built tree. Flops
+  next to each other on a chain then share a leaf or branch off close to it. 13,901 scan inputs moved, and
+  46 buffers that only fed a moved scan input were removed.
+
+The chains stay balanced (1,271 or 1,272 core flops, 159 export flops), the floorplan and scan check on the
+placed DEF passes all 47 items, and the scan shift simulation of the routed netlist passes (256 bits through
+each of 16 chains, 1,528 shift cycles).
+
+Hold cells by place
+-------------------
+
+Counted on the routed netlists by following each hold cell to the pins that it reaches through other hold
+cells.
+
+==============================  ==========  ==========
+hold cells reaching             route 5     route 6
+==============================  ==========  ==========
+scan inputs (SI)                14,092      45
+flop data inputs (D)            637         1,264
+macro inputs                    16          17
+logic gates                     254         46
+all hold cells                  16,499      3,087
+==============================  ==========  ==========
+
+Of the 1,264 on data inputs, 851 are in the burst channels, where the holding registers behind their clock
+gates take data from ungated registers of the event stage. Another 237 are on the descriptor and
+time-of-day input registers, whose inputs may change right at the clock edge (minimum input delay 0). These
+are functional paths and stay.
+
+Before and after
+----------------
+
+Flow figures come from the flow's logs and reports. Sign-off figures come from ``signoff run --only slack,clocks``
+on each routed layout (``build/signoff_runs/full6`` for route 5, ``build/signoff_runs/r6_slack`` for route 6).
+
+=============================================  ==========  ==========
+figure                                         route 5     route 6
+=============================================  ==========  ==========
+hold-violating endpoints after the tree        11,405      1,088
+hold cells inserted after the tree             12,158      2,134
+hold cells inserted at global route            1,617       134
+worst hold slack before repair (flow)          -44.3 ps    -55.3 ps
+cell area after routing                        15,495 um2  14,571 um2
+cell utilization after routing                 69%         65%
+global route overflow (tracks, last pass)      12          30
+detailed route violations                      0           0
+setup WNS, sign-off SS func                    +11.7 ps    +15.7 ps
+hold WNS, sign-off FF                          +9.2 ps     +9.8 ps
+=============================================  ==========  ==========
+
+The worst hold slack before repair, read with both corners loaded, is 11 ps lower in route 6, while far fewer
+endpoints miss. We did not trace which endpoint sets it. Global route ends with more overflow (30 tracks on 30 gcell edges)
+and still routes clean.
+
+Attempts that stopped
+---------------------
+
+Three runs of route 6 stopped in the clock tree stage, each on a fault of the new reorder script, before
+the run above completed:
+
+- The depth-first walk followed every load of a clock net with an output, so it left the tree through a
+  data pin and recursed without end ("too many nested evaluations"). It now follows clock buffers, inverters
+  and gates only.
+- Tracing a chain forward from its port through buffers alone stopped after 11 flops, where repair had put
+  an inverter pair on a scan input. Each scan input is now traced back to its driving flop through buffers
+  and inverters.
+- The trace back did not know ``CKINVDC`` inverters, which the placement repair uses on long scan nets.
+
+Not done
+--------
+
+The gated branches of the burst channels and the ungated event stage are not balanced any better than the
+tree builder's 25 ps skew bound gives, so their 851 hold cells stay. The head and tail hops of each chain are
+long wires, which repair buffers for the functional setup check of the scan inputs.
