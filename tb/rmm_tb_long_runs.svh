@@ -202,7 +202,7 @@
     flush_config();
     envelope_check = 1'b1;
 
-    // Case 1, reads and then a rotation. Every stream holds frames of bin 1. The frames stop 900 edges
+    // Case 1, reads and then a rotation. Every stream holds frames of bin 1. The frames stop 900 ns
     // before the boundary, and 500 reads after it keep the FIFO above 16 beats for about 1,060 edges, so
     // the sweep waits. Four streams of bank 0 then take 437 frames at line rate, which sums to the limit.
     wait_boundaries(1);
