@@ -300,13 +300,11 @@ module rmm_formatter
   logic [TAG_WIDTH-1:0]                            control_head_tag;
   logic [2:0]                                      control_count;
 
-  logic [CONTROL_DELAY:0]                          closing_stage;
   logic [CONTROL_DELAY:0]                          closing_kept;
   logic [CONTROL_DELAY:0]                          header_stage;
   logic [CONTROL_DELAY:0][BIN_INDEX_WIDTH-1:0]     closing_bin_stage;
   logic [CONTROL_DELAY:0][PAYLOAD_WIDTH:0]         header_entry_stage;
 
-  assign closing_stage[0] = closing_valid;
   assign closing_kept[0] = closing_accept;
   assign header_stage[0] = header_accept;
   assign closing_bin_stage[0] = closing_bin;
@@ -314,11 +312,9 @@ module rmm_formatter
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      closing_stage[CONTROL_DELAY:1] <= '0;
       closing_kept[CONTROL_DELAY:1] <= '0;
       header_stage[CONTROL_DELAY:1] <= '0;
     end else begin
-      closing_stage[CONTROL_DELAY:1] <= closing_stage[CONTROL_DELAY-1:0];
       closing_kept[CONTROL_DELAY:1] <= closing_kept[CONTROL_DELAY-1:0];
       header_stage[CONTROL_DELAY:1] <= header_stage[CONTROL_DELAY-1:0];
     end
@@ -356,7 +352,8 @@ module rmm_formatter
     assign header_entry_stage[d] = entry;
   end
 
-  assign closing_late = closing_stage[CONTROL_DELAY];
+  // A lost report's closing is never queued, so the drops during it stay for the next report.
+  assign closing_late = closing_kept[CONTROL_DELAY];
   assign closing_entry = {1'b1, closing_bin_stage[CONTROL_DELAY], report_words, report_frames, report_bytes, 18'd0};
   assign header_entry = header_entry_stage[CONTROL_DELAY];
   assign control_first = closing_kept[CONTROL_DELAY] ? closing_entry : header_entry;
@@ -586,12 +583,15 @@ module rmm_formatter
   // SWEEP SPACE
   // Registered, so the sweeper may present one record more than its read
   // depth after the flag falls. The queue threshold leaves room for both.
+  // The records of a lost report are dropped, not queued, so its sweep never
+  // waits and retags every word even with the sink stalled.
   always_ff @(posedge clk) begin
     if (reset) begin
       sweep_space <= 1'b0;
     end else begin
-      sweep_space <= (free_beats >= (FIFO_ADDRESS_WIDTH+1)'(SWEEP_SPACE_BEATS + 1))
-                     && (queue_count[SWEEP] <= (QUEUE_POINTER_WIDTH+1)'(RECORD_QUEUE_DEPTH - SWEEP_READ_DEPTH - 2));
+      sweep_space <= ((free_beats >= (FIFO_ADDRESS_WIDTH+1)'(SWEEP_SPACE_BEATS + 1))
+                      && (queue_count[SWEEP] <= (QUEUE_POINTER_WIDTH+1)'(RECORD_QUEUE_DEPTH - SWEEP_READ_DEPTH - 2)))
+                     || (report_active && report_dead);
     end
   end
 
