@@ -2,11 +2,10 @@
 
 # Runs too long for the sign-off bench's time limit, outside continuous integration
 LONG_DIR := build/tb_long
-LONG_RUNS := tag_alias envelope lost_drops
+LONG_RUNS := tag_alias envelope
 LONG_PLUSARGS := +period_ns=0.943
 LONG_ARGS_tag_alias := +test=tag_alias
 LONG_ARGS_envelope := +test=envelope
-LONG_ARGS_lost_drops := +test=backpressure +lost_drops_check
 LONG_SOURCES = $(abspath rtl/sim/fakeram7_64x256.sv rtl/sim/fakeregfile_128x64.sv $(RTL_FILES) tb/rmm_tb.sv)
 LONG_LIBRARY := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LONG_BENCH_INPUTS = $(RTL_FILES) rtl/sim/fakeram7_64x256.sv rtl/sim/fakeregfile_128x64.sv $(wildcard tb/*.sv tb/*.svh)

@@ -194,9 +194,7 @@
 
   // END OF RUN
   bit skip_final_checks = 1'b0;
-  bit lost_drops_check = 1'b0;
-
-  initial lost_drops_check = $test$plusargs("lost_drops_check");
+  bit lost_drops_check = 1'b1;
   bit expect_lost_reports = 1'b0;
 
   task automatic final_checks();
