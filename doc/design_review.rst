@@ -115,10 +115,12 @@ First review
      - high
      - Power is taken at SS in the specification's limits, and the grid is sized for
        18.9 mV per rail there
-     - Sign-off power and ir checks
-     - fails: the routed layout drops 4.09% on VDD and 5.47% on VSS at SS (85.0 mW, of
-       which the macros take 78.7 mW because their Liberty power comes on top of the
-       specification's macro power); open in ``signoff/pending``, see ``runs/signoff.rst``
+     - Sign-off power and ir checks, and the project's IR analysis ``make ir-drop``
+       standing in for them
+     - open: with the specification's locked offsets sign-off's power and ir checks stop
+       on the negative bank offset, a fault of the command listed in ``signoff/pending``.
+       The stand-in gives 2.06% on VDD and 2.03% on VSS at SS (36.09 mW) on route 6, and it
+       reads up to 0.3 points under sign-off's check (``runs/ir-drop.rst``)
    * - D9
      - The catch-all clock entry of mode ``shift`` gave ``export_clk`` 30 ps of setup
        uncertainty against the required 60 ps
@@ -242,8 +244,11 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
        envelope of the interface adds D + 2.12 B <= 1,497 in any 2,651 cycles, for frame
        descriptors D and register reads and burst events B. Above it the same sum bounds
        the late flush
-     - Planned: a flush run with reads at the joint envelope
-     - not run
+     - Long run ``envelope`` (``make long-runs``): four cases at the joint limit with the
+       sink ready, up to D + 2.12 B = 1,497.0
+     - passes: largest flush 2,219 ns in the case of this row, every read answered, no
+       event lost in cases 1 to 3 (case 4 drops 12 events behind reads at the sink's pace,
+       all counted)
    * - R2
      - Shortly after a boundary the time of day jumps ahead by less than a step but past
        the next boundary. A normal boundary was taken at once and cut the running sweep
@@ -331,6 +336,41 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
      - None, because no run holds evictions that long while channels burst.
        ``burst_events`` checks that an event behind a full holding register is counted
      - not run
+
+Long runs
+=========
+
+The long runs of the testbench, outside its twelve runs, found two faults in the RTL as
+frozen at bd71d1e. Both are fixed in the formatter at a267202, a change after the freeze
+that keeps the outline (the specification, RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - L1
+     - The sink stalls for 2,565 us over 256 boundaries. Each sweep waits at the first row
+       of a bank whose record finds no room, the rows behind it are never retagged, and the
+       first frame of bin 257 adds to a word of bin 1 with the same 8-bit tag
+     - high
+     - The records of a lost report are dropped anyway, so its sweep no longer waits for
+       room. With the sink stalled every report after the first two is lost, and its sweep
+       retags every row
+     - Long run ``tag_alias``
+     - passes on a267202, failed on bd71d1e
+   * - L2
+     - With reports lost, the closing of a lost report clears the report drop counts, so
+       stale drops made during it appear in no closing
+     - low
+     - Only a closing that enters the control queue restarts the counts
+     - ``backpressure`` with the lost-report check, now on in every run
+     - passes on a267202, failed on bd71d1e
 
 Bench runs
 ==========

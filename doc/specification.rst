@@ -618,6 +618,13 @@ is therefore:
 
 Later RTL changes need a reason from a report, a review or a failing test.
 
+One change came after the freeze, at commit a267202 in the formatter, for the two faults
+that the long runs ``tag_alias`` and ``lost_drops`` of the testbench found (its notes, Long
+runs). A lost report's sweep no longer waits for room in the FIFO, and the closing of a lost
+report no longer clears the report drop counts. Its scan-inserted netlist has 49,659 cells
+and 9,653.2 um\ :sup:`2` of cell area, which gives 56.04% by the rule above, and the outline
+stays as frozen.
+
 Power
 -----
 
