@@ -1,3 +1,25 @@
+# INPUT PORT BUFFERS
+# Setup repair may take out the buffer between an input port and the logic, which sign-off requires at
+# every port that switches (it took the one of core_rst_n in one run), so each input port's buffer is
+# kept from repair from here on. Output buffers stay open to resizing, which the scan outputs need.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    $buffer setDoNotTouch 1
+    incr kept
+  }
+}
+puts "placement: $kept input port buffers kept from repair"
+
 # SETUP REPAIR
 # Hold waits for the clock tree, so only setup is repaired here.
 set_dont_use $::env(DONT_USE_CELLS)
