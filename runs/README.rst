@@ -3,9 +3,11 @@ Runs
 
 Each run that decided something has a record here. Slacks are at SS for setup and at the worse of SS and FF
 for hold. Layout figures come from the flow's own reports, with estimated wires up to global routing and
-extracted wires after it. Where sign-off timed the same layout, its figure follows in brackets. The flow's
-port slacks after the tree count from a mean clock arrival taken with both corners loaded, which lies about
-40 ps earlier than sign-off's, so its worst setup slack is the scan outputs' and reads lower than sign-off's.
+extracted wires after it. Where sign-off timed the same layout, its figure follows in brackets. Up to route 5
+the flow's final report timed both corners in one session, where the port budgets count from an earlier mean
+clock arrival than sign-off's, so its worst setup slack (the scan outputs') reads lower than sign-off's. From
+route 6 on the flow's final figures come from ``flow/corner_timing.tcl``, one corner and mode a session from
+the routed DEF, which agrees with sign-off within a picosecond (``timing.rst``).
 
 ==============  ======================  =========  =========  ================  ========  =====  ==================
 run             stage reached           WNS (ps)   TNS (ps)   hold (ps)         overflow  DRC    cell area
@@ -21,7 +23,24 @@ route 4         GDS                     -29.9      -149.5     +3.4 (+9.1)       
                                         (+11.5)
 route 5         GDS                     -28.0      -156.0     +6.1 (+9.2)       12        0      15,495 um2, 69%
                                         (+11.7)
+route 6a        clock tree, stopped     --         --         --                --        --     --
+route 6b        clock tree, stopped     --         --         --                --        --     --
+route 6c        clock tree, stopped     --         --         --                --        --     --
+route 6         GDS                     +14.9      0          +10.0 (+9.8)      30        0      14,571 um2, 65%
+                                        (+15.7)
+route 7         GDS                     +26.5      0          +14.0             55        0      14,593 um2, 65%
+route 8         GDS                     +10.4      0          +10.8 (+10.7)     50        0      14,586 um2, 65%
+                                        (+8.9)
+route 9         GDS                     +22.1      0          +12.0 (+11.8)     60        0      14,599 um2, 65%
+                                        (+24.1)
 ==============  ======================  =========  =========  ================  ========  =====  ==================
+
+Routes 6a to 6c stopped on faults of the new scan reorder script (``scan-chains.rst``). Route 6 stitches the
+chains by clock gate and reorders them along the built tree. Route 7 is the RTL with the formatter fix of commit
+a267202, and its whole sign-off run was stopped after the electrical check failed on the port ``core_rst_n``,
+whose buffer the placement's setup repair had taken out. Route 8 keeps every port buffer from repair, which
+also stopped the scan outputs' buffers from being upsized. Route 9 keeps only the input ports' buffers and is
+the final layout (commit 455c0a5 and later).
 
 (a) A trial global route of the placed design. (b) At global route, since detailed routing did not close.
 
@@ -35,7 +54,10 @@ record                            runs
 ``placement.rst``                 placed
 ``clock-tree.rst``                tree 1 and the tree of route 2 onwards
 ``routing.rst``                   route 1 and route 2
-``signoff.rst``                   the whole sign-off runs on routes 2 to 5, and what routes 3 to 5 changed
+``signoff.rst``                   the whole sign-off runs on routes 2 to 8, and what routes 3 to 8 changed
+``scan-chains.rst``               routes 6a to 6c and 6: scan chains by clock gate and along the tree
+``timing.rst``                    the flow's timing against sign-off, and the worst paths (route 6)
+``ir-drop.rst``                   IR drop at the locked macro power, and the stand-in analysis
 ================================  ==================================================================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by its ``--record`` option.

@@ -68,6 +68,10 @@ The worst hold slack before repair, read with both corners loaded, is 11 ps lowe
 endpoints miss. We did not trace which endpoint sets it. Global route ends with more overflow (30 tracks on 30 gcell edges)
 and still routes clean.
 
+Routes 7 to 9 keep these chains. The final layout, route 9, holds 3,542 hold cells: 50 reaching scan inputs,
+1,617 reaching data inputs, 16 macro inputs and 51 logic gates. Its tree left 1,008 endpoints short of hold
+before repair (worst -50.8 ps), the tree stage inserted 2,156 hold cells and global route another 1,233.
+
 Attempts that stopped
 ---------------------
 

@@ -2,7 +2,7 @@ Whole sign-off runs
 ===================
 
 We ran the whole sign-off on each routed layout, in both modes, one run at a time
-(``signoff run signoff/rmm.toml --out build/signoff_runs/fullN``, 13 to 17 minutes each). The layouts are
+(``signoff run signoff/rmm.toml --out build/signoff_runs/fullN``, 13 to 19 minutes each). The layouts are
 those of the run table. The sixth run repeated the fifth layout, rebuilt with the same DEF and GDS, once the
 IR drop rows stood in ``signoff/pending``, and its ``record`` check held the figures of the fifth. From the second run on, the power grid was fed at bump points (16 um pads, each rail
 on a 50 um pitch) instead of along every M9 strap.
@@ -17,6 +17,11 @@ full3 (route 3)   FAIL      23       gatesim, crossings, power, ir, electrical  
 full4 (route 4)   FAIL      25       crossings, electrical, ir                        +11.5 / +9.1 ps
 full5 (route 5)   FAIL      27       ir                                               +11.7 / +9.2 ps
 full6 (route 5)   OPEN      28       none; ir is open on the pending list             +11.7 / +9.2 ps
+full7 (route 6)   OPEN      26       none; power and ir open (the command refuses     +15.7 / +9.8 ps
+                                     the locked bank offset)
+full8 (route 7)   stopped   --       electrical (port buffer of ``core_rst_n``)       --
+full9 (route 8)   OPEN      26       none; power and ir open                          +8.9 / +10.7 ps
+full10 (route 9)  OPEN      26       none; power and ir open                          +24.1 / +11.8 ps
 ================  ========  =======  ===============================================  ==============
 
 Names shared by a buffer and its net
@@ -87,11 +92,38 @@ more. A trial layout with wider straps (M5 0.312 um, M6 and M7 0.544 um, M7 on a
 flow's own estimate at the same bump points, with 3 mW and 5 mW for the macros and the default switching
 activity, reads 2.25% on VDD and 2.18% on VSS (``6_ir_bumps.rpt``).
 
+Locked macro offsets
+--------------------
+
+From the seventh run on the configuration includes the specification's new limits, whose bank offset
+``power.macro_mw.fakeregfile_128x64`` is -2.7 mW. The power check stops on it, and the IR check with it::
+
+    OPEN  power   0 of 1 items passed
+          error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+
+Both items stand in ``signoff/pending`` as faults of the command, and ``make ir-drop`` gives the IR figure
+(``ir-drop.rst``). Every other check passes in the seventh, ninth and tenth runs. The tenth run, on the final
+layout, took 17 min 17 s on 8 cores and is recorded in ``signoff.csv``.
+
+Port buffer of ``core_rst_n``
+-----------------------------
+
+The eighth run, on route 7 (the formatter fix of commit a267202), failed ``electrical``::
+
+    FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+The placement's setup repair had removed the buffer behind ``core_rst_n``, so the port drove the reset
+synchronizer directly. We stopped the run there. Route 8 kept every port buffer from repair, and the ninth run
+passed ``electrical`` with setup at +8.9 ps, since the scan outputs' buffers could no longer be upsized.
+Route 9 keeps only the input ports' buffers, and the tenth run gave +24.1 ps.
+
 Not checked
 -----------
 
-The ``drc`` check ran on 51 of the die's 252 windows. Timing through the macros rests on their typical-only
-views. The flow's own port slacks differ from sign-off's by about 40 ps (see the run table's notes).
+The ``drc`` check ran on 51 of the die's 252 windows in each run. Timing through the macros rests on their
+typical-only views. Up to route 5 the flow's own port slacks differed from sign-off's by about 40 ps; from
+route 6 on the flow's final timing agrees with sign-off's within about 2 ps (``timing.rst``).
 
 Rebuild from a clean checkout
 -----------------------------

@@ -1,0 +1,83 @@
+IR drop at the locked macro power
+=================================
+
+The specification's limits now give the macros offsets that sign-off adds to each macro's own Liberty
+power: -2.7 mW for a bank (``fakeregfile_128x64``) and +2.1 mW for the ring (``fakeram7_64x256``). Before,
+the offsets were +3.0 and +5.0 mW, which counted each bank at 8.8 mW, and the grid missed 3% on both rails
+(4.09% and 5.47%, sixth sign-off run).
+
+Sign-off cannot use the new offsets. Its power check stops on the negative one::
+
+    OPEN  power   0 of 1 items passed, 607 s
+          error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+    OPEN  ir      0 of 1 items passed, 607 s
+          error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+
+In a scratch copy of the project with the bank offset set to +0.3 mW, the same two checks ran on route 5 and
+the power check passed (60.54 mW), so the sign of the offset alone stops them. Both items stand in
+``signoff/pending`` as faults of the command, and ``make ir-drop`` (``scripts/ir_drop.tcl``) stands in for the
+IR figure.
+
+Macro power
+-----------
+
+From the power check's instance table (``power/instances.tsv``) of the whole sign-off run on route 6, at SS
+with the workload's activity. The table holds each macro's Liberty power, and the locked offset is added.
+
+==========================  ===============  =============  ========  ======================
+macro                       Liberty power    locked offset  total     specification
+==========================  ===============  =============  ========  ======================
+banks 0 to 7, each          5.838-5.839 mW   -2.7 mW        3.139 mW  3 mW a bank
+ring                        2.982 mW         +2.1 mW        5.082 mW  5 mW
+==========================  ===============  =============  ========  ======================
+
+Each sum lies at or above the specification's figure and less than 0.3 mW over it, so the locked figures
+state the requirement. With the logic's 5.90 mW the block draws 36.09 mW for the analysis.
+
+Stand-in analysis
+-----------------
+
+The analysis reads the routed DEF, gives every instance its power from the same table with the locked
+offsets added to the macros, feeds each rail at the bump points of ``signoff/rmm.toml`` (1.6 um squares on
+the M9 straps, 54 for VDD and 45 for VSS, three points under each 16 um pad), takes the kit's sheet and via
+resistances (M8 and M9 at M7's 0.401 ohm a square, as sign-off counts them), and solves the static drop of
+each rail. It fails above the specification's 3%. It refuses a power table that lacks a cell of the layout.
+
+We calibrated it against sign-off on route 5, with the same power table and the +0.3 mW bank offset of the
+scratch run:
+
+=======  ==========================  ================
+rail     sign-off ir check           stand-in
+=======  ==========================  ================
+VDD      3.18% (20.0 mV)             3.03% (19.1 mV)
+VSS      3.85% (24.3 mV)             3.56% (22.4 mV)
+=======  ==========================  ================
+
+The stand-in reads up to 0.3 points low, and its worst nodes lie elsewhere. Sign-off put the worst VDD node
+at the south edge (68.9, 4.1 um) and the worst VSS node at the north edge (37.8, 131.8 um), the stand-in at
+the north edge (68.7, 132.0 um) and on bank 2 (62.3, 116.6 um). The two attach the bump points to the straps
+in their own ways, and we did not trace the difference further. The offsets of the earlier lock make it fail, as the test case
+``tests/cases/ir_drop/earlier_lock.txt`` shows (3.98% and 5.08%, ``make ir-drop-case``).
+
+Results
+-------
+
+=======  =====  =================  ===================================  ======================
+layout   rail   worst drop         place                                margin to 3%
+=======  =====  =================  ===================================  ======================
+route 6  VDD    2.06% (13.0 mV)    north edge, x = 68.7 um, y = 132.0   0.94 points (5.9 mV)
+route 6  VSS    2.03% (12.8 mV)    north edge, x = 43.7 um, y = 131.8   0.97 points (6.1 mV)
+route 8  VDD    2.06% (13.0 mV)    north edge, x = 68.7 um, y = 132.0   0.94 points (5.9 mV)
+route 8  VSS    2.06% (13.0 mV)    north edge, x = 43.7 um, y = 131.8   0.94 points (5.9 mV)
+route 9  VDD    1.66% (10.5 mV)    north edge, x = 38.7 um, y = 131.5   1.34 points (8.5 mV)
+route 9  VSS    1.84% (11.6 mV)    bank 2, x = 62.3 um, y = 116.6       1.16 points (7.3 mV)
+=======  =====  =================  ===================================  ======================
+
+Route 9 is the final layout (power table of ``build/signoff_runs/full10``, 36.10 mW). With the calibration's
+0.3 points added, both rails stay under 2.2% there. The worst nodes lie in the top row of cells or on bank 2,
+north of the last bump row, where the straps carry current farthest from a feed point. The grid was not
+changed, since at the specification's macro power it keeps the margin above. The one earlier trial of wider
+M8 and M9 straps had broken the spacing rules.
+
+Not done: the drop under the 0.3 points of calibration error is estimated, not measured by sign-off, and
+current density is not judged.
