@@ -119,8 +119,9 @@ First review
        standing in for them
      - open: with the specification's locked offsets sign-off's power and ir checks stop
        on the negative bank offset, a fault of the command listed in ``signoff/pending``.
-       The stand-in gives 2.06% on VDD and 2.03% on VSS at SS (36.09 mW) on route 6, and it
-       reads up to 0.3 points under sign-off's check (``runs/ir-drop.rst``)
+       The stand-in gives 1.66% on VDD and 1.84% on VSS at SS (36.10 mW) on route 9, the
+       final layout, and it reads up to 0.3 points under sign-off's check
+       (``runs/ir-drop.rst``)
    * - D9
      - The catch-all clock entry of mode ``shift`` gave ``export_clk`` 30 ps of setup
        uncertainty against the required 60 ps

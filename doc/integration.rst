@@ -34,8 +34,8 @@ and the block's own constraints cover those crossings. The chip needs no excepti
 own between them. Both clocks must run whenever either reset is low.
 
 The port budgets below are taken from the clock at the block's clock pins. The block's own
-trees start there, the core tree from the west edge and the export tree from the
-south-east.
+trees start there, the core tree from the middle of the west edge and the export tree from
+the middle of the east edge.
 
 Resets
 ======
@@ -77,6 +77,12 @@ Port budgets
    * - ``m_axis_tready``
      - export
      - Input delay 1.2 ns at most and 0 ps at least
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - core
+     - In the functional mode, input delay 425 ps and output delay 800 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - export
+     - In the functional mode, input delay 425 ps and output delay 800 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - shift
      - 4 ns each way in ``shift``
@@ -94,67 +100,90 @@ Pins and layers
    :widths: 16 54 30
 
    * - Edge
-     - Ports
-     - Layers
+     - Ports and places (route 7)
+     - Layer
    * - west
-     - ``desc_valid``, ``desc_data``, ``tod_ns``, ``core_clk``, ``core_rst_n``
-     - M4, M6
+     - ``desc_data`` from y = 2.0 to 130.2 um, ``desc_valid`` at 3.3 um, ``tod_ns`` from
+       12.5 to 46.9 um, ``core_clk`` at 66.0 um, ``core_rst_n`` at 69.9 um
+     - M4
    * - east
-     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``, ``export_clk``,
-       ``export_rst_n``
-     - M4, M6
+     - ``m_axis_tdata`` from y = 0.8 to 84.8 um, ``export_rst_n`` at 69.9 um,
+       ``export_clk`` at 72.2 um, ``m_axis_tready`` at 72.5 um, ``m_axis_tvalid`` at 72.6 um
+     - M4
    * - south
-     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_in`` and ``scan_out`` from x = 12.0 to 162.7 um, each pair near its chain's
+       ends, ``scan_en`` at 87.2 um
      - M5
    * - top
-     - ``VDD``, ``VSS``
+     - ``VDD``, ``VSS`` as straps along the block
      - M9
 
 The block routes its signals on M1 to M7 and uses M8 and M9 for its grid. Chip signals do
 not cross the block. Over it, only the chip grid on M8 and M9 meets the block's straps.
-The outline is 1.3:1, with a core of about 171 x 131 um in the current layout, and is fixed
-at RTL freeze. The LEF gives the exact size.
+The die is 175.176 x 135.81 um (1.3:1), with the core at (2.16, 2.16) and 170.856 x
+131.49 um, fixed at RTL freeze. The pin placer places the signal pins for each layout, so the
+places above are those of route 7, and the LEF gives them exactly.
 
 Supply and power
 ================
 
 The supply pins are straps on M9 along the block, through which the chip grid feeds it.
-The block's grid keeps static IR drop within 3% of 0.63 V (18.9 mV) per rail, from the M9
-pins to the cells, at SS power. This is the block's share of the chip's drop, so the chip
-grid must deliver the supply to the M9 pins within its own share.
+The block's own grid runs on M1 to M9, with M8 and M9 for the supply alone.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
 
-   * - Consumer (SS, 0.63 V, 100 C, full rate)
+   * - Consumer (SS, 0.63 V, workload of the sign-off power check, route 9)
      - Power
      - Current
-   * - Eight bank macros, 3 mW each
-     - 24 mW
-     - 38 mA
-   * - Ring macro
-     - 5 mW
-     - 8 mA
-   * - Logic, leakage included (estimate)
-     - 22 mW
-     - 35 mA
+   * - Eight bank macros, 3.14 mW each (Liberty 5.84 mW, with the specification's
+       offset of -2.7 mW)
+     - 25.1 mW
+     - 39.9 mA
+   * - Ring macro (Liberty 2.98 mW, with the offset of +2.1 mW)
+     - 5.1 mW
+     - 8.1 mA
+   * - Logic, clock tree and leakage
+     - 5.9 mW
+     - 9.4 mA
    * - Total
-     - 51 mW
-     - 81 mA
+     - 36.1 mW
+     - 57.3 mA
 
-The logic figure is an estimate until the sign-off power check runs on the routed netlist
-with the workload's activity. The macro figures rest on typical-only models.
+The logic figure is the sign-off power check's own, on the final netlist with extracted
+parasitics and the activity of the testbench's ``workload`` run. The macro figures rest on
+typical-only models with the offsets that the specification's limits give, so that each
+bank counts 3 mW and the ring 5 mW as the requirements state. The Liberty models alone
+would give 55.6 mW.
+
+The IR analysis assumes the chip's bump array over the block: 16 um pads on a 25 x 50 um
+array whose columns alternate between ``VDD`` and ``VSS``, so that each rail has one bump
+every 50 um both ways, with bump rows over the bank rows and the centre band. Each bump is
+an ideal source at three points of every M9 strap of its rail under the pad
+(``signoff/rmm.toml``, power sources). With that feed the block drops 1.66% (10.5 mV) on
+``VDD`` and 1.84% (11.6 mV) on ``VSS`` at SS, worst near the north edge. The figures come
+from the project's analysis (``make ir-drop``), which stands in for the sign-off IR check
+and reads up to 0.3 points under it (``runs/ir-drop.rst``). Of the 3% per rail, about 0.9
+to 1.3 points (5 to 8 mV) are therefore left for the bumps and the chip's own grid, if the
+chip counts its limit from the package to the cells. A chip that feeds the block at fewer
+points than this array must redo the analysis.
 
 Scan
 ====
 
 The block has full scan in 16 chains, stitched in its own layout. Chains 0 to 14 are
-clocked by ``core_clk`` and chain 15 by ``export_clk``, so no chain changes clock and none
-has a lockup latch. In ``shift``, ``scan_en`` is 1 and both clock ports run at 100 MHz.
-``scan_en`` also enables every clock gate of the block. In functional mode ``scan_en``
-must be held at 0. Chain 15 is short (the export side), and the core chains share the rest
-evenly. The chain order is in the final netlist.
+clocked by ``core_clk`` and hold 1,271 or 1,272 flops each, and chain 15 is clocked by
+``export_clk`` and holds 159, so no chain changes clock and none has a lockup latch. The six
+flops of the two reset synchronizers have no scan twin and stay off the chains. Each
+chain starts and ends near its own ``scan_in`` and ``scan_out`` pins on the south edge, and
+inverts or not as the final netlist gives it. The chain order follows the clock tree and is
+in the final netlist.
+
+In ``shift``, ``scan_en`` is 1 and both clock ports run at 100 MHz, with the 4 ns budgets
+of the port table. ``scan_en`` reaches every scan flop through a buffer tree of its own and
+also enables every clock gate of the block. In functional mode ``scan_en`` must be held at
+0.
 
 Software bring-up
 =================
@@ -183,6 +212,22 @@ From then on the sink should stay ready. The block delivers each closed bin with
 when the traffic is inside the traffic envelope of the interface, which limits register
 reads and burst events together with frames. When the sink stalls, reports are cut short
 or lost, and every loss is counted in the closing beats and the drop registers.
+
+Estimates
+=========
+
+The bank and ring macros of the kit have a typical Liberty view only, with no layout and no
+corner views. What passes through them is therefore an estimate:
+
+- timing of every path into or out of a macro at SS and FF, which the block's constraints
+  derate by 10% instead of 5% (the bank read return had 237 ps and the ring port 180 ps of
+  setup slack at SS on route 9);
+- hold at the macros' inputs, repaired with 20 ps more hold uncertainty than the rest;
+- the macros' power, and with it the IR figures above;
+- the GDS, where the macros are empty cells, and LVS, which takes them as their LEF pins.
+
+The DRC deck of the sign-off command judges a sample of the die's windows in each run
+(51 of 252), so a clean DRC result is one of that sample.
 
 Hand-off views
 ==============
