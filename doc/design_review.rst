@@ -12,10 +12,10 @@ below is part of the specification and the interface.
 Tests are runs of the self-checking testbench ``tb/rmm_tb.sv``, selected with
 ``+test=NAME`` and described in ``tb/README.rst``, and directed cases of the reference model
 in ``tests/cases``. A status is that of the sign-off command's bench, coverage and mutant
-checks on bench 309667b and RTL bd71d1e. All twelve runs pass there, coverage reaches 99.1%
-of lines and 97.5% of branches, and the runs catch 28 of 30 mutants over all modules and 18
-of 20 in control logic. Rows that need a sign-off run of the routed layout are marked not yet
-run.
+checks on the bench of commit d17513c and RTL a267202, or of the run that the row names. All
+twelve runs pass there, coverage reaches 99.1% of lines and 97.5% of branches, and the runs
+catch 28 of 30 mutants over all modules and 18 of 20 in control logic. Rows that need a
+sign-off run of the routed layout name the tenth whole run, on route 9 (``runs/signoff.rst``).
 
 First review
 ============

@@ -128,14 +128,36 @@ route 6 on the flow's final timing agrees with sign-off's within about 2 ps (``t
 Rebuild from a clean checkout
 -----------------------------
 
-``make signoff`` ran in a fresh clone of commit 59af63e with an empty build folder: synthesis, layout to GDS,
-the whole sign-off command and the project's own checks, in 15 min 27 s on 8 cores. The command gave::
+``make signoff`` ran in a fresh clone of commit 7abdc5b with an empty build folder: synthesis, layout to GDS
+with the flow's timing by corner and mode, the whole sign-off command and the project's own checks, in 28 min
+6 s on 8 cores while another sign-off run shared the machine. The routed DEF came out identical to that of
+route 9 (same SHA-256). The command gave::
 
-    OPEN  ir           0 of 2 items passed, 670 s
-    PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF OPEN rmm (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+    OPEN  power        0 of 1 items passed, 714 s
+    OPEN  ir           0 of 1 items passed, 714 s
+    SIGNOFF OPEN rmm (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and every project check passed: scan shift through all 16 chains (19,234 flops), unknown outputs after reset on
-the RTL and the final netlist, the cell audit (73,803 instances, none off the approved list, SLVT 0%), the clock
-tree at three corners in both modes (core registers 407 ps insertion and 28 ps skew at worst), and the update
-latency (5 cycles against 7). The ``record`` check held the rebuilt figures to ``runs/signoff.csv``.
+with the ``record`` check holding every figure to ``signoff.csv`` and the DRC deck on 51 of the die's 252
+windows. Every project check passed: scan shift through all 16 chains (19,232 flops, 1,528 shift cycles),
+unknown outputs after reset on the RTL and the final netlist, the cell audit (60,292 instances, none off the
+approved list, SLVT 0%), the clock tree at three corners in both modes (core registers 407 ps insertion and
+36 ps skew at worst), the update latency (5 cycles against 7), the IR analysis (1.66% on VDD and 1.84% on VSS)
+and the hand-off views (18 items).
+
+The earlier rebuild, of commit 59af63e on route 5, gave SIGNOFF OPEN with 28 checks passing and only ``ir`` open,
+in 15 min 27 s.
+
+Release run
+-----------
+
+``signoff run signoff/rmm.toml --release`` on route 9 (``build/signoff_runs/release``, 30 min 48 s on 6 cores beside
+the rebuild above), with the DRC deck on 51 of the 252 windows::
+
+    ERROR power        0 of 1 items passed, 771 s
+          error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+    ERROR ir           0 of 1 items passed, 771 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL rmm (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release allows nothing open, so the two items that the pending list holds for the command's refusal of the
+locked bank offset fail it. Release 1.0 is therefore not made.
