@@ -69,7 +69,9 @@ endpoints miss. We did not trace which endpoint sets it. Global route ends with 
 and still routes clean.
 
 Routes 7 to 9 keep these chains. The final layout, route 9, holds 3,542 hold cells: 50 reaching scan inputs,
-1,617 reaching data inputs, 16 macro inputs and 51 logic gates. Its tree left 1,008 endpoints short of hold
+1,617 reaching data inputs, 16 macro inputs and 51 logic gates. Every one is an approved delay cell of the kit
+(1,792 ``HB1xp67``, 239 ``HB2xp67``, 272 ``HB3xp67`` and 1,239 ``HB4xp67``, all RVT), which the approved list
+allows, so no hold fix is a chain of plain buffers. Its tree left 1,008 endpoints short of hold
 before repair (worst -50.8 ps), the tree stage inserted 2,156 hold cells and global route another 1,233.
 
 Attempts that stopped
