@@ -121,7 +121,9 @@ Route 9 keeps only the input ports' buffers, and the tenth run gave +24.1 ps.
 Not checked
 -----------
 
-The ``drc`` check ran on 51 of the die's 252 windows in each run. Timing through the macros rests on their
+The ``drc`` check ran on 51 of the die's 252 windows in each run. On route 9 we also ran it alone with
+``--seed`` 2, 3 and 4 (``signoff run --only drc --seed N``, 8 to 9 minutes each), and all three passed. Keyed by
+the centre of each window's M2 shapes, the four draws cover about 141 distinct windows, some 56% of the die. Timing through the macros rests on their
 typical-only views. Up to route 5 the flow's own port slacks differed from sign-off's by about 40 ps; from
 route 6 on the flow's final timing agrees with sign-off's within about 2 ps (``timing.rst``).
 

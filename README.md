@@ -43,7 +43,7 @@ release 1.0 is not made ([runs/signoff.rst](runs/signoff.rst)).
 | cells outside the approved list | none | none (cell audit, scan, clock, hold and repair cells included) |
 | same-stream update in one cycle | one cycle | exact accumulation at one frame a cycle (update-latency check, bench) |
 | descriptor capture to bank write | at most 7 cycles | 5 cycles (update-latency check) |
-| DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows) |
+| DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; four draws on route 9 cover about 141, all clean) |
 
 Instances: 49,659 at synthesis with 13 watch channels ([runs/synthesis-channels.rst](runs/synthesis-channels.rst)
 chose the count from 12 to 16). The routed design holds 3,542 hold cells, 50 of them on scan inputs: the chains are
@@ -83,8 +83,8 @@ Open:
 - sign-off's `power` and `ir` checks, which refuse the locked negative bank offset (tool); the stand-in gives the
   IR figure ([runs/ir-drop.rst](runs/ir-drop.rst));
 - release 1.0, since `signoff run --release` allows nothing open;
-- DRC was judged on 51 of the die's 252 windows, and timing, power and IR through the macros rest on their
-  typical-only views, so those figures are estimates;
+- DRC was judged on 51 of the die's 252 windows a run (about 141 over four draws on route 9), and timing, power
+  and IR through the macros rest on their typical-only views, so those figures are estimates;
 - a sink slow enough to keep its reports alive while the FIFO never has 48 free beats would still hold each sweep
   at its first waiting record; no run drives that case (tb/README.rst, Long runs).
 
