@@ -322,6 +322,7 @@ module rmm_tb;
       "reset_phase": run_reset_phase();
       "tag_alias": run_tag_alias();
       "envelope": run_envelope();
+      "slow_sink": run_slow_sink();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

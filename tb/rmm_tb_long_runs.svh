@@ -271,3 +271,132 @@
                        envelope_joint[i]));
     end
   endtask
+
+  // RUN: TAG ALIAS UNDER A SLOW SINK
+  // The sink takes a few percent of the beats, so every header still finds room in the control queue and no
+  // report is lost, while evictions keep the FIFO full. Row 0 of every bank holds a record in even bins and
+  // row 1 in odd bins, and neither is touched in the next bin, so each sweep meets a record in its first
+  // rows. Sixteen streams in rows 126 and 127 count frames in the first bin and then stay idle until the bin
+  // with the same 8-bit tag.
+  localparam int SLOW_FILL_FIRST = 16;         // rows 2 to 125
+  localparam int SLOW_FILL_LAST = STREAMS - ALIAS_STREAMS - 1;
+
+  bit slow_watch = 1'b0;
+  longint slow_first_bin = 0;
+  longint slow_last_bin = 0;
+  longint slow_sweep_records = 0;
+  longint slow_beats = 0;
+  longint slow_empty_offers = 0;
+
+  // A sweep record of a report in the slow phase means that the FIFO had room for the sweep
+  always @(posedge export_clk) begin : slow_sink_watch
+    if (slow_watch && export_rst_n && m_axis_tready && m_axis_tvalid === 1'b1) begin
+      slow_beats++;
+      if (report_open && open_report.bin >= slow_first_bin && open_report.bin <= slow_last_bin
+          && m_axis_tdata[127:126] != 2'b11)
+        slow_sweep_records += longint'(m_axis_tdata[127:126] == CLASS_SWEEP)
+                              + longint'(m_axis_tdata[63:62] == CLASS_SWEEP);
+    end else if (slow_watch && m_axis_tready)
+      slow_empty_offers++;
+  end
+
+  function automatic void script_blockers(longint bin);
+    for (int bank = 0; bank < BANKS; bank++)
+      script_frame(((bin % 2 == 0) ? 0 : BANKS) + bank, 100);
+  endfunction
+
+  task automatic run_slow_sink();
+    int sink_percent;
+    int alias_bins;
+    longint alias_bin;
+    longint key;
+    longint closings_before;
+    longint lost_before;
+    longint drops_before;
+    int stale_records;
+
+    if (!$value$plusargs("sink_percent=%d", sink_percent))
+      sink_percent = 3;
+    if (!$value$plusargs("alias_bins=%d", alias_bins))
+      alias_bins = 256;
+    watchdog_ns = 10000.0 * real'(alias_bins + 16);
+    bring_up(10000, 10, 2000, 2'b01);
+    lost_drops_check = 1'b1;
+
+    // Filler rotation over rows 2 to 125, one frame a stream every 10.4 us
+    wait_boundaries(1);
+    for (int stream = SLOW_FILL_FIRST; stream <= SLOW_FILL_LAST; stream++)
+      rotation.push_back(stream);
+    rotation_index = 0;
+    start_traffic(PATTERN_ROTATE, 0.09, 64, 1518);
+    lax_from_bin = bin_open;
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = sink_percent;
+    cycles(200);
+    script_blockers(bin_open);
+    flush_config();
+
+    // First bin of the alias
+    wait_boundaries(1);
+    slow_first_bin = bin_open;
+    alias_bin = slow_first_bin + longint'(alias_bins);
+    slow_last_bin = alias_bin - 1;
+    lax_until_bin = alias_bin + 1;
+    closings_before = closings_received;
+    lost_before = lost_reports_seen;
+    drops_before = closing_words;
+    slow_watch = 1'b1;
+    cycles(200);
+    script_blockers(bin_open);
+    for (int i = 0; i < ALIAS_STREAMS; i++) begin
+      script_frame(STREAMS - ALIAS_STREAMS + i, 100 + i);
+      script_frame(STREAMS - ALIAS_STREAMS + i, 1000);
+    end
+    flush_config();
+
+    while (bin_open < alias_bin) begin
+      wait_boundaries(1);
+      cycles(200);
+      script_blockers(bin_open);
+      flush_config();
+    end
+
+    // The alias bin, then the sink ready before its sweep
+    for (int i = 0; i < ALIAS_STREAMS; i++)
+      script_frame(STREAMS - ALIAS_STREAMS + i, 64 + 3 * i);
+    flush_config();
+    wait_tod(last_boundary_tod + 8000);
+    slow_watch = 1'b0;
+    stop_traffic();
+    sink_mode = SINK_READY;
+    if (bin_open != alias_bin)
+      fail("slow sink scenario broken: the sink was made ready outside the alias bin");
+    wait_boundaries(1);
+    wait_reports_done(20000.0);
+
+    // Scenario from the ports
+    $display("slow sink: %0d%% ready, %0d beats over %0d bins, %0d empty offers, %0d closings, %0d reports lost, %0d words dropped in closings, %0d sweep records in reports %0d to %0d",
+             sink_percent, slow_beats, alias_bin - slow_first_bin, slow_empty_offers,
+             closings_received - closings_before, lost_reports_seen - lost_before, closing_words - drops_before,
+             slow_sweep_records, slow_first_bin, slow_last_bin);
+    if (lost_reports_seen != lost_before)
+      fail($sformatf("slow sink scenario broken: %0d reports lost", lost_reports_seen - lost_before));
+    if (slow_sweep_records != 0)
+      fail($sformatf("slow sink scenario broken: the sweep sent %0d records in reports %0d to %0d",
+                     slow_sweep_records, slow_first_bin, slow_last_bin));
+    stale_records = 0;
+    for (int i = 0; i < ALIAS_STREAMS; i++) begin
+      key = pair_key(epoch, slow_first_bin, STREAMS - ALIAS_STREAMS + i);
+      if (!pair_frames.exists(key) || pair_frames[key] != 2)
+        fail($sformatf("slow sink scenario broken: stream %0d has no frames in bin %0d",
+                       STREAMS - ALIAS_STREAMS + i, slow_first_bin));
+      stale_records += int'(pair_received.exists(key));
+      if (!pair_received.exists(pair_key(epoch, alias_bin, STREAMS - ALIAS_STREAMS + i)))
+        fail($sformatf("no record of stream %0d in report %0d", STREAMS - ALIAS_STREAMS + i, alias_bin));
+    end
+    if (stale_records != 0)
+      fail($sformatf("slow sink scenario broken: %0d records of bin %0d arrived", stale_records, slow_first_bin));
+    if (alias_bin[7:0] != slow_first_bin[7:0])
+      fail($sformatf("slow sink scenario broken: bin %0d has tag %0d, bin %0d tag %0d", alias_bin, alias_bin[7:0],
+                     slow_first_bin, slow_first_bin[7:0]));
+  endtask
