@@ -343,7 +343,8 @@ Long runs
 
 The long runs of the testbench, outside its twelve runs, found two faults in the RTL as
 frozen at bd71d1e. Both are fixed in the formatter at a267202, a change after the freeze
-that keeps the outline (the specification, RTL freeze).
+that keeps the outline (the specification, RTL freeze). A third long run then found a
+third fault, which is open.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +373,17 @@ that keeps the outline (the specification, RTL freeze).
      - Only a closing that enters the control queue restarts the counts
      - ``backpressure`` with the lost-report check, now on in every run
      - passes on a267202, failed on bd71d1e
+   * - L3
+     - A sink ready in 3% of cycles keeps every report alive while evictions hold the FIFO
+       full. Each sweep waits at rows 0 and 1, no sweep reaches rows 126 and 127 for 256
+       bins, and the frames of bin 258 add to the words of bin 2 there
+     - high
+     - None yet. A fix needs every sweep to pass the rows whose record waits, so that each
+       stale word is retagged within 256 bins whatever the FIFO holds, and it changes the
+       sweep order that the interface states. It was found after the last layout of this
+       release candidate and is not made
+     - Long run ``slow_sink``
+     - fails on a267202
 
 Bench runs
 ==========

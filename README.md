@@ -65,7 +65,7 @@ Closed:
   second reading's cases, the review of the changed architecture and the rows of the long runs;
 - full-size RTL ([rtl/](rtl/)); the self-checking testbench ([tb/](tb/), notes in [tb/README.rst](tb/README.rst))
   with its twelve runs and the long runs `tag_alias` (a 2,565 us sink stall across 256 bins) and `envelope` (the
-  joint traffic limit of review row R1), both passing; the Python reference model with its directed cases
+  joint traffic limit of review row R1), both passing, and `slow_sink`, which fails (below); the Python reference model with its directed cases
   ([model/](model/), [tests/cases/](tests/cases/));
 - bench, coverage (99.1% of lines, 97.5% of branches), mutants (28 of 30 and 18 of 20 caught; the four survivors
   and their reasons are in tb/README.rst), gate-level simulation, equivalence and crossings in the sign-off command;
@@ -85,8 +85,10 @@ Open:
 - release 1.0, since `signoff run --release` allows nothing open;
 - DRC was judged on 51 of the die's 252 windows a run (about 141 over four draws on route 9), and timing, power
   and IR through the macros rest on their typical-only views, so those figures are estimates;
-- a sink slow enough to keep its reports alive while the FIFO never has 48 free beats would still hold each sweep
-  at its first waiting record; no run drives that case (tb/README.rst, Long runs).
+- **an open RTL fault (high):** with a sink ready in 3% of cycles every report stays alive while evictions hold the
+  FIFO full, no sweep gets past its first waiting record, and after 256 bins the frames of a stream idle since bin 2
+  add to its stale word (long run `slow_sink`, which fails on RTL a267202, so `make long-runs` fails;
+  [tb/README.rst](tb/README.rst), fault 3, and review row L3). The fix is not made.
 
 ## Building and testing
 
