@@ -100,6 +100,8 @@ module rmm_sweeper
   logic                                word_current;
   logic                                word_stale;
   logic                                resolve;
+  logic                                behind;
+  logic                                record_dropped;
   logic                                visited;
   logic                                write_wanted;
   logic                                commit;
@@ -205,9 +207,9 @@ module rmm_sweeper
         visited = conflict_new != '0;
       end else if (word_current) begin
         visited = 1'b1;
-      end else if (word_record && !sweep_space) begin
+      end else if (word_record && !sweep_space && !behind) begin
         visited = 1'b0;
-      end else if (word_stale && update_drop) begin
+      end else if ((word_stale || record_dropped) && update_drop) begin
         visited = 1'b0;
       end else begin
         write_wanted = 1'b1;
@@ -231,7 +233,11 @@ module rmm_sweeper
   assign sweep_write_row = clearing ? clear_row : op3_row;
   assign sweep_write_word = clearing ? '0 : {new_tag, {(FRAMES_WIDTH + BYTES_WIDTH){1'b0}}};
 
-  assign sweep_drop = commit && word_stale;
+  // After a sweep cut short by a boundary, a record that finds no room is dropped and counted instead of
+  // waited for. That sweep then visits every row, so a slow sink can never keep a stale word from its
+  // retagging for the 256 bins that the tag takes to come round.
+  assign record_dropped = word_record && !sweep_space && behind;
+  assign sweep_drop = commit && (word_stale || record_dropped);
   assign sweep_drop_frames = op3_word.frames;
   assign sweep_drop_bytes = op3_word.bytes;
 
@@ -286,6 +292,7 @@ module rmm_sweeper
       header_pending <= 1'b0;
       header_valid <= 1'b0;
       closing_valid <= 1'b0;
+      behind <= 1'b0;
     end else begin
       header_valid <= 1'b0;
       closing_valid <= 1'b0;
@@ -307,9 +314,11 @@ module rmm_sweeper
           if (boundary_valid) begin
             phase <= PHASE_DRAIN;
             drain_count <= DRAIN_AFTER_BOUNDARY;
+            behind <= 1'b1;
           end else if (sweep_complete) begin
             phase <= PHASE_DRAIN;
             drain_count <= DRAIN_AFTER_SWEEP;
+            behind <= 1'b0;
           end
         end
         default: begin
@@ -354,7 +363,7 @@ module rmm_sweeper
     if (core_reset) begin
       sweep_valid <= 1'b0;
     end else begin
-      sweep_valid <= commit && word_record;
+      sweep_valid <= commit && word_record && !record_dropped;
     end
   end
 
