@@ -34,4 +34,4 @@ long_case = if $(call bench_run,$(LONG_DIR),$(1).log,$(2) $(LONG_PLUSARGS)); the
 long-runs-cases: $(LONG_DIR)/obj/bench
 	@$(call long_case,short_stall,+test=tag_alias +stall_bins=100,alias scenario broken: bin 101 has tag 101)
 	@$(call long_case,extra_reads,+test=envelope +extra_reads=40,traffic above the envelope)
-	@$(call long_case,fast_sink,+test=slow_sink +sink_percent=100,slow sink scenario broken: the sweep sent)
+	@$(call long_case,fast_sink,+test=slow_sink +sink_percent=100,slow sink scenario broken: no word dropped)

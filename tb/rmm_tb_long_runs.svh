@@ -381,9 +381,10 @@
              slow_sweep_records, slow_first_bin, slow_last_bin);
     if (lost_reports_seen != lost_before)
       fail($sformatf("slow sink scenario broken: %0d reports lost", lost_reports_seen - lost_before));
-    if (slow_sweep_records != 0)
-      fail($sformatf("slow sink scenario broken: the sweep sent %0d records in reports %0d to %0d",
-                     slow_sweep_records, slow_first_bin, slow_last_bin));
+    // The sink must leave the FIFO without room for the sweep's records, which shows in the closings' drops.
+    if (closing_words == drops_before)
+      fail($sformatf("slow sink scenario broken: no word dropped in reports %0d to %0d", slow_first_bin,
+                     slow_last_bin));
     stale_records = 0;
     for (int i = 0; i < ALIAS_STREAMS; i++) begin
       key = pair_key(epoch, slow_first_bin, STREAMS - ALIAS_STREAMS + i);
