@@ -12,10 +12,10 @@ below is part of the specification and the interface.
 Tests are runs of the self-checking testbench ``tb/rmm_tb.sv``, selected with
 ``+test=NAME`` and described in ``tb/README.rst``, and directed cases of the reference model
 in ``tests/cases``. A status is that of the sign-off command's bench, coverage and mutant
-checks on the bench of commit d17513c and RTL a267202, or of the run that the row names. All
+checks on the bench and RTL of commit 9f28c94 and later, or of the run that the row names. All
 twelve runs pass there, coverage reaches 99.1% of lines and 97.5% of branches, and the runs
 catch 28 of 30 mutants over all modules and 18 of 20 in control logic. Rows that need a
-sign-off run of the routed layout name the tenth whole run, on route 9 (``runs/signoff.rst``).
+sign-off run of the routed layout name the whole run on the final layout (``runs/signoff.rst``).
 
 First review
 ============
@@ -344,7 +344,7 @@ Long runs
 The long runs of the testbench, outside its twelve runs, found two faults in the RTL as
 frozen at bd71d1e. Both are fixed in the formatter at a267202, a change after the freeze
 that keeps the outline (the specification, RTL freeze). A third long run then found a
-third fault, which is open.
+third fault, fixed in the sweeper at 9f28c94.
 
 .. list-table::
    :header-rows: 1
@@ -378,12 +378,11 @@ third fault, which is open.
        full. Each sweep waits at rows 0 and 1, no sweep reaches rows 126 and 127 for 256
        bins, and the frames of bin 258 add to the words of bin 2 there
      - high
-     - None yet. A fix needs every sweep to pass the rows whose record waits, so that each
-       stale word is retagged within 256 bins whatever the FIFO holds, and it changes the
-       sweep order that the interface states. It was found after the last layout of this
-       release candidate and is not made
+     - The sweep after a sweep cut short by a boundary never waits for room: a word whose
+       record finds no room is dropped, counted and retagged like a stale word, so that
+       sweep visits every word and each word is retagged at least every second bin
      - Long run ``slow_sink``
-     - fails on a267202
+     - passes on 9f28c94, failed on a267202
 
 Bench runs
 ==========

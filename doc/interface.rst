@@ -284,12 +284,15 @@ After the boundary the sweep visits all 1,024 words:
 - An empty word is retagged k+1.
 
 A word that would send a record is visited only while the output FIFO has at least 48 free
-beats as the core side sees it. All other visits go ahead whatever the FIFO holds, so
-retagging never stops, even with the sink stalled.
+beats as the core side sees it. All other visits go ahead whatever the FIFO holds.
 
 If the next boundary comes before sweep k is done, sweep k ends there. Closing k is sent
 with what the report has, and the sweep of k+1 starts from the beginning. Words still
-tagged k are stale to it, so they are dropped and counted in report k+1.
+tagged k are stale to it, so they are dropped and counted in report k+1. Sweep k+1 does
+not wait for room either: a word whose record finds fewer than 48 free beats is dropped,
+counted in report k+1 like a stale word, and retagged. With traffic inside the traffic
+envelope that sweep visits every word, so with a sink that is slow or stalled every word is
+retagged at least every second bin and its tag never comes round to a later bin.
 
 Closing k is sent only after every record of bin k, queued or still in the pipeline, has
 entered the output FIFO.

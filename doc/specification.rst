@@ -264,12 +264,16 @@ a bank at one per cycle skips reads and writes by forwarding and leaves all slot
   its 8-record sweep queue holds at most 2 records. The flag is registered and up to 5
   records may follow its fall (4 in the sweeper's read pipeline and 1 for the flag), so the
   queue cannot overflow and a visit still finds the 48 beats that the interface gives.
-  Stale drops, retags and empty words go ahead regardless, so a stalled sink never stops
-  retagging (second reading, case 4).
+  Stale drops, retags and empty words go ahead regardless (second reading, case 4). The
+  formatter also sets the flag for a lost report, whose records it drops.
 - **Cut short.** If the next boundary comes first, the sweep ends, its report closes with
   what it has, and the new sweep drops the words still holding the old bin. Because of the
-  holdoff this needs a sweep longer than 2.5 us, which only a stalled sink or traffic above
-  the envelope can cause.
+  holdoff this needs a sweep longer than 2.5 us, which only a slow or stalled sink or
+  traffic above the envelope can cause. The sweep after a cut one never waits for room: a
+  word whose record finds ``sweep_space`` at 0 is dropped, counted and retagged like a stale
+  word. With traffic inside the envelope at least every second sweep therefore visits all
+  1,024 words, and no word keeps its tag for the 256 bins that the tag takes to come round,
+  however slow the sink.
 - **Closing.** The sweeper signals the closing only when every record of the bin, queued or
   in the pipeline, has been delivered to the formatter. It waits 2 cycles after its last
   visit so that evictions from updates still in flight go first.
@@ -624,6 +628,11 @@ runs). A lost report's sweep no longer waits for room in the FIFO, and the closi
 report no longer clears the report drop counts. Its scan-inserted netlist has 49,659 cells
 and 9,653.2 um\ :sup:`2` of cell area, which gives 56.04% by the rule above, and the outline
 stays as frozen.
+
+A second change followed at commit 9f28c94 in the sweeper, for the fault that the long run
+``slow_sink`` found with a sink ready in 3% of cycles: the sweep after a cut one no longer
+waits for room (section Sweeper, cut short). Its scan-inserted netlist has 49,587 cells and
+9,647.4 um\ :sup:`2` of cell area, 56.01% by the rule, at the same outline.
 
 Power
 -----
