@@ -119,7 +119,7 @@ First review
        standing in for them
      - open: with the specification's locked offsets sign-off's power and ir checks stop
        on the negative bank offset, a fault of the command listed in ``signoff/pending``.
-       The stand-in gives 1.66% on VDD and 1.84% on VSS at SS (36.10 mW) on route 9, the
+       The stand-in gives 2.07% on VDD and 2.05% on VSS at SS (36.39 mW) on route 10, the
        final layout, and it reads up to 0.3 points under sign-off's check
        (``runs/ir-drop.rst``)
    * - D9

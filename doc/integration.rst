@@ -100,18 +100,18 @@ Pins and layers
    :widths: 16 54 30
 
    * - Edge
-     - Ports and places (route 7)
+     - Ports and places (route 10)
      - Layer
    * - west
-     - ``desc_data`` from y = 2.0 to 130.2 um, ``desc_valid`` at 3.3 um, ``tod_ns`` from
-       12.5 to 46.9 um, ``core_clk`` at 66.0 um, ``core_rst_n`` at 69.9 um
+     - ``desc_data`` from y = 1.6 to 133.2 um, ``desc_valid`` at 105.9 um, ``tod_ns`` from
+       0.8 to 10.7 um, ``core_clk`` at 66.0 um, ``core_rst_n`` at 69.9 um
      - M4
    * - east
-     - ``m_axis_tdata`` from y = 0.8 to 84.8 um, ``export_rst_n`` at 69.9 um,
-       ``export_clk`` at 72.2 um, ``m_axis_tready`` at 72.5 um, ``m_axis_tvalid`` at 72.6 um
+     - ``m_axis_tdata`` from y = 2.2 to 84.8 um, ``export_rst_n`` at 61.9 um,
+       ``export_clk`` at 62.1 um, ``m_axis_tvalid`` at 62.6 um, ``m_axis_tready`` at 62.7 um
      - M4
    * - south
-     - ``scan_in`` and ``scan_out`` from x = 12.0 to 162.7 um, each pair near its chain's
+     - ``scan_in`` and ``scan_out`` from x = 12.3 to 168.9 um, each pair near its chain's
        ends, ``scan_en`` at 87.2 um
      - M5
    * - top
@@ -122,7 +122,7 @@ The block routes its signals on M1 to M7 and uses M8 and M9 for its grid. Chip s
 not cross the block. Over it, only the chip grid on M8 and M9 meets the block's straps.
 The die is 175.176 x 135.81 um (1.3:1), with the core at (2.16, 2.16) and 170.856 x
 131.49 um, fixed at RTL freeze. The pin placer places the signal pins for each layout, so the
-places above are those of route 7, and the LEF gives them exactly.
+places above are those of route 10, and the LEF gives them exactly.
 
 Supply and power
 ================
@@ -134,7 +134,7 @@ The block's own grid runs on M1 to M9, with M8 and M9 for the supply alone.
    :header-rows: 1
    :widths: 44 28 28
 
-   * - Consumer (SS, 0.63 V, workload of the sign-off power check, route 9)
+   * - Consumer (SS, 0.63 V, workload of the sign-off power check, route 10)
      - Power
      - Current
    * - Eight bank macros, 3.14 mW each (Liberty 5.84 mW, with the specification's
@@ -145,27 +145,27 @@ The block's own grid runs on M1 to M9, with M8 and M9 for the supply alone.
      - 5.1 mW
      - 8.1 mA
    * - Logic, clock tree and leakage
-     - 5.9 mW
-     - 9.4 mA
+     - 6.2 mW
+     - 9.8 mA
    * - Total
-     - 36.1 mW
-     - 57.3 mA
+     - 36.4 mW
+     - 57.8 mA
 
 The logic figure is the sign-off power check's own, on the final netlist with extracted
 parasitics and the activity of the testbench's ``workload`` run. The macro figures rest on
 typical-only models with the offsets that the specification's limits give, so that each
 bank counts 3 mW and the ring 5 mW as the requirements state. The Liberty models alone
-would give 55.6 mW.
+would give 55.9 mW.
 
 The IR analysis assumes the chip's bump array over the block: 16 um pads on a 25 x 50 um
 array whose columns alternate between ``VDD`` and ``VSS``, so that each rail has one bump
 every 50 um both ways, with bump rows over the bank rows and the centre band. Each bump is
 an ideal source at three points of every M9 strap of its rail under the pad
-(``signoff/rmm.toml``, power sources). With that feed the block drops 1.66% (10.5 mV) on
-``VDD`` and 1.84% (11.6 mV) on ``VSS`` at SS, worst near the north edge. The figures come
+(``signoff/rmm.toml``, power sources). With that feed the block drops 2.07% (13.0 mV) on
+``VDD`` and 2.05% (12.9 mV) on ``VSS`` at SS, worst in the top row of cells. The figures come
 from the project's analysis (``make ir-drop``), which stands in for the sign-off IR check
-and reads up to 0.3 points under it (``runs/ir-drop.rst``). Of the 3% per rail, about 0.9
-to 1.3 points (5 to 8 mV) are therefore left for the bumps and the chip's own grid, if the
+and reads up to 0.3 points under it (``runs/ir-drop.rst``). Of the 3% per rail, about 0.6
+to 0.9 points (4 to 6 mV) are therefore left for the bumps and the chip's own grid, if the
 chip counts its limit from the package to the cells. A chip that feeds the block at fewer
 points than this array must redo the analysis.
 
@@ -220,15 +220,15 @@ The bank and ring macros of the kit have a typical Liberty view only, with no la
 corner views. What passes through them is therefore an estimate:
 
 - timing of every path into or out of a macro at SS and FF, which the block's constraints
-  derate by 10% instead of 5% (the bank read return had 237 ps and the ring port 180 ps of
-  setup slack at SS on route 9);
+  derate by 10% instead of 5% (the bank read return had 256 ps and the ring port 360 ps of
+  setup slack at SS on route 10);
 - hold at the macros' inputs, repaired with 20 ps more hold uncertainty than the rest;
 - the macros' power, and with it the IR figures above;
 - the GDS, where the macros are empty cells, and LVS, which takes them as their LEF pins.
 
 The DRC deck of the sign-off command judges a sample of the die's windows in each run
-(51 of 252). Four draws on route 9 covered about 141 windows, all clean, so a clean DRC
-result is one of those samples.
+(51 of 252). Four draws on route 9 covered about 141 windows, all clean, and the draw of
+route 10 was clean too, so a clean DRC result is one of those samples.
 
 Hand-off views
 ==============

@@ -33,14 +33,16 @@ route 8         GDS                     +10.4      0          +10.8 (+10.7)     
                                         (+8.9)
 route 9         GDS                     +22.1      0          +12.0 (+11.8)     60        0      14,599 um2, 65%
                                         (+24.1)
+route 10        GDS                     +8.3       0          +13.5 (+13.3)     2         0      14,568 um2, 65%
+                                        (+6.1)
 ==============  ======================  =========  =========  ================  ========  =====  ==================
 
 Routes 6a to 6c stopped on faults of the new scan reorder script (``scan-chains.rst``). Route 6 stitches the
 chains by clock gate and reorders them along the built tree. Route 7 is the RTL with the formatter fix of commit
 a267202, and its whole sign-off run was stopped after the electrical check failed on the port ``core_rst_n``,
 whose buffer the placement's setup repair had taken out. Route 8 keeps every port buffer from repair, which
-also stopped the scan outputs' buffers from being upsized. Route 9 keeps only the input ports' buffers and is
-the final layout (commit 455c0a5 and later).
+also stopped the scan outputs' buffers from being upsized. Route 9 keeps only the input ports' buffers. Route 10
+is the RTL with the sweeper fix of commit 9f28c94 and is the final layout.
 
 (a) A trial global route of the placed design. (b) At global route, since detailed routing did not close.
 
@@ -54,9 +56,9 @@ record                            runs
 ``placement.rst``                 placed
 ``clock-tree.rst``                tree 1 and the tree of route 2 onwards
 ``routing.rst``                   route 1 and route 2
-``signoff.rst``                   the whole sign-off runs on routes 2 to 8, and what routes 3 to 8 changed
+``signoff.rst``                   the whole sign-off runs on routes 2 to 10, and what routes 3 to 10 changed
 ``scan-chains.rst``               routes 6a to 6c and 6: scan chains by clock gate and along the tree
-``timing.rst``                    the flow's timing against sign-off, and the worst paths (route 6)
+``timing.rst``                    the flow's timing against sign-off, and the worst paths (route 10)
 ``ir-drop.rst``                   IR drop at the locked macro power, and the stand-in analysis
 ================================  ==================================================================
 

@@ -62,19 +62,21 @@ in their own ways, and we did not trace the difference further. The offsets of t
 Results
 -------
 
-=======  =====  =================  ===================================  ======================
-layout   rail   worst drop         place                                margin to 3%
-=======  =====  =================  ===================================  ======================
-route 6  VDD    2.06% (13.0 mV)    north edge, x = 68.7 um, y = 132.0   0.94 points (5.9 mV)
-route 6  VSS    2.03% (12.8 mV)    north edge, x = 43.7 um, y = 131.8   0.97 points (6.1 mV)
-route 8  VDD    2.06% (13.0 mV)    north edge, x = 68.7 um, y = 132.0   0.94 points (5.9 mV)
-route 8  VSS    2.06% (13.0 mV)    north edge, x = 43.7 um, y = 131.8   0.94 points (5.9 mV)
-route 9  VDD    1.66% (10.5 mV)    north edge, x = 38.7 um, y = 131.5   1.34 points (8.5 mV)
-route 9  VSS    1.84% (11.6 mV)    bank 2, x = 62.3 um, y = 116.6       1.16 points (7.3 mV)
-=======  =====  =================  ===================================  ======================
+========  =====  =================  ===================================  ======================
+layout    rail   worst drop         place                                margin to 3%
+========  =====  =================  ===================================  ======================
+route 6   VDD    2.06% (13.0 mV)    north edge, x = 68.7 um, y = 132.0   0.94 points (5.9 mV)
+route 6   VSS    2.03% (12.8 mV)    north edge, x = 43.7 um, y = 131.8   0.97 points (6.1 mV)
+route 8   VDD    2.06% (13.0 mV)    north edge, x = 68.7 um, y = 132.0   0.94 points (5.9 mV)
+route 8   VSS    2.06% (13.0 mV)    north edge, x = 43.7 um, y = 131.8   0.94 points (5.9 mV)
+route 9   VDD    1.66% (10.5 mV)    north edge, x = 38.7 um, y = 131.5   1.34 points (8.5 mV)
+route 9   VSS    1.84% (11.6 mV)    bank 2, x = 62.3 um, y = 116.6       1.16 points (7.3 mV)
+route 10  VDD    2.07% (13.0 mV)    north edge, x = 68.7 um, y = 132.0   0.93 points (5.9 mV)
+route 10  VSS    2.05% (12.9 mV)    north edge, x = 43.7 um, y = 131.8   0.95 points (6.0 mV)
+========  =====  =================  ===================================  ======================
 
-Route 9 is the final layout (power table of ``build/signoff_runs/full10``, 36.10 mW). With the calibration's
-0.3 points added, both rails stay under 2.2% there. The worst nodes lie in the top row of cells or on bank 2,
+Route 10 is the final layout (power table of ``build/signoff_runs/full11``, 36.39 mW). With the calibration's
+0.3 points added, both rails stay under 2.4% there. The worst nodes lie in the top row of cells or on bank 2,
 north of the last bump row, where the straps carry current farthest from a feed point. The grid was not
 changed, since at the specification's macro power it keeps the margin above. The one earlier trial of wider
 M8 and M9 straps had broken the spacing rules.

@@ -25,23 +25,25 @@ each of 16 chains, 1,528 shift cycles).
 Hold cells by place
 -------------------
 
-Counted on the routed netlists by following each hold cell to the pins that it reaches through other hold
-cells.
+Counted on the routed netlists by following each hold cell, through other hold cells, to the pins that it
+reaches (bus connections to the macros included). A cell that reaches two kinds of pin counts in both rows.
 
-==============================  ==========  ==========
-hold cells reaching             route 5     route 6
-==============================  ==========  ==========
-scan inputs (SI)                14,092      45
-flop data inputs (D)            637         1,264
-macro inputs                    16          17
-logic gates                     254         46
-all hold cells                  16,499      3,087
-==============================  ==========  ==========
+==============================  ==========  ==========  ==========  ==========
+hold cells reaching             route 5     route 6     route 9     route 10
+==============================  ==========  ==========  ==========  ==========
+scan inputs (SI)                14,092      45          50          44
+flop data inputs (D)            637         1,264       1,617       785
+macro inputs                    1,679       1,735       1,833       1,614
+logic gates                     260         43          42          114
+all hold cells                  16,499      3,087       3,542       2,557
+==============================  ==========  ==========  ==========  ==========
 
-Of the 1,264 on data inputs, 851 are in the burst channels, where the holding registers behind their clock
-gates take data from ungated registers of the event stage. Another 237 are on the descriptor and
-time-of-day input registers, whose inputs may change right at the clock edge (minimum input delay 0). These
-are functional paths and stay.
+The macro inputs take most of what is left. Their hold is repaired with 20 ps more hold uncertainty on
+the macros' clock pins, because the macros have a typical view only (``clock-tree.rst``). Of the data-input
+cells of route 6, 851 are in the burst channels, where the holding registers behind their clock gates take
+data from ungated registers of the event stage, and 237 are on the descriptor and time-of-day input
+registers, whose inputs may change right at the clock edge (minimum input delay 0). These are functional
+paths and stay.
 
 Before and after
 ----------------
@@ -68,11 +70,9 @@ The worst hold slack before repair, read with both corners loaded, is 11 ps lowe
 endpoints miss. We did not trace which endpoint sets it. Global route ends with more overflow (30 tracks on 30 gcell edges)
 and still routes clean.
 
-Routes 7 to 9 keep these chains. The final layout, route 9, holds 3,542 hold cells: 50 reaching scan inputs,
-1,617 reaching data inputs, 16 macro inputs and 51 logic gates. Every one is an approved delay cell of the kit
-(1,792 ``HB1xp67``, 239 ``HB2xp67``, 272 ``HB3xp67`` and 1,239 ``HB4xp67``, all RVT), which the approved list
-allows, so no hold fix is a chain of plain buffers. Its tree left 1,008 endpoints short of hold
-before repair (worst -50.8 ps), the tree stage inserted 2,156 hold cells and global route another 1,233.
+Routes 7 to 10 keep these chains (table above). Every hold cell is an approved delay cell of the kit (in
+route 9, 1,792 ``HB1xp67``, 239 ``HB2xp67``, 272 ``HB3xp67`` and 1,239 ``HB4xp67``, all RVT), which the
+approved list allows, so no hold fix is a chain of plain buffers.
 
 Attempts that stopped
 ---------------------

@@ -32,70 +32,75 @@ within 0.8 ps of setup and 0.3 ps of hold. Repair inside the router still counts
 makes it work on scan outputs that already meet sign-off's budget, and count input setup 55 ps easier than
 sign-off. The inputs have at least 405 ps of setup slack at SS, so that does not matter here.
 
-The final layout, route 9, timed by the flow from the DEF (``build/flow/reports/asap7/rmm/base/6_timing_*.rpt``)
-and by the whole sign-off run on it (``build/signoff_runs/full10``):
+The final layout, route 10, timed by the flow from the DEF (``build/flow/reports/asap7/rmm/base/6_timing_*.rpt``)
+and by the whole sign-off run on it (``build/signoff_runs/full11``):
 
 ======  =======  ====================  ===================
 corner  mode     worst setup           worst hold
 ======  =======  ====================  ===================
-SS      func     +22.1 ps (+24.1 ps)   +34.7 ps
-SS      shift    +619.6 ps             +36.4 ps
-FF      func     +61.9 ps              +12.0 ps (+11.8 ps)
-FF      shift    +779.3 ps             +13.2 ps
+SS      func     +8.3 ps (+6.1 ps)     +36.9 ps
+SS      shift    +551.5 ps             +39.5 ps
+FF      func     +59.9 ps              +13.5 ps (+13.3 ps)
+FF      shift    +742.7 ps             +14.6 ps
 ======  =======  ====================  ===================
 
 Sign-off's figures are in brackets. The two extract the parasitics apart, so they differ by about 2 ps here.
+Route 9, from the RTL before the sweeper change, gave +22.1 ps (+24.1 ps) and +12.0 ps (+11.8 ps).
 
 Worst setup paths at SS in func
 -------------------------------
 
-From sign-off's report of the whole run on route 9 (``timing/func/SS/setup.rpt``).
+From sign-off's report of the whole run on route 10 (``timing/func/SS/setup.rpt``).
 
 ====================  ==================================================  ========
 endpoint              start                                               slack
 ====================  ==================================================  ========
-``scan_out[12]``      ``u_burst.g_channel[10].u_channel.peak_time[13]``   +24.1 ps
-``scan_out[5]``       ``u_export_fifo.g_entry[53].entry[103]``            +26.1 ps
-``scan_out[4]``       ``u_formatter.beat_data[46]``                       +28.0 ps
-``scan_out[7]``       ``u_export_fifo.g_entry[22].entry[43]``             +32.8 ps
-``scan_out[13]``      ``u_burst.g_channel[9].u_channel.peak_time[13]``    +33.6 ps
+``scan_out[5]``       ``u_update.g_bank[6].u_bank.write_enable_q``        +6.1 ps
+``scan_out[3]``       ``u_update.g_bank[4].u_bank.write_enable_q``        +13.4 ps
+``scan_out[7]``       ``u_update.u_sweeper.pending_last_timestamp[26]``   +22.1 ps
+``scan_out[6]``       ``u_update.g_bank[7].u_bank.write_enable_q``        +23.0 ps
+``scan_out[10]``      ``u_input.u_timebase.next_plus_period[53]``         +24.9 ps
 ====================  ==================================================  ========
 
-Each is a chain's last flop, a buffer or two and the port. The flop sits at the south edge, where the core tree
-ends and clocks it later than the mean arrival that the 800 ps budget counts from. With 30 ps of setup
-uncertainty, about 57 ps of clock-to-output and the buffers, the 113 ps that the budget leaves goes almost
-whole to the path, and no repair can shorten a flop and a buffer.
+Each is a chain's last flop, a buffer or two and the port. The stitch takes the lowest flop of each strip
+of the core as the chain's last, and at the south edge these are often the banks' control registers, which
+the core tree reaches last. With 30 ps of setup uncertainty, about 57 ps of clock-to-output and the buffers,
+the 113 ps that the 800 ps budget leaves goes almost whole to the path, and no repair can shorten a flop
+and a buffer. The margin of the worst one, 6.1 ps, is the smallest of the block. Choosing each chain's last
+flop by its clock arrival after the tree is built would widen it, and was not tried.
 
 The worst paths inside the block, from the flow's session of the same layout at SS (``6_timing_SS_func.rpt``):
 
-=============================================  ========  ===================================================
-endpoint                                       slack     path (by its start and end registers)
-=============================================  ========  ===================================================
-``u_formatter.beat_data[0]``                   +36.6 ps  output beat select from the control queue head, 19 cells
-``u_regs.answer[11]``                          +41.5 ps  register read mux from the read stage's address, 14 cells
-``u_regs.answer[13]``                          +54.5 ps  the same read mux
-``u_regs.answer[15]``                          +56.3 ps  the same read mux
-``u_regs.answer[20]``                          +58.8 ps  the same read mux
-=============================================  ========  ===================================================
+=====================================================  ========  ==========================================
+endpoint                                               slack     path (by its start and end registers)
+=====================================================  ========  ==========================================
+``u_burst.g_channel[1].u_channel.window_sum[20]``      +25.8 ps  window sum from the slice delta, 15 cells
+``u_burst.g_channel[1].u_channel.window_sum[21]``      +30.3 ps  the same sum
+``u_burst.g_channel[1].u_channel.window_sum[19]``      +39.5 ps  the same sum
+``u_burst.g_channel[0].u_channel.delta[16]``           +46.5 ps  slice delta from the closed count, 17 cells
+``u_formatter.bytes_increment[32]``                    +51.8 ps  report byte increment from the queue count
+=====================================================  ========  ==========================================
 
-The paths that the specification names lie further down: the same-stream loop (``a_word`` back to
-``a_word``) at +186.3 ps, the bank read return (bank outputs to ``p3_word``) at +237.0 ps, the bank write
-inputs at +409.5 ps, and the ring port at +180.3 ps into the ring's address and +586.0 ps out of its data.
+These are the burst detector's add and compare columns beside the ring port, which the requirements name as
+the crowded part of the floorplan. The paths that the specification names lie further down: the same-stream
+loop (``a_word`` back to ``a_word``) at +181.5 ps, the bank read return (bank outputs to ``p3_word``) at
++256.0 ps, the bank write inputs at +424.8 ps, and the ring port at +360.5 ps into the ring's address and
++595.4 ps out of its data.
 
 Worst hold paths at FF
 ----------------------
 
-From sign-off's report of the whole run on route 9 (``timing/func/FF/hold.rpt``).
+From sign-off's report of the whole run on route 10 (``timing/func/FF/hold.rpt``).
 
-===============================================  ==============================================  ========
-endpoint                                         start                                           slack
-===============================================  ==============================================  ========
-``u_burst.frame_length[9]/SI``                   ``u_burst.frame_length[1]``                     +11.8 ps
-``u_update.p3_superseded/SI``                    ``u_update.p3_valid``                           +12.8 ps
-``u_formatter.g_queue[0].count[3]/SI``           ``u_update.evict_valid``                        +13.4 ps
-``u_input.tod_sample[4]/SI``                     ``u_input.tod_q[4]``                            +13.5 ps
-``u_formatter.report_frames[1]/SI``              ``u_formatter.control_head[1]``                 +13.7 ps
-===============================================  ==============================================  ========
+=========================================================  ====================================================  ========
+endpoint                                                   start                                                 slack
+=========================================================  ====================================================  ========
+``u_burst.frame_length[0]/SI``                             ``u_burst.frame_length[1]``                           +13.3 ps
+``u_burst.u_ring.read_data[177]/SI``                       ``u_burst.u_ring.read_data[0]``                       +14.1 ps
+``u_formatter.report_words[8]/SI``                         ``u_input.desc_q[55]``                                +14.2 ps
+``u_burst.g_channel[0].u_channel.closed_count[11]/SI``     ``u_burst.g_channel[0].u_channel.closed_count[1]``    +14.4 ps
+``u_export_fifo.g_entry[44].entry[69]/SI``                 ``u_export_fifo.g_entry[44].entry[78]``               +14.4 ps
+=========================================================  ====================================================  ========
 
 All five are scan hops between neighbours on one leaf, with no hold cell between them. Repair stops at the
 flow's 10 ps hold margin, and hops that meet it unrepaired stay just above it. No ECO was needed, since

@@ -14,59 +14,61 @@ from the west and the stream leaving on the east. The placed picture is [doc/flo
 
 ## Status
 
-The design is not signed off. The whole sign-off run of the final layout (route 9, tenth run,
+The design is not signed off. The whole sign-off run of the final layout (route 10, eleventh run,
 [runs/signoff.rst](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) gives SIGNOFF OPEN: 26 checks
 pass, and only `power` and `ir` are open. Both stop because the sign-off command refuses the specification's locked
 bank offset of -2.7 mW (`power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero`),
 a fault of the command that stands in [signoff/pending](signoff/pending) with a `tool:` reason. The project's IR
-analysis (`make ir-drop`) stands in for the IR figure. The RTL was frozen at bd71d1e, and one change came after the
-freeze, at a267202 in the formatter, for two faults that the testbench's long runs found. The outline stays as
-frozen. Figures come from the tenth run on the layout of commit 455c0a5, built by `make final`, unless a row says
-otherwise. `make signoff` from a clean clone of commit 7abdc5b rebuilt the
-identical layout in 28 minutes and gave the same verdict (27 checks passing with the `record` check), with every
-project check passing. `signoff run --release` on the same layout gives SIGNOFF FAIL on the same two items, so
-release 1.0 is not made ([runs/signoff.rst](runs/signoff.rst)).
+analysis (`make ir-drop`) stands in for the IR figure. The RTL was frozen at bd71d1e, and two changes came after the
+freeze for faults that the testbench's long runs found: a267202 in the formatter and 9f28c94 in the sweeper. The
+outline stays as frozen. Figures come from the eleventh run on the layout of commit 9f28c94, built by `make final`,
+unless a row says otherwise.
 
 | target (the specification's) | limit | measured |
 |---|---|---|
-| setup at SS, FF and TT with parasitics, 5% OCV, both modes | no violation | worst +24.1 ps (`scan_out[12]`, SS func) |
-| hold at SS, FF and TT | no violation | worst +11.8 ps (a scan hop, FF) |
+| setup at SS, FF and TT with parasitics, 5% OCV, both modes | no violation | worst +6.1 ps (`scan_out[5]`, SS func); inside the block +25.8 ps |
+| hold at SS, FF and TT | no violation | worst +13.3 ps (a scan hop, FF) |
 | clock slew at the registers at TT | at most 60 ps | passes (sign-off clocks check) |
 | port budgets 425, 470, 800 and 1,200 ps | as given | passes (sign-off sdc check) |
-| static IR drop per rail at SS | at most 3% | 1.66% VDD, 1.84% VSS by the stand-in analysis, which reads up to 0.3 points under sign-off's; sign-off's own check is open (tool) |
+| static IR drop per rail at SS | at most 3% | 2.07% VDD, 2.05% VSS by the stand-in analysis, which reads up to 0.3 points under sign-off's; sign-off's own check is open (tool) |
 | descriptors per cycle (bench) | at least 1.0 | 1.0000 |
-| flush after a boundary (bench) | at most 2,500 ns | 1,266 ns |
+| flush after a boundary (bench) | at most 2,500 ns | 1,266 ns (workload); 2,219 ns at the joint traffic limit (long run `envelope`) |
 | die area (the specification's goal) | at most 23,790.66 um2 | 23,790.65 um2 (175.176 x 135.81 um) |
-| starting utilization (D10 rule) | 56% | 56.00% at freeze, 56.04% for the RTL of a267202 |
+| starting utilization (D10 rule) | 56% | 56.00% at freeze, 56.01% for the RTL of 9f28c94 |
 | outline width to height | 1.3:1 | core 170.856 x 131.49 um |
-| SLVT share | at most 28% | 0% ([doc/cell_audit.rst](doc/cell_audit.rst), route 9) |
+| SLVT share | at most 28% | 0% ([doc/cell_audit.rst](doc/cell_audit.rst), route 10) |
 | cells outside the approved list | none | none (cell audit, scan, clock, hold and repair cells included) |
 | same-stream update in one cycle | one cycle | exact accumulation at one frame a cycle (update-latency check, bench) |
 | descriptor capture to bank write | at most 7 cycles | 5 cycles (update-latency check) |
 | DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; four draws on route 9 cover about 141, all clean) |
 
-Instances: 49,659 at synthesis with 13 watch channels ([runs/synthesis-channels.rst](runs/synthesis-channels.rst)
-chose the count from 12 to 16). The routed design holds 3,542 hold cells, 50 of them on scan inputs: the chains are
+Instances: 49,587 at synthesis with 13 watch channels ([runs/synthesis-channels.rst](runs/synthesis-channels.rst)
+chose the count from 12 to 16). The routed design holds 2,557 hold cells, 44 of them on scan inputs: the chains are
 stitched by clock gate and reordered along the built clock tree, which took the hold cells of route 5 from 16,499 to
 3,087 in route 6 and the routed utilization from 69% to 65% ([runs/scan-chains.rst](runs/scan-chains.rst)).
 
-| figure | route 5 (before) | route 9 (final) |
+| figure | route 5 (before) | route 10 (final) |
 |---|---|---|
-| hold cells | 16,499 (14,092 on scan inputs) | 3,542 (50 on scan inputs) |
-| cell area after routing, utilization | 15,495 um2, 69% | 14,599 um2, 65% |
-| setup WNS, sign-off SS func | +11.7 ps | +24.1 ps |
-| hold WNS, sign-off FF | +9.2 ps | +11.8 ps |
-| flow's final setup WNS (SS func) | -28.0 ps | +22.1 ps, one corner and mode a session |
-| IR drop VDD / VSS at SS | 4.09% / 5.47% (sign-off, earlier lock) | 1.66% / 1.84% (stand-in, locked offsets) |
+| hold cells | 16,499 (14,092 on scan inputs) | 2,557 (44 on scan inputs) |
+| cell area after routing, utilization | 15,495 um2, 69% | 14,568 um2, 65% |
+| global route overflow (last pass) | 12 tracks | 2 tracks |
+| setup WNS, sign-off SS func | +11.7 ps | +6.1 ps |
+| hold WNS, sign-off FF | +9.2 ps | +13.3 ps |
+| flow's final setup WNS (SS func) | -28.0 ps, both corners in one session | +8.3 ps, one corner and mode a session |
+| IR drop VDD / VSS at SS | 4.09% / 5.47% (sign-off, earlier lock) | 2.07% / 2.05% (stand-in, locked offsets) |
+
+The setup margin is the scan outputs': each chain's last flop sits at the south edge, where the tree ends, and
+one flop and a buffer have to fit in the 113 ps that the 800 ps budget leaves ([runs/timing.rst](runs/timing.rst)).
 
 Closed:
 
 - specification, interface, integration notes, cell audit and the design review table ([doc/](doc/)), with the
   second reading's cases, the review of the changed architecture and the rows of the long runs;
 - full-size RTL ([rtl/](rtl/)); the self-checking testbench ([tb/](tb/), notes in [tb/README.rst](tb/README.rst))
-  with its twelve runs and the long runs `tag_alias` (a 2,565 us sink stall across 256 bins) and `envelope` (the
-  joint traffic limit of review row R1), both passing, and `slow_sink`, which fails (below); the Python reference model with its directed cases
-  ([model/](model/), [tests/cases/](tests/cases/));
+  with its twelve runs and the long runs `tag_alias` (a 2,565 us sink stall across 256 bins), `envelope` (the
+  joint traffic limit of review row R1) and `slow_sink` (a sink ready in 3% of cycles for 256 bins), all passing
+  after the two RTL changes; the Python reference model with its directed cases ([model/](model/),
+  [tests/cases/](tests/cases/));
 - bench, coverage (99.1% of lines, 97.5% of branches), mutants (28 of 30 and 18 of 20 caught; the four survivors
   and their reasons are in tb/README.rst), gate-level simulation, equivalence and crossings in the sign-off command;
 - synthesis, floorplan, power grid, 16 scan chains along the clock tree, clock trees, routing, fill and GDS; the
@@ -85,10 +87,7 @@ Open:
 - release 1.0, since `signoff run --release` allows nothing open;
 - DRC was judged on 51 of the die's 252 windows a run (about 141 over four draws on route 9), and timing, power
   and IR through the macros rest on their typical-only views, so those figures are estimates;
-- **an open RTL fault (high):** with a sink ready in 3% of cycles every report stays alive while evictions hold the
-  FIFO full, no sweep gets past its first waiting record, and after 256 bins the frames of a stream idle since bin 2
-  add to its stale word (long run `slow_sink`, which fails on RTL a267202, so `make long-runs` fails;
-  [tb/README.rst](tb/README.rst), fault 3, and review row L3). The fix is not made.
+- the scan outputs' setup margin of 6.1 ps, which choosing each chain's last flop by its clock arrival would widen.
 
 ## Building and testing
 
