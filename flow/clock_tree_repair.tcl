@@ -100,14 +100,16 @@ dict for {inst_name pins} $macros {
 global_connect
 detailed_placement
 
-# SCAN ORDER ON THE BUILT TREE
-source $::env(RMM_FLOW)/scan_reorder.tcl
-
 # CONSTRAINTS ON THE BUILT TREE
 # The port delays count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(RMM_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# SCAN ORDER ON THE BUILT TREE
+# The chains' last flops are chosen by the tree's arrivals, so the order follows the constraints.
+source $::env(RMM_FLOW)/scan_reorder.tcl
 estimate_parasitics -placement
 
 set tree_report $::env(REPORTS_DIR)/4_tree.rpt

@@ -1,8 +1,8 @@
 # Scan chains are stitched by clock gate and place before the clock tree
 # exists, so neighbours on a chain can still hang on leaves far apart in the
-# tree. Each chain keeps its flops, its first and its last, and the flops
-# between them are put in the order of the built tree, so that neighbours
-# share a leaf or branch off close to it.
+# tree. Each chain keeps its first flop, may take a last flop that the tree
+# reaches earlier, and the flops between them are put in the order of the
+# built tree, so that neighbours share a leaf or branch off close to it.
 set block [ord::get_db_block]
 
 proc scan_is_buffer {inst} {
@@ -129,6 +129,127 @@ proc scan_sweep {block} {
   return $removed
 }
 
+# LAST FLOP BY CLOCK ARRIVAL
+# Each scan output is timed against the output budget from its chain's last
+# flop, which the stitch chose by place before the tree existed. Where a flop
+# of the core clock's chains lies within 10 um of that last flop and the built
+# tree reaches it at least 5 ps earlier, the two change places: the earlier
+# one ends the chain and drives the scan output, and the other joins the body
+# of the chain that held it, so every chain keeps its length. A flop whose
+# data comes straight from a port or from an export clock flop never ends a
+# chain. The arrivals are the timer's, on the propagated tree with placement
+# parasitics.
+proc scan_arrival {flop} {
+  return [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
+}
+
+proc scan_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# The scan output's link to its chain: the pin where the path to the port
+# leaves the functional loads. From the port back, a buffer belongs to the
+# scan output alone while its output net has no other load; the first net
+# that has one, or the last flop's own output net, holds the link.
+proc scan_output_link {block number tail} {
+  set port [$block findBTerm "scan_out\[$number\]"]
+  set net [$port getNet]
+  set link $port
+  while {$net ne [[$tail findITerm QN] getNet] && [scan_loads $net] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![scan_is_buffer [$driver getInst]]} {
+      break
+    }
+    set link [[$driver getInst] findITerm A]
+    set net [$link getNet]
+  }
+  set source $net
+  while {$source ne [[$tail findITerm QN] getNet]} {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![scan_is_buffer [$driver getInst]]} {
+      error "scan reorder: scan_out\[$number\] is not driven from [$tail getName]"
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  return $link
+}
+
+proc scan_ends_badly {flop export_flops} {
+  set net [[$flop findITerm D] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[scan_is_flop $inst]} {
+      return [dict exists $export_flops $inst]
+    }
+    if {![scan_is_buffer $inst]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
+proc scan_choose_ends {block chains} {
+  set dbu [$block getDbUnitsPerMicron]
+  set export_flops [dict create]
+  foreach flop [lindex $chains 15] {
+    dict set export_flops $flop 1
+  }
+  set where [dict create]
+  for {set number 0} {$number < 15} {incr number} {
+    foreach flop [lrange [lindex $chains $number] 1 end-1] {
+      dict set where $flop $number
+    }
+  }
+  for {set number 0} {$number < 15} {incr number} {
+    set tail [lindex [lindex $chains $number] end]
+    lassign [$tail getLocation] tail_x tail_y
+    set tail_arrival [scan_arrival $tail]
+    set best ""
+    set best_arrival [expr {$tail_arrival - 5.0}]
+    dict for {flop owner} $where {
+      lassign [$flop getLocation] x y
+      if {abs($x - $tail_x) + abs($y - $tail_y) > 10 * $dbu} {
+        continue
+      }
+      set arrival [scan_arrival $flop]
+      if {$arrival < $best_arrival && ![scan_ends_badly $flop $export_flops]} {
+        set best $flop
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      puts [format "scan reorder: chain %d keeps its last flop, %.1f ps" $number $tail_arrival]
+      continue
+    }
+    set owner [dict get $where $best]
+    set link [scan_output_link $block $number $tail]
+    $link disconnect
+    $link connect [[$best findITerm QN] getNet]
+    set owner_chain [lindex $chains $owner]
+    lset owner_chain [lsearch -exact $owner_chain $best] $tail
+    lset chains $owner $owner_chain
+    set chain [lindex $chains $number]
+    lset chain end $best
+    lset chains $number $chain
+    dict unset where $best
+    dict set where $tail $owner
+    puts [format "scan reorder: chain %d ends on %s at %.1f ps for %s at %.1f ps, which joins chain %d" \
+      $number [$best getName] $best_arrival [$tail getName] $tail_arrival $owner]
+  }
+  return $chains
+}
+
 # REORDER
 set tree_index [dict create]
 foreach port {core_clk export_clk} {
@@ -136,7 +257,7 @@ foreach port {core_clk export_clk} {
 }
 set moved 0
 set chained 0
-set chains [scan_chains $block]
+set chains [scan_choose_ends $block [scan_chains $block]]
 for {set number 0} {$number < 16} {incr number} {
   set chain [lindex $chains $number]
   if {[llength $chain] < 3} {
