@@ -87,9 +87,16 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_PLATFORM)/lib/NLDM/as
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
 	$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 
-.PHONY: corner-timing
-final: $(TIMING_REPORTS)
+.PHONY: corner-timing hold-cells
+final: $(TIMING_REPORTS) $(FLOW_REPORTS)/6_hold_cells.rpt
 corner-timing: $(TIMING_REPORTS)
+
+# HOLD CELLS BY THE PINS THAT THEY REACH
+hold-cells: $(FLOW_REPORTS)/6_hold_cells.rpt
+	@cat $<
+
+$(FLOW_REPORTS)/6_hold_cells.rpt: $(FLOW_RESULTS)/6_final.def scripts/hold_cells.py
+	$(PYTHON) scripts/hold_cells.py $< > $@.part && mv $@.part $@
 	@head -qn 1 $(TIMING_REPORTS)
 
 $(FLOW_REPORTS)/6_timing_%.rpt: $(FLOW_RESULTS)/6_final.def flow/corner_timing.tcl constraints/func.sdc constraints/shift.sdc \
