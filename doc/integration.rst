@@ -100,7 +100,7 @@ Pins and layers
    :widths: 16 54 30
 
    * - Edge
-     - Ports and places (route 10)
+     - Ports and places (routes 10 and 11)
      - Layer
    * - west
      - ``desc_data`` from y = 1.6 to 133.2 um, ``desc_valid`` at 105.9 um, ``tod_ns`` from
@@ -122,7 +122,7 @@ The block routes its signals on M1 to M7 and uses M8 and M9 for its grid. Chip s
 not cross the block. Over it, only the chip grid on M8 and M9 meets the block's straps.
 The die is 175.176 x 135.81 um (1.3:1), with the core at (2.16, 2.16) and 170.856 x
 131.49 um, fixed at RTL freeze. The pin placer places the signal pins for each layout, so the
-places above are those of route 10, and the LEF gives them exactly.
+places above are those of routes 10 and 11, which share them, and the LEF gives them exactly.
 
 Supply and power
 ================
@@ -134,7 +134,7 @@ The block's own grid runs on M1 to M9, with M8 and M9 for the supply alone.
    :header-rows: 1
    :widths: 44 28 28
 
-   * - Consumer (SS, 0.63 V, workload of the sign-off power check, route 10)
+   * - Consumer (SS, 0.63 V, workload of the sign-off power check, route 11)
      - Power
      - Current
    * - Eight bank macros, 3.14 mW each (Liberty 5.84 mW, with the specification's
@@ -220,15 +220,15 @@ The bank and ring macros of the kit have a typical Liberty view only, with no la
 corner views. What passes through them is therefore an estimate:
 
 - timing of every path into or out of a macro at SS and FF, which the block's constraints
-  derate by 10% instead of 5% (the bank read return had 256 ps and the ring port 360 ps of
-  setup slack at SS on route 10);
+  derate by 10% instead of 5% (the bank read return had 265 ps and the ring port 357 ps of
+  setup slack at SS on route 11);
 - hold at the macros' inputs, repaired with 20 ps more hold uncertainty than the rest;
 - the macros' power, and with it the IR figures above;
 - the GDS, where the macros are empty cells, and LVS, which takes them as their LEF pins.
 
 The DRC deck of the sign-off command judges a sample of the die's windows in each run
-(51 of 252). Four draws on route 9 covered about 141 windows, all clean, and the draw of
-route 10 was clean too, so a clean DRC result is one of those samples.
+(51 of 252). Four draws on route 9 covered about 141 windows, all clean, and the draws of
+routes 10 and 11 were clean too, so a clean DRC result is one of those samples.
 
 Hand-off views
 ==============

@@ -35,6 +35,9 @@ route 9         GDS                     +22.1      0          +12.0 (+11.8)     
                                         (+24.1)
 route 10        GDS                     +8.3       0          +13.5 (+13.3)     2         0      14,568 um2, 65%
                                         (+6.1)
+route 11a       GDS, rtl check failed   +25.6      0          +12.9             9         0      14,559 um2, 65%
+route 11        GDS                     +25.0      0          +13.2 (+13.1)     6         0      14,563 um2, 65%
+                                        (+25.0)
 ==============  ======================  =========  =========  ================  ========  =====  ==================
 
 Routes 6a to 6c stopped on faults of the new scan reorder script (``scan-chains.rst``). Route 6 stitches the
@@ -42,7 +45,9 @@ chains by clock gate and reorders them along the built tree. Route 7 is the RTL 
 a267202, and its whole sign-off run was stopped after the electrical check failed on the port ``core_rst_n``,
 whose buffer the placement's setup repair had taken out. Route 8 keeps every port buffer from repair, which
 also stopped the scan outputs' buffers from being upsized. Route 9 keeps only the input ports' buffers. Route 10
-is the RTL with the sweeper fix of commit 9f28c94 and is the final layout.
+is the RTL with the sweeper fix of commit 9f28c94. Routes 11a and 11 choose each chain's last flop by the built
+tree's clock arrival (``scan-chains.rst``); route 11a broke the next state of 26 registers
+and one macro input, which sign-off's ``rtl`` check found, and route 11 (commit 527871a) is the final layout.
 
 (a) A trial global route of the placed design. (b) At global route, since detailed routing did not close.
 
@@ -56,9 +61,10 @@ record                            runs
 ``placement.rst``                 placed
 ``clock-tree.rst``                tree 1 and the tree of route 2 onwards
 ``routing.rst``                   route 1 and route 2
-``signoff.rst``                   the whole sign-off runs on routes 2 to 10, and what routes 3 to 10 changed
-``scan-chains.rst``               routes 6a to 6c and 6: scan chains by clock gate and along the tree
-``timing.rst``                    the flow's timing against sign-off, and the worst paths (route 10)
+``signoff.rst``                   the whole sign-off runs on routes 2 to 11, and what routes 3 to 11 changed
+``scan-chains.rst``               routes 6a to 6c, 6, 11a and 11: scan chains by clock gate, along the tree,
+                                  and each chain's last flop by clock arrival
+``timing.rst``                    the flow's timing against sign-off, and the worst paths (route 11)
 ``ir-drop.rst``                   IR drop at the locked macro power, and the stand-in analysis
 ================================  ==================================================================
 

@@ -73,9 +73,12 @@ route 9   VDD    1.66% (10.5 mV)    north edge, x = 38.7 um, y = 131.5   1.34 po
 route 9   VSS    1.84% (11.6 mV)    bank 2, x = 62.3 um, y = 116.6       1.16 points (7.3 mV)
 route 10  VDD    2.07% (13.0 mV)    north edge, x = 68.7 um, y = 132.0   0.93 points (5.9 mV)
 route 10  VSS    2.05% (12.9 mV)    north edge, x = 43.7 um, y = 131.8   0.95 points (6.0 mV)
+route 11  VDD    2.07% (13.0 mV)    north edge, x = 68.7 um, y = 132.0   0.93 points (5.9 mV)
+route 11  VSS    2.05% (12.9 mV)    north edge, x = 43.7 um, y = 131.8   0.95 points (6.0 mV)
 ========  =====  =================  ===================================  ======================
 
-Route 10 is the final layout (power table of ``build/signoff_runs/full11``, 36.39 mW). With the calibration's
+Route 11 is the final layout (power table of ``build/signoff_runs/full12``, 36.38 mW: 3.14 mW in each bank,
+5.08 mW in the ring and 6.19 mW of logic; route 10 gave 36.39 mW from ``build/signoff_runs/full11``). With the calibration's
 0.3 points added, both rails stay under 2.4% there. The worst nodes lie in the top row of cells or on bank 2,
 north of the last bump row, where the straps carry current farthest from a feed point. The grid was not
 changed, since at the specification's macro power it keeps the margin above. The one earlier trial of wider

@@ -25,18 +25,22 @@ each of 16 chains, 1,528 shift cycles).
 Hold cells by place
 -------------------
 
-Counted on the routed netlists by following each hold cell, through other hold cells, to the pins that it
+Counted on the routed layouts by following each hold cell, through other hold cells, to the pins that it
 reaches (bus connections to the macros included). A cell that reaches two kinds of pin counts in both rows.
+Routes 10 and 11 are counted by ``scripts/hold_cells.py`` from the routed DEF (``make hold-cells``, which
+``make final`` writes to ``6_hold_cells.rpt``). Routes 5, 6 and 9 were counted earlier from the routed netlists
+by a count that was not kept; on route 10 it gave 785 and 114 where the script gives 787 and 112, so it
+classed two cells otherwise.
 
-==============================  ==========  ==========  ==========  ==========
-hold cells reaching             route 5     route 6     route 9     route 10
-==============================  ==========  ==========  ==========  ==========
-scan inputs (SI)                14,092      45          50          44
-flop data inputs (D)            637         1,264       1,617       785
-macro inputs                    1,679       1,735       1,833       1,614
-logic gates                     260         43          42          114
-all hold cells                  16,499      3,087       3,542       2,557
-==============================  ==========  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ==========  ==========
+hold cells reaching             route 5     route 6     route 9     route 10    route 11
+==============================  ==========  ==========  ==========  ==========  ==========
+scan inputs (SI)                14,092      45          50          44          47
+flop data inputs (D)            637         1,264       1,617       787         727
+macro inputs                    1,679       1,735       1,833       1,614       1,615
+logic gates                     260         43          42          112         108
+all hold cells                  16,499      3,087       3,542       2,557       2,497
+==============================  ==========  ==========  ==========  ==========  ==========
 
 The macro inputs take most of what is left. Their hold is repaired with 20 ps more hold uncertainty on
 the macros' clock pins, because the macros have a typical view only (``clock-tree.rst``). Of the data-input
@@ -70,9 +74,40 @@ The worst hold slack before repair, read with both corners loaded, is 11 ps lowe
 endpoints miss. We did not trace which endpoint sets it. Global route ends with more overflow (30 tracks on 30 gcell edges)
 and still routes clean.
 
-Routes 7 to 10 keep these chains (table above). Every hold cell is an approved delay cell of the kit (in
+Routes 7 to 11 keep these chains (table above). Every hold cell is an approved delay cell of the kit (in
 route 9, 1,792 ``HB1xp67``, 239 ``HB2xp67``, 272 ``HB3xp67`` and 1,239 ``HB4xp67``, all RVT), which the
 approved list allows, so no hold fix is a chain of plain buffers.
+
+Last flop by clock arrival (route 11)
+-------------------------------------
+
+In route 10 the worst setup slack of the block, +6.1 ps at SS in ``func``, was the scan output ``scan_out[5]``,
+launched by the chain's last flop ``u_update.g_bank[6].u_bank.write_enable_q``. The stitch chooses each chain's
+last flop by place, before the tree exists, and on the south edge that was often a bank control register on a
+leaf that the tree reaches late. A chain's own flops seldom lie near its scan port, since the chain is a slice
+of the core in clock gate order, so the choice has to take flops of other chains too.
+
+Route 11 (commit 527871a) therefore lets ``flow/scan_reorder.tcl`` change the last flop after the tree is
+built: the constraints are read first, with the tree propagated and placement parasitics, and where a core
+flop of any core chain lies within 10 um of a chain's last flop and the tree reaches it at least 5 ps earlier,
+the two change places. The earlier flop ends the chain and drives the scan output, and the old last flop
+joins the body of the chain that held the other, so every chain keeps its length. No flop whose data comes
+from a port or from an export clock flop ends a chain. Eight of the 15 core chains changed their last flop
+(the flow's log of the tree step lists each with both arrivals). By those arrivals, at placement parasitics
+and with both corners loaded, ``write_enable_q`` of bank 4 (chain 3) came at 420.8 ps and the flop that took
+its place at 400.1 ps; the other seven changes gained 6.5 to 18.3 ps.
+
+The first run of it, route 11a, moved the scan output's link at the input of the first buffer on the way
+back from the port, which on at least two chains was a buffer that also drove functional loads of the old
+last flop (those of ``u_burst.decide_time[56]`` and of bank 6's ``write_enable_q``, whose loads the check names).
+Sign-off's ``rtl`` check found it in the first whole run on route 11a, which we stopped::
+
+    fail registers: 26 of 19239 registers' next states differ from the RTL: u_burst.g_channel[0].u_channel.event_time[56], ...
+    fail macros: 1 of 1433 macro inputs differ from the RTL: u_update.g_bank[6].u_bank.u_macro/wen_in
+
+The scan shift check had passed on that layout, since every chain still shifted. The script now moves the
+link only where the path to the port leaves the functional loads (the first net back from the port with
+another load, or the last flop's own output), and route 11 passes ``rtl`` and ``crossings``.
 
 Attempts that stopped
 ---------------------

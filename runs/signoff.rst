@@ -7,23 +7,25 @@ those of the run table. The sixth run repeated the fifth layout, rebuilt with th
 IR drop rows stood in ``signoff/pending``, and its ``record`` check held the figures of the fifth. From the second run on, the power grid was fed at bump points (16 um pads, each rail
 on a 50 um pitch) instead of along every M9 strap.
 
-=================  ========  =======  ===============================================  ==============
-run (layout)       verdict   passed   failed                                           setup / hold
-=================  ========  =======  ===============================================  ==============
-full1 (route 2)    FAIL      20       gatesim, equiv, rtl, structure, crossings,       +12.8 / +4.8 ps
-                                      power, ir, parasitics, record
-full2 (route 2)    FAIL      23       gatesim, crossings, power, ir, electrical        +12.8 / +4.8 ps
-full3 (route 3)    FAIL      23       gatesim, crossings, power, ir, electrical        +11.8 / +9.3 ps
-full4 (route 4)    FAIL      25       crossings, electrical, ir                        +11.5 / +9.1 ps
-full5 (route 5)    FAIL      27       ir                                               +11.7 / +9.2 ps
-full6 (route 5)    OPEN      28       none; ir is open on the pending list             +11.7 / +9.2 ps
-full7 (route 6)    OPEN      26       none; power and ir open (the command refuses     +15.7 / +9.8 ps
-                                      the locked bank offset)
-full8 (route 7)    stopped   --       electrical (port buffer of ``core_rst_n``)       --
-full9 (route 8)    OPEN      26       none; power and ir open                          +8.9 / +10.7 ps
-full10 (route 9)   OPEN      26       none; power and ir open                          +24.1 / +11.8 ps
-full11 (route 10)  OPEN      26       none; power and ir open                          +6.1 / +13.3 ps
-=================  ========  =======  ===============================================  ==============
+==================  ========  =======  ===============================================  ==============
+run (layout)        verdict   passed   failed                                           setup / hold
+==================  ========  =======  ===============================================  ==============
+full1 (route 2)     FAIL      20       gatesim, equiv, rtl, structure, crossings,       +12.8 / +4.8 ps
+                                       power, ir, parasitics, record
+full2 (route 2)     FAIL      23       gatesim, crossings, power, ir, electrical        +12.8 / +4.8 ps
+full3 (route 3)     FAIL      23       gatesim, crossings, power, ir, electrical        +11.8 / +9.3 ps
+full4 (route 4)     FAIL      25       crossings, electrical, ir                        +11.5 / +9.1 ps
+full5 (route 5)     FAIL      27       ir                                               +11.7 / +9.2 ps
+full6 (route 5)     OPEN      28       none; ir is open on the pending list             +11.7 / +9.2 ps
+full7 (route 6)     OPEN      26       none; power and ir open (the command refuses     +15.7 / +9.8 ps
+                                       the locked bank offset)
+full8 (route 7)     stopped   --       electrical (port buffer of ``core_rst_n``)       --
+full9 (route 8)     OPEN      26       none; power and ir open                          +8.9 / +10.7 ps
+full10 (route 9)    OPEN      26       none; power and ir open                          +24.1 / +11.8 ps
+full11 (route 10)   OPEN      26       none; power and ir open                          +6.1 / +13.3 ps
+full12 (route 11a)  stopped   --       rtl (scan output moved with functional loads)    --
+full12 (route 11)   OPEN      26       none; power and ir open                          +25.0 / +13.1 ps
+==================  ========  =======  ===============================================  ==============
 
 Names shared by a buffer and its net
 ------------------------------------
@@ -103,9 +105,14 @@ From the seventh run on the configuration includes the specification's new limit
           error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
 
 Both items stand in ``signoff/pending`` as faults of the command, and ``make ir-drop`` gives the IR figure
-(``ir-drop.rst``). Every other check passes in the seventh, ninth, tenth and eleventh runs. The eleventh run,
-on the final layout (route 10, the sweeper fix of commit 9f28c94), took 18 min 20 s on 8 cores and is
-recorded in ``signoff.csv``.
+(``ir-drop.rst``). Every other check passes in the seventh and the ninth to twelfth runs. The twelfth run,
+on the final layout (route 11, each chain's last flop chosen by clock arrival, commit 527871a), took 18 min
+45 s on 8 cores with ``--record`` and is recorded in ``signoff.csv``. Its first try, on route 11a, was stopped
+once its ``rtl`` check had failed (``scan-chains.rst``), and the folder was reused.
+
+On this session's machine the command is version 1.6d. We ran the two items again on route 10 alone
+(``signoff run signoff/rmm.toml --only power,ir``, ``build/signoff_runs/pwr_retry``), and the same refusal
+stopped both, so the ``tool:`` rows stay.
 
 Port buffer of ``core_rst_n``
 -----------------------------
@@ -131,6 +138,12 @@ route 6 on the flow's final timing agrees with sign-off's within about 2 ps (``t
 
 Rebuild from a clean checkout
 -----------------------------
+
+``make signoff`` ran in a fresh clone of commit 970e6fb (route 10) with an empty build folder on this
+session's machine, in 16 min 53 s. The routed DEF came out identical to that of route 10 (same SHA-256), the
+command gave SIGNOFF OPEN with 27 checks passing (``record`` among them) and only ``power`` and ``ir`` open, and
+every project check passed, the hand-off check's Liberty corners among them (slowest clock to output 514.5 ps at
+SS, 346.5 ps at TT and 249.9 ps at FF, each corner's model written in a session of its own).
 
 ``make signoff`` ran in a fresh clone of commit 7abdc5b with an empty build folder: synthesis, layout to GDS
 with the flow's timing by corner and mode, the whole sign-off command and the project's own checks, in 28 min

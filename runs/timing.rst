@@ -32,76 +32,79 @@ within 0.8 ps of setup and 0.3 ps of hold. Repair inside the router still counts
 makes it work on scan outputs that already meet sign-off's budget, and count input setup 55 ps easier than
 sign-off. The inputs have at least 405 ps of setup slack at SS, so that does not matter here.
 
-The final layout, route 10, timed by the flow from the DEF (``build/flow/reports/asap7/rmm/base/6_timing_*.rpt``)
-and by the whole sign-off run on it (``build/signoff_runs/full11``):
+The final layout, route 11, timed by the flow from the DEF (``build/flow/reports/asap7/rmm/base/6_timing_*.rpt``)
+and by the whole sign-off run on it (``build/signoff_runs/full12``):
 
 ======  =======  ====================  ===================
 corner  mode     worst setup           worst hold
 ======  =======  ====================  ===================
-SS      func     +8.3 ps (+6.1 ps)     +36.9 ps
-SS      shift    +551.5 ps             +39.5 ps
-FF      func     +59.9 ps              +13.5 ps (+13.3 ps)
-FF      shift    +742.7 ps             +14.6 ps
+SS      func     +25.0 ps (+25.0 ps)   +36.2 ps
+SS      shift    +557.8 ps             +36.2 ps
+FF      func     +65.8 ps              +13.2 ps (+13.1 ps)
+FF      shift    +747.3 ps             +13.2 ps
 ======  =======  ====================  ===================
 
-Sign-off's figures are in brackets. The two extract the parasitics apart, so they differ by about 2 ps here.
-Route 9, from the RTL before the sweeper change, gave +22.1 ps (+24.1 ps) and +12.0 ps (+11.8 ps).
+Sign-off's figures are in brackets. The two extract the parasitics apart, so they may differ by a few
+picoseconds. Route 10, which kept each chain's last flop from the stitch, gave +8.3 ps (+6.1 ps) and
++13.5 ps (+13.3 ps); route 9, from the RTL before the sweeper change, +22.1 ps (+24.1 ps) and +12.0 ps
+(+11.8 ps).
 
 Worst setup paths at SS in func
 -------------------------------
 
-From sign-off's report of the whole run on route 10 (``timing/func/SS/setup.rpt``).
+From sign-off's report of the whole run on route 11 (``timing/func/SS/setup.rpt``).
 
-====================  ==================================================  ========
-endpoint              start                                               slack
-====================  ==================================================  ========
-``scan_out[5]``       ``u_update.g_bank[6].u_bank.write_enable_q``        +6.1 ps
-``scan_out[3]``       ``u_update.g_bank[4].u_bank.write_enable_q``        +13.4 ps
-``scan_out[7]``       ``u_update.u_sweeper.pending_last_timestamp[26]``   +22.1 ps
-``scan_out[6]``       ``u_update.g_bank[7].u_bank.write_enable_q``        +23.0 ps
-``scan_out[10]``      ``u_input.u_timebase.next_plus_period[53]``         +24.9 ps
-====================  ==================================================  ========
+====================  =====================================================  ========
+endpoint              start                                                  slack
+====================  =====================================================  ========
+``scan_out[12]``      ``u_export_fifo.g_entry[59].entry[16]``                +25.0 ps
+``scan_out[0]``       ``u_update.u_sweeper.pending_tod[56]``                 +29.8 ps
+``scan_out[3]``       ``u_update.g_bank[4].u_bank.write_row_q[2]``           +30.2 ps
+``scan_out[6]``       ``u_update.g_bank[7].u_bank.write_word_q[46]``         +31.1 ps
+``scan_out[5]``       ``u_update.g_bank[7].u_bank.write_row_q[2]``           +31.5 ps
+====================  =====================================================  ========
 
-Each is a chain's last flop, a buffer or two and the port. The stitch takes the lowest flop of each strip
-of the core as the chain's last, and at the south edge these are often the banks' control registers, which
-the core tree reaches last. With 30 ps of setup uncertainty, about 57 ps of clock-to-output and the buffers,
-the 113 ps that the 800 ps budget leaves goes almost whole to the path, and no repair can shorten a flop
-and a buffer. The margin of the worst one, 6.1 ps, is the smallest of the block. Choosing each chain's last
-flop by its clock arrival after the tree is built would widen it, and was not tried.
+Each is a chain's last flop, a buffer or two and the port. With 30 ps of setup uncertainty, about 57 ps of
+clock-to-output and the buffers, the 113 ps that the 800 ps budget leaves goes almost whole to the path, and no
+repair can shorten a flop and a buffer; what is left depends on how late the tree clocks the last flop. In
+route 10 the last flops were chosen by place, and ``scan_out[5]`` came from bank 6's ``write_enable_q`` at
++6.1 ps. Route 11 takes as each chain's last flop a nearby flop that the tree reaches earlier
+(``scan-chains.rst``), and the worst scan output is now at +25.0 ps.
 
 The worst paths inside the block, from the flow's session of the same layout at SS (``6_timing_SS_func.rpt``):
 
-=====================================================  ========  ==========================================
-endpoint                                               slack     path (by its start and end registers)
-=====================================================  ========  ==========================================
-``u_burst.g_channel[1].u_channel.window_sum[20]``      +25.8 ps  window sum from the slice delta, 15 cells
-``u_burst.g_channel[1].u_channel.window_sum[21]``      +30.3 ps  the same sum
-``u_burst.g_channel[1].u_channel.window_sum[19]``      +39.5 ps  the same sum
-``u_burst.g_channel[0].u_channel.delta[16]``           +46.5 ps  slice delta from the closed count, 17 cells
-``u_formatter.bytes_increment[32]``                    +51.8 ps  report byte increment from the queue count
-=====================================================  ========  ==========================================
+========================================================  ========  ==========================================
+endpoint                                                  slack     path
+========================================================  ========  ==========================================
+``u_burst.g_channel[0].u_channel.accumulator[20]``        +36.9 ps  the channel's window accumulator
+``u_burst.g_channel[0].u_channel.accumulator[17]``        +39.1 ps  the same accumulator
+``u_burst.g_channel[0].u_channel.accumulator[19]``        +40.0 ps  the same accumulator
+``u_burst.g_channel[0].u_channel.accumulator[16]``        +48.7 ps  the same accumulator
+``u_formatter.bytes_increment[31]``                       +56.7 ps  report byte increment from the queue count
+========================================================  ========  ==========================================
 
 These are the burst detector's add and compare columns beside the ring port, which the requirements name as
-the crowded part of the floorplan. The paths that the specification names lie further down: the same-stream
-loop (``a_word`` back to ``a_word``) at +181.5 ps, the bank read return (bank outputs to ``p3_word``) at
-+256.0 ps, the bank write inputs at +424.8 ps, and the ring port at +360.5 ps into the ring's address and
-+595.4 ps out of its data.
+the crowded part of the floorplan; in route 10 the worst of them was a window sum of channel 1 at +25.8 ps.
+The paths that the specification names lie further down: the same-stream loop (``a_word`` back to ``a_word``)
+at +190.8 ps, the bank read return (bank outputs to ``p3_word``) at +264.8 ps, the bank write inputs at
++421.5 ps, and the ring port at +357.2 ps into the ring's address and +594.9 ps out of its data.
 
 Worst hold paths at FF
 ----------------------
 
-From sign-off's report of the whole run on route 10 (``timing/func/FF/hold.rpt``).
+From sign-off's report of the whole run on route 11 (``timing/func/FF/hold.rpt``).
 
 =========================================================  ====================================================  ========
 endpoint                                                   start                                                 slack
 =========================================================  ====================================================  ========
-``u_burst.frame_length[0]/SI``                             ``u_burst.frame_length[1]``                           +13.3 ps
-``u_burst.u_ring.read_data[177]/SI``                       ``u_burst.u_ring.read_data[0]``                       +14.1 ps
+``u_formatter.bytes_increment[5]/SI``                      ``u_formatter.control_head[1]``                       +13.1 ps
+``u_formatter.report_tag[6]/SI``                           ``u_formatter.report_active``                         +14.2 ps
 ``u_formatter.report_words[8]/SI``                         ``u_input.desc_q[55]``                                +14.2 ps
-``u_burst.g_channel[0].u_channel.closed_count[11]/SI``     ``u_burst.g_channel[0].u_channel.closed_count[1]``    +14.4 ps
-``u_export_fifo.g_entry[44].entry[69]/SI``                 ``u_export_fifo.g_entry[44].entry[78]``               +14.4 ps
+``u_burst.u_ring.read_data[177]/SI``                       ``u_burst.u_ring.read_data[0]``                       +14.3 ps
+``u_export_fifo.g_entry[44].entry[69]/SI``                 ``u_export_fifo.g_entry[44].entry[78]``               +14.3 ps
 =========================================================  ====================================================  ========
 
-All five are scan hops between neighbours on one leaf, with no hold cell between them. Repair stops at the
+All five are scan hops straight from one flop's output to the next flop's scan input, with no hold cell
+between them. Repair stops at the
 flow's 10 ps hold margin, and hops that meet it unrepaired stay just above it. No ECO was needed, since
 every corner and mode meets setup and hold.

@@ -14,51 +14,54 @@ from the west and the stream leaving on the east. The placed picture is [doc/flo
 
 ## Status
 
-The design is not signed off. The whole sign-off run of the final layout (route 10, eleventh run,
-[runs/signoff.rst](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) gives SIGNOFF OPEN: 26 checks
-pass, and only `power` and `ir` are open. Both stop because the sign-off command refuses the specification's locked
-bank offset of -2.7 mW (`power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero`),
-a fault of the command that stands in [signoff/pending](signoff/pending) with a `tool:` reason. The project's IR
-analysis (`make ir-drop`) stands in for the IR figure. The RTL was frozen at bd71d1e, and two changes came after the
-freeze for faults that the testbench's long runs found: a267202 in the formatter and 9f28c94 in the sweeper. The
-outline stays as frozen. Figures come from the eleventh run on the layout of commit 9f28c94, built by `make final`,
-unless a row says otherwise.
+The design is not signed off, and release 1.0 is not made. The whole sign-off run of the final layout (route 11,
+twelfth run, [runs/signoff.rst](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) gives SIGNOFF
+OPEN: 26 checks pass, and only `power` and `ir` are open. Both stop because the sign-off command (version 1.6d, tried
+again this time) refuses the specification's locked bank offset of -2.7 mW (`power.macro_mw: fakeregfile_128x64 must
+be a macro of the layout, with a power above zero`), a fault of the command that stands in
+[signoff/pending](signoff/pending) with a `tool:` reason. The project's IR analysis (`make ir-drop`) stands in for the
+IR figure. The RTL was frozen at bd71d1e, and two changes came after the freeze for faults that the testbench's long
+runs found: a267202 in the formatter and 9f28c94 in the sweeper. The outline stays as frozen. Figures come from the
+twelfth run on the layout of commit 527871a (route 11: the RTL of 9f28c94, each scan chain's last flop chosen by the
+built tree's clock arrival), built by `make final`, unless a row says otherwise.
 
 | target (the specification's) | limit | measured |
 |---|---|---|
-| setup at SS, FF and TT with parasitics, 5% OCV, both modes | no violation | worst +6.1 ps (`scan_out[5]`, SS func); inside the block +25.8 ps |
-| hold at SS, FF and TT | no violation | worst +13.3 ps (a scan hop, FF) |
+| setup at SS, FF and TT with parasitics, 5% OCV, both modes | no violation | worst +25.0 ps (`scan_out[12]`, SS func); inside the block +36.9 ps (flow's report) |
+| hold at SS, FF and TT | no violation | worst +13.1 ps (a scan hop, FF) |
 | clock slew at the registers at TT | at most 60 ps | passes (sign-off clocks check) |
 | port budgets 425, 470, 800 and 1,200 ps | as given | passes (sign-off sdc check) |
 | static IR drop per rail at SS | at most 3% | 2.07% VDD, 2.05% VSS by the stand-in analysis, which reads up to 0.3 points under sign-off's; sign-off's own check is open (tool) |
 | descriptors per cycle (bench) | at least 1.0 | 1.0000 |
 | flush after a boundary (bench) | at most 2,500 ns | 1,266 ns (workload); 2,219 ns at the joint traffic limit (long run `envelope`) |
 | die area (the specification's goal) | at most 23,790.66 um2 | 23,790.65 um2 (175.176 x 135.81 um) |
-| starting utilization (D10 rule) | 56% | 56.00% at freeze, 56.01% for the RTL of 9f28c94 |
+| starting utilization (D10 rule) | 56% | 56.00% at freeze; for the RTL of 9f28c94, 56.01% by the outline script and 56.02% by the floorplan check |
 | outline width to height | 1.3:1 | core 170.856 x 131.49 um |
-| SLVT share | at most 28% | 0% ([doc/cell_audit.rst](doc/cell_audit.rst), route 10) |
+| SLVT share | at most 28% | 0% ([doc/cell_audit.rst](doc/cell_audit.rst), route 11) |
 | cells outside the approved list | none | none (cell audit, scan, clock, hold and repair cells included) |
 | same-stream update in one cycle | one cycle | exact accumulation at one frame a cycle (update-latency check, bench) |
 | descriptor capture to bank write | at most 7 cycles | 5 cycles (update-latency check) |
 | DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; four draws on route 9 cover about 141, all clean) |
 
 Instances: 49,587 at synthesis with 13 watch channels ([runs/synthesis-channels.rst](runs/synthesis-channels.rst)
-chose the count from 12 to 16). The routed design holds 2,557 hold cells, 44 of them on scan inputs: the chains are
-stitched by clock gate and reordered along the built clock tree, which took the hold cells of route 5 from 16,499 to
-3,087 in route 6 and the routed utilization from 69% to 65% ([runs/scan-chains.rst](runs/scan-chains.rst)).
+chose the count from 12 to 16). The routed design holds 2,497 hold cells, 47 of them on scan inputs (`make
+hold-cells`): the chains are stitched by clock gate and reordered along the built clock tree, which took the hold
+cells of route 5 from 16,499 to 3,087 in route 6 and the routed utilization from 69% to 65%
+([runs/scan-chains.rst](runs/scan-chains.rst)).
 
-| figure | route 5 (before) | route 10 (final) |
+| figure | route 5 (before) | route 11 (final) |
 |---|---|---|
-| hold cells | 16,499 (14,092 on scan inputs) | 2,557 (44 on scan inputs) |
-| cell area after routing, utilization | 15,495 um2, 69% | 14,568 um2, 65% |
-| global route overflow (last pass) | 12 tracks | 2 tracks |
-| setup WNS, sign-off SS func | +11.7 ps | +6.1 ps |
-| hold WNS, sign-off FF | +9.2 ps | +13.3 ps |
-| flow's final setup WNS (SS func) | -28.0 ps, both corners in one session | +8.3 ps, one corner and mode a session |
+| hold cells | 16,499 (14,092 on scan inputs) | 2,497 (47 on scan inputs) |
+| cell area after routing, utilization | 15,495 um2, 69% | 14,563 um2, 65% |
+| global route overflow (last pass) | 12 tracks | 6 tracks |
+| setup WNS, sign-off SS func | +11.7 ps | +25.0 ps |
+| hold WNS, sign-off FF | +9.2 ps | +13.1 ps |
+| flow's final setup WNS (SS func) | -28.0 ps, both corners in one session | +25.0 ps, one corner and mode a session |
 | IR drop VDD / VSS at SS | 4.09% / 5.47% (sign-off, earlier lock) | 2.07% / 2.05% (stand-in, locked offsets) |
 
-The setup margin is the scan outputs': each chain's last flop sits at the south edge, where the tree ends, and
-one flop and a buffer have to fit in the 113 ps that the 800 ps budget leaves ([runs/timing.rst](runs/timing.rst)).
+The worst setup paths are the scan outputs': each chain's last flop, a buffer and the port have to fit in the
+113 ps that the 800 ps budget leaves. Route 10 took the last flops by place and had +6.1 ps at `scan_out[5]`; route
+11 takes a nearby flop that the tree clocks earlier ([runs/timing.rst](runs/timing.rst)).
 
 Closed:
 
@@ -72,10 +75,10 @@ Closed:
 - bench, coverage (99.1% of lines, 97.5% of branches), mutants (28 of 30 and 18 of 20 caught; the four survivors
   and their reasons are in tb/README.rst), gate-level simulation, equivalence and crossings in the sign-off command;
 - synthesis, floorplan, power grid, 16 scan chains along the clock tree, clock trees, routing, fill and GDS; the
-  flow's final timing by corner and mode, which agrees with sign-off within about 2 ps
+  flow's final timing by corner and mode, which agrees with sign-off within a few picoseconds
   ([runs/timing.rst](runs/timing.rst), with the worst paths);
-- hand-off views (`make handoff`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical
-  cells, SPEF at each corner, the SDC of each mode) and their check;
+- hand-off views (`make handoff`: GDS, LEF abstract, Liberty at SS, TT and FF, each corner's written in a session of
+  its own, netlists with and without physical cells, SPEF at each corner, the SDC of each mode) and their check;
 - the project's own checks in `make signoff`: scan shift through every chain, unknown outputs after reset, cell
   audit and SLVT share, clock skew, insertion delay and slew at every corner, the update latency, the IR analysis
   and the hand-off check.
@@ -87,7 +90,7 @@ Open:
 - release 1.0, since `signoff run --release` allows nothing open;
 - DRC was judged on 51 of the die's 252 windows a run (about 141 over four draws on route 9), and timing, power
   and IR through the macros rest on their typical-only views, so those figures are estimates;
-- the scan outputs' setup margin of 6.1 ps, which choosing each chain's last flop by its clock arrival would widen.
+- the scan outputs remain the block's smallest setup margin (+25.0 ps at SS).
 
 ## Building and testing
 
@@ -104,7 +107,8 @@ checks on it. `.ci/run` installs what it needs and calls it.
 each corner and mode from the routed DEF), runs the whole sign-off command and then the project's own checks:
 scan shift, unknown outputs after reset, cell audit, clock tree, update latency, the IR analysis that stands in for
 sign-off's, and the hand-off views. `make synth`, `make place`, `make cts`, `make route` and `make final` run single
-stages, `make handoff` writes the hand-off views to `build/handoff`, `make long-runs` runs the testbench's long runs,
+stages, `make handoff` writes the hand-off views to `build/handoff`, `make hold-cells` counts the hold cells by the pins
+that they reach, `make long-runs` runs the testbench's long runs,
 and `make cell-audit-doc` writes [doc/cell_audit.rst](doc/cell_audit.rst). The runs and their records are in
 [runs/](runs/).
 
