@@ -227,8 +227,8 @@ corner views. What passes through them is therefore an estimate:
 - the GDS, where the macros are empty cells, and LVS, which takes them as their LEF pins.
 
 The DRC deck of the sign-off command judges a sample of the die's windows in each run
-(51 of 252). Four draws on route 9 covered about 141 windows, all clean, and the draws of
-routes 10 and 11 were clean too, so a clean DRC result is one of those samples.
+(51 of 252). Four draws on route 9 covered about 141 windows, all clean; the draw of route 10
+and four draws of route 11 were clean too, so a clean DRC result is one of those samples.
 
 Hand-off views
 ==============

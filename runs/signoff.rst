@@ -132,20 +132,39 @@ Not checked
 
 The ``drc`` check ran on 51 of the die's 252 windows in each run. On route 9 we also ran it alone with
 ``--seed`` 2, 3 and 4 (``signoff run --only drc --seed N``, 8 to 9 minutes each), and all three passed. Keyed by
-the centre of each window's M2 shapes, the four draws cover about 141 distinct windows, some 56% of the die. Timing through the macros rests on their
+the centre of each window's M2 shapes, the four draws cover about 141 distinct windows, some 56% of the die.
+On route 11 the same three seeds (``build/signoff_runs/drc_r11_s2`` to ``_s4``, 9 to 10 minutes each on 4
+cores) passed as well, each on 51 windows; we did not count the distinct windows of those draws. Timing through the macros rests on their
 typical-only views. Up to route 5 the flow's own port slacks differed from sign-off's by about 40 ps; from
 route 6 on the flow's final timing agrees with sign-off's within about 2 ps (``timing.rst``).
 
 Rebuild from a clean checkout
 -----------------------------
 
-``make signoff`` ran in a fresh clone of commit 970e6fb (route 10) with an empty build folder on this
+``make signoff`` ran in a fresh clone of commit 9d9cc51 (route 11) with an empty build folder, in 26 min 19 s
+while the release run below shared the machine. The routed DEF came out identical to that of route 11 (same
+SHA-256), and the command gave::
+
+    OPEN  power        0 of 1 items passed, 810 s
+    OPEN  ir           0 of 1 items passed, 810 s
+    SIGNOFF OPEN rmm (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the ``record`` check holding every figure to ``signoff.csv`` and the DRC deck on 51 of the die's 252
+windows. Every project check passed: scan shift through all 16 chains (19,233 flops, 1,528 shift cycles),
+unknown outputs after reset on the RTL and the final netlist, the cell audit (59,354 instances, none off the
+approved list, SLVT 0%), the clock tree at three corners in both modes (core registers 405 ps insertion and
+31 ps skew at worst), the update latency (5 cycles against 7), the IR analysis (2.07% on VDD and 2.05% on VSS)
+and the hand-off views (18 items; slowest clock to output of the timing models 523.2 ps at SS, 352.5 ps at TT
+and 253.7 ps at FF, each corner's model written in a session of its own). CI (``.ci/run`` in a fresh clone of
+the same commit, empty HOME) passed in 3 min 46 s.
+
+Before it, ``make signoff`` ran in a fresh clone of commit 970e6fb (route 10) with an empty build folder on this
 session's machine, in 16 min 53 s. The routed DEF came out identical to that of route 10 (same SHA-256), the
 command gave SIGNOFF OPEN with 27 checks passing (``record`` among them) and only ``power`` and ``ir`` open, and
 every project check passed, the hand-off check's Liberty corners among them (slowest clock to output 514.5 ps at
 SS, 346.5 ps at TT and 249.9 ps at FF, each corner's model written in a session of its own).
 
-``make signoff`` ran in a fresh clone of commit 7abdc5b with an empty build folder: synthesis, layout to GDS
+In an earlier session ``make signoff`` ran in a fresh clone of commit 7abdc5b (route 9) with an empty build folder: synthesis, layout to GDS
 with the flow's timing by corner and mode, the whole sign-off command and the project's own checks, in 28 min
 6 s on 8 cores while another sign-off run shared the machine. The routed DEF came out identical to that of
 route 9 (same SHA-256). The command gave::
@@ -167,14 +186,15 @@ in 15 min 27 s.
 Release run
 -----------
 
-``signoff run signoff/rmm.toml --release`` on route 9 (``build/signoff_runs/release``, 30 min 48 s on 6 cores beside
-the rebuild above), with the DRC deck on 51 of the 252 windows::
+``signoff run signoff/rmm.toml --release`` on route 11 (``build/signoff_runs/release2``, 33 min 7 s on 5 cores
+beside the rebuild above), with the DRC deck on 51 of the 252 windows::
 
-    ERROR power        0 of 1 items passed, 771 s
+    ERROR power        0 of 1 items passed, 1037 s
           error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
-    ERROR ir           0 of 1 items passed, 771 s
+    ERROR ir           0 of 1 items passed, 1037 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL rmm (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
 A release allows nothing open, so the two items that the pending list holds for the command's refusal of the
-locked bank offset fail it. Release 1.0 is therefore not made.
+locked bank offset fail it. Release 1.0 is therefore not made. The release run on route 9
+(``build/signoff_runs/release``, 30 min 48 s on 6 cores) had ended the same way.

@@ -23,7 +23,10 @@ be a macro of the layout, with a power above zero`), a fault of the command that
 IR figure. The RTL was frozen at bd71d1e, and two changes came after the freeze for faults that the testbench's long
 runs found: a267202 in the formatter and 9f28c94 in the sweeper. The outline stays as frozen. Figures come from the
 twelfth run on the layout of commit 527871a (route 11: the RTL of 9f28c94, each scan chain's last flop chosen by the
-built tree's clock arrival), built by `make final`, unless a row says otherwise.
+built tree's clock arrival), built by `make final`, unless a row says otherwise. `make signoff` from a clean clone
+of 9d9cc51 rebuilt the same routed DEF and gave the same verdict (27 checks passing with `record`, power and ir open)
+with every project check passing, in 26 min 19 s; `signoff run --release` on route 11 gave SIGNOFF FAIL on the same
+two items (27 passed, 33 min 7 s); CI passed on 9d9cc51 in 3 min 46 s ([runs/signoff.rst](runs/signoff.rst)).
 
 | target (the specification's) | limit | measured |
 |---|---|---|
@@ -41,7 +44,7 @@ built tree's clock arrival), built by `make final`, unless a row says otherwise.
 | cells outside the approved list | none | none (cell audit, scan, clock, hold and repair cells included) |
 | same-stream update in one cycle | one cycle | exact accumulation at one frame a cycle (update-latency check, bench) |
 | descriptor capture to bank write | at most 7 cycles | 5 cycles (update-latency check) |
-| DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; four draws on route 9 cover about 141, all clean) |
+| DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; four draws on route 9 cover about 141, all clean; on route 11 four draws, all clean) |
 
 Instances: 49,587 at synthesis with 13 watch channels ([runs/synthesis-channels.rst](runs/synthesis-channels.rst)
 chose the count from 12 to 16). The routed design holds 2,497 hold cells, 47 of them on scan inputs (`make
@@ -88,8 +91,8 @@ Open:
 - sign-off's `power` and `ir` checks, which refuse the locked negative bank offset (tool); the stand-in gives the
   IR figure ([runs/ir-drop.rst](runs/ir-drop.rst));
 - release 1.0, since `signoff run --release` allows nothing open;
-- DRC was judged on 51 of the die's 252 windows a run (about 141 over four draws on route 9), and timing, power
-  and IR through the macros rest on their typical-only views, so those figures are estimates;
+- DRC was judged on 51 of the die's 252 windows a run (about 141 over four draws on route 9; four draws on route 11),
+  and timing, power and IR through the macros rest on their typical-only views, so those figures are estimates;
 - the scan outputs remain the block's smallest setup margin (+25.0 ps at SS).
 
 ## Building and testing
