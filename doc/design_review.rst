@@ -120,7 +120,7 @@ First review
      - open: with the specification's locked offsets sign-off's power and ir checks stop
        on the negative bank offset, a fault of the command listed in ``signoff/pending``.
        The stand-in gives 2.07% on VDD and 2.05% on VSS at SS (36.38 mW) on route 11, the
-       final layout, and it reads up to 0.3 points under sign-off's check. Version 1.6d of
+       final layout, and it reads up to 0.4 points (about a tenth) under sign-off's check. Version 1.6d of
        the command, tried again, refuses the offset in the same way
        (``runs/ir-drop.rst``)
    * - D9

@@ -164,7 +164,7 @@ an ideal source at three points of every M9 strap of its rail under the pad
 (``signoff/rmm.toml``, power sources). With that feed the block drops 2.07% (13.0 mV) on
 ``VDD`` and 2.05% (12.9 mV) on ``VSS`` at SS, worst in the top row of cells. The figures come
 from the project's analysis (``make ir-drop``), which stands in for the sign-off IR check
-and reads up to 0.3 points under it (``runs/ir-drop.rst``). Of the 3% per rail, about 0.6
+and reads up to 0.4 points (about a tenth) under it (``runs/ir-drop.rst``). Of the 3% per rail, about 0.6
 to 0.9 points (4 to 6 mV) are therefore left for the bumps and the chip's own grid, if the
 chip counts its limit from the package to the cells. A chip that feeds the block at fewer
 points than this array must redo the analysis.

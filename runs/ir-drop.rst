@@ -43,17 +43,21 @@ the M9 straps, 54 for VDD and 45 for VSS, three points under each 16 um pad), ta
 resistances (M8 and M9 at M7's 0.401 ohm a square, as sign-off counts them), and solves the static drop of
 each rail. It fails above the specification's 3%. It refuses a power table that lacks a cell of the layout.
 
-We calibrated it against sign-off on route 5, with the same power table and the +0.3 mW bank offset of the
-scratch run:
+We calibrated it against sign-off on route 5 and again on route 11, each time with the same power table and
+the +0.3 mW bank offset of a scratch copy of the lock, with which the sign-off command runs. On route 11 the
+command was version 1.6d (``signoff run --only power,ir`` in a scratch clone, where the power check passed),
+and the stand-in's run is the test case ``tests/cases/ir_drop/bank_plus_0_3.txt`` (``make ir-drop-case``):
 
-=======  ==========================  ================
-rail     sign-off ir check           stand-in
-=======  ==========================  ================
-VDD      3.18% (20.0 mV)             3.03% (19.1 mV)
-VSS      3.85% (24.3 mV)             3.56% (22.4 mV)
-=======  ==========================  ================
+=========  =======  ==========================  ================
+layout     rail     sign-off ir check           stand-in
+=========  =======  ==========================  ================
+route 5    VDD      3.18% (20.0 mV)             3.03% (19.1 mV)
+route 5    VSS      3.85% (24.3 mV)             3.56% (22.4 mV)
+route 11   VDD      3.15% (19.8 mV)             3.02% (19.1 mV)
+route 11   VSS      3.95% (24.9 mV)             3.55% (22.4 mV)
+=========  =======  ==========================  ================
 
-The stand-in reads up to 0.3 points low, and its worst nodes lie elsewhere. Sign-off put the worst VDD node
+The stand-in reads up to 0.4 points low, about a tenth of the figure, and its worst nodes lie elsewhere. Sign-off put the worst VDD node
 at the south edge (68.9, 4.1 um) and the worst VSS node at the north edge (37.8, 131.8 um), the stand-in at
 the north edge (68.7, 132.0 um) and on bank 2 (62.3, 116.6 um). The two attach the bump points to the straps
 in their own ways, and we did not trace the difference further. The offsets of the earlier lock make it fail, as the test case
@@ -78,11 +82,11 @@ route 11  VSS    2.05% (12.9 mV)    north edge, x = 43.7 um, y = 131.8   0.95 po
 ========  =====  =================  ===================================  ======================
 
 Route 11 is the final layout (power table of ``build/signoff_runs/full12``, 36.38 mW: 3.14 mW in each bank,
-5.08 mW in the ring and 6.19 mW of logic; route 10 gave 36.39 mW from ``build/signoff_runs/full11``). With the calibration's
-0.3 points added, both rails stay under 2.4% there. The worst nodes lie in the top row of cells or on bank 2,
+5.08 mW in the ring and 6.19 mW of logic; route 10 gave 36.39 mW from ``build/signoff_runs/full11``). Scaled by the route 11
+calibration (VDD by 3.15/3.02, VSS by 3.95/3.55), the rails would read about 2.16% and 2.28% there. The worst nodes lie in the top row of cells or on bank 2,
 north of the last bump row, where the straps carry current farthest from a feed point. The grid was not
 changed, since at the specification's macro power it keeps the margin above. The one earlier trial of wider
 M8 and M9 straps had broken the spacing rules.
 
-Not done: the drop under the 0.3 points of calibration error is estimated, not measured by sign-off, and
+Not done: the drop under the calibration error is estimated, not measured by sign-off, and
 current density is not judged.

@@ -249,7 +249,7 @@ clock-tree-case: $(CHECK_ODB) $(filter %.spef,$(CLOCK_PARASITICS)) $(CLOCK_SDC_F
 # offsets added to the macros, the bumps of the sign-off configuration as sources, and the specification's 3%.
 IR_DIR := $(CHECKS_DIR)/ir_drop
 IR_POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
-IR_CASES := earlier_lock
+IR_CASES := earlier_lock bank_plus_0_3
 IR_LIBS := $(sort $(foreach vt,RVT LVT SLVT,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib) \
 	$(filter-out $(patsubst %.lib,%.lib.gz,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib)),\
 	  $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib.gz)))) \
@@ -276,7 +276,9 @@ ir-drop: $(CHECK_DEF) $(IR_POWER_TABLE) scripts/ir_drop.tcl signoff/rmm.toml sig
 	@$(call ir_settings) $(IR_DIR)/run/offsets.txt $(IR_DIR)/run/limit.txt $(IR_DIR)/run/sources.txt
 	@$(call ir_drop,$(IR_DIR)/run,$(IR_DIR)/run/offsets.txt)
 
-# The offsets of the earlier lock count each bank at 8.8 mW, and the grid then misses the limit.
+# The offsets of the earlier lock count each bank at 8.8 mW, and the grid then misses the limit. The bank offset
+# of +0.3 mW, with which the sign-off command runs, counts each bank at 6.1 mW; that case is also the calibration
+# against the command's own IR check (runs/ir-drop.rst).
 ir-drop-case: $(CHECK_DEF) $(IR_POWER_TABLE) scripts/ir_drop.tcl $(IR_CASES:%=tests/cases/ir_drop/%.txt)
 	@$(foreach case,$(IR_CASES),\
 	  rm -rf $(IR_DIR)/$(case) && mkdir -p $(IR_DIR)/$(case) && \

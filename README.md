@@ -34,7 +34,7 @@ two items (27 passed, 33 min 7 s); CI passed on 9d9cc51 in 3 min 46 s ([runs/sig
 | hold at SS, FF and TT | no violation | worst +13.1 ps (a scan hop, FF) |
 | clock slew at the registers at TT | at most 60 ps | passes (sign-off clocks check) |
 | port budgets 425, 470, 800 and 1,200 ps | as given | passes (sign-off sdc check) |
-| static IR drop per rail at SS | at most 3% | 2.07% VDD, 2.05% VSS by the stand-in analysis, which reads up to 0.3 points under sign-off's; sign-off's own check is open (tool) |
+| static IR drop per rail at SS | at most 3% | 2.07% VDD, 2.05% VSS by the stand-in analysis, which reads up to 0.4 points (about a tenth) under sign-off's; sign-off's own check is open (tool) |
 | descriptors per cycle (bench) | at least 1.0 | 1.0000 |
 | flush after a boundary (bench) | at most 2,500 ns | 1,266 ns (workload); 2,219 ns at the joint traffic limit (long run `envelope`) |
 | die area (the specification's goal) | at most 23,790.66 um2 | 23,790.65 um2 (175.176 x 135.81 um) |
