@@ -24,9 +24,10 @@ IR figure. The RTL was frozen at bd71d1e, and two changes came after the freeze 
 runs found: a267202 in the formatter and 9f28c94 in the sweeper. The outline stays as frozen. Figures come from the
 twelfth run on the layout of commit 527871a (route 11: the RTL of 9f28c94, each scan chain's last flop chosen by the
 built tree's clock arrival), built by `make final`, unless a row says otherwise. `make signoff` from a clean clone
-of 9d9cc51 rebuilt the same routed DEF and gave the same verdict (27 checks passing with `record`, power and ir open)
-with every project check passing, in 26 min 19 s; `signoff run --release` on route 11 gave SIGNOFF FAIL on the same
-two items (27 passed, 33 min 7 s); CI passed on 9d9cc51 in 3 min 46 s ([runs/signoff.rst](runs/signoff.rst)).
+of 4f952f7, the last commit that changes what it runs, rebuilt the same routed DEF and gave the same verdict (27 checks
+passing with `record`, power and ir open) with every project check passing, in 20 min 33 s; `signoff run --release`
+on route 11 gave SIGNOFF FAIL on the same two items (27 passed, 33 min 7 s); CI passed on 4f952f7 in 3 min 13 s
+([runs/signoff.rst](runs/signoff.rst)).
 
 | target (the specification's) | limit | measured |
 |---|---|---|
