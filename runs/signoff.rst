@@ -142,7 +142,7 @@ Rebuild from a clean checkout
 -----------------------------
 
 ``make signoff`` ran last in a fresh clone of commit 4f952f7, which holds route 11 and the IR stand-in's new case,
-with an empty build folder, in 20 min 33 s on a machine otherwise idle. The routed DEF came out identical to that of
+with an empty build folder, in 20 min 33 s, with CI running beside it for its first minutes. The routed DEF came out identical to that of
 route 11 (same SHA-256), the command gave SIGNOFF OPEN with 27 checks passing and only ``power`` and ``ir`` open,
 and every project check passed, as in the rebuild of commit 9d9cc51 below. CI (``.ci/run`` in a fresh clone, empty
 HOME) passed on 4f952f7 in 3 min 13 s.
