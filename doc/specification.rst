@@ -119,6 +119,40 @@ All pass two-stage synchronizers (``rmm_sync``). Nothing else crosses.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clock ports
 run at 100 MHz.
 
+Macro clocks
+------------
+
+Each macro clock pin has a clock gate of its own, enabled by the port that it clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Pin
+     - Gate enable
+     - Timing of the enable
+   * - bank ``rclk``
+     - ``read_enable_q``
+     - the registered read enable, which also drives ``ren_in``
+   * - bank ``wclk``
+     - ``write_enable_q``
+     - the registered write enable, which also drives ``wen_in``
+   * - ring ``clk``
+     - ``ring_enable``
+     - the ring's chip enable, which also drives ``ce_in``
+
+A pin therefore sees an edge exactly in the cycles where the macro samples its enable
+high, and the data that a macro returns is the same as with a free-running clock. The
+gates were added after the RTL freeze (section RTL freeze), because the routed power table
+gave each bank 5.84 mW and the ring 2.98 mW, nearly all of it the models' 1.345 pJ for every
+clock edge, while a bank is read and written in about one cycle of eight and the ring is
+accessed once a slice (section Power). ``scan_en`` opens every gate in ``shift``, as for the
+other gates.
+
+The layout places each macro gate beside its pin and feeds it from the tree net that feeds
+the nearest register leaf, so that the macro pin is clocked with the registers around it,
+as the single buffer per macro was before the gates.
+
 Resets
 ------
 
@@ -449,12 +483,12 @@ Memories
      - 8
      - 8.36 x 33.60
      - 1R1W
-     - One bank of stream words, both clocks on ``core_clk``, write mask all ones
+     - One bank of stream words, both clocks gated from ``core_clk``, write mask all ones
    * - ``fakeram7_64x256``
      - 1
      - 33.25 x 46.80
      - 1RW
-     - Slice ring, 16 bits per channel
+     - Slice ring, 16 bits per channel, clock gated from ``core_clk``
 
 Both macros have their signal pins on one vertical edge on M4 and their supply pins on
 M4. Their Liberty views are typical only, so all timing figures that rest on them are
@@ -643,6 +677,11 @@ within 3% of 0.63 V, 18.9 mV per rail, taken at SS power (D8). The grid must the
 stay well under 0.23 ohm per rail from the M9 pins to the cells. The sign-off power check
 replaces these estimates with the routed netlist's power on the workload run's activity.
 
+The macro models charge 1.345 pJ for each edge on a clock pin, rising or falling, which is
+2.85 mW a pin at 1.06 GHz, and leak 0.129 mW each. Free-running clocks on the 17 macro clock
+pins would add 48 mW, more than the 29 mW above, in each of the chip's eight copies. Every
+macro clock is therefore gated by its port's enable (section Macro clocks).
+
 Floorplan
 =========
 
@@ -706,7 +745,8 @@ flop with one (R10).
 
 Clock gates are ``rmm_clock_gate``, an integrated clock gate cell with ``scan_en`` on its
 test enable, so every gated clock runs in ``shift``. They sit on the FIFO entries, the
-burst channel registers, the configuration registers and the pipeline stages.
+burst channel registers, the configuration registers, the pipeline stages and every macro
+clock pin (section Macro clocks).
 
 Cells
 =====

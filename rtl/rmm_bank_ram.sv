@@ -19,6 +19,8 @@ module rmm_bank_ram
   logic [ROW_WIDTH-1:0]  write_row_q;
   logic [WORD_WIDTH-1:0] write_word_q;
   logic                  write_clk;
+  logic                  macro_read_clk;
+  logic                  macro_write_clk;
 
   // MACRO INPUT REGISTERS
   always_ff @(posedge core_clk) begin
@@ -47,10 +49,27 @@ module rmm_bank_ram
     write_word_q <= write_word;
   end
 
+  // MACRO CLOCK GATES
+  // Each macro clock pin runs only in the cycle where its port is enabled, because the macro draws its
+  // clock power on every edge whether or not the port is used.
+  rmm_clock_gate u_read_clock_gate (
+    .clk         (core_clk),
+    .enable      (read_enable_q),
+    .test_enable (scan_enable),
+    .gated_clk   (macro_read_clk)
+  );
+
+  rmm_clock_gate u_write_clock_gate (
+    .clk         (core_clk),
+    .enable      (write_enable_q),
+    .test_enable (scan_enable),
+    .gated_clk   (macro_write_clk)
+  );
+
   // MACRO
   fakeregfile_128x64 u_macro (
-    .rclk      (core_clk),
-    .wclk      (core_clk),
+    .rclk      (macro_read_clk),
+    .wclk      (macro_write_clk),
     .ren_in    (read_enable_q),
     .raddr_in  (read_row_q),
     .rdata_out (read_word),

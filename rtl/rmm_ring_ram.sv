@@ -13,9 +13,19 @@ module rmm_ring_ram (
   logic [255:0] macro_data;
   logic         read_pending;
   logic         capture_clk;
+  logic         macro_clk;
+
+  // MACRO
+  // The macro clock runs only in accessed cycles, because the macro draws its clock power on every edge.
+  rmm_clock_gate u_macro_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
 
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),
