@@ -35,39 +35,22 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# MACROS ON THE REGISTER TREE
+# MACRO CLOCK GATES ON THE REGISTER TREE
 # A macro clock pin loads 25 fF, as much as fifty register clock pins, so a leaf net of the tree cannot take
-# it. Each macro gets a buffer of its own beside its pins, driven from the net that feeds the nearest leaf
-# buffer, which clocks it with the registers around it.
-set clock_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-set macros {}
-set index 0
-foreach pin $::macro_clock_pins {
-  lassign $pin inst_name pin_name port
-  dict lappend macros $inst_name [list $pin_name $port]
-}
-dict for {inst_name pins} $macros {
-  set inst [$block findInst $inst_name]
-  set port [lindex $pins 0 1]
-  set iterms {}
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    set iterm [$inst findITerm [lindex $pin 0]]
-    lappend iterms $iterm
-    lassign [pin_centre $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set pin_x [expr {$sum_x / [llength $iterms]}]
-  set pin_y [expr {$sum_y / [llength $iterms]}]
+# it. Each macro clock gate is placed beside its pin, sized up to drive it, and fed from the net that feeds
+# the nearest leaf buffer, which clocks the macro with the registers around it.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach gate $::macro_clock_gates {
+  lassign $gate gate_name inst_name pin_name root_name
+  set gate_inst [$block findInst $gate_name]
+  lassign [pin_centre [[$block findInst $inst_name] findITerm $pin_name]] pin_x pin_y
 
-  if {![info exists leaves($port)]} {
-    set leaves($port) [register_leaves [[$block findBTerm $port] getNet]]
+  if {![info exists leaves($root_name)]} {
+    set leaves($root_name) [register_leaves [$block findNet $root_name]]
   }
   set best "NULL"
   set best_distance 0
-  foreach net $leaves($port) {
+  foreach net $leaves($root_name) {
     set driver [[$net getFirstOutput] getInst]
     if {![string match BUF* [[$driver getMaster] getName]]} {
       continue
@@ -80,22 +63,15 @@ dict for {inst_name pins} $macros {
     }
   }
   if {$best eq "NULL"} {
-    error "clock tree: no register leaf of $port for $inst_name"
+    error "clock tree: no register leaf of $root_name for $gate_name"
   }
   set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block $clock_buffer "macro_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "macro_clock_$index"]
-  incr index
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s clocked by %s from %s, leaf %s" $inst_name [$buffer getName] [$feed getName] [$best getName]]
+  $gate_inst swapMaster $gate_master
+  [$gate_inst findITerm CLK] connect $feed
+  $gate_inst setLocation $pin_x $pin_y
+  $gate_inst setPlacementStatus PLACED
+  puts [format "clock tree: %s/%s gated by %s from %s, leaf %s" $inst_name $pin_name $gate_name [$feed getName] [$best getName]]
 }
 global_connect
 detailed_placement
