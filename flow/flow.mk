@@ -14,7 +14,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 placed-def: $(FLOW_WORK)/placed.def
 floorplan-check: $(FLOW_WORK)/floorplan_check.txt
-layout-picture: doc/floorplan.png doc/layout.png
+layout-picture: doc/floorplan.png doc/layout.png doc/layout_placement.png
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
@@ -127,6 +127,10 @@ doc/floorplan.png: $(FLOW_WORK)/placed.def scripts/layout_picture.tcl
 doc/layout.png: $(FLOW_RESULTS)/6_final.def flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
 		$(OPENROAD) -exit -no_splash flow/routed_picture.tcl
+
+doc/layout_placement.png: $(FLOW_RESULTS)/6_final.def flow/placement_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
+		$(OPENROAD) -exit -no_splash flow/placement_picture.tcl
 
 # SIGN-OFF
 # A whole run from a clean checkout: every view is rebuilt first. SIGNOFF_CHECKS lists the make targets of
