@@ -37,8 +37,9 @@ proc pin_centre {iterm} {
 
 # MACRO CLOCK GATES ON THE REGISTER TREE
 # A macro clock pin loads 25 fF, as much as fifty register clock pins, so a leaf net of the tree cannot take
-# it. Each macro clock gate is placed beside its pin, sized up to drive it, and fed from the net that feeds
-# the nearest leaf buffer, which clocks the macro with the registers around it.
+# it. Each macro clock gate is placed beside its pin, sized up to drive it, and fed from the tree two levels
+# above the nearest register leaf. The gate with its 25 fF load is slower than a leaf buffer by about one
+# buffer stage, so this clocks the macro with the registers that feed it, and its inputs need less hold delay.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach gate $::macro_clock_gates {
   lassign $gate gate_name inst_name pin_name root_name
@@ -66,6 +67,10 @@ foreach gate $::macro_clock_gates {
     error "clock tree: no register leaf of $root_name for $gate_name"
   }
   set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set feed_driver [[$feed getFirstOutput] getInst]
+  if {[string match BUF* [[$feed_driver getMaster] getName]]} {
+    set feed [[$feed_driver findITerm A] getNet]
+  }
 
   $gate_inst swapMaster $gate_master
   [$gate_inst findITerm CLK] connect $feed
