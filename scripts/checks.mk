@@ -14,8 +14,8 @@ CHECK_DEF := $(FLOW_WORK)/placed.def
 CHECK_ODB := $(FLOW_RESULTS)/3_place.odb
 endif
 
-CHECKS := scan-shift reset-x-rtl reset-x-netlist cell-audit clock-tree update-latency ir-drop handoff-check
-CHECK_CASES := scan-shift-case reset-x-case cell-audit-case clock-tree-case update-latency-case ir-drop-case handoff-check-case
+CHECKS := scan-shift reset-x-rtl reset-x-netlist cell-audit clock-tree update-latency handoff-check
+CHECK_CASES := scan-shift-case reset-x-case cell-audit-case clock-tree-case update-latency-case handoff-check-case
 SIGNOFF_CHECKS += $(CHECKS)
 
 .PHONY: checks check-cases $(CHECKS) $(CHECK_CASES)
@@ -241,47 +241,3 @@ clock-tree-case: $(CHECK_ODB) $(filter %.spef,$(CLOCK_PARASITICS)) $(CLOCK_SDC_F
 	@$(call expect_failure,($(call clock_summary,$(CASES_DIR)/clock_tree) > $(CASES_DIR)/clock_tree/summary.txt; \
 	  status=$$?; grep '^FAIL' $(CASES_DIR)/clock_tree/summary.txt; exit $$status),\
 	  clock slew limit,clock tree,$(CASES_DIR)/clock_tree/summary.txt)
-
-# IR DROP
-
-# The sign-off command refuses the locked negative offset of the bank macros, so its IR check cannot run. This
-# analysis stands in: the power of each instance from the sign-off power table of the same layout, the locked
-# offsets added to the macros, the bumps of the sign-off configuration as sources, and the specification's 3%.
-IR_DIR := $(CHECKS_DIR)/ir_drop
-IR_POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
-IR_CASES := earlier_lock bank_plus_0_3
-IR_LIBS := $(sort $(foreach vt,RVT LVT SLVT,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib) \
-	$(filter-out $(patsubst %.lib,%.lib.gz,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib)),\
-	  $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib.gz)))) \
-	$(LIBERTY_DIR)/fakeregfile_128x64.lib $(LIBERTY_DIR)/fakeram7_64x256.lib
-ir_settings = $(PYTHON) -c 'import sys, tomllib; \
-	limits = tomllib.load(open("signoff/rmm.limits.toml", "rb")); \
-	config = tomllib.load(open("signoff/rmm.toml", "rb")); \
-	print(" ".join(f"{name} {value}" for name, value in limits["power"]["macro_mw"].items()), file=open(sys.argv[1], "w")); \
-	print(limits["limits"]["ir_drop_pct"], file=open(sys.argv[2], "w")); \
-	print("\n".join(f"{net} {x} {y}" for net, points in config["power"]["sources"].items() for layer, x, y in points), \
-	  file=open(sys.argv[3], "w"))'
-
-# $(1) folder, $(2) file of macro offsets
-ir_drop = PLATFORM_DIR=$(PLATFORM_DIR) IR_DEF=$(abspath $(CHECK_DEF)) IR_LEFS="$(FLOW_LEFS)" IR_LIBS="$(IR_LIBS)" \
-	IR_POWER=$(abspath $(IR_POWER_TABLE)) IR_OFFSETS="$$(cat $(2))" IR_SOURCES=$(1)/sources.txt \
-	IR_LIMIT_PCT=$$(cat $(1)/limit.txt) IR_OUT=$(1) $(call layout_report,scripts/ir_drop.tcl,$(1)/ir.log); \
-	status=$$?; cat $(1)/ir.txt 2>/dev/null || { tail -5 $(1)/ir.log; echo "FAIL ir drop: the analysis ended without a result"; }; \
-	test $$status -eq 0 && test -s $(1)/ir.txt && ! grep -q '^FAIL' $(1)/ir.txt
-
-.PHONY: ir-drop ir-drop-case
-ir-drop: $(CHECK_DEF) $(IR_POWER_TABLE) scripts/ir_drop.tcl signoff/rmm.toml signoff/rmm.limits.toml
-	rm -rf $(IR_DIR)/run
-	mkdir -p $(IR_DIR)/run
-	@$(call ir_settings) $(IR_DIR)/run/offsets.txt $(IR_DIR)/run/limit.txt $(IR_DIR)/run/sources.txt
-	@$(call ir_drop,$(IR_DIR)/run,$(IR_DIR)/run/offsets.txt)
-
-# The offsets of the earlier lock count each bank at 8.8 mW, and the grid then misses the limit. The bank offset
-# of +0.3 mW, with which the sign-off command runs, counts each bank at 6.1 mW; that case is also the calibration
-# against the command's own IR check (runs/ir-drop.rst).
-ir-drop-case: $(CHECK_DEF) $(IR_POWER_TABLE) scripts/ir_drop.tcl $(IR_CASES:%=tests/cases/ir_drop/%.txt)
-	@$(foreach case,$(IR_CASES),\
-	  rm -rf $(IR_DIR)/$(case) && mkdir -p $(IR_DIR)/$(case) && \
-	  $(call ir_settings) $(IR_DIR)/$(case)/offsets.txt $(IR_DIR)/$(case)/limit.txt $(IR_DIR)/$(case)/sources.txt && \
-	  $(call expect_failure,($(call ir_drop,$(IR_DIR)/$(case),tests/cases/ir_drop/$(case).txt)),\
-	    $(case),ir drop,$(IR_DIR)/$(case)/ir.txt) || exit 1;)

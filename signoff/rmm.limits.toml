@@ -12,11 +12,12 @@ top_layer = "M7"               # M8 and M9 carry power
 
 [power]
 corner = "SS"                  # the targets hold at the slow corner, IR drop included
-# Sign-off adds these to each macro's own Liberty power. The kit's models draw 5.7 to 5.8 mW a bank and
-# 2.9 to 3.0 mW for the ring at the core clock (each clock pin takes 1.345 pJ an edge), so each sum is at
-# least the specification's 3 mW a bank and 5 mW for the ring at full rate.
-macro_mw.fakeregfile_128x64 = -2.7
-macro_mw.fakeram7_64x256 = 2.1
+# Sign-off adds these to each macro's own Liberty power, and takes no offset at or below zero. Each is the
+# specification's figure (3 mW a bank, 5 mW for the ring, at full rate) less the model's leakage of 0.129 mW,
+# so every macro counts at least that figure whatever its activity. The models charge 1.345 pJ for each edge
+# on a clock pin, so a macro whose clocks run while it is idle adds 2.85 mW a clock pin on top.
+macro_mw.fakeregfile_128x64 = 2.88
+macro_mw.fakeram7_64x256 = 4.88
 
 [[corner]]
 name = "SS"
