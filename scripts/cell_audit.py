@@ -20,7 +20,7 @@ EXAMPLES = 3                          # instance names shown for each offending 
 # Names that the flow's own steps give to the cells they insert. Resized cells keep their old names.
 INSERTED = [
     ("hold buffers", re.compile(r"hold\d+")),
-    ("clock buffers", re.compile(r"clkbuf_\w+|macro_clock_buffer_\d+")),
+    ("clock buffers", re.compile(r"clkbuf_\w+")),
     ("scan enable tree", re.compile(r"scan_en_tree_\d+_\d+")),
     ("timing repair", re.compile(r"(?:rebuffer|split|load_slew|remap)\d+")),
     ("port buffers", re.compile(r"(?:input|output)\d+")),
@@ -340,8 +340,8 @@ def write_document(path, audit, facts):
     lines += paragraph("The classes come from the DEF's names and masters, in this order:")
     lines += bullets([
         "SRAM macros by their Liberty model.",
-        "Cells that the flow inserted by their instance names: ``hold*`` as hold buffers, ``clkbuf*`` and "
-        "``macro_clock_buffer_*`` as clock buffers, ``scan_en_tree_*`` as the scan enable tree, ``rebuffer*``, "
+        "Cells that the flow inserted by their instance names: ``hold*`` as hold buffers, ``clkbuf*`` as clock "
+        "buffers, ``scan_en_tree_*`` as the scan enable tree, ``rebuffer*``, "
         "``split*``, ``load_slew*`` and ``remap*`` as timing repair, and ``input*`` and ``output*`` as port "
         "buffers.",
         "Other cells by their Liberty model (scan flops, flops without scan, integrated clock gates and "
