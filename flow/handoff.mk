@@ -42,12 +42,16 @@ $(HANDOFF_GDS): $(HANDOFF_INPUT)/6_final.gds
 	cp $< $@
 
 # ABSTRACT AND NETLISTS
+# The first line of the LEF and the Liberty names their writer and is replaced, because these two views are
+# also committed.
+HANDOFF_STAMP := Hand-off view written by make handoff from the routed layout
 $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) &: $(HANDOFF_ODB) scripts/handoff/abstract.tcl
 	mkdir -p $(HANDOFF_WORK)
 	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$(HANDOFF_LEF) \
 	  HANDOFF_OCCUPIED_LEF=$(HANDOFF_WORK)/rmm_occupied.lef \
 	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_PHYSICAL_NETLIST) \
 	  $(call handoff_session,scripts/handoff/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+	sed -i '1s|^# generated-by: .*|# $(HANDOFF_STAMP)|' $(HANDOFF_LEF)
 
 # CONSTRAINTS BY MODE
 # Each mode is resolved on the slow corner's libraries, and read back alone to show that it gives the same
@@ -73,6 +77,7 @@ $(HANDOFF_DIR)/rmm_%.lib $(HANDOFF_DIR)/rmm_%.spef: $(HANDOFF_ODB) $(HANDOFF_WOR
 	  HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/rmm_$*.spef HANDOFF_LIBERTY=$(HANDOFF_DIR)/rmm_$*.lib \
 	  $(call handoff_session,scripts/handoff/timing_model.tcl,$(HANDOFF_WORK)/$*_model.log)
+	sed -i '1s|^/\* generated-by: .*|/* $(HANDOFF_STAMP) */|' $(HANDOFF_DIR)/rmm_$*.lib
 
 # CHECK
 HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -112,3 +117,14 @@ handoff-check-case: $(HANDOFF_VIEWS) $(HANDOFF_REREAD) scripts/check_handoff.py 
 	      $(HANDOFF_CASE_DIR)/$(case)/check.txt); \
 	    status=$$?; grep '^FAIL' $(HANDOFF_CASE_DIR)/$(case)/check.txt; exit $$status),\
 	    $(case),$(handoff_line_$(case)),$(HANDOFF_CASE_DIR)/$(case)/check.txt) || exit 1;)
+
+# COMMITTED VIEWS
+# The LEF abstract and the Liberty models are also committed, for chip integration without a build. Sign-off's
+# rebuilt check compares them with the ones that make signoff builds before the command runs.
+VIEWS_DIR := views
+.PHONY: views
+views: $(HANDOFF_LEF) $(HANDOFF_LIBERTY)
+	mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
+
+signoff: $(HANDOFF_LEF) $(HANDOFF_LIBERTY)

@@ -50,6 +50,16 @@ sources.VSS = [
   ["M9", 144.56, 111.5], ["M9", 144.56, 117.5], ["M9", 144.56, 123.5],
 ]
 
+# COMMITTED VIEWS
+
+[[rebuilt]]
+committed = "views/rmm.lef"
+built = "build/handoff/rmm.lef"
+
+[[rebuilt]]
+committed = "views/rmm_*.lib"
+built = "build/handoff/rmm_*.lib"
+
 # MODES
 
 [[mode]]
