@@ -6,8 +6,9 @@ Before any design work the plan was reviewed by readers who had no part in it an
 the requirements and the plan. They worked concrete cases through it, recomputed its
 budgets, and reported only faults they could show with a failing case. Rows D1 to D10 come
 from that review. Cases 1 to 6 come from a second reading of the plan after those fixes.
-Rows R1 to R11 come from the same kind of review of the changed architecture. Every fix
-below is part of the specification and the interface.
+Rows R1 to R11 come from the same kind of review of the changed architecture, and rows G1
+to G4 from a review of the macro clock gates. Every fix below is part of the specification
+and the interface.
 
 Tests are runs of the self-checking testbench ``tb/rmm_tb.sv``, selected with
 ``+test=NAME`` and described in ``tb/README.rst``, and directed cases of the reference model
@@ -115,14 +116,10 @@ First review
      - high
      - Power is taken at SS in the specification's limits, and the grid is sized for
        18.9 mV per rail there
-     - Sign-off power and ir checks, and the project's IR analysis ``make ir-drop``
-       standing in for them
-     - open: with the specification's locked offsets sign-off's power and ir checks stop
-       on the negative bank offset, a fault of the command listed in ``signoff/pending``.
-       The stand-in gives 2.07% on VDD and 2.05% on VSS at SS (36.38 mW) on route 11, the
-       final layout, and it reads up to 0.4 points (about a tenth) under sign-off's check. Version 1.6d of
-       the command, tried again, refuses the offset in the same way
-       (``runs/ir-drop.rst``)
+     - Sign-off power and ir checks
+     - passes: 1.63% on VDD and 2.19% on VSS at SS (38.46 mW) on route 13, the final layout,
+       in the thirteenth whole run (``runs/ir-drop.rst``). Until the lock's correction the
+       command refused the negative bank offset, and a project analysis stood in
    * - D9
      - The catch-all clock entry of mode ``shift`` gave ``export_clk`` 30 ps of setup
        uncertainty against the required 60 ps
@@ -338,6 +335,67 @@ can be 67 cycles apart, and the tail from the last visit to the accepted closing
      - None, because no run holds evictions that long while channels burst.
        ``burst_events`` checks that an event behind a full holding register is counted
      - not run
+
+Macro clock gates
+=================
+
+The macro clock pins were gated after the RTL freeze (commit 29be4f3, the specification's Macro clocks), and
+one reviewer with no part in the change read the changed clock plan against the requirements, with the RTL,
+constraints and clock tree scripts. The reviewer worked scan shift and capture, reset and memory
+initialization, read during write with the update pipeline's forwarding, the ring's write then read, the
+macro clock arrival, hold at the macro inputs and the gates' own enable timing, in unit simulations of both
+wrappers and on the route 12 layout. No functional fault was found. A same-row read and write at one edge
+returns the old word in all three simulators, and the whole bench, run with a macro model that corrupts or
+forwards such a read, passed its twelve runs with 2 to 20 such collisions a run, so no result depends on
+the macro's word in that case. Every finding was minor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - On route 12 the gates hang 37 to 68 um from the drivers of their feed nets, with 13
+       to 15 fF of wire on nets that also clock registers. The register skew at SS grows
+       from 34 to 49 ps, and the hold cells from 2,497 to 3,454
+     - minor
+     - Gates fed one level higher, with the registers that feed each macro (route 13): hold
+       cells on macro inputs 1,233 against 1,615 before the gates. A gate placed at its
+       feed's driver (route 14) gave 1,745 and was not kept. The flop data inputs still take
+       1,452 hold cells against 727 before the gates, most on ``event_time`` of the burst
+       channels, for a cause not found, and the core registers' skew reads 49 ps at worst on
+       route 13 against 31 ps on route 11
+     - ``make hold-cells``, ``make clock-tree``, ``runs/clock-tree.rst``
+     - open: 375 more hold cells in all than route 11, and the wider register skew
+   * - G2
+     - The ring's gate is slower than the buffer that it replaced. Its clock comes 33 ps
+       later at SS on route 12, a hold cell pair goes in front of ``addr_in[5]``, and the
+       ring port's setup falls from +357 to +177 ps
+     - minor
+     - The feed of route 13: the ring clock at 396.8 ps at SS against 408.5 ps on route 11,
+       and the ring port at +239.0 ps
+     - Flow corner timing, ring port
+     - passes
+   * - G3
+     - With the gated clocks the macros' Liberty power falls to about 0.59 mW a bank, so the
+       bad inputs of the project's IR stand-in (``make ir-drop-case``) would no longer fail
+     - minor
+     - The stand-in and its cases are retired, since the command's own ir check runs with
+       the corrected limits
+     - Sign-off ir check
+     - passes
+   * - G4
+     - The specification, the integration notes, the cell audit's names and the clock tree
+       record still describe ungated macro clocks
+     - minor
+     - Updated with the change
+     - Documents check
+     - passes
 
 Long runs
 =========

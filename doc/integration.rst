@@ -100,18 +100,18 @@ Pins and layers
    :widths: 16 54 30
 
    * - Edge
-     - Ports and places (routes 10 and 11)
+     - Ports and places (route 13)
      - Layer
    * - west
-     - ``desc_data`` from y = 1.6 to 133.2 um, ``desc_valid`` at 105.9 um, ``tod_ns`` from
-       0.8 to 10.7 um, ``core_clk`` at 66.0 um, ``core_rst_n`` at 69.9 um
+     - ``desc_data`` from y = 2.3 to 134.0 um, ``desc_valid`` at 131.4 um, ``tod_ns`` from
+       124.7 to 135.0 um, ``core_clk`` at 69.8 um, ``core_rst_n`` at 69.9 um
      - M4
    * - east
-     - ``m_axis_tdata`` from y = 2.2 to 84.8 um, ``export_rst_n`` at 61.9 um,
-       ``export_clk`` at 62.1 um, ``m_axis_tvalid`` at 62.6 um, ``m_axis_tready`` at 62.7 um
+     - ``m_axis_tdata`` from y = 0.8 to 84.8 um, ``export_rst_n`` at 77.0 um,
+       ``export_clk`` at 77.9 um, ``m_axis_tvalid`` at 78.2 um, ``m_axis_tready`` at 78.1 um
      - M4
    * - south
-     - ``scan_in`` and ``scan_out`` from x = 12.3 to 168.9 um, each pair near its chain's
+     - ``scan_in`` and ``scan_out`` from x = 8.7 to 163.2 um, each pair near its chain's
        ends, ``scan_en`` at 87.2 um
      - M5
    * - top
@@ -122,7 +122,7 @@ The block routes its signals on M1 to M7 and uses M8 and M9 for its grid. Chip s
 not cross the block. Over it, only the chip grid on M8 and M9 meets the block's straps.
 The die is 175.176 x 135.81 um (1.3:1), with the core at (2.16, 2.16) and 170.856 x
 131.49 um, fixed at RTL freeze. The pin placer places the signal pins for each layout, so the
-places above are those of routes 10 and 11, which share them, and the LEF gives them exactly.
+places above are those of route 13, and the LEF in ``views/`` gives them exactly.
 
 Supply and power
 ================
@@ -134,39 +134,43 @@ The block's own grid runs on M1 to M9, with M8 and M9 for the supply alone.
    :header-rows: 1
    :widths: 44 28 28
 
-   * - Consumer (SS, 0.63 V, workload of the sign-off power check, route 11)
+   * - Consumer (SS, 0.63 V, workload of the sign-off power check, route 13)
      - Power
      - Current
-   * - Eight bank macros, 3.14 mW each (Liberty 5.84 mW, with the specification's
-       offset of -2.7 mW)
-     - 25.1 mW
-     - 39.9 mA
-   * - Ring macro (Liberty 2.98 mW, with the offset of +2.1 mW)
-     - 5.1 mW
-     - 8.1 mA
+   * - Eight bank macros, 3.46-3.47 mW each (Liberty 0.58-0.59 mW, with the
+       specification's offset of +2.88 mW)
+     - 27.7 mW
+     - 44.0 mA
+   * - Ring macro (Liberty 0.15 mW, with the offset of +4.88 mW)
+     - 5.0 mW
+     - 8.0 mA
    * - Logic, clock tree and leakage
-     - 6.2 mW
-     - 9.8 mA
+     - 5.7 mW
+     - 9.0 mA
    * - Total
-     - 36.4 mW
-     - 57.8 mA
+     - 38.5 mW
+     - 61.0 mA
 
 The logic figure is the sign-off power check's own, on the final netlist with extracted
 parasitics and the activity of the testbench's ``workload`` run. The macro figures rest on
-typical-only models with the offsets that the specification's limits give, so that each
-bank counts 3 mW and the ring 5 mW as the requirements state. The Liberty models alone
-would give 55.9 mW.
+typical-only models. Each offset is the specification's 3 mW a bank or 5 mW for the ring less
+the model's leakage, so each macro counts at least that figure whatever its activity, plus what
+its model draws for clock edges.
+
+Every macro clock pin is gated by its port's enable (the specification, Macro clocks). The
+models charge 1.345 pJ for each clock edge, so with free-running macro clocks the banks drew
+5.84 mW each by their models and the ring 2.98 mW, 55.9 mW for the block (route 11), or
+83.8 mW with today's offsets. The gates save about 45 mW a copy, about 0.36 W over the chip's
+eight copies, for 17 clock gate cells a block.
 
 The IR analysis assumes the chip's bump array over the block: 16 um pads on a 25 x 50 um
 array whose columns alternate between ``VDD`` and ``VSS``, so that each rail has one bump
 every 50 um both ways, with bump rows over the bank rows and the centre band. Each bump is
 an ideal source at three points of every M9 strap of its rail under the pad
-(``signoff/rmm.toml``, power sources). With that feed the block drops 2.07% (13.0 mV) on
-``VDD`` and 2.05% (12.9 mV) on ``VSS`` at SS, worst in the top row of cells. The figures come
-from the project's analysis (``make ir-drop``), which stands in for the sign-off IR check
-and reads up to 0.4 points (about a tenth) under it (``runs/ir-drop.rst``). Of the 3% per rail, about 0.6
-to 0.9 points (4 to 6 mV) are therefore left for the bumps and the chip's own grid, if the
-chip counts its limit from the package to the cells. A chip that feeds the block at fewer
+(``signoff/rmm.toml``, power sources). With that feed the sign-off ir check gives 1.63% (10.3 mV) on ``VDD``
+and 2.19% (13.8 mV) on ``VSS`` at SS on route 13, worst at the supply pins of the north banks
+(``runs/ir-drop.rst``). Of the 3% per rail, 0.8 to 1.4 points (5.1 to 8.6 mV) are therefore left for
+the bumps and the chip's own grid, if the chip counts its limit from the package to the cells. A chip that feeds the block at fewer
 points than this array must redo the analysis.
 
 Scan
@@ -220,15 +224,15 @@ The bank and ring macros of the kit have a typical Liberty view only, with no la
 corner views. What passes through them is therefore an estimate:
 
 - timing of every path into or out of a macro at SS and FF, which the block's constraints
-  derate by 10% instead of 5% (the bank read return had 265 ps and the ring port 357 ps of
-  setup slack at SS on route 11);
+  derate by 10% instead of 5% (the bank read return had 282 ps and the ring port 239 ps of
+  setup slack at SS on route 13);
 - hold at the macros' inputs, repaired with 20 ps more hold uncertainty than the rest;
 - the macros' power, and with it the IR figures above;
 - the GDS, where the macros are empty cells, and LVS, which takes them as their LEF pins.
 
 The DRC deck of the sign-off command judges a sample of the die's windows in each run
-(51 of 252). Four draws on route 9 covered about 141 windows, all clean; the draw of route 10
-and four draws of route 11 were clean too, so a clean DRC result is one of those samples.
+(51 of 252). Four draws on route 9 covered about 141 windows, all clean; the draws of routes 10,
+11 and 13 were clean too, so a clean DRC result is one of those samples.
 
 Hand-off views
 ==============
@@ -236,7 +240,9 @@ Hand-off views
 ``make handoff`` builds the views from the final routed database of the flow (``6_final.odb``
 with its DEF and GDS) into ``build/handoff``. The GDS is copied. The other views are written by
 the router on that database, in a session for the abstract and the netlists, one for each
-mode's constraints, and one for each corner's timing model and parasitics.
+mode's constraints, and one for each corner's timing model and parasitics. The LEF abstract and
+the three Liberty models are also committed in ``views/`` (``make views``), and the sign-off
+command's ``rebuilt`` check holds them equal to the ones built from the routed layout.
 
 .. list-table::
    :header-rows: 1

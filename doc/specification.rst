@@ -668,6 +668,11 @@ A second change followed at commit 9f28c94 in the sweeper, for the fault that th
 waits for room (section Sweeper, cut short). Its scan-inserted netlist has 49,587 cells and
 9,647.4 um\ :sup:`2` of cell area, 56.01% by the rule, at the same outline.
 
+A third change, at commit 29be4f3, gates every macro clock pin (section Macro clocks), for the
+power that the routed power table showed in the free-running macro clocks. Its 17 clock gates
+bring the scan-inserted netlist to 49,770 cells and 9,661.5 um\ :sup:`2` of cell area, 56.09%
+by the rule, at the same outline.
+
 Power
 -----
 

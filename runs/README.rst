@@ -38,6 +38,10 @@ route 10        GDS                     +8.3       0          +13.5 (+13.3)     
 route 11a       GDS, rtl check failed   +25.6      0          +12.9             9         0      14,559 um2, 65%
 route 11        GDS                     +25.0      0          +13.2 (+13.1)     6         0      14,563 um2, 65%
                                         (+25.0)
+route 12        GDS                     +23.0      0          +14.3             2         0      14,611 um2, 65%
+route 13        GDS                     +17.3      0          +11.2 (+11.2)     0         0      14,551 um2, 65%
+                                        (+16.8)
+route 14        GDS                     +23.7      0          +14.7             0         0      14,639 um2, 65%
 ==============  ======================  =========  =========  ================  ========  =====  ==================
 
 Routes 6a to 6c stopped on faults of the new scan reorder script (``scan-chains.rst``). Route 6 stitches the
@@ -47,7 +51,9 @@ whose buffer the placement's setup repair had taken out. Route 8 keeps every por
 also stopped the scan outputs' buffers from being upsized. Route 9 keeps only the input ports' buffers. Route 10
 is the RTL with the sweeper fix of commit 9f28c94. Routes 11a and 11 choose each chain's last flop by the built
 tree's clock arrival (``scan-chains.rst``); route 11a broke the next state of 26 registers
-and one macro input, which sign-off's ``rtl`` check found, and route 11 (commit 527871a) is the final layout.
+and one macro input, which sign-off's ``rtl`` check found. Routes 12 to 14 gate the macro clocks (commit 29be4f3)
+and differ only in where each macro clock gate joins the tree (``clock-tree.rst``). Route 13 (commit f1a9902) is
+the final layout.
 
 (a) A trial global route of the placed design. (b) At global route, since detailed routing did not close.
 
@@ -59,13 +65,15 @@ record                            runs
 ================================  ==================================================================
 ``synthesis-channels.rst``        watch-channel count from the first synthesis
 ``placement.rst``                 placed
-``clock-tree.rst``                tree 1 and the tree of route 2 onwards
+``clock-tree.rst``                tree 1, the tree of route 2 onwards, and the macro clock gates of
+                                  routes 12 to 14
 ``routing.rst``                   route 1 and route 2
-``signoff.rst``                   the whole sign-off runs on routes 2 to 11, and what routes 3 to 11 changed
+``signoff.rst``                   the whole sign-off runs on routes 2 to 13, what routes 3 to 11 changed,
+                                  the rebuilds from a clean checkout and the release runs
 ``scan-chains.rst``               routes 6a to 6c, 6, 11a and 11: scan chains by clock gate, along the tree,
                                   and each chain's last flop by clock arrival
 ``timing.rst``                    the flow's timing against sign-off, and the worst paths (route 11)
-``ir-drop.rst``                   IR drop at the locked macro power, and the stand-in analysis
+``ir-drop.rst``                   power and IR drop by sign-off on route 13, and the earlier stand-in analysis
 ================================  ==================================================================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by its ``--record`` option.

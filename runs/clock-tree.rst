@@ -59,3 +59,65 @@ branches can be clocked 30 to 50 ps apart, and the sign of the difference can ch
 entries 49 and 53 were clocked 53 ps apart at SS and 34 ps apart the other way at FF. The buffers cost 5.5% of
 cell area. A stitch that keeps each chain within one gated branch would remove most of them, and
 was not tried.
+
+Macro clock gates
+=================
+
+Commit 29be4f3 gates every macro clock pin by its own port's enable (the specification, Macro clocks). The
+tree builder would give the 17 new gates a tree of their own, so their clock pins are held off the clock net
+while the tree is built, and each gate, sized to ``ICGx4``, then joins the finished tree in place of the one
+``BUFx6f`` per macro of route 11. We built three layouts with the gates, each from the same placement, and
+kept route 13:
+
+- route 12 (2df2794): each gate beside its macro pin, fed from the net above the nearest register leaf, the
+  place of the old buffer;
+- route 13 (f1a9902): the same, fed one level higher, two levels above the leaf;
+- route 14 (not committed): fed as in route 13, with the gate placed at the driver of its feed net, so that
+  the gate and not the tree drives the wire to the macro.
+
+Route 12 gave the macro pins the arrival that they had on route 11, 18 to 34 ps after the earliest of their
+input registers at FF. Yet the hold cells on macro inputs rose from 1,615 to 1,834, nearly all on
+``wdata_in`` of banks 0, 1, 5 and 6. On the routed layouts the bank pins sit 13 to 30 ps after the mean of
+their registers at FF and up to 64 ps after it at SS, and the hold repair pays for that on 81 pins a bank. A gate with its 25 fF
+pin is about one buffer stage slower than a leaf buffer, so on route 13 each gate hangs one level higher, and
+the macros are clocked with the registers that feed them. The hold cells on macro inputs fell to 1,233.
+
+A fresh review of the change (``doc/design_review.rst``, Macro clock gates) showed that on route 12 the
+gates hung 37 to 68 um from the drivers of their feed nets, with 13 to 15 fF of wire on nets that also clock
+registers. Route 14 moved each gate to its feed's driver to take that wire off the tree. It met timing with
+more margin, but the macro pins came 3 to 7 ps later than on route 13 and the hold cells on macro inputs rose
+to 1,745, so it was not kept.
+
+Timing is from the flow's corner reports (``6_timing_*.rpt``) and the macro arrivals are read by the timer
+from the routed DEF and SPEF with the functional constraints. Bank registers are the 120 read row, write row
+and read enable registers of the eight banks.
+
+==========================================  ===============  ===============  ===============  ===============
+figure                                      route 11         route 12         route 13 (kept)  route 14
+==========================================  ===============  ===============  ===============  ===============
+macro clock pins at SS (ps)                 408.5-454.4      439.5-465.8      395.7-414.9      399.8-422.2
+macro clock pins at FF (ps)                 209.0-233.4      229.7-245.8      205.1-220.5      207.7-224.3
+skew between macro pins, SS / FF (ps)       45.9 / 24.4      26.3 / 16.1      19.2 / 15.4      22.4 / 16.6
+bank pins less their registers' mean, FF    +17.1 to +29.9   +13.4 to +24.6   -10.2 to +0.7    -7.4 to +6.0
+bank pins less their registers' mean, SS    +45.6 to +64.2   +30.1 to +50.2   -16.6 to -1.1    -6.4 to +7.4
+hold cells, all                             2,497            3,454            2,872            3,469
+hold cells on scan inputs                   47               53               60               55
+hold cells on flop data inputs              727              1,449            1,452            1,592
+hold cells on macro inputs                  1,615            1,834            1,233            1,745
+hold cells on other logic                   108              118              127              77
+bank read return setup, SS func (ps)        +264.8           +253.0           +281.8           +291.6
+ring port setup, SS func (ps)               +357.2           +177.3           +239.0           +269.6
+bank write setup, SS func (ps)              +421.5           +382.5           +407.0           +310.7
+setup WNS, SS func (ps)                     +25.0            +23.0            +17.3            +23.7
+hold WNS, FF func (ps)                      +13.2            +14.3            +11.2            +14.7
+==========================================  ===============  ===============  ===============  ===============
+
+On route 13 the worst setup path at SS is again a scan output (``scan_out[2]``), with a burst channel's
+``window_sum`` next at +17.9 ps. The worst hold at the macro inputs is +35.1 ps at FF (the ring), against
+the 8 ps of uncertainty, after a repair with 28 ps.
+
+The flop data inputs took twice the hold cells of route 11 on every layout with the gates. Most sit on
+``event_time`` of the 13 burst channels (803 cell-to-pin links on route 13 against 281), fed from
+``decide_time`` through the holding register's gate. The clock arrivals of the two groups lie as close as on
+route 11 (``decide_time`` 208.6-212.0 ps and ``event_time`` 209.2-218.1 ps at FF, against 193.7-201.5 and
+197.9-206.6 ps), so the cause is not in these figures, and we did not find it.

@@ -1,5 +1,75 @@
-IR drop at the locked macro power
-=================================
+IR drop
+=======
+
+The sign-off command's ir check runs since the lock gave the macros offsets above zero: +2.88 mW a bank
+(``fakeregfile_128x64``) and +4.88 mW for the ring (``fakeram7_64x256``), the specification's 3 mW and 5 mW
+less each model's leakage of 0.129 mW. The check solves the static drop of each rail at SS power, fed at
+the 54 VDD and 45 VSS bump points of ``signoff/rmm.toml``, against the specification's 3%.
+
+Power with gated macro clocks
+-----------------------------
+
+From the power check's instance table (``power/instances.tsv``) of the thirteenth whole run
+(``build/signoff_runs/full13``, route 13, commit 339578c), at SS with the workload's activity. The table
+holds each macro's Liberty power, to which the check adds the offset.
+
+==========================  ===============  ===========  ===============  ======================
+macro                       Liberty power    offset       total            specification
+==========================  ===============  ===========  ===============  ======================
+bank 0                      0.594 mW         +2.88 mW     3.474 mW         at least 3 mW
+bank 1                      0.583 mW         +2.88 mW     3.463 mW         at least 3 mW
+bank 2                      0.586 mW         +2.88 mW     3.466 mW         at least 3 mW
+bank 3                      0.592 mW         +2.88 mW     3.472 mW         at least 3 mW
+bank 4                      0.581 mW         +2.88 mW     3.461 mW         at least 3 mW
+bank 5                      0.583 mW         +2.88 mW     3.463 mW         at least 3 mW
+bank 6                      0.591 mW         +2.88 mW     3.471 mW         at least 3 mW
+bank 7                      0.586 mW         +2.88 mW     3.466 mW         at least 3 mW
+ring                        0.152 mW         +4.88 mW     5.032 mW         at least 5 mW
+==========================  ===============  ===========  ===============  ======================
+
+A bank's Liberty power is 0.129 mW of leakage and about 0.46 mW for the clock edges of its reads and writes,
+now that each clock pin runs only when its port is enabled (commit 29be4f3). The ring, accessed once a slice,
+adds 0.024 mW to its leakage. Before the gates the models gave 5.84 mW a bank and 2.98 mW for the ring,
+nearly all of it the 1.345 pJ of each edge of a free-running clock.
+
+=============================  ===========================  ===========================
+figure                         route 11, ungated            route 13, gated
+=============================  ===========================  ===========================
+each bank, Liberty             5.838-5.839 mW               0.581-0.594 mW
+ring, Liberty                  2.982 mW                     0.152 mW
+logic, clock tree, leakage     6.19 mW                      5.69 mW
+block, Liberty alone           55.88 mW                     10.54 mW
+block, with today's offsets    83.80 mW                     38.46 mW
+=============================  ===========================  ===========================
+
+The route 11 figures are from the power table of the twelfth run (``build/signoff_runs/full12``), with
+today's offsets added by hand. That run had the earlier offsets and could not finish its power check.
+
+Drop per rail
+-------------
+
+From the ir check of the same run. The worst node of each rail is a supply pin of a bank in the north row.
+
+=====  =================  ================================================  ======================
+rail   worst drop         place                                             margin to 3%
+=====  =================  ================================================  ======================
+VDD    1.63% (10.26 mV)   bank 1 supply pins, x = 49.9 um, y = 117.0 um     1.37 points (8.6 mV)
+VSS    2.19% (13.79 mV)   bank 2 supply pins, x = 62.3 um, y = 116.6 um     0.81 points (5.1 mV)
+=====  =================  ================================================  ======================
+
+The worst standard cell lies in the top row on both rails (VDD 1.42% at x = 43.3 um, VSS 1.95% at
+x = 43.1 um). Both rails pass with margin, so the grid was not changed. The same check on route 12, the
+first layout with the gates (``build/signoff_runs/pwr12``, 38.46 mW), gave the same two figures.
+
+Not done: current density is not judged, and the macros' power rests on typical-only models.
+
+History: the stand-in analysis
+------------------------------
+
+The rest of this record is from before the correction of the lock, when the command refused the bank
+offset and a project analysis stood in. That analysis (``scripts/ir_drop.tcl`` with ``make ir-drop`` and
+``make ir-drop-case``) was retired once the command's own check ran, since the project writes no copy of a
+check that the command makes.
 
 The specification's limits now give the macros offsets that sign-off adds to each macro's own Liberty
 power: -2.7 mW for a bank (``fakeregfile_128x64``) and +2.1 mW for the ring (``fakeram7_64x256``). Before,
@@ -19,7 +89,7 @@ the power check passed (60.54 mW), so the sign of the offset alone stops them. B
 IR figure.
 
 Macro power
------------
+~~~~~~~~~~~
 
 From the power check's instance table (``power/instances.tsv``) of the whole sign-off run on route 6, at SS
 with the workload's activity. The table holds each macro's Liberty power, and the locked offset is added.
@@ -35,7 +105,7 @@ Each sum lies at or above the specification's figure and less than 0.3 mW over i
 state the requirement. With the logic's 5.90 mW the block draws 36.09 mW for the analysis.
 
 Stand-in analysis
------------------
+~~~~~~~~~~~~~~~~~
 
 The analysis reads the routed DEF, gives every instance its power from the same table with the locked
 offsets added to the macros, feeds each rail at the bump points of ``signoff/rmm.toml`` (1.6 um squares on
@@ -64,7 +134,7 @@ in their own ways, and we did not trace the difference further. The offsets of t
 ``tests/cases/ir_drop/earlier_lock.txt`` shows (3.98% and 5.08%, ``make ir-drop-case``).
 
 Results
--------
+~~~~~~~
 
 ========  =====  =================  ===================================  ======================
 layout    rail   worst drop         place                                margin to 3%

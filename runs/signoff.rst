@@ -25,6 +25,7 @@ full10 (route 9)    OPEN      26       none; power and ir open                  
 full11 (route 10)   OPEN      26       none; power and ir open                          +6.1 / +13.3 ps
 full12 (route 11a)  stopped   --       rtl (scan output moved with functional loads)    --
 full12 (route 11)   OPEN      26       none; power and ir open                          +25.0 / +13.1 ps
+full13 (route 13)   PASS      29       none                                             +16.8 / +11.2 ps
 ==================  ========  =======  ===============================================  ==============
 
 Names shared by a buffer and its net
@@ -113,6 +114,28 @@ once its ``rtl`` check had failed (``scan-chains.rst``), and the folder was reus
 On this session's machine the command is version 1.6d. We ran the two items again on route 10 alone
 (``signoff run signoff/rmm.toml --only power,ir``, ``build/signoff_runs/pwr_retry``), and the same refusal
 stopped both, so the ``tool:`` rows stay.
+
+Corrected offsets and gated macro clocks
+----------------------------------------
+
+The lock then gave the macros offsets of +2.88 mW a bank and +4.88 mW for the ring, and the two pending rows
+were removed. With the macro clocks gated (commit 29be4f3) and the gates fed with the registers around each
+macro (commit f1a9902, route 13), the thirteenth run (``build/signoff_runs/full13``, commit 339578c, 20 min
+24 s on 8 cores, ``--record``) passed every check::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        42 of 42 items passed, 312 s
+    PASS  power        4 of 4 items passed, 864 s
+    PASS  drc          3 of 3 items passed, 1079 s
+    PASS  ir           2 of 2 items passed, 1097 s
+    figures: ... power_mw=38.461 period_ns=0.943 setup_slack_ns=0.016775 hold_slack_ns=0.011234 ...
+    SIGNOFF PASS rmm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The ``rebuilt`` check compares the committed LEF and Liberty models in ``views/`` with the ones built from
+the same layout. The block draws 38.46 mW and the rails drop 1.63% and 2.19% (``ir-drop.rst``). The worst
+setup path runs from bank 4's ``read_row_q[2]``, the last flop of chain 2, to ``scan_out[2]`` at SS, and the
+worst hold (+11.2 ps at FF) from ``u_update.p3_from_w1`` to ``u_update.evict_stream[1]``. A power and IR run alone on route 12,
+the first layout with the gates (``build/signoff_runs/pwr12``), had given the same power and drops.
 
 Port buffer of ``core_rst_n``
 -----------------------------
