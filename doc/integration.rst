@@ -231,8 +231,8 @@ corner views. What passes through them is therefore an estimate:
 - the GDS, where the macros are empty cells, and LVS, which takes them as their LEF pins.
 
 The DRC deck of the sign-off command judges a sample of the die's windows in each run
-(51 of 252). Four draws on route 9 covered about 141 windows, all clean; the draws of routes 10,
-11 and 13 were clean too, so a clean DRC result is one of those samples.
+(51 of 252). Four draws on route 13 covered about 143 windows, all clean, as four draws had on
+route 9, so a clean DRC result is one of those samples.
 
 Hand-off views
 ==============

@@ -121,3 +121,11 @@ The flop data inputs took twice the hold cells of route 11 on every layout with 
 ``decide_time`` through the holding register's gate. The clock arrivals of the two groups lie as close as on
 route 11 (``decide_time`` 208.6-212.0 ps and ``event_time`` 209.2-218.1 ps at FF, against 193.7-201.5 and
 197.9-206.6 ps), so the cause is not in these figures, and we did not find it.
+
+The core registers' clock arrivals also spread wider with the gates. At SS the middle 98% of the 19,077
+registers lie within 17 ps on route 11 (382.2 to 399.4 ps), 33 ps on route 13 (395.3 to 428.1 ps) and 26 ps on
+route 14 (396.2 to 422.1 ps). On route 13 the latest are 250 burst channel registers in the north half and
+200 register fields on the west side. The ring's gate and bank 3's hang there from a trunk net of the fifth
+level, with their wires to the macro pins. On route 14, where each gate drives that wire itself, the burst
+channels are no longer among the late ones, as the review's row G1 expected. Route 13 was kept for its hold cells on the macro inputs, and the
+wider spread stays open under G1.

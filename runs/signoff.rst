@@ -134,7 +134,7 @@ macro (commit f1a9902, route 13), the thirteenth run (``build/signoff_runs/full1
 The ``rebuilt`` check compares the committed LEF and Liberty models in ``views/`` with the ones built from
 the same layout. The block draws 38.46 mW and the rails drop 1.63% and 2.19% (``ir-drop.rst``). The worst
 setup path runs from bank 4's ``read_row_q[2]``, the last flop of chain 2, to ``scan_out[2]`` at SS, and the
-worst hold (+11.2 ps at FF) from ``u_update.p3_from_w1`` to ``u_update.evict_stream[1]``. A power and IR run alone on route 12,
+worst hold (+11.2 ps at FF) is a scan hop from ``u_update.p3_from_w1`` to ``u_update.evict_stream[1]``. A power and IR run alone on route 12,
 the first layout with the gates (``build/signoff_runs/pwr12``), had given the same power and drops.
 
 Port buffer of ``core_rst_n``
@@ -157,12 +157,31 @@ The ``drc`` check ran on 51 of the die's 252 windows in each run. On route 9 we 
 ``--seed`` 2, 3 and 4 (``signoff run --only drc --seed N``, 8 to 9 minutes each), and all three passed. Keyed by
 the centre of each window's M2 shapes, the four draws cover about 141 distinct windows, some 56% of the die.
 On route 11 the same three seeds (``build/signoff_runs/drc_r11_s2`` to ``_s4``, 9 to 10 minutes each on 4
-cores) passed as well, each on 51 windows; we did not count the distinct windows of those draws. Timing through the macros rests on their
+cores) passed as well, each on 51 windows; we did not count the distinct windows of those draws. On route 13
+the seeds 2, 3 and 4 (``build/signoff_runs/drc_r13_s2`` to ``_s4``, 10 to 12 minutes each on 4 cores) passed
+too. Keyed by the centre of each window's smallest layer box, the four draws of route 13 cover about 143
+distinct windows, some 57% of the die, all clean. Timing through the macros rests on their
 typical-only views. Up to route 5 the flow's own port slacks differed from sign-off's by about 40 ps; from
 route 6 on the flow's final timing agrees with sign-off's within about 2 ps (``timing.rst``).
 
 Rebuild from a clean checkout
 -----------------------------
+
+``make signoff`` ran in a fresh clone of commit 889ae28 (route 13, the records of the thirteenth run) with an
+empty build folder, in 27 min 40 s while the release run below shared the machine. The routed DEF came out
+identical to that of route 13 (SHA-256 b0bfd6f1...), and so did the LEF and the three Liberty models against
+``views/``. The command gave::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rmm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the DRC deck on 51 of the die's 252 windows. Every project check passed: scan shift through all 16
+chains (19,233 flops, 1,528 shift cycles), unknown outputs after reset on the RTL and the final netlist, the
+cell audit (59,895 instances, none off the approved list, SLVT 0%), the clock tree at three corners in both
+modes (core registers 436 ps insertion and 49 ps skew at worst, macros 416 ps and 19 ps), the update latency
+(5 cycles against 7) and the hand-off views (18 items; slowest clock to output of the timing models 520.0 ps
+at SS, 351.0 ps at TT and 253.3 ps at FF).
 
 ``make signoff`` ran last in a fresh clone of commit 4f952f7, which holds route 11 and the IR stand-in's new case,
 with an empty build folder, in 20 min 33 s, with CI running beside it for its first minutes. The routed DEF came out identical to that of
@@ -215,6 +234,21 @@ in 15 min 27 s.
 Release run
 -----------
 
+``signoff run signoff/rmm.toml --release`` on route 13 (``build/signoff_runs/release3``, commit 889ae28, 34 min
+52 s on 5 cores beside the clean rebuild above), with the DRC deck on 51 of the 252 windows::
+
+    PASS  power        4 of 4 items passed, 1027 s
+    PASS  ir           2 of 2 items passed, 1332 s
+    PASS  drc          3 of 3 items passed, 1768 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rmm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars pass, and commit 889ae28 is release 1.0. CI (``.ci/run`` in a fresh clone of the same
+commit, empty HOME) passed in 4 min 18 s.
+
+Before the macro clocks were gated, the release run on route 11 failed on the two items that the pending list
+then held:
+
 ``signoff run signoff/rmm.toml --release`` on route 11 (``build/signoff_runs/release2``, 33 min 7 s on 5 cores
 beside the rebuild above), with the DRC deck on 51 of the 252 windows::
 
@@ -224,6 +258,6 @@ beside the rebuild above), with the DRC deck on 51 of the 252 windows::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL rmm (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
-A release allows nothing open, so the two items that the pending list holds for the command's refusal of the
-locked bank offset fail it. Release 1.0 is therefore not made. The release run on route 9
+A release allows nothing open, so the two items that the pending list held for the command's refusal of the
+earlier lock's bank offset failed it. The release run on route 9
 (``build/signoff_runs/release``, 30 min 48 s on 6 cores) had ended the same way.

@@ -108,3 +108,29 @@ All five are scan hops straight from one flop's output to the next flop's scan i
 between them. Repair stops at the
 flow's 10 ps hold margin, and hops that meet it unrepaired stay just above it. No ECO was needed, since
 every corner and mode meets setup and hold.
+
+Route 13, with gated macro clocks
+---------------------------------
+
+Route 13 (commit f1a9902) is the final layout. The flow's figures from the DEF, with those of the thirteenth
+whole run (``build/signoff_runs/full13``) in brackets:
+
+======  =======  ====================  ===================
+corner  mode     worst setup           worst hold
+======  =======  ====================  ===================
+SS      func     +17.3 ps (+16.8 ps)   +33.1 ps
+SS      shift    +591.3 ps             +33.1 ps
+FF      func     +58.3 ps              +11.2 ps (+11.2 ps)
+FF      shift    +770.4 ps             +11.2 ps
+======  =======  ====================  ===================
+
+The worst setup paths at SS are again the scan outputs' (sign-off's ``timing/func/SS/setup.rpt``):
+``scan_out[2]`` from bank 4's ``read_row_q[2]`` at +16.8 ps, ``scan_out[3]`` from bank 5's ``write_word_q[54]``
+at +24.9 ps and ``scan_out[12]`` from FIFO entry 24 at +29.8 ps. Inside the block the worst path is a window sum of burst channel 8 at +17.9 ps in the
+flow's session, and the named paths lie further down: the same-stream loop at +210.4 ps, the bank read return
+at +281.8 ps, the bank write inputs at +407.0 ps, and the ring port at +239.0 ps into the ring and +618.4 ps
+out of it.
+
+The worst hold paths at FF are scan hops, as before: ``u_update.p3_from_w1`` to ``evict_stream[1]`` at
++11.2 ps, ``u_formatter.control_head[1]`` to ``u_input.desc_q[54]`` at +12.9 ps and ``u_update.p3_from_a`` to
+the formatter's queue count at +13.0 ps (``timing/func/FF/hold.rpt``).

@@ -18,20 +18,28 @@ scan on the south. The placed picture of the flow is [doc/floorplan.png](doc/flo
 
 ## Status
 
+Release 1.0 is commit 889ae28: `make signoff` from a clean clone of it gave `SIGNOFF PASS rmm: 30 passed` with every
+project check passing (27 min 40 s), and `signoff run signoff/rmm.toml --release` on the same layout gave `SIGNOFF
+PASS rmm: 30 passed` (34 min 52 s on 5 cores), each with the DRC deck on 51 of the die's 252 windows
+([runs/signoff.rst](runs/signoff.rst)). The clean rebuild gave the routed DEF of route 13 again, and LEF and Liberty
+models equal to the committed ones in [views/](views/). CI passed on 889ae28 in 4 min 18 s. The commits after it
+change only records. The targets below are the release run's figures (`build/signoff_runs/release3`), which equal
+those of the thirteenth run on the same layout.
+
 The design is signed off. The whole sign-off run of the final layout (route 13, thirteenth run,
 `build/signoff_runs/full13` on commit 339578c, [runs/signoff.rst](runs/signoff.rst), figures in
 [runs/signoff.csv](runs/signoff.csv)) gives `SIGNOFF PASS rmm: 29 passed`, with frozen, antenna, levels, faults and
 record not applicable. The RTL was frozen at bd71d1e. Three changes came after the freeze: a267202 in the formatter
 and 9f28c94 in the sweeper, for faults that the testbench's long runs found, and 29be4f3, which gates every macro
 clock pin by its port's enable, for the power that the routed power table showed in the free-running macro clocks.
-The outline stays as frozen. Figures come from the thirteenth run on the layout of commit f1a9902 (route 13: the RTL
-of 29be4f3, each macro clock gate fed with the registers around its macro), built by `make final`, unless a row says
-otherwise.
+The outline stays as frozen. The layout is that of commit f1a9902 (route 13: the RTL of 29be4f3, each macro clock
+gate fed with the registers around its macro), built by `make final`, and figures that the command does not give
+come from the flow's reports of it, as each row says.
 
 | target (the specification's) | limit | measured |
 |---|---|---|
 | setup at SS, FF and TT with parasitics, 5% OCV, both modes | no violation | worst +16.8 ps (`scan_out[2]`, SS func); inside the block +17.9 ps (flow's report) |
-| hold at SS, FF and TT | no violation | worst +11.2 ps (`u_update.p3_from_w1` to `evict_stream[1]`, FF) |
+| hold at SS, FF and TT | no violation | worst +11.2 ps (a scan hop, `u_update.p3_from_w1` to `evict_stream[1]`, FF) |
 | clock slew at the registers at TT | at most 60 ps | passes (sign-off clocks check) |
 | port budgets 425, 470, 800 and 1,200 ps | as given | passes (sign-off sdc check) |
 | static IR drop per rail at SS | at most 3% | 1.63% VDD, 2.19% VSS (sign-off ir check, 38.46 mW) |
@@ -39,13 +47,13 @@ otherwise.
 | descriptors per cycle (bench) | at least 1.0 | 1.0000 |
 | flush after a boundary (bench) | at most 2,500 ns | 1,266 ns (workload); 2,219 ns at the joint traffic limit (long run `envelope`) |
 | die area (the specification's goal) | at most 23,790.66 um2 | 23,790.65 um2 (175.176 x 135.81 um) |
-| starting utilization (D10 rule) | 56% | 56.00% at freeze; 56.09% for the RTL of 29be4f3 by the outline script |
+| starting utilization (D10 rule) | 56% | 56.00% at freeze; for the RTL of 29be4f3, 56.09% by the outline script and 56.10% by the floorplan check (CI on 889ae28) |
 | outline width to height | 1.3:1 | core 170.856 x 131.49 um |
 | SLVT share | at most 28% | 0% ([doc/cell_audit.rst](doc/cell_audit.rst), route 13) |
 | cells outside the approved list | none | none (cell audit, scan, clock, hold and repair cells included) |
 | same-stream update in one cycle | one cycle | exact accumulation at one frame a cycle (update-latency check, bench) |
 | descriptor capture to bank write | at most 7 cycles | 5 cycles (update-latency check) |
-| DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; four draws on route 9 cover about 141, all clean) |
+| DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; four draws on route 13 cover about 143, all clean) |
 
 Instances: 49,770 at synthesis with 13 watch channels ([runs/synthesis-channels.rst](runs/synthesis-channels.rst)
 chose the count from 12 to 16), and 59,895 in the routed netlist without fill, tap and decap cells. The routed
@@ -59,7 +67,7 @@ the tree with the registers that feed its macro ([runs/clock-tree.rst](runs/cloc
 | block power at SS, with the specification's macro offsets | 83.8 mW (55.9 mW Liberty alone) | 38.5 mW (10.5 mW Liberty alone) |
 | each bank, total | 8.72 mW | 3.46-3.47 mW |
 | ring, total | 7.86 mW | 5.03 mW |
-| IR drop VDD / VSS at SS | not run by sign-off (the command refused the earlier lock's offset) | 1.63% / 2.19% |
+| IR drop VDD / VSS at SS | not run by sign-off on route 11 (the command refused the earlier lock's offset); 4.09% / 5.47% on route 5 with 8.84 mW a bank (sixth run) | 1.63% / 2.19% |
 | hold cells on macro inputs | 1,615 | 1,233 |
 | hold cells in all | 2,497 | 2,872 |
 | setup WNS, sign-off SS func | +25.0 ps | +16.8 ps |
@@ -97,11 +105,10 @@ Closed:
 
 Open:
 
-- the rebuild from a clean checkout and the release run of this layout (not yet run on this commit);
 - 375 more hold cells than route 11 had before the gates (1,452 on flop data inputs against 727, most on the burst
   channels' `event_time`, for a cause not found) and a wider core register skew (49 ps at worst against 31 ps,
   `make clock-tree`), both minor rows of the macro clock gates' review ([doc/design_review.rst](doc/design_review.rst), G1);
-- DRC was judged on 51 of the die's 252 windows a run (about 141 over four draws on route 9), and timing, power and
+- DRC was judged on 51 of the die's 252 windows a run (about 143 over four draws on route 13), and timing, power and
   IR through the macros rest on their typical-only views, so those figures are estimates;
 - the scan outputs remain the block's smallest setup margin (+16.8 ps at SS).
 
