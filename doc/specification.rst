@@ -149,9 +149,9 @@ clock edge, while a bank is read and written in about one cycle of eight and the
 accessed once a slice (section Power). ``scan_en`` opens every gate in ``shift``, as for the
 other gates.
 
-The layout places each macro gate beside its pin and feeds it from the tree net that feeds
-the nearest register leaf, so that the macro pin is clocked with the registers around it,
-as the single buffer per macro was before the gates.
+The layout places each macro gate beside its pin and feeds it from the clock tree two levels
+above the nearest register leaf. A gate that drives a macro pin is about one buffer stage
+slower than a leaf buffer, so the macro pin is clocked with the registers that feed it.
 
 Resets
 ------

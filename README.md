@@ -23,7 +23,7 @@ project check passing (27 min 40 s), and `signoff run signoff/rmm.toml --release
 PASS rmm: 30 passed` (34 min 52 s on 5 cores), each with the DRC deck on 51 of the die's 252 windows
 ([runs/signoff.rst](runs/signoff.rst)). The clean rebuild gave the routed DEF of route 13 again, and LEF and Liberty
 models equal to the committed ones in [views/](views/). CI passed on 889ae28 in 4 min 18 s. The commits after it
-change only records. The targets below are the release run's figures (`build/signoff_runs/release3`), which equal
+change only records and document text. The targets below are the release run's figures (`build/signoff_runs/release3`), which equal
 those of the thirteenth run on the same layout.
 
 The design is signed off. The whole sign-off run of the final layout (route 13, thirteenth run,
