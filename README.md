@@ -22,9 +22,9 @@ Release 1.0 is commit 889ae28: `make signoff` from a clean clone of it gave `SIG
 project check passing (27 min 40 s), and `signoff run signoff/rmm.toml --release` on the same layout gave `SIGNOFF
 PASS rmm: 30 passed` (34 min 52 s on 5 cores), each with the DRC deck on 51 of the die's 252 windows
 ([runs/signoff.rst](runs/signoff.rst)). The clean rebuild gave the routed DEF of route 13 again, and LEF and Liberty
-models equal to the committed ones in [views/](views/). CI passed on 889ae28 in 4 min 18 s. The commits after it
-change only records and document text. The targets below are the release run's figures (`build/signoff_runs/release3`), which equal
-those of the thirteenth run on the same layout.
+models equal to the committed ones in [views/](views/). CI passed on 889ae28 in 4 min 18 s and on 2f33ac7 in 3 min 54 s.
+The commits after 889ae28 change only records and document text. The targets below are the release run's figures
+(`build/signoff_runs/release3`), which equal those of the thirteenth run on the same layout.
 
 The design is signed off. The whole sign-off run of the final layout (route 13, thirteenth run,
 `build/signoff_runs/full13` on commit 339578c, [runs/signoff.rst](runs/signoff.rst), figures in
@@ -112,7 +112,6 @@ Open:
   IR through the macros rest on their typical-only views, so those figures are estimates;
 - the scan outputs remain the block's smallest setup margin (+16.8 ps at SS).
 
-## Building and testing
 ## Building and testing
 
 The test command is
