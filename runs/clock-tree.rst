@@ -86,7 +86,13 @@ A fresh review of the change (``doc/design_review.rst``, Macro clock gates) show
 gates hung 37 to 68 um from the drivers of their feed nets, with 13 to 15 fF of wire on nets that also clock
 registers. Route 14 moved each gate to its feed's driver to take that wire off the tree. It met timing with
 more margin, but the macro pins came 3 to 7 ps later than on route 13 and the hold cells on macro inputs rose
-to 1,745, so it was not kept.
+to 1,745, so it was not kept. The cause is in the estimate that the repair after the tree works from. On the
+placed database of route 14 (``4_cts.odb``, placement parasitics) the bank pins sit 12 to 42 ps after the mean
+of their registers at FF, where the routed layout has them at -7 to +6 ps, so the repair saw hold violations
+at the macro inputs that routing then took away. The estimate prices the gate's long output wire far slower
+than the router builds it. On route 13 that wire is short, and the same estimate reads -11 to +5 ps. Route 15 (not committed) repeated route
+14 with the gates' output nets marked as clock nets. The estimate did not move (13 to 39 ps), and the hold
+cells on macro inputs came to 1,384, with 3,088 in all, so route 13 stays.
 
 Timing is from the flow's corner reports (``6_timing_*.rpt``) and the macro arrivals are read by the timer
 from the routed DEF and SPEF with the functional constraints. Bank registers are the 120 read row, write row
