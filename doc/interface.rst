@@ -634,6 +634,9 @@ are unused.
      - 0
      - [0] in burst, [1] event held in the channel's holding register
 
+Release 1.1 changes two rows of these tables, ``ID`` and ``CHANNEL_STATUS``. The tables above
+give release 1.0, and Release 1.1 (ECO 1) at the end of this document gives the change.
+
 - The clamps of ``BIN_PERIOD`` and ``SLICE_SHIFT`` apply to the whole 32-bit write data, and
   a read returns the clamped value.
 - ``STATUS`` (every bit), ``BIN_INDEX``, ``DROPPED_RESPONSES``, ``DROPPED_EVENTS``,
@@ -746,3 +749,87 @@ The clocks must run while a reset is low.
 - Both resets must be applied at power-up. Only the export reset sets the FIFO pointers,
   and a core reset alone empties the FIFO by moving the export side's read pointer to the
   write pointer, which keeps its value.
+
+Release 1.1 (ECO 1)
+===================
+
+Release 1.1 adds a sticky burst flag to each channel and a new identifier. Everything else
+stays as release 1.0 gives it above. An event that finds its channel's holding register full
+is dropped, which can happen with the sink ready and traffic inside the envelope (Sources and
+space), so software that polls the channels needs a record that a burst started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 14 46
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+     - Reset
+     - Fields in release 1.1
+   * - ``ID`` (0x000)
+     - 0x524D4D01
+     - 0x524D4D02
+     - 0x524D4D02
+     - [31:0] block identifier
+   * - ``CHANNEL_STATUS`` (offset 7)
+     - [1:0]
+     - [2:0]
+     - 0
+     - [0] in burst, [1] event held in the channel's holding register, [2] ``burst_seen``
+
+``burst_seen``
+--------------
+
+- ``burst_seen`` of channel c is set by every start decision of channel c, whether its start
+  event is held or dropped. The level of ``in_burst`` does not set it.
+- A read of the channel's ``CHANNEL_STATUS`` returns the flag in bit 2 and clears it, both in
+  the cycle in which the read's response enters the response queue. The value returned is
+  exactly the value cleared. Bits [1:0] stay live values as before; bit 2 is not a live value
+  and the 16-cycle rule of Registers does not apply to it.
+- For a read sampled at edge r, that cycle ends at edge r+8. A start decided at the slice
+  boundary sampled at edge s sets the flag at edge s+7. So the read returns 1 when a start
+  was decided at a slice boundary sampled at edge r or before and no earlier read has
+  returned it, and a start at a slice boundary sampled at edge r+1 or later is returned by
+  the next read. Each start decision is returned by exactly one read that enters the response
+  queue, or by none if no such read follows before a core reset.
+- Writes to ``CHANNEL_STATUS`` are ignored. Channels 13 to 15 stay unknown addresses, and
+  their reads clear nothing.
+
+Where requests meet in release 1.1
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - A start decided in the cycle of a read's clear (slice boundary sampled at edge r+1
+       for a read sampled at edge r)
+     - The start wins: the read returns the flag's earlier value, the flag stays 1 and the
+       next read returns 1
+   * - A start between a read's sample and its response (slice boundary sampled at edge r
+       or before, decided after edge r)
+     - The read returns 1 and clears the flag
+   * - A read that finds the response queue full
+     - No response, ``DROPPED_RESPONSES`` adds one, and the flag is not cleared. The next read
+       that enters the queue returns it
+   * - Two reads of one channel's ``CHANNEL_STATUS`` with no start between them
+     - The first returns the flag, the second returns 0 in bit 2
+   * - A channel disabled (its enable or ``CONTROL.burst_enable`` 0) while in burst
+     - ``in_burst`` is held at 1 and no decision is taken, so the flag is not set again. Two
+       reads after a start return 1 then 0 in bit 2, while bit 0 stays 1
+   * - A read sampled while ``core_rst_n`` is low, or at one of the two edges after it rises
+     - The descriptor is ignored, as Resets says: no response and no clear. The core reset
+       has cleared every flag
+   * - A read at edge f, the first that a core reset answers
+     - Bit 2 reads 0, since no slice boundary is taken before sample f+64
+   * - A core reset
+     - Clears every flag, together with the other core registers
+   * - An export reset alone
+     - Leaves every flag. A read that enters the response queue still clears its flag, and
+       if its response is then lost with the FIFO's beats (Resets), the flag's 1 is lost with
+       it
+   * - A start decision whose event is dropped
+     - Sets the flag, and ``DROPPED_EVENTS`` adds one as before

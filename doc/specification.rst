@@ -384,6 +384,32 @@ when it reaches the full response queue, 7 cycles after its read, and a read on 
 edge has sampled the counter by then. An event is dropped when its channel raises it, which
 no descriptor orders.
 
+Burst seen flags (release 1.1)
+------------------------------
+
+Release 1.1 adds ``CHANNEL_STATUS.burst_seen`` and changes ``ID`` to 0x524D4D02 (the
+interface's Release 1.1). It is an ECO of route 13, so the logic below is what the layout
+carries as well as what the RTL patch ``eco/rtl.patch`` describes.
+
+The 13 flags are flip-flops in ``rmm_regs`` beside the response queue's input, on the
+free-running core clock. Most registers of ``rmm_regs`` sit behind clock gates that open only
+when a read or write is in their stage, and a flag must take a start in any cycle. Each
+channel sends its start decision (``burst_start`` of ``rmm_burst_channel``, the decision in
+the cycle before ``in_burst`` rises) to its flag as ``start_decided``, so a start whose event
+is dropped sets the flag too.
+
+The clear comes from the answer register, which holds a read in the cycle in which it enters
+the response queue (``push``). When the answer is a read of ``CHANNEL_STATUS`` of channel c,
+the flag of channel c is ORed into bit 2 on the queue's input and cleared at the same edge,
+so the value queued is the value cleared. A read sampled at edge r is in the answer register
+from edge r+7 and enters the queue at edge r+8. A start decided in that cycle, from the slice
+boundary sampled at edge r+1, sets the flag at edge r+8, so it wins over the clear and goes
+to the next read. A read that finds the queue full is not pushed and clears nothing. A core
+reset clears the flags with the rest of ``rmm_regs``. The export reset does not reach them.
+
+The identifier is a constant of the first read stage. In the layout, bit 0 of that stage is
+forced low and bit 1 high when the input stage's address is 0.
+
 Formatter and export FIFO
 =========================
 
