@@ -68,3 +68,4 @@ early-check: $(FLOW_WORK)/placed.def
 -include tools/checks.mk
 -include scripts/checks.mk
 include tb/long.mk
+include eco/eco1.mk

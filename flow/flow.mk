@@ -134,7 +134,8 @@ doc/layout_placement.png: $(FLOW_RESULTS)/6_final.def flow/placement_picture.tcl
 
 # SIGN-OFF
 # A whole run from a clean checkout: every view is rebuilt first. SIGNOFF_CHECKS lists the make targets of
-# the project's own checks, which run after the command whatever its verdict.
+# the project's own checks, which run after the command whatever its verdict. The ECO layout of release 1.1
+# follows with its own configuration and checks (eco/eco1.mk).
 SIGNOFF_OUT ?= build/signoff_runs/full
 SIGNOFF_CHECKS ?=
 
@@ -142,4 +143,5 @@ signoff: final
 	status=0; \
 	signoff run signoff/rmm.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

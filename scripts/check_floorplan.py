@@ -102,7 +102,9 @@ def parse_section(layout, section, body):
             else:
                 layout.pins[name] = (net, None, None, None, direction)
         elif section == "NETS":
-            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+            # A routed DEF follows the pins with wires, whose points are also in parentheses.
+            pins = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", pins)
             layout.nets[words[1]] = connections
 
 

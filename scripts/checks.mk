@@ -98,15 +98,16 @@ reset-x-case: $(RTL_FILES) $(CHECK_MODELS) scripts/reset_x_tb.sv tests/cases/res
 
 # The chains as stitched at placement are the reference. The floorplan check traces them and tells each one's
 # length and whether it inverts. Its other items do not matter here, so its exit status is not used, and only
-# chains that it passes are taken.
+# chains that it passes are taken. A layout changed after routing, such as an ECO, gives its routed DEF instead.
+SCAN_DEF ?= $(FLOW_WORK)/placed.def
 SCAN_REFERENCE := $(CHECKS_DIR)/scan_shift/floorplan_check.txt
 SCAN_ARGS := $(CHECKS_DIR)/scan_shift/chains.args
 SCAN_CASES := swapped_scan_inputs open_scan_input
 SCAN_SOURCES = $(abspath $(1) $(CHECK_MODELS) scripts/scan_shift_tb.sv)
 
-$(SCAN_REFERENCE): $(FLOW_WORK)/placed.def $(FLOW_WORK)/floorplan.def scripts/check_floorplan.py flow/config.mk
+$(SCAN_REFERENCE): $(SCAN_DEF) $(FLOW_WORK)/floorplan.def scripts/check_floorplan.py flow/config.mk
 	mkdir -p $(dir $@)
-	$(PYTHON) scripts/check_floorplan.py --placed $(FLOW_WORK)/placed.def --floorplan $(FLOW_WORK)/floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --placed $(SCAN_DEF) --floorplan $(FLOW_WORK)/floorplan.def \
 	  --config flow/config.mk --lef $(FLOW_LEFS) > $@; true
 
 $(SCAN_ARGS): $(SCAN_REFERENCE)
