@@ -69,3 +69,4 @@ early-check: $(FLOW_WORK)/placed.def
 -include scripts/checks.mk
 include tb/long.mk
 include eco/eco1.mk
+include tools/eco1.mk
