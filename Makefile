@@ -49,8 +49,9 @@ include tools/equivalence.mk
 CHECK_DIR := build/check
 
 .PHONY: check model-check doc-check function-check early-check
-check: model-check doc-check function-check floorplan-check equivalence early-check update-latency reset-x-rtl cell-audit scan-shift
-	@echo "check: model, documents, function, floorplan, equivalence, early sign-off, latency, reset, cell audit and scan shift passed"
+check: model-check doc-check function-check eco-function floorplan-check equivalence early-check update-latency reset-x-rtl \
+	cell-audit scan-shift
+	@echo "check: model, documents, function of releases 1.0 and 1.1, floorplan, equivalence, early sign-off, latency, reset, cell audit and scan shift passed"
 
 model-check:
 	$(PYTHON) model/run_cases.py

@@ -38,3 +38,10 @@ built = "build/handoff_eco1/rmm.lef"
 [[rebuilt]]
 committed = "views/release-1.1/rmm_*.lib"
 built = "build/handoff_eco1/rmm_*.lib"
+
+# FAULTS
+
+# The set-wins rule of the flags is reached from the ports only by a start one edge after a read's sample.
+[[fault]]
+patch = "tests/cases/faults/eco1_clear_wins.patch"
+fails = "bench"
