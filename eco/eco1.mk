@@ -118,3 +118,9 @@ eco-signoff: eco-src $(ECO_SYNTH_DIR)/rmm.v $(ECO_RESULTS)/6_final.def $(ECO_RES
 	signoff run signoff/rmm_eco1.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks eco-handoff-check eco-equivalence eco-timing || status=1; \
 	exit $$status
+
+# PICTURE
+
+doc/eco1_layout.png: $(ECO_RESULTS)/6_final.def flow/eco1_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
+		$(OPENROAD) -exit -no_splash flow/eco1_picture.tcl
