@@ -68,9 +68,11 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 # TIMING AND CHECKS OF THE ECO LAYOUT
 
-# The base rules run again on the ECO's results. Its layout files are taken as they are, so that a sub-make never
-# rebuilds them through the base flow's rules, and the reports are written anew each time.
+# The base rules run again on the ECO's results. Its layout files, the base netlist and the start database are
+# taken as they are, so that a sub-make never rebuilds them through the base flow's rules, and the reports are
+# written anew each time.
 ECO_SUBMAKE = $(MAKE) --no-print-directory $(foreach file,def v odb gds spef,-o $(ECO_RESULTS)/6_final.$(file)) \
+	$(foreach file,$(SYNTH_DIR)/rmm.v $(SYNTH_DIR)/rmm.sdc $(FLOW_RESULTS)/6_1_fill.odb,-o $(file)) \
 	FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS)
 
 .PHONY: eco-timing
@@ -87,7 +89,7 @@ ECO_CHECKS := scan-shift reset-x-rtl reset-x-netlist cell-audit clock-tree updat
 .PHONY: eco-checks
 eco-checks: eco-src $(ECO_RESULTS)/6_final.def $(FLOW_WORK)/floorplan.def
 	rm -rf $(ECO_CHECKS_DIR)
-	$(ECO_SUBMAKE) -k -o $(FLOW_WORK)/floorplan.def CHECK_STAGE=final CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	$(ECO_SUBMAKE) -k -o $(FLOW_WORK)/floorplan.def CHECK_STAGE=final CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_RTL_FILES="$(ECO_RTL_FILES)" \
 	  SCAN_DEF=$(ECO_RESULTS)/6_final.def SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $(ECO_CHECKS)
 
 # HAND-OFF VIEWS OF RELEASE 1.1
@@ -124,3 +126,17 @@ eco-signoff: eco-src $(ECO_SYNTH_DIR)/rmm.v $(ECO_RESULTS)/6_final.def $(ECO_RES
 doc/eco1_layout.png: $(ECO_RESULTS)/6_final.def flow/eco1_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
 		$(OPENROAD) -exit -no_splash flow/eco1_picture.tcl
+
+# CLOCK OF THE FLAGS
+
+.PHONY: eco-clock
+eco_clock = TIMING_DEF=$(1)/6_final.def TIMING_LEFS="$(FLOW_LEFS)" TIMING_SPEF=$(1)/6_final.spef \
+	TIMING_CORNER=$(2) TIMING_LIBS="$(call corner_libs,$(2))" TIMING_SDC=$(abspath constraints/func.sdc) \
+	TIMING_REPORT=$(ECO_REPORTS)/eco1_clock_$(3)_$(2).txt \
+	$(OPENROAD) -exit -no_splash -threads 2 flow/eco1_clock.tcl > $(ECO_REPORTS)/eco1_clock_$(3)_$(2).log 2>&1 \
+	|| { tail -5 $(ECO_REPORTS)/eco1_clock_$(3)_$(2).log; exit 1; }; cat $(ECO_REPORTS)/eco1_clock_$(3)_$(2).txt;
+
+eco-clock: $(ECO_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.def flow/eco1_clock.tcl
+	@$(foreach corner,SS FF,$(call eco_clock,$(ECO_RESULTS),$(corner),eco1) \
+	  TIMING_TRUNK=$$(awk 'NR == 1 { print $$NF }' $(ECO_REPORTS)/eco1_clock_eco1_$(corner).txt) \
+	  $(call eco_clock,$(FLOW_RESULTS),$(corner),start))

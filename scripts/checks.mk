@@ -1,4 +1,5 @@
 CHECKS_DIR := build/checks
+CHECK_RTL_FILES ?= $(RTL_FILES)
 CASES_DIR := $(CHECKS_DIR)/cases
 CHECK_MODELS := rtl/sim/fakeregfile_128x64.sv rtl/sim/fakeram7_64x256.sv
 
@@ -57,11 +58,11 @@ $(CELL_MODELS_DIR)/physical.v:
 
 # UPDATE LATENCY
 
-update-latency: $(RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv
+update-latency: $(CHECK_RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv
 	rm -rf $(CHECKS_DIR)/update_latency
 	mkdir -p $(CHECKS_DIR)/update_latency
 	@$(call simulate,$(CHECKS_DIR)/update_latency,update_latency_tb,\
-	  $(abspath $(RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv),$(RTL_CELL_MODELS))
+	  $(abspath $(CHECK_RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv),$(RTL_CELL_MODELS))
 
 # One stage on the bank write bus breaks accumulation at a spacing of four frames. Three input stages keep
 # the counts and break the latency bound alone.
@@ -76,11 +77,11 @@ update-latency-case: $(RTL_FILES) $(CHECK_MODELS) scripts/update_latency_tb.sv $
 
 # RESET X
 
-reset-x-rtl: $(RTL_FILES) $(CHECK_MODELS) scripts/reset_x_tb.sv
+reset-x-rtl: $(CHECK_RTL_FILES) $(CHECK_MODELS) scripts/reset_x_tb.sv
 	rm -rf $(CHECKS_DIR)/reset_x_rtl
 	mkdir -p $(CHECKS_DIR)/reset_x_rtl
 	@$(call simulate,$(CHECKS_DIR)/reset_x_rtl,reset_x_tb,\
-	  $(abspath $(RTL_FILES) $(CHECK_MODELS) scripts/reset_x_tb.sv),$(RTL_CELL_MODELS),+view=rtl)
+	  $(abspath $(CHECK_RTL_FILES) $(CHECK_MODELS) scripts/reset_x_tb.sv),$(RTL_CELL_MODELS),+view=rtl)
 
 reset-x-netlist: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/reset_x_tb.sv $(NETLIST_CELL_MODELS)
 	rm -rf $(CHECKS_DIR)/reset_x_netlist
