@@ -6,8 +6,9 @@ Before any design work the plan was reviewed by readers who had no part in it an
 the requirements and the plan. They worked concrete cases through it, recomputed its
 budgets, and reported only faults they could show with a failing case. Rows D1 to D10 come
 from that review. Cases 1 to 6 come from a second reading of the plan after those fixes.
-Rows R1 to R11 come from the same kind of review of the changed architecture, and rows G1
-to G4 from a review of the macro clock gates. Every fix below is part of the specification
+Rows R1 to R11 come from the same kind of review of the changed architecture, rows G1
+to G4 from a review of the macro clock gates, and rows E1 to E5 from a review of the plan
+of ECO 1. Every fix below is part of the specification
 and the interface.
 
 Tests are runs of the self-checking testbench ``tb/rmm_tb.sv``, selected with
@@ -396,6 +397,86 @@ the macro's word in that case. Every finding was minor:
      - Updated with the change
      - Documents check
      - passes
+
+ECO 1 review
+============
+
+The plan of ECO 1 (release 1.1: ``CHANNEL_STATUS.burst_seen`` and ``ID`` 0x524D4D02 on the
+routed layout of release 1.0) was read by one reviewer with no part in it, against the
+requirements, the released interface, specification and RTL, and the sign-off command's
+help on frozen layouts, equivalence and ECOs. Rows E1 to E5 come from that review, and the
+plan carried the fixes before any work started. The status is that of the whole sign-off
+run of the ECO layout (``build/signoff_runs/eco1_full1``, ``runs/eco1.rst``) and of the
+project's checks on it (``make eco-checks``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - With a write-one-to-clear, a read samples ``burst_seen`` = 1 and the clear follows
+       hundreds of cycles later, because responses wait for the same 40 free beats as
+       events. A burst that starts and ends in between, with both events dropped, is wiped
+       by the clear
+     - high
+     - The read clears the flag in the cycle in which its response enters the response
+       queue and returns exactly the value cleared. A start in that cycle keeps the flag
+       set, and a read that finds the queue full clears nothing
+     - ``registers``: reads at -8 to +7 edges around a start, a read on every edge from -3
+       to +3, and a read dropped with the queue full. The planted fault
+       ``tests/cases/faults/eco1_clear_wins.patch`` (the clear winning) fails ``registers``
+     - passes
+   * - E2
+     - A flag set by the level of ``in_burst`` cannot be cleared while a channel disabled in
+       a burst holds ``in_burst`` at 1, and a re-enabled channel reports a burst that no
+       window crossed
+     - medium
+     - The flag is set by the start decision (``start_decided``), whether its event is held
+       or dropped
+     - ``burst_events``: channel 0 disabled in a burst reads 1 then 0 in bit 2 with bit 0
+       at 1; all thirteen starts dropped, every flag reads 1
+     - passes
+   * - E3
+     - About 1,690 of the register file's 2,020 flops sit behind its 71 clock gates. A flag
+       on the answer gate's leaf misses every start without a read in that stage, and
+       equivalence finds the flags' next state different from the RTL
+     - high
+     - The flags have a leaf buffer of their own (``clkbuf_eco1_burst_seen``, the size of
+       its neighbours) on the ungated trunk net that feeds the nearest register leaf, and
+       are listed under the frozen clock tree's exceptions
+     - Sign-off equiv and rtl on ``rmm_eco1``, eqcheck (``make eco-equivalence``), clock
+       tree check on the ECO layout, ``make eco-clock``
+     - passes
+   * - E4
+     - Thirteen more clock pins on an existing leaf slow it by up to a buffer stage, and the
+       router moves neighbouring wires. With +11.2 ps of hold and +16.8 ps of setup in
+       release 1.0, paths that the ECO never touched can fail
+     - medium
+     - No existing leaf gains a load. Every endpoint is timed at SS, TT and FF in both
+       modes after routing, and a scripted hold round keeps every touched endpoint at
+       release 1.0's worst hold slack or more
+     - Sign-off slack on ``rmm_eco1``, the flow's corner timing of the ECO layout
+       (``make eco-timing``)
+     - passes
+   * - E5
+     - The chains that gain a flop get one more stage and one more inversion, so the scan
+       shift check fails while it takes its reference from the placed DEF
+     - minor
+     - The project's checks of chains, tree and cells read the ECO's routed DEF and netlist
+       (``make eco-checks``)
+     - Scan shift through all 16 chains of the ECO netlist, 19,246 flops
+     - passes
+
+The review also left the set-wins cycle to the designers, since it is hard to reach from
+the ports and a mutant there might survive. The sign-off command's draw on the patched RTL
+placed no mutant in the flag logic (the same 53 mutants as release 1.0). The directed reads
+of ``registers`` reach the cycle, and the planted clear-wins fault shows that they catch it.
 
 Long runs
 =========

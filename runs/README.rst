@@ -42,6 +42,10 @@ route 12        GDS                     +23.0      0          +14.3             
 route 13        GDS                     +17.3      0          +11.2 (+11.2)     0         0      14,551 um2, 65%
                                         (+16.8)
 route 14        GDS                     +23.7      0          +14.7             0         0      14,639 um2, 65%
+eco1 a          GDS, ECO of route 13    +17.1      0          +5.4 (+4.6)       0         0      not kept
+                                        (+17.5)
+eco1            GDS, ECO of route 13    +17.1      0          +11.2 (+11.2)     0         0      14,570 um2, 65%
+                                        (+17.5)
 ==============  ======================  =========  =========  ================  ========  =====  ==================
 
 Routes 6a to 6c stopped on faults of the new scan reorder script (``scan-chains.rst``). Route 6 stitches the
@@ -53,7 +57,8 @@ is the RTL with the sweeper fix of commit 9f28c94. Routes 11a and 11 choose each
 tree's clock arrival (``scan-chains.rst``); route 11a broke the next state of 26 registers
 and one macro input, which sign-off's ``rtl`` check found. Routes 12 to 14 gate the macro clocks (commit 29be4f3)
 and differ only in where each macro clock gate joins the tree (``clock-tree.rst``). Route 13 (commit f1a9902) is
-the final layout.
+the final layout of release 1.0. The rows eco1 a and eco1 are ECO 1 (release 1.1) on route 13, before and after
+the script's hold round (``eco1.rst``); they start from route 13's routed database, so no global route runs.
 
 (a) A trial global route of the placed design. (b) At global route, since detailed routing did not close.
 
@@ -74,6 +79,9 @@ record                            runs
                                   and each chain's last flop by clock arrival
 ``timing.rst``                    the flow's timing against sign-off, and the worst paths (route 11)
 ``ir-drop.rst``                   power and IR drop by sign-off on route 13, and the earlier stand-in analysis
+``eco1.rst``                      ECO 1 on route 13 (release 1.1): the changes, the frozen check, timing,
+                                  power and IR before and after, and the trials on the way
 ================================  ==================================================================
 
-``signoff.csv`` holds the figures of the last whole sign-off run, written by its ``--record`` option.
+``signoff.csv`` holds the figures of the last whole sign-off run of each configuration (``rmm`` and
+``rmm_eco1``), written by its ``--record`` option.

@@ -15,3 +15,19 @@ rmm,setup_slack_ns,0.016775
 rmm,synth_cells,49770
 rmm,timed_endpoints,79432
 rmm,wire_length_um,530252
+rmm_eco1,bench_descriptors_per_cycle,1
+rmm_eco1,bench_flush_ns,1266
+rmm_eco1,bench_late_flush_ns,10015
+rmm_eco1,cell_area_um2,10663.7
+rmm_eco1,core_area_um2,22465.9
+rmm_eco1,die_area_um2,23790.7
+rmm_eco1,excepted_endpoints,604
+rmm_eco1,exceptions,12
+rmm_eco1,hold_slack_ns,0.011235
+rmm_eco1,max_delays_ns,2.943
+rmm_eco1,period_ns,0.943
+rmm_eco1,power_mw,38.4996
+rmm_eco1,setup_slack_ns,0.017461
+rmm_eco1,synth_cells,49781
+rmm_eco1,timed_endpoints,79484
+rmm_eco1,wire_length_um,534170

@@ -261,3 +261,30 @@ beside the rebuild above), with the DRC deck on 51 of the 252 windows::
 A release allows nothing open, so the two items that the pending list held for the command's refusal of the
 earlier lock's bank offset failed it. The release run on route 9
 (``build/signoff_runs/release``, 30 min 48 s on 6 cores) had ended the same way.
+
+ECO 1 (rmm_eco1)
+----------------
+
+``signoff/rmm_eco1.toml`` judges the ECO layout of release 1.1 with release 1.0's limits, its own frozen table
+against route 13 and its own goals (``eco1.rst``).
+
+========================  ========  =======  =============================================  ================
+run (layout)              verdict   passed   failed                                         setup / hold
+========================  ========  =======  =============================================  ================
+eco1_a (eco1 a), --only   PARTIAL   21       goals (the bench's figures, not run)           +17.5 / +4.6 ps
+eco1_full1 (eco1)         PASS      31       none                                           +17.5 / +11.2 ps
+========================  ========  =======  =============================================  ================
+
+``signoff run signoff/rmm_eco1.toml --record`` (``build/signoff_runs/eco1_full1``, commit 282c145, 25 min 19 s
+on 8 cores), with the DRC deck on 51 of the 252 windows::
+
+    PASS  frozen       7 of 7 items passed, 330 s
+    PASS  gatesim      24 of 24 items passed, 1212 s
+    PASS  ir           2 of 2 items passed, 1234 s
+    PASS  drc          3 of 3 items passed, 1241 s
+    PASS  mutants      2 of 2 items passed, 1364 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 143 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rmm_eco1: 31 passed; not applicable: antenna, levels, record
+

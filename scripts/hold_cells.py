@@ -11,7 +11,7 @@ import re
 import sys
 from collections import Counter
 
-HOLD_NAME = re.compile(r"hold\d+$")
+HOLD_NAME = re.compile(r"(eco1_)?hold\d+$")  # the repair's hold cells, and those of the ECO stage
 MACRO_MASTERS = re.compile(r"^(fakeregfile_|fakeram)")
 FLOP_MASTERS = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 ROWS = [("scan inputs (SI)", "si"), ("flop data inputs (D)", "d"), ("macro inputs", "macro"),
