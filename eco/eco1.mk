@@ -6,6 +6,7 @@ ECO_DIR := build/eco1
 ECO_BENCH := $(ECO_DIR)/bench
 ECO_RTL_FILES := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
 .PHONY: eco-src eco-function
 eco-src: $(ECO_DIR)/rtl.done $(ECO_BENCH)/bench.done $(ECO_DESIGN)

@@ -8,8 +8,12 @@ gds = "build/flow/results/asap7/rmm/eco1/6_final.gds"
 
 # ECO 1 ON ROUTE 13
 
-# The flags, their leaf buffer and the hold cells of the repair rounds are the only new cells of the clock tree's
-# sinks and buffers. Every cell of route 13 stays in its place.
+# Every cell of route 13 stays in its place. The clock tree gains two kinds of cells, and nothing else of it may
+# change. The hold cell of the ECO's hold round sits on a scan input, off the tree, and needs no entry.
+#   u_regs.burst_seen*       the 13 flags, new sinks of the tree, on the free-running clock so that a start
+#                            sets them in any cycle (review E3)
+#   clkbuf_eco1_burst_seen   their own leaf buffer on the ungated trunk net beside the register file, so that
+#                            no leaf of route 13 gains a load (review E4)
 [frozen]
 start = "build/flow/results/asap7/rmm/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

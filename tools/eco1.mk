@@ -1,7 +1,7 @@
 # ECO 1 SYNTHESIS
 
-# The patched RTL is synthesized as the base is. Its netlist is what equivalence compares the ECO layout with.
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
+# The patched RTL is synthesized as the base is, into $(ECO_SYNTH_DIR). Its netlist is what equivalence compares
+# the ECO layout with.
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_DIR)/synth.done
