@@ -115,7 +115,9 @@ Other checks
 
 * Sign-off, ``eco1_full1``: ``SIGNOFF PASS rmm_eco1: 31 passed; not applicable: antenna, levels, record`` in
   25 min 19 s on 8 cores. DRC ran on 51 of the die's 252 windows, with 34,785 markers in the 14 rules that
-  stock blocks break too, and the rest clean.
+  stock blocks break too, and the rest clean. Three more draws (``--only drc --seed 2``, 3 and 4,
+  ``build/signoff_runs/drc_eco1_sN``, 12 min each on 3 cores) passed too; by their centres the four draws cover
+  143 of the 252 windows.
 * Equivalence: eqcheck proves the ECO's routed netlist equal to the patched RTL (``make eco-equivalence``:
   ``Verdict: EQUIVALENT (exit 0)``, with ``scan_en`` held at 0), and sign-off's equiv and rtl checks pass.
 * Gate-level simulation of the twelve bench runs on the patched RTL's netlist and on the ECO netlist, from three
@@ -151,5 +153,5 @@ The first builds of the script were judged by the flow's timing of their routed 
   sub-make holds the base netlist and the start database as they are. Route 13 was built again afterwards and
   its DEF is the same as release 1.0's (SHA-256 b0bfd6f1...).
 
-Not checked: the other 201 DRC windows, and the timing, power and IR through the macros beyond their typical
+Not checked: the other 109 DRC windows, and the timing, power and IR through the macros beyond their typical
 views, as for release 1.0.

@@ -288,3 +288,56 @@ on 8 cores), with the DRC deck on 51 of the 252 windows::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS rmm_eco1: 31 passed; not applicable: antenna, levels, record
 
+Rebuild of release 1.1 from a clean checkout
+--------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit af5f400 with an empty build folder and an empty HOME, in 45 min
+20 s. It built route 13 again with release 1.0's routed DEF (SHA-256 b0bfd6f150e5691b...), then ECO 1 with the
+same DEF as the ECO runs above (59a11b298b13fa80...), and ended with exit 0::
+
+    SIGNOFF PASS rmm: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rmm_eco1: 32 passed; not applicable: antenna, levels
+
+Each run had the DRC deck on 51 of the die's 252 windows and its ``record`` check against ``signoff.csv``.
+Every project check passed on both layouts:
+
+====================  ==========================================  ==========================================
+check                 route 13 (release 1.0)                      ECO 1 (release 1.1)
+====================  ==========================================  ==========================================
+scan shift            16 chains, 19,233 flops, 1,528 cycles       16 chains, 19,246 flops, 1,529 cycles
+reset X               RTL and final netlist pass                  patched RTL and ECO netlist pass
+cell audit            59,895 instances, none off the list, SLVT   60,053 instances, none off the list, SLVT
+                      0%                                          0%
+clock tree            registers 436 ps, 49 ps skew                registers 437 ps, 49 ps skew
+update latency        5 cycles (limit 7)                          5 cycles (limit 7)
+hand-off views        18 items                                    18 items
+equivalence           --                                          eqcheck: EQUIVALENT (exit 0)
+flow timing           SS func +17.3 ps, FF hold +11.2 ps          SS func +17.1 ps, FF hold +11.2 ps
+====================  ==========================================  ==========================================
+
+The first clean run, of commit cdea287, passed route 13 in the same way but stopped before the ECO: make named
+the patched RTL's synthesis folder after the rule that needed it, so the rule asked for ``/rmm.v``. Commit af5f400
+moved the name, and the second run is the one above. CI (``.ci/run`` in a fresh clone of af5f400, empty HOME)
+passed in 6 min 22 s, with the bench, coverage and mutant checks of release 1.1 beside those of release 1.0.
+
+Release run of release 1.1
+--------------------------
+
+``signoff run signoff/rmm_eco1.toml --release`` in the clean clone of af5f400, on the layout that its
+``make signoff`` had just built (``build/signoff_runs/eco1_release2`` there, 23 min 1 s on 8 cores), with the DRC
+deck on 51 of the 252 windows::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 227 s
+    PASS  power        4 of 4 items passed, 794 s
+    PASS  ir           2 of 2 items passed, 919 s
+    PASS  drc          3 of 3 items passed, 1108 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 122 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rmm_eco1: 32 passed; not applicable: antenna, levels
+
+The release bars pass, and commit af5f400 is release 1.1. An earlier release run on the same layout in the
+working tree, at commit cdea287 (``build/signoff_runs/eco1_release1``, 35 min 45 s on 5 cores), gave the same
+verdict.
+

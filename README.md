@@ -18,44 +18,68 @@ scan on the south. The placed picture of the flow is [doc/floorplan.png](doc/flo
 
 ## Status
 
-Release 1.0 is commit 889ae28: `make signoff` from a clean clone of it gave `SIGNOFF PASS rmm: 30 passed` with every
-project check passing (27 min 40 s), and `signoff run signoff/rmm.toml --release` on the same layout gave `SIGNOFF
-PASS rmm: 30 passed` (34 min 52 s on 5 cores), each with the DRC deck on 51 of the die's 252 windows
-([runs/signoff.rst](runs/signoff.rst)). The clean rebuild gave the routed DEF of route 13 again, and LEF and Liberty
-models equal to the committed ones in [views/](views/). CI passed on 889ae28 in 4 min 18 s and on 2f33ac7 in 3 min 54 s.
-The commits after 889ae28 change only records and document text. The targets below are the release run's figures
-(`build/signoff_runs/release3`), which equal those of the thirteenth run on the same layout.
+Release 1.1 is commit af5f400: ECO 1 of route 13, the routed layout of release 1.0, which adds a sticky burst flag
+to each channel (`CHANNEL_STATUS` bit 2, `burst_seen`) and changes `ID` to 0x524D4D02 ([doc/interface.rst](doc/interface.rst),
+Release 1.1). `make signoff` from a clean clone of it (45 min 20 s) rebuilt route 13 with release 1.0's DEF and ECO 1
+with the DEF of the runs in [runs/eco1.rst](runs/eco1.rst), and gave `SIGNOFF PASS rmm: 30 passed` and `SIGNOFF PASS
+rmm_eco1: 32 passed`, with every project check passing on both layouts. `signoff run signoff/rmm_eco1.toml --release`
+on that layout gave `SIGNOFF PASS rmm_eco1: 32 passed` (`build/signoff_runs/eco1_release2`, 23 min 1 s on 8 cores).
+Each run had the DRC deck on 51 of the die's 252 windows; three more draws on the ECO layout were clean too, 143
+windows in all ([runs/signoff.rst](runs/signoff.rst)). CI passed on af5f400 in 6 min 22 s. The targets below are
+the release run's figures, and the commits after af5f400 change only records and document text.
 
-The design is signed off. The whole sign-off run of the final layout (route 13, thirteenth run,
-`build/signoff_runs/full13` on commit 339578c, [runs/signoff.rst](runs/signoff.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)) gives `SIGNOFF PASS rmm: 29 passed`, with frozen, antenna, levels, faults and
-record not applicable. The RTL was frozen at bd71d1e. Three changes came after the freeze: a267202 in the formatter
-and 9f28c94 in the sweeper, for faults that the testbench's long runs found, and 29be4f3, which gates every macro
-clock pin by its port's enable, for the power that the routed power table showed in the free-running macro clocks.
-The outline stays as frozen. The layout is that of commit f1a9902 (route 13: the RTL of 29be4f3, each macro clock
-gate fed with the registers around its macro), built by `make final`, and figures that the command does not give
-come from the flow's reports of it, as each row says.
+What changed from release 1.0:
 
-| target (the specification's) | limit | measured |
+- RTL and bench: release 1.0's `rtl/` and `tb/` stay as they are, and make applies [eco/rtl.patch](eco/rtl.patch)
+  and [eco/bench.patch](eco/bench.patch) to copies in `build/eco1`. The bench patch was written from the interface
+  text, apart from the RTL patch, and every `CHANNEL_STATUS` read of every run now checks bit 2.
+- Layout: `make eco-layout` runs [flow/eco1.tcl](flow/eco1.tcl) on route 13's routed database. It adds 158 cells (13
+  scan flops for the flags, their own leaf buffer on the ungated tree, 130 gates of decode and flag logic, 13 tap
+  buffers and one hold cell), moves, removes or resizes no cell of route 13, and reroutes 274 nets on M1 to M7.
+  The base layers change where cells were added and where 702 fill cells gave way, so this is not a metal-only
+  ECO. Details, and the trials on the way, are in [runs/eco1.rst](runs/eco1.rst).
+- Sign-off: [signoff/rmm_eco1.toml](signoff/rmm_eco1.toml) includes release 1.0's limits and adds a frozen table
+  against route 13 (ports, pins, pin order, outline, placement and clock tree, with the flags and their leaf
+  buffer excepted) and goals of its own (cells added at most 300, twice the estimate; none moved or removed).
+- Views: the LEF and Liberty of release 1.1 are in [views/release-1.1](views/release-1.1) (`make eco-views`);
+  release 1.0's in [views/](views/) stay as they were.
+
+![ECO 1 on route 13](doc/eco1_layout.png)
+
+The picture shows the macros, the cells that ECO 1 added and the nets that they touch: the flags and their logic
+beside the response queue, the start decisions from the channels to the east, and the identifier's taps on the
+descriptor's address registers along the west edge.
+
+| target (the specification's) | limit | release 1.1 (`eco1_release2`) |
 |---|---|---|
-| setup at SS, FF and TT with parasitics, 5% OCV, both modes | no violation | worst +16.8 ps (`scan_out[2]`, SS func); inside the block +17.9 ps (flow's report) |
-| hold at SS, FF and TT | no violation | worst +11.2 ps (a scan hop, `u_update.p3_from_w1` to `evict_stream[1]`, FF) |
+| setup at SS, FF and TT with parasitics, 5% OCV, both modes | no violation | worst +17.5 ps (`scan_out[2]`, SS func); inside the block +32.9 ps |
+| hold at SS, FF and TT | no violation | worst +11.2 ps (the scan hop `u_update.p3_from_w1` to `evict_stream[1]`, FF) |
 | clock slew at the registers at TT | at most 60 ps | passes (sign-off clocks check) |
 | port budgets 425, 470, 800 and 1,200 ps | as given | passes (sign-off sdc check) |
-| static IR drop per rail at SS | at most 3% | 1.63% VDD, 2.19% VSS (sign-off ir check, 38.46 mW) |
-| macro power for IR analysis | at least 3 mW a bank, 5 mW the ring | 3.46-3.47 mW a bank, 5.03 mW the ring ([runs/ir-drop.rst](runs/ir-drop.rst)) |
+| static IR drop per rail at SS | at most 3% | 1.63% VDD, 2.19% VSS (sign-off ir check, 38.50 mW) |
 | descriptors per cycle (bench) | at least 1.0 | 1.0000 |
-| flush after a boundary (bench) | at most 2,500 ns | 1,266 ns (workload); 2,219 ns at the joint traffic limit (long run `envelope`) |
-| die area (the specification's goal) | at most 23,790.66 um2 | 23,790.65 um2 (175.176 x 135.81 um) |
-| starting utilization (D10 rule) | 56% | 56.00% at freeze; for the RTL of 29be4f3, 56.09% by the outline script and 56.10% by the floorplan check (CI on 889ae28) |
-| outline width to height | 1.3:1 | core 170.856 x 131.49 um |
-| SLVT share | at most 28% | 0% ([doc/cell_audit.rst](doc/cell_audit.rst), route 13) |
-| cells outside the approved list | none | none (cell audit, scan, clock, hold and repair cells included) |
-| same-stream update in one cycle | one cycle | exact accumulation at one frame a cycle (update-latency check, bench) |
-| descriptor capture to bank write | at most 7 cycles | 5 cycles (update-latency check) |
-| DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; four draws on route 13 cover about 143, all clean) |
+| flush after a boundary (bench) | at most 2,500 ns | 1,266 ns (workload) |
+| die area (the specification's goal) | at most 23,790.66 um2 | 23,790.65 um2 (175.176 x 135.81 um), as release 1.0 |
+| SLVT share | at most 28% | 0% (cell audit of the ECO layout) |
+| cells outside the approved list | none | none (cell audit, 60,053 instances) |
+| DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; four draws cover about 143, all clean) |
 
-Instances: 49,770 at synthesis with 13 watch channels ([runs/synthesis-channels.rst](runs/synthesis-channels.rst)
+| figure | release 1.0 (route 13, `full13`) | release 1.1 (ECO 1, `eco1_release2`) |
+|---|---|---|
+| cells added to route 13 | -- | 158 (13 flags, 1 leaf buffer, 130 logic, 13 taps, 1 hold cell); 0 moved, removed or resized |
+| hold cells | 2,872 | 2,873 |
+| setup WNS, SS func / shift | +16.8 / +595.5 ps | +17.5 / +594.5 ps |
+| hold WNS, FF func / shift | +11.2 / +11.2 ps | +11.2 / +11.2 ps |
+| block power at SS | 38.46 mW | 38.50 mW |
+| IR drop VDD / VSS | 1.628% / 2.189% | 1.629% / 2.190% |
+| frozen check | -- | ports, pins, pin order, outline, placement, clock tree: 0 changes; 274 nets rerouted |
+
+Release 1.0 is commit 889ae28 (route 13 of commit f1a9902): a clean `make signoff` of it gave `SIGNOFF PASS rmm: 30
+passed`, and its release run `SIGNOFF PASS rmm: 30 passed`. Its figures and records stay in [runs/](runs/)
+([runs/signoff.rst](runs/signoff.rst), [runs/README.rst](runs/README.rst)), and `make final` still rebuilds its
+routed DEF with the same SHA-256 (b0bfd6f1...).
+
+Release 1.0's layout, which release 1.1 keeps. Instances: 49,770 at synthesis with 13 watch channels ([runs/synthesis-channels.rst](runs/synthesis-channels.rst)
 chose the count from 12 to 16), and 59,895 in the routed netlist without fill, tap and decap cells. The routed
 design holds 2,872 hold cells, 60 of them on scan inputs and 1,233 on macro inputs (`make hold-cells`): the chains
 are stitched by clock gate and reordered along the built clock tree, which took the hold cells of route 5 from
@@ -101,16 +125,26 @@ Closed:
   sign-off command's `rebuilt` check;
 - the project's own checks in `make signoff`: scan shift through every chain, unknown outputs after reset, cell
   audit and SLVT share, clock skew, insertion delay and slew at every corner, the update latency and the hand-off
-  check.
+  check;
+- release 1.1 (ECO 1): the interface and specification sections, review rows E1 to E5, the RTL and bench patches
+  (bench, coverage 99.16% of lines and 97.52% of branches, mutants 28 of 30 and 18 of 20, the same four survivors
+  as release 1.0, and a planted clear-wins fault that the bench catches), the scripted ECO stage, equivalence of
+  the ECO netlist with the patched RTL (eqcheck and sign-off), gate-level simulation, the project's checks and the
+  hand-off views on the ECO layout, and its whole sign-off and release runs.
 
 Open:
 
 - 375 more hold cells than route 11 had before the gates (1,452 on flop data inputs against 727, most on the burst
   channels' `event_time`, for a cause not found) and a wider core register skew (49 ps at worst against 31 ps,
   `make clock-tree`), both minor rows of the macro clock gates' review ([doc/design_review.rst](doc/design_review.rst), G1);
-- DRC was judged on 51 of the die's 252 windows a run (about 143 over four draws on route 13), and timing, power and
-  IR through the macros rest on their typical-only views, so those figures are estimates;
-- the scan outputs remain the block's smallest setup margin (+16.8 ps at SS).
+- DRC was judged on 51 of the die's 252 windows a run (about 143 over four draws, on route 13 and on the ECO
+  layout alike), and timing, power and IR through the macros rest on their typical-only views, so those figures
+  are estimates;
+- the scan outputs remain the block's smallest setup margin (+16.8 ps at SS on release 1.0, +17.5 ps on 1.1);
+- release 1.1: no bench run reads `CHANNEL_STATUS` between sample f+64 and `STATUS.ready` after a core reset,
+  where starts may already set the flags, and a read whose response is lost to an export reset cannot be told from
+  a dropped one at the ports, so the bench accepts either value of the next read there (tb/README.rst, Release
+  1.1).
 
 ## Building and testing
 
@@ -123,9 +157,19 @@ synthesizes and places the design, checks the floorplan and scan targets, proves
 RTL, runs the early sign-off checks on the placed design, and runs the latency, reset, cell audit and scan shift
 checks on it. `.ci/run` installs what it needs and calls it.
 
+`make check` also runs the sign-off command's bench, coverage and mutant checks on the RTL and bench of release 1.1
+(`make eco-function`).
+
 `make signoff` builds every view from a clean checkout to GDS (`make final`, which ends with the flow's timing of
 each corner and mode from the routed DEF), runs the whole sign-off command and then the project's own checks:
-scan shift, unknown outputs after reset, cell audit, clock tree, update latency and the hand-off views. It builds
+scan shift, unknown outputs after reset, cell audit, clock tree, update latency and the hand-off views. It then
+builds release 1.1 and runs the same on it (`make eco-signoff`): the patched copies (`make eco-src`), their
+synthesis (`make eco-synth`), the ECO layout (`make eco-layout`), its hand-off views (`make eco-handoff`), the
+command on `signoff/rmm_eco1.toml`, the project's checks on the ECO layout (`make eco-checks`,
+`make eco-handoff-check`), its equivalence with the patched RTL (`make eco-equivalence`) and the flow's timing of
+each corner and mode (`make eco-timing`). `make eco-views` copies the LEF and Liberty of release 1.1 into
+`views/release-1.1`, `make eco-clock` times the flags' clock against the leaves beside it, and
+`make doc/eco1_layout.png` draws the ECO's picture. It builds
 the LEF and Liberty views before the command, whose `rebuilt` check compares them with [views/](views/). `make synth`, `make place`, `make cts`, `make route` and `make final` run single
 stages, `make handoff` writes the hand-off views to `build/handoff`, `make views` copies the LEF and Liberty views into
 `views/`, `make hold-cells` counts the hold cells by the pins
