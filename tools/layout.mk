@@ -7,8 +7,10 @@ LAYOUT_DONT_USE := build/approved/dont_use.txt build/approved/flow_dont_use.txt
 
 # The flow scripts' own dependencies would redo every step on each call, so
 # each step runs by its do- target and the project's rules decide what is
-# out of date.
-layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# out of date. The do- targets of one step depend on each other's files
+# without saying so (do-3_place copies what do-3_5_place_dp writes), so the
+# flow's make runs them one after another (-j1) even under make -j.
+layout_step = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
 	RMM_OUTLINE=$(LAYOUT_WORK)/outline.mk \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=8 \
