@@ -341,3 +341,14 @@ The release bars pass, and commit af5f400 is release 1.1. An earlier release run
 working tree, at commit cdea287 (``build/signoff_runs/eco1_release1``, 35 min 45 s on 5 cores), gave the same
 verdict.
 
+
+CI after release 1.1
+--------------------
+
+CI failed on commit 982a0c1 after 211 s, in floorplan: ``make -j2 check`` hands its job slots down to the flow's own
+make, which then ran the targets of one layout stage side by side, though each stage's later targets read what the
+earlier ones write. A local run of ``.ci/run`` in a fresh clone of 982a0c1 (empty HOME) failed the same way in
+placement: ``cp: cannot stat '.../3_5_place_dp.odb'`` while detailed placement was still running. Commit 9702bc8
+gives the flow's make ``-j1``, so that the targets of one stage run in order whatever the outer make's job count.
+``.ci/run`` in a fresh clone of 9702bc8 then passed (exit 0), and ``make -j2 final`` in the same clone gave route
+13's routed DEF with SHA-256 b0bfd6f150e5691b..., release 1.0's.

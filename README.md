@@ -26,7 +26,10 @@ rmm_eco1: 32 passed`, with every project check passing on both layouts. `signoff
 on that layout gave `SIGNOFF PASS rmm_eco1: 32 passed` (`build/signoff_runs/eco1_release2`, 23 min 1 s on 8 cores).
 Each run had the DRC deck on 51 of the die's 252 windows; three more draws on the ECO layout were clean too, 143
 windows in all ([runs/signoff.rst](runs/signoff.rst)). CI passed on af5f400 in 6 min 22 s. The targets below are
-the release run's figures, and the commits after af5f400 change only records and document text.
+the release run's figures. The commits after af5f400 change records and document text, and 9702bc8 makes the
+flow's make run the steps of one layout stage one after another under `make -j`: CI's `make -j2 check` failed on
+982a0c1 when placement copied its database beside the step that writes it. The layouts do not change: `make -j2
+final` after it gave route 13's DEF with release 1.0's SHA-256 again.
 
 What changed from release 1.0:
 
