@@ -1,7 +1,7 @@
 diff -ru a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -698,3 +698,122 @@
+@@ -698,3 +698,160 @@
    the slice accumulator and the 16-bit closed slice count never saturate. Coverage lists
    these and a boundary during the sweeper's final drain as the only lines and branches not
    reached.
@@ -68,16 +68,53 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +   * - ``resets``
 +     - Channel 0 started before an export reset alone reads 1 after it, and 0 on the next
 +       read. Started again before a core reset alone, it reads 0 at the first edge that the
-+       block takes after the reset and again once ready has risen.
++       block takes after the reset and again once ready has risen. Then starts between the
++       ring clear and ready, as the next paragraph gives.
 +
 +The held-event case of ``burst_events`` now expects 7 from the read during burst B, whose
 +start is not yet returned, and 2 after it.
 +
-+In the sign-off bench check of ``make eco-function`` the twelve runs took 14.5 s together,
-+with ``burst_events`` at 0.62 s, ``registers`` at 0.39 s and ``resets`` at 0.91 s. Wall
-+times on this machine vary with its load by up to a third (an earlier check of the same
-+bench took 19.4 s), so they compare only roughly with the table of Runs. In simulated time
-+``registers`` ends where it did, ``resets`` 1 us later and ``burst_events`` 7 us later.
++After a core reset, slice boundaries are taken from edge f + 64 and ready rises at f + 129
++(the interface's section Resets). A channel that software has already enabled is judged at
++those boundaries. The core reset clears every enable and threshold, and no channel sees a
++frame before ready, so every window is 0 there. A channel enabled again from edge f with
++``START_THRESHOLD`` still at 0 therefore starts at the first slice boundary taken, while a
++start threshold of 1 or more cannot be reached before ready. The last case of ``resets``
++enables channels 0 and 1 from edge f, and jumps of the time of day place slice boundaries at
++f + 100, f + 108 and f + 116. The bench checks bit 2 of each read in the model and once more
++directly:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 14 50 36
++
++   * - Channel
++     - Setting
++     - Bit 2 of its reads
++   * - 0
++     - ``END_THRESHOLD`` 1, so it starts at f + 100, ends at f + 108 and starts again at
++       f + 116
++     - 0 at f, f + 64 and f + 99 (start and clear in one cycle), 1 at f + 100, 0 at f + 101,
++       1 at f + 120, and 0 after ready
++   * - 1
++     - Starts at f + 100
++     - 0 at f + 90, then 1 at the first read after ready and 0 at the next
++   * - 2
++     - ``START_THRESHOLD`` 1, with a frame at f + 70
++     - 0 at f + 102 and after ready, with no start event
++   * - 3
++     - Enabled before the reset only
++     - 0 at f + 103 and after ready, with no start event
++
++A read of ``STATUS`` at f + 110 must show ready at 0, and the three events of channel 0 and
++the start event of channel 1 must arrive.
++
++In the sign-off bench check of ``make eco-function`` the twelve runs took 14.2 s together,
++with ``burst_events`` at 0.36 s, ``registers`` at 0.50 s and ``resets`` at 0.92 s. Wall
++times on this machine vary with its load by up to a third (two checks of the bench before
++the starts before ready were added took 14.5 s and 19.4 s), so they compare only roughly
++with the table of Runs. In simulated time ``registers`` ends where it did, ``resets`` 1 us
++later and ``burst_events`` 7 us later.
 +
 +Results
 +-------
@@ -111,8 +148,9 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +   * - ``reset_phase``
 +     - 153: ``ID`` in every read of it
 +   * - ``resets``
-+     - 19: ``ID`` in 17 reads, and bit 2 after the export reset in the model and in the
-+       directed check
++     - 25: ``ID`` in 17 reads, bit 2 after the export reset in the model and in the directed
++       check, and bit 2 of the starts before ready (channel 0 at f + 100 and f + 120, channel
++       1 after ready) in 3 reads in the model and 3 directed checks
 +   * - ``workload``
 +     - 11: ``ID`` in 7 background reads and bit 2 in 4
 +   * - ``backpressure``
@@ -323,7 +361,7 @@ diff -ru a/tb/rmm_tb_runs.svh b/tb/rmm_tb_runs.svh
      #(release_at - $realtime);
      if (core) begin
        release_aligned = 1'b1;
-@@ -175,6 +176,87 @@
+@@ -175,6 +176,100 @@
                       answered, RESPONSE_QUEUE_DEPTH));
    endtask
  
@@ -345,6 +383,19 @@ diff -ru a/tb/rmm_tb_runs.svh b/tb/rmm_tb_runs.svh
 +      @(negedge core_clk);
 +    tod_jump_to = ((tod_ns >> slice_shift) + 1) << slice_shift;
 +  endtask
++
++  // Reads of CHANNEL_STATUS placed in a script, with the bit 2 that each must return
++  int probe_tags[$];
++  int probe_channels[$];
++  int probe_offsets[$];
++  bit probe_seen[$];
++
++  function automatic void script_probe(int channel, int offset, bit seen);
++    probe_tags.push_back(script_read(status_address(channel)));
++    probe_channels.push_back(channel);
++    probe_offsets.push_back(offset);
++    probe_seen.push_back(seen);
++  endfunction
 +
 +  task automatic expect_status(int channel, logic [31:0] mask, logic [31:0] value, string what);
 +    logic [31:0] data;
@@ -411,7 +462,7 @@ diff -ru a/tb/rmm_tb_runs.svh b/tb/rmm_tb_runs.svh
    // RUN: SUSTAINED WORKLOAD
    task automatic run_workload();
      watchdog_ns = 120000.0;
-@@ -322,6 +404,7 @@
+@@ -322,6 +417,7 @@
      event_t dropped;
      logic [31:0] dropped_before;
      logic [31:0] data;
@@ -419,7 +470,7 @@ diff -ru a/tb/rmm_tb_runs.svh b/tb/rmm_tb_runs.svh
      watchdog_ns = 40000.0;
      tod_offset = TOD_EVEN_BITS;
      bring_up(10000000, 6, 5000000, 2'b10);
-@@ -339,6 +422,20 @@
+@@ -339,6 +435,20 @@
      wait_tod(first + 12 * 64);
      if (events_predicted != CHANNELS)
        fail($sformatf("burst scenario broken: %0d starts on one slice", events_predicted));
@@ -440,7 +491,7 @@ diff -ru a/tb/rmm_tb_runs.svh b/tb/rmm_tb_runs.svh
      wait_tod(first + 90 * 64);
      wait_events_done(2000.0);
      if (events_predicted != 2 * CHANNELS || events_pending() != 0)
-@@ -399,8 +496,8 @@
+@@ -399,8 +509,8 @@
                        "peak %0d tod %0d and the start of B"}, delivered_events[0].kind, delivered_events[0].peak,
                       delivered_events[0].tod, delivered_events[1].kind, delivered_events[1].peak, peak_a, peak_a_tod));
      wait_response(status_tags[0], data);
@@ -451,7 +502,7 @@ diff -ru a/tb/rmm_tb_runs.svh b/tb/rmm_tb_runs.svh
      wait_response(status_tags[1], data);
      if (data != 32'h2)
        fail($sformatf("CHANNEL_STATUS after burst B with its start held: %h, expected 2", data));
-@@ -416,6 +513,119 @@
+@@ -416,6 +526,119 @@
      if (data != dropped_before + 1)
        fail($sformatf("DROPPED_EVENTS went from %0d to %0d over the stall, expected one drop", dropped_before, data));
      $display("held events: end of A with peak %0d and start of B delivered, end of B dropped", peak_a);
@@ -571,7 +622,7 @@ diff -ru a/tb/rmm_tb_runs.svh b/tb/rmm_tb_runs.svh
    endtask
  
    // RUN: TIME-OF-DAY STEPS AND A LONG SINK STALL
-@@ -763,6 +973,43 @@
+@@ -763,12 +986,53 @@
      read_around(ADDR_BIN_INDEX, next_boundary, tags);
      check_spread(tags, last_boundary_cycle, "boundary");
      cycles(3000);
@@ -615,7 +666,17 @@ diff -ru a/tb/rmm_tb_runs.svh b/tb/rmm_tb_runs.svh
    endtask
  
    // RUN: RESETS IN MID-TRAFFIC
-@@ -838,6 +1085,40 @@
+   task automatic run_resets();
+     longint target;
+     logic [31:0] data;
++    longint predicted;
++    longint first_taken;
++    int start_offset;
++    int status_tag;
+     watchdog_ns = 120000.0;
+     bring_up(10000, 10, 2000, 2'b01);
+     background_reads = 1'b1;
+@@ -838,6 +1102,110 @@
      finish_traffic();
      final_checks();
  
@@ -652,6 +713,76 @@ diff -ru a/tb/rmm_tb_runs.svh b/tb/rmm_tb_runs.svh
 +      fail("CHANNEL_STATUS of channel 0 read at the first edge after a core reset has bit 2 set");
 +    wait_ready();
 +    expect_status(0, 32'h7, 32'h0, "after a core reset");
++
++    // Starts between the ring clear and ready. The core reset returns every enable and every
++    // START_THRESHOLD to 0, so a channel enabled again from edge f starts on its empty window at
++    // the first slice boundary taken. Channel 2, with a start threshold of 1, and channel 3,
++    // enabled before the reset only, must not start.
++    write_register(ADDR_CONTROL, 2);
++    write_register(channel_address(3, CHANNEL_CONTROL), 1);
++    flush_config();
++    predicted = events_predicted;
++    start_offset = 100;
++
++    // The time of day jumps to the start of a slice just before the reset, so that no slice of
++    // the reset length ends on its own before the jumps that place the three boundaries.
++    tod_jump_to = ((tod_ns >> SLICE_SHIFT_RESET) + 1) << SLICE_SHIFT_RESET;
++    pulse_reset(1'b1, 1'b0, 16.0, 0, RESET_SETTLE_CYCLES - 1);
++
++    // Script from edge f, one entry per edge
++    for (int offset = 0; offset <= start_offset + 21; offset++)
++      case (offset)
++        0, 64, start_offset - 1, start_offset + 1: script_probe(0, offset, 1'b0);
++        start_offset, start_offset + 20: script_probe(0, offset, 1'b1);
++        start_offset - 10: script_probe(1, offset, 1'b0);
++        start_offset + 2: script_probe(2, offset, 1'b0);
++        start_offset + 3: script_probe(3, offset, 1'b0);
++        1: script_write(ADDR_CONTROL, 2);
++        2: script_write(channel_address(0, CHANNEL_CONTROL), 1);
++        3: script_write(channel_address(0, CHANNEL_END_THRESHOLD), 1);
++        4: script_write(channel_address(1, CHANNEL_CONTROL), 1);
++        5: script_write(channel_address(2, CHANNEL_START_THRESHOLD), 1);
++        6: script_write(channel_address(2, CHANNEL_CONTROL), 1);
++        70: script_frame(5, 1518);
++        start_offset + 10: status_tag = script_read(ADDR_STATUS);
++        start_offset + 21: script_write(channel_address(0, CHANNEL_END_THRESHOLD), 0);
++        default: script_idle(1);
++      endcase
++
++    // Slice boundaries at f + 100 (channels 0 and 1 start), f + 108 (channel 0 ends) and
++    // f + 116 (channel 0 starts again). The head of the script is the sample at f - 1.
++    slice_at_entry(start_offset + 1);
++    slice_at_entry(8);
++    slice_at_entry(8);
++    flush_config();
++    first_taken = core_rise_cycle + RESET_SETTLE_CYCLES - 1;
++    if (read_cycle[probe_tags[0]] != first_taken || first_slice_cycle != first_taken + start_offset
++        || slice_boundaries != 3 || last_start_cycle[0] != first_taken + start_offset + 16
++        || last_start_cycle[1] != first_taken + start_offset || in_burst[2] || in_burst[3]
++        || events_predicted != predicted + 4)
++      fail($sformatf("reset scenario broken: first read at edge %0d and first slice at %0d for edge f %0d, %0d slices",
++                     read_cycle[probe_tags[0]], first_slice_cycle, first_taken, slice_boundaries));
++    foreach (probe_tags[i]) begin
++      wait_response(probe_tags[i], data);
++      if (data[2] != probe_seen[i])
++        fail($sformatf("burst_seen of channel %0d read at f + %0d before ready: %0d, expected %0d",
++                       probe_channels[i], probe_offsets[i], data[2], probe_seen[i]));
++    end
++    wait_response(status_tag, data);
++    if (data[0])
++      fail($sformatf("reset scenario broken: STATUS read at f + %0d shows ready", start_offset + 10));
++
++    wait_ready();
++    expect_status(0, 32'h5, 32'h1, "after ready, its starts already returned");
++    expect_status(1, 32'h5, 32'h5, "after ready, started before it");
++    expect_status(1, 32'h5, 32'h1, "after ready, read twice");
++    expect_status(2, 32'h5, 32'h0, "after ready, with a start threshold of 1");
++    expect_status(3, 32'h5, 32'h0, "after ready, enabled before the reset only");
++    wait_events_done(2000.0);
++    if (events_pending() != 0)
++      fail($sformatf("%0d burst events of the starts before ready never arrived", events_pending()));
++    write_register(ADDR_CONTROL, 0);
++    flush_config();
 +
      // Both together
      start_traffic(PATTERN_RANDOM, line_rate(64), 64, 1518);

@@ -35,7 +35,12 @@ What changed from release 1.0:
 
 - RTL and bench: release 1.0's `rtl/` and `tb/` stay as they are, and make applies [eco/rtl.patch](eco/rtl.patch)
   and [eco/bench.patch](eco/bench.patch) to copies in `build/eco1`. The bench patch was written from the interface
-  text, apart from the RTL patch, and every `CHANNEL_STATUS` read of every run now checks bit 2.
+  text, apart from the RTL patch, and every `CHANNEL_STATUS` read of every run now checks bit 2. After the
+  release, the patched bench's `resets` run gained a case that reads `CHANNEL_STATUS` between the ring clear (edge
+  f+64) and `STATUS.ready` after a core reset, where channels enabled again from edge f start on their empty
+  windows. The patched bench passes with it on the patched RTL (`make eco-function`: bench, coverage 99.16% and
+  97.52%, mutants 28 of 30) and on the ECO's synthesized and routed netlists (sign-off's gatesim, 24 of 24, run
+  `eco1_gatesim2`), and `resets` fails 25 checks on release 1.0's RTL, against 19 before.
 - Layout: `make eco-layout` runs [flow/eco1.tcl](flow/eco1.tcl) on route 13's routed database. It adds 158 cells (13
   scan flops for the flags, their own leaf buffer on the ungated tree, 130 gates of decode and flag logic, 13 tap
   buffers and one hold cell), moves, removes or resizes no cell of route 13, and reroutes 274 nets on M1 to M7.
@@ -144,10 +149,8 @@ Open:
   layout alike), and timing, power and IR through the macros rest on their typical-only views, so those figures
   are estimates;
 - the scan outputs remain the block's smallest setup margin (+16.8 ps at SS on release 1.0, +17.5 ps on 1.1);
-- release 1.1: no bench run reads `CHANNEL_STATUS` between sample f+64 and `STATUS.ready` after a core reset,
-  where starts may already set the flags, and a read whose response is lost to an export reset cannot be told from
-  a dropped one at the ports, so the bench accepts either value of the next read there (tb/README.rst, Release
-  1.1).
+- release 1.1: a read whose response is lost to an export reset cannot be told from a dropped one at the ports, so
+  the bench accepts either value of the next read there (tb/README.rst, Release 1.1).
 
 ## Building and testing
 
