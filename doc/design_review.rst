@@ -369,10 +369,14 @@ the macro's word in that case. Every finding was minor:
        cells on macro inputs 1,233 against 1,615 before the gates. A gate placed at its
        feed's driver (route 14) gave 1,745 and was not kept. The flop data inputs still take
        1,452 hold cells against 727 before the gates, most on ``event_time`` of the burst
-       channels, for a cause not found, and the core registers' skew reads 49 ps at worst on
-       route 13 against 31 ps on route 11
-     - ``make hold-cells``, ``make clock-tree``, ``runs/clock-tree.rst``
-     - open: 375 more hold cells in all than route 11, and the wider register skew
+       channels. Their cause was found later: in 7 of the 13 channels the tree feeds the
+       peak and holding gates from different first-level branches, so pessimism removal
+       gives back 6.5 ps where shared branches give 12.5 to 17.6 ps, and the repair's 10 ps
+       margin pads 361 registers that meet it without their cells. The core registers' skew
+       reads 49 ps at worst on route 13 against 31 ps on route 11
+     - ``make hold-cells``, ``make hold-study``, ``make clock-tree``, ``runs/clock-tree.rst``
+     - open: 375 more hold cells in all than route 11 (cause found, cells kept, since route
+       13 is frozen), and the wider register skew (cause not found)
    * - G2
      - The ring's gate is slower than the buffer that it replaced. Its clock comes 33 ps
        later at SS on route 12, a hold cell pair goes in front of ``addr_in[5]``, and the

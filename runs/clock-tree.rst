@@ -123,10 +123,37 @@ On route 13 the worst setup path at SS is again a scan output (``scan_out[2]``),
 the 8 ps of uncertainty, after a repair with 28 ps.
 
 The flop data inputs took twice the hold cells of route 11 on every layout with the gates. Most sit on
-``event_time`` of the 13 burst channels (803 cell-to-pin links on route 13 against 281), fed from
-``decide_time`` through the holding register's gate. The clock arrivals of the two groups lie as close as on
-route 11 (``decide_time`` 208.6-212.0 ps and ``event_time`` 209.2-218.1 ps at FF, against 193.7-201.5 and
-197.9-206.6 ps), so the cause is not in these figures, and we did not find it.
+``event_time`` of the 13 burst channels (803 cell-to-pin links on route 13 against 281). We first compared the
+late clock arrivals of ``decide_time`` and ``event_time`` and found them as close as on route 11 (208.6-212.0 ps
+and 209.2-218.1 ps at FF, against 193.7-201.5 and 197.9-206.6 ps). That was the wrong pair. ``make hold-study``
+times every hold path into those registers on route 13 at FF (func mode, the flow's SPEF). Of the 832 paths,
+830 start at ``peak_time``, whose gate is not the holding register's, and pass one OAI22xp5 (44 to 49 ps).
+A hold check sets the early launch clock against the late capture clock:
+
+.. code-block:: text
+
+    832 endpoints, 807 hold cells in front of them, launched from peak_time (830), decide_time (2)
+     ch  regs  with  cells split of launch and capture clocks   CRPR   skew  slack without cells  with cells, >= margin
+      0    64     0      0 clkbuf_leaf_15_core_clk             -17.6   29.6      23.7 /   27.0                      0
+      2    64    61    116 clkbuf_1_0_0_core_clk                -6.5   34.1       2.1 /    6.8                      8
+      9    64    61    149 clkbuf_1_0_0_core_clk                -6.5   34.0      -6.1 /    6.2                     18
+    endpoints that miss hold without their cells: 4; with cells though 10 ps of margin is met without them: 361
+
+In channels 2, 3, 4, 6, 9, 11 and 12 the tree feeds the peak and holding gates from different halves of the
+first level, so the two clock paths part 49 ps from the root. Pessimism removal then gives back 6.5 ps, against
+12.5 to 17.6 ps in the channels whose gates share a branch down to the third level or a leaf. With the 5% OCV
+derate on the long unshared parts, the skew seen by the check is 26 to 34 ps, although without derates the
+capture clock arrives only 6 to 14 ps after the launch clock. Those seven channels hold 717 of the 807 cells.
+On route 11 only channel 4 parted at the first level. The figures without derates and those of route 11 and of
+the flow's stages below come from timing sessions of our own on the same files, not from make.
+
+The count then comes from the repair's margin. Without their cells only 4 paths miss hold at FF (channel 9,
+worst -6.1 ps), but the flow repairs to the 10 ps of ``HOLD_SLACK_MARGIN``, and 361 of the 491 registers with
+cells meet that margin on the routed layout even without them. Of the 803 cells that drive those registers
+directly, 255 came from the tree stage's repair and 536 from global route's, where the same paths read about
+1 ps worse than routed. Route 13 is frozen as release 1.0 and under ECO 1, so the cells stay. A later layout
+should keep each channel's two gates on one branch of the tree, for instance by placing them next to each other,
+and can repair hold with a smaller margin on these paths.
 
 The core registers' clock arrivals also spread wider with the gates. At SS the middle 98% of the 19,077
 registers lie within 17 ps on route 11 (382.2 to 399.4 ps), 33 ps on route 13 (395.3 to 428.1 ps) and 26 ps on

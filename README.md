@@ -143,8 +143,12 @@ Closed:
 Open:
 
 - 375 more hold cells than route 11 had before the gates (1,452 on flop data inputs against 727, most on the burst
-  channels' `event_time`, for a cause not found) and a wider core register skew (49 ps at worst against 31 ps,
-  `make clock-tree`), both minor rows of the macro clock gates' review ([doc/design_review.rst](doc/design_review.rst), G1);
+  channels' `event_time`). `make hold-study` found the cause after release 1.1: in 7 of the 13 channels the tree
+  feeds the peak and holding gates from different first-level branches, and the repair's 10 ps margin padded 361
+  registers that meet it without their cells ([runs/clock-tree.rst](runs/clock-tree.rst)). The cells stay, since
+  route 13 is frozen ([doc/design_review.rst](doc/design_review.rst), G1, minor);
+- a wider core register skew (49 ps at worst against 31 ps on route 11, `make clock-tree`), cause not found (G1,
+  minor);
 - DRC was judged on 51 of the die's 252 windows a run (about 143 over four draws, on route 13 and on the ECO
   layout alike), and timing, power and IR through the macros rest on their typical-only views, so those figures
   are estimates;
@@ -179,7 +183,8 @@ each corner and mode (`make eco-timing`). `make eco-views` copies the LEF and Li
 the LEF and Liberty views before the command, whose `rebuilt` check compares them with [views/](views/). `make synth`, `make place`, `make cts`, `make route` and `make final` run single
 stages, `make handoff` writes the hand-off views to `build/handoff`, `make views` copies the LEF and Liberty views into
 `views/`, `make hold-cells` counts the hold cells by the pins
-that they reach, `make long-runs` runs the testbench's long runs,
+that they reach, `make hold-study` tables the hold paths into the burst channels' `event_time` registers at FF,
+`make long-runs` runs the testbench's long runs,
 and `make cell-audit-doc` writes [doc/cell_audit.rst](doc/cell_audit.rst). The runs and their records are in
 [runs/](runs/).
 
