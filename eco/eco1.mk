@@ -137,7 +137,7 @@ eco_clock = TIMING_DEF=$(1)/6_final.def TIMING_LEFS="$(FLOW_LEFS)" TIMING_SPEF=$
 	$(OPENROAD) -exit -no_splash -threads 2 flow/eco1_clock.tcl > $(ECO_REPORTS)/eco1_clock_$(3)_$(2).log 2>&1 \
 	|| { tail -5 $(ECO_REPORTS)/eco1_clock_$(3)_$(2).log; exit 1; }; cat $(ECO_REPORTS)/eco1_clock_$(3)_$(2).txt;
 
-eco-clock: $(ECO_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.def flow/eco1_clock.tcl
+eco-clock: $(ECO_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.def flow/eco1_clock.tcl flow/timing_session.tcl
 	@$(foreach corner,SS FF,$(call eco_clock,$(ECO_RESULTS),$(corner),eco1) \
 	  TIMING_TRUNK=$$(awk 'NR == 1 { print $$NF }' $(ECO_REPORTS)/eco1_clock_eco1_$(corner).txt) \
 	  $(call eco_clock,$(FLOW_RESULTS),$(corner),start))

@@ -1,14 +1,5 @@
 # One corner and one mode a session, from the routed DEF, as sign-off times them.
-foreach lef $::env(TIMING_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(TIMING_LIBS) {
-  read_liberty $lib
-}
-read_def $::env(TIMING_DEF)
-read_spef $::env(TIMING_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+source [file join [file dirname [info script]] timing_session.tcl]
 
 set report $::env(TIMING_REPORT)
 set handle [open $report w]

@@ -1,15 +1,6 @@
 # Clock arrival of the ECO's flags against the registers of the leaves beside which their buffer hangs. On the
 # start's DEF the same trunk net is named by TIMING_TRUNK.
-foreach lef $::env(TIMING_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(TIMING_LIBS) {
-  read_liberty $lib
-}
-read_def $::env(TIMING_DEF)
-read_spef $::env(TIMING_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+source [file join [file dirname [info script]] timing_session.tcl]
 
 proc arrivals {pins} {
   set values {}

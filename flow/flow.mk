@@ -104,7 +104,7 @@ $(FLOW_REPORTS)/6_hold_cells.rpt: $(FLOW_RESULTS)/6_final.def scripts/hold_cells
 hold-study: $(FLOW_REPORTS)/6_hold_study_FF.rpt
 	@cat $<
 
-$(FLOW_REPORTS)/6_hold_study_FF.rpt: $(FLOW_RESULTS)/6_final.def flow/hold_study.tcl scripts/hold_study.py constraints/func.sdc \
+$(FLOW_REPORTS)/6_hold_study_FF.rpt: $(FLOW_RESULTS)/6_final.def flow/hold_study.tcl flow/timing_session.tcl scripts/hold_study.py constraints/func.sdc \
 	constraints/common.sdc constraints/crossings.sdc
 	TIMING_DEF=$(FLOW_RESULTS)/6_final.def TIMING_LEFS="$(FLOW_LEFS)" TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	TIMING_LIBS="$(call corner_libs,FF)" TIMING_SDC=$(abspath constraints/func.sdc) \
@@ -113,7 +113,7 @@ $(FLOW_REPORTS)/6_hold_study_FF.rpt: $(FLOW_RESULTS)/6_final.def flow/hold_study
 	  || { tail -5 $(FLOW_REPORTS)/6_hold_study_FF.log; exit 1; }
 	$(PYTHON) scripts/hold_study.py $(FLOW_REPORTS)/6_hold_study_FF.json > $@.part && mv $@.part $@
 
-$(FLOW_REPORTS)/6_timing_%.rpt: $(FLOW_RESULTS)/6_final.def flow/corner_timing.tcl constraints/func.sdc constraints/shift.sdc \
+$(FLOW_REPORTS)/6_timing_%.rpt: $(FLOW_RESULTS)/6_final.def flow/corner_timing.tcl flow/timing_session.tcl constraints/func.sdc constraints/shift.sdc \
 	constraints/common.sdc constraints/crossings.sdc
 	TIMING_DEF=$(FLOW_RESULTS)/6_final.def TIMING_LEFS="$(FLOW_LEFS)" TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	TIMING_CORNER=$(firstword $(subst _, ,$*)) TIMING_MODE=$(lastword $(subst _, ,$*)) \

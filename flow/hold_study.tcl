@@ -1,14 +1,5 @@
 # Hold paths into the burst channels' event_time registers, at one corner of the routed DEF.
-foreach lef $::env(TIMING_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(TIMING_LIBS) {
-  read_liberty $lib
-}
-read_def $::env(TIMING_DEF)
-read_spef $::env(TIMING_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+source [file join [file dirname [info script]] timing_session.tcl]
 
 # EVENT TIME
 set endpoints [get_pins -hierarchical {u_burst.g_channel*event_time*/D}]
