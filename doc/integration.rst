@@ -231,8 +231,9 @@ corner views. What passes through them is therefore an estimate:
 - the GDS, where the macros are empty cells, and LVS, which takes them as their LEF pins.
 
 The DRC deck of the sign-off command judges a sample of the die's windows in each run
-(51 of 252). Four draws on route 13 covered about 143 windows, all clean, as four draws had on
-route 9, so a clean DRC result is one of those samples.
+(51 of 252). Seventeen draws on route 13 and on the ECO layout of release 1.1 covered 210 windows
+each, all clean. Of the 42 windows never drawn, 41 touch a macro, so a clean DRC result is one of
+those samples.
 
 Hand-off views
 ==============

@@ -116,8 +116,8 @@ Other checks
 * Sign-off, ``eco1_full1``: ``SIGNOFF PASS rmm_eco1: 31 passed; not applicable: antenna, levels, record`` in
   25 min 19 s on 8 cores. DRC ran on 51 of the die's 252 windows, with 34,785 markers in the 14 rules that
   stock blocks break too, and the rest clean. Three more draws (``--only drc --seed 2``, 3 and 4,
-  ``build/signoff_runs/drc_eco1_sN``, 12 min each on 3 cores) passed too; by their centres the four draws cover
-  143 of the 252 windows.
+  ``build/signoff_runs/drc_eco1_sN``, 12 min each on 3 cores) passed too. ``scripts/drc_windows.py`` places the
+  four draws on 147 of the 252 windows, and the 17 draws of ``runs/signoff.rst`` (Not checked) on 210.
 * Equivalence: eqcheck proves the ECO's routed netlist equal to the patched RTL (``make eco-equivalence``:
   ``Verdict: EQUIVALENT (exit 0)``, with ``scan_en`` held at 0), and sign-off's equiv and rtl checks pass.
 * Gate-level simulation of the twelve bench runs on the patched RTL's netlist and on the ECO netlist, from three

@@ -160,8 +160,21 @@ On route 11 the same three seeds (``build/signoff_runs/drc_r11_s2`` to ``_s4``, 
 cores) passed as well, each on 51 windows; we did not count the distinct windows of those draws. On route 13
 the seeds 2, 3 and 4 (``build/signoff_runs/drc_r13_s2`` to ``_s4``, 10 to 12 minutes each on 4 cores) passed
 too. Keyed by the centre of each window's smallest layer box, the four draws of route 13 cover about 143
-distinct windows, some 57% of the die, all clean. Timing through the macros rests on their
-typical-only views. Up to route 5 the flow's own port slacks differed from sign-off's by about 40 ps; from
+distinct windows, some 57% of the die, all clean. That key was loose: ``scripts/drc_windows.py``, which places
+each window by its cut upper-metal boxes on the grid of 18 by 14 windows, counts 147 for the same four draws.
+
+After release 1.1 we drew seeds 5 to 17 on both layouts (``build/signoff_runs/drc_r13_s5`` to ``_s17`` and
+``drc_eco1_s5`` to ``_s17``, two runs side by side on 3 or 4 cores each, 500 to 741 s a run). All 26 passed.
+Over the 17 draws of each layout, with the sign-off runs ``full13`` and ``eco1_release1`` as seed 1::
+
+    $ python scripts/drc_windows.py --def .../base/6_final.def --lef fakeregfile_128x64.lef \
+        --lef fakeram7_64x256.lef full13 drc_r13_s2 ... drc_r13_s17
+    17 runs, 867 windows checked, 210 distinct of 252
+    9 macros touch 80 windows; of the 42 not checked, 41 touch a macro
+
+The ECO layout gives the same lines. The deck's draw seldom falls on the windows over the macros, which it reads
+as black boxes, so 42 windows, most of them over the banks and the ring, have never been checked on either
+layout. Timing through the macros rests on their typical-only views. Up to route 5 the flow's own port slacks differed from sign-off's by about 40 ps; from
 route 6 on the flow's final timing agrees with sign-off's within about 2 ps (``timing.rst``).
 
 Rebuild from a clean checkout

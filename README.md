@@ -24,8 +24,9 @@ Release 1.1). `make signoff` from a clean clone of it (45 min 20 s) rebuilt rout
 with the DEF of the runs in [runs/eco1.rst](runs/eco1.rst), and gave `SIGNOFF PASS rmm: 30 passed` and `SIGNOFF PASS
 rmm_eco1: 32 passed`, with every project check passing on both layouts. `signoff run signoff/rmm_eco1.toml --release`
 on that layout gave `SIGNOFF PASS rmm_eco1: 32 passed` (`build/signoff_runs/eco1_release2`, 23 min 1 s on 8 cores).
-Each run had the DRC deck on 51 of the die's 252 windows; three more draws on the ECO layout were clean too, 143
-windows in all ([runs/signoff.rst](runs/signoff.rst)). CI passed on af5f400 in 6 min 22 s. The targets below are
+Each run had the DRC deck on 51 of the die's 252 windows. After the release, 16 more draws on each layout were clean
+too, so that 210 of the 252 windows have been checked on route 13 and on the ECO layout, all clean
+([runs/signoff.rst](runs/signoff.rst)). CI passed on af5f400 in 6 min 22 s. The targets below are
 the release run's figures. The commits after af5f400 change records and document text, and 9702bc8 makes the
 flow's make run the steps of one layout stage one after another under `make -j`: CI's `make -j2 check` failed on
 982a0c1 when placement copied its database beside the step that writes it. The layouts do not change: `make -j2
@@ -70,7 +71,7 @@ descriptor's address registers along the west edge.
 | die area (the specification's goal) | at most 23,790.66 um2 | 23,790.65 um2 (175.176 x 135.81 um), as release 1.0 |
 | SLVT share | at most 28% | 0% (cell audit of the ECO layout) |
 | cells outside the approved list | none | none (cell audit, 60,053 instances) |
-| DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; four draws cover about 143, all clean) |
+| DRC and LVS | no class beyond a stock block's | pass (DRC on 51 of 252 windows a run; 17 draws cover 210, all clean) |
 
 | figure | release 1.0 (route 13, `full13`) | release 1.1 (ECO 1, `eco1_release2`) |
 |---|---|---|
@@ -149,9 +150,9 @@ Open:
   route 13 is frozen ([doc/design_review.rst](doc/design_review.rst), G1, minor);
 - a wider core register skew (49 ps at worst against 31 ps on route 11, `make clock-tree`), cause not found (G1,
   minor);
-- DRC was judged on 51 of the die's 252 windows a run (about 143 over four draws, on route 13 and on the ECO
-  layout alike), and timing, power and IR through the macros rest on their typical-only views, so those figures
-  are estimates;
+- DRC was judged on 51 of the die's 252 windows a run. Seventeen draws on each layout cover 210 windows, all
+  clean, and 41 of the 42 windows never drawn touch a macro, where the deck's draw seldom falls;
+- timing, power and IR through the macros rest on their typical-only views, so those figures are estimates;
 - the scan outputs remain the block's smallest setup margin (+16.8 ps at SS on release 1.0, +17.5 ps on 1.1);
 - release 1.1: a read whose response is lost to an export reset cannot be told from a dropped one at the ports, so
   the bench accepts either value of the next read there (tb/README.rst, Release 1.1).
