@@ -365,3 +365,30 @@ placement: ``cp: cannot stat '.../3_5_place_dp.odb'`` while detailed placement w
 gives the flow's make ``-j1``, so that the targets of one stage run in order whatever the outer make's job count.
 ``.ci/run`` in a fresh clone of 9702bc8 then passed (exit 0), and ``make -j2 final`` in the same clone gave route
 13's routed DEF with SHA-256 b0bfd6f150e5691b..., release 1.0's.
+
+Rebuild after release 1.1
+-------------------------
+
+``make signoff`` ran in a fresh clone of commit 8eb43c5, with an empty build folder and HOME, in 47 min 15 s
+(exit 0). It carries the flow's ``-j1`` fix, the patched bench's new ``resets`` case, the shared timing session
+and the hold study. Route 13 came out with release 1.0's DEF (b0bfd6f150e5691b...) and ECO 1 with that of the
+release runs (59a11b298b13fa80...)::
+
+    SIGNOFF PASS rmm: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rmm_eco1: 32 passed; not applicable: antenna, levels
+
+Every project check passed on both layouts, with the figures of the table above, and eqcheck proved the ECO's
+routed netlist equal to the patched RTL (``Verdict: EQUIVALENT (exit 0)``). In the ``rmm_eco1`` run the patched
+bench passed ``bench``, ``coverage``, ``mutants`` (716 s), ``gatesim`` (24 of 24, 747 s) and ``faults``.
+
+``signoff run signoff/rmm_eco1.toml --release`` then ran on that layout in the same clone
+(``build/signoff_runs/eco1_release3`` there, 20 min 43 s on 8 cores), with the DRC deck on 51 of the 252 windows::
+
+    PASS  frozen       7 of 7 items passed, 199 s
+    PASS  drc          3 of 3 items passed, 985 s
+    PASS  gatesim      24 of 24 items passed, 988 s
+    PASS  mutants      2 of 2 items passed, 1115 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rmm_eco1: 32 passed; not applicable: antenna, levels
+
+CI (``.ci/run`` in a fresh clone of 8eb43c5, empty HOME) passed in 6 min 35 s.

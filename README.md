@@ -26,11 +26,17 @@ rmm_eco1: 32 passed`, with every project check passing on both layouts. `signoff
 on that layout gave `SIGNOFF PASS rmm_eco1: 32 passed` (`build/signoff_runs/eco1_release2`, 23 min 1 s on 8 cores).
 Each run had the DRC deck on 51 of the die's 252 windows. After the release, 16 more draws on each layout were clean
 too, so that 210 of the 252 windows have been checked on route 13 and on the ECO layout, all clean
-([runs/signoff.rst](runs/signoff.rst)). CI passed on af5f400 in 6 min 22 s. The targets below are
-the release run's figures. The commits after af5f400 change records and document text, and 9702bc8 makes the
-flow's make run the steps of one layout stage one after another under `make -j`: CI's `make -j2 check` failed on
-982a0c1 when placement copied its database beside the step that writes it. The layouts do not change: `make -j2
-final` after it gave route 13's DEF with release 1.0's SHA-256 again.
+([runs/signoff.rst](runs/signoff.rst)). CI passed on af5f400 in 6 min 22 s. The targets below are the release
+run's figures.
+
+The commits after af5f400 change no RTL, layout or view. CI's `make -j2 check` failed on 982a0c1, when the flow's
+make ran two targets of one layout stage side by side, and 9702bc8 runs them in order. ed88cff adds a case to the
+patched bench, 67f7f04 and a57aa6b add `make hold-study` with a timing session shared by the flow's timing
+scripts, and 8eb43c5 records 16 more DRC draws on each layout. `make signoff`
+from a clean clone of 8eb43c5 (47 min 15 s) rebuilt both DEFs with the release's SHA-256 and gave `SIGNOFF PASS
+rmm: 30 passed` and `SIGNOFF PASS rmm_eco1: 32 passed` with every project check passing, the release run on that
+layout gave `SIGNOFF PASS rmm_eco1: 32 passed` again (`eco1_release3`, 20 min 43 s), and CI passed on 8eb43c5 in
+6 min 35 s.
 
 What changed from release 1.0:
 
