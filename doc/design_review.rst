@@ -454,7 +454,7 @@ project's checks on it (``make eco-checks``).
      - The flags have a leaf buffer of their own (``clkbuf_eco1_burst_seen``, the size of
        its neighbours) on the ungated trunk net that feeds the nearest register leaf, and
        are listed under the frozen clock tree's exceptions
-     - Sign-off equiv and rtl on ``rmm_eco1``, eqcheck (``make eco-equivalence``), clock
+     - Sign-off equiv and rtl on ``rmm_eco1``, the equivalence checker (``make eco-equivalence``), clock
        tree check on the ECO layout, ``make eco-clock``
      - passes
    * - E4

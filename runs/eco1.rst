@@ -118,7 +118,7 @@ Other checks
   stock blocks break too, and the rest clean. Three more draws (``--only drc --seed 2``, 3 and 4,
   ``build/signoff_runs/drc_eco1_sN``, 12 min each on 3 cores) passed too. ``scripts/drc_windows.py`` places the
   four draws on 147 of the 252 windows, and the 17 draws of ``runs/signoff.rst`` (Not checked) on 210.
-* Equivalence: eqcheck proves the ECO's routed netlist equal to the patched RTL (``make eco-equivalence``:
+* Equivalence: the equivalence checker proves the ECO's routed netlist equal to the patched RTL (``make eco-equivalence``:
   ``Verdict: EQUIVALENT (exit 0)``, with ``scan_en`` held at 0), and sign-off's equiv and rtl checks pass.
 * Gate-level simulation of the twelve bench runs on the patched RTL's netlist and on the ECO netlist, from three
   random starts and from all ones, passes (sign-off gatesim, 24 items).

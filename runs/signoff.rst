@@ -324,7 +324,7 @@ cell audit            59,895 instances, none off the list, SLVT   60,053 instanc
 clock tree            registers 436 ps, 49 ps skew                registers 437 ps, 49 ps skew
 update latency        5 cycles (limit 7)                          5 cycles (limit 7)
 hand-off views        18 items                                    18 items
-equivalence           --                                          eqcheck: EQUIVALENT (exit 0)
+equivalence           --                                          EQUIVALENT (exit 0)
 flow timing           SS func +17.3 ps, FF hold +11.2 ps          SS func +17.1 ps, FF hold +11.2 ps
 ====================  ==========================================  ==========================================
 
@@ -377,7 +377,7 @@ release runs (59a11b298b13fa80...)::
     SIGNOFF PASS rmm: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS rmm_eco1: 32 passed; not applicable: antenna, levels
 
-Every project check passed on both layouts, with the figures of the table above, and eqcheck proved the ECO's
+Every project check passed on both layouts, with the figures of the table above, and the equivalence checker proved the ECO's
 routed netlist equal to the patched RTL (``Verdict: EQUIVALENT (exit 0)``). In the ``rmm_eco1`` run the patched
 bench passed ``bench``, ``coverage``, ``mutants`` (716 s), ``gatesim`` (24 of 24, 747 s) and ``faults``.
 

@@ -144,7 +144,7 @@ Closed:
 - release 1.1 (ECO 1): the interface and specification sections, review rows E1 to E5, the RTL and bench patches
   (bench, coverage 99.16% of lines and 97.52% of branches, mutants 28 of 30 and 18 of 20, the same four survivors
   as release 1.0, and a planted clear-wins fault that the bench catches), the scripted ECO stage, equivalence of
-  the ECO netlist with the patched RTL (eqcheck and sign-off), gate-level simulation, the project's checks and the
+  the ECO netlist with the patched RTL (the equivalence checker and sign-off), gate-level simulation, the project's checks and the
   hand-off views on the ECO layout, and its whole sign-off and release runs.
 
 Open:
