@@ -6,11 +6,14 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_export
 
-set entries [get_pins {u_export_fifo.g_entry*.entry*/CLK}]
-# An entry is read only after the write pointer that covers it has passed both synchronizer stages, which leaves its word at least two export periods to settle. One export period bounds it.
-set_max_delay 2000 -ignore_clock_latency -from $entries -to [get_clocks export_clk]
-# The clocks are asynchronous, so the crossing has no hold relation.
-set_false_path -hold -from $entries -to [get_clocks export_clk]
+# The derivative keeps its FIFO words in register files, whose read side is clocked by export_clk, so only the flop FIFO of releases 1.0 and 1.1 has these entries.
+set entries [get_pins -quiet {u_export_fifo.g_entry*.entry*/CLK}]
+if {[llength $entries] > 0} {
+  # An entry is read only after the write pointer that covers it has passed both synchronizer stages, which leaves its word at least two export periods to settle. One export period bounds it.
+  set_max_delay 2000 -ignore_clock_latency -from $entries -to [get_clocks export_clk]
+  # The clocks are asynchronous, so the crossing has no hold relation.
+  set_false_path -hold -from $entries -to [get_clocks export_clk]
+}
 
 # EXPORT TO CORE
 

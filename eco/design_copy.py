@@ -10,6 +10,8 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--rtl-root", required=True)
     parser.add_argument("--bench-root", required=True)
+    parser.add_argument("--add-file", action="append", default=[], metavar="NEW:BEFORE",
+                        help="a source file that the patch adds, listed ahead of an existing one")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -17,6 +19,10 @@ def main():
 
     def moved(root, paths):
         return [f"{root.rstrip('/')}/{path}" for path in paths]
+
+    for entry in args.add_file:
+        new, before = entry.split(":")
+        design["files"].insert(design["files"].index(before), new)
 
     design["files"] = moved(args.rtl_root, design["files"])
     design["inc"] = moved(args.rtl_root, design["inc"])

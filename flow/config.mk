@@ -4,6 +4,13 @@ export PLATFORM = asap7
 
 export RMM_FLOW = $(abspath $(dir $(DESIGN_CONFIG)))
 
+# VARIANT
+# The derivative's own settings come first. Every setting below that it changes is given with ?=, so that
+# the base keeps its values.
+ifneq ($(RMM_VARIANT_CONFIG),)
+include $(RMM_VARIANT_CONFIG)
+endif
+
 # LIBRARIES
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
@@ -24,8 +31,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # Frozen at RTL freeze from the scan-inserted netlist of the RTL of commit bd71d1e: 9,644.8 um2 of cells and
 # 5,240.3 um2 of macros and halos inside the core give 56% utilization at 1.3:1. scripts/outline.py still
 # reports what the current netlist would need.
-export CORE_AREA = 2.16 2.16 173.016 133.65
-export DIE_AREA = 0 0 175.176 135.81
+export CORE_AREA ?= 2.16 2.16 173.016 133.65
+export DIE_AREA ?= 0 0 175.176 135.81
 export PRE_FLOORPLAN_TCL = $(RMM_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RMM_FLOW)/scan_swap.tcl
 
@@ -47,7 +54,7 @@ export IO_PLACER_V = M5
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.64
+export PLACE_DENSITY ?= 0.64
 
 # ROUTING LAYERS
 # Signals stay on M1 to M7, and M8 and M9 carry only the grid. The router
@@ -79,3 +86,5 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(RMM_FLOW)/final_setup.tcl
 export POST_FINAL_REPORT_TCL = $(RMM_FLOW)/final_report.tcl
+# The IR estimate takes its bump points from this sign-off configuration.
+export RMM_BUMPS ?= $(RMM_FLOW)/../signoff/rmm.release.toml

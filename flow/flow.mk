@@ -25,7 +25,7 @@ $(FLOW_WORK)/outline.mk: $(LAYOUT_NETLIST) scripts/outline.py
 	$(PYTHON) scripts/outline.py --netlist $< --lef $(FLOW_LEFS) --output $@ | tee $(FLOW_WORK)/outline.txt
 
 # FLOORPLAN
-$(FLOW_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk $(FLOW_WORK)/outline.mk
+$(FLOW_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk $(RMM_VARIANT_CONFIG) $(FLOW_WORK)/outline.mk
 	$(call layout_step,do-yosys do-1_synth)
 
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_DONT_USE)
@@ -129,9 +129,11 @@ $(FLOW_WORK)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_WORK)/placed.def: $(FLOW_RESULTS)/3_place.odb
 	$(call layout_def,$<,$@)
 
-$(FLOW_WORK)/floorplan_check.txt: $(FLOW_WORK)/placed.def $(FLOW_WORK)/floorplan.def scripts/check_floorplan.py flow/config.mk
+$(FLOW_WORK)/floorplan_check.txt: $(FLOW_WORK)/placed.def $(FLOW_WORK)/floorplan.def scripts/check_floorplan.py flow/config.mk \
+	$(RMM_VARIANT_CONFIG)
 	$(PYTHON) scripts/check_floorplan.py --placed $(FLOW_WORK)/placed.def --floorplan $(FLOW_WORK)/floorplan.def \
-		--config flow/config.mk --lef $(FLOW_LEFS) > $@.part; status=$$?; cat $@.part; \
+		--config flow/config.mk $(if $(RMM_VARIANT_CONFIG),--variant $(RMM_VARIANT_CONFIG)) --lef $(FLOW_LEFS) > $@.part; \
+		status=$$?; cat $@.part; \
 		test $$status -eq 0 && mv $@.part $@
 
 doc/floorplan.png: $(FLOW_WORK)/placed.def scripts/layout_picture.tcl

@@ -66,7 +66,16 @@ proc place_on_tracks {inst x y orientation inward} {
 }
 
 # FIND MACROS
-set banks [macros_of fakeregfile_128x64]
+# The derivative keeps its export FIFO in two register files of the banks' master.
+set banks {}
+set fifo_rams {}
+foreach inst [macros_of fakeregfile_128x64] {
+  if {[string match u_export_fifo.* [$inst getName]]} {
+    lappend fifo_rams $inst
+  } else {
+    lappend banks $inst
+  }
+}
 set rings [macros_of fakeram7_64x256]
 if {[llength $banks] != 8 || [llength $rings] != 1} {
   error "expected 8 fakeregfile_128x64 banks and 1 fakeram7_64x256 ring, found [llength $banks] and [llength $rings]"
@@ -134,6 +143,28 @@ foreach pair {0 1} {
     lappend channels [list $from_x $y0 [expr {$from_x + $strip}] $y1]
     lappend channels [list [expr {$to_x - $strip}] $y0 $to_x $y1]
   }
+}
+
+# FIFO PAIR
+# The derivative's FIFO register files face each other across one channel like a bank pair, flush with the
+# south edge between the formatter and the stream pins. RMM_FIFO_EAST_ROOM keeps a strip beside the east edge
+# for the output register and the stream pins' buffers.
+if {[llength $fifo_rams] > 0} {
+  if {[llength $fifo_rams] != 2} {
+    error "expected 2 FIFO register files, found [llength $fifo_rams]"
+  }
+  set fifo_right [expr {$core_right - $::env(RMM_FIFO_EAST_ROOM) - $bank_width}]
+  set fifo_left [expr {$fifo_right - $channel - $bank_width}]
+  if {$fifo_left - $halo < $rows_end + $halo} {
+    error "FIFO pair at $fifo_left um runs into the south banks ending at $rows_end um"
+  }
+  place_on_tracks [lindex $fifo_rams 0] $fifo_left $south_y R180 up
+  place_on_tracks [lindex $fifo_rams 1] $fifo_right $south_y MX up
+  set from_x [expr {$fifo_left + $bank_width + $halo}]
+  set to_x [expr {$fifo_right - $halo}]
+  set strip [expr {($to_x - $from_x) / 4}]
+  lappend channels [list $from_x $south_y [expr {$from_x + $strip}] [expr {$south_y + $bank_height}]]
+  lappend channels [list [expr {$to_x - $strip}] $south_y $to_x [expr {$south_y + $bank_height}]]
 }
 
 # The ring's pins get a channel of the same kind on its west side.

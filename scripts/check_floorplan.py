@@ -10,6 +10,7 @@ UTILIZATION_TOLERANCE = 0.01          # absolute, at the frozen outline
 RATIO_TOLERANCE = 0.01                # relative
 BANK = "fakeregfile_128x64"
 RING = "fakeram7_64x256"
+FIFO_PREFIX = "u_export_fifo."        # the derivative's FIFO register files
 CORE_CHAINS = 15
 PIN_EDGES = [
     (("desc_*", "tod_*", "core_clk", "core_rst_n"), "west", {"M4", "M6"}),
@@ -110,17 +111,20 @@ def parse_section(layout, section, body):
 
 # FLOW SETTINGS
 
-def read_settings(config_path, outline_path):
-    settings = {}
+def read_settings(config_path, outline_path, variant_path=None, settings=None):
+    settings = {} if settings is None else settings
     with open(config_path) as config:
         for line in config:
             line = line.split("#")[0].strip()
-            if line.startswith("include") and outline_path:
-                settings.update(read_settings(outline_path, None))
+            if line.startswith("include"):
+                if "RMM_OUTLINE" in line and outline_path:
+                    read_settings(outline_path, None, None, settings)
+                elif "RMM_VARIANT_CONFIG" in line and variant_path:
+                    read_settings(variant_path, outline_path, None, settings)
                 continue
-            match = re.match(r"(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip()
+            match = re.match(r"(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*)", line)
+            if match and not (match.group(2) == "?" and match.group(1) in settings):
+                settings[match.group(1)] = match.group(3).strip()
     return settings
 
 
@@ -309,7 +313,9 @@ def check_macros(report, layout, masters, core):
     def natural(name):
         return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
-    banks = sorted((name for name in macros if macros[name][0] == BANK), key=natural)
+    fifo_rams = sorted((name for name in macros if macros[name][0] == BANK and name.startswith(FIFO_PREFIX)),
+                       key=natural)
+    banks = sorted((name for name in macros if macros[name][0] == BANK and name not in fifo_rams), key=natural)
     rings = [name for name in macros if macros[name][0] == RING]
     report.item(len(banks) == 8 and len(rings) == 1, f"{len(banks)} banks and {len(rings)} ring")
 
@@ -327,6 +333,16 @@ def check_macros(report, layout, masters, core):
         box = boxes[ring]
         report.item(0 <= core[3] - box[3] < near and 0 <= core[2] - box[2] < near and macros[ring][3] in PINS_FACE_WEST,
                     f"ring {ring} flush with the north and east edges, pins facing west")
+
+    # The derivative's FIFO pair sits flush with the south edge, east of the south banks, facing each other.
+    if fifo_rams:
+        south_end = max(boxes[name][2] for name in banks[4:])
+        placed = sorted(fifo_rams, key=lambda name: boxes[name][0])
+        sides = ["west" if macros[name][3] in PINS_FACE_WEST else "east" for name in placed]
+        report.item(len(fifo_rams) == 2 and all(0 <= boxes[name][1] - core[1] < near for name in fifo_rams)
+                    and all(boxes[name][0] > south_end for name in fifo_rams) and sides == ["east", "west"],
+                    f"FIFO pair flush with the south edge, east of the south banks, facing each other "
+                    f"(pins {', '.join(sides)})")
 
     report.item(all(b[0] % 1 == 0 for b in boxes.values()) and units % 1000 == 0,
                 "macros on the 0.001 um manufacturing grid")
@@ -446,11 +462,12 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--outline", help="outline settings that the flow settings include")
+    parser.add_argument("--variant", help="settings of a variant, which the flow settings include ahead of their own")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
     outline = args.outline or os.path.join(os.path.dirname(args.placed), "outline.mk")
-    settings = read_settings(args.config, outline)
+    settings = read_settings(args.config, outline, args.variant)
     masters = read_lefs(args.lef)
     layout = read_def(args.placed)
     floorplan = read_def(args.floorplan)
