@@ -8,7 +8,9 @@ budgets, and reported only faults they could show with a failing case. Rows D1 t
 from that review. Cases 1 to 6 come from a second reading of the plan after those fixes.
 Rows R1 to R11 come from the same kind of review of the changed architecture, rows G1
 to G4 from a review of the macro clock gates, and rows E1 to E5 from a review of the plan
-of ECO 1. Every fix below is part of the specification
+of ECO 1. Rows S1 to S4 come from a review of a plan for a 1.2 GHz speed grade, which was
+withdrawn. Rows F1 to F5 come from a review of the plan of the derivative ``rmm_rf``, which
+moves the export FIFO into register files. Every fix below is part of the specification
 and the interface.
 
 Tests are runs of the self-checking testbench ``tb/rmm_tb.sv``, selected with
@@ -481,6 +483,148 @@ The review also left the set-wins cycle to the designers, since it is hard to re
 the ports and a mutant there might survive. The sign-off command's draw on the patched RTL
 placed no mutant in the flag logic (the same 53 mutants as release 1.0). The directed reads
 of ``registers`` reach the cycle, and the planted clear-wins fault shows that they catch it.
+
+Speed grade review
+==================
+
+A plan for a 1.2 GHz speed grade of release 1.1's RTL, as a drop-in in the same outline, was
+read by one reviewer with no part in it, against the requirements and the released
+specification, RTL, timing and cell audit. The first finding showed that no faster grade is
+possible without changing the export FIFO, so the plan was withdrawn before any work started.
+Release 1.1 is unchanged. The rows stay because they bound the clocks at which the released
+block can be used, which the integration notes' section Clock range and the specification's
+section of the same name now state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - The D2 case (1,024 new streams at one descriptor per cycle just after a boundary, sink
+       ready) leaves 1,024 x (1 - 1.0 / f) records behind at a core clock of f GHz, against
+       the sink's 1.0 G records/s. At 1.06 GHz that is 58 records (29 beats), and the
+       reserve table needs 60 of its 61 usable beats. At 1.2 GHz it is 171 records
+       (86 beats), and the table needs 117. ``STEP_HOLDOFF_CYCLES`` (2,652) is 2.5 us only at
+       0.943 ns. Any faster core clock or slower export clock breaks the guarantee that no
+       eviction is dropped with the sink ready
+     - high
+     - None in the design of release 1.1, which keeps its clocks. The clock range and its
+       reasons are stated. A faster grade needs a deeper FIFO, which in flip-flops does not
+       fit the outline, so it waits for a derivative with the FIFO in register files
+     - Integration notes, Clocks (Clock range); specification, Clock range
+     - stated
+   * - S2
+     - Timing-driven mapping for a much shorter period has cost over 20% more area, while the
+       check of the starting utilization allows 56% plus 1 point of the free area, about
+       157 um\ :sup:`2` above release 1.0's netlist in the frozen outline
+     - medium
+     - None in release 1.1, which is not mapped again. A later grade keeps the mapping's area
+       and takes its speed from Vt, placement and repair. Vt swaps cost no area, since the R,
+       L and SL masters share footprints
+     - Specification, Clock range
+     - no change in release 1.1
+   * - S3
+     - The crossing constraints bound the pointers and resets into the export domain, those
+       into the core domain, and the ``core_rst_n`` pin by 943 ps, written as one core period
+       but set as a constant. Sign-off's crossing check does not judge the Gray code's skew,
+       and the limits set no maximum delay, so at a faster clock the bounds would be looser
+       than a period with nothing to show it
+     - medium
+     - None in release 1.1, which is timed at 0.943 ns, where 943 ps is one period. A later
+       grade derives the bounds from the core period and corrects their written reasons
+     - Integration notes, Clocks (Clock range); specification, Clock range
+     - stated
+   * - S4
+     - The plan costed OCV on a 400 ps tree at 20 ps. Launch is derated late and capture
+       early, so the unshared part of the clock path costs about 10% of its length, not 5%,
+       and on route 13's worst window-sum path, which limits the clock, the net cost is about
+       8 ps after pessimism removal
+     - low
+     - None in release 1.1, whose timing is signed off with the derates applied. A later
+       grade costs clock tree changes at 10% of the unshared path
+     - Specification, Clock range
+     - no change in release 1.1
+
+Derivative review
+=================
+
+The plan of the derivative ``rmm_rf``, which moves the export FIFO into two 128x64 register
+files, was read by one reviewer with no part in it, against the requirements and release
+1.1's specification, interface, RTL, testbench, macro views and layout records. The reviewer
+worked the FIFO through full, empty, each reset and a read during a write across the two
+clocks, and found no fault there. No expectation of release 1.1's testbench depends on a
+depth of 64. The plan carries the fixes below, and the specification's section Derivative
+rmm_rf states them. Runs that have not taken place yet are marked to be run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - Release 1.1's tail allows 10 ns from the closing beat's write to its acceptance
+       (synchronizer output at e2, output register at e3, transfer at e4). Reading only
+       rows that the synchronized pointer already covers puts the first read at e3, and the
+       sink takes the closing at e5, 2 ns later. A registered read enable adds 2 ns more and
+       a registered write port 0.943 ns. At the joint limit (D + 2.12 B = 1,497) the bound
+       then passes 2,500 ns (2,501.7 ns for the first alone), where release 1.1 has 0.3 ns to
+       spare, and the envelope long run (2,219 ns) would not show it
+     - medium
+     - Both macros read the head row at every export edge where no valid head waits, and
+       the data is used one edge later only if the synchronized pointer covers it. The write
+       port is not registered. The tail is derived again and stays at 10 ns, and the
+       read-ahead's clock power is stated
+     - The specification's Flush tail of Derivative rmm_rf; the testbench's runs and the
+       long run ``envelope`` on ``rmm_rf``
+     - derived; runs to be run
+   * - F2
+     - The testbench and both patches of release 1.1 are locked, the twelve runs already
+       fill the list that sign-off takes, and an extra bench counts for coverage and mutants
+       but not at a release, so tests of the new FIFO have nowhere to count
+     - medium
+     - The locked runs must reach the new FIFO, which ``resets`` and ``reset_phase`` do at
+       each reset. Directed cases of the read-ahead at each reset, at full and at empty go
+       into an extra bench used while the RTL is written
+     - Coverage and mutants of ``rmm_rf`` with the locked testbench alone; the extra bench
+       of the read-ahead
+     - to be run
+   * - F3
+     - The FIFO pair's hold cells were counted on 142 pins and against a remedy that route 13
+       already uses. Each register file has 144 signal inputs, 80 of them driven, so the
+       pair has 160 driven pins, and route 13 already feeds its macro gates two levels above
+       the leaf
+     - low
+     - About 270 hold cells planned in the pair's shared pin channel, from release 1.0's
+       137 a macro
+     - Hold cells by place on the derivative's routed layout (``make hold-cells``)
+     - to be run
+   * - F4
+     - The plan's die figure was the core's, without the 2.16 um margins
+     - low
+     - Core and die figures restated. The derivative's outline is stated at its RTL freeze
+     - The specification's Floorplan of rmm_rf, and the floorplan check at the frozen
+       outline
+     - restated; check to be run
+   * - F5
+     - Release 1.1's bump array does not fit the smaller die. The VDD column over the ring
+       and the row over the north banks, where release 1.0's worst IR points lie, fall off,
+       while the block's power rises to about 45 mW (an estimate)
+     - low
+     - Bump offsets chosen for the new die at the same pitch, and IR estimated with the FIFO
+       pair before the outline is frozen
+     - Sign-off ir on ``rmm_rf`` with the bumps chosen for the new die
+     - to be run
 
 Long runs
 =========

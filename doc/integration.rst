@@ -37,6 +37,81 @@ The port budgets below are taken from the clock at the block's clock pins. The b
 trees start there, the core tree from the middle of the west edge and the export tree from
 the middle of the east edge.
 
+Clock range
+-----------
+
+The block keeps its guarantees only at the periods of its constraints, 0.943 ns on
+``core_clk`` and 2.0 ns on ``export_clk``. These guarantees are no dropped eviction with the
+sink ready, every closed bin delivered within 2.5 us for traffic inside the envelope, the
+2.5 us holdoff of the timebase, and the written bounds of the crossing constraints. The
+FIFO reserves and the flush bound were derived at these periods and have almost no room
+left, so the limits lie close on both sides. A period of 0.943 ns is 1.0604 GHz. The nominal
+1.06 GHz is a period of 0.9434 ns, 0.4 ps longer, which already puts the flush bound at the
+joint limit of the traffic envelope at 2,500.3 ns, so the chip must supply 0.943 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - Clock
+     - Direction
+     - What breaks, in order
+     - Period (frequency)
+   * - ``core_clk``
+     - faster
+     - Crossing bounds of 943 ps longer than a period
+     - below 0.943 ns
+   * -
+     -
+     - Holdoff of 2,652 cycles under 2.5 us
+     - below 0.9427 ns (1.0608 GHz)
+   * -
+     -
+     - Evictions beyond the FIFO reserves with the sink ready
+     - below 0.9414 ns (1.0622 GHz), evictions dropped below 0.9336 ns (1.0711 GHz)
+   * - ``core_clk``
+     - slower
+     - Flush over 2.5 us at the joint limit of the envelope
+     - above 0.9432 ns (1.0602 GHz)
+   * -
+     -
+     - Line rate above the envelope's 1,489 frames in 2,651 cycles
+     - above 0.9436 ns (1.0598 GHz)
+   * -
+     -
+     - One descriptor per cycle below line rate
+     - above 1.680 ns (595.2 MHz)
+   * - ``export_clk``
+     - faster
+     - Crossing bounds of 2,000 ps longer than a period
+     - below 2.0 ns
+   * -
+     -
+     - Output budget, with the chip's 800 ps kept
+     - below about 1.42 ns (about 700 MHz)
+   * - ``export_clk``
+     - slower
+     - Flush over 2.5 us at the joint limit of the envelope
+     - above 2.0003 ns (499.93 MHz)
+   * -
+     -
+     - Evictions beyond the FIFO reserves with the sink ready
+     - above 2.0034 ns (499.2 MHz), evictions dropped above 2.0202 ns (495.0 MHz)
+
+The reasons, worked out in the specification's section Clock range:
+
+- A faster core clock sends evictions faster than the sink takes them, and the surplus after
+  a boundary outgrows the FIFO's reserves. The holdoff and the traffic envelope are counted
+  in core cycles, so the holdoff becomes shorter than 2.5 us. The crossing constraints bound
+  the pointers and resets by 943 ps, which is one core period only at 0.943 ns.
+- A slower core clock lengthens the flush, which at the joint limit of the envelope has
+  0.3 ns to spare, and makes the envelope's 2,651 cycles longer than 2.5 us.
+- A faster export clock helps the reserves and the flush, but the port budgets and two
+  crossing bounds (2,000 ps) are counted from a 2.0 ns period, so the block is then not timed
+  for it.
+- A slower export clock slows the sink, which lengthens the flush and grows the eviction
+  surplus.
+
 Resets
 ======
 

@@ -833,3 +833,69 @@ Where requests meet in release 1.1
        it
    * - A start decision whose event is dropped
      - Sets the flag, and ``DROPPED_EVENTS`` adds one as before
+
+Derivative rmm_rf: export FIFO in register files
+================================================
+
+The derivative ``rmm_rf`` has release 1.1's ports, pin edges, clocks, descriptor and beat
+formats, registers and identifier (``ID`` reads 0x524D4D02), its traffic envelope and flush
+target, and its outcomes where requests meet. Everything above holds for it, except that the
+export FIFO holds 128 beats instead of 64. The depth shows at the ports only in how many
+beats the block holds for a stalled or slow sink before a source is refused.
+
+Sources and space in rmm_rf
+---------------------------
+
+Every source that stops short of a full FIFO stops at the same number of used beats as in
+release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Source
+     - Queue
+     - Enters the FIFO when it has, as the core side sees it
+   * - Register response
+     - 4 responses
+     - at most 24 used beats (at least 104 free)
+   * - Header, closing
+     - 4 entries
+     - one free beat
+   * - Eviction record
+     - 8 records
+     - one free beat
+   * - Burst event
+     - 1 per channel, 1 shared
+     - at most 24 used beats (at least 104 free)
+   * - Sweep record
+     - (sweep visits)
+     - at most 16 used beats at the visit (at least 112 free)
+
+After a sweep cut short, the next sweep drops and counts a record that finds more than 16
+used beats, which is the rule of The sweep counted in used beats. With the sink ready,
+``rmm_rf`` and release 1.1 admit every beat alike, since release 1.1 already drops no
+eviction there, so the depth cannot be seen.
+
+What a stalled sink sees:
+
+- With ``m_axis_tready`` at 0, the block holds up to 129 beats that the sink has not taken,
+  128 in the FIFO and one in the output register. Release 1.1 holds 65.
+- Responses and events stop at 24 used beats and sweep records at 16, so only evictions,
+  headers and closings fill the FIFO beyond 24 beats.
+- Rule for verification: in a stall that begins with no beat waiting, no eviction is dropped
+  for a full eviction queue and no report is lost until 129 beats wait. So when such a stall
+  has dropped an eviction or lost a report, the sink takes at least 129 beats after the stall
+  ends (65 in release 1.1).
+- With a moving sink, the core side's view of the FIFO lags by up to 3 beats, as in
+  release 1.1, so a slow sink may see a drop with between 126 and 129 beats waiting.
+
+Resets in rmm_rf
+----------------
+
+Resets are seen at the ports exactly as Resets gives, with the same minimum length, the same
+edge f and the same windows. The export side may have read the head beat ahead of time, but
+that beat is still in the FIFO and is lost with the others, and a beat already in the output
+register with ``m_axis_tvalid`` high still leaves after a core reset alone. A beat's write,
+its crossing and its transfer take the same export edges as in release 1.1, so the FIFO adds
+no delay that the ports could see.

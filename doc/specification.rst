@@ -183,6 +183,116 @@ burst detector takes slice boundaries as soon as its own clear is done, about 65
 after the reset and before ready. Its first ring read then finds a cleared slot, and the
 slices before ready close empty.
 
+Clock range
+-----------
+
+Every guarantee in this document is derived at the periods of the constraints, 0.943 ns on
+``core_clk`` (1.0604 GHz) and 2.0 ns on ``export_clk``. Several derivations count in core
+cycles where the target is in time, and the reserves and the flush bound have almost nothing
+left at these periods, so the block keeps its guarantees only at these two clocks (S1). The
+nominal 1.06 GHz is a period of 0.9434 ns, which is already too slow for the flush bound at
+the joint limit, so the chip must supply 0.943 ns. With Tc and Te for the core and export
+periods, the four cases work out as follows.
+
+- **Faster core clock.** The case that sizes the FIFO in FIFO depth and reserves (1,024 new
+  streams at one descriptor per cycle just after a boundary, sink ready, D2) leaves an
+  eviction surplus of 1,024 x (1 - 2 Tc / Te) records, because the sink takes two records per
+  export cycle. The reserve table has room for 30 beats (60 records), which a core period
+  below 0.9414 ns exceeds. With the eviction queue's 8 records as well, evictions are dropped
+  below 0.9336 ns. At 1.2 GHz the surplus is 171 records (86 beats), and the table needs 117
+  of its 61 usable beats. Before that, the holdoff of 2,652 cycles (``STEP_HOLDOFF_CYCLES``,
+  2,500.8 ns) falls below the 2.5 us that the interface and the integration notes give it,
+  once the period is below 0.9427 ns. The crossing constraints also bound three crossings by
+  the constant 943 ps, one core period: the write pointer and the core reset into the export
+  domain, the read pointer, the export reset and its acknowledgement into the core domain,
+  and the ``core_rst_n`` pin. At any shorter period these bounds allow more than a period
+  (S3). The flush bound only shrinks.
+- **Slower core clock.** The envelope and the holdoff are counted in core cycles, so at a
+  longer period the 2,651-cycle window and the 2,652-cycle holdoff last longer than 2.5 us.
+  Above 0.9436 ns, line rate (595.2 M frames/s) puts more than the envelope's 1,489 frames
+  into that window. The flush bound of Flush budget has 0.3 ns to spare at the joint limit
+  D + 2.12 B = 1,497. There each picosecond of core period adds 1.5 ns (1,497 blocked slots
+  and the tail's 11 core cycles), so any period above 0.9432 ns breaks 2,500 ns, and the
+  nominal 0.9434 ns gives 2,500.3 ns. The bound of Late flush above the envelope is made of
+  the same terms. It holds at any core period up to half the export period (1.0 ns), beyond
+  which the sweeper's 1,028 visits take longer than the sink's 514 beats, but its figures
+  are computed at 0.943 ns. Below 595.2 MHz one descriptor per cycle no longer carries line
+  rate. The 943 ps crossing bounds are tighter than a period there, which is safe.
+- **Faster export clock.** The sink takes beats sooner, so the eviction surplus shrinks and
+  is gone at 1.886 ns (530 MHz), and the report and the tail of the flush bound shrink with the
+  period. The budgets at the east pins are counted from a 2.0 ns period, though: 1,140 ps for
+  the outputs and 740 ps for ``m_axis_tready``. If the chip keeps its 800 ps and 1.2 ns,
+  release 1.1's SS timing model (``m_axis_tdata`` about 550 ps after the clock into 4 fF,
+  ``m_axis_tready`` setup about 100 ps) leaves no margin below about 1.42 ns (about
+  700 MHz). Two crossing bounds are the constant 2,000 ps, one export period: the FIFO
+  entries into the export domain and the ``export_rst_n`` pin. An entry is read two export
+  periods after its pointer starts to cross, so its bound stays safe down to 1.0 ns, but both
+  written reasons hold only at 2.0 ns.
+- **Slower export clock.** The sink's pace falls, so the eviction surplus grows. The reserve
+  table runs out above 2.0034 ns, and evictions are dropped above 2.0202 ns. The report's 514
+  beats and the tail's 25 export periods (the FIFO beats ahead of the closing, the write
+  pointer synchronizer and the output register) grow with the period, and each response or
+  event takes one export period at the sink where the envelope counts 2.12 core cycles. At
+  the joint limit the 0.3 ns are used up at 2.0003 ns when responses and events make up the
+  limit (1,245 export periods in the bound) and at 2.0006 ns when frames do (539).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - Clock
+     - Direction
+     - What breaks, in order
+     - Period (frequency)
+   * - ``core_clk``
+     - faster
+     - Crossing bounds of 943 ps longer than a period
+     - below 0.943 ns
+   * -
+     -
+     - Holdoff of 2,652 cycles under 2.5 us
+     - below 0.9427 ns (1.0608 GHz)
+   * -
+     -
+     - Reserve table short of the eviction surplus
+     - below 0.9414 ns (1.0622 GHz), evictions dropped below 0.9336 ns (1.0711 GHz)
+   * - ``core_clk``
+     - slower
+     - Flush over 2,500 ns at the joint limit
+     - above 0.9432 ns (1.0602 GHz)
+   * -
+     -
+     - Line rate above the envelope's 1,489 frames
+     - above 0.9436 ns (1.0598 GHz)
+   * -
+     -
+     - One descriptor per cycle below line rate
+     - above 1.680 ns (595.2 MHz)
+   * - ``export_clk``
+     - faster
+     - Crossing bounds of 2,000 ps longer than a period
+     - below 2.0 ns
+   * -
+     -
+     - Output budget with the chip's 800 ps
+     - below about 1.42 ns (about 700 MHz)
+   * - ``export_clk``
+     - slower
+     - Flush over 2,500 ns at the joint limit
+     - above 2.0003 ns (499.93 MHz)
+   * -
+     -
+     - Reserve table short of the eviction surplus
+     - above 2.0034 ns (499.2 MHz), evictions dropped above 2.0202 ns (495.0 MHz)
+
+A 1.2 GHz grade of this RTL in the same outline was planned and withdrawn, because its
+reserves need a deeper FIFO, and in flip-flops that does not fit the outline (S1). Such a
+grade would also have to keep the mapping's area, since the frozen outline leaves about
+157 um\ :sup:`2` above release 1.0's netlist before the starting utilization check fails
+(S2), derive the crossing bounds from the core period (S3), and cost clock tree changes for
+OCV at 10% of the unshared clock path, because launch is derated late and capture early
+(S4).
+
 Update pipeline
 ===============
 
@@ -794,3 +904,323 @@ in synthesis and in every repair step. A project script audits the routed netlis
 the list, scan and repair cells included, and counts SLVT cells, which may be at most 28%
 of the instances other than fill, tap and decap. Timing is closed at SS with 5% OCV, and
 hold at SS and FF.
+
+Derivative rmm_rf: export FIFO in register files
+================================================
+
+The derivative ``rmm_rf`` keeps release 1.1's function and moves the export FIFO out of
+flip-flops into two dual-clock register files, the macro that the banks use. In release 1.1
+the FIFO's 64 beats take 8,192 scan flops and 64 clock gates, read through a 64-way select,
+and the chip pays for that area eight times. In the register files the FIFO holds 128 beats.
+Everything in the sections above holds for ``rmm_rf`` except where this section says
+otherwise, and releases 1.0 and 1.1 stay as they are.
+
+The derivative's RTL is release 1.1's, with the ECO 1 patch and one patch of its own, which
+make applies to a copy. The level is ``rmm_rf``. Its limits are those of ``rmm`` with a cell
+ceiling of 70,000, twice the planned 35,000 instances.
+
+What stays
+----------
+
+- Release 1.1's function and registers, with ``ID`` at 0x524D4D02, so software cannot tell
+  ``rmm_rf`` from release 1.1 by its identifier.
+- Every port, pin edge and port budget, and the traffic envelope and flush target of the
+  interface.
+- The clocks (0.943 ns core, 2.0 ns export, 10 ns shift) with their uncertainties, and the
+  limits of Clock range other than the reserves.
+- Every target: SS with 5% OCV and hold at SS and FF, static IR drop within 3% per rail at SS,
+  SLVT at most 28% of instances, the approved cell list, signals on M1 to M7 with M8 and M9
+  for power, 56% starting utilization, and a 1.3:1 outline fixed at RTL freeze.
+- The formatter's admission levels, counted in used beats.
+- Release 1.1's testbench, which must pass unchanged on the derivative's RTL and netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Job in ``rmm_rf``
+   * - ``rmm_export_fifo``
+     - 128-beat asynchronous FIFO: Gray pointers of 8 bits, synchronizers, reset handshake,
+       flags and the read-ahead
+   * - ``rmm_fifo_ram``
+     - Wrapper of two ``fakeregfile_128x64``, ``u_low`` for beat bits [63:0] and ``u_high``
+       for bits [127:64]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 18 14 38
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Ports
+     - Use
+   * - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.60
+     - 1R1W
+     - Banks, as in Memories
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.60
+     - 1R1W
+     - Export FIFO, write clock gated from ``core_clk``, read clock gated from ``export_clk``,
+       write mask all ones
+   * - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.80
+     - 1RW
+     - Slice ring, as in Memories
+
+FIFO storage
+------------
+
+Both macros get the same row, enable and clock on each port, so they act as one 128-bit
+memory of 128 rows. The row of a beat is the low 7 bits of its pointer, and the pointers are
+one bit wider than the row (8 bits). ``rmm_export_fifo`` keeps release 1.1's Gray pointers,
+synchronizers, reset handshake and flags, which Formatter and export FIFO describes.
+
+- **Write port.** It is on ``core_clk`` and is not registered. The row, the beat and the
+  enable come straight from the write pointer and the formatter's beat register, and the
+  write clock gate opens on the write itself, so a beat is written on the core edge that
+  advances the write pointer. The path has one core cycle to the macro pins, less the
+  macro's 50 ps setup in its typical view.
+- **Read port.** It is on ``export_clk``, with the read clock gated by the read enable. The
+  data comes 218 ps after the read clock in the typical view, and has the rest of an export
+  cycle to the output register.
+- A row is written again only after its beat has left the FIFO, once the output register has
+  taken the beat and the read pointer that says so has crossed to the core.
+
+Read-ahead
+----------
+
+As in release 1.1, the output register must be able to take the head beat at the edge after
+its pointer has crossed, and a register file gives its data only after a clock edge. The
+export side therefore reads ahead. At every export edge at which no valid head beat waits for
+the output register, both macros read the row that will be the head after that edge. This is
+the next row when the output register takes the head at that edge, and the same row
+otherwise. A valid head waits only when ``read_valid`` is 1 and the output register holds a
+beat that the sink does not take. Only then does the read clock stop, and the macros keep
+their data.
+
+``read_valid`` in the cycle after an edge is the not-empty flag from the write pointer that
+the synchronizer's second stage captured at that edge, as in release 1.1. A row is therefore
+used only if the second stage captured a pointer covering it at or before the edge of its
+read. That pointer passed the first stage one edge earlier, so the row was written at least
+one export cycle before the read. When the FIFO is empty the head row may be read while the
+core writes it. That read returns data that nothing uses, because the pointer does not yet
+cover the row, and the row is read again at the next edge.
+
+For a beat written into an empty FIFO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Release 1.1
+     - ``rmm_rf``
+   * - w (core)
+     - The beat is written into its entry and the write pointer advances
+     - The beat is written into its row and the write pointer advances
+   * - e1
+     - The first synchronizer stage captures the pointer
+     - The first synchronizer stage captures the pointer
+   * - e2
+     - The second stage captures it, and ``read_valid`` rises after this edge
+     - The second stage captures it, both macros read the row, and ``read_valid`` rises
+       after this edge
+   * - e3
+     - The output register takes the beat through the 64-way select
+     - The output register takes the macros' data
+   * - e4
+     - The sink accepts the beat
+     - The sink accepts the beat
+
+While the sink takes a beat every cycle, each edge loads the head into the output register
+and reads the next row, so the stream still moves one beat per export cycle. The read
+enable and the choice of row depend on ``m_axis_tready``. That path has the 740 ps of
+Input and output budgets, less the macros' 50 ps row setup in their typical view, an
+estimate.
+
+Resets of the FIFO
+------------------
+
+A beat read ahead is still in the FIFO, because the read pointer moves only when the output
+register takes the beat. Both resets therefore drop it as they drop every other beat in the
+FIFO, and a beat in the output register behaves as in release 1.1. The macros are not reset.
+A row holds unknown data until it is written, and it is not used before then, since no
+pointer covers it. The handshake is release 1.1's, so the minimum reset length stays 16 ns.
+
+- **Export reset.** Both pointers return to zero, the core's through its view of the reset.
+  ``read_valid`` and ``m_axis_tvalid`` are 0 and nothing waits, so the macros read row 0 at
+  every export edge. In the first export cycle after the reset, the FIFO is empty, the read
+  pointer is 0, and the macro outputs show row 0, which carries no valid beat yet. The core
+  sees a full FIFO until the end of the reset has crossed to it. It then writes its first beat
+  into row 0, and the sink can take that beat at e4 of the table above.
+- **Core reset alone.** The export side sees the reset within 4 export cycles. While it lasts,
+  the read pointer follows the synchronized write pointer, ``read_valid`` is 0, and the
+  macros read the row of that pointer at every edge. In the first export cycle after the
+  export side has seen the reset end, the FIFO is empty, the read pointer equals the write
+  pointer that the core kept, and the macro outputs show that row, which the core writes
+  next. The core writes nothing until the export side's acknowledgement has crossed back,
+  and its first beat then takes the path of the table above.
+- **Both.** As the export reset.
+
+Flush tail
+----------
+
+Release 1.1's tail in Flush budget allows 10 ns from the closing beat's write to its
+acceptance: the write pointer synchronizer (6 ns, with the first stage at e1 and the second
+at e2) and the output register and the transfer (4 ns, e3 and e4). In ``rmm_rf`` the
+closing's row is read at e2. Either nothing waits at e2 and the head row is read, or beats
+ahead of the closing are still leaving at one per export edge, and the closing's row is read
+at the edge that loads the beat ahead of it. Its data is at the macro outputs 218 ps after
+that edge (typical view), and the output register takes it at e3, with ``read_valid`` from
+the pointer captured at e2. The sink accepts it at e4. The tail therefore stays at 10 ns,
+and the bound of Flush budget stands as it is: 0.943 ns x (D + 2.12 B) + 1,088 ns, which
+gives 2,499.7 ns at the joint limit, 0.3 ns below the target.
+
+Any other way to use the register file costs more than that margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 22 26
+
+   * - Ports
+     - Closing's write to acceptance
+     - Bound at the joint limit
+   * - Read-ahead, write port not registered (``rmm_rf``)
+     - 10 ns
+     - 2,499.7 ns
+   * - Read only rows that the synchronized pointer covers (first read at e3)
+     - 12 ns
+     - 2,501.7 ns
+   * - Read-ahead with a registered read enable
+     - 12 ns
+     - 2,501.7 ns
+   * - Read-ahead with a registered write port
+     - 10.943 ns
+     - 2,500.6 ns
+
+The long run ``envelope`` reaches 2,219 ns at the joint limit (R1), well below the bound, so
+a run cannot show a loss of 2 ns there. The derivation above carries it (F1).
+
+Reserves
+--------
+
+The formatter keeps its admission levels in used beats. Release 1.1 states them as free
+beats of a 64-beat FIFO, and ``rmm_rf`` stops each source at the same number of used beats:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Source
+     - Release 1.1 (64 beats)
+     - ``rmm_rf`` (128 beats)
+   * - Sweep visits that send a record (``sweep_space``)
+     - 49 free, 15 used
+     - 113 free, 15 used
+   * - Register responses and burst events
+     - 40 free, 24 used
+     - 104 free, 24 used
+   * - Evictions, headers and closings
+     - 1 free
+     - 1 free
+
+The held visits and the tail of Flush budget count used beats, so they stay as they are, and
+the extra 64 beats add only to the room for the eviction surplus. The table of FIFO depth and
+reserves, derived again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Contents
+     - Release 1.1
+     - ``rmm_rf``
+   * - Responses and events, which stop at 24 used beats
+     - 24
+     - 24
+   * - One more admitted on the edge of the threshold
+     - 1
+     - 1
+   * - Sweep records queued or still coming when visits stop (2 and 5 records)
+     - 4
+     - 4
+   * - Header and closing
+     - 2
+     - 2
+   * - Room for the eviction surplus
+     - 30
+     - 94
+   * - Usable, the depth less 3 beats of synchronizer lag
+     - 61
+     - 125
+
+At 0.943 ns the eviction surplus is 29 beats, so 60 of the 125 usable beats are taken,
+against 60 of 61 in release 1.1. The 94 beats hold 188 records. The surplus of Clock range,
+1,024 x (1 - 2 Tc / Te) records, stays within them for core periods down to 0.8164 ns
+(1.2249 GHz) at a 2.0 ns export period, and with the eviction queue's 8 records evictions are
+dropped only below 0.8086 ns (1.2367 GHz). At 1.2 GHz the surplus is 86 beats, and 117 of the
+125 beats are taken. On the export side the same room holds up to a period of 2.310 ns
+(432.9 MHz). ``rmm_rf`` is still built for the clocks of Clock range, and keeps its other
+limits (the holdoff, the envelope, the flush bound and the crossing bounds), so this room
+serves a later speed grade, not this one (S1).
+
+Power of the FIFO
+-----------------
+
+For IR each FIFO register file counts 3 mW, as a bank does, because the limits set the
+macro offset per master (2.88 mW for ``fakeregfile_128x64``, above its model's 0.129 mW
+leakage). The macros then count 35 mW at full rate against release 1.1's 29 mW, about 56 mA
+at 0.63 V. The models charge 1.345 pJ for each edge on a clock pin, rising or falling, so a
+pin clocked in every cycle at 500 MHz draws 1.345 mW. Sign-off adds what the models draw for
+clock edges to each macro's 3 mW, as it does for the banks.
+
+- **Read clocks.** The read-ahead clocks both read pins at every export edge at which no
+  valid head waits, which is every edge while the FIFO is idle or streaming. That costs
+  2 x 1.345 mW = 2.69 mW whenever the sink is not stalled with a beat waiting.
+- **Write clocks.** They run only on a write, at most one beat per core cycle, at
+  2 x 2 x 1.345 pJ = 5.38 pJ a beat for the pair. At the sink's sustained 500 M beats/s that
+  is 2.69 mW, and a run of one beat per core cycle draws 5.71 mW while it lasts.
+
+These figures rest on the typical-only models and are estimates. The 8,192 flops and 64
+clock gates of release 1.1's FIFO are gone, so the logic's share falls. The sign-off power
+check on the derivative's routed netlist, with the ``workload`` run's activity, gives the
+block's figure.
+
+Test of rmm_rf
+--------------
+
+The FIFO's flops leave the scan chains together with its entry clock gates. The 15 core
+chains then hold about 11,000 flops between them, about 725 a chain, and chain 15 stays on
+``export_clk`` with the export flops, so no chain changes clock. ``scan_en`` opens the
+clock gates of the FIFO macros in ``shift`` as it does those of the banks.
+
+Release 1.1's testbench is locked with the twelve runs that sign-off takes, so coverage and
+mutants of the new FIFO must come from those runs. Its ``resets`` and ``reset_phase`` runs
+reach the FIFO at each reset. Directed cases of the read-ahead at each reset, at full and at
+empty go into an extra bench used while the RTL is written, which does not count at a
+release (F2).
+
+Floorplan of rmm_rf
+-------------------
+
+The data flows west to east as in release 1.1, with the banks, the centre band, the ring and
+the burst channels placed as Floorplan gives. The two FIFO register files sit flush with the
+south edge in the south-east, between the formatter and the stream pins, as a facing pair
+with one shared pin channel like a bank pair. Each has 144 signal inputs, 80 of
+them driven (the write mask is tied to ones). Release 1.0 needed about 137 hold cells a macro
+(1,233 on its nine), so the shared channel is planned for about 270 (F3). The write clock
+gates hang from the core tree. The export tree stays small and local, and now also drives
+the two read clock gates.
+
+The supply bumps keep one per rail every 50 um both ways, with their offsets chosen again for
+the new die, and IR drop is estimated with them and the FIFO pair before the outline is
+frozen (F5).
+
+The outline is fixed at the derivative's RTL freeze from its scan-inserted netlist at 56%
+starting utilization, and is stated here with the freeze.
