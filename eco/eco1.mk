@@ -51,7 +51,7 @@ ECO_THREADS ?= 8
 .PHONY: eco-layout
 eco-layout: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_1_fill.odb flow/eco1.tcl $(LAYOUT_SDC)
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_1_fill.odb flow/eco1.tcl $(LAYOUT_STEPS) $(LAYOUT_SDC)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	ECO_THREADS=$(ECO_THREADS) ECO_START=$(abspath $<) ECO_OUTPUT=$(abspath $@) ECO_SDC=$(abspath $(LAYOUT_SDC)) \
 	ECO_REPORT=$(abspath $(ECO_REPORTS)/eco1_edits.txt) PLATFORM_DIR=$(FLOW_PLATFORM) \

@@ -68,8 +68,9 @@ export PRE_CTS_TCL = $(RMM_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(RMM_FLOW)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export RMM_SDC = $(SDC_FILE)
+# The router's own bounds on skew and sink slew are added from tools/layout.mk.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-	-sink_clustering_size 24 -max_sink_slew 60 -max_skew 25
+	-sink_clustering_size 24 $(LAYOUT_CTS_ARGS)
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 10

@@ -11,8 +11,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
 unset_dont_touch [get_cells scan_en_tree_*]
 unset_dont_touch [get_nets scan_en_branch_*]
-repair_routed_timing -hold_margin 8 -design_args "-slew_margin 10" \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+source $::env(LAYOUT_STEPS)
+repair_routed_design
 set_dont_touch [get_cells scan_en_tree_*]
 set_dont_touch [get_nets scan_en_branch_*]
 set_case_analysis 0 [get_ports scan_en]

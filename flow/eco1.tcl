@@ -27,7 +27,8 @@ set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
 
 # The routing session opens before the edits, so that it knows the routes as they stand.
-set start_timing [follow_edits]
+source $::env(LAYOUT_STEPS)
+set start_timing [open_edit_session]
 
 proc note {text} {
   puts $::report $text
@@ -536,8 +537,7 @@ foreach inst [$block getInsts] {
 # ROUTING
 # The router lays new nets and joins new pins to the wires that their nets already have.
 note "[llength $new_cells] cells added, [llength $changed_nets] nets changed"
-set result [follow_edits -detailed -route_args "-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1" \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"]
+set result [route_edits]
 note "before the edits: $start_timing"
 note "after routing: $result"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $::env(ECO_REPORT).paths
@@ -586,8 +586,7 @@ for {set round 1} {$round <= 3} {incr round} {
     incr hold_cells
     note [format "hold cell %s in front of %s, which had %.1f ps" [get_full_name $cell] [pin_name $iterm] $slack]
   }
-  set result [follow_edits -detailed -route_args "-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1" \
-    -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"]
+  set result [route_edits]
   note "after hold round $round: $result"
 }
 

@@ -57,7 +57,7 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) &: $(HANDOFF_ODB) 
 # Each mode is resolved on the slow corner's libraries, and read back alone to show that it gives the same
 # constraints as the committed files.
 $(HANDOFF_DIR)/rmm_%.sdc $(HANDOFF_WORK)/%_model.sdc $(HANDOFF_WORK)/%_expanded.sdc: constraints/%.sdc \
-	constraints/common.sdc constraints/crossings.sdc $(HANDOFF_ODB) scripts/handoff/constraints.tcl
+	constraints/common.sdc constraints/crossings.sdc $(HANDOFF_ODB) scripts/handoff/constraints.tcl $(LAYOUT_STEPS)
 	mkdir -p $(HANDOFF_WORK)
 	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_ODB=$(HANDOFF_ODB) \
 	  HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_MODE_SDC=$< HANDOFF_SDC=$(HANDOFF_DIR)/rmm_$*.sdc \

@@ -56,5 +56,6 @@ foreach net {VDD VSS} {
 # CONGESTION
 # A trial route of a copy shows where the placement crowds the wiring.
 source $::env(PLATFORM_DIR)/fastroute.tcl
-set routable [check_routability -report_file $::env(REPORTS_DIR)/3_congestion.rpt]
+source $::env(LAYOUT_STEPS)
+set routable [congestion_trial $::env(REPORTS_DIR)/3_congestion.rpt]
 puts "placed design routes without overflow: [expr {$routable ? "yes" : "no"}]"

@@ -7,7 +7,8 @@ foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
 }
 read_db $::env(HANDOFF_ODB)
-extract_parasitics -for_timing -ext_model_file $::env(HANDOFF_RULES)
+source $::env(LAYOUT_STEPS)
+extract_for_timing $::env(HANDOFF_RULES)
 
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
