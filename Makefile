@@ -50,8 +50,9 @@ CHECK_DIR := build/check
 
 .PHONY: check model-check doc-check function-check early-check
 check: model-check doc-check function-check eco-function floorplan-check equivalence early-check update-latency reset-x-rtl \
-	cell-audit scan-shift
+	cell-audit scan-shift rf-check rf-fifo-bench
 	@echo "check: model, documents, function of releases 1.0 and 1.1, floorplan, equivalence, early sign-off, latency, reset, cell audit and scan shift passed"
+	@echo "check: the derivative's function, FIFO bench, floorplan, equivalence and early sign-off passed"
 
 model-check:
 	$(PYTHON) model/run_cases.py
@@ -71,3 +72,6 @@ early-check: $(FLOW_WORK)/placed.def
 include tb/long.mk
 include eco/eco1.mk
 include tools/eco1.mk
+include rf/rf.mk
+include tools/rf.mk
+include rf/fifo_bench.mk

@@ -1,0 +1,118 @@
+# DERIVATIVE SOURCES
+
+# The derivative rmm_rf is release 1.1's RTL with one more patch, applied to a copy of the patched RTL of ECO 1.
+# It runs release 1.1's bench unchanged.
+RF_DIR := build/rf
+RF_NEW_FILES := rtl/rmm_fifo_ram.sv
+RF_RTL_FILES := $(addprefix $(RF_DIR)/,$(RTL_FILES) $(RF_NEW_FILES))
+RF_DESIGN := $(RF_DIR)/design.json
+RF_SYNTH_DIR := $(RF_DIR)/synth
+
+.PHONY: rf-src rf-function
+rf-src: $(RF_DIR)/rtl.done $(RF_DESIGN) $(ECO_BENCH)/bench.done
+
+$(RF_DIR)/rtl.sha: $(ECO_DIR)/rtl.done FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard rtl/sim/*.sv) eco/rtl.patch rf/rtl.patch)
+
+$(RF_DIR)/rtl.done: $(RF_DIR)/rtl.sha
+	rm -rf $(RF_DIR)/rtl $@
+	cp -r $(ECO_DIR)/rtl $(RF_DIR)/rtl
+	patch -s -p1 -d $(RF_DIR) < rf/rtl.patch
+	touch $@
+
+$(RF_DESIGN): design.json eco/design_copy.py
+	mkdir -p $(dir $@)
+	$(PYTHON) eco/design_copy.py --design design.json --rtl-root $(RF_DIR) --bench-root $(ECO_BENCH) \
+	  $(foreach file,$(RF_NEW_FILES),--add-file $(file):rtl/rmm_export_fifo.sv) > $@
+
+$(RF_RTL_FILES): $(RF_DIR)/rtl.done
+
+# FUNCTION
+
+rf-function: rf-src
+	signoff run signoff/rmm_rf.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/rf_function
+
+# LAYOUT
+
+# The derivative runs the base flow's rules in a make of its own, with its netlist, its work folder and
+# flow/config_rf.mk, which flow/config.mk reads ahead of its own settings.
+RF_FLOW := $(CURDIR)/$(RF_DIR)/flow
+RF_RESULTS := $(RF_FLOW)/results/asap7/rmm/base
+RF_REPORTS := $(RF_FLOW)/reports/asap7/rmm/base
+RF_LAYOUT = $(MAKE) --no-print-directory RMM_VARIANT_CONFIG=$(CURDIR)/flow/config_rf.mk LAYOUT_WORK=$(RF_FLOW) \
+	LAYOUT_NETLIST=$(RF_SYNTH_DIR)/rmm.v LAYOUT_SDC=$(RF_SYNTH_DIR)/rmm.sdc
+
+RF_STAGES := floorplan place placed-def floorplan-check cts route final corner-timing hold-cells
+.PHONY: $(addprefix rf-,$(RF_STAGES))
+# The sources, the cell lists and the netlist are made here first, so that the derivative's make finds them
+# built and never makes them beside this one.
+$(addprefix rf-,$(RF_STAGES)): rf-synth
+	$(RF_LAYOUT) $(patsubst rf-%,%,$@)
+
+$(RF_FLOW)/placed.v: rf-synth
+	$(RF_LAYOUT) $@
+
+# CHECKS OF THE DERIVATIVE IN CONTINUOUS INTEGRATION
+
+.PHONY: rf-check rf-early
+rf-early: rf-placed-def
+	signoff run signoff/rmm_rf.toml --early $(RF_FLOW)/placed.def --out $(CHECK_DIR)/rf_early
+
+rf-check: rf-function rf-floorplan-check
+	$(MAKE) --no-print-directory RF_EQCHECK_NETLIST=$(RF_FLOW)/placed.v rf-equivalence
+	$(MAKE) --no-print-directory rf-early
+
+# CHECKS AND VIEWS OF THE DERIVATIVE
+
+# The project's checks and hand-off views run in the same make of the derivative, on its routed layout and the
+# derivative's RTL, with folders of their own.
+RF_CHECKS_DIR := $(RF_DIR)/checks
+RF_HANDOFF_DIR := $(RF_DIR)/handoff
+RF_SIGNOFF_OUT ?= build/signoff_runs/rf
+RF_CHECKS := scan-shift reset-x-rtl reset-x-netlist cell-audit clock-tree update-latency
+RF_SUBMAKE = $(RF_LAYOUT) CHECKS_DIR=$(RF_CHECKS_DIR) CHECK_RTL_FILES="$(RF_RTL_FILES)" SIGNOFF_OUT=$(RF_SIGNOFF_OUT) \
+	HANDOFF_DIR=$(RF_HANDOFF_DIR)
+
+.PHONY: rf-checks rf-handoff rf-handoff-check rf-timing rf-signoff
+rf-checks: rf-synth
+	rm -rf $(RF_CHECKS_DIR)
+	$(RF_SUBMAKE) -k $(RF_CHECKS)
+
+rf-handoff: rf-synth
+	$(RF_SUBMAKE) handoff
+
+rf-handoff-check: rf-synth
+	$(RF_SUBMAKE) handoff-check
+
+rf-timing: rf-synth
+	$(RF_SUBMAKE) TIMING_CORNERS="SS TT FF" corner-timing hold-cells
+
+# SIGN-OFF OF THE DERIVATIVE
+
+# The command judges the derivative's routed layout against its own limits, then the project's checks and the
+# equivalence proof of its routed netlist run, whatever the verdict.
+rf-signoff: rf-final
+	status=0; \
+	signoff run signoff/rmm_rf.toml --out $(RF_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k rf-checks rf-handoff rf-handoff-check rf-equivalence || status=1; \
+	exit $$status
+
+# SUPPLY BUMPS
+
+# The bumps keep release 1.1's pitch, one a rail every 50 um both ways, in an array centred on the
+# derivative's die. The VDD column lies east, over the ring and the FIFO pair. make rf-bumps writes the
+# sign-off sources from the floorplan's M9 straps, and make rf-bumps-check holds the committed file to them.
+RF_BUMPS := signoff/rmm_rf.bumps.toml
+RF_BUMP_ARGS := --columns 6 --rows 3 --first-rail VSS
+
+.PHONY: rf-bumps rf-bumps-check
+rf-bumps: rf-synth
+	$(RF_LAYOUT) $(RF_FLOW)/floorplan.def
+	$(PYTHON) scripts/bumps.py --def $(RF_FLOW)/floorplan.def $(RF_BUMP_ARGS) > $(RF_BUMPS)
+
+rf-bumps-check: rf-synth
+	$(RF_LAYOUT) $(RF_FLOW)/floorplan.def
+	$(PYTHON) scripts/bumps.py --def $(RF_FLOW)/floorplan.def $(RF_BUMP_ARGS) > $(RF_DIR)/bumps.toml
+	cmp $(RF_DIR)/bumps.toml $(RF_BUMPS) || { echo "FAIL bumps: $(RF_BUMPS) does not match the floorplan"; exit 1; }
+
+$(RF_DIR)/rtl/sim/fakeregfile_128x64.sv: $(RF_DIR)/rtl.done
