@@ -23,7 +23,7 @@ report_checks -path_delay max -from $inside_from -to $inside_to -group_path_coun
 report_checks -path_delay min -from $inside_from -to $inside_to -group_path_count 5 -endpoint_path_count 1 -format end >> $report
 
 # SAME-STREAM LOOP, BANK READ RETURN AND RING PORT
-set banks [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
+set banks [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64 && full_name =~ u_update.*"]
 set ring [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
 report_checks -path_delay max -from [get_pins {u_update.a_word*/CLK}] -to [get_pins {u_update.a_word*/D}] \
   -format end >> $report
@@ -31,3 +31,10 @@ report_checks -path_delay max -from [get_pins -of_objects $banks -filter "direct
 report_checks -path_delay max -to [get_pins -of_objects $banks -filter "direction == input"] -format end >> $report
 report_checks -path_delay max -from [get_pins -of_objects $ring -filter "direction == output"] -format end >> $report
 report_checks -path_delay max -to [get_pins -of_objects $ring -filter "direction == input"] -format end >> $report
+
+# FIFO REGISTER FILES OF THE DERIVATIVE
+set fifo_rams [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64 && full_name =~ u_export_fifo.*"]
+if {[llength $fifo_rams] > 0} {
+  report_checks -path_delay max -from [get_pins -of_objects $fifo_rams -filter "direction == output"] -format end >> $report
+  report_checks -path_delay max -to [get_pins -of_objects $fifo_rams -filter "direction == input"] -format end >> $report
+}

@@ -192,11 +192,67 @@ proc scan_ends_badly {flop export_flops} {
       return [dict exists $export_flops $inst]
     }
     if {![scan_is_buffer $inst]} {
-      return 0
+      return [scan_crosses $inst $export_flops 2]
     }
     set net [[$inst findITerm A] getNet]
   }
   return 1
+}
+
+# A synchronizer's first stage may take the export flop through a gate, such as its own reset's AND, and a
+# reset synchronizer's flops stay off the chains, so the data is followed through a few gates.
+proc scan_crosses {inst export_flops depth} {
+  set master_name [[$inst getMaster] getName]
+  if {[scan_is_flop $inst]} {
+    return [dict exists $export_flops $inst]
+  }
+  if {[string match DFF* $master_name]} {
+    return [expr {[scan_clock_port $inst] ne "core_clk"}]
+  }
+  if {$depth == 0 || [[$inst getMaster] isBlock] || [string match ICG* $master_name]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {[llength [$net getBTerms]] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set source [$driver getInst]
+      if {![scan_is_buffer $source]} {
+        if {[scan_crosses $source $export_flops [expr {$depth - 1}]]} {
+          return 1
+        }
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return 0
+}
+
+# The clock port of a flop off the chains, such as a reset synchronizer's, through buffers and clock gates.
+proc scan_clock_port {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[scan_is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
 }
 
 proc scan_choose_ends {block chains} {

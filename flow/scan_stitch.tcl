@@ -93,8 +93,34 @@ proc ends_badly {flop clock} {
   if {$kind eq "port"} {
     return 1
   }
-  if {$kind eq "inst" && [string match SDF* [[$object getMaster] getName]]} {
-    return [expr {[dict get $::scan_clock $object] ne $clock}]
+  if {$kind eq "inst"} {
+    return [crosses $object $clock 2]
+  }
+  return 0
+}
+
+# A synchronizer's first stage may take the other clock's flop through a gate, such as its own reset's AND,
+# and a reset synchronizer's flops stay off the chains, so the data is followed through a few gates to the
+# flops that drive it.
+proc crosses {inst clock depth} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDF* $master_name]} {
+    return [expr {[dict get $::scan_clock $inst] ne $clock}]
+  }
+  if {[string match DFF* $master_name]} {
+    return [expr {[clock_of $inst] ne $clock}]
+  }
+  if {$depth == 0 || [[$inst getMaster] isBlock] || [string match ICG* $master_name]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [source_of [$iterm getNet]] kind object
+    if {$kind eq "inst" && [crosses $object $clock [expr {$depth - 1}]]} {
+      return 1
+    }
   }
   return 0
 }

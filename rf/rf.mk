@@ -58,7 +58,7 @@ $(RF_FLOW)/placed.v: rf-synth
 rf-early: rf-placed-def
 	signoff run signoff/rmm_rf.toml --early $(RF_FLOW)/placed.def --out $(CHECK_DIR)/rf_early
 
-rf-check: rf-function rf-floorplan-check
+rf-check: rf-function rf-floorplan-check rf-bumps-check
 	$(MAKE) --no-print-directory RF_EQCHECK_NETLIST=$(RF_FLOW)/placed.v rf-equivalence
 	$(MAKE) --no-print-directory rf-early
 
@@ -105,7 +105,7 @@ rf-signoff: rf-final
 RF_BUMPS := signoff/rmm_rf.bumps.toml
 RF_BUMP_ARGS := --columns 6 --rows 3 --first-rail VSS
 
-.PHONY: rf-bumps rf-bumps-check
+.PHONY: rf-bumps rf-bumps-check rf-bumps-check-case
 rf-bumps: rf-synth
 	$(RF_LAYOUT) $(RF_FLOW)/floorplan.def
 	$(PYTHON) scripts/bumps.py --def $(RF_FLOW)/floorplan.def $(RF_BUMP_ARGS) > $(RF_BUMPS)
@@ -116,3 +116,9 @@ rf-bumps-check: rf-synth
 	cmp $(RF_DIR)/bumps.toml $(RF_BUMPS) || { echo "FAIL bumps: $(RF_BUMPS) does not match the floorplan"; exit 1; }
 
 $(RF_DIR)/rtl/sim/fakeregfile_128x64.sv: $(RF_DIR)/rtl.done
+
+# The check must fail on a file whose first VDD column sits on the wrong strap.
+rf-bumps-check-case: rf-synth tests/cases/bumps/moved_column.toml
+	@if $(MAKE) --no-print-directory RF_BUMPS=tests/cases/bumps/moved_column.toml rf-bumps-check > $(RF_DIR)/bumps_case.log 2>&1; then \
+	  echo "case moved column: the check passed a bad input"; exit 1; fi
+	@grep -q '^FAIL bumps' $(RF_DIR)/bumps_case.log && echo "case moved column: the check failed as it should"
