@@ -94,7 +94,7 @@ rf-timing: rf-synth
 rf-signoff: rf-final
 	status=0; \
 	signoff run signoff/rmm_rf.toml --out $(RF_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k rf-checks rf-handoff rf-handoff-check rf-equivalence || status=1; \
+	$(MAKE) --no-print-directory -k rf-checks rf-handoff rf-handoff-check rf-equivalence rf-timing rf-bumps-check || status=1; \
 	exit $$status
 
 # SUPPLY BUMPS
@@ -122,3 +122,20 @@ rf-bumps-check-case: rf-synth tests/cases/bumps/moved_column.toml
 	@if $(MAKE) --no-print-directory RF_BUMPS=tests/cases/bumps/moved_column.toml rf-bumps-check > $(RF_DIR)/bumps_case.log 2>&1; then \
 	  echo "case moved column: the check passed a bad input"; exit 1; fi
 	@grep -q '^FAIL bumps' $(RF_DIR)/bumps_case.log && echo "case moved column: the check failed as it should"
+
+# LONG RUNS ON THE DERIVATIVE
+
+# Release 1.1's bench with its long runs, built on the derivative's RTL.
+RF_LONG_DIR := $(RF_DIR)/tb_long
+RF_LONG_SOURCES = $(abspath $(RF_DIR)/rtl/sim/fakeram7_64x256.sv $(RF_DIR)/rtl/sim/fakeregfile_128x64.sv $(RF_RTL_FILES) \
+	$(ECO_BENCH)/tb/rmm_tb.sv)
+
+.PHONY: rf-long-runs
+rf-long-runs: $(LONG_RUNS:%=rf-long-run-%)
+	@echo "rf-long-runs: $(LONG_RUNS) passed on the derivative"
+
+$(RF_LONG_DIR)/obj/bench: $(RF_DIR)/rtl.done $(ECO_BENCH)/bench.done
+	@$(call bench_build,$(RF_LONG_DIR),rmm_tb,$(RF_LONG_SOURCES),$(LONG_LIBRARY),$(abspath $(ECO_BENCH)/tb))
+
+$(LONG_RUNS:%=rf-long-run-%): rf-long-run-%: $(RF_LONG_DIR)/obj/bench
+	@$(call bench_run,$(RF_LONG_DIR),$*.log,$(LONG_ARGS_$*) $(LONG_PLUSARGS)) || { echo "FAIL long run $* on the derivative"; exit 1; }
