@@ -560,7 +560,7 @@ files, was read by one reviewer with no part in it, against the requirements and
 worked the FIFO through full, empty, each reset and a read during a write across the two
 clocks, and found no fault there. No expectation of release 1.1's testbench depends on a
 depth of 64. The plan carries the fixes below, and the specification's section Derivative
-rmm_rf states them. Runs that have not taken place yet are marked to be run.
+rmm_rf states them. The runs are in the project's record of the derivative's runs.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +587,7 @@ rmm_rf states them. Runs that have not taken place yet are marked to be run.
        read-ahead's clock power is stated
      - The specification's Flush tail of Derivative rmm_rf; the testbench's runs and the
        long run ``envelope`` on ``rmm_rf``
-     - derived; runs to be run
+     - derived; envelope 2,219 ns as on release 1.1, extra bench tail e3 as on 1.1
    * - F2
      - The testbench and both patches of release 1.1 are locked, the twelve runs already
        fill the list that sign-off takes, and an extra bench counts for coverage and mutants
@@ -598,7 +598,7 @@ rmm_rf states them. Runs that have not taken place yet are marked to be run.
        into an extra bench used while the RTL is written
      - Coverage and mutants of ``rmm_rf`` with the locked testbench alone; the extra bench
        of the read-ahead
-     - to be run
+     - 99.16% and 97.52%, mutants 28 of 30 and 18 of 20, every FIFO mutant caught
    * - F3
      - The FIFO pair's hold cells were counted on 142 pins and against a remedy that route 13
        already uses. Each register file has 144 signal inputs, 80 of them driven, so the
@@ -607,15 +607,15 @@ rmm_rf states them. Runs that have not taken place yet are marked to be run.
      - low
      - About 270 hold cells planned in the pair's shared pin channel, from release 1.0's
        137 a macro
-     - Hold cells by place on the derivative's routed layout (``make hold-cells``)
-     - to be run
+     - Hold cells by place on the derivative's routed layout (``make rf-hold-cells``)
+     - 1,407 on macro inputs against 1,233 on route 13, about 174 for the pair
    * - F4
      - The plan's die figure was the core's, without the 2.16 um margins
      - low
      - Core and die figures restated. The derivative's outline is stated at its RTL freeze
      - The specification's Floorplan of rmm_rf, and the floorplan check at the frozen
        outline
-     - restated; check to be run
+     - die 153.468 x 119.34 um at 56.03%, floorplan check passed
    * - F5
      - Release 1.1's bump array does not fit the smaller die. The VDD column over the ring
        and the row over the north banks, where release 1.0's worst IR points lie, fall off,
@@ -624,7 +624,7 @@ rmm_rf states them. Runs that have not taken place yet are marked to be run.
      - Bump offsets chosen for the new die at the same pitch, and IR estimated with the FIFO
        pair before the outline is frozen
      - Sign-off ir on ``rmm_rf`` with the bumps chosen for the new die
-     - to be run
+     - 1.81% VDD, 2.60% VSS at 47.26 mW (an estimate on the macros' typical views)
 
 Long runs
 =========

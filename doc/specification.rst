@@ -1222,5 +1222,45 @@ The supply bumps keep one per rail every 50 um both ways, with their offsets cho
 the new die, and IR drop is estimated with them and the FIFO pair before the outline is
 frozen (F5).
 
-The outline is fixed at the derivative's RTL freeze from its scan-inserted netlist at 56%
-starting utilization, and is stated here with the freeze.
+RTL freeze of rmm_rf
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL froze at commit e727f4d, after its first whole sign-off and the
+project's checks on its layout called for no RTL change. Its scan-inserted netlist and the
+outline that it fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - rmm_rf
+     - Releases 1.0 and 1.1
+   * - Scan-inserted cell area
+     - 6,182.7 um\ :sup:`2`
+     - 9,644.8 um\ :sup:`2`
+   * - Macro and halo area inside the core
+     - 6,120.4 um\ :sup:`2`
+     - 5,240.3 um\ :sup:`2`
+   * - Utilization of the area left by macros and halos
+     - 56.03%
+     - 56.00%
+   * - Core
+     - 149.148 x 115.02 um
+     - 170.856 x 131.49 um
+   * - Die
+     - 153.468 x 119.34 um
+     - 175.176 x 135.81 um
+   * - Die area
+     - 18,314.9 um\ :sup:`2`
+     - 23,790.65 um\ :sup:`2`
+
+The die is 23.0% smaller than release 1.1's. ``flow/config_rf.mk`` holds the outline. It is to
+join the derivative's locked limits as a die area goal of 18,314.9 um\ :sup:`2`, and until then
+sign-off reports it as the figure ``die_area_um2``.
+
+The supply bumps are 16 um pads in six columns 25 um apart and three rows 50 um apart,
+centred on the die (first column at 14.234 um, first row at 9.670 um). The columns alternate
+with VSS in the west, so that the east column, VDD, lies over the ring and the FIFO pair, and
+the top row lies over the north banks and the ring. ``scripts/bumps.py`` writes them from the
+floorplan's M9 straps into ``signoff/rmm_rf.bumps.toml``.

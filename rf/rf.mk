@@ -139,3 +139,9 @@ $(RF_LONG_DIR)/obj/bench: $(RF_DIR)/rtl.done $(ECO_BENCH)/bench.done
 
 $(LONG_RUNS:%=rf-long-run-%): rf-long-run-%: $(RF_LONG_DIR)/obj/bench
 	@$(call bench_run,$(RF_LONG_DIR),$*.log,$(LONG_ARGS_$*) $(LONG_PLUSARGS)) || { echo "FAIL long run $* on the derivative"; exit 1; }
+
+# PICTURE
+
+doc/rf_layout.png: $(RF_RESULTS)/6_final.def flow/placement_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
+		$(OPENROAD) -exit -no_splash flow/placement_picture.tcl

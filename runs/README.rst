@@ -46,6 +46,12 @@ eco1 a          GDS, ECO of route 13    +17.1      0          +5.4 (+4.6)       
                                         (+17.5)
 eco1            GDS, ECO of route 13    +17.1      0          +11.2 (+11.2)     0         0      14,570 um2, 65%
                                         (+17.5)
+rf 1            GDS, derivative         +17.2      0          +13.4 (+13.3)     --        0      --
+                                        (+18.4)
+rf 2            GDS, derivative         +27.6      0          +12.4             --        0      --
+rf 3            GDS, derivative         +28.4      0          +12.4             --        0      --
+rf 4            GDS, derivative,        +28.4      0          +12.8 (+12.8)     37        0      11,336 um2, 66%
+                frozen outline          (+27.4)
 ==============  ======================  =========  =========  ================  ========  =====  ==================
 
 Routes 6a to 6c stopped on faults of the new scan reorder script (``scan-chains.rst``). Route 6 stitches the
@@ -59,6 +65,9 @@ and one macro input, which sign-off's ``rtl`` check found. Routes 12 to 14 gate 
 and differ only in where each macro clock gate joins the tree (``clock-tree.rst``). Route 13 (commit f1a9902) is
 the final layout of release 1.0. The rows eco1 a and eco1 are ECO 1 (release 1.1) on route 13, before and after
 the script's hold round (``eco1.rst``); they start from route 13's routed database, so no global route runs.
+The rows rf 1 to rf 4 are the derivative ``rmm_rf`` (``rf.rst``), whose figures are the flow's corner timing
+with sign-off's in brackets. Routes rf 2 and rf 3 change which flops may end a scan chain, and rf 4 is rf 3 at
+the frozen outline, signed off. Its overflow is the global router's last pass, which detailed routing cleared.
 
 (a) A trial global route of the placed design. (b) At global route, since detailed routing did not close.
 
@@ -81,7 +90,9 @@ record                            runs
 ``ir-drop.rst``                   power and IR drop by sign-off on route 13, and the earlier stand-in analysis
 ``eco1.rst``                      ECO 1 on route 13 (release 1.1): the changes, the frozen check, timing,
                                   power and IR before and after, and the trials on the way
+``rf.rst``                        the derivative ``rmm_rf``: synthesis, the outline at its RTL freeze, the
+                                  bumps, placement and routes rf 1 to rf 4 with their sign-off runs
 ================================  ==================================================================
 
-``signoff.csv`` holds the figures of the last whole sign-off run of each configuration (``rmm`` and
-``rmm_eco1``), written by its ``--record`` option.
+``signoff.csv`` holds the figures of the last whole sign-off run of each configuration (``rmm``,
+``rmm_eco1`` and ``rmm_rf``), written by its ``--record`` option.

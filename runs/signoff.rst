@@ -392,3 +392,47 @@ bench passed ``bench``, ``coverage``, ``mutants`` (716 s), ``gatesim`` (24 of 24
     SIGNOFF PASS rmm_eco1: 32 passed; not applicable: antenna, levels
 
 CI (``.ci/run`` in a fresh clone of 8eb43c5, empty HOME) passed in 6 min 35 s.
+
+Router commands in tools/
+-------------------------
+
+Commits 3cfdd0f and 5db682b move the router's own commands and options out of the layout scripts into
+``tools/router_steps.tcl`` and ``tools/layout.mk``. In a fresh clone of d713b6e with those changes and an empty
+build folder, ``make final`` (457 s) and ``make eco-layout`` (42 s) gave route 13's DEF with SHA-256
+b0bfd6f150e5691b... and the ECO layout's with 59a11b298b13fa80..., the releases' own, and a second build from
+empty gave the same. The hand-off constraints of both modes, written by the old and the new script on the routed
+database, were byte for byte equal. On main, with the derivative's flow changes as well (commit 174630c), an
+incremental ``make final`` and ``make eco-layout`` gave the same two DEFs.
+
+Derivative rmm_rf
+-----------------
+
+The first whole run on the derivative (``rf1``, route rf 1, 14 min 49 s on 8 cores) failed crossings on a scan
+chain that ended on a synchronizer's first stage, and record, which had no row for ``rmm_rf`` yet::
+
+    FAIL  crossings    5 of 6 items passed, 102 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL rmm_rf (not signed off): 27 passed; failed: crossings, record; ...
+
+``rf.rst`` gives the cause and the fix. The run on route rf 4 at the frozen outline (``rf4``, 15 min 5 s, with
+``--record``) passed::
+
+    PASS  crossings    6 of 6 items passed, 124 s
+            note: crossings inside fakeregfile_128x64, which takes unrelated clocks, are not seen
+    PASS  ir           2 of 2 items passed, 701 s
+    PASS  drc          3 of 3 items passed, 752 s
+    PASS  gatesim      24 of 24 items passed, 822 s
+    PASS  mutants      2 of 2 items passed, 900 s
+    SIGNOFF PASS rmm_rf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +27.4 ps (``scan_out[14]`` at SS func; +61.0 ps inside the block), hold +12.8 ps at FF, 47.26 mW at SS on
+the workload, IR drop 1.81% on VDD and 2.60% on VSS (the worst VSS point at the FIFO's ``u_low``), 36,370
+cells. The project's checks passed on route rf 4: scan shift through all 16 chains (11,063 flops), unknown
+outputs after reset on the RTL and the routed netlist, the cell audit (43,720 instances, SLVT 0%), the clock
+tree at every corner and mode, the update latency, the hand-off views (18 items), and the equivalence checker
+proved the routed netlist equal to the derivative's RTL (``Verdict: EQUIVALENT (exit 0)``).
+
+The crossings check does not see the FIFO words cross inside the register files, whose write and read ports
+take the two clocks. That crossing rests on the read-ahead's rule (a row is used only once the synchronized
+write pointer covers it) and is covered by the extra bench of the FIFO and the twelve runs, not by a structural
+check.
