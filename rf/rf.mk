@@ -49,8 +49,10 @@ RF_STAGES := floorplan place placed-def floorplan-check cts route final corner-t
 $(addprefix rf-,$(RF_STAGES)): rf-synth
 	$(RF_LAYOUT) $(patsubst rf-%,%,$@)
 
-$(RF_FLOW)/placed.v: rf-synth
-	$(RF_LAYOUT) $@
+# The placed netlist's own rule is the base flow's, in the derivative's make.
+.PHONY: rf-placed-netlist
+rf-placed-netlist: rf-synth
+	$(RF_LAYOUT) $(RF_FLOW)/placed.v
 
 # CHECKS OF THE DERIVATIVE IN CONTINUOUS INTEGRATION
 
@@ -58,7 +60,7 @@ $(RF_FLOW)/placed.v: rf-synth
 rf-early: rf-placed-def
 	signoff run signoff/rmm_rf.toml --early $(RF_FLOW)/placed.def --out $(CHECK_DIR)/rf_early
 
-rf-check: rf-function rf-floorplan-check rf-bumps-check
+rf-check: rf-function rf-floorplan-check rf-bumps-check rf-placed-netlist
 	$(MAKE) --no-print-directory RF_EQCHECK_NETLIST=$(RF_FLOW)/placed.v rf-equivalence
 	$(MAKE) --no-print-directory rf-early
 
