@@ -4,7 +4,8 @@ Teterev-RMM is the interval rate and microburst meter of one 400G port of the an
 them. It counts bytes and frames of 1,024 streams in fixed time bins from a 64-bit descriptor bus, watches 13 groups
 of streams for microbursts, and sends rate records, burst events and register responses on a 128-bit AXI4-Stream.
 The block is closed flat as the level `rmm` on ASAP7 with the yield-approved cell list, at 1.06 GHz for the core
-clock and 500 MHz for the export clock.
+clock and 500 MHz for the export clock. The derivative `rmm_rf` keeps release 1.1's function with the export FIFO moved into two
+register files, on a die 23% smaller, and is signed off at its frozen outline ([Derivative rmm_rf](#derivative-rmm_rf)).
 
 | routed | placed cells and macros |
 |---|---|
@@ -36,7 +37,12 @@ scripts, and 8eb43c5 records 16 more DRC draws on each layout. `make signoff`
 from a clean clone of 8eb43c5 (47 min 15 s) rebuilt both DEFs with the release's SHA-256 and gave `SIGNOFF PASS
 rmm: 30 passed` and `SIGNOFF PASS rmm_eco1: 32 passed` with every project check passing, the release run on that
 layout gave `SIGNOFF PASS rmm_eco1: 32 passed` again (`eco1_release3`, 20 min 43 s), and CI passed on 8eb43c5 in
-6 min 35 s.
+6 min 35 s. Since then, 3cfdd0f and 5db682b keep the layout scripts outside `tools/` to OpenROAD's commands, with
+the router's own steps in `tools/router_steps.tcl`, and route 13 and the ECO layout came out with the releases'
+DEFs from an empty build folder ([runs/signoff.rst](runs/signoff.rst)). fbc1511 states the clock range at which
+release 1.1 keeps its guarantees (the specification's and the integration notes' Clock range): the core clock
+must be 0.943 ns and the export clock 2.0 ns, because the FIFO reserves, the flush bound and the timebase's
+holdoff have almost no room left at those periods.
 
 What changed from release 1.0:
 
@@ -145,7 +151,13 @@ Closed:
   (bench, coverage 99.16% of lines and 97.52% of branches, mutants 28 of 30 and 18 of 20, the same four survivors
   as release 1.0, and a planted clear-wins fault that the bench catches), the scripted ECO stage, equivalence of
   the ECO netlist with the patched RTL (the equivalence checker and sign-off), gate-level simulation, the project's checks and the
-  hand-off views on the ECO layout, and its whole sign-off and release runs.
+  hand-off views on the ECO layout, and its whole sign-off and release runs;
+- the layout scripts outside `tools/` use OpenROAD's commands alone, and the documents state the clock range of
+  release 1.1 with review rows S1 to S4;
+- the derivative `rmm_rf` up to its RTL freeze and a first sign-off at its frozen outline: RTL patch,
+  specification and interface sections, review rows F1 to F5, extra FIFO bench, synthesis, floorplan and bumps,
+  layout to GDS, `SIGNOFF PASS rmm_rf`, the project's checks and CI (`.ci/run` in a fresh clone of f4ed28b
+  passed in 8 min 43 s).
 
 Open:
 
@@ -163,6 +175,53 @@ Open:
 - release 1.1: a read whose response is lost to an export reset cannot be told from a dropped one at the ports, so
   the bench accepts either value of the next read there (tb/README.rst, Release 1.1).
 
+## Derivative rmm_rf
+
+![derivative rmm_rf](doc/rf_layout.png)
+
+`rmm_rf` is release 1.1's RTL with one more patch, [rf/rtl.patch](rf/rtl.patch), which make applies to a copy in
+`build/rf`: the export FIFO's 64 beats of flops go into two 128x64 register files behind `rmm_fifo_ram`, 128
+beats deep, read ahead on every export edge where no head beat waits, so that the flush tail stays as in release
+1.1. The formatter's admission levels stay in used beats, so the extra 64 beats serve only the eviction surplus.
+Release 1.1's bench runs on it unchanged. The specification's and the interface's sections Derivative rmm_rf
+describe it, and the design review's rows F1 to F5 give its review. The picture shows the FIFO pair in the
+south-east between the formatter and the stream pins, beside the south banks, with one shared pin channel.
+
+Its RTL froze at commit e727f4d, and the outline at 56% of the area left by the 11 macros and their halos is a die
+of 153.468 x 119.34 um (18,314.9 um2, 23.0% below release 1.1), set in `flow/config_rf.mk`. The figures below are
+sign-off's run `rf4` with `--record` on route rf 4, the layout of commit 174630c, recorded at c402edc
+([runs/rf.rst](runs/rf.rst)).
+
+| target (the specification's) | limit | rmm_rf (`rf4`) |
+|---|---|---|
+| setup at SS, FF and TT, both modes | no violation | worst +27.4 ps (`scan_out[14]`, SS func); inside the block +61.0 ps |
+| hold at SS, FF and TT | no violation | worst +12.8 ps (FF) |
+| static IR drop per rail at SS | at most 3% | 1.81% VDD, 2.60% VSS (47.26 mW, macros on typical views, an estimate) |
+| descriptors per cycle, flush (bench) | 1.0, 2,500 ns | 1.0000, 1,266 ns (workload); envelope long run 2,219 ns |
+| cells | at most 70,000 | 36,370 at synthesis (plan 35,000) |
+| die area | frozen at RTL freeze | 18,314.9 um2 (the locked limits do not hold it yet) |
+| SLVT share, cells off the approved list | 28%, none | 0%, none (cell audit, 43,720 instances) |
+| DRC and LVS | no class beyond a stock block's | pass (DRC on 39 of the die's 192 windows, the run's draw) |
+
+`signoff run signoff/rmm_rf.toml` gave `SIGNOFF PASS rmm_rf: 28 passed`, and the project's checks pass on its
+layout: scan shift through all 16 chains, unknown outputs after reset, the cell audit, the clock tree, the update
+latency, the hand-off views, and equivalence of its routed netlist with its RTL. Coverage is 99.16% of lines
+and 97.52% of branches with the locked bench alone, mutants 28 of 30 and 18 of 20, every mutant in the new
+FIFO caught. The extra bench of the FIFO (`make rf-fifo-bench`) drives each reset alone and together, at full,
+at empty and in the first cycle after each, on five seeds, and catches each of its three planted faults
+(`make rf-fifo-faults`).
+
+Open for the derivative:
+
+- its die area goal joins the locked limits at the next release, and release 1.2 (closure, hand-off views in
+  `views/`, the release run) is still to come;
+- the FIFO words cross between the clocks inside the register files, which sign-off's crossings check does not
+  see; the read-ahead's rule rests on the extra bench and the twelve runs;
+- the pair took about 174 hold cells where 270 were planned, and the global router's last pass left 37 tracks of
+  overflow, which detailed routing cleared with no violation;
+- the timing, power and IR figures through the register files and the ring rest on their typical-only views;
+- DRC was judged on the run's draw of 39 of the die's 192 windows, and no other draw has run on the derivative.
+
 ## Building and testing
 
 The test command is
@@ -175,7 +234,9 @@ RTL, runs the early sign-off checks on the placed design, and runs the latency, 
 checks on it. `.ci/run` installs what it needs and calls it.
 
 `make check` also runs the sign-off command's bench, coverage and mutant checks on the RTL and bench of release 1.1
-(`make eco-function`).
+(`make eco-function`), and on the derivative: its function (`make rf-function`), the extra FIFO bench, its flow
+through placement with the floorplan and scan check and the bump check, equivalence of its placed netlist and
+the early sign-off checks (`make rf-check`).
 
 `make signoff` builds every view from a clean checkout to GDS (`make final`, which ends with the flow's timing of
 each corner and mode from the routed DEF), runs the whole sign-off command and then the project's own checks:
@@ -186,7 +247,11 @@ command on `signoff/rmm_eco1.toml`, the project's checks on the ECO layout (`mak
 `make eco-handoff-check`), its equivalence with the patched RTL (`make eco-equivalence`) and the flow's timing of
 each corner and mode (`make eco-timing`). `make eco-views` copies the LEF and Liberty of release 1.1 into
 `views/release-1.1`, `make eco-clock` times the flags' clock against the leaves beside it, and
-`make doc/eco1_layout.png` draws the ECO's picture. It builds
+`make doc/eco1_layout.png` draws the ECO's picture. Last, it signs off the derivative (`make rf-signoff`):
+its layout (`make rf-final`), the command on `signoff/rmm_rf.toml`, the project's checks (`make rf-checks`), the
+hand-off views (`make rf-handoff`, `make rf-handoff-check`), equivalence (`make rf-equivalence`), the timing of
+each corner and mode and the bump check. `make rf-long-runs` runs release 1.1's long runs on the derivative, and
+`make rf-bumps` writes its bumps from the floorplan. It builds
 the LEF and Liberty views before the command, whose `rebuilt` check compares them with [views/](views/). `make synth`, `make place`, `make cts`, `make route` and `make final` run single
 stages, `make handoff` writes the hand-off views to `build/handoff`, `make views` copies the LEF and Liberty views into
 `views/`, `make hold-cells` counts the hold cells by the pins
