@@ -1206,6 +1206,39 @@ reach the FIFO at each reset. Directed cases of the read-ahead at each reset, at
 empty go into an extra bench used while the RTL is written, which does not count at a
 release (F2).
 
+The extra bench (``rf/fifo_tb.sv``, ``make rf-fifo-bench``) drives ``rmm_export_fifo`` and
+``rmm_axis_out`` alone, with clock periods and phases drawn per seed and a random start state,
+against a queue model of the beats. Its tests are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Test
+     - What it drives
+   * - ``fill_drain``
+     - 128 beats with the sink stalled, the write stopping exactly at full, then a drain at
+       one beat an export cycle
+   * - ``empty_one``
+     - one beat into an empty FIFO and back, and a second beat behind a stalled sink
+   * - ``latency``
+     - single writes in every phase of the export cycle, each loaded into the output
+       register at the third export edge, as in release 1.1
+   * - ``core_reset``, ``export_reset``, ``both_resets``
+     - each reset alone and both at the minimum length, in mid-traffic, with the sink ready
+       and stalled, at full, at empty and with a beat crossing, then a write and a read in
+       the first cycle that each allows
+   * - ``gated_read_reset``
+     - a head beat waiting behind a stalled sink, so that the read clock is gated, then each
+       reset
+   * - ``random``, ``random_resets``
+     - random traffic and sink stalls, without and with resets
+
+It passes on five seeds with about 1.47 million checks each, and the whole bench also passes
+on release 1.1's 64-beat FIFO. ``make rf-fifo-faults`` plants three faults in copies of the
+RTL (the current head read instead of the next, the pointer taken one edge early, and a read
+only when the output register can load), and the bench fails on each.
+
 Floorplan of rmm_rf
 -------------------
 
