@@ -93,7 +93,7 @@ rf-timing: rf-synth
 
 # The command judges the derivative's routed layout against its own limits, then the project's checks and the
 # equivalence proof of its routed netlist run, whatever the verdict.
-rf-signoff: rf-final
+rf-signoff: rf-src rf-final
 	status=0; \
 	signoff run signoff/rmm_rf.toml --out $(RF_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k rf-checks rf-handoff rf-handoff-check rf-equivalence rf-timing rf-bumps-check || status=1; \
