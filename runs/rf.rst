@@ -113,3 +113,11 @@ Function on the derivative
   its single-write test gives the output register load at the third export edge, as on release 1.1. Each of
   its three planted faults (``make rf-fifo-faults``) is caught.
 - Gate-level simulation of the synthesized and routed netlists passes (sign-off gatesim, 24 items).
+
+DRC draws
+---------
+
+Each sign-off run draws 39 of the die's 192 windows for the DRC deck. Four more draws on route rf 4
+(``signoff run signoff/rmm_rf.toml --only drc --seed N`` for N = 2 to 5, 583 to 773 s each on 3 cores) passed,
+as did the draw of run ``rf4``. ``scripts/drc_windows.py --columns 16 --rows 12`` places the five draws on
+116 distinct windows. Of the 76 never drawn, 63 touch a macro.

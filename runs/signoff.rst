@@ -436,3 +436,28 @@ The crossings check does not see the FIFO words cross inside the register files,
 take the two clocks. That crossing rests on the read-ahead's rule (a row is used only once the synchronized
 write pointer covers it) and is covered by the extra bench of the FIFO and the twelve runs, not by a structural
 check.
+
+Rebuild with the derivative
+---------------------------
+
+``make signoff`` ran in a fresh clone of commit f4ed28b, with an empty build folder and HOME, in 63 min 51 s. It
+rebuilt route 13 with release 1.0's DEF (b0bfd6f150e5691b...), the ECO layout with release 1.1's
+(59a11b298b13fa80...) and the derivative's route rf 4 with the DEF of run ``rf4`` (d23b5b26c0a1e9a4...), so the
+derivative's flow repeats exactly. Every project check passed on all three layouts, and the equivalence checker
+proved both the ECO's and the derivative's routed netlists equal to their RTL::
+
+    SIGNOFF PASS rmm: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rmm_eco1: 32 passed; not applicable: antenna, levels
+
+The command on ``rmm_rf`` failed every check that reads the design (``error run: design: there is no file
+build/rf/design.json``), because ``make rf-signoff`` built the derivative's layout but not its design JSON and
+patched bench, and the run exited 2. Commit 012161a makes them first. ``make rf-signoff`` in the same clone,
+pulled to 012161a, then gave::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rmm_rf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 12 min 16 s (exit 0), with the figures of run ``rf4`` (setup +27.4 ps, hold +12.8 ps, 47.26 mW, IR 1.81% and
+2.60%), and the derivative's scan shift, reset, cell audit, clock tree, latency, hand-off and bump checks
+passed again. Its routed netlist's proof was not run again, since its inputs had not changed since the
+first run proved it equal (``Verdict: EQUIVALENT (exit 0)``).

@@ -39,7 +39,11 @@ rmm: 30 passed` and `SIGNOFF PASS rmm_eco1: 32 passed` with every project check 
 layout gave `SIGNOFF PASS rmm_eco1: 32 passed` again (`eco1_release3`, 20 min 43 s), and CI passed on 8eb43c5 in
 6 min 35 s. Since then, 3cfdd0f and 5db682b keep the layout scripts outside `tools/` to OpenROAD's commands, with
 the router's own steps in `tools/router_steps.tcl`, and route 13 and the ECO layout came out with the releases'
-DEFs from an empty build folder ([runs/signoff.rst](runs/signoff.rst)). fbc1511 states the clock range at which
+DEFs from an empty build folder ([runs/signoff.rst](runs/signoff.rst)). `make signoff` from a clean clone of
+f4ed28b (63 min 51 s) rebuilt all three layouts, route 13 and the ECO layout with the releases' DEFs, and gave
+`SIGNOFF PASS rmm: 30 passed` and `SIGNOFF PASS rmm_eco1: 32 passed` with every project check passing; its run on
+`rmm_rf` failed for a missing make dependency, fixed in 012161a, after which `make rf-signoff` in that clone gave
+`SIGNOFF PASS rmm_rf: 29 passed`. fbc1511 states the clock range at which
 release 1.1 keeps its guarantees (the specification's and the integration notes' Clock range): the core clock
 must be 0.943 ns and the export clock 2.0 ns, because the FIFO reserves, the flush bound and the timebase's
 holdoff have almost no room left at those periods.
@@ -201,9 +205,10 @@ sign-off's run `rf4` with `--record` on route rf 4, the layout of commit 174630c
 | cells | at most 70,000 | 36,370 at synthesis (plan 35,000) |
 | die area | frozen at RTL freeze | 18,314.9 um2 (the locked limits do not hold it yet) |
 | SLVT share, cells off the approved list | 28%, none | 0%, none (cell audit, 43,720 instances) |
-| DRC and LVS | no class beyond a stock block's | pass (DRC on 39 of the die's 192 windows, the run's draw) |
+| DRC and LVS | no class beyond a stock block's | pass (DRC on 39 of the die's 192 windows a run; five draws cover 116) |
 
-`signoff run signoff/rmm_rf.toml` gave `SIGNOFF PASS rmm_rf: 28 passed`, and the project's checks pass on its
+`signoff run signoff/rmm_rf.toml` gave `SIGNOFF PASS rmm_rf: 28 passed` (29 with its recorded figures, in the
+clean clone's `make rf-signoff`, whose layout had run `rf4`'s DEF again), and the project's checks pass on its
 layout: scan shift through all 16 chains, unknown outputs after reset, the cell audit, the clock tree, the update
 latency, the hand-off views, and equivalence of its routed netlist with its RTL. Coverage is 99.16% of lines
 and 97.52% of branches with the locked bench alone, mutants 28 of 30 and 18 of 20, every mutant in the new
@@ -220,7 +225,8 @@ Open for the derivative:
 - the pair took about 174 hold cells where 270 were planned, and the global router's last pass left 37 tracks of
   overflow, which detailed routing cleared with no violation;
 - the timing, power and IR figures through the register files and the ring rest on their typical-only views;
-- DRC was judged on the run's draw of 39 of the die's 192 windows, and no other draw has run on the derivative.
+- DRC is sampled: the run's draw and four more (seeds 2 to 5) cover 116 of the die's 192 windows, all clean, and
+  63 of the 76 never drawn touch a macro.
 
 ## Building and testing
 
