@@ -17,15 +17,15 @@ $(RF_SYNTH_DIR)/rmm.v $(RF_SYNTH_DIR)/rmm.sdc: $(RF_SYNTH_DIR)/synth.done
 
 # DERIVATIVE EQUIVALENCE
 
-# RF_EQCHECK_NETLIST names the netlist to prove: the placed one in continuous integration, the routed one at sign-off.
-RF_EQCHECK_NETLIST ?= $(RF_RESULTS)/6_final.v
+# RF_EQUIVALENCE_NETLIST names the netlist to prove: the placed one in continuous integration, the routed one at sign-off.
+RF_EQUIVALENCE_NETLIST ?= $(RF_RESULTS)/6_final.v
 RF_EQCHECK_DIR := $(RF_DIR)/eqcheck
 
 .PHONY: rf-equivalence
 rf-equivalence: $(RF_EQCHECK_DIR)/pass
 
-$(RF_EQCHECK_DIR)/inputs.sha: $(RF_EQCHECK_NETLIST) $(RF_SYNTH_DIR)/rmm.v FORCE
-	$(call stamp,$(RF_EQCHECK_NETLIST) $(RF_RTL_FILES) $(RF_SYNTH_DIR)/rmm.v tools/eqcheck.yaml $(EQCHECK_LIBS),$(EQCHECK_WALL_S))
+$(RF_EQCHECK_DIR)/inputs.sha: $(RF_EQUIVALENCE_NETLIST) $(RF_SYNTH_DIR)/rmm.v FORCE
+	$(call stamp,$(RF_EQUIVALENCE_NETLIST) $(RF_RTL_FILES) $(RF_SYNTH_DIR)/rmm.v tools/eqcheck.yaml $(EQCHECK_LIBS),$(EQCHECK_WALL_S))
 
 $(RF_EQCHECK_DIR)/pass: $(RF_EQCHECK_DIR)/inputs.sha
-	$(call prove_equivalence,$(RF_EQCHECK_DIR),$(RF_EQCHECK_NETLIST),$(RF_RTL_FILES),$(RF_SYNTH_DIR))
+	$(call prove_equivalence,$(RF_EQCHECK_DIR),$(RF_EQUIVALENCE_NETLIST),$(RF_RTL_FILES),$(RF_SYNTH_DIR))
