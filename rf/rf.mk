@@ -61,7 +61,7 @@ rf-early: rf-placed-def
 	signoff run signoff/rmm_rf.toml --early $(RF_FLOW)/placed.def --out $(CHECK_DIR)/rf_early
 
 rf-check: rf-function rf-floorplan-check rf-bumps-check rf-placed-netlist
-	$(MAKE) --no-print-directory RF_EQCHECK_NETLIST=$(RF_FLOW)/placed.v rf-equivalence
+	$(MAKE) --no-print-directory RF_EQUIVALENCE_NETLIST=$(RF_FLOW)/placed.v rf-equivalence
 	$(MAKE) --no-print-directory rf-early
 
 # CHECKS AND VIEWS OF THE DERIVATIVE
