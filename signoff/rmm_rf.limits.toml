@@ -99,3 +99,7 @@ min = 1.0
 [[goal]]
 figure = "bench_max_flush_ns"
 max = 2500
+
+[[goal]]
+figure = "die_area_um2"
+max = 18314.88                 # die 153.468 x 119.34 um, frozen with the derivative's RTL at 56% starting utilization
