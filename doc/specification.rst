@@ -1044,6 +1044,68 @@ enable and the choice of row depend on ``m_axis_tready``. That path has the 740 
 Input and output budgets, less the macros' 50 ps row setup in their typical view, an
 estimate.
 
+Crossing in the register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The beats cross from ``core_clk`` to ``export_clk`` inside the two macros. Sign-off's crossing
+check does not look inside a macro, and the macro's timing view has no arc between ``wclk`` and
+``rclk``, so no sign-off check covers this crossing. It rests on one rule. Every beat that the
+output register takes from the read port must have been read from its row at an export edge at
+least one export period after the core edge that wrote the row.
+
+The extra bench checks the rule at the ports of ``u_low`` and ``u_high``. It keeps the time of
+the last write to each row (``wen_in`` and ``waddr_in`` at core edges) and the row and time of
+the last read (``ren_in`` and ``raddr_in`` at export edges). At each edge where ``read_valid``
+and ``read_ready`` are 1, it takes the last read of each macro before that edge and compares it
+with the write of that row. Each run reports the least separation as the figure
+``read_separation_min``, and ``make rf-fifo-bench`` fails on a seed without it.
+
+The separation is one export period plus the time from the write to the next export edge, at
+which the first synchronizer stage takes the pointer. The bench draws the clock phases freely,
+so that time falls below a picosecond, and the least separation lies just above one period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Seed
+     - Export period (ps)
+     - Least separation (ps)
+     - Export periods
+     - Above one period (ps)
+   * - 1
+     - 2,001.198
+     - 2,001.908
+     - 1.000355
+     - 0.710
+   * - 2
+     - 2,000.402
+     - 2,000.684
+     - 1.000141
+     - 0.282
+   * - 3
+     - 2,001.988
+     - 2,002.025
+     - 1.000018
+     - 0.037
+   * - 4
+     - 1,999.652
+     - 2,000.333
+     - 1.000341
+     - 0.681
+   * - 5
+     - 1,999.304
+     - 2,000.053
+     - 1.000375
+     - 0.749
+
+Over the five seeds the least separation is 2,000.053 ps (seed 5), and 1.000018 export
+periods (seed 3). In silicon the pointer also needs its clock-to-output and wire delay to
+reach the first stage, which adds to the separation, and the difference between the two
+trees' delays to the macro clock pins moves it either way. With the pointer taken from the
+first stage (the planted fault ``rf_fifo_early_pointer``) the first beat is read
+1,843.1 ps after its write against a 2,001.2 ps period, and the check fails.
+
 Resets of the FIFO
 ------------------
 
@@ -1234,10 +1296,12 @@ against a queue model of the beats. Its tests are:
    * - ``random``, ``random_resets``
      - random traffic and sink stalls, without and with resets
 
-It passes on five seeds with about 1.47 million checks each, and the whole bench also passes
-on release 1.1's 64-beat FIFO. ``make rf-fifo-faults`` plants three faults in copies of the
-RTL (the current head read instead of the next, the pointer taken one edge early, and a read
-only when the output register can load), and the bench fails on each.
+It passes on five seeds with about 1.78 million checks each, and the whole bench also passes
+on release 1.1's 64-beat FIFO, which has no macros and so no read separation.
+``make rf-fifo-faults`` plants three faults in copies of the RTL (the current head read
+instead of the next, the pointer taken one edge early, and a read only when the output
+register can load), and the bench fails on each. The early pointer must also fail the check
+of Crossing in the register files.
 
 Floorplan of rmm_rf
 -------------------

@@ -504,6 +504,82 @@ module fifo_tb;
     end
   end
 
+`ifdef FIFO_IN_REGISTER_FILES
+  // READ SEPARATION
+  // The rows cross from core_clk to export_clk inside the macros, where the crossing checks do not
+  // look. Every beat taken from the read port must have been read from its row at least one export
+  // period after the core edge that wrote that row. Both macros are watched at their own ports.
+  localparam int      MACROS = 2;
+  localparam realtime NEVER = -1.0e9;
+  localparam realtime STEP = 1.0e-6;            // one simulator step, the rounding of an edge time
+
+  realtime row_write_time [MACROS][DEPTH];
+  realtime data_read_time [MACROS] = '{default: NEVER};
+  realtime data_write_time [MACROS] = '{default: NEVER};
+  int      data_row [MACROS] = '{default: 0};
+  longint  separation_count = 0;
+  realtime separation_least = 1.0e9;
+  int      separation_row = 0;
+
+  initial begin
+    foreach (row_write_time[macro, row]) begin
+      row_write_time[macro][row] = NEVER;
+    end
+  end
+
+  function automatic string macro_name(input int macro);
+    return (macro == 0) ? "u_low" : "u_high";
+  endfunction
+
+  function automatic void note_write(input int macro, input bit enable, input int row, input realtime now);
+    if (enable) begin
+      row_write_time[macro][row] = now;
+    end
+  endfunction
+
+  function automatic void note_read(input int macro, input bit enable, input int row, input realtime now);
+    if (enable) begin
+      data_read_time[macro] = now;
+      data_write_time[macro] = row_write_time[macro][row];
+      data_row[macro] = row;
+    end
+  endfunction
+
+  function automatic void judge_read(input int macro);
+    realtime separation;
+    if (!check(data_write_time[macro] > NEVER, "beat read from a row that was written")) begin
+      detail($sformatf("%s row %0d read at %0.3f ns", macro_name(macro), data_row[macro], data_read_time[macro]));
+      return;
+    end
+    separation = data_read_time[macro] - data_write_time[macro];
+    if (!check(separation >= export_period - STEP, "beat read from its row at least one export period after the core wrote it")) begin
+      detail($sformatf("%s row %0d written at %0.3f ns, read at %0.3f ns, %0.1f ps apart, export period %0.1f ps",
+                       macro_name(macro), data_row[macro], data_write_time[macro], data_read_time[macro],
+                       separation * 1000.0, export_period * 1000.0));
+    end
+    if (separation < separation_least) begin
+      separation_least = separation;
+      separation_row = data_row[macro];
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    note_write(0, u_export_fifo.u_ram.u_low.wen_in, int'(u_export_fifo.u_ram.u_low.waddr_in), $realtime);
+    note_write(1, u_export_fifo.u_ram.u_high.wen_in, int'(u_export_fifo.u_ram.u_high.waddr_in), $realtime);
+  end
+
+  // A beat taken at an edge carries the data of the last read before that edge.
+  always @(posedge export_clk) begin
+    if (monitors_on && read_valid && read_ready) begin
+      judge_read(0);
+      judge_read(1);
+      separation_count++;
+    end
+    note_read(0, u_export_fifo.u_ram.u_low.ren_in, int'(u_export_fifo.u_ram.u_low.raddr_in), $realtime);
+    note_read(1, u_export_fifo.u_ram.u_high.ren_in, int'(u_export_fifo.u_ram.u_high.raddr_in), $realtime);
+  end
+`endif
+
   // STIMULUS
   function automatic logic [BEAT_WIDTH-1:0] make_beat(input int unsigned number);
     return {number, random32(), ~number, random32()};
@@ -979,6 +1055,17 @@ module fifo_tb;
       $display("FIGURE tail_edges_min %0d", low);
       $display("FIGURE tail_edges_max %0d", high);
     end
+`ifdef FIFO_IN_REGISTER_FILES
+    if (test != "timeout") begin
+      void'(check(separation_count > 0, "read separation measured"));
+    end
+    if (separation_count > 0) begin
+      $display("read separation: %0d beats taken, least %0.3f ps on row %0d, %0.3f ps over the export period",
+               separation_count, separation_least * 1000.0, separation_row, (separation_least - export_period) * 1000.0);
+      $display("FIGURE read_separation_min %0.3f ps, %0.6f export periods", separation_least * 1000.0,
+               separation_least / export_period);
+    end
+`endif
     if (failures == 0 && checks > 0) begin
       $display("PASS fifo_tb test %s seed %0d depth %0d: %0d checks", test, seed, DEPTH, checks);
       $finish;

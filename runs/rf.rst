@@ -112,6 +112,16 @@ Function on the derivative
 - The extra bench of the FIFO (``make rf-fifo-bench``) passes on five seeds, about 1.47 million checks each, and
   its single-write test gives the output register load at the third export edge, as on release 1.1. Each of
   its three planted faults (``make rf-fifo-faults``) is caught.
+- The extra bench now also checks the crossing inside the register files. Watching the ports of both macros,
+  it requires every beat that the output register takes to have been read from its row at least one export
+  period after the core wrote that row. With ``RF_FIFO_CPUS=8-11``, ``make rf-fifo-bench`` passed with about
+  1.78 million checks a seed, and the least separation lay 0.037 to 0.749 ps above one export period, at
+  least 2,000.053 ps and 1.000018 periods (the specification gives it per seed). ``make rf-fifo-bench-release``
+  passed on release 1.1's FIFO, which has no macros and prints no separation. The early-pointer fault fails
+  the new check in all nine tests, first on row 0 (``written at 43.512 ns, read at 45.355 ns, 1843.1 ps
+  apart, export period 2001.2 ps``), and ``make rf-fifo-faults`` now requires that message for it. The
+  other two faults are caught as before, and the stalled read also fails the new check in ``random`` and
+  ``random_resets``.
 - Gate-level simulation of the synthesized and routed netlists passes (sign-off gatesim, 24 items).
 
 DRC draws
