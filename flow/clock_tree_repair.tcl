@@ -72,11 +72,73 @@ foreach gate $::macro_clock_gates {
     set feed [[$feed_driver findITerm A] getNet]
   }
 
+  # The derivative keeps the gates' wires off the register tree: one buffer beside the feed's driver, on the
+  # net above it, drives every gate of that feed, so the feed keeps the load that the tree was balanced for.
+  # RMM_MACRO_FEED_LEVELS moves the buffer that many levels further up, to clock the macros ahead of the
+  # registers that feed them, whose hold paths then need fewer cells.
+  set feed_driver [[$feed getFirstOutput] getInst]
+  if {[info exists ::env(RMM_MACRO_FEED_BUFFER)] && [string match BUF* [[$feed_driver getMaster] getName]]} {
+    for {set level 0} {$level < $::env(RMM_MACRO_FEED_LEVELS)} {incr level} {
+      set above [[[$feed_driver findITerm A] getNet] getFirstOutput]
+      if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
+        break
+      }
+      set feed_driver [$above getInst]
+    }
+    set feed_name "clkbuf_macro_feed_[$feed_driver getName]"
+    set feed_buffer [$block findInst $feed_name]
+    if {$feed_buffer eq "NULL"} {
+      set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RMM_MACRO_FEED_BUFFER)] $feed_name]
+      [$feed_buffer findITerm A] connect [[$feed_driver findITerm A] getNet]
+      [$feed_buffer findITerm Y] connect [odb::dbNet_create $block "clknet_macro_feed_[$feed_driver getName]"]
+      lassign [$feed_driver getLocation] driver_x driver_y
+      $feed_buffer setLocation $driver_x $driver_y
+      $feed_buffer setPlacementStatus PLACED
+    }
+    set feed [[$feed_buffer findITerm Y] getNet]
+  }
+
   $gate_inst swapMaster $gate_master
   [$gate_inst findITerm CLK] connect $feed
   $gate_inst setLocation $pin_x $pin_y
   $gate_inst setPlacementStatus PLACED
   puts [format "clock tree: %s/%s gated by %s from %s, leaf %s" $inst_name $pin_name $gate_name [$feed getName] [$best getName]]
+}
+
+# CHANNEL GATES ON ONE NET
+# The derivative hangs each burst channel's holding gate on the net of its peak gate beside it, so that the
+# hold paths from peak_time to event_time share their clock up to the two gates. A leaf buffer left without
+# a load goes.
+if {[info exists ::env(RMM_PAIRED_CHANNEL_GATES)]} {
+  set shared 0
+  set peaks {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_burst.g_channel*.u_channel.u_peak_gate.u_cell} [$inst getName]]} {
+      lappend peaks $inst
+    }
+  }
+  foreach peak $peaks {
+    set holding [$block findInst [string map {u_peak_gate u_holding_gate} [$peak getName]]]
+    set old_net [[$holding findITerm CLK] getNet]
+    set net [[$peak findITerm CLK] getNet]
+    if {$old_net eq $net} {
+      continue
+    }
+    [$holding findITerm CLK] disconnect
+    [$holding findITerm CLK] connect $net
+    incr shared
+    while {[llength [$old_net getITerms]] == 1} {
+      set driver [[$old_net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $above
+    }
+  }
+  puts "clock tree: $shared holding gates moved onto their peak gate's net"
 }
 global_connect
 detailed_placement
@@ -116,14 +178,21 @@ set_case_analysis 0 [get_ports scan_en]
 
 # TIMING REPAIR
 # The macros' data pins need 50 ps of hold from a typical-only view that also stands in at the fast corner.
-# Their clock pins get 20 ps more hold uncertainty during the repair, and the constraint's own value after.
+# Their clock pins get more hold uncertainty during the repair (flow/config.mk), and the constraint's own
+# value after.
 set macro_clock_pins {}
 foreach pin $::macro_clock_pins {
   lappend macro_clock_pins [get_pins "[lindex $pin 0]/[lindex $pin 1]"]
 }
-set_clock_uncertainty -hold 28 $macro_clock_pins
-repair_timing_helper
-unset_clock_uncertainty -hold $macro_clock_pins
+# The derivative repairs hold only on global routes, whose estimate comes within a few picoseconds of the
+# routed extraction. The placement estimate here was up to 20 ps pessimistic on hold.
+if {[info exists ::env(RMM_HOLD_ON_GLOBAL_ROUTE)]} {
+  repair_timing_helper -setup
+} else {
+  set_clock_uncertainty -hold $::env(RMM_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
+  repair_timing_helper
+  unset_clock_uncertainty -hold $macro_clock_pins
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,3 +1,8 @@
+# MACRO CLOCK PINS
+if {[info exists ::rmm_macro_clock_pins]} {
+  unset_clock_uncertainty -hold $::rmm_macro_clock_pins
+}
+
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 set route_report $::env(REPORTS_DIR)/5_global_route_timing.rpt

@@ -20,6 +20,78 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "placement: $kept input port buffers kept from repair"
 
+# DERIVATIVE ONLY
+# The scan enable leaves are grouped again by place. Each burst channel's peak and holding gates go side by
+# side at their midpoint, so that the tree feeds both from one leaf and their hold paths share the clock.
+if {[info exists ::env(RMM_SCAN_ENABLE_BY_PLACE)]} {
+  source $::env(RMM_FLOW)/scan_enable_leaves.tcl
+}
+if {[info exists ::env(RMM_PAIRED_CHANNEL_GATES)]} {
+  set block [ord::get_db_block]
+  set pairs 0
+  foreach peak [$block getInsts] {
+    if {![string match {u_burst.g_channel*.u_channel.u_peak_gate.u_cell} [$peak getName]]} {
+      continue
+    }
+    set holding [$block findInst [string map {u_peak_gate u_holding_gate} [$peak getName]]]
+    lassign [$peak getLocation] peak_x peak_y
+    lassign [$holding getLocation] holding_x holding_y
+    set x [expr {($peak_x + $holding_x) / 2}]
+    set y [expr {($peak_y + $holding_y) / 2}]
+    $peak setLocation $x $y
+    $holding setLocation [expr {$x + [[$peak getMaster] getWidth]}] $y
+    incr pairs
+  }
+  puts "placement: $pairs channel gate pairs side by side"
+}
+
+# The FIFO's write port is not registered, so the gates that drive its data, row and enable sit with the
+# formatter, and its 128 data bits would cross the south bank row on the few horizontal tracks above the banks. The gates go to the top of
+# the pair's pin channel instead, so the bits cross in the centre band and drop down the channel.
+if {[info exists ::env(RMM_FIFO_WRITE_AT_CHANNEL)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rams {}
+  foreach inst [$block getInsts] {
+    if {[string match u_export_fifo.u_ram.u_* [$inst getName]] && [[$inst getMaster] isBlock]} {
+      lappend rams $inst
+    }
+  }
+  lassign [lsort -integer -index 0 [lmap ram $rams {list [[$ram getBBox] xMin] $ram}]] left right
+  set left_box [[lindex $left 1] getBBox]
+  set right_box [[lindex $right 1] getBBox]
+  set mouth_x [expr {([$left_box xMax] + [$right_box xMin]) / 2}]
+  set mouth_y [expr {[$left_box yMax] + 3 * $dbu}]
+  set drivers {}
+  foreach ram $rams {
+    foreach iterm [$ram getITerms] {
+      set net [$iterm getNet]
+      if {![regexp {^w(data|addr|en)_in} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  set index 0
+  foreach inst [dict values $drivers] {
+    set column [expr {$index % 16 - 8}]
+    set row [expr {$index / 16}]
+    $inst setLocation [expr {$mouth_x + $column * 4 * $site_width}] [expr {$mouth_y + $row * $row_height}]
+    incr index
+  }
+  puts "placement: $index FIFO write drivers at the top of the pair's channel"
+}
+
+if {[info exists ::env(RMM_SCAN_ENABLE_BY_PLACE)] || [info exists ::env(RMM_PAIRED_CHANNEL_GATES)] ||
+    [info exists ::env(RMM_FIFO_WRITE_AT_CHANNEL)]} {
+  detailed_placement
+}
+
 # SETUP REPAIR
 # Hold waits for the clock tree, so only setup is repaired here.
 set_dont_use $::env(DONT_USE_CELLS)
