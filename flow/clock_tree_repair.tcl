@@ -104,42 +104,6 @@ foreach gate $::macro_clock_gates {
   $gate_inst setPlacementStatus PLACED
   puts [format "clock tree: %s/%s gated by %s from %s, leaf %s" $inst_name $pin_name $gate_name [$feed getName] [$best getName]]
 }
-
-# CHANNEL GATES ON ONE NET
-# The derivative hangs each burst channel's holding gate on the net of its peak gate beside it, so that the
-# hold paths from peak_time to event_time share their clock up to the two gates. A leaf buffer left without
-# a load goes.
-if {[info exists ::env(RMM_PAIRED_CHANNEL_GATES)]} {
-  set shared 0
-  set peaks {}
-  foreach inst [$block getInsts] {
-    if {[string match {u_burst.g_channel*.u_channel.u_peak_gate.u_cell} [$inst getName]]} {
-      lappend peaks $inst
-    }
-  }
-  foreach peak $peaks {
-    set holding [$block findInst [string map {u_peak_gate u_holding_gate} [$peak getName]]]
-    set old_net [[$holding findITerm CLK] getNet]
-    set net [[$peak findITerm CLK] getNet]
-    if {$old_net eq $net} {
-      continue
-    }
-    [$holding findITerm CLK] disconnect
-    [$holding findITerm CLK] connect $net
-    incr shared
-    while {[llength [$old_net getITerms]] == 1} {
-      set driver [[$old_net getFirstOutput] getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-      set above [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-      set old_net $above
-    }
-  }
-  puts "clock tree: $shared holding gates moved onto their peak gate's net"
-}
 global_connect
 detailed_placement
 

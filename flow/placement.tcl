@@ -22,7 +22,7 @@ puts "placement: $kept input port buffers kept from repair"
 
 # DERIVATIVE ONLY
 # The scan enable leaves are grouped again by place. Each burst channel's peak and holding gates go side by
-# side at their midpoint, so that the tree feeds both from one leaf and their hold paths share the clock.
+# side at their midpoint, so that the tree can feed both from one branch and their hold paths share the clock.
 if {[info exists ::env(RMM_SCAN_ENABLE_BY_PLACE)]} {
   source $::env(RMM_FLOW)/scan_enable_leaves.tcl
 }
