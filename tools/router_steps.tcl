@@ -5,8 +5,8 @@ proc congestion_trial {report_file} {
 }
 
 # REPAIR ON EXTRACTED WIRES
-proc repair_routed_design {} {
-  repair_routed_timing -hold_margin 8 -design_args "-slew_margin 10" \
+proc repair_routed_design {hold_margin} {
+  repair_routed_timing -hold_margin $hold_margin -design_args "-slew_margin 10" \
     -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
 }
 
