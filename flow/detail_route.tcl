@@ -12,7 +12,7 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_touch [get_cells scan_en_tree_*]
 unset_dont_touch [get_nets scan_en_branch_*]
 source $::env(LAYOUT_STEPS)
-repair_routed_design
+repair_routed_design $::env(RMM_ROUTED_HOLD_MARGIN)
 set_dont_touch [get_cells scan_en_tree_*]
 set_dont_touch [get_nets scan_en_branch_*]
 set_case_analysis 0 [get_ports scan_en]
