@@ -86,17 +86,29 @@ rf-handoff: rf-synth
 rf-handoff-check: rf-synth
 	$(RF_SUBMAKE) handoff-check
 
+# The derivative's committed LEF and Liberty of release 1.2, and its cell audit.
+RF_VIEWS_DIR := views/release-1.2
+
+.PHONY: rf-views rf-cell-audit-doc
+rf-views: rf-synth
+	$(RF_SUBMAKE) VIEWS_DIR=$(RF_VIEWS_DIR) views
+
+rf-cell-audit-doc: rf-synth
+	$(RF_SUBMAKE) CELL_AUDIT_DOC=doc/cell_audit_rf.rst CELL_AUDIT_RUN="$(RF_CELL_AUDIT_RUN)" cell-audit-doc
+
 rf-timing: rf-synth
 	$(RF_SUBMAKE) TIMING_CORNERS="SS TT FF" corner-timing hold-cells
 
 # SIGN-OFF OF THE DERIVATIVE
 
-# The command judges the derivative's routed layout against its own limits, then the project's checks and the
-# equivalence proof of its routed netlist run, whatever the verdict.
+# The hand-off views come first, since the command holds the committed ones to them. It judges the derivative's
+# routed layout against its own limits, then the project's checks and the equivalence proof of its routed
+# netlist run, whatever the verdict.
 rf-signoff: rf-src rf-final
+	$(MAKE) --no-print-directory rf-handoff
 	status=0; \
 	signoff run signoff/rmm_rf.toml --out $(RF_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k rf-checks rf-handoff rf-handoff-check rf-equivalence rf-timing rf-bumps-check || status=1; \
+	$(MAKE) --no-print-directory -k rf-checks rf-handoff-check rf-equivalence rf-timing rf-bumps-check || status=1; \
 	exit $$status
 
 # SUPPLY BUMPS
@@ -147,3 +159,15 @@ $(LONG_RUNS:%=rf-long-run-%): rf-long-run-%: $(RF_LONG_DIR)/obj/bench
 doc/rf_layout.png: $(RF_RESULTS)/6_final.def flow/placement_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
 		$(OPENROAD) -exit -no_splash flow/placement_picture.tcl
+
+# POWER BY CONSUMER
+
+# The derivative's sign-off run beside release 1.1's, and route 13's unless RF_POWER_BASE_RUN is empty.
+RF_POWER_RUN ?= $(RF_SIGNOFF_OUT)
+RF_POWER_RELEASE_RUN ?= $(ECO_SIGNOFF_OUT)
+RF_POWER_BASE_RUN ?= $(SIGNOFF_OUT)
+
+.PHONY: rf-power-breakdown
+rf-power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(if $(RF_POWER_BASE_RUN),"route 13=$(RF_POWER_BASE_RUN)") \
+	  "release 1.1=$(RF_POWER_RELEASE_RUN)" "rmm_rf=$(RF_POWER_RUN)"
