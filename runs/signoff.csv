@@ -34,16 +34,16 @@ rmm_eco1,wire_length_um,534170
 rmm_rf,bench_descriptors_per_cycle,1
 rmm_rf,bench_flush_ns,1266
 rmm_rf,bench_late_flush_ns,10015
-rmm_rf,cell_area_um2,6869.22
+rmm_rf,cell_area_um2,6759.49
 rmm_rf,core_area_um2,17155
 rmm_rf,die_area_um2,18314.9
 rmm_rf,excepted_endpoints,100
 rmm_rf,exceptions,10
-rmm_rf,hold_slack_ns,0.01278
+rmm_rf,hold_slack_ns,0.01054
 rmm_rf,max_delays_ns,2.943
 rmm_rf,period_ns,0.943
-rmm_rf,power_mw,47.2646
-rmm_rf,setup_slack_ns,0.0274
+rmm_rf,power_mw,47.3617
+rmm_rf,setup_slack_ns,0.024869
 rmm_rf,synth_cells,36370
 rmm_rf,timed_endpoints,46952
-rmm_rf,wire_length_um,396728
+rmm_rf,wire_length_um,373259
