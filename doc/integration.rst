@@ -207,24 +207,36 @@ The block's own grid runs on M1 to M9, with M8 and M9 for the supply alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 46 27 27
 
-   * - Consumer (SS, 0.63 V, workload of the sign-off power check, route 13)
-     - Power
-     - Current
+   * - Consumer (SS, 0.63 V, workload of the sign-off power check)
+     - Route 13
+     - ``rmm_rf``
    * - Eight bank macros, 3.46-3.47 mW each (Liberty 0.58-0.59 mW, with the
        specification's offset of +2.88 mW)
-     - 27.7 mW
-     - 44.0 mA
+     - 27.7 mW, 44.0 mA
+     - 27.7 mW, 44.0 mA
    * - Ring macro (Liberty 0.15 mW, with the offset of +4.88 mW)
-     - 5.0 mW
-     - 8.0 mA
+     - 5.0 mW, 8.0 mA
+     - 5.0 mW, 8.0 mA
+   * - Two FIFO register files, 4.52 mW each (offset of +2.88 mW, read
+       clock 1.345 mW)
+     - --
+     - 9.1 mW, 14.4 mA
    * - Logic, clock tree and leakage
-     - 5.7 mW
-     - 9.0 mA
+     - 5.7 mW, 9.0 mA
+     - 5.5 mW, 8.8 mA
    * - Total
-     - 38.5 mW
-     - 61.0 mA
+     - 38.5 mW, 61.0 mA
+     - 47.4 mW, 75.2 mA
+
+Route 13's figures come from sign-off run ``release3`` (DEF ``b0bfd6f1...``) and the
+derivative's from run ``rf12`` on route rf 12 (DEF ``2652ecdc...``), on the same workload.
+In the derivative each FIFO register file counts a bank's 3 mW, and the read-ahead clocks
+both read pins at every export edge at which no beat waits, so they draw 2.69 mW whatever the
+traffic, unless the sink stalls. The logic, clock tree and leakage fall by only 0.2 mW,
+because release 1.1's FIFO flops are gated and mostly idle. ``make rf-power-breakdown`` gives
+the full breakdown (``runs/rf.rst``).
 
 The logic figure is the sign-off power check's own, on the final netlist with extracted
 parasitics and the activity of the testbench's ``workload`` run. The macro figures rest on
@@ -301,7 +313,10 @@ corner views. What passes through them is therefore an estimate:
 - timing of every path into or out of a macro at SS and FF, which the block's constraints
   derate by 10% instead of 5% (the bank read return had 282 ps and the ring port 239 ps of
   setup slack at SS on route 13);
-- hold at the macros' inputs, repaired with 20 ps more hold uncertainty than the rest;
+- hold at the macros' inputs, repaired with 20 ps more hold uncertainty than the rest on
+  releases 1.0 and 1.1, and with 5 ps more on ``rmm_rf``, whose macros are clocked 30 to
+  40 ps ahead of their registers at FF (the specification, Clock tree and hold repair of
+  rmm_rf);
 - the macros' power, and with it the IR figures above;
 - the GDS, where the macros are empty cells, and LVS, which takes them as their LEF pins.
 

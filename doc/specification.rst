@@ -1250,9 +1250,14 @@ clock edges to each macro's 3 mW, as it does for the banks.
   is 2.69 mW, and a run of one beat per core cycle draws 5.71 mW while it lasts.
 
 These figures rest on the typical-only models and are estimates. The 8,192 flops and 64
-clock gates of release 1.1's FIFO are gone, so the logic's share falls. The sign-off power
-check on the derivative's routed netlist, with the ``workload`` run's activity, gives the
-block's figure.
+clock gates of release 1.1's FIFO are gone, but they were gated and mostly idle, so the
+logic's share falls by only 0.2 mW. On the ``workload`` run the sign-off power check gives
+47.36 mW for route rf 12 against 38.50 mW for release 1.1, and the register-file pair takes
+9.05 mW of it: 6.02 mW fixed, 2.69 mW on the read clocks and 0.33 mW on the write clocks
+(``runs/rf.rst``, Power). Of the reads, 87.6% fetch a row that the next read replaces, 2.36 mW
+in all. A read clock gated by the synchronized not-empty flag would save that but read one
+edge late, which breaks the flush target (F1), and an earlier enable would have to come from
+a synchronizer's first stage, so the read-ahead stays as it is.
 
 Test of rmm_rf
 --------------
@@ -1352,12 +1357,46 @@ outline that it fixes:
      - 18,314.9 um\ :sup:`2`
      - 23,790.65 um\ :sup:`2`
 
-The die is 23.0% smaller than release 1.1's. ``flow/config_rf.mk`` holds the outline. It is to
-join the derivative's locked limits as a die area goal of 18,314.9 um\ :sup:`2`, and until then
-sign-off reports it as the figure ``die_area_um2``.
+The die is 23.0% smaller than release 1.1's. ``flow/config_rf.mk`` holds the outline, and the
+derivative's locked limits hold it as the goal ``die_area_um2`` of at most 18,314.88
+um\ :sup:`2`.
 
 The supply bumps are 16 um pads in six columns 25 um apart and three rows 50 um apart,
 centred on the die (first column at 14.234 um, first row at 9.670 um). The columns alternate
 with VSS in the west, so that the east column, VDD, lies over the ring and the FIFO pair, and
 the top row lies over the north banks and the ring. ``scripts/bumps.py`` writes them from the
 floorplan's M9 straps into ``signoff/rmm_rf.bumps.toml``.
+
+Clock tree and hold repair of rmm_rf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative builds its tree and repairs hold in its own way, set in ``flow/config_rf.mk``.
+Releases 1.0 and 1.1 keep theirs.
+
+- **Macro clocks.** Each macro clock gate is fed by a buffer of its own, placed beside the tree
+  buffer two levels above the net that the base flow would feed it from. The gates' wires to
+  the macro pins then load no register branch, which had delayed the registers below those
+  branches by up to 40 ps at SS, and the macros are clocked ahead of their registers. At FF
+  the macro clock pins sit at 138 to 154 ps and the registers at 178 to 193 ps (route rf 12).
+  A macro input then meets most of its 50 ps hold check with the launching register's
+  clock-to-output and wire, and its setup at SS keeps 161 ps or more (the FIFO pair's
+  unregistered write port; 333 ps or more at the banks and the ring).
+- **Hold margins.** The repair times hold with the terms of sign-off: 8 ps of hold
+  uncertainty, the 5% early and late derates on cells and wires, and 10% on the macros. A
+  margin on top of that covers only what those terms leave out. The first is the error of the
+  repair's wire estimate. On route rf 4, global routing's estimate of hold slack at FF was
+  at most 2.8 ps more optimistic than the routed extraction over the 215 endpoints within
+  20 ps of a miss, so the margin is 3 ps (``HOLD_SLACK_MARGIN``), and the repair on the
+  routed wires keeps the same. Placement's estimate was up to 20 ps pessimistic (220 of the
+  265 hold cells in front of ``event_time`` on route rf 5 were not needed once routed), so
+  hold is repaired on global routes and routed wires only. The second is the macros' hold
+  check, a flat 50 ps in their typical-only view, which the derates do not scale. The 10%
+  that the constraints give a typical-only view is 5 ps of it, so the macros' clock pins
+  carry 8 + 5 = 13 ps of hold uncertainty during the repair, where release 1.0 took 28 ps.
+- **Burst channel gates.** Each channel's peak and holding gates are placed side by side,
+  so that the hold paths from ``peak_time`` to ``event_time`` can share their clock. The tree
+  builder still hangs them from branches that part at the first level in 4 of the 13 channels,
+  and those take 252 of the 275 hold cells in front of ``event_time``.
+
+On route rf 12 this gives 1,355 hold cells against 2,508 on route rf 4, a core register skew
+of 26 ps at SS (56 ps on route rf 4), and hold slack of +10.5 ps at FF at sign-off.

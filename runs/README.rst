@@ -92,6 +92,8 @@ record                            runs
                                   power and IR before and after, and the trials on the way
 ``rf.rst``                        the derivative ``rmm_rf``: synthesis, the outline at its RTL freeze, the
                                   bumps, placement and routes rf 1 to rf 4 with their sign-off runs
+``history.rst``                   each release commit by commit, as the README told it up to the
+                                  derivative's first sign-off, with the open items of that time
 ================================  ==================================================================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each configuration (``rmm``,
