@@ -60,7 +60,12 @@ rf-placed-netlist: rf-synth
 rf-early: rf-placed-def
 	signoff run signoff/rmm_rf.toml --early $(RF_FLOW)/placed.def --out $(CHECK_DIR)/rf_early
 
-rf-check: rf-function rf-floorplan-check rf-bumps-check rf-placed-netlist
+# The layout steps run one after another, since each calls the derivative's make in the same work folder,
+# and two of them at once under make -j moved each other's logs.
+rf-check: rf-function rf-synth
+	$(MAKE) --no-print-directory rf-floorplan-check
+	$(MAKE) --no-print-directory rf-bumps-check
+	$(MAKE) --no-print-directory rf-placed-netlist
 	$(MAKE) --no-print-directory RF_EQUIVALENCE_NETLIST=$(RF_FLOW)/placed.v rf-equivalence
 	$(MAKE) --no-print-directory rf-early
 
