@@ -1387,9 +1387,10 @@ Releases 1.0 and 1.1 keep theirs.
   repair's wire estimate. On route rf 4, global routing's estimate of hold slack at FF was
   at most 2.8 ps more optimistic than the routed extraction over the 215 endpoints within
   20 ps of a miss, so the margin is 3 ps (``HOLD_SLACK_MARGIN``), and the repair on the
-  routed wires keeps the same. Placement's estimate was up to 20 ps pessimistic (220 of the
-  265 hold cells in front of ``event_time`` on route rf 5 were not needed once routed), so
-  hold is repaired on global routes and routed wires only. The second is the macros' hold
+  routed wires keeps the same. Placement's estimate was pessimistic: on route rf 5, whose
+  repair also ran after the tree, none of the 265 hold cells in front of ``event_time`` was
+  needed once routed, since the 220 registers behind them met hold by 7.2 ps or more without
+  them. So hold is repaired on global routes and routed wires only. The second is the macros' hold
   check, a flat 50 ps in their typical-only view, which the derates do not scale. The 10%
   that the constraints give a typical-only view is 5 ps of it, so the macros' clock pins
   carry 8 + 5 = 13 ps of hold uncertainty during the repair, where release 1.0 took 28 ps.

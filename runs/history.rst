@@ -343,6 +343,18 @@ The derivative:
 - DRC is sampled. The run's draw and four more (seeds 2 to 5) cover 116 of the die's 192 windows, all clean, and
   63 of the 76 never drawn touch a macro.
 
+Release 1.2
+-----------
+
+- 232f572 copied the lock, whose derivative limits gained the die area goal (at most 18,314.88 um2).
+- c931aae added the read separation check to the extra FIFO bench (least 2,000.053 ps over five seeds).
+- 0a17357, 8f0fae6, 32ffcd6 (tools only) and 7651c94 changed the derivative's flow alone: scan enable
+  leaves grouped by place, channel gates side by side, macro clock gates fed by their own buffer two levels up,
+  hold repaired on global routes and routed wires with 3 ps, 13 ps at the macro clock pins, and the FIFO's write
+  drivers at the top of the pair's channel. Route rf 12 is the layout of 7651c94 (``runs/rf.rst``).
+- 89abdee committed the views of release 1.2, e135b6b the record of run ``rf12``, 72093b2 the documents and
+  this history, and 2fb7453 the sequential layout steps of CI. 2fb7453 is release 1.2.
+
 Make targets
 ------------
 

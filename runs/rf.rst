@@ -241,10 +241,21 @@ Function on the derivative
 DRC draws
 ---------
 
-Each sign-off run draws 39 of the die's 192 windows for the DRC deck. Four more draws on route rf 4
+Each sign-off run draws 39 of the die's 192 windows for the DRC deck. On route rf 4, four more draws
 (``signoff run signoff/rmm_rf.toml --only drc --seed N`` for N = 2 to 5, 583 to 773 s each on 3 cores) passed,
-as did the draw of run ``rf4``. ``scripts/drc_windows.py --columns 16 --rows 12`` places the five draws on
-116 distinct windows. Of the 76 never drawn, 63 touch a macro.
+as did the draw of run ``rf4``, 116 distinct windows in all. On route rf 12 the draw of run ``rf12`` and ten
+more (seeds 2 to 11, 701 to 842 s each on 3 cores, run beside the other jobs) were clean.
+``scripts/drc_windows.py --columns 16 --rows 12`` places those eleven draws on 143 distinct windows. The 49
+never drawn, as (column, row) from the south-west corner:
+
+::
+
+    (3,0) (5,0) (6,0) (7,0) (8,0) (12,0) (14,0) (15,0) (5,1) (8,1) (12,1) (13,1) (14,1) (5,2) (8,2) (12,2)
+    (13,2) (14,2) (3,3) (5,3) (11,3) (5,4) (13,5) (13,7) (14,7) (15,7) (5,8) (6,8) (12,8) (13,8) (14,8)
+    (15,8) (5,9) (8,9) (13,9) (14,9) (15,9) (3,10) (5,10) (8,10) (13,10) (14,10) (15,10) (4,11) (6,11)
+    (8,11) (12,11) (13,11) (14,11)
+
+46 of them touch a macro.
 
 Power
 -----

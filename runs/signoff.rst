@@ -461,3 +461,57 @@ in 12 min 16 s (exit 0), with the figures of run ``rf4`` (setup +27.4 ps, hold +
 2.60%), and the derivative's scan shift, reset, cell audit, clock tree, latency, hand-off and bump checks
 passed again. Its routed netlist's proof was not run again, since its inputs had not changed since the
 first run proved it equal (``Verdict: EQUIVALENT (exit 0)``).
+
+Release 1.2
+-----------
+
+``make signoff`` ran in a fresh clone of commit 2fb7453, with an empty build folder and HOME, in 83 min 43 s
+(exit 0). It rebuilt route 13 with release 1.0's DEF (b0bfd6f150e5691b...), the ECO layout with release 1.1's
+(59a11b298b13fa80...) and the derivative's route rf 12 with the DEF of run ``rf12`` (2652ecdcd44e29b1...).
+Every project check passed on all three layouts, the equivalence checker proved the ECO's and the derivative's
+routed netlists equal to their RTL (``Verdict: EQUIVALENT (exit 0)``), and the committed views of releases
+1.1 and 1.2 equalled the rebuilt ones::
+
+    SIGNOFF PASS rmm: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rmm_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS rmm_rf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The derivative's project checks in that run: scan shift through all 16 chains (11,063 flops), reset X on the
+RTL and the routed netlist, cell audit (42,542 instances, none off the approved list, SLVT 0%), clock tree
+(core registers up to 361 ps and 26 ps of skew), update latency (5 cycles), hand-off views and the bump file.
+
+``signoff run signoff/rmm_rf.toml --release`` in the same clone, on the layout that its ``make signoff`` had
+built, passed in 11 min 12 s with the figures of run ``rf12`` (setup +24.9 ps, hold +10.5 ps, 47.36 mW, die
+area 18,315 um2 against the goal of 18,314.88 um2, both rounded). Nothing is pending::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    6 of 6 items passed, 46 s
+    PASS  grid         7 of 7 items passed, 52 s
+    PASS  crossings    6 of 6 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 111 s
+    PASS  design       14 of 14 items passed, 117 s
+    PASS  parasitics   3 of 3 items passed, 152 s
+    PASS  electrical   13 of 13 items passed, 152 s
+    PASS  bench        16 of 16 items passed, 156 s
+    PASS  rtl          6 of 6 items passed, 156 s
+    PASS  slack        42 of 42 items passed, 157 s
+    PASS  corners      11 of 11 items passed, 158 s
+    PASS  macros       11 of 11 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 172 s
+    PASS  lvs          7 of 7 items passed, 191 s
+    PASS  exceptions   3 of 3 items passed, 378 s
+    PASS  constrained  19 of 19 items passed, 378 s
+    PASS  clocks       16 of 16 items passed, 378 s
+    PASS  sdc          21 of 21 items passed, 379 s
+    PASS  power        4 of 4 items passed, 379 s
+    PASS  routing      5 of 5 items passed, 422 s
+    PASS  drc          3 of 3 items passed, 496 s
+    PASS  ir           2 of 2 items passed, 515 s
+    PASS  gatesim      24 of 24 items passed, 623 s
+    PASS  mutants      2 of 2 items passed, 664 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rmm_rf: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -10,7 +10,7 @@ yield-approved cell list, with the core clock at 1.06 GHz (0.943 ns) and the exp
 |---|---|---|
 | 1.0 | 889ae28 | route 13 of `rmm` (commit f1a9902) |
 | 1.1 | af5f400 | ECO 1 on route 13, which adds a sticky burst flag to each channel (`CHANNEL_STATUS` bit 2) and sets `ID` to 0x524D4D02 |
-| 1.2 | to come | route rf 12 of the derivative `rmm_rf`: release 1.1 with the export FIFO in two 128x64 register files, 128 beats deep, on a die 23% smaller |
+| 1.2 | 2fb7453 | route rf 12 of the derivative `rmm_rf`: release 1.1 with the export FIFO in two 128x64 register files, 128 beats deep, on a die 23% smaller |
 
 ![rmm_rf, route rf 12](doc/rf_layout.png)
 
@@ -38,8 +38,8 @@ the FIFO pair beside the stream pins. Releases 1.0 and 1.1 place the banks and t
 
 Each column is the sign-off run that wrote the release's rows of [runs/signoff.csv](runs/signoff.csv), and the
 commit that recorded them. The release runs of 1.0 (`release3`, 889ae28) and 1.1 (`eco1_release2`, af5f400) held
-these figures within the record check's 2%. Run `rf12` is on the layout of commit 7651c94, and 1.2 will take its
-release run's figures. The latency and the cell audit are the project's checks on the same layouts, and the die
+these figures within the record check's 2%, and so did 1.2's (`rf_release`, in a clean clone of 2fb7453). Run `rf12`
+is on the layout of commit 7651c94. The latency and the cell audit are the project's checks on the same layouts, and the die
 area is the outline (175.176 x 135.81 um, 153.468 x 119.34 um). Timing, power and IR through the macros rest on
 typical-only views, so those figures are estimates. The guarantees hold only with the core clock at 0.943 ns and
 the export clock at 2.0 ns, because the FIFO reserves, the flush bound and the timebase's holdoff have almost no
@@ -62,12 +62,13 @@ Closed:
   global routing overflow instead of 22 in the last pass ([runs/rf.rst](runs/rf.rst), Closure on route rf 12).
 - The FIFO bench checks the crossing inside the register files: every delivered beat was read from its row at
   least one export period after its write (2,000.053 ps at least over five seeds).
-- `make signoff` from a clean clone of f4ed28b rebuilt all three layouts, route 13 and the ECO layout with the
-  releases' DEFs, and gave `SIGNOFF PASS` on `rmm` and `rmm_eco1`, and on `rmm_rf` after 012161a.
+- Release 1.2 is commit 2fb7453. `make signoff` from a clean clone of it (83 min 43 s) rebuilt route 13, the ECO
+  layout and route rf 12 with the DEFs of the releases and of run `rf12`, passed every project check and gave
+  `SIGNOFF PASS` on `rmm` (30), `rmm_eco1` (32) and `rmm_rf` (30). `signoff run signoff/rmm_rf.toml --release`
+  there gave `SIGNOFF PASS rmm_rf: 30 passed` with nothing pending ([runs/signoff.rst](runs/signoff.rst)).
 
 Open:
 
-- Release 1.2 still needs its release run and a clean `make signoff`.
 - Two single tracks of global routing overflow stay on route rf 12, in the formatter under an M5 supply stripe.
   Detailed routing takes them with no violation.
 - Of route rf 12's hold cells, 490 of the 908 on flop inputs are not needed on the routed layout. The global routing
@@ -80,8 +81,8 @@ Open:
 - Route 13's worst core register skew is 49 ps against 31 ps on route 11. The derivative's cause, macro clock
   gates hung on register trunk nets, most likely holds there too, and was not measured on route 13 (G1).
 - The scan outputs keep the smallest setup margin in every release.
-- DRC is sampled. Seventeen draws on each of route 13 and the ECO layout cover 210 of the 252 windows, all
-  clean, and most windows never drawn touch a macro (41 of 42).
+- DRC is sampled. Seventeen draws on each of route 13 and the ECO layout cover 210 of the 252 windows, and
+  eleven on route rf 12 cover 143 of 192, all clean. Most windows never drawn touch a macro (41 of 42, 46 of 49).
 - At the ports, a read whose response is lost to an export reset cannot be told from a dropped one, so the bench
   accepts either value of the next read.
 - In `rmm_rf` the FIFO words cross between the clocks inside the register files, which the crossing check does
