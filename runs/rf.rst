@@ -168,9 +168,10 @@ until it fits a leaf of 32 pins, and the leaves likewise for the 16-leaf branche
 channel. Moving the banks' first read select gates to their channel mouths (routes rf 7 and 8) crowded the
 mouths and made the overflow worse, and was dropped.
 
-Two tracks of overflow are left in the last pass, both on one gcell column of the formatter at x 38.2, where
-an M5 supply stripe's vias down to the rails cut the horizontal tracks under the formatter's densest wiring.
-Both edges still have free tracks, the detailed router routed them with no violation, and DRC is clean. A
+Two tracks of overflow are left in the last pass, both on one gcell column inside the formatter's first queue
+at x 38.2 (y 53.6 to 54.7), where its entries meet their read select and the nets that reach it from the west
+band. No supply stripe crosses that column. Both edges still have free tracks, the detailed router routed them
+with no violation, and DRC is clean. A
 placement aimed lower (route rf 11) did not remove them, so this item is not fully met.
 
 Hold cells

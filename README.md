@@ -69,7 +69,7 @@ Closed:
 
 Open:
 
-- Two single tracks of global routing overflow stay on route rf 12, in the formatter under an M5 supply stripe.
+- Two single tracks of global routing overflow stay on route rf 12, inside the formatter's first queue.
   Detailed routing takes them with no violation.
 - Of route rf 12's hold cells, 490 of the 908 on flop inputs are not needed on the routed layout. The global routing
   estimate read those paths worse than the extraction, and a hold repair on the routed database alone was not
