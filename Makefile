@@ -75,3 +75,4 @@ include tools/eco1.mk
 include rf/rf.mk
 include tools/rf.mk
 include rf/fifo_bench.mk
+include rf1200/rf1200.mk

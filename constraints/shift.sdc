@@ -1,3 +1,11 @@
+# PERIODS
+
+# The crossing bounds follow the functional core period: the releases' 943 ps, or the 1.2 GHz grade's, which
+# constraints/shift_1200.sdc sets ahead of this file.
+if {![info exists core_period]} {
+  set core_period 943
+}
+
 # CLOCKS
 
 create_clock -name core_clk -period 10000 [get_ports core_clk]

@@ -12,6 +12,8 @@ def main():
     parser.add_argument("--bench-root", required=True)
     parser.add_argument("--add-file", action="append", default=[], metavar="NEW:BEFORE",
                         help="a source file that the patch adds, listed ahead of an existing one")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT:NS",
+                        help="a clock's period and target in ns, where the copy runs at another period")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -23,6 +25,13 @@ def main():
     for entry in args.add_file:
         new, before = entry.split(":")
         design["files"].insert(design["files"].index(before), new)
+
+    for entry in args.period:
+        port, period = entry.split(":")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            raise SystemExit(f"design_copy: no single clock on port {port}")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
 
     design["files"] = moved(args.rtl_root, design["files"])
     design["inc"] = moved(args.rtl_root, design["inc"])

@@ -12,7 +12,7 @@ include $(RMM_VARIANT_CONFIG)
 endif
 
 # LIBRARIES
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT ?= RVT LVT
 export CORNER = WC
 
 export RMM_MACROS = fakeregfile_128x64 fakeram7_64x256

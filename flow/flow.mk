@@ -7,6 +7,8 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef
 PYTHON ?= python3
 OPENROAD ?= openroad
+# The 1.2 GHz grade's constraints are constraints/MODE_1200.sdc, which source the releases' own.
+RMM_SDC_SUFFIX ?=
 
 .PHONY: floorplan place placed-def floorplan-check layout-picture cts route final signoff
 
@@ -104,21 +106,22 @@ $(FLOW_REPORTS)/6_hold_cells.rpt: $(FLOW_RESULTS)/6_final.def scripts/hold_cells
 hold-study: $(FLOW_REPORTS)/6_hold_study_FF.rpt
 	@cat $<
 
-$(FLOW_REPORTS)/6_hold_study_FF.rpt: $(FLOW_RESULTS)/6_final.def flow/hold_study.tcl flow/timing_session.tcl scripts/hold_study.py constraints/func.sdc \
+$(FLOW_REPORTS)/6_hold_study_FF.rpt: $(FLOW_RESULTS)/6_final.def flow/hold_study.tcl flow/timing_session.tcl scripts/hold_study.py constraints/func$(RMM_SDC_SUFFIX).sdc constraints/func.sdc \
 	constraints/common.sdc constraints/crossings.sdc
 	TIMING_DEF=$(FLOW_RESULTS)/6_final.def TIMING_LEFS="$(FLOW_LEFS)" TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	TIMING_LIBS="$(call corner_libs,FF)" TIMING_SDC=$(abspath constraints/func.sdc) \
+	TIMING_LIBS="$(call corner_libs,FF)" TIMING_SDC=$(abspath constraints/func$(RMM_SDC_SUFFIX).sdc) \
 	HOLD_STUDY_JSON=$(FLOW_REPORTS)/6_hold_study_FF.json \
 	  $(OPENROAD) -exit -no_splash -threads 2 flow/hold_study.tcl > $(FLOW_REPORTS)/6_hold_study_FF.log 2>&1 \
 	  || { tail -5 $(FLOW_REPORTS)/6_hold_study_FF.log; exit 1; }
 	$(PYTHON) scripts/hold_study.py $(FLOW_REPORTS)/6_hold_study_FF.json > $@.part && mv $@.part $@
 
 $(FLOW_REPORTS)/6_timing_%.rpt: $(FLOW_RESULTS)/6_final.def flow/corner_timing.tcl flow/timing_session.tcl constraints/func.sdc constraints/shift.sdc \
+	$(if $(RMM_SDC_SUFFIX),constraints/func$(RMM_SDC_SUFFIX).sdc constraints/shift$(RMM_SDC_SUFFIX).sdc) \
 	constraints/common.sdc constraints/crossings.sdc
 	TIMING_DEF=$(FLOW_RESULTS)/6_final.def TIMING_LEFS="$(FLOW_LEFS)" TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	TIMING_CORNER=$(firstword $(subst _, ,$*)) TIMING_MODE=$(lastword $(subst _, ,$*)) \
 	TIMING_LIBS="$(call corner_libs,$(firstword $(subst _, ,$*)))" \
-	TIMING_SDC=$(abspath constraints/$(lastword $(subst _, ,$*)).sdc) TIMING_REPORT=$@ \
+	TIMING_SDC=$(abspath constraints/$(lastword $(subst _, ,$*))$(RMM_SDC_SUFFIX).sdc) TIMING_REPORT=$@ \
 	  $(OPENROAD) -exit -no_splash -threads 2 flow/corner_timing.tcl > $(FLOW_REPORTS)/6_timing_$*.log 2>&1 \
 	  || { tail -5 $(FLOW_REPORTS)/6_timing_$*.log; exit 1; }
 

@@ -117,10 +117,18 @@ def read_settings(config_path, outline_path, variant_path=None, settings=None):
         for line in config:
             line = line.split("#")[0].strip()
             if line.startswith("include"):
-                if "RMM_OUTLINE" in line and outline_path:
-                    read_settings(outline_path, None, None, settings)
-                elif "RMM_VARIANT_CONFIG" in line and variant_path:
-                    read_settings(variant_path, outline_path, None, settings)
+                if "RMM_OUTLINE" in line:
+                    if outline_path:
+                        read_settings(outline_path, None, None, settings)
+                elif "RMM_VARIANT_CONFIG" in line:
+                    if variant_path:
+                        read_settings(variant_path, outline_path, None, settings)
+                elif "MAKEFILE_LIST" in line:
+                    # A variant that takes another's settings names it beside itself.
+                    sibling = os.path.join(os.path.dirname(config_path), line.rsplit(")", 1)[1].strip())
+                    read_settings(sibling, outline_path, None, settings)
+                else:
+                    raise SystemExit(f"check_floorplan: cannot follow '{line}' in {config_path}")
                 continue
             match = re.match(r"(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*)", line)
             if match and not (match.group(2) == "?" and match.group(1) in settings):
