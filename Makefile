@@ -76,3 +76,4 @@ include rf/rf.mk
 include tools/rf.mk
 include rf/fifo_bench.mk
 include rf1200/rf1200.mk
+include tools/rf1200.mk

@@ -25,7 +25,9 @@ $(SYNTH_DIR)/inputs.sha: $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) FORCE
 	$(call stamp,$(call synth_inputs,$(RTL_FILES)),$(SYNTH_VT) $(SYNTH_LATE_DERATE))
 
 # The netlist and the constraints are replaced only when their content changes, so that the layout reruns
-# on a new netlist and never on a rewritten copy of the old one. $(1) folder, $(2) RTL files.
+# on a new netlist and never on a rewritten copy of the old one. $(1) folder, $(2) RTL files, $(3) the
+# functional constraints where they are not $(SYNTH_SDC). The netlist's SDC is that file with every file that it
+# sources from constraints/ inlined.
 define synthesize
 	rm -rf $(1)/stages
 	SYNTH_DIR=$(1) \
@@ -33,20 +35,19 @@ define synthesize
 	SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_DONT_USE="$(APPROVED_LIST) $(FLOW_DONT_USE_LIST)" \
 	SYNTH_RTL="$(2)" \
-	SYNTH_SDC="$(SYNTH_SDC)" \
+	SYNTH_SDC="$(or $(3),$(SYNTH_SDC))" \
 	SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
 	grep -E '^Note: \[FLOW-04[0-6]\]' $(1)/synth.log >> $(1)/report.txt || true
 	@head -8 $(1)/report.txt
 	cmp -s $(1)/rmm.new.v $(1)/rmm.v || cp $(1)/rmm.new.v $(1)/rmm.v
-	awk '/^set constraints /{next} /^source \$$constraints\//{file = $$2; sub(/.*\//, "constraints/", file); while ((getline line < file) > 0) print line; close(file); next} {print}' \
-	  $(SYNTH_SDC) > $(1)/rmm.new.sdc
+	$(PYTHON) scripts/flatten_sdc.py $(or $(3),$(SYNTH_SDC)) > $(1)/rmm.new.sdc
 	cmp -s $(1)/rmm.new.sdc $(1)/rmm.sdc || cp $(1)/rmm.new.sdc $(1)/rmm.sdc
 	touch $(1)/synth.done
 endef
 
-synth_inputs = $(1) $(SYNTH_SDC) $(SYNTH_SDC_PARTS) tools/synth.tcl $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+synth_inputs = $(1) $(SYNTH_SDC) $(SYNTH_SDC_PARTS) scripts/flatten_sdc.py tools/synth.tcl $(APPROVED_LIST) $(FLOW_DONT_USE_LIST) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 
 $(SYNTH_DIR)/synth.done: $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
