@@ -10,13 +10,16 @@ import sys
 WATCH_CHANNELS = 13
 STREAMS = 1024
 RING_SLICES = 64
-HOLDOFF_CYCLES = 2652
-SWEEP_CYCLES = 2652      # latest end of a sweep with the sink ready
 LIVE_CYCLES = 16         # a live register may show any value it held this close to the read
 SLICE_GAP_CYCLES = 3     # a slice boundary closer than this to the last one taken is not taken
-EVENT_HELD_CYCLES = 68   # with the sink ready an event leaves its channel within the shortest slice
-LINE_RATE_FRAMES = 1489  # frame descriptors in any 2,651 cycles at line rate
-LINE_RATE_CYCLES = 2651
+LINE_RATE_FRAMES = 1489  # frame descriptors in any 2.5 us at line rate
+
+# TIMES IN NANOSECONDS
+PERIOD_NS = 0.943        # core clock of the releases
+HOLDOFF_NS = 2500
+SWEEP_NS = 2500          # latest end of a sweep with the sink ready
+EVENT_HELD_NS = 64       # with the sink ready an event leaves its channel within the shortest slice
+LINE_RATE_NS = 2500
 
 TYPE_FRAME = 0x00
 TYPE_WRITE = 0x01
@@ -202,6 +205,34 @@ def encode_message(message):
     return encode_control(message)
 
 
+# CORE CLOCK
+class CoreClock:
+    """Windows in core cycles for one core period."""
+
+    def __init__(self, period_ns=PERIOD_NS):
+        # Windows are divided in whole picoseconds, so that rounding up or down is exact.
+        period_ns = float(period_ns)
+        picoseconds = round(period_ns * 1000)
+        if picoseconds < 1:
+            raise ValueError(f"core period {period_ns} ns is not positive")
+        if abs(period_ns * 1000 - picoseconds) > 1e-6:
+            raise ValueError(f"core period {period_ns} ns is not a whole number of picoseconds")
+        self.period_ns = period_ns
+        self.picoseconds = picoseconds
+        self.holdoff_cycles = self.covering(HOLDOFF_NS)
+        self.sweep_cycles = self.covering(SWEEP_NS)
+        self.event_held_cycles = self.covering(EVENT_HELD_NS)
+        self.line_rate_cycles = self.inside(LINE_RATE_NS)
+
+    def covering(self, nanoseconds):
+        """Fewest cycles that last at least this long."""
+        return -(-nanoseconds * 1000 // self.picoseconds)
+
+    def inside(self, nanoseconds):
+        """Most cycles that fit in this time."""
+        return nanoseconds * 1000 // self.picoseconds
+
+
 # STIMULUS
 def stream_list(streams):
     """A list of streams, or {"first", "count", "step"} for an arithmetic run of them."""
@@ -257,7 +288,8 @@ class Run:
 
 
 class Stimulus:
-    def __init__(self, spec):
+    def __init__(self, spec, period_ns=None):
+        self.clock = CoreClock(spec.get("period_ns", PERIOD_NS) if period_ns is None else period_ns)
         self.cycles = spec["cycles"]
         self.segments = sorted((segment["from"], segment["base"], segment.get("num", 1),
                                 segment.get("den", 1)) for segment in spec["tod"])
@@ -344,12 +376,12 @@ class Stimulus:
         return heapq.merge(*sources)
 
     def above_line_rate(self):
-        """True if some 2,651 cycles carry more than 1,489 frame descriptors."""
+        """True if some 2.5 us of core cycles carry more than 1,489 frame descriptors."""
         for run in self.runs:
             if run.every == 1 and run.cycles_in(0, self.cycles)[1] > LINE_RATE_FRAMES:
                 return True
         frames = [cycle for cycle, word in self.words() if field(word, 63, 56) == TYPE_FRAME]
-        return any(frames[i + LINE_RATE_FRAMES] - frames[i] < LINE_RATE_CYCLES
+        return any(frames[i + LINE_RATE_FRAMES] - frames[i] < self.clock.line_rate_cycles
                    for i in range(len(frames) - LINE_RATE_FRAMES))
 
 
@@ -399,6 +431,7 @@ class Channel:
 class Model:
     def __init__(self, stimulus):
         self.stimulus = stimulus
+        self.clock = stimulus.clock
         self.control = 0
         self.bin_period = BIN_PERIOD_RESET
         self.period_write = (None, BIN_PERIOD_RESET)   # cycle of the last write, period before it
@@ -476,9 +509,9 @@ class Model:
             if self.armed and self.pending_step is None:
                 due = stimulus.first_reaching(cycle, self.next_boundary)
                 if due is not None:
-                    candidates.append(max(due, self.holdoff_from + HOLDOFF_CYCLES))
+                    candidates.append(max(due, self.holdoff_from + self.clock.holdoff_cycles))
             if self.pending_step is not None:
-                candidates.append(max(cycle, self.holdoff_from + HOLDOFF_CYCLES))
+                candidates.append(max(cycle, self.holdoff_from + self.clock.holdoff_cycles))
             slice_end = ((stimulus.tod(cycle - 1) >> self.slice_shift) + 1) << self.slice_shift
             candidates.append(stimulus.first_reaching(cycle, slice_end))
         return max(cycle, min(c for c in candidates if c is not None))
@@ -558,7 +591,7 @@ class Model:
                 self.pending_step = step
 
             # Boundaries of either cause wait out the holdoff.
-            if cycle - self.holdoff_from >= HOLDOFF_CYCLES:
+            if cycle - self.holdoff_from >= self.clock.holdoff_cycles:
                 if self.pending_step is not None:
                     cause = self.pending_step
                     self.pending_step = None
@@ -685,7 +718,7 @@ class Model:
         self.last_timestamp = timestamp
 
         report = self.unswept.pop(stream, None)
-        if report is not None and cycle - report.cycle < SWEEP_CYCLES:
+        if report is not None and cycle - report.cycle < self.clock.sweep_cycles:
             report.records[stream]["class"] = ["eviction", "sweep"]
 
         tag = self.bin_index & 0xFF
@@ -780,7 +813,8 @@ class Model:
             response["data"] = value
 
     def in_sweep(self, cycle):
-        return self.last_bin_cycle is not None and cycle - self.last_bin_cycle <= SWEEP_CYCLES
+        return (self.last_bin_cycle is not None
+                and cycle - self.last_bin_cycle <= self.clock.sweep_cycles)
 
     def register_value(self, cycle, address):
         """Value of a read, a list of allowed values or a (low, high) range."""
@@ -820,23 +854,25 @@ class Model:
             elif address == REG_STATUS:
                 armed = held_values(self.armed_history, low, high)
                 sweeping = {0}
-                if any(b <= high and low <= b + SWEEP_CYCLES for b in self.boundary_cycles):
+                window = self.clock.sweep_cycles
+                if any(b <= high and low <= b + window for b in self.boundary_cycles):
                     sweeping.add(1)
                 values = {1 | running << 1 | int(flag) << 2 for running in sweeping for flag in armed}
             else:
                 channel, offset = self.channel_of(address)
-                values = self.channel_values(channel, offset, low, high)
+                values = self.channel_values(channel, offset, low, high,
+                                             self.clock.event_held_cycles)
             self.answer(response, values)
 
     @staticmethod
-    def channel_values(channel, offset, low, high):
+    def channel_values(channel, offset, low, high, held_cycles):
         if offset == CH_WINDOW_SUM:
             return held_values([(c, window) for c, window, _, _, _ in channel.history], low, high)
         if offset == CH_PEAK_SUM:
             return held_values([(c, peak) for c, _, peak, _, _ in channel.history], low, high)
         bursting = held_values([(c, flag) for c, _, _, flag, _ in channel.history], low, high)
         held = {0}
-        if any(raised and c is not None and c <= high and low < c + EVENT_HELD_CYCLES
+        if any(raised and c is not None and c <= high and low < c + held_cycles
                for c, _, _, _, raised in channel.history):
             held.add(1)
         return {int(flag) | bit << 1 for flag in bursting for bit in held}
@@ -844,7 +880,7 @@ class Model:
     # OUTPUT
     def exposed(self, start, stop, margin=0):
         """True if [start, stop] meets a stall or the flush that follows it."""
-        return any(first - margin <= stop and start <= last + SWEEP_CYCLES
+        return any(first - margin <= stop and start <= last + self.clock.sweep_cycles
                    for first, last in self.stimulus.stalls)
 
     def prediction(self):
@@ -856,7 +892,7 @@ class Model:
                        for _, record in sorted(report.records.items())]
             entry = {"header": dict(report.header), "records": records,
                      "closing": report.closing(), "cycle": report.cycle}
-            relaxed = self.exposed(report.cycle, report.cycle + SWEEP_CYCLES)
+            relaxed = self.exposed(report.cycle, report.cycle + self.clock.sweep_cycles)
             if relaxed:
                 entry["relaxed"] = True
                 for record in records:
@@ -872,7 +908,8 @@ class Model:
                   for number, channel in enumerate(self.channels) if channel.events}
         self.widen_counters(responses, bursts, at_risk)
         return {"reports": reports, "responses": responses, "bursts": bursts,
-                "above_line_rate": self.stimulus.above_line_rate()}
+                "above_line_rate": self.stimulus.above_line_rate(),
+                "period_ns": self.clock.period_ns}
 
     def mark_optional(self, messages):
         """Copies of responses or events, marked where a stall may drop them."""
@@ -930,8 +967,9 @@ def held_values(history, low, high):
     return values
 
 
-def predict(case):
-    return Model(Stimulus(case["stimulus"])).run()
+def predict(case, period_ns=None):
+    """Prediction of a case, at its own core period unless period_ns is given."""
+    return Model(Stimulus(case["stimulus"], period_ns)).run()
 
 
 # CHECKING
@@ -1150,27 +1188,35 @@ def pack_beats(messages):
 # COMMAND LINE
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Teterev-RMM reference model")
+    clock = argparse.ArgumentParser(add_help=False)
+    clock.add_argument("--period-ns", type=float,
+                       help=f"core clock period in ns, in place of the case's period_ns "
+                            f"({PERIOD_NS} where the case gives none)")
     commands = parser.add_subparsers(dest="command", required=True)
-    command = commands.add_parser("predict", help="print the expected messages of a case")
+    command = commands.add_parser("predict", parents=[clock],
+                                  help="print the expected messages of a case")
     command.add_argument("case")
-    command = commands.add_parser("check", help="check a beat dump (one hex beat a line)")
+    command = commands.add_parser("check", parents=[clock],
+                                  help="check a beat dump (one hex beat a line)")
     command.add_argument("case")
     command.add_argument("beats")
-    command = commands.add_parser("vectors", help="print the descriptors of a case")
+    command = commands.add_parser("vectors", parents=[clock],
+                                  help="print the core period and the descriptors of a case")
     command.add_argument("case")
     arguments = parser.parse_args(argv)
 
     with open(arguments.case) as handle:
         case = json.load(handle)
     if arguments.command == "vectors":
-        stimulus = Stimulus(case["stimulus"])
+        stimulus = Stimulus(case["stimulus"], arguments.period_ns)
+        print(f"period {stimulus.clock.period_ns}")
         for start, base, num, den in stimulus.segments:
             print(f"tod {start} {base} {num} {den}")
         for cycle, word in stimulus.words():
             print(f"desc {cycle} {word:016x}")
         return 0
 
-    prediction = predict(case)
+    prediction = predict(case, arguments.period_ns)
     if arguments.command == "predict":
         json.dump(prediction, sys.stdout, indent=1)
         print()
