@@ -12,7 +12,21 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_touch [get_cells scan_en_tree_*]
 unset_dont_touch [get_nets scan_en_branch_*]
 source $::env(LAYOUT_STEPS)
+# Where hold is repaired on the routed wires alone, the macros' clock pins carry the extra hold uncertainty of
+# their typical-only view here, as they do on global routes otherwise.
+set macro_clock_pins {}
+if {[info exists ::env(RMM_ROUTED_MACRO_HOLD_UNCERTAINTY)]} {
+  foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ fake*"]] {
+    if {[string match *clk [get_property $pin name]]} {
+      lappend macro_clock_pins $pin
+    }
+  }
+  set_clock_uncertainty -hold $::env(RMM_ROUTED_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
+}
 repair_routed_design $::env(RMM_ROUTED_HOLD_MARGIN)
+if {[llength $macro_clock_pins] > 0} {
+  unset_clock_uncertainty -hold $macro_clock_pins
+}
 set_dont_touch [get_cells scan_en_tree_*]
 set_dont_touch [get_nets scan_en_branch_*]
 set_case_analysis 0 [get_ports scan_en]

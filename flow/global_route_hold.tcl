@@ -1,3 +1,12 @@
+# HOLD ON ROUTED WIRES ONLY
+# The grade repairs hold on the extracted wires alone. The repair on global routes then gets a hold margin of
+# minus one nanosecond, which no path reaches, so it mends the limits and setup only.
+if {[info exists ::env(RMM_HOLD_ON_ROUTED_WIRES)]} {
+  set ::env(HOLD_SLACK_MARGIN) -1000
+  puts "global route: hold is left to the repair on routed wires"
+  return
+}
+
 # MACRO CLOCK PINS
 # Hold is repaired after global routing, with the macros' clock pins at the repair's own hold uncertainty
 # until flow/global_route.tcl takes it off again.

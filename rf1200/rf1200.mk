@@ -54,3 +54,50 @@ $(addprefix g-,$(G_STAGES)): g-synth
 .PHONY: g-placed-netlist
 g-placed-netlist: g-synth
 	$(G_LAYOUT) $(G_FLOW)/placed.v
+
+# CHECKS OF THE GRADE IN CONTINUOUS INTEGRATION
+
+.PHONY: g-check g-early
+g-early: g-placed-def
+	signoff run signoff/rmm_rf_1200.toml --early $(G_FLOW)/placed.def --out $(CHECK_DIR)/g_early
+
+# The layout steps run one after another, as the derivative's do, since each calls the grade's make in one folder.
+g-check: g-src g-synth
+	$(MAKE) --no-print-directory g-floorplan-check
+	$(MAKE) --no-print-directory g-placed-netlist
+	$(MAKE) --no-print-directory G_EQUIVALENCE_NETLIST=$(G_FLOW)/placed.v g-equivalence
+	$(MAKE) --no-print-directory g-early
+	$(MAKE) --no-print-directory G_BENCH_SHORT=1 g-bench
+
+# CHECKS, TIMING AND AUDIT OF THE GRADE
+
+G_CHECKS_DIR := $(G_DIR)/checks
+G_SIGNOFF_OUT ?= build/signoff_runs/rf1200
+G_SUBMAKE = $(G_LAYOUT) CHECKS_DIR=$(G_CHECKS_DIR) CHECK_RTL_FILES="$(G_RTL_FILES)" SIGNOFF_OUT=$(G_SIGNOFF_OUT)
+
+.PHONY: g-checks g-timing g-cell-audit-doc g-signoff
+g-checks: g-synth
+	rm -rf $(G_CHECKS_DIR)
+	$(G_SUBMAKE) -k $(RF_CHECKS)
+
+g-timing: g-synth
+	$(G_SUBMAKE) TIMING_CORNERS="SS TT FF" corner-timing hold-cells
+
+g-cell-audit-doc: g-synth
+	$(G_SUBMAKE) CELL_AUDIT_DOC=doc/cell_audit_rf1200.rst CELL_AUDIT_RUN="$(G_CELL_AUDIT_RUN)" cell-audit-doc
+
+# SIGN-OFF OF THE GRADE
+
+# The command judges the grade's routed layout against its own limits, then the project's checks, the directed
+# bench and the equivalence proof of its routed netlist run, whatever the verdict.
+g-signoff: g-src g-final
+	status=0; \
+	signoff run signoff/rmm_rf_1200.toml --out $(G_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k g-checks g-equivalence g-timing g-bench g-bench-fault g-fifo-bench || status=1; \
+	exit $$status
+
+# PICTURE
+
+doc/rf1200_layout.png: $(G_RESULTS)/6_final.def flow/placement_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
+		$(OPENROAD) -exit -no_splash flow/placement_picture.tcl

@@ -200,7 +200,8 @@ CLOCK_CORNERS := SS TT FF
 CLOCK_MODES := func shift
 CLOCK_DIR := $(CHECKS_DIR)/clock_tree
 CLOCK_MACRO_LIBS := $(LIBERTY_DIR)/fakeregfile_128x64.lib $(LIBERTY_DIR)/fakeram7_64x256.lib
-CLOCK_SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
+CLOCK_SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc \
+	$(if $(RMM_SDC_SUFFIX),constraints/func$(RMM_SDC_SUFFIX).sdc constraints/shift$(RMM_SDC_SUFFIX).sdc)
 
 # The routed database is timed on the parasitics that sign-off extracted for each corner, where they are newer
 # than the database, else on the flow's own extraction. The placed database has ideal clocks.
@@ -222,7 +223,7 @@ clock_tables = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),\
 	CLOCK_CORNER=$(corner) CLOCK_MODE=$(mode) CLOCK_TABLE=$(abspath $(1)/$(corner)_$(mode).tsv) \
 	CLOCK_LIBS="$(call clock_libs,$(corner))" CLOCK_ODB=$(abspath $(CHECK_ODB)) \
 	CLOCK_PARASITICS=$(call clock_parasitics,$(corner)) \
-	CLOCK_SDC="$(abspath constraints/$(mode).sdc $(2))" \
+	CLOCK_SDC="$(abspath constraints/$(mode)$(RMM_SDC_SUFFIX).sdc $(2))" \
 	$(call layout_report,scripts/clock_tree.tcl,$(1)/$(corner)_$(mode).log) \
 	|| { tail -20 $(1)/$(corner)_$(mode).log; echo "FAIL clock tree: the $(corner) $(mode) run stopped"; exit 1; };))
 clock_summary = $(PYTHON) scripts/clock_tree_summary.py --corners $(CLOCK_CORNERS) --modes $(CLOCK_MODES) \

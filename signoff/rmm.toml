@@ -1,4 +1,4 @@
-include = ["signoff/rmm.limits.toml", "signoff/rmm.common.toml", "signoff/rmm.release.toml"]
+include = ["signoff/rmm.limits.toml", "signoff/rmm.modes.toml", "signoff/rmm.common.toml", "signoff/rmm.release.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/rmm_rf.limits.toml", "signoff/rmm.common.toml", "signoff/rmm_rf.bumps.toml"]
+include = ["signoff/rmm_rf.limits.toml", "signoff/rmm.modes.toml", "signoff/rmm.common.toml", "signoff/rmm_rf.bumps.toml"]
 design = "build/rf/design.json"
 
 [files]
