@@ -14,3 +14,18 @@ $(G_SYNTH_DIR)/synth.done: $(G_SYNTH_DIR)/inputs.sha
 
 $(G_SYNTH_DIR)/rmm.v $(G_SYNTH_DIR)/rmm.sdc: $(G_SYNTH_DIR)/synth.done
 	@test -f $@
+
+# EQUIVALENCE OF THE GRADE
+
+# G_EQUIVALENCE_NETLIST names the netlist to prove: the placed one in continuous integration, the routed one at sign-off.
+G_EQUIVALENCE_NETLIST ?= $(G_RESULTS)/6_final.v
+G_EQCHECK_DIR := $(G_DIR)/eqcheck
+
+.PHONY: g-equivalence
+g-equivalence: $(G_EQCHECK_DIR)/pass
+
+$(G_EQCHECK_DIR)/inputs.sha: $(G_EQUIVALENCE_NETLIST) $(G_SYNTH_DIR)/rmm.v FORCE
+	$(call stamp,$(G_EQUIVALENCE_NETLIST) $(G_RTL_FILES) $(G_SYNTH_DIR)/rmm.v tools/eqcheck.yaml $(EQCHECK_LIBS),$(EQCHECK_WALL_S))
+
+$(G_EQCHECK_DIR)/pass: $(G_EQCHECK_DIR)/inputs.sha
+	$(call prove_equivalence,$(G_EQCHECK_DIR),$(G_EQUIVALENCE_NETLIST),$(G_RTL_FILES),$(G_SYNTH_DIR))
