@@ -46,13 +46,17 @@ include tools/equivalence.mk
 
 # CONTINUOUS INTEGRATION
 
+# The grade's checks run after the rest, since its sources and layout depend on the derivative's, which the
+# other checks build beside it under make -j.
 CHECK_DIR := build/check
 
 .PHONY: check model-check doc-check function-check early-check
 check: model-check doc-check function-check eco-function floorplan-check equivalence early-check update-latency reset-x-rtl \
 	cell-audit scan-shift rf-check rf-fifo-bench
+	$(MAKE) --no-print-directory g-check
 	@echo "check: model, documents, function of releases 1.0 and 1.1, floorplan, equivalence, early sign-off, latency, reset, cell audit and scan shift passed"
 	@echo "check: the derivative's function, FIFO bench, floorplan, equivalence and early sign-off passed"
+	@echo "check: the grade's floorplan, equivalence, early sign-off and directed bench passed"
 
 model-check:
 	$(PYTHON) model/run_cases.py
@@ -76,4 +80,5 @@ include rf/rf.mk
 include tools/rf.mk
 include rf/fifo_bench.mk
 include rf1200/rf1200.mk
+include rf1200/grade_bench.mk
 include tools/rf1200.mk

@@ -14,6 +14,7 @@ def main():
                         help="a source file that the patch adds, listed ahead of an existing one")
     parser.add_argument("--period", action="append", default=[], metavar="PORT:NS",
                         help="a clock's period and target in ns, where the copy runs at another period")
+    parser.add_argument("--flow-sdc", help="the functional constraints of the copy's flow, where they are its own")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -32,6 +33,9 @@ def main():
         if len(clocks) != 1:
             raise SystemExit(f"design_copy: no single clock on port {port}")
         clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+
+    if args.flow_sdc:
+        design["flow"]["sdc"] = [args.flow_sdc]
 
     design["files"] = moved(args.rtl_root, design["files"])
     design["inc"] = moved(args.rtl_root, design["inc"])

@@ -25,7 +25,8 @@ $(G_DIR)/rtl.done: $(G_DIR)/rtl.sha
 $(G_DESIGN): design.json eco/design_copy.py rf1200/rf1200.mk
 	mkdir -p $(dir $@)
 	$(PYTHON) eco/design_copy.py --design design.json --rtl-root $(G_DIR) --bench-root $(ECO_BENCH) \
-	  $(foreach file,$(RF_NEW_FILES),--add-file $(file):rtl/rmm_export_fifo.sv) --period core_clk:$(G_PERIOD_NS) > $@
+	  $(foreach file,$(RF_NEW_FILES),--add-file $(file):rtl/rmm_export_fifo.sv) --period core_clk:$(G_PERIOD_NS) \
+	  --flow-sdc $(G_SDC) > $@
 
 $(G_RTL_FILES): $(G_DIR)/rtl.done
 $(G_DIR)/rtl/sim/fakeregfile_128x64.sv $(G_DIR)/rtl/sim/fakeram7_64x256.sv: $(G_DIR)/rtl.done
@@ -67,7 +68,7 @@ g-check: g-src g-synth
 	$(MAKE) --no-print-directory g-placed-netlist
 	$(MAKE) --no-print-directory G_EQUIVALENCE_NETLIST=$(G_FLOW)/placed.v g-equivalence
 	$(MAKE) --no-print-directory g-early
-	$(MAKE) --no-print-directory G_BENCH_SHORT=1 g-bench
+	$(MAKE) --no-print-directory g-bench-short
 
 # CHECKS, TIMING AND AUDIT OF THE GRADE
 
