@@ -10,8 +10,9 @@ Rows R1 to R11 come from the same kind of review of the changed architecture, ro
 to G4 from a review of the macro clock gates, and rows E1 to E5 from a review of the plan
 of ECO 1. Rows S1 to S4 come from a review of a plan for a 1.2 GHz speed grade, which was
 withdrawn. Rows F1 to F5 come from a review of the plan of the derivative ``rmm_rf``, which
-moves the export FIFO into register files. Every fix below is part of the specification
-and the interface.
+moves the export FIFO into register files, and rows V1 to V4 from a review of the plan of its
+1.2 GHz grade ``rmm_rf_1200``. Every fix below is part of the specification and the
+interface.
 
 Tests are runs of the self-checking testbench ``tb/rmm_tb.sv``, selected with
 ``+test=NAME`` and described in ``tb/README.rst``, and directed cases of the reference model
@@ -625,6 +626,73 @@ rmm_rf states them. The runs are in the project's record of the derivative's run
        pair before the outline is frozen
      - Sign-off ir on ``rmm_rf`` with the bumps chosen for the new die
      - 1.81% VDD, 2.60% VSS at 47.26 mW (an estimate on the macros' typical views)
+
+Speed grade rmm_rf_1200
+=======================
+
+One reviewer with no part in the plan of the 1.2 GHz grade read it against the requirements
+and release 1.2's specification, RTL, bench, model, constraints, flow settings and layout
+records, and recomputed its figures. The holdoff of 3,002 cycles, the eviction surplus of 171
+records (117 of 125 usable beats), the 0.8164 ns limit and the 3 ps left to the core scan
+outputs held. The specification's section Speed grade rmm_rf_1200 carries the fixes below,
+and the runs are in the project's record of the grade (route g1, sign-off run ``g1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - V1
+     - Where register reads and burst events fill the joint limit (B = 706), the sink takes
+       1,412 ns for them at any core clock, so the bound at 0.833 ns is about 2,499.4 ns.
+       Pipelining the byte increment, or registering the FIFO write port or read enable, adds
+       a core cycle or an export edge and puts the bound at 2,500.2 ns or more, which the
+       locked envelope run (2,219 ns) would not show
+     - medium
+     - No timing change may add a core cycle or export edge between the last sweep visit and
+       the closing beat's acceptance. The bound is derived again at 0.833 ns, and the grade's
+       RTL has no timing change
+     - The specification's Traffic envelope and flush of the grade; the directed bench at both
+       ends of the joint envelope
+     - flush 2,453.9 ns at B = 706 and 1,485.9 ns at D = 1,489
+   * - V2
+     - The locked model and runs take ``STEP_HOLDOFF_CYCLES`` from the patched package, so a
+       grade patch that keeps 2,652 cycles passes all twelve runs with a holdoff of 2,209 ns.
+       The envelope run counts 2,651 cycles, no locked run reports peak FIFO use, and the
+       reference model fixes its windows at 2,652 and 2,651 cycles
+     - medium
+     - A directed top-level bench of the grade, written from the specification by another
+       author than the patch's, checks the holdoff in simulated time, the D2 case against the
+       reserve table and both ends of the envelope over 2.5 us. The reference model takes its
+       windows from the core period
+     - ``make g-bench`` and ``make g-bench-fault`` (planted fault ``g_holdoff_2652``); the
+       model's case at 0.833 ns and its negative twin
+     - holdoff 2,500.666 ns; D2 peak 98 beats (111 with responses); the fault fails at
+       2,209.1 ns
+   * - V3
+     - Release 1.2 reads 56.03%, so the 1-point headroom of the frozen outline is about
+       107 um\ :sup:`2`. A 22-bit stage in each channel's window sum (104.2 um\ :sup:`2`) and
+       a 32-bit stage on the byte increment would read 57.08% and fail the check, and the
+       floorplan's repair may size up at the shorter period
+     - medium
+     - The budget is stated, every RTL change for timing is costed against it, and speed comes
+       first from Vt, placement and sizing after the floorplan. The floorplan's repair found no
+       miss and sized nothing
+     - The floorplan check on the grade at its RTL freeze
+     - 56.16% (12.7 um\ :sup:`2` used), placed SS slack +30.0 ps with no RTL change
+   * - V4
+     - Scaling the macro floors with the core clock would count about 1.37 mW that the FIFO
+       pair and the ring do not draw, some 0.07 points of VSS drop
+     - low
+     - The grade's limits keep release 1.2's floors, and the models' clock-edge energy follows
+       the workload at the faster clock
+     - Sign-off power and ir on ``rmm_rf_1200``
+     - 48.50 mW; macros as release 1.2 within 0.03 mW; VSS 2.62%
 
 Long runs
 =========

@@ -456,3 +456,65 @@ cells, or when a mode's constraints read back otherwise than the committed files
 - a LEF with M9 blocked over the whole block;
 - a LEF with M8 blocked over the whole block;
 - a slow model without one pin.
+
+Speed grade rmm_rf_1200
+=======================
+
+The grade ``rmm_rf_1200`` is ``rmm_rf`` for a 1.2 GHz core clock domain. Its outline
+(153.468 x 119.34 um), pin edges, supply pins and bumps are those of ``rmm_rf``, and so are
+its resets, its export clock and its port delays, except the core chain ends in functional
+mode (600 ps).
+
+Clock range
+-----------
+
+The chip must supply 0.833 ns on ``core_clk`` and 2.0 ns on ``export_clk``. The grade keeps
+its guarantees only close to these periods:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - Clock
+     - Direction
+     - What breaks, in order
+     - Period
+   * - ``core_clk``
+     - faster
+     - Crossing bounds of 833 ps longer than a period
+     - below 0.833 ns
+   * -
+     -
+     - Holdoff of 3,002 cycles under 2.5 us
+     - below 0.8328 ns
+   * -
+     -
+     - Evictions beyond the FIFO reserves with the sink ready
+     - below 0.8164 ns
+   * - ``core_clk``
+     - slower
+     - Line rate above the envelope's 1,489 frames in 3,001 cycles
+     - above 0.8336 ns
+   * -
+     -
+     - Flush over 2.5 us at the joint limit of the envelope
+     - above 0.885 ns
+   * - ``export_clk``
+     - slower
+     - Flush over 2.5 us at the joint limit of the envelope
+     - above 2.0005 ns
+   * -
+     -
+     - Evictions beyond the FIFO reserves with the sink ready
+     - above 2.041 ns
+
+A grade block must not be clocked at release 1.2's 0.943 ns, whose envelope it does not
+carry, and release 1.2 must not be clocked at 0.833 ns, whose holdoff it does not keep.
+
+Power
+-----
+
+On the sign-off workload at SS the grade draws 48.50 mW (route g1), 1.14 mW more than
+``rmm_rf``: 0.41 mW in the clock tree, 0.48 mW in the logic and 0.19 mW of leakage from its
+LVT and SLVT cells. The macros draw what they draw in ``rmm_rf``. Static IR drop reads 1.82%
+on VDD and 2.62% on VSS.

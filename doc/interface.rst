@@ -899,3 +899,31 @@ that beat is still in the FIFO and is lost with the others, and a beat already i
 register with ``m_axis_tvalid`` high still leaves after a core reset alone. A beat's write,
 its crossing and its transfer take the same export edges as in release 1.1, so the FIFO adds
 no delay that the ports could see.
+
+Speed grade rmm_rf_1200
+=======================
+
+The grade ``rmm_rf_1200`` is ``rmm_rf`` on a core clock of 0.833 ns (1.2005 GHz), with
+``export_clk`` at 2.0 ns and scan shift at 100 MHz. Its ports, pin edges, formats, registers,
+identifier (0x524D4D02), sources and resets are those of ``rmm_rf``. The counts that this
+document gives in core cycles for a time are the same times at the faster clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Count
+     - ``rmm_rf`` (0.943 ns)
+     - ``rmm_rf_1200`` (0.833 ns)
+   * - Traffic envelope window (2.5 us)
+     - 2,651 core cycles
+     - 3,001 core cycles
+   * - Holdoff after a boundary (2.5 us rounded up)
+     - 2,652 core cycles
+     - 3,002 core cycles
+
+The envelope keeps its two limits in that window: at most 1,489 frame descriptors, and
+D + 2.12 B at most 1,497. The flush target stays 2.5 us. The port delays are those of
+``rmm_rf``, except that in functional mode the core chain outputs ``scan_out[0]`` to
+``scan_out[14]``, which carry no meaning there, are held to an output delay of 600 ps on
+``core_clk`` instead of 800 ps.

@@ -1401,3 +1401,252 @@ Releases 1.0 and 1.1 keep theirs.
 
 On route rf 12 this gives 1,355 hold cells against 2,508 on route rf 4, a core register skew
 of 26 ps at SS (56 ps on route rf 4), and hold slack of +10.5 ps at FF at sign-off.
+
+Speed grade rmm_rf_1200
+=======================
+
+The grade ``rmm_rf_1200`` is release 1.2's function on a core clock of 0.833 ns (1.2005 GHz),
+with ``export_clk`` at 2.0 ns and scan shift at 100 MHz, so that the block can sit in a
+1.2 GHz core clock domain. It keeps release 1.2's outline (die 153.468 x 119.34 um), macro
+places, pin edges and bump array, and every other target of the specification. Releases 1.0,
+1.1 and 1.2 stay as they are.
+
+The grade's RTL is release 1.2's with one more patch, ``rf1200/rtl.patch``, which make applies
+to a copy. What software sees is stated in nanoseconds (the bin length from the time-of-day
+bus, the 2.5 us holdoff and the 2.5 us flush), so only the counts that stand for a time are
+derived again. Registers, formats and ``ID`` (0x524D4D02) are release 1.2's.
+
+Counts that stand for a time
+----------------------------
+
+With Tc = 0.833 ns, 2.5 us is 3,001.2 core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Count
+     - Release 1.2
+     - Grade
+     - Where
+   * - Holdoff after a boundary (``STEP_HOLDOFF_CYCLES``), 2.5 us rounded up
+     - 2,652 (2,500.8 ns)
+     - 3,002 (2,500.7 ns)
+     - RTL, reference model, locked bench
+   * - Latest end of a sweep with the sink ready, as the holdoff
+     - 2,652
+     - 3,002
+     - reference model
+   * - Envelope window, 2.5 us rounded down
+     - 2,651
+     - 3,001
+     - interface, reference model
+   * - Shortest slice (64 ns) rounded up
+     - 68
+     - 77
+     - reference model
+
+The RTL counts nothing else in core cycles that stands for a time. Pipeline depths, the
+7-cycle capture-to-write bound and the one-cycle same-stream update are cycles of logic. The
+shortest slice gives the burst detector 76 core cycles between slice boundaries instead of 67,
+and the 16 ns minimum reset length is 19 core cycles, above the 16 that the handshake needs,
+so both only gain. A grade patch that kept 2,652 cycles would hold off for 2,209 ns, and the
+locked bench would not see it, because it takes the holdoff from the RTL's package (V2). The
+reference model takes its windows from the core period, ceil(2,500 / Tc) for the holdoff and
+the sweep and floor(2,500 / Tc) for the envelope, and its cases give the period they run at.
+
+Reserves
+~~~~~~~~
+
+The admission levels stay as ``rmm_rf`` has them, in used beats. Only the eviction surplus of
+the D2 case (1,024 new streams at one descriptor per cycle just after a boundary, sink ready)
+grows, to 1,024 x (1 - 2 Tc / Te) = 171 records, 86 beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Contents
+     - ``rmm_rf`` at 0.943 ns
+     - Grade at 0.833 ns
+   * - Responses and events, which stop at 24 used beats
+     - 24
+     - 24
+   * - One more admitted on the edge of the threshold
+     - 1
+     - 1
+   * - Sweep records queued or still coming when visits stop
+     - 4
+     - 4
+   * - Header and closing
+     - 2
+     - 2
+   * - Eviction surplus
+     - 29
+     - 86
+   * - In use, of 125 usable beats
+     - 60
+     - 117
+
+The 8 beats left cover core periods down to 0.8164 ns, so the levels need not move.
+
+Traffic envelope and flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The envelope keeps its two limits, now in any 3,001 consecutive core cycles: at most 1,489
+frame descriptors, and D + 2.12 B at most 1,497. Of the four parts of Flush budget, only the
+blocked slots and the tail's 11 core cycles scale with Tc. The report takes 1,028 ns at the
+sink, each response or event 2 ns, and the tail keeps 50 ns of export-side time (20 beats ahead
+of the closing, the synchronizer and the output register), so
+
+   flush <= 0.833 ns x D + 2 ns x B + 1,028 ns + 59.2 ns
+
+Per unit of the joint limit a frame costs 0.833 ns and a response or event 0.943 ns, so the
+bound is largest where responses and events fill the limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - End of the joint limit
+     - D
+     - B
+     - Bound
+   * - Responses and events
+     - 0
+     - 706 (limit 706.1)
+     - 2,499.2 ns (2,499.4 ns at the limit)
+   * - Frames at line rate
+     - 1,489
+     - 3
+     - 2,333.5 ns
+
+At the first end only 0.6 ns is left, and only the tail's 11 core cycles gained from the
+faster clock, where release 1.2 had 0.3 ns. A change for timing that adds a core cycle or an
+export edge between the last sweep visit and the closing beat's acceptance breaks the target:
+a later drop count (one cycle more for the formatter's byte increment), a registered FIFO write
+port or a registered read enable each put the bound at 2,500.2 ns or more (V1). The grade's
+RTL has no such change.
+
+Crossings
+~~~~~~~~~
+
+``constraints/crossings.sdc`` takes its core bounds from ``core_period``, which each mode's
+file sets (943 ps in ``func.sdc`` and ``shift.sdc`` by default, 833 ps in ``func_1200.sdc`` and
+``shift_1200.sdc``). The write pointer can step at every core edge, so with each bit's path
+within one core period a step reaches the export synchronizer before the next one leaves, and
+the synchronizer samples one of two adjacent codes. The read pointer steps at most once an
+export period, so one core period is tighter than it needs, and keeps its bits within one core
+edge of each other. The ``core_rst_n`` pin is bounded like a crossing, to one core period. The
+export bounds (2,000 ps) do not change (S3).
+
+Chain ends in functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 15 core chain ends are held in ``func`` to the stream outputs' 800 ps in the releases. At
+0.833 ns that leaves 3 ps after the 30 ps uncertainty for the last flop of the chain, its
+buffer and the port, which no layout meets. The real ports keep their delays, which leave
+833 - 425 - 30 = 378 ps from the descriptor pins to the input register and 333 ps from the
+time-of-day pins, against 488 and 443 ps in the releases. With ``scan_en`` low these ports carry a flop that
+nothing outside the block reads, and the chip reads them only in ``shift``, which keeps its 4 ns
+budget. The grade therefore holds them to 600 ps in ``func``, which leaves 203 ps, more than
+twice the 88 ps that this path took after the mean clock arrival at SS on route rf 12. ``scan_out[15]`` (export clock) and
+every real port keep their budgets.
+
+Area
+~~~~
+
+The outline is frozen, and the floorplan check allows 56% starting utilization within 1 point.
+Release 1.2 reads 56.03% (6,182.7 um\ :sup:`2` of cells in 11,034.6 um\ :sup:`2`), so the
+grade may add about 107 um\ :sup:`2` of cells in all, some 290 scan flops (V3). Synthesis keeps
+release 1.2's mapping, and the floorplan's own repair may not size up. Every RTL change for
+timing is costed against this budget, and speed comes first from Vt, whose R, L and SL masters
+share footprints, then from placement, sizing after the floorplan and the tree.
+
+Power and IR
+~~~~~~~~~~~~
+
+The macro floors stay release 1.2's (2.88 mW for each ``fakeregfile_128x64`` and 4.88 mW for the
+ring), because bank accesses follow the line rate and the sweeps, the ring's the slices and the
+FIFO's the sink, none of them the core clock (V4). The logic and the tree draw up to 13% more,
+and LVT and SLVT leak more, so we expect about 50 mW against release 1.2's 47.36 mW. Scaled by
+power alone, IR drop would read about 1.9% on VDD and 2.8% on VSS, against release 1.2's 1.81%
+and 2.61%.
+
+Clock range of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for the releases, the guarantees hold only near the periods of the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - Clock
+     - Direction
+     - What breaks, in order
+     - Period
+   * - ``core_clk``
+     - faster
+     - Crossing bounds of 833 ps longer than a period
+     - below 0.833 ns
+   * -
+     -
+     - Holdoff of 3,002 cycles under 2.5 us
+     - below 0.8328 ns
+   * -
+     -
+     - Reserve table short of the eviction surplus
+     - below 0.8164 ns
+   * - ``core_clk``
+     - slower
+     - Line rate above the envelope's 1,489 frames in 3,001 cycles
+     - above 0.8336 ns
+   * -
+     -
+     - Flush over 2,500 ns at the joint limit
+     - above 0.885 ns
+   * - ``export_clk``
+     - slower
+     - Flush over 2,500 ns at the joint limit
+     - above 2.0005 ns
+   * -
+     -
+     - Reserve table short of the eviction surplus
+     - above 2.041 ns
+
+A faster export clock shrinks the surplus and the flush, and leaves the east pins' budgets as
+Clock range gives them.
+
+RTL freeze of rmm_rf_1200
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL froze at commit dd8f0f6, whose patch carries the holdoff of 3,002 cycles and no
+change for timing. Synthesis against the grade's constraints kept release 1.2's mapping, and the
+floorplan's repair found no setup miss, so it sized nothing up. Placed at 0.833 ns with scan
+flops, clock gates, 5% OCV and the uncertainties, the design met the period at SS with ideal
+clocks: the worst setup slack was +30.0 ps, on the window sum of burst channel 6, within the
+5% of the period (-42 ps) that the freeze allows, so no path called for an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - rmm_rf_1200
+     - rmm_rf
+   * - Synthesized instances
+     - 36,518
+     - 36,381
+   * - Cell area, macros included
+     - 9,658.2 um\ :sup:`2`
+     - 9,645.5 um\ :sup:`2`
+   * - Scan-inserted cell area
+     - 6,195.4 um\ :sup:`2`
+     - 6,182.7 um\ :sup:`2`
+   * - Starting utilization (floorplan check)
+     - 56.16%
+     - 56.03%
+
+The grade uses 12.7 um\ :sup:`2` of its 107 um\ :sup:`2` budget. The outline, macro places,
+halos, pins and bumps are release 1.2's, and the floorplan check passes at that outline.

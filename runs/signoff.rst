@@ -515,3 +515,46 @@ area 18,315 um2 against the goal of 18,314.88 um2, both rounded). Nothing is pen
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rmm_rf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Grade rmm_rf_1200, run g1
+--------------------------
+
+``signoff run signoff/rmm_rf_1200.toml --record -j 6`` on route g1 (commit f742e4b, DEF ``042d3de9...``), the grade's first whole
+sign-off, passed in 24 min 13 s. Setup +63.2 ps at SS, hold +7.5 ps at FF, 48.50 mW, IR 1.82% on VDD and 2.62% on
+VSS, die area goal met. The bench ran its twelve runs at 0.833 ns::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    6 of 6 items passed, 45 s
+    PASS  grid         7 of 7 items passed, 49 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  lvs          7 of 7 items passed, 178 s
+    PASS  equiv        6 of 6 items passed, 188 s
+    PASS  crossings    6 of 6 items passed, 205 s
+    PASS  electrical   13 of 13 items passed, 215 s
+    PASS  parasitics   3 of 3 items passed, 216 s
+    PASS  slack        42 of 42 items passed, 218 s
+    PASS  corners      11 of 11 items passed, 218 s
+    PASS  rtl          6 of 6 items passed, 564 s
+    PASS  macros       11 of 11 items passed, 582 s
+    PASS  bench        16 of 16 items passed, 621 s
+    PASS  exceptions   3 of 3 items passed, 746 s
+    PASS  constrained  19 of 19 items passed, 746 s
+    PASS  clocks       16 of 16 items passed, 746 s
+    PASS  sdc          21 of 21 items passed, 747 s
+    PASS  power        4 of 4 items passed, 759 s
+    PASS  routing      5 of 5 items passed, 872 s
+    PASS  coverage     3 of 3 items passed, 873 s
+    PASS  ir           2 of 2 items passed, 1026 s
+    PASS  drc          3 of 3 items passed, 1059 s
+    PASS  gatesim      24 of 24 items passed, 1296 s
+    PASS  mutants      2 of 2 items passed, 1444 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rmm_rf_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

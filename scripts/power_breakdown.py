@@ -489,12 +489,16 @@ def entry(result, key, part=None, pin=None):
 
 
 def render(labels, columns):
-    runs = {(column["workload"], column["workload_ns"]) for column in columns}
-    if len(runs) != 1:
+    # Runs at another core period take a little more or less time over the same workload, and power is a rate,
+    # so lengths may differ by up to 1%.
+    workloads = {column["workload"] for column in columns}
+    lengths = [column["workload_ns"] for column in columns]
+    if len(workloads) != 1 or max(lengths) > 1.01 * min(lengths):
         raise Fault("the runs were not taken on the same workload, mode, corner and length: "
                     + ", ".join(f"{column['run']} {column['workload']} {column['workload_ns']} ns"
                                 for column in columns))
-    (test, mode, corner), length = runs.pop()
+    test, mode, corner = workloads.pop()
+    length = min(lengths)
 
     lines = [
         ("Sign-off run", [column["run"] for column in columns]),
@@ -518,7 +522,8 @@ def render(labels, columns):
         ("Standard-cell leakage", [entry(column, "leakage") for column in columns]),
         ("Total", [entry(column, "total") for column in columns]),
     ]
-    head = [f"mW ({test}, {mode}, {corner}, {length / 1000:.2f} us)"] + labels
+    span = f"{length / 1000:.2f} us" if max(lengths) == length else f"{length / 1000:.2f} to {max(lengths) / 1000:.2f} us"
+    head = [f"mW ({test}, {mode}, {corner}, {span})"] + labels
     width = [max(len(text) for text in texts) for texts in zip(head, *[[name] + values for name, values in lines])]
     rule = "  ".join("=" * size for size in width)
     out = [rule, "  ".join(text.ljust(size) for text, size in zip(head, width)).rstrip(), rule]
