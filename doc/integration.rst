@@ -516,5 +516,9 @@ Power
 
 On the sign-off workload at SS the grade draws 48.50 mW (route g1), 1.14 mW more than
 ``rmm_rf``: 0.41 mW in the clock tree, 0.48 mW in the logic and 0.19 mW of leakage from its
-LVT and SLVT cells. The macros draw what they draw in ``rmm_rf``. Static IR drop reads 1.82%
-on VDD and 2.62% on VSS.
+LVT and SLVT cells. The macros draw what they draw in ``rmm_rf``.
+
+The grade's M8 straps are 2.0 um wide, a ``VDD`` and a ``VSS`` strap every 6 um with 1 um
+between them, where ``rmm_rf`` has 1.6 um straps every 10.8 um. They carry the ground current
+of the FIFO pair and the ring west to the nearest VSS bumps, and leave the chip only 1 um gaps
+on M8 over the block. The M9 straps and the bumps are those of ``rmm_rf``.

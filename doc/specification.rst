@@ -1573,6 +1573,21 @@ and LVT and SLVT leak more, so we expect about 50 mW against release 1.2's 47.36
 power alone, IR drop would read about 1.9% on VDD and 2.8% on VSS, against release 1.2's 1.81%
 and 2.61%.
 
+The two rails have the same grid, strap for strap and via for via, and the same 36 bump
+points. VSS reads worse because of where its bumps stand against the load. The east column of
+bumps is VDD, right over the FIFO pair (2 x 4.52 mW) and the ring (5.03 mW), while the nearest
+VSS column lies 25 um west of them, so the ground current of the south-east corner runs 25 um
+east to west on M8 first. On route rf 12 one VSS strap under that column carries 26.0 of the
+75.2 mA against 18.0 mA on its VDD counterpart, and with 1 mA drawn from one macro alone the
+path to the FIFO register file ``u_low`` reads 1.54 ohm to VSS and 1.01 ohm to VDD. With the
+layers made ideal in turn, 8.9 mV of the 16.4 mV on VSS lies in M8 and M9 against 4.9 mV on
+VDD. The bumps stay, so the grade widens its M8 straps to the layer's maximum of 2.0 um and
+sets a pair every 6 um instead of 1.6 um every 10.8 um (``RMM_M8_STRAPS`` in
+``flow/config_rf1200.mk``). M1 to M7 and M9 do not change, so neither signal routing nor the
+bump file does. On route rf 12's layout with the grade's M8 swapped in, sign-off's ir check
+reads 1.25% on VDD and 1.65% on VSS, against 1.81% and 2.61%. The chip keeps only 1 um gaps on
+M8 over the block.
+
 Clock range of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

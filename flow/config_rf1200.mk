@@ -11,3 +11,10 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # rmm_rf_1200): 3 ps everywhere and 13 ps of hold uncertainty at the macro clock pins.
 export RMM_HOLD_ON_ROUTED_WIRES = 1
 export RMM_ROUTED_MACRO_HOLD_UNCERTAINTY = 13
+
+# POWER GRID
+# M8 straps at the layer's maximum width of 2 um, a pair every 6 um. The nearest VSS bumps lie 25 um west of the
+# FIFO pair and the ring, so their ground current runs that far on M8 (the specification, Speed grade
+# rmm_rf_1200). M7 and the M9 straps under the bumps stay as they are, but the chip is left no M8 tracks over the
+# block.
+export RMM_M8_STRAPS = 2.0 1.0 6.0

@@ -15,7 +15,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 carries signals, so its straps are few and narrow and serve only to
 # join M6 to M8. M8 and M9 take the current across the block.
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+
+# M8 width, spacing and pitch, wider and closer in the grade
+set m8_straps {1.6 1.0 10.8}
+if {[info exists ::env(RMM_M8_STRAPS)]} {
+  set m8_straps $::env(RMM_M8_STRAPS)
+}
+lassign $m8_straps m8_width m8_spacing m8_pitch
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
