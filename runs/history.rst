@@ -355,6 +355,25 @@ Release 1.2
 - 89abdee committed the views of release 1.2, e135b6b the record of run ``rf12``, 72093b2 the documents and
   this history, and 2fb7453 the sequential layout steps of CI. 2fb7453 is release 1.2.
 
+Grade rmm_rf_1200
+-----------------
+
+The grade ``rmm_rf_1200`` is release 1.2 at a 0.833 ns core clock, in release 1.2's outline, macro places, pins
+and bumps. The specification's section Speed grade rmm_rf_1200 derives its counts and bounds, and the design
+review's rows V1 to V4 give its review. Its first layouts are recorded in ``runs/rf1200.rst``.
+
+- 74390fb copies in the grade's locked limits (core period 0.833 ns, release 1.2's macro floors and die goal).
+- dd8f0f6 adds the grade's RTL patch (holdoff 3,002 cycles), its constraints (the core period and the core chain
+  ends' functional budget as variables, the crossing bounds from the core period) and its flow settings (SLVT
+  opened as a default of ``flow/config.mk``). Its RTL froze there: placed at SS it met the period with +30.0 ps.
+- c188f33, with every flow change of the grade up to then, rebuilt route 13, the ECO layout and route rf 12 from
+  an empty build folder with their DEFs unchanged (``b0bfd6f1...``, ``59a11b29...``, ``2652ecdc...``).
+- 51e813a gives the reference model its windows from the core period, and deef884 adds the grade's directed
+  bench, its planted holdoff fault and the FIFO bench's period option.
+- Route g1 (f742e4b), with hold repaired on the routed wires alone, gave the grade's first whole sign-off,
+  ``SIGNOFF PASS rmm_rf_1200: 28 passed`` (run ``g1``), with VSS at 2.62%.
+- 0bcb8b8 widens the grade's M8 straps, which route g2 carries.
+
 Make targets
 ------------
 
@@ -426,6 +445,17 @@ derivative (``make rf-signoff``). ``make eco-signoff`` runs ``eco-src``, ``eco-s
      - writes the derivative's bumps from the floorplan
    * - ``make rf-fifo-bench-release``
      - the extra FIFO bench on release 1.1's 64-beat FIFO
+   * - ``make g-final``
+     - the grade's layout
+   * - ``make g-checks``, ``make g-timing``, ``make g-equivalence``
+     - the project's checks, the flow's timing by corner and mode, and equivalence on the grade
+   * - ``make g-bench``, ``make g-bench-short``, ``make g-bench-fault``
+     - the grade's directed bench, its short form and its planted holdoff fault
+   * - ``make g-fifo-bench``, ``make g-fifo-bench-default``
+     - the FIFO bench with its period option, at 0.833 ns on the grade and at 0.943 ns on the derivative
+   * - ``make g-cell-audit-doc``
+     - writes the grade's cell audit into ``doc/cell_audit_rf1200.rst``
 
 ``make rf-signoff`` runs the command on ``signoff/rmm_rf.toml`` and, besides the targets above, the timing of
-each corner and mode and the bump check.
+each corner and mode and the bump check. ``make g-signoff`` does the same for ``signoff/rmm_rf_1200.toml`` with
+the grade's directed bench, its fault and the FIFO bench at 0.833 ns.

@@ -6,8 +6,10 @@ bumps. Its RTL is release 1.2's with ``rf1200/rtl.patch`` (the holdoff of 3,002 
 flow is the derivative's with ``flow/config_rf1200.mk`` read first (``make g-final``, in ``build/rf1200/flow``),
 which opens SLVT and repairs hold on the routed wires alone. The whole flow takes 6 min 45 s on 8 threads.
 
-Route g1 is the layout of commit f742e4b (DEF ``042d3de9...``). Sign-off run ``g1`` on it gave SIGNOFF PASS
-rmm_rf_1200, 28 checks passed, with ``--record`` (``runs/signoff.csv``).
+Route g1 is the layout of commit f742e4b (DEF ``042d3de9...``), the grade's first whole pass. Sign-off run ``g1``
+on it gave SIGNOFF PASS rmm_rf_1200, 28 checks passed. Route g2 is the layout of commit 0bcb8b8 (DEF
+``70e96156...``), with the grade's own M8 grid, and sign-off run ``g2`` on it gave SIGNOFF PASS rmm_rf_1200, 28
+passed, recorded with ``--record`` in ``runs/signoff.csv``.
 
 Synthesis and placement
 -----------------------
@@ -103,7 +105,67 @@ tree and the logic take 0.89 mW more, and leakage 0.19 mW more, from LVT and SLV
 
 IR drop (sign-off ir): VDD 1.82% (11.5 mV, at bank 6), VSS 2.62% (16.5 mV, at the FIFO register file
 ``u_low``, 137.1, 19.2 um), against 1.81% and 2.61% on route rf 12. VSS passes the 3% limit with 0.38 points to
-spare.
+spare, and route g2 takes up the cause.
+
+Route g2: the grade's M8 grid
+-----------------------------
+
+Both rails have the same grid, strap for strap and via for via, and the same 36 bump points. The difference lies
+in where the bumps stand against the load. The east bump column is VDD, over the FIFO pair and the ring, and the
+nearest VSS column is 25 um west of them. On route rf 12 one VSS M9 strap under that column carries 26.0 of the
+75.2 mA, against 18.0 mA on its VDD counterpart. With 1 mA drawn from one macro alone, the path from the FIFO
+register file ``u_low`` reads 1.54 ohm to VSS and 1.01 ohm to VDD (the ring 1.12 and 0.56 ohm), and a run with
+VDD fed from the VSS columns moves the worst point to VDD (2.52% at ``u_low``). With layers made ideal in turn,
+8.9 mV of VSS's 16.4 mV lies in M8 and M9, against 4.9 mV of VDD's 11.4 mV, most of it on the east-west run of
+M8. About 1 mV more lies in M7 between the M8 and M6 straps, where VSS's via arrays stand 2.3 um from their M6
+strap and VDD's 0.9 um. That part is likely in how the solver meshes the vias, and was not checked with another
+tool.
+
+The bumps stay, so the grade widens its M8 straps to the layer's maximum of 2.0 um, a pair every 6 um
+(``RMM_M8_STRAPS``). Other grids, each on route rf 12's routed layout with the grade's M8 swapped in and
+sign-off's ir check at its power:
+
+==============================================  =====  =====
+M8 grid                                         VDD    VSS
+==============================================  =====  =====
+1.6 um every 10.8 um (releases)                 1.81%  2.61%
+2.0 um every 10.8 um                            1.61%  2.43%
+2.0 um every 8.0 um                             1.34%  1.84%
+2.0 um every 6.0 um (grade)                     1.25%  1.65%
+==============================================  =====  =====
+
+M9 straps at a closer pitch would gain 0.1 to 0.3 points more, but they need a bump file of the grade's own, and
+were not taken. M1 to M7 do not change, so the releases' floorplans stayed byte for byte the same with the
+variable unset (release 1.0 ``4fc091b0...``, rmm_rf ``1e90332d...``).
+
+On route g2 sign-off reads VDD 1.25% (7.85 mV, at ``u_high``) and VSS 1.65% (10.4 mV, at ``u_low``), at
+48.33 mW.
+
+The grid changed the detailed placer's result a little, and route g2 came out slower than route g1:
+
+=========================================  ==============  ==============
+figure                                     route g1        route g2
+=========================================  ==============  ==============
+sign-off setup at SS                       +63.2 ps        +40.0 ps
+worst setup path at SS                     tod_ns input    window sum, ch. 3
+sign-off hold at FF                        +7.5 ps         +7.9 ps
+hold repair on routed wires                144 ends, 938   140 ends, 1,176
+hold cells (SI, D, macro, logic)           45, 683, 144,   44, 934, 121,
+                                           72              87
+global routing overflow, first / last      5 / 3           24 / 24
+core register skew, sign-off               25 ps           23 ps
+core register skew, SS / TT / FF           27 / 23 / 23    27 / 21 / 21
+Vt mix, RVT / LVT / SLVT                   84.2 / 9.3 /    84.1 / 9.5 /
+                                           6.5%            6.4%
+instances (cell audit)                     42,550          42,340
+power                                      48.50 mW        48.33 mW
+IR drop VDD, VSS                           1.82%, 2.62%    1.25%, 1.65%
+=========================================  ==============  ==============
+
+The cell audit of route g2 is in ``doc/cell_audit_rf1200.rst``, and every project check passes on it (scan
+shift, reset X, cell audit, clock tree, update latency), as on route g1. Every overflow edge on route g2 has free tracks, and detailed routing ends with no violation. The window sums
+are back at the top of the setup list, as the plan expected: channel 3's ``window_sum[21]`` at +40.0 ps in
+sign-off.
 
 Directed bench
 --------------

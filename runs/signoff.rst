@@ -558,3 +558,46 @@ VSS, die area goal met. The bench ran its twelve runs at 0.833 ns::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS rmm_rf_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Grade rmm_rf_1200, run g2
+--------------------------
+
+``signoff run signoff/rmm_rf_1200.toml --record -j 6`` on route g2 (commit 0bcb8b8, DEF ``70e96156...``), with the grade's
+M8 grid, passed in 24 min 49 s. Setup +40.0 ps at SS (window sum of burst channel 3), hold +7.9 ps at FF,
+48.33 mW, IR 1.25% on VDD and 1.65% on VSS. Its figures replace run g1's in ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    6 of 6 items passed, 53 s
+    PASS  design       14 of 14 items passed, 64 s
+    PASS  equiv        6 of 6 items passed, 152 s
+    PASS  lvs          7 of 7 items passed, 166 s
+    PASS  grid         7 of 7 items passed, 189 s
+    PASS  parasitics   3 of 3 items passed, 228 s
+    PASS  electrical   13 of 13 items passed, 230 s
+    PASS  slack        42 of 42 items passed, 237 s
+    PASS  crossings    6 of 6 items passed, 240 s
+    PASS  corners      11 of 11 items passed, 241 s
+    PASS  exceptions   3 of 3 items passed, 606 s
+    PASS  constrained  19 of 19 items passed, 606 s
+    PASS  clocks       16 of 16 items passed, 606 s
+    PASS  sdc          21 of 21 items passed, 606 s
+    PASS  macros       11 of 11 items passed, 685 s
+    PASS  power        4 of 4 items passed, 698 s
+    PASS  bench        16 of 16 items passed, 857 s
+    PASS  ir           2 of 2 items passed, 914 s
+    PASS  routing      5 of 5 items passed, 960 s
+    PASS  coverage     3 of 3 items passed, 980 s
+    PASS  drc          3 of 3 items passed, 1005 s
+    PASS  rtl          6 of 6 items passed, 1037 s
+    PASS  gatesim      24 of 24 items passed, 1301 s
+    PASS  mutants      2 of 2 items passed, 1480 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rmm_rf_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
