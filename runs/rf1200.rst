@@ -162,6 +162,19 @@ power                                      48.50 mW        48.33 mW
 IR drop VDD, VSS                           1.82%, 2.62%    1.25%, 1.65%
 =========================================  ==============  ==============
 
+Worst paths by class in sign-off run ``g2``:
+
+===============  ======  =========  ==============================================================
+class            corner  slack      path
+===============  ======  =========  ==============================================================
+register setup   SS      +40.0 ps   ``window_sum[9]`` to ``window_sum[21]`` in burst channel 3
+register setup   FF      +197.7 ps  ``tod_ns[20]`` to ``u_input.tod_q[20]``
+core chain ends  SS      +72.3 ps   read pointer synchronizer to ``scan_out[13]``, 600 ps budget
+reset recovery   SS      +699.2 ps  ``core_rst_n`` to the core reset synchronizer
+hold             FF      +7.9 ps    ``match`` of burst channel 11 to the SI of ``u_burst.slot[1]``
+output hold      FF      +37.5 ps   bank 7's ``write_word_q[54]`` to ``scan_out[7]``
+===============  ======  =========  ==============================================================
+
 The cell audit of route g2 is in ``doc/cell_audit_rf1200.rst``, and every project check passes on it (scan
 shift, reset X, cell audit, clock tree, update latency), as on route g1. Every overflow edge on route g2 has free tracks, and detailed routing ends with no violation. The window sums
 are back at the top of the setup list, as the plan expected: channel 3's ``window_sum[21]`` at +40.0 ps in
