@@ -372,7 +372,9 @@ review's rows V1 to V4 give its review. Its first layouts are recorded in ``runs
   bench, its planted holdoff fault and the FIFO bench's period option.
 - Route g1 (f742e4b), with hold repaired on the routed wires alone, gave the grade's first whole sign-off,
   ``SIGNOFF PASS rmm_rf_1200: 28 passed`` (run ``g1``), with VSS at 2.62%.
-- 0bcb8b8 widens the grade's M8 straps, which route g2 carries.
+- 0bcb8b8 widens the grade's M8 straps, which route g2 carries. From empty build folders, 0bcb8b8 again gave the
+  three releases' DEFs unchanged, and the grade's DEF of run ``g2`` (``70e96156...``) exactly, so the grade's flow
+  repeats. CI passed on 6ce000a in 17 min 3 s, beside other runs.
 
 Make targets
 ------------

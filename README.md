@@ -80,8 +80,8 @@ Closed:
   2,652-cycle holdoff. Route g2 gives `SIGNOFF PASS rmm_rf_1200: 28 passed` and every project check passes on it.
   VSS drop fell from 2.62% to 1.65% with a wider M8 grid, since the VSS bumps stand 25 um west of the FIFO pair and
   the ring ([runs/rf1200.rst](runs/rf1200.rst), the specification's Speed grade rmm_rf_1200).
-- From an empty build folder, commit c188f33, with the grade's flow changes then, gave the releases' three DEFs
-  unchanged.
+- From empty build folders, commit 0bcb8b8, with every flow change of the grade, gave the releases' three DEFs
+  unchanged (`b0bfd6f1...`, `59a11b29...`, `2652ecdc...`) and route g2's DEF (`70e96156...`) exactly.
 
 Open:
 
