@@ -31,7 +31,8 @@ KINDS = {0: "header", 1: "closing", 2: "burst_start", 3: "burst_end", 4: "respon
 KIND_CODES = {name: code for code, name in KINDS.items()}
 CAUSES = {"normal": 0, "step_forward": 1, "step_back": 2}
 
-ID_VALUE = 0x524D4D01
+RELEASES = {"1.0": 0x524D4D01, "1.1": 0x524D4D02}   # function and its ID value
+RELEASE = "1.0"          # where a case gives none
 REG_ID = 0x000
 REG_CONTROL = 0x001
 REG_STATUS = 0x002
@@ -58,6 +59,7 @@ CH_CONTROL = 4
 CH_WINDOW_SUM = 5
 CH_PEAK_SUM = 6
 CH_STATUS = 7
+SEEN_BIT = 2             # CHANNEL_STATUS.burst_seen from release 1.1 on
 
 BIN_PERIOD_MIN = 10_000
 BIN_PERIOD_MAX = 10_000_000
@@ -288,8 +290,11 @@ class Run:
 
 
 class Stimulus:
-    def __init__(self, spec, period_ns=None):
+    def __init__(self, spec, period_ns=None, release=None):
         self.clock = CoreClock(spec.get("period_ns", PERIOD_NS) if period_ns is None else period_ns)
+        self.release = spec.get("release", RELEASE) if release is None else release
+        if self.release not in RELEASES:
+            raise ValueError(f"release {self.release} is not one of {', '.join(RELEASES)}")
         self.cycles = spec["cycles"]
         self.segments = sorted((segment["from"], segment["base"], segment.get("num", 1),
                                 segment.get("den", 1)) for segment in spec["tod"])
@@ -421,6 +426,7 @@ class Channel:
         self.peak = 0
         self.peak_tod = 0
         self.in_burst = False
+        self.seen = False
         self.events = []
         self.history = [(None, 0, 0, False, False)]   # cycle, window, peak, in burst, event raised
 
@@ -432,6 +438,7 @@ class Model:
     def __init__(self, stimulus):
         self.stimulus = stimulus
         self.clock = stimulus.clock
+        self.release = stimulus.release
         self.control = 0
         self.bin_period = BIN_PERIOD_RESET
         self.period_write = (None, BIN_PERIOD_RESET)   # cycle of the last write, period before it
@@ -680,6 +687,7 @@ class Model:
         if not channel.in_burst:
             if channel.window >= channel.start_threshold:
                 channel.in_burst = True
+                channel.seen = True
                 channel.peak = channel.window
                 channel.peak_tod = now
                 channel.events.append({"kind": "start", "window": channel.window,
@@ -788,10 +796,23 @@ class Model:
     def read(self, cycle, address, tag):
         response = {"address": address, "tag": tag, "status": 0, "cycle": cycle}
         self.responses.append(response)
+        self.clear_seen(response)
         if self.is_live(address):
             self.live_reads.append(response)
             return
         self.answer(response, self.register_value(cycle, address))
+
+    def clear_seen(self, response):
+        """From release 1.1 on, a read of CHANNEL_STATUS takes its channel's flag and clears it."""
+        if self.release == "1.0":
+            return
+        channel, offset = self.channel_of(response["address"])
+        if channel is not None and offset == CH_STATUS:
+            # This cycle's slice boundary is judged already, so a start at the read's own edge
+            # is returned here and one at the next edge goes to the next read, as the set wins
+            # over the clear in the RTL. The response keeps the flag for the checker.
+            response["burst_seen"] = int(channel.seen)
+            channel.seen = False
 
     @staticmethod
     def answer(response, value):
@@ -819,7 +840,7 @@ class Model:
     def register_value(self, cycle, address):
         """Value of a read, a list of allowed values or a (low, high) range."""
         if address == REG_ID:
-            return ID_VALUE
+            return RELEASES[self.release]
         if address in PLAIN_REGISTERS:
             return getattr(self, PLAIN_REGISTERS[address])
         if address in (REG_DROPPED_WORDS, REG_DROPPED_FRAMES):
@@ -862,6 +883,8 @@ class Model:
                 channel, offset = self.channel_of(address)
                 values = self.channel_values(channel, offset, low, high,
                                              self.clock.event_held_cycles)
+                seen = response.get("burst_seen", 0) << SEEN_BIT
+                values = {value | seen for value in values}
             self.answer(response, values)
 
     @staticmethod
@@ -909,7 +932,7 @@ class Model:
         self.widen_counters(responses, bursts, at_risk)
         return {"reports": reports, "responses": responses, "bursts": bursts,
                 "above_line_rate": self.stimulus.above_line_rate(),
-                "period_ns": self.clock.period_ns}
+                "period_ns": self.clock.period_ns, "release": self.release}
 
     def mark_optional(self, messages):
         """Copies of responses or events, marked where a stall may drop them."""
@@ -967,9 +990,9 @@ def held_values(history, low, high):
     return values
 
 
-def predict(case, period_ns=None):
-    """Prediction of a case, at its own core period unless period_ns is given."""
-    return Model(Stimulus(case["stimulus"], period_ns)).run()
+def predict(case, period_ns=None, release=None):
+    """Prediction of a case, at its own core period and release unless they are given."""
+    return Model(Stimulus(case["stimulus"], period_ns, release)).run()
 
 
 # CHECKING
@@ -1039,6 +1062,42 @@ def check_in_order(name, seen, expected, matches):
             return errors
     for item in seen[position:]:
         errors.append(f"{name}: unexpected {item}")
+    return errors
+
+
+def carried_seen(expected_response):
+    """The response as it must read when an earlier read of its CHANNEL_STATUS left no
+    response, so that read cleared nothing and its flag comes with this one."""
+    if "data" in expected_response:
+        values = [expected_response["data"]]
+    else:
+        values = expected_response["data_in"]
+    response = dict(expected_response)
+    response.pop("data", None)
+    response["data_in"] = sorted({value | 1 << SEEN_BIT for value in values})
+    return response
+
+
+def check_responses(seen, expected):
+    """Responses in order, with optional ones allowed to be missing. A missing read of
+    CHANNEL_STATUS found the response queue full and cleared nothing, so its flag moves on
+    to the next read of that register that is answered."""
+    errors = []
+    position = 0
+    carried = set()   # addresses whose next answered read must show burst_seen
+    for item in expected:
+        wanted = carried_seen(item) if item["address"] in carried and "burst_seen" in item else item
+        if position < len(seen) and matches_response(seen[position], wanted):
+            position += 1
+            carried.discard(item["address"])
+        elif not item.get("optional"):
+            shown = seen[position] if position < len(seen) else "nothing"
+            errors.append(f"responses: got {shown}, expected {wanted}")
+            return errors
+        elif item.get("burst_seen"):
+            carried.add(item["address"])
+    for item in seen[position:]:
+        errors.append(f"responses: unexpected {item}")
     return errors
 
 
@@ -1121,8 +1180,7 @@ def check_messages(prediction, messages):
     for seen in reports[position:]:
         errors.append(f"unexpected report of bin {seen['header']['bin']}")
 
-    errors.extend(check_in_order("responses", responses, prediction["responses"],
-                                 matches_response))
+    errors.extend(check_responses(responses, prediction["responses"]))
     for channel in sorted(set(bursts) | set(prediction["bursts"]), key=int):
         errors.extend(check_in_order(f"channel {channel} events", bursts.get(channel, []),
                                      prediction["bursts"].get(channel, []), matches_event))
@@ -1188,19 +1246,22 @@ def pack_beats(messages):
 # COMMAND LINE
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Teterev-RMM reference model")
-    clock = argparse.ArgumentParser(add_help=False)
-    clock.add_argument("--period-ns", type=float,
-                       help=f"core clock period in ns, in place of the case's period_ns "
-                            f"({PERIOD_NS} where the case gives none)")
+    design = argparse.ArgumentParser(add_help=False)
+    design.add_argument("--period-ns", type=float,
+                        help=f"core clock period in ns, in place of the case's period_ns "
+                             f"({PERIOD_NS} where the case gives none)")
+    design.add_argument("--release", choices=sorted(RELEASES),
+                        help=f"function of this release, in place of the case's release "
+                             f"({RELEASE} where the case gives none)")
     commands = parser.add_subparsers(dest="command", required=True)
-    command = commands.add_parser("predict", parents=[clock],
+    command = commands.add_parser("predict", parents=[design],
                                   help="print the expected messages of a case")
     command.add_argument("case")
-    command = commands.add_parser("check", parents=[clock],
+    command = commands.add_parser("check", parents=[design],
                                   help="check a beat dump (one hex beat a line)")
     command.add_argument("case")
     command.add_argument("beats")
-    command = commands.add_parser("vectors", parents=[clock],
+    command = commands.add_parser("vectors", parents=[design],
                                   help="print the core period and the descriptors of a case")
     command.add_argument("case")
     arguments = parser.parse_args(argv)
@@ -1208,15 +1269,16 @@ def main(argv=None):
     with open(arguments.case) as handle:
         case = json.load(handle)
     if arguments.command == "vectors":
-        stimulus = Stimulus(case["stimulus"], arguments.period_ns)
+        stimulus = Stimulus(case["stimulus"], arguments.period_ns, arguments.release)
         print(f"period {stimulus.clock.period_ns}")
+        print(f"release {stimulus.release}")
         for start, base, num, den in stimulus.segments:
             print(f"tod {start} {base} {num} {den}")
         for cycle, word in stimulus.words():
             print(f"desc {cycle} {word:016x}")
         return 0
 
-    prediction = predict(case, arguments.period_ns)
+    prediction = predict(case, arguments.period_ns, arguments.release)
     if arguments.command == "predict":
         json.dump(prediction, sys.stdout, indent=1)
         print()

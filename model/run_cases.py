@@ -131,6 +131,8 @@ def checker_problems(prediction):
         if not rmm_model.check_messages(prediction, broken):
             problems.append("checker passes an output with a record missing")
 
+    problems.extend(seen_problems(prediction, messages))
+
     cut = cut_short(prediction, messages)
     if cut is not None:
         counted, uncounted = cut
@@ -138,6 +140,39 @@ def checker_problems(prediction):
                         for line in rmm_model.check_messages(prediction, counted))
         if not rmm_model.check_messages(prediction, uncounted):
             problems.append("checker passes a cut-short output whose drops are not counted")
+    return problems
+
+
+def seen_problems(prediction, messages):
+    """From release 1.1 on, the checker must fail a burst_seen bit that is wrong, and must
+    move the flag of a missing CHANNEL_STATUS read to the next read of that register."""
+    problems = []
+    answers = [i for i, message in enumerate(messages) if message["type"] == "response"]
+    pairs = list(zip(answers, prediction["responses"]))
+    exact = [index for index, response in pairs
+             if "burst_seen" in response and not response.get("optional")]
+    if exact:
+        flipped = [dict(message) for message in messages]
+        flipped[exact[0]]["data"] ^= 1 << rmm_model.SEEN_BIT
+        if not rmm_model.check_messages(prediction, flipped):
+            problems.append("checker passes a CHANNEL_STATUS read with burst_seen flipped")
+
+    for number, (index, response) in enumerate(pairs):
+        if not (response.get("optional") and response.get("burst_seen")):
+            continue
+        following = [(other, item) for other, item in pairs[number + 1:]
+                     if item["address"] == response["address"]]
+        if not following or following[0][1]["burst_seen"]:
+            continue
+        unmoved = [message for i, message in enumerate(messages) if i != index]
+        moved = [dict(message) for message in messages]
+        moved[following[0][0]]["data"] |= 1 << rmm_model.SEEN_BIT
+        del moved[index]
+        problems.extend("missing read, flag moved on: " + line
+                        for line in rmm_model.check_messages(prediction, moved))
+        if not rmm_model.check_messages(prediction, unmoved):
+            problems.append("checker passes a missing CHANNEL_STATUS read whose flag is lost")
+        break
     return problems
 
 
