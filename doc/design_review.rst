@@ -693,6 +693,20 @@ and the runs are in the project's record of the grade (route g1, sign-off run ``
        the workload at the faster clock
      - Sign-off power and ir on ``rmm_rf_1200``
      - 48.50 mW; macros as release 1.2 within 0.03 mW; VSS 2.62%
+   * - V5
+     - In the pure D2 case the directed bench measures a FIFO peak of 98 beats, against 92 for
+       the table's rows of that case. The table counts the core side's view against a depth
+       less 3 beats of synchronizer lag, though its rows already count that view, and it
+       rounds the sink's reads as a rate, where only whole export edges fall into the run
+     - medium
+     - The tables of releases 1.1 and 1.2 and of the grade count against the depth as the core
+       side sees it, with a row for the sink's whole edges and the surplus rounded up, and the
+       clock limits follow from them. The pure D2 excess is derived and shown not to reach
+       the worst case. The admission levels stay
+     - The specification's FIFO depth and reserves and the grade's Reserves; ``d2_worst`` in
+       ``make g-bench``, held to the table's own figure, and ``make g-bench-table-fault``
+     - 118 of 128 beats; ``d2_worst`` peak 110 (111 with the beat register) over eight
+       export phases, no drop
 
 Long runs
 =========

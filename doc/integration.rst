@@ -68,7 +68,7 @@ joint limit of the traffic envelope at 2,500.3 ns, so the chip must supply 0.943
    * -
      -
      - Evictions beyond the FIFO reserves with the sink ready
-     - below 0.9414 ns (1.0622 GHz), evictions dropped below 0.9336 ns (1.0711 GHz)
+     - below 0.9383 ns (1.0658 GHz), evictions dropped below 0.9324 ns (1.0725 GHz)
    * - ``core_clk``
      - slower
      - Flush over 2.5 us at the joint limit of the envelope
@@ -96,7 +96,7 @@ joint limit of the traffic envelope at 2,500.3 ns, so the chip must supply 0.943
    * -
      -
      - Evictions beyond the FIFO reserves with the sink ready
-     - above 2.0034 ns (499.2 MHz), evictions dropped above 2.0202 ns (495.0 MHz)
+     - above 2.0100 ns (497.5 MHz), evictions dropped above 2.0227 ns (494.4 MHz)
 
 The reasons, worked out in the specification's section Clock range:
 
@@ -490,7 +490,7 @@ its guarantees only close to these periods:
    * -
      -
      - Evictions beyond the FIFO reserves with the sink ready
-     - below 0.8164 ns
+     - below 0.8129 ns, evictions dropped below 0.8071 ns
    * - ``core_clk``
      - slower
      - Line rate above the envelope's 1,489 frames in 3,001 cycles
@@ -506,7 +506,7 @@ its guarantees only close to these periods:
    * -
      -
      - Evictions beyond the FIFO reserves with the sink ready
-     - above 2.041 ns
+     - above 2.049 ns, evictions dropped above 2.064 ns
 
 A grade block must not be clocked at release 1.2's 0.943 ns, whose envelope it does not
 carry, and release 1.2 must not be clocked at 0.833 ns, whose holdoff it does not keep.

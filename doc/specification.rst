@@ -197,14 +197,14 @@ periods, the four cases work out as follows.
 - **Faster core clock.** The case that sizes the FIFO in FIFO depth and reserves (1,024 new
   streams at one descriptor per cycle just after a boundary, sink ready, D2) leaves an
   eviction surplus of 1,024 x (1 - 2 Tc / Te) records, because the sink takes two records per
-  export cycle. The reserve table has room for 30 beats (60 records), which a core period
-  below 0.9414 ns exceeds. With the eviction queue's 8 records as well, evictions are dropped
-  below 0.9336 ns. At 1.2 GHz the surplus is 171 records (86 beats), and the table needs 117
-  of its 61 usable beats. Before that, the holdoff of 2,652 cycles (``STEP_HOLDOFF_CYCLES``,
-  2,500.8 ns) falls below the 2.5 us that the interface and the integration notes give it,
-  once the period is below 0.9427 ns. The crossing constraints also bound three crossings by
-  the constant 943 ps, one core period: the write pointer and the core reset into the export
-  domain, the read pointer, the export reset and its acknowledgement into the core domain,
+  export cycle. The other rows of the reserve table leave 33 beats for it, counted with the
+  sink's reads in whole export edges, which a core period below 0.9383 ns exceeds. With the
+  eviction queue's 8 records as well, evictions are dropped below 0.9324 ns. At 1.2 GHz the
+  surplus is 171 records (87 beats counted so), and the table needs 118 of its 64 beats.
+  Before that, the holdoff of 2,652 cycles (``STEP_HOLDOFF_CYCLES``, 2,500.8 ns) falls below
+  the 2.5 us that the interface and the integration notes give it, once the period is below
+  0.9427 ns. The crossing constraints also bound three crossings by the constant 943 ps, one
+  core period: the write pointer and the core reset into the export domain, the read pointer, the export reset and its acknowledgement into the core domain,
   and the ``core_rst_n`` pin. At any shorter period these bounds allow more than a period
   (S3). The flush bound only shrinks.
 - **Slower core clock.** The envelope and the holdoff are counted in core cycles, so at a
@@ -229,7 +229,7 @@ periods, the four cases work out as follows.
   periods after its pointer starts to cross, so its bound stays safe down to 1.0 ns, but both
   written reasons hold only at 2.0 ns.
 - **Slower export clock.** The sink's pace falls, so the eviction surplus grows. The reserve
-  table runs out above 2.0034 ns, and evictions are dropped above 2.0202 ns. The report's 514
+  table runs out above 2.0100 ns, and evictions are dropped above 2.0227 ns. The report's 514
   beats and the tail's 25 export periods (the FIFO beats ahead of the closing, the write
   pointer synchronizer and the output register) grow with the period, and each response or
   event takes one export period at the sink where the envelope counts 2.12 core cycles. At
@@ -255,7 +255,7 @@ periods, the four cases work out as follows.
    * -
      -
      - Reserve table short of the eviction surplus
-     - below 0.9414 ns (1.0622 GHz), evictions dropped below 0.9336 ns (1.0711 GHz)
+     - below 0.9383 ns (1.0658 GHz), evictions dropped below 0.9324 ns (1.0725 GHz)
    * - ``core_clk``
      - slower
      - Flush over 2,500 ns at the joint limit
@@ -283,7 +283,7 @@ periods, the four cases work out as follows.
    * -
      -
      - Reserve table short of the eviction surplus
-     - above 2.0034 ns (499.2 MHz), evictions dropped above 2.0202 ns (495.0 MHz)
+     - above 2.0100 ns (497.5 MHz), evictions dropped above 2.0227 ns (494.4 MHz)
 
 A 1.2 GHz grade of this RTL in the same outline was planned and withdrawn, because its
 reserves need a deeper FIFO, and in flip-flops that does not fit the outline (S1). Such a
@@ -674,6 +674,13 @@ in 2.5 us (one per channel per 64 ns slice, 40 slices). These alone use 1,103 of
 which leaves at most 394 frame descriptors when every channel changes state at each
 shortest slice.
 
+The locked bench takes both ends of a flush from ``$realtime`` in a product, which the sign-off
+bench's simulator evaluates in whole nanoseconds. Its flush figures there lie between 0.371 ns
+below and 0.629 ns above the exact time, and ``make g-flush-timing`` holds them to within 1 ns of
+it. A check against 2,500 ns or the late bound can therefore only go wrong for a flush within
+0.63 ns of the limit. The bench's largest flush is 2,219.3 ns at 0.943 ns and 2,048.7 ns at
+0.833 ns.
+
 Late flush above the envelope
 -----------------------------
 
@@ -693,10 +700,12 @@ FIFO depth and reserves
 -----------------------
 
 At one descriptor per cycle to 1,024 streams just after a boundary, evictions arrive at
-1.06 G records/s and leave at 1.0 G records/s, which builds 58 records (29 beats) over the
+1.06 G records/s and leave at 1.0 G records/s, which builds 58 records (29.2 beats) over the
 1,024 evictions. At line rate (0.60 G records/s) nothing builds. The FIFO has to hold this
-surplus on top of whatever the lower-priority sources may have queued. We count the levels
-as the core side sees them:
+surplus on top of whatever the lower-priority sources may have queued. We count every level
+as the core side sees it, the write pointer less the synchronized read pointer, together with
+the formatter's beat register. That is the count that the admission levels and the full
+condition use:
 
 .. list-table::
    :header-rows: 1
@@ -710,15 +719,27 @@ as the core side sees them:
      - 1
    * - Sweep records queued or still coming when visits stop (2 and 5 records)
      - 4
-   * - Eviction surplus above line rate
-     - 29
+   * - Eviction surplus above line rate, rounded up
+     - 30
+   * - The sink's reads over the surplus in whole export edges
+     - 1
    * - Header and closing
      - 2
    * - Total
-     - 60
+     - 62
 
-The pointer synchronizer makes the core see up to 3 beats fewer free than there are, so
-61 beats are usable, and the 8-record eviction queue adds 4 beats more. Sweep visits stop
+The surplus is the run's 512 eviction beats, written over 1,022 core cycles, less the reads
+that the core sees in that time. The sink reads once per export edge, but only whole edges
+fall into the run, and the core sees each read 2 to 3 core cycles after its edge, a delay
+that can differ by a core period between the start of the run and its end. The core
+therefore sees at least floor(1,021 Tc / Te) reads (481 here), so the surplus is at most 31
+beats, one more than the rounded rate.
+
+The core's view runs ahead of what the FIFO holds by the reads still crossing, at most 2
+beats at these clocks. Every row above already counts that view, and the core writes until
+its own count reaches 64, so the crossing takes no beats of its own. The table therefore
+uses 62 of the 64 beats. The 8-record eviction queue holds evictions back for 3 beats more
+before one is dropped, as the grade's bench measures (Speed grade rmm_rf_1200, Reserves). Sweep visits stop
 earlier (below 49 free) than responses and events (below 40 free), so these may still
 enter while the sweep waits (D2). With 64 beats no eviction is dropped with the
 sink ready, in any traffic up to one descriptor per cycle.
@@ -1215,22 +1236,25 @@ reserves, derived again:
    * - Header and closing
      - 2
      - 2
+   * - The sink's reads over the surplus in whole export edges
+     - 1
+     - 1
    * - Room for the eviction surplus
-     - 30
-     - 94
-   * - Usable, the depth less 3 beats of synchronizer lag
-     - 61
-     - 125
+     - 32
+     - 96
+   * - Depth, as the core side counts it
+     - 64
+     - 128
 
-At 0.943 ns the eviction surplus is 29 beats, so 60 of the 125 usable beats are taken,
-against 60 of 61 in release 1.1. The 94 beats hold 188 records. The surplus of Clock range,
-1,024 x (1 - 2 Tc / Te) records, stays within them for core periods down to 0.8164 ns
-(1.2249 GHz) at a 2.0 ns export period, and with the eviction queue's 8 records evictions are
-dropped only below 0.8086 ns (1.2367 GHz). At 1.2 GHz the surplus is 86 beats, and 117 of the
-125 beats are taken. On the export side the same room holds up to a period of 2.310 ns
-(432.9 MHz). ``rmm_rf`` is still built for the clocks of Clock range, and keeps its other
-limits (the holdoff, the envelope, the flush bound and the crossing bounds), so this room
-serves a later speed grade, not this one (S1).
+At 0.943 ns the eviction surplus is 30 beats, so 62 of the 128 beats are taken, against 62
+of 64 in release 1.1. Counted as FIFO depth and reserves counts it, with at least
+floor(1,021 Tc / Te) reads seen in the run, the surplus stays within the room for core periods
+down to 0.8129 ns (1.2301 GHz) at a 2.0 ns export period, and with the eviction queue's 8
+records evictions are dropped only below 0.8071 ns (1.2391 GHz). At 1.2 GHz the surplus is 86
+beats, and 118 of the 128 beats are taken. On the export side the same room holds up to a
+period of 2.320 ns (431.0 MHz). ``rmm_rf`` is still built for the clocks of Clock range, and
+keeps its other limits (the holdoff, the envelope, the flush bound and the crossing bounds),
+so this room serves a later speed grade, not this one (S1).
 
 Power of the FIFO
 -----------------
@@ -1460,7 +1484,9 @@ Reserves
 
 The admission levels stay as ``rmm_rf`` has them, in used beats. Only the eviction surplus of
 the D2 case (1,024 new streams at one descriptor per cycle just after a boundary, sink ready)
-grows, to 1,024 x (1 - 2 Tc / Te) = 171 records, 86 beats.
+grows, to 1,024 x (1 - 2 Tc / Te) = 171 records, 86 beats rounded up. With the sink's reads
+counted in whole export edges (FIFO depth and reserves) it is at most 512 - floor(1,021 Tc / Te)
+= 87 beats.
 
 .. list-table::
    :header-rows: 1
@@ -1481,14 +1507,53 @@ grows, to 1,024 x (1 - 2 Tc / Te) = 171 records, 86 beats.
    * - Header and closing
      - 2
      - 2
-   * - Eviction surplus
-     - 29
+   * - Eviction surplus, rounded up
+     - 30
      - 86
-   * - In use, of 125 usable beats
-     - 60
-     - 117
+   * - The sink's reads over the surplus in whole export edges
+     - 1
+     - 1
+   * - In use, of 128 beats
+     - 62
+     - 118
 
-The 8 beats left cover core periods down to 0.8164 ns, so the levels need not move.
+The 10 beats left cover core periods down to 0.8129 ns, so the levels need not move.
+
+The rows count the core side's view with the formatter's beat register, and the directed bench
+measures the same view (``FIGURE fifo_used_peak``, the FIFO alone and with the beat register).
+The worst case is a FIFO held at the response and event level when the evictions begin. The sink
+is then already taking a beat at every export edge, and the sweep is held, so the run adds the
+surplus and nothing else. ``d2_worst`` builds that case over eight export clock phases and
+three seeds, and measures 24 or 25 beats at the first eviction and a peak of 110 beats, 111
+with the beat register, which is the level plus 86 or 87. The sweep records in flight and a
+closing beside the header, 5 beats of the table, do not occur in that run.
+
+The pure D2 case, with the FIFO empty at the boundary, measures 98 beats against 92 for its own
+rows (sweep records 4, header and closing 2, surplus 86). The difference comes from two things
+that only an empty FIFO shows:
+
+- The sweeper sends records until the FIFO holds 16 beats, and each shares a beat with an
+  eviction. In the bench 20 streams were swept and then evicted nothing, so 512 beats were
+  written in a run 20 core cycles shorter, which the sink meets with about 8 fewer export edges,
+  against the 4 beats of the sweep row. The closing is not there.
+- The sink takes its first beat 2 to 3 export edges after that beat's write, once the write
+  pointer has crossed and the output register has loaded it, and the core sees each read 2 to 3
+  core cycles late. In the bench the first read came 5.2 ns after the first write, and at the
+  peak the core had seen 411 of the sink's 413 reads, 4 beats in all.
+
+Neither reaches the worst case. A FIFO at 24 beats has been filling for at least 24 core cycles,
+so its sink is running and the reads still crossing are already in the level. The sweep is held
+from the start, and records still in flight are the sweep row. The same holds for a run that
+begins with the FIFO nearly empty, because the FIFO passes the sweep's level of 16 beats after at
+least 16 core cycles, and from there on the run is bounded by 16 + 4 + 2 + 87 = 109 beats.
+
+Counted as the core counts it, the FIFO fills to its 128 beats before the formatter holds an
+eviction. ``d2_worst`` run at other core periods (``+core_period_ns``) shows it. At 0.80 ns it
+reached 127 beats, 128 with the beat register, with no eviction dropped. Evictions were first
+dropped at 0.795 ns, where its level and the surplus count add to 132 beats, and none at
+0.7975 ns, at 130. The 8-record eviction queue is therefore worth 3 beats at the drop point,
+not 4. A full queue drops the record that arrives even in a cycle in which a pair leaves it.
+Clock range of the grade counts the queue so.
 
 Traffic envelope and flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1520,6 +1585,33 @@ bound is largest where responses and events fill the limit:
      - 1,489
      - 3
      - 2,333.5 ns
+
+B counts burst events raised as well as reads. Thirteen channels that change state at every
+64 ns slice raise 13 events a slice, and a window of 3,001 cycles holds 39 or 40 slice
+boundaries, so events alone give B = 507 or 520, which takes 1,075 or 1,102 of the 1,497. Events
+therefore fill B only beside frames or reads. The directed bench runs both mixes with 39 slices
+of events inside the window after the boundary:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Case
+     - D
+     - B
+     - Bound
+   * - Events alone in B, frames for the rest (``envelope_events``)
+     - 420
+     - 507 events
+     - 2,451.0 ns
+   * - Events and reads (``envelope_mix``)
+     - 0
+     - 507 events and 199 reads
+     - 2,499.2 ns
+
+The reads of the second case come every 5 core cycles, inside what the sink leaves beside the
+events, so no response or event waits long enough to be dropped. It is the end of the joint
+limit with the largest bound, like the reads alone.
 
 At the first end only 0.6 ns is left, and only the tail's 11 core cycles gained from the
 faster clock, where release 1.2 had 0.3 ns. A change for timing that adds a core cycle or an
@@ -1612,7 +1704,7 @@ As for the releases, the guarantees hold only near the periods of the constraint
    * -
      -
      - Reserve table short of the eviction surplus
-     - below 0.8164 ns
+     - below 0.8129 ns, evictions dropped below 0.8071 ns
    * - ``core_clk``
      - slower
      - Line rate above the envelope's 1,489 frames in 3,001 cycles
@@ -1628,10 +1720,12 @@ As for the releases, the guarantees hold only near the periods of the constraint
    * -
      -
      - Reserve table short of the eviction surplus
-     - above 2.041 ns
+     - above 2.049 ns, evictions dropped above 2.064 ns
 
-A faster export clock shrinks the surplus and the flush, and leaves the east pins' budgets as
-Clock range gives them.
+The reserve limits count the surplus as FIFO depth and reserves does, 512 - floor(1,021 Tc / Te)
+beats, against the 97 beats that the other rows leave, and against 100 beats with the eviction
+queue. A faster export clock shrinks the surplus and the flush, and leaves the east
+pins' budgets as Clock range gives them.
 
 RTL freeze of rmm_rf_1200
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -13,6 +13,7 @@ module grade_tb;
   localparam logic [11:0] ADDRESS_BIN_PERIOD = 12'h003;
   localparam logic [11:0] ADDRESS_FIRST_LOW = 12'h004;
   localparam logic [11:0] ADDRESS_FIRST_HIGH = 12'h005;
+  localparam logic [11:0] ADDRESS_SLICE_SHIFT = 12'h006;
   localparam logic [11:0] ADDRESS_FRAMES_COUNTED = 12'h008;
   localparam logic [11:0] ADDRESS_IGNORED_FRAMES = 12'h009;
   localparam logic [11:0] ADDRESS_UNKNOWN_TYPES = 12'h00A;
@@ -22,6 +23,15 @@ module grade_tb;
   localparam logic [11:0] ADDRESS_DROPPED_EVENTS = 12'h00E;
   localparam logic [11:0] ADDRESS_LOST_REPORTS = 12'h00F;
   localparam logic [31:0] ID_VALUE = 32'h524D_4D02;
+  localparam logic [11:0] ADDRESS_CHANNEL_BASE = 12'h100;
+  localparam logic [3:0] OFFSET_MATCH_MASK = 4'd1;
+  localparam logic [3:0] OFFSET_END_THRESHOLD = 4'd3;
+  localparam logic [3:0] OFFSET_CHANNEL_CONTROL = 4'd4;
+  localparam int CHANNELS = 13;
+  localparam logic [31:0] CONTROL_COUNT = 32'h1;
+  localparam logic [31:0] CONTROL_COUNT_AND_BURSTS = 32'h3;
+  localparam int SLICE_SHIFT_SHORTEST = 6;      // 64 ns slices
+  localparam int SLICE_NS = 64;
 
   localparam int STREAMS = 1024;
   localparam int BIN_PERIOD = 10000;            // ns, the shortest the register takes
@@ -33,8 +43,7 @@ module grade_tb;
   localparam real JOINT_WEIGHT = 2.12;
   localparam real JOINT_REACHED = 1490.0;       // an envelope end must come this close to the limit
   localparam int FIFO_BEATS = 128;
-  localparam int LAG_BEATS = 3;                 // the core side's view of the FIFO may lag by this much
-  localparam int QUIET_RESERVE_BEATS = 31;      // responses and events, threshold edge, sweep records, header and closing
+  localparam int RESERVE_TABLE_BEATS = 118;     // worst case in use of the grade's reserve table, of 128
   localparam int EXPORT_PERIOD_PS = 2000;
   localparam int EXPORT_PHASE_PS = 411;         // keeps the export edges off the core edges
   localparam int READ_TRAIN = 706;              // reads that fill the joint limit alone
@@ -98,6 +107,8 @@ module grade_tb;
   real core_period_ns = 0.833;
   longint core_period_ps = 833;
   int window_edges = 3001;
+  int export_phase_ps = EXPORT_PHASE_PS;
+  int export_stretch_ps = 0;                    // added once to the next low phase, which moves the phase
 
   initial begin
     if (!$value$plusargs("core_period_ns=%f", core_period_ns))
@@ -111,11 +122,13 @@ module grade_tb;
   end
 
   initial begin
-    #(real'(EXPORT_PHASE_PS) / 1000.0);
+    void'($value$plusargs("export_phase_ps=%d", export_phase_ps));
+    #(real'(export_phase_ps) / 1000.0);
     forever begin
       export_clk = 1'b1;
       #(real'(EXPORT_PERIOD_PS / 2) / 1000.0) export_clk = 1'b0;
-      #(real'(EXPORT_PERIOD_PS / 2) / 1000.0);
+      #(real'(EXPORT_PERIOD_PS / 2 + export_stretch_ps) / 1000.0);
+      export_stretch_ps = 0;
     end
   end
 
@@ -147,31 +160,43 @@ module grade_tb;
 
   frame_t frames[$];
   longint read_edges[$];
+  longint event_edges[$];                       // one entry for each burst event raised
   int read_order[$];
   longint arm_edge = -1;
 
+  // BURST EVENTS RAISED
+  // The envelope counts events where the channels raise them, which the stream shows only later, so the
+  // bench takes the raise from each channel's decision.
+  logic [CHANNELS-1:0] raised;
+  bit events_watch = 1'b0;                      // the channels hold their reset values
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_raised
+    assign raised[c] = dut.u_burst.g_channel[c].u_channel.burst_event;
+  end
+
   // ENVELOPE
+  // B counts register reads and burst events, D frame descriptors.
   bit window_frame[];
-  bit window_read[];
+  int window_b[];
   int window_frames = 0;
-  int window_reads = 0;
+  int window_b_count = 0;
   int frames_max = 0;
   real joint_max = 0.0;
   longint joint_max_edge = 0;
 
-  function automatic void envelope_step(longint n, bit frame, bit read);
+  function automatic void envelope_step(longint n, bit frame, int b);
     int slot;
     real joint;
     if (window_frame.size() == 0) begin
       window_frame = new[window_edges];
-      window_read = new[window_edges];
+      window_b = new[window_edges];
     end
     slot = int'(n % window_edges);
     window_frames += int'(frame) - int'(window_frame[slot]);
-    window_reads += int'(read) - int'(window_read[slot]);
+    window_b_count += b - window_b[slot];
     window_frame[slot] = frame;
-    window_read[slot] = read;
-    joint = real'(window_frames) + JOINT_WEIGHT * real'(window_reads);
+    window_b[slot] = b;
+    joint = real'(window_frames) + JOINT_WEIGHT * real'(window_b_count);
     if (window_frames > frames_max)
       frames_max = window_frames;
     if (joint > joint_max) begin
@@ -183,13 +208,16 @@ module grade_tb;
   function automatic void log_edge();
     longint n;
     logic [7:0] kind;
+    int events;
     n = edge_ps.size();
     edge_ps.push_back(now_ps());
     edge_tod.push_back(longint'(tod_ns));
     if (n == 0 || edge_tod[n - 1] != longint'(tod_ns))
       tod_edge[longint'(tod_ns)] = n;
     kind = desc_data[63:56];
-    envelope_step(n, desc_valid && kind == TYPE_FRAME, desc_valid && kind == TYPE_READ);
+    events = events_watch ? $countones(raised) : 0;
+    repeat (events) event_edges.push_back(n);
+    envelope_step(n, desc_valid && kind == TYPE_FRAME, int'(desc_valid && kind == TYPE_READ) + events);
     if (desc_valid) begin
       if (kind == TYPE_FRAME)
         frames.push_back('{n, int'(desc_data[55:46]), int'(desc_data[45:32]), int'(desc_data[31:0])});
@@ -491,6 +519,26 @@ module grade_tb;
     response_data[tag] = beat[31:0];
   endfunction
 
+  // The events of each channel alternate between start and end from the reset on.
+  int events_taken = 0;
+  bit channel_in_burst[CHANNELS];
+
+  function automatic void take_event(logic [127:0] beat, bit burst_end);
+    int channel;
+    channel = int'(beat[121:118]);
+    events_taken++;
+    void'(check(beat[73:64] == '0, "unused bits of a control beat are 0"));
+    if (!check(channel < CHANNELS, "a burst event names a channel that exists")) begin
+      detail($sformatf("event of channel %0d", channel));
+      return;
+    end
+    if (!check(channel_in_burst[channel] == burst_end, "the events of a channel alternate between start and end"))
+      detail($sformatf("channel %0d sent two %s events in a row", channel, burst_end ? "end" : "start"));
+    if (!burst_end && !check(beat[95:74] == beat[117:96], "a start event carries its window as the peak"))
+      detail($sformatf("channel %0d: window %0d, peak %0d", channel, beat[117:96], beat[95:74]));
+    channel_in_burst[channel] = !burst_end;
+  endfunction
+
   function automatic void take_beat(logic [127:0] beat, longint at_ps);
     beats_taken++;
     if (beat[127:126] != 2'b11) begin
@@ -502,9 +550,11 @@ module grade_tb;
     case (beat[125:122])
       4'd0: take_header(beat, at_ps);
       4'd1: take_closing(beat, at_ps);
+      4'd2: take_event(beat, 1'b0);
+      4'd3: take_event(beat, 1'b1);
       4'd4: take_response(beat);
       default: begin
-        void'(check(1'b0, "no beat other than reports and responses"));
+        void'(check(1'b0, "no beat of an unknown kind"));
         detail($sformatf("beat %032h", beat));
       end
     endcase
@@ -519,21 +569,43 @@ module grade_tb;
 
   // FIFO USE
   // The core side's view, write pointer less the synchronized read pointer, is what the formatter's
-  // admission levels and the reserve table count.
+  // admission levels and the reserve table count. The table also counts the formatter's beat register,
+  // which holds the beat that the FIFO takes at the next edge, so the peak is taken both ways.
   localparam int POINTER_BITS = $clog2(FIFO_BEATS) + 1;
 
   bit fifo_watch = 1'b0;                        // the pointers hold their reset values
   int fifo_used = 0;
   int fifo_used_peak = 0;
   longint fifo_used_peak_edge = 0;
+  int counted_peak = 0;                         // with the beat register
+  int run_peak = 0;
+  int run_counted_peak = 0;
+  int reserve_table_beats = RESERVE_TABLE_BEATS;
+  int responses_written = 0;                    // beats that the formatter took from each source
+  int events_written = 0;
+  int first_evict_level = 0;                    // set to -1 to take the level at the next eviction beat
 
   always @(posedge core_clk) begin : fifo_use
     logic [POINTER_BITS-1:0] used;
+    int counted;
     used = dut.u_export_fifo.write_pointer - dut.u_export_fifo.read_pointer_core;
     fifo_used = int'(used);
-    if (fifo_watch && int'(used) > fifo_used_peak) begin
-      fifo_used_peak = int'(used);
-      fifo_used_peak_edge = last_edge();
+    counted = int'(used) + int'(dut.u_formatter.beat_valid);
+    if (fifo_watch) begin
+      if (int'(used) > fifo_used_peak) begin
+        fifo_used_peak = int'(used);
+        fifo_used_peak_edge = last_edge();
+      end
+      if (counted > counted_peak)
+        counted_peak = counted;
+      if (int'(used) > run_peak)
+        run_peak = int'(used);
+      if (counted > run_counted_peak)
+        run_counted_peak = counted;
+      responses_written += int'(dut.u_formatter.take_response);
+      events_written += int'(dut.u_formatter.take_event);
+      if (dut.u_formatter.take_evict && first_evict_level < 0)
+        first_evict_level = counted;
     end
   end
 
@@ -556,6 +628,9 @@ module grade_tb;
     if (!check(status[0], "STATUS.ready rises after reset"))
       return;
     fifo_watch = 1'b1;
+    events_watch = 1'b1;
+    foreach (channel_in_burst[c])
+      channel_in_burst[c] = 1'b0;
     read_register(ADDRESS_ID, data);
     void'(check(data == ID_VALUE, "ID reads the identifier"));
     script_write(ADDRESS_BIN_PERIOD, BIN_PERIOD);
@@ -664,6 +739,8 @@ module grade_tb;
     void'(check(data == 0, "LOST_REPORTS stays 0"));
     cycles(64);
     void'(check(read_order.size() == 0, "every read answered"));
+    if (!check(events_taken == event_edges.size(), "every burst event raised reaches the sink"))
+      detail($sformatf("%0d events raised, %0d reached the sink", event_edges.size(), events_taken));
     check_records();
   endtask
 
@@ -718,46 +795,58 @@ module grade_tb;
         detail($sformatf("header of bin %0d carries %08h, expected %08h", r, reports[r].last_stamp,
                          last_stamp.exists(r) ? last_stamp[r] : 0));
     end
-    $display("records: %0d frames in %0d records of %0d reports, %0d beats, %0d responses", frames.size(),
-             received.size(), reports.size(), beats_taken, responses_taken);
+    $display("records: %0d frames in %0d records of %0d reports, %0d beats, %0d responses, %0d events",
+             frames.size(), received.size(), reports.size(), beats_taken, responses_taken, events_taken);
   endtask
 
+  // The core writes until its own count reaches the depth, so the depth is what the table is held to.
   function automatic void check_fifo_use();
-    $display("FIGURE fifo_used_peak %0d beats at %0.3f ns, usable %0d", fifo_used_peak,
-             real'(edge_ps[fifo_used_peak_edge]) / 1000.0, FIFO_BEATS - LAG_BEATS);
-    if (!check(fifo_used_peak <= FIFO_BEATS - LAG_BEATS, "FIFO use within its usable beats"))
-      detail($sformatf("%0d beats used, %0d usable", fifo_used_peak, FIFO_BEATS - LAG_BEATS));
+    $display("FIGURE fifo_used_peak %0d beats at %0.3f ns, %0d with the beat register, depth %0d, table %0d",
+             fifo_used_peak, real'(edge_ps[fifo_used_peak_edge]) / 1000.0, counted_peak, FIFO_BEATS,
+             reserve_table_beats);
+    if (!check(counted_peak <= FIFO_BEATS, "FIFO use within its depth as the core counts it"))
+      detail($sformatf("%0d beats used with the beat register, depth %0d", counted_peak, FIFO_BEATS));
+    if (!check(counted_peak <= reserve_table_beats, "FIFO use within the worst case of the reserve table"))
+      detail($sformatf("%0d beats used with the beat register, the table gives %0d", counted_peak,
+                       reserve_table_beats));
   endfunction
 
-  // Frames and reads on the bus from the edge of boundary k for one window.
-  function automatic void window_after(int k, output int frame_count, output int read_count);
+  // Frames, reads and raised events from the edge of boundary k for one window.
+  function automatic void window_after(int k, output int frame_count, output int read_count, output int event_count);
     longint first;
     first = reports[k].edge_index;
     frame_count = 0;
     read_count = 0;
+    event_count = 0;
     foreach (frames[i])
       if (frames[i].edge_index >= first && frames[i].edge_index < first + window_edges)
         frame_count++;
     foreach (read_edges[i])
       if (read_edges[i] >= first && read_edges[i] < first + window_edges)
         read_count++;
+    foreach (event_edges[i])
+      if (event_edges[i] >= first && event_edges[i] < first + window_edges)
+        event_count++;
   endfunction
 
   // The flush bound of the specification at this core period: the report's 514 beats, the tail of 11 core
-  // cycles and 50 ns, a core period for each frame and an export period for each read.
+  // cycles and 50 ns, a core period for each frame and an export period for each read or event.
   function automatic void flush_against_bound(int k, string name);
     int frame_count;
     int read_count;
+    int event_count;
     real bound;
     real flush;
     if (!check(k < reports.size() && reports[k].closed && reports[k].edge_index >= 0, "measured report closed"))
       return;
-    window_after(k, frame_count, read_count);
+    window_after(k, frame_count, read_count, event_count);
     bound = 1028.0 + 11.0 * core_period_ns + 50.0 + core_period_ns * real'(frame_count)
-            + real'(EXPORT_PERIOD_PS) / 1000.0 * real'(read_count);
+            + real'(EXPORT_PERIOD_PS) / 1000.0 * real'(read_count + event_count);
     flush = real'(reports[k].accept_ps - edge_ps[reports[k].edge_index]) / 1000.0;
-    $display("FIGURE %s_flush_ns %0.3f report %0d, D %0d and B %0d in the %0d edges from its boundary, bound %0.1f",
-             name, flush, k, frame_count, read_count, window_edges, bound);
+    $display("FIGURE %s_flush_ns %0.3f report %0d, D %0d and B %0d (%0d reads, %0d events) in the %0d edges from its boundary, bound %0.1f",
+             name, flush, k, frame_count, read_count + event_count, read_count, event_count, window_edges, bound);
+    if (!check(flush <= bound, "flush within the derived bound"))
+      detail($sformatf("report %0d flushed in %0.3f ns, bound %0.1f ns", k, flush, bound));
   endfunction
 
   function automatic void check_envelope(bit reach);
@@ -896,6 +985,7 @@ module grade_tb;
       script_frame(stream, random_range(64, 1518));
     wait_edge(boundary_edge - 1);
     fifo_used_peak = 0;
+    counted_peak = 0;
     wait_edge(boundary_edge + 6);
     level = fifo_used;
     wait_script();
@@ -908,8 +998,8 @@ module grade_tb;
     if (reads != 0 && !check(level >= RESPONSE_LEVEL, "responses reach their level before the evictions"))
       detail($sformatf("%0d beats used at the first eviction", level));
     check_fifo_use();
-    $display("FIGURE reserve_table %0d beats of %0d usable, an eviction surplus of %0d records in %0d beats",
-             QUIET_RESERVE_BEATS + table_beats, FIFO_BEATS - LAG_BEATS, table_records, table_beats);
+    $display("FIGURE reserve_table %0d beats of %0d, an eviction surplus of %0d records in %0d beats",
+             reserve_table_beats, FIFO_BEATS, table_records, table_beats);
     if (reports.size() > 1)
       $display("d2: report 1 holds %0d records, %0d of them evictions", reports[1].records, reports[1].evictions);
     check_envelope(1'b0);
@@ -974,10 +1064,200 @@ module grade_tb;
     check_envelope(1'b1);
   endtask
 
+  // BURST CHANNELS
+  // Every channel watches stream 0 alone on 64 ns slices. A start threshold of 0 starts an idle channel at
+  // the first judged slice. An end threshold of 0 then keeps it in burst, and the largest one ends the
+  // burst at the next slice, so that the channel raises an event at every slice.
+  localparam logic [3:0] OFFSET_START_THRESHOLD = 4'd2;
+  localparam logic [21:0] THRESHOLD_TOP = 22'h3F_FFFF;
+
+  function automatic logic [11:0] channel_address(int channel, logic [3:0] offset);
+    return ADDRESS_CHANNEL_BASE + 12'(16 * channel) + 12'(offset);
+  endfunction
+
+  task automatic channel_setup();
+    for (int c = 0; c < CHANNELS; c++) begin
+      script_write(channel_address(c, OFFSET_MATCH_MASK), 32'h3FF);
+      script_write(channel_address(c, OFFSET_CHANNEL_CONTROL), 32'h1);
+    end
+    script_write(ADDRESS_SLICE_SHIFT, SLICE_SHIFT_SHORTEST);
+    wait_script();
+  endtask
+
+  // Each channel takes its start threshold first, so no slice finds it with the new end threshold alone.
+  task automatic channel_thresholds(logic [21:0] start_threshold, logic [21:0] end_threshold);
+    for (int c = 0; c < CHANNELS; c++) begin
+      script_write(channel_address(c, OFFSET_START_THRESHOLD), 32'(start_threshold));
+      script_write(channel_address(c, OFFSET_END_THRESHOLD), 32'(end_threshold));
+    end
+    wait_script();
+  endtask
+
+  function automatic void schedule_write(longint edge_index, logic [11:0] address, logic [31:0] data);
+    scheduled[edge_index] = config_descriptor(TYPE_WRITE, address, 0, data);
+  endfunction
+
+  // The lead for arm() that puts the first boundary at the given time of day modulo the slice length.
+  function automatic longint slice_lead(longint lead, longint residue);
+    longint offset;
+    offset = (residue - (last_tod() + lead)) % SLICE_NS;
+    return lead + (offset < 0 ? offset + SLICE_NS : offset);
+  endfunction
+
+  task automatic wait_closed(int bin);
+    longint limit;
+    limit = now_ps() + 2 * longint'(BIN_PERIOD) * 1000;
+    while (!(reports.size() > bin && reports[bin].closed) && now_ps() < limit)
+      @(negedge core_clk);
+    void'(check(reports.size() > bin && reports[bin].closed, "expected report closed"));
+  endtask
+
+  // TEST: D2 AT THE RESERVE LEVEL
+  // The reserve table's worst case: responses and events at their level of 24 used beats when the D2
+  // evictions begin. The channels start a burst at the slice boundary just before the bin boundary, after a
+  // train of reads has brought the responses near the level, and their start events enter as the sink
+  // drains it and wait there through the evictions. The bin period is a whole number of slices, so that
+  // every run meets its slice alike, and the export clock moves by 250 ps between runs, so that the eight
+  // runs cover one export period. Each run's frames fill every stream for the next one.
+  localparam int WORST_RUNS = 8;
+  localparam int WORST_PERIOD = 10048;          // ns, 157 slices
+  localparam int WORST_SLICE_LEAD = 12;         // ns from the slice boundary of the events to the bin boundary
+  localparam int PHASE_STEP_PS = 250;
+  localparam int WORST_READS_LESS = 2;          // reads fewer than the responses alone need for the level
+  localparam int WORST_READ_END = 12;           // edges from the last read to the boundary
+
+  task automatic test_d2_worst();
+    longint boundary;
+    longint boundary_edge;
+    longint train_edge;
+    int reads;
+    int level;
+    int held;
+    int responses_mark;
+    int events_mark;
+    int responses_in;
+    int events_in;
+    bring_up();
+    script_write(ADDRESS_BIN_PERIOD, WORST_PERIOD);
+    channel_setup();
+    channel_thresholds(22'd0, 22'd0);
+    arm(slice_lead(4000, WORST_SLICE_LEAD));
+    wait_tod(first_boundary + 200);
+    fill_all_streams();
+    reads = response_train() - WORST_READS_LESS;
+
+    for (int run = 1; run <= WORST_RUNS; run++) begin
+      boundary = first_boundary + longint'(run) * WORST_PERIOD;
+      boundary_edge = edge_of_tod(boundary);
+      train_edge = boundary_edge - WORST_READ_END - reads;
+      schedule_write(edge_of_tod(boundary - WORST_SLICE_LEAD - 40), ADDRESS_CONTROL, CONTROL_COUNT_AND_BURSTS);
+      for (int i = 0; i < reads; i++) begin
+        logic [63:0] data;
+        void'(new_read(ADDRESS_ID, 1'b1, ID_VALUE, data));
+        scheduled[train_edge + i] = data;
+      end
+      script_gate_tod = boundary;
+      for (int stream = STREAMS - 1; stream >= 0; stream--)
+        script_frame(stream, random_range(64, 1518));
+
+      wait_edge(train_edge - 1);
+      responses_mark = responses_written;
+      events_mark = events_written;
+      wait_edge(boundary_edge - 1);
+      if (run == 1) begin
+        fifo_used_peak = 0;
+        counted_peak = 0;
+      end
+      run_peak = 0;
+      run_counted_peak = 0;
+      first_evict_level = -1;
+      while (first_evict_level < 0 && last_edge() < boundary_edge + 64)
+        @(negedge core_clk);
+      level = first_evict_level;
+      held = $countones(dut.u_burst.event_held);
+      responses_in = responses_written - responses_mark;
+      events_in = events_written - events_mark;
+      wait_script();
+      script_gate_tod = 0;
+      wait_closed(run);
+
+      $display("FIGURE d2_worst_peak %0d beats, %0d with the beat register, run %0d, export clock moved %0d ps, level %0d at the first eviction with %0d responses and %0d events in, %0d events held, %0d evictions",
+               run_peak, run_counted_peak, run, (run - 1) * PHASE_STEP_PS, level, responses_in, events_in, held,
+               reports.size() > run ? reports[run].evictions : 0);
+      if (!check(level >= RESPONSE_LEVEL, "responses and events reach their level before the evictions"))
+        detail($sformatf("run %0d: %0d beats used at the first eviction", run, level));
+      if (!check(responses_in > 0 && events_in > 0 && held > 0,
+                 "responses and events enter before the evictions and events still wait"))
+        detail($sformatf("run %0d: %0d responses and %0d events in, %0d events held", run, responses_in, events_in,
+                         held));
+
+      // Back to idle: every burst ends at the next slice and none starts, then the judgement stops.
+      if (run < WORST_RUNS) begin
+        channel_thresholds(THRESHOLD_TOP, THRESHOLD_TOP);
+        wait_tod(last_tod() + 2 * SLICE_NS + 20);
+        script_write(ADDRESS_CONTROL, CONTROL_COUNT);
+        channel_thresholds(22'd0, 22'd0);
+        export_stretch_ps = PHASE_STEP_PS;
+      end
+    end
+    finish();
+    check_fifo_use();
+    check_envelope(1'b0);
+  endtask
+
+  // TEST: ENVELOPE WITH BURST EVENTS
+  // Every channel changes state at each slice for 39 slices from just after the boundary, which is 507
+  // events in the window. With frames after the boundary they make up the joint limit with events alone in
+  // B. With reads instead they fill B to 706, the end of the limit with the largest bound. The reads come
+  // at the pace that the sink leaves beside the events, so no response or event waits long enough to drop.
+  localparam int EVENT_SLICES = 39;
+  localparam int EVENT_SLICE_OFFSET = 20;       // ns from the bin boundary to the first judged slice
+  localparam int EVENT_FRAMES = 420;
+  localparam int EVENT_READS = 199;
+  localparam int EVENT_READ_GAP = 5;            // core cycles from read to read
+
+  task automatic test_envelope_events(int frame_count, int read_count, string name);
+    longint boundary;
+    longint first_slice;
+    bring_up();
+    channel_setup();
+    channel_thresholds(22'd0, THRESHOLD_TOP);
+    arm(slice_lead(4000, -EVENT_SLICE_OFFSET - BIN_PERIOD));
+    wait_tod(first_boundary + 200);
+    fill_all_streams();
+
+    boundary = first_boundary + BIN_PERIOD;
+    first_slice = boundary + EVENT_SLICE_OFFSET;
+    schedule_write(edge_of_tod(first_slice - SLICE_NS + 20), ADDRESS_CONTROL, CONTROL_COUNT_AND_BURSTS);
+    schedule_write(edge_of_tod(first_slice + (EVENT_SLICES - 1) * SLICE_NS + 20), ADDRESS_CONTROL,
+                   CONTROL_COUNT);
+    script_gate_tod = boundary;
+    for (int i = 0; i < frame_count; i++) begin
+      script_frame(STREAMS - 1 - i, random_range(64, 1518));
+      script_idle(1);
+    end
+    for (int i = 0; i < read_count; i++) begin
+      if (i % 2 == 0)
+        void'(script_read(ADDRESS_ID, 1'b1, ID_VALUE));
+      else
+        void'(script_read(ADDRESS_BIN_PERIOD, 1'b1, BIN_PERIOD));
+      script_idle(EVENT_READ_GAP - 1);
+    end
+    wait_script();
+    script_gate_tod = 0;
+    wait_header(1);
+    wait_edge(reports[1].edge_index + window_edges + 600);
+    finish();
+    flush_against_bound(1, name);
+    check_fifo_use();
+    check_envelope(1'b1);
+  endtask
+
   // RUN
   initial begin
     longint unsigned seed;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("reserve_table_beats=%d", reserve_table_beats));
     if ($value$plusargs("seed=%d", seed))
       random_state ^= seed * 64'h9E37_79B9_7F4A_7C15;
     #0.001;
@@ -989,6 +1269,9 @@ module grade_tb;
       "d2_reads": test_d2(response_train());
       "envelope_a": test_envelope_a();
       "envelope_b": test_envelope_b();
+      "d2_worst": test_d2_worst();
+      "envelope_events": test_envelope_events(EVENT_FRAMES, 0, "envelope_events");
+      "envelope_mix": test_envelope_events(0, EVENT_READS, "envelope_mix");
       default: void'(check(1'b0, "known test name"));
     endcase
     foreach (failures_of[message])
