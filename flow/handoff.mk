@@ -7,8 +7,9 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-# The flavours of ASAP7_USE_VT in flow/config.mk, the only ones whose LEF the database holds.
-HANDOFF_VT := RVT LVT
+# The Vt flavours of the layout, the only ones whose LEF the database holds: the variant's ASAP7_USE_VT where it
+# sets one, else flow/config.mk's. A flavour without its Liberty would leave its cells out of the timing model.
+HANDOFF_VT ?= $(shell sed -n 's/^export ASAP7_USE_VT *?*= *//p' $(RMM_VARIANT_CONFIG) flow/config.mk | head -n 1)
 handoff_libs = $(foreach vt,$(HANDOFF_VT),$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_*.lib*)))) \
 	$(LIBERTY_DIR)/fakeregfile_128x64.lib $(LIBERTY_DIR)/fakeram7_64x256.lib
@@ -55,9 +56,11 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) &: $(HANDOFF_ODB) 
 
 # CONSTRAINTS BY MODE
 # Each mode is resolved on the slow corner's libraries, and read back alone to show that it gives the same
-# constraints as the committed files.
-$(HANDOFF_DIR)/rmm_%.sdc $(HANDOFF_WORK)/%_model.sdc $(HANDOFF_WORK)/%_expanded.sdc: constraints/%.sdc \
-	constraints/common.sdc constraints/crossings.sdc $(HANDOFF_ODB) scripts/handoff/constraints.tcl $(LAYOUT_STEPS)
+# constraints as the committed files. The 1.2 GHz grade's modes are constraints/MODE_1200.sdc, which set its
+# core period and source the releases' own, and its views keep the names rmm_MODE.sdc.
+$(HANDOFF_DIR)/rmm_%.sdc $(HANDOFF_WORK)/%_model.sdc $(HANDOFF_WORK)/%_expanded.sdc: constraints/%$(RMM_SDC_SUFFIX).sdc \
+	$(if $(RMM_SDC_SUFFIX),constraints/%.sdc) constraints/common.sdc constraints/crossings.sdc $(HANDOFF_ODB) \
+	scripts/handoff/constraints.tcl $(LAYOUT_STEPS)
 	mkdir -p $(HANDOFF_WORK)
 	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_ODB=$(HANDOFF_ODB) \
 	  HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_MODE_SDC=$< HANDOFF_SDC=$(HANDOFF_DIR)/rmm_$*.sdc \
@@ -82,14 +85,19 @@ $(HANDOFF_DIR)/rmm_%.lib $(HANDOFF_DIR)/rmm_%.spef: $(HANDOFF_ODB) $(HANDOFF_WOR
 # CHECK
 HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# The check holds the functional mode to the clocks and the constraints file that design.json gives sign-off.
+# Releases 1.0 to 1.2 keep the clocks of the project's design.json, and the grade names its own.
+HANDOFF_DESIGN ?= design.json
+
 # $(1) LEF, $(2) SS Liberty, $(3) report
 handoff_check = $(PYTHON) scripts/check_handoff.py --gds $(HANDOFF_GDS) --lef $(1) --def $(HANDOFF_INPUT)/6_final.def \
 	--tech-lef $(HANDOFF_TECH_LEF) \
 	--netlist $(HANDOFF_NETLIST) --physical-netlist $(HANDOFF_PHYSICAL_NETLIST) \
 	--liberty $(2) $(filter-out %_SS.lib,$(HANDOFF_LIBERTY)) --spef $(HANDOFF_SPEF) \
-	--sdc $(HANDOFF_SDC) --expanded $(HANDOFF_EXPANDED) --reread $(HANDOFF_REREAD) > $(3)
+	--sdc $(HANDOFF_SDC) --expanded $(HANDOFF_EXPANDED) --reread $(HANDOFF_REREAD) \
+	--cell-liberty $(call handoff_libs,SS) --design $(HANDOFF_DESIGN) > $(3)
 
-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_REREAD) scripts/check_handoff.py
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_REREAD) $(HANDOFF_DESIGN) scripts/check_handoff.py
 	@$(call handoff_check,$(HANDOFF_LEF),$(HANDOFF_DIR)/rmm_SS.lib,$(HANDOFF_WORK)/check.txt); \
 	  status=$$?; cat $(HANDOFF_WORK)/check.txt; exit $$status
 
@@ -106,7 +114,8 @@ handoff_case_copy = $(HANDOFF_CASE_DIR)/$(1)/$(notdir $(call handoff_case_view,$
 handoff_case_lef = $(if $(filter lef_%,$(1)),$(call handoff_case_copy,$(1)),$(HANDOFF_LEF))
 handoff_case_liberty = $(if $(filter liberty_%,$(1)),$(call handoff_case_copy,$(1)),$(HANDOFF_DIR)/rmm_SS.lib)
 
-handoff-check-case: $(HANDOFF_VIEWS) $(HANDOFF_REREAD) scripts/check_handoff.py $(HANDOFF_CASES:%=tests/cases/handoff/%.sed)
+handoff-check-case: $(HANDOFF_VIEWS) $(HANDOFF_REREAD) $(HANDOFF_DESIGN) scripts/check_handoff.py \
+	$(HANDOFF_CASES:%=tests/cases/handoff/%.sed)
 	rm -rf $(HANDOFF_CASE_DIR)
 	@$(foreach case,$(HANDOFF_CASES),\
 	  mkdir -p $(HANDOFF_CASE_DIR)/$(case) && \

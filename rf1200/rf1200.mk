@@ -70,31 +70,53 @@ g-check: g-src g-synth
 	$(MAKE) --no-print-directory g-early
 	$(MAKE) --no-print-directory g-bench-short
 
-# CHECKS, TIMING AND AUDIT OF THE GRADE
+# CHECKS, VIEWS, TIMING AND AUDIT OF THE GRADE
 
+# The hand-off views are written by the base rules in the grade's make, so they take its Vt flavours (SLVT
+# included) and its constraints of each mode at 833 ps, and their check holds them to the grade's design.json.
 G_CHECKS_DIR := $(G_DIR)/checks
+G_HANDOFF_DIR := $(G_DIR)/handoff
 G_SIGNOFF_OUT ?= build/signoff_runs/rf1200
-G_SUBMAKE = $(G_LAYOUT) CHECKS_DIR=$(G_CHECKS_DIR) CHECK_RTL_FILES="$(G_RTL_FILES)" SIGNOFF_OUT=$(G_SIGNOFF_OUT)
+G_SUBMAKE = $(G_LAYOUT) CHECKS_DIR=$(G_CHECKS_DIR) CHECK_RTL_FILES="$(G_RTL_FILES)" SIGNOFF_OUT=$(G_SIGNOFF_OUT) \
+	HANDOFF_DIR=$(G_HANDOFF_DIR) HANDOFF_DESIGN=$(G_DESIGN)
 
-.PHONY: g-checks g-timing g-cell-audit-doc g-signoff
+.PHONY: g-checks g-handoff g-handoff-check g-timing g-signoff
 g-checks: g-synth
 	rm -rf $(G_CHECKS_DIR)
 	$(G_SUBMAKE) -k $(RF_CHECKS)
 
+g-handoff: g-synth
+	$(G_SUBMAKE) handoff
+
+g-handoff-check: g-synth
+	$(G_SUBMAKE) handoff-check
+
 g-timing: g-synth
 	$(G_SUBMAKE) TIMING_CORNERS="SS TT FF" corner-timing hold-cells
+
+# The grade's committed LEF and Liberty of release 1.3, and its cell audit. G_CELL_AUDIT_RUN names the route and
+# commit for the audit's first line (for example G_CELL_AUDIT_RUN="route g2 of 0bcb8b8").
+G_VIEWS_DIR := views/release-1.3
+G_CELL_AUDIT_RUN ?=
+
+.PHONY: g-views g-cell-audit-doc
+g-views: g-synth
+	$(G_SUBMAKE) VIEWS_DIR=$(G_VIEWS_DIR) views
 
 g-cell-audit-doc: g-synth
 	$(G_SUBMAKE) CELL_AUDIT_DOC=doc/cell_audit_rf1200.rst CELL_AUDIT_RUN="$(G_CELL_AUDIT_RUN)" cell-audit-doc
 
 # SIGN-OFF OF THE GRADE
 
-# The command judges the grade's routed layout against its own limits, then the project's checks, the directed
-# bench and the equivalence proof of its routed netlist run, whatever the verdict.
+# The hand-off views come first, since the command holds the committed ones to them. It judges the grade's routed
+# layout against its own limits, then the project's checks, the hand-off check, the directed bench and the
+# equivalence proof of its routed netlist run, whatever the verdict.
 g-signoff: g-src g-final
+	$(MAKE) --no-print-directory g-handoff
 	status=0; \
 	signoff run signoff/rmm_rf_1200.toml --out $(G_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k g-checks g-equivalence g-timing g-bench g-bench-fault g-fifo-bench || status=1; \
+	$(MAKE) --no-print-directory -k g-checks g-handoff-check g-equivalence g-timing g-bench g-bench-fault \
+	  g-fifo-bench || status=1; \
 	exit $$status
 
 # PICTURE

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import hashlib
+import json
 import os
 import re
 import sys
@@ -331,6 +333,18 @@ def read_liberty(path):
     return library
 
 
+CELL = re.compile(r"^\s*cell\s*\(\s*\"?([^\")\s]+)\"?\s*\)", re.MULTILINE)
+
+
+def liberty_cells(paths):
+    names = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            names.update(CELL.findall(handle.read()))
+    return names
+
+
 # SPEF
 
 def read_spef_ports(path):
@@ -370,6 +384,7 @@ def net_totals(path):
 # SDC
 
 DELAY = re.compile(r"^set_(input|output)_delay ([\d.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) .*\[get_ports \{([^}]+)\}\]$")
+CLOCK = re.compile(r"^create_clock -name (\S+) -period ([\d.]+) .*\[get_ports \{([^}]+)\}\]$")
 
 
 def constraint_lines(path):
@@ -391,6 +406,10 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True, help="resolved constraints, one file a mode, named rmm_MODE.sdc")
     parser.add_argument("--expanded", nargs="+", required=True, help="MODE_expanded.sdc: the committed constraints as read")
     parser.add_argument("--reread", nargs="+", required=True, help="MODE_reread.sdc: the resolved constraints as read")
+    parser.add_argument("--cell-liberty", nargs="+", required=True,
+                        help="the cell and macro libraries of one corner that the timing models were written from")
+    parser.add_argument("--design", required=True,
+                        help="design.json, for the clock periods and the file of the functional constraints")
     args = parser.parse_args()
 
     # VIEWS
@@ -437,6 +456,18 @@ def main():
         return not faults, "; ".join(faults) if faults else detail
 
     run("netlists", netlists)
+
+    # The timing models see only masters that these libraries hold, and an instance of any other master
+    # drops out of its paths without an error.
+    def cell_models():
+        known = liberty_cells(args.cell_liberty)
+        missing = Counter(master for master in logical.values() if master not in known)
+        if missing:
+            return False, (f"{sum(missing.values())} instances of {len(missing)} masters without Liberty: "
+                           f"{listed(missing)}")
+        return True, f"{len(set(logical.values()))} masters of the netlist in {len(args.cell_liberty)} libraries"
+
+    run("cell models", cell_models)
 
     # GDS
     def gds():
@@ -679,6 +710,40 @@ def main():
             return True, f"{len(again)} constraint lines as the committed files give, port budgets as specified"
 
         run(f"SDC {mode}", sdc)
+
+    # The functional mode must come from the file that design.json names and give its clock periods.
+    def sdc_periods():
+        with open(args.design) as handle:
+            design = json.load(handle)
+        named = os.path.basename(design["flow"]["sdc"][0])
+        source = None
+        for resolved in args.sdc:
+            with open(resolved) as handle:
+                if handle.readline().startswith(f"# {named} of rmm resolved"):
+                    source = resolved
+        if source is None:
+            return False, f"no resolved constraints from {named}"
+        mode = re.sub(r"^rmm_|\.sdc$", "", os.path.basename(source))
+        reread = next((path for path in args.reread if os.path.basename(path) == f"{mode}_reread.sdc"), None)
+        if reread is None:
+            return False, f"no reread constraints for {mode}"
+        periods = {}
+        for line in constraint_lines(reread):
+            match = CLOCK.match(line)
+            if match:
+                periods[match.group(3)] = float(match.group(2))
+        faults = []
+        for clock in design["clocks"]:
+            expected = clock["period_ns"] * 1000.0
+            found = periods.get(clock["port"])
+            if found is None or abs(found - expected) > 1e-3:
+                faults.append(f"{clock['port']} {found} ps against {expected:g} ps")
+        if faults:
+            return False, "; ".join(faults)
+        shown = ", ".join(f"{clock['port']} {periods[clock['port']]:g} ps" for clock in design["clocks"])
+        return True, f"{os.path.basename(source)} is resolved from {named}, {shown} as design.json states"
+
+    run("SDC periods", sdc_periods)
 
     failed = results.count(False)
     if failed:
