@@ -116,7 +116,7 @@ g-signoff: g-src g-final
 	status=0; \
 	signoff run signoff/rmm_rf_1200.toml --out $(G_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k g-checks g-handoff-check g-equivalence g-timing g-bench g-bench-fault \
-	  g-fifo-bench || status=1; \
+	  g-fifo-bench g-flush-timing g-flush-timing-case || status=1; \
 	exit $$status
 
 # PICTURE
@@ -124,3 +124,4 @@ g-signoff: g-src g-final
 doc/rf1200_layout.png: $(G_RESULTS)/6_final.def flow/placement_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
 		$(OPENROAD) -exit -no_splash flow/placement_picture.tcl
+include rf1200/flush_timing.mk
