@@ -5,8 +5,17 @@ proc congestion_trial {report_file} {
 }
 
 # REPAIR ON EXTRACTED WIRES
-proc repair_routed_design {hold_margin} {
-  repair_routed_timing -hold_margin $hold_margin -design_args "-slew_margin 10" \
+# With missed_only set, the hold repair pads only the ends that miss the margin. By default it also keeps
+# slack in hand at ends that already meet it. A setup margin above 0 is passed on, 0 is the repair's default.
+proc repair_routed_design {hold_margin {missed_only 0} {setup_margin 0}} {
+  set more_args {}
+  if {$missed_only} {
+    lappend more_args -hold_args -hold_missed_only
+  }
+  if {$setup_margin > 0} {
+    lappend more_args -setup_margin $setup_margin
+  }
+  repair_routed_timing -hold_margin $hold_margin -design_args "-slew_margin 10" {*}$more_args \
     -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
 }
 
