@@ -12,6 +12,15 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export RMM_HOLD_ON_ROUTED_WIRES = 1
 export RMM_ROUTED_MACRO_HOLD_UNCERTAINTY = 13
 
+# The repair pads only the ends that miss the margin (runs/rf1200.rst, Hold cells of route g2).
+export RMM_HOLD_MISSED_ONLY = 1
+
+# Setup slack kept in hand at the clock tree, on global routes and on the routed wires. With none, the paths
+# near the top of the list took their Vt by the order of the repair (runs/rf1200.rst, Setup of route g2).
+RMM_SETUP_MARGIN ?= 40
+export SETUP_SLACK_MARGIN = $(RMM_SETUP_MARGIN)
+export RMM_ROUTED_SETUP_MARGIN = $(RMM_SETUP_MARGIN)
+
 # POWER GRID
 # M8 straps at the layer's maximum width of 2 um, a pair every 6 um. The nearest VSS bumps lie 25 um west of the
 # FIFO pair and the ring, so their ground current runs that far on M8 (the specification, Speed grade

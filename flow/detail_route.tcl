@@ -23,7 +23,14 @@ if {[info exists ::env(RMM_ROUTED_MACRO_HOLD_UNCERTAINTY)]} {
   }
   set_clock_uncertainty -hold $::env(RMM_ROUTED_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
 }
-repair_routed_design $::env(RMM_ROUTED_HOLD_MARGIN)
+# The grade pads only the ends that miss the margin. The repair otherwise pads ends that meet it by some
+# picoseconds too, which on route g2 took about 1,030 of its 1,176 cells. The grade also keeps setup slack in
+# hand on the routed wires.
+set setup_margin 0
+if {[info exists ::env(RMM_ROUTED_SETUP_MARGIN)]} {
+  set setup_margin $::env(RMM_ROUTED_SETUP_MARGIN)
+}
+repair_routed_design $::env(RMM_ROUTED_HOLD_MARGIN) [info exists ::env(RMM_HOLD_MISSED_ONLY)] $setup_margin
 if {[llength $macro_clock_pins] > 0} {
   unset_clock_uncertainty -hold $macro_clock_pins
 }
