@@ -511,14 +511,64 @@ its guarantees only close to these periods:
 A grade block must not be clocked at release 1.2's 0.943 ns, whose envelope it does not
 carry, and release 1.2 must not be clocked at 0.833 ns, whose holdoff it does not keep.
 
-Power
------
+Port budgets
+------------
 
-On the sign-off workload at SS the grade draws 48.50 mW (route g1), 1.14 mW more than
-``rmm_rf``: 0.41 mW in the clock tree, 0.48 mW in the logic and 0.19 mW of leakage from its
-LVT and SLVT cells. The macros draw what they draw in ``rmm_rf``.
+The grade keeps release 1.2's port delays, drivers and loads, so the port table above holds
+with one change. In ``func`` the 15 core chain ends (``scan_out[14:0]``) have an output delay
+of 600 ps, not 800 ps. At 0.833 ns the 800 ps would leave 3 ps after the uncertainty for the
+last flop of a chain, and nothing outside the block reads these pins in ``func``. In ``shift``
+they keep the 4 ns budget, and ``scan_out[15]`` and every functional port keep theirs. The
+real inputs keep 425 and 470 ps, which leaves 378 and 333 ps inside the block at 0.833 ns.
+
+Power and supply
+----------------
+
+On the sign-off workload at SS, route g4 draws 48.29 mW, 0.93 mW more than ``rmm_rf``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Consumer
+     - ``rmm_rf`` (mW)
+     - Grade (mW)
+   * - Update banks (8 macros)
+     - 27.74
+     - 27.77
+   * - Ring macro
+     - 5.03
+     - 5.03
+   * - FIFO register files (2 macros)
+     - 9.05
+     - 9.06
+   * - Clock buffers and gates
+     - 2.18
+     - 2.43
+   * - Other logic
+     - 3.23
+     - 3.70
+   * - Standard-cell leakage
+     - 0.13
+     - 0.30
+   * - Total
+     - 47.36
+     - 48.29
+
+The macros draw what they draw in ``rmm_rf``, since their accesses follow the traffic. The
+static IR drop at SS with the same bumps is 1.25% on ``VDD`` (at the FIFO register file
+``u_high``) and 1.65% on ``VSS`` (at ``u_low``), against 1.81% and 2.61% in ``rmm_rf``.
 
 The grade's M8 straps are 2.0 um wide, a ``VDD`` and a ``VSS`` strap every 6 um with 1 um
 between them, where ``rmm_rf`` has 1.6 um straps every 10.8 um. They carry the ground current
-of the FIFO pair and the ring west to the nearest VSS bumps, and leave the chip only 1 um gaps
-on M8 over the block. The M9 straps and the bumps are those of ``rmm_rf``.
+of the FIFO pair and the ring west to the nearest VSS bumps, and leave the chip only the 1 um
+gaps on M8 over the block, which its LEF blocks (59.2% of the block on M8). The M9 straps and
+the bumps are those of ``rmm_rf``.
+
+Cells and views
+---------------
+
+The grade uses SLVT cells as well, at 6.4% of its 41,379 instances (RVT 82.2%, LVT 11.4%),
+under the approved list's 28% cap (``doc/cell_audit_rf1200.rst``). Its LEF and Liberty at SS,
+TT and FF are in ``views/release-1.3``, and ``make g-handoff`` builds them with the GDS, the
+netlists, the SPEF of each corner and the constraints of each mode from the routed layout.

@@ -1727,6 +1727,20 @@ beats, against the 97 beats that the other rows leave, and against 100 beats wit
 queue. A faster export clock shrinks the surplus and the flush, and leaves the east
 pins' budgets as Clock range gives them.
 
+Repair margins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired on the routed wires alone, with release 1.2's margins: 3 ps at every end and
+13 ps of hold uncertainty at the macro clock pins. The repair pads only the ends that miss the
+margin. Its default also keeps slack in hand at ends that meet it, which on route g2 took about
+1,030 of 1,176 hold cells and no end needed.
+
+Setup keeps 40 ps in hand (about 5% of the period) at the floorplan, the clock tree, global
+routes and the routed wires. With none, the near-critical paths take their Vt by the order in
+which the repair meets them, and a small change of the detailed placement moved the worst
+setup slack from +63.2 ps (route g1) to +40.0 ps (route g2) on paths that had not moved. The
+40 ps cover that step with the flow's view, which read 7 to 11 ps below sign-off on both routes.
+
 RTL freeze of rmm_rf_1200
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

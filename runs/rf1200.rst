@@ -4,12 +4,15 @@ Speed grade rmm_rf_1200
 The grade is release 1.2's function at a 0.833 ns core clock, in release 1.2's outline, macro places, pins and
 bumps. Its RTL is release 1.2's with ``rf1200/rtl.patch`` (the holdoff of 3,002 cycles), frozen at dd8f0f6. The
 flow is the derivative's with ``flow/config_rf1200.mk`` read first (``make g-final``, in ``build/rf1200/flow``),
-which opens SLVT and repairs hold on the routed wires alone. The whole flow takes 6 min 45 s on 8 threads.
+which opens SLVT, repairs hold on the routed wires alone and keeps 40 ps of setup in hand. The whole flow takes
+about 7 min on 8 threads.
 
 Route g1 is the layout of commit f742e4b (DEF ``042d3de9...``), the grade's first whole pass. Sign-off run ``g1``
 on it gave SIGNOFF PASS rmm_rf_1200, 28 checks passed. Route g2 is the layout of commit 0bcb8b8 (DEF
 ``70e96156...``), with the grade's own M8 grid, and sign-off run ``g2`` on it gave SIGNOFF PASS rmm_rf_1200, 28
-passed, recorded with ``--record`` in ``runs/signoff.csv``.
+passed. Route g4 is the layout of commit eba79bc (DEF ``dac55211...``), with the repairs set at the causes of
+route g2's findings, and sign-off run ``g4`` on it gave SIGNOFF PASS rmm_rf_1200, 29 passed, recorded with
+``--record`` in ``runs/signoff.csv``. Route g4 is release 1.3.
 
 Synthesis and placement
 -----------------------
@@ -180,36 +183,221 @@ shift, reset X, cell audit, clock tree, update latency), as on route g1. Every o
 are back at the top of the setup list, as the plan expected: channel 3's ``window_sum[21]`` at +40.0 ps in
 sign-off.
 
+Closure: route g4
+-----------------
+
+Route g4 is the layout of commit eba79bc (DEF ``dac55211...``), with the RTL, outline, grid and bumps of route g2.
+Only the repair's settings changed. Sign-off run ``g4`` (``signoff run signoff/rmm_rf_1200.toml --record``, 26 min
+1 s on 6 threads) gave SIGNOFF PASS rmm_rf_1200, 29 checks passed, and the project's checks pass on it.
+
+Hold cells
+~~~~~~~~~~
+
+The routed repair of route g2 found 140 endpoints below its 3 ps margin and added 1,176 cells. A timing session on
+the routed layout at FF, with each hold cell's input taken as the endpoint's arrival, showed that most cells stood
+in front of endpoints that met the margin without them:
+
+====================  =========  ==========  ===================  ===========================
+endpoints with cells  endpoints  hold cells  miss without cells   slack without cells, median
+====================  =========  ==========  ===================  ===========================
+time of day, desc.    130        308         128                  -18.1 ps
+``event_time``        317        321         4                    +14.5 ps
+other flop inputs     280        321         0                    +14.9 ps
+macro inputs          122        125         39                   +4.5 ps
+scan inputs           17         28          9                    -0.1 ps
+====================  =========  ==========  ===================  ===========================
+
+We replayed the repair on route g2's global routes: detailed routing and extraction in a session, then the
+repair's own command at the same margins. It found the same 140 endpoints (``RSZ-0046``) and inserted 1,174 cells,
+so the view was not at fault. Run with the option that pads only the ends that miss (``-hold_missed_only``,
+``tools/router_steps.tcl``), it inserted 142 and ended at +3.7 ps. By default the repair keeps slack in hand at
+ends that already meet the margin, which took about 1,030 of the 1,176 cells. The 140 ends that miss are mostly the
+time of day and descriptor input registers, whose minimum input delay is 0. 22 of them have an LVT or SLVT cell on
+the data path, so the earlier repairs' Vt swaps are not the cause. The grade now pads only the ends that miss
+(``RMM_HOLD_MISSED_ONLY``).
+
+=================  ========  ========  ========
+pins reached       route g2  route g3  route g4
+=================  ========  ========  ========
+scan inputs (SI)   44        14        16
+flop data (D)      934       128       129
+macro inputs       121       9         9
+logic gates        87        2         2
+all hold cells     1,186     153       156
+sign-off hold, FF  +7.9 ps   --        +4.9 ps
+=================  ========  ========  ========
+
+Route g3 is route g2 with the hold option alone (DEF ``e9264ce5...``). The 10 cells beyond the repair's are the
+placement's. Sign-off hold on route g4 is +4.9 ps at FF (``g_read[5].stage_result[5]`` to the next stage), on the
+3 ps margin.
+
+Setup
+~~~~~
+
+Route g2 fell from +63.2 ps to +40.0 ps on route g1. We rebuilt route g1 from commit 0bcb8b8 with the releases' M8
+grid (``RMM_M8_STRAPS="1.6 1.0 10.8"``), which gave its DEF ``042d3de9...`` exactly, and compared the path of route
+g2's worst endpoint, ``window_sum[9]`` to ``window_sum[21]`` of burst channel 3, on both routes:
+
+===============================  ===============  ===============
+figure                           route g1         route g2
+===============================  ===============  ===============
+path cells moved                 --               0.5 um at most
+gates of the path, LVT           9 of 14          1 of 14       
+data path delay at SS            505 ps           588 ps
+slack of the path (flow, SS)     +117.6 ps        +28.4 ps
+===============================  ===============  ===============
+
+The channels' placement did not move (the centres of each channel's window sum registers stay within 0.2 um), so no
+placement rule would have held the path. What changed is which near-critical paths the repairs swapped to LVT. The
+repairs aimed at 0 ps, so a path that stood at +28 ps in the flow's view got no swap, and the order in which the
+repair met the paths decided the rest. The grade now keeps 40 ps of setup in hand at the floorplan, the clock
+tree, global routes and the routed wires (``RMM_SETUP_MARGIN``, ``SETUP_SLACK_MARGIN``). A trial with 20 ps (route
+g3b, not kept) gave +59.7 ps in sign-off.
+
+=========================================  ==============  ==============  ==============
+figure                                     route g1        route g2        route g4
+=========================================  ==============  ==============  ==============
+sign-off setup at SS                       +63.2 ps        +40.0 ps        +83.5 ps
+worst setup path at SS                     tod_ns input    window sum,     ``delta[15]``,
+                                                           ch. 3           ch. 8
+Vt mix, RVT / LVT / SLVT                   84.2 / 9.3 /    84.1 / 9.5 /    82.2 / 11.4 /
+                                           6.5%            6.4%            6.4%
+instances (cell audit)                     42,550          42,340          41,379
+power                                      48.50 mW        48.33 mW        48.29 mW
+=========================================  ==============  ==============  ==============
+
+Power fell by 0.04 mW from route g2, with 1,030 fewer hold cells and 1.9 points more LVT.
+
+Global routing overflow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The overflow sits in the same places on every route of the grade: two gcell columns, x 88.35 to 88.92 um (just
+east of south bank 7's halo) and x 99.18 to 99.75 um, from y 37 to 53 um, on the horizontal layers M2, M4 and M6,
+with a few edges near x 45 and 94 um. Route g1 had all 5 of its edges in the first column, routes g2 and g4 had
+both. We global-routed route g2's placed database again in a session with supply shapes taken out:
+
+=====================================================  ==============
+supply shapes left out                                 overflow
+=====================================================  ==============
+none                                                   18 tracks
+M8 straps, V7 and V8 arrays                            18 tracks
+M7 straps, V6 and V7 arrays                            18 tracks
+=====================================================  ==============
+
+The M8 grid therefore takes no capacity from these edges, and the rise from route g1 to route g2 came with the
+placement, not the grid. The columns are not on an M5, M6 or M7 strap. We did not find the cause beyond the demand
+of the east-west nets at the west edge of the burst channels, and did not change the placement for it. Every edge
+has free tracks, and detailed routing ends with no violation on every route:
+
+==============================  ========  ========  ========  ========
+overflow, tracks                route g1  route g2  route g3  route g4
+==============================  ========  ========  ========  ========
+global routing, first pass      5         24        24        24
+last incremental pass           3         24        24        12
+==============================  ========  ========  ========  ========
+
+Sign-off on route g4
+~~~~~~~~~~~~~~~~~~~~
+
+Worst paths by class in run ``g4``:
+
+===============  ======  =========  ===================================================================
+class            corner  slack      path
+===============  ======  =========  ===================================================================
+register setup   SS      +83.5 ps   ``closed_count[0]`` to ``delta[15]`` in burst channel 8
+core chain ends  SS      +90.0 ps   read pointer synchronizer to ``scan_out[13]``, 600 ps budget
+reset recovery   SS      +690.1 ps  ``core_rst_n`` to the core reset synchronizer
+hold             FF      +4.9 ps    ``g_read[5].stage_result[5]`` to ``g_read[6].stage_result[5]``
+output hold      FF      +26.6 ps   ``beat_data[92]`` to ``scan_out[11]``
+===============  ======  =========  ===================================================================
+
+IR drop: VDD 1.25% (7.84 mV, at ``u_high``), VSS 1.65% (10.4 mV, at ``u_low``). Core register skew 22.5 ps,
+clock slew 27.6 ps at most. Coverage 99.16% of lines and 97.52% of branches, mutants 28 of 30 and 18 of 20, the
+same four survivors. Power by consumer (``scripts/power_breakdown.py``):
+
+===============================  ========  ========  ========
+mW                               rmm_rf    route g2  route g4
+===============================  ========  ========  ========
+Update banks (8 macros)          27.74     27.77     27.77
+Ring macro                       5.03      5.03      5.03
+FIFO register files (2 macros)   9.05      9.06      9.06
+Other clock buffers and gates    2.17      2.42      2.42
+Rest of the logic                3.23      3.72      3.69
+Standard-cell leakage            0.13      0.30      0.30
+Total                            47.36     48.33     48.29
+===============================  ========  ========  ========
+
 Directed bench
 --------------
 
-``make g-bench`` at 0.833 ns, seed 1:
+``make g-bench`` at 0.833 ns, seed 1, in the checks of route g4 (``d2_worst`` also with seeds 2 and 3):
 
-==========  ==================================================  ==========================
-test        figure                                              bound
-==========  ==================================================  ==========================
-holdoff     2,500.666 ns (3,002 edges) after each kind of step  2,500 to 2,500.833 ns
-d2          peak 98 beats, no drop, flush 1,701.9 ns            117 of 125 beats
-d2_reads    peak 111 beats, responses at 24 beats, no drop      117 of 125 beats
-envelope_a  B = 706, flush 2,453.9 ns                           2,500 ns (derived 2,499.2)
-envelope_b  D = 1,489, B = 3, flush 1,485.9 ns                  2,500 ns (derived 2,333.5)
-==========  ==================================================  ==========================
+================  ==========================================================  ==========================
+test              figure                                                      bound
+================  ==========================================================  ==========================
+holdoff           2,500.666 ns (3,002 edges) after each kind of step          2,500 to 2,500.833 ns
+d2                peak 98 beats, no drop, flush 1,701.9 ns                    table 118 of 128 beats
+d2_reads          peak 111 beats, responses at 24 beats, no drop              table 118 of 128 beats
+d2_worst          peak 110 beats (111 with the beat register) in each of 8    table 118 of 128 beats
+                  export phases, level 24 or 25 at the first eviction, no
+                  eviction, response or event dropped
+envelope_a        B = 706 reads, flush 2,453.9 ns                             2,500 ns (derived 2,499.2)
+envelope_b        D = 1,489, B = 3, flush 1,485.9 ns                          2,500 ns (derived 2,333.5)
+envelope_events   D = 420, B = 507 events, flush 2,072.1 ns                   2,500 ns (derived 2,451.0)
+envelope_mix      B = 199 reads and 507 events, flush 2,436.1 ns              2,500 ns (derived 2,499.2)
+================  ==========================================================  ==========================
 
-On the planted fault ``g_holdoff_2652`` the holdoff is 2,209.1 ns and the bench fails (``make g-bench-fault``).
-The FIFO bench at 0.833 ns passes on five seeds, with the least read separation 1.000003 export periods (seed 2).
+The peak is the core side's level, the write pointer less the synchronized read pointer, which the admission
+levels use. The pure D2 case reads 6 beats above its own rows (98 against 92) because the FIFO starts empty:
+the sweeper's records share 20 beats with evictions before it is held, and the sink starts 2 to 3 export edges
+late. Neither happens when the FIFO starts at the response level, and ``d2_worst`` measures 110, the level plus
+86 (the specification, Speed grade rmm_rf_1200, Reserves). On the planted fault ``g_holdoff_2652`` the holdoff is
+2,209.1 ns and the bench fails, and with a table figure of 108 beats ``d2_worst`` fails with "FIFO use within the
+worst case of the reserve table" (``make g-bench-fault``). The FIFO bench at 0.833 ns passes on five seeds.
+
+Flush figures of the locked bench
+---------------------------------
+
+The locked bench times a flush as ``now_ps()`` at the closing beat's acceptance less ``now_ps()`` at the boundary
+sample, with ``now_ps()`` returning ``longint'($realtime * 1000.0 + 0.5)``. The sign-off bench's simulator
+evaluates ``$realtime`` in a product as whole nanoseconds, truncated, while ``$realtime`` alone, a sum, a
+difference and a comparison are exact. Acceptances fall on export edges 0.371 ns past a whole nanosecond, so each
+flush that the bench sees lies between 0.371 ns below and 0.629 ns above the exact one.
+
+``make g-flush-timing`` applies ``rf1200/flush_timing.patch`` to a copy of the locked bench, which then prints
+every strict and late flush as the bench has it, from the time held in a real variable and from the clock edges
+counted. It runs the eleven sign-off runs that close reports and the long run ``envelope`` on the grade's RTL at
+0.833 ns and on release 1.2's at 0.943 ns. The 22 sign-off runs printed the same lines as in sign-off's bench
+check, and the two exact times agreed to the picosecond in every report. The target fails when a line cannot be
+read, a figure is 1 ns or more from the exact time, or a limit check would go the other way, and
+``make g-flush-timing-case`` shows it failing on two bad inputs.
+
+==========================================  ===================  ===================
+figure                                      grade RTL, 0.833 ns  rf RTL, 0.943 ns
+==========================================  ===================  ===================
+flushes measured (strict and late)          67                   67
+bench less exact, per report                -0.370 to +0.597 ns  -0.334 to +0.625 ns
+largest judged flush, exact                 2,048.727 ns         2,219.301 ns
+room to 2,500 ns                            451.0 ns             280.7 ns
+least room to a late bound                  22.97 ns             20.40 ns
+==========================================  ===================  ===================
+
+No verdict of the bench can flip, since a check can only go wrong within 0.63 ns of its limit. In the four-state
+simulator, run by hand on the same 24 runs, the bench's flush equalled the exact one in all 134 reports. At
+0.833 ns the long run ``envelope`` fails its own checks (46 responses dropped, three cases short of the joint
+limit), because it paces its reads in core cycles, so only its flushes are measured there. The long runs
+``tag_alias`` and ``slow_sink``, other seeds and the netlist runs were not measured.
 
 What was not checked, or is weak
 --------------------------------
 
-- The reserve table's rows for the pure D2 case add to 92 beats, and the bench measures 98 to 99. The other 6 to
-  7 beats are the synchronizer lag and the sink's first beat, inside the 3 beats of lag and the table's spare
-  room, so the table holds, with less margin than 117 of 125 suggests.
-- The bench's B is register reads only. Burst events are not raised in the envelope runs.
-- The locked bench takes its flush figures from ``$realtime * 1000.0``, which the simulator was seen to round to
-  whole nanoseconds in a small test. The effect on the locked bench's figures was not measured.
+- ``d2_worst`` never builds the table's sweep records in flight or a closing beside the header, 5 of its 118
+  beats, which rest on the derivation. Its seeds 2 and 3 gave the same timing as seed 1, with other frame data.
+- The bench reads internal signals of the grade's RTL (each channel's event decision, the formatter's take
+  signals and beat register), so a patch that renames them breaks its build.
 - Sign-off's mutants check passes with 28 of 30 and 18 of 20 caught. The four survivors are the same as in every
   release (the ring's read pending flag, the sweeper's in-flight tag compare, the formatter's control grant and
   bin index bit 20), and ``tb/README.rst`` gives their reasons.
-- DRC ran on 39 of 192 windows.
-- The reference model is release 1.0's function (identifier 0x524D4D01, no burst seen flag), so its cases at
-  0.833 ns do not cover release 1.1's additions.
+- The global routing overflow of route g4 has no cause found beyond local demand (Closure: route g4).
+- The reference model's release 1.1 cases were typed from the specification and the patch's RTL, and were not
+  run against a simulation of the patched RTL.

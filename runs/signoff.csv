@@ -50,16 +50,16 @@ rmm_rf,wire_length_um,373259
 rmm_rf_1200,bench_descriptors_per_cycle,1
 rmm_rf_1200,bench_flush_ns,1221
 rmm_rf_1200,bench_late_flush_ns,10013
-rmm_rf_1200,cell_area_um2,6731.99
+rmm_rf_1200,cell_area_um2,6673.95
 rmm_rf_1200,core_area_um2,17155
 rmm_rf_1200,die_area_um2,18314.9
 rmm_rf_1200,excepted_endpoints,100
 rmm_rf_1200,exceptions,10
-rmm_rf_1200,hold_slack_ns,0.007925
+rmm_rf_1200,hold_slack_ns,0.004873
 rmm_rf_1200,max_delays_ns,2.833
 rmm_rf_1200,period_ns,0.833
-rmm_rf_1200,power_mw,48.3276
-rmm_rf_1200,setup_slack_ns,0.040041
+rmm_rf_1200,power_mw,48.2867
+rmm_rf_1200,setup_slack_ns,0.083469
 rmm_rf_1200,synth_cells,36507
 rmm_rf_1200,timed_endpoints,46952
-rmm_rf_1200,wire_length_um,360254
+rmm_rf_1200,wire_length_um,359111

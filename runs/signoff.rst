@@ -601,3 +601,47 @@ M8 grid, passed in 24 min 49 s. Setup +40.0 ps at SS (window sum of burst channe
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS rmm_rf_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Grade rmm_rf_1200, run g4
+--------------------------
+
+``signoff run signoff/rmm_rf_1200.toml --record -j 6`` on route g4 (commit eba79bc, DEF ``dac55211...``), with the
+views of ``views/release-1.3`` held to the rebuilt ones, passed in 26 min 1 s while two DRC draws shared the
+machine. Setup +83.5 ps at SS (``delta[15]`` of burst channel 8), hold +4.9 ps at FF, 48.29 mW, IR 1.25% on VDD
+and 1.65% on VSS. Its figures replace run g2's in ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 37 s
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  structure    6 of 6 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  equiv        6 of 6 items passed, 152 s
+    PASS  crossings    6 of 6 items passed, 191 s
+    PASS  lvs          7 of 7 items passed, 212 s
+    PASS  electrical   13 of 13 items passed, 360 s
+    PASS  parasitics   3 of 3 items passed, 362 s
+    PASS  slack        42 of 42 items passed, 367 s
+    PASS  corners      11 of 11 items passed, 367 s
+    PASS  routing      5 of 5 items passed, 541 s
+    PASS  power        4 of 4 items passed, 682 s
+    PASS  bench        16 of 16 items passed, 693 s
+    PASS  macros       11 of 11 items passed, 787 s
+    PASS  ir           2 of 2 items passed, 787 s
+    PASS  rtl          6 of 6 items passed, 855 s
+    PASS  coverage     3 of 3 items passed, 913 s
+    PASS  exceptions   3 of 3 items passed, 1165 s
+    PASS  constrained  19 of 19 items passed, 1166 s
+    PASS  clocks       16 of 16 items passed, 1166 s
+    PASS  sdc          21 of 21 items passed, 1166 s
+    PASS  drc          3 of 3 items passed, 1344 s
+    PASS  gatesim      24 of 24 items passed, 1397 s
+    PASS  mutants      2 of 2 items passed, 1552 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rmm_rf_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record

@@ -4,35 +4,32 @@ Teterev-RMM is the interval rate and microburst meter of one 400G port of a netw
 carries eight copies. It counts the bytes and frames of 1,024 streams in time bins of programmable length from a
 64-bit descriptor bus, watches 13 groups of streams for microbursts, and sends rate records, burst events and
 register responses on a 128-bit AXI4-Stream. The block is closed flat as the level `rmm` on ASAP7 with the
-yield-approved cell list, with the core clock at 1.06 GHz (0.943 ns) and the export clock at 500 MHz. A speed grade
-of release 1.2, `rmm_rf_1200`, runs the core clock at 1.2 GHz (0.833 ns) in the same outline. It has passed its
-first whole sign-off and is not yet released.
+yield-approved cell list, with the core clock at 1.06 GHz (0.943 ns) and the export clock at 500 MHz. Release 1.3,
+the speed grade `rmm_rf_1200` of release 1.2, runs the core clock at 1.2 GHz (0.833 ns) in the same outline.
 
 | release | commit | layout |
 |---|---|---|
 | 1.0 | 889ae28 | route 13 of `rmm` (commit f1a9902) |
 | 1.1 | af5f400 | ECO 1 on route 13, which adds a sticky burst flag to each channel (`CHANNEL_STATUS` bit 2) and sets `ID` to 0x524D4D02 |
 | 1.2 | 2fb7453 | route rf 12 of the derivative `rmm_rf`: release 1.1 with the export FIFO in two 128x64 register files, 128 beats deep, on a die 23% smaller |
-| grade, not released | 0bcb8b8 | route g2 of `rmm_rf_1200`: release 1.2's function at a 0.833 ns core clock, with SLVT, hold repaired on routed wires and a wider M8 grid |
+| 1.3 | see Status | route g4 of the grade `rmm_rf_1200` (commit eba79bc): release 1.2's function at a 0.833 ns core clock, with SLVT, hold repaired on routed wires, 40 ps of setup kept in hand and a wider M8 grid |
 
-![rmm_rf, route rf 12](doc/rf_layout.png)
+![rmm_rf_1200, route g4](doc/rf1200_layout.png)
 
-The grade's route g2 is in [doc/rf1200_layout.png](doc/rf1200_layout.png).
-
-The picture shows the derivative's route rf 12 on M1 to M5 with only the wiring that reaches a macro. The banks
-face each other in pairs along the north and south edges, the slice ring is placed in the north-east corner and
-the FIFO pair beside the stream pins. Releases 1.0 and 1.1 place the banks and the ring the same way
-([doc/layout.png](doc/layout.png)).
+The picture shows the grade's route g4 on M1 to M5 with only the wiring that reaches a macro. The banks face each
+other in pairs along the north and south edges, the slice ring is placed in the north-east corner and the FIFO
+pair beside the stream pins. Release 1.2 ([doc/rf_layout.png](doc/rf_layout.png)) has the same places, and
+releases 1.0 and 1.1 place the banks and the ring the same way in a larger die ([doc/layout.png](doc/layout.png)).
 
 ## Targets and results
 
-| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | grade (`g2`, a3645de) |
+| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`) |
 |---|---|---|---|---|---|
 | core clock period | 0.943 ns (grade: 0.833 ns) | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns |
-| setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +40.0 ps |
-| hold slack at SS, TT and FF | at least 0 | +11.2 ps | +11.2 ps | +10.5 ps | +7.9 ps |
+| setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +83.5 ps |
+| hold slack at SS, TT and FF | at least 0 | +11.2 ps | +11.2 ps | +10.5 ps | +4.9 ps |
 | port budgets (425, 470, 800 and 1,200 ps) | as given | pass | pass | pass | pass (core chain ends 600 ps) |
-| block power at SS, workload | no limit | 38.46 mW | 38.50 mW | 47.36 mW | 48.33 mW |
+| block power at SS, workload | no limit | 38.46 mW | 38.50 mW | 47.36 mW | 48.29 mW |
 | static IR drop at SS, VDD and VSS | at most 3% | 1.63%, 2.19% | 1.63%, 2.19% | 1.81%, 2.61% | 1.25%, 1.65% |
 | die area | 23,790.66 um2 (1.2: 18,314.88 um2) | 23,790.65 um2 | 23,790.65 um2 | 18,314.87 um2 | 18,314.87 um2 |
 | cells at synthesis | 100,000 (1.2: 70,000) | 49,770 | 49,781 | 36,370 | 36,507 |
@@ -48,9 +45,9 @@ is on the layout of commit 7651c94. The latency and the cell audit are the proje
 area is the outline (175.176 x 135.81 um, 153.468 x 119.34 um). Timing, power and IR through the macros rest on
 typical-only views, so those figures are estimates. The guarantees hold only with the core clock at 0.943 ns and
 the export clock at 2.0 ns, because the FIFO reserves, the flush bound and the timebase's holdoff have almost no
-room left there (the integration notes, Clock range). The grade's column is run `g2` on route g2 (the layout of
-commit 0bcb8b8), recorded at a3645de. The grade keeps its guarantees only at 0.833 ns and 2.0 ns (the integration
-notes, Speed grade rmm_rf_1200), and its bench ran the twelve runs at 0.833 ns.
+room left there (the integration notes, Clock range). Release 1.3's column is run `g4` on route g4 (the layout of
+commit eba79bc), recorded with the commit that brings its views. The grade keeps its guarantees only at 0.833 ns
+and 2.0 ns (the integration notes, Speed grade rmm_rf_1200), and its bench ran the twelve runs at 0.833 ns.
 
 ## Status
 
@@ -73,28 +70,36 @@ Closed:
   layout and route rf 12 with the DEFs of the releases and of run `rf12`, passed every project check and gave
   `SIGNOFF PASS` on `rmm` (30), `rmm_eco1` (32) and `rmm_rf` (30). `signoff run signoff/rmm_rf.toml --release`
   there gave `SIGNOFF PASS rmm_rf: 30 passed` with nothing pending ([runs/signoff.rst](runs/signoff.rst)).
-- The grade `rmm_rf_1200`, up to its first whole sign-off. Its RTL (release 1.2's with one patch, the holdoff of
-  3,002 cycles) froze at dd8f0f6 with placed setup slack +30.0 ps at SS and no change for timing. The locked bench
-  passes its twelve runs at 0.833 ns, and a directed bench of the grade checks the holdoff in nanoseconds, the D2
-  case against the reserve table and both ends of the envelope (flush 2,453.9 ns at most), and fails on a planted
-  2,652-cycle holdoff. Route g2 gives `SIGNOFF PASS rmm_rf_1200: 28 passed` and every project check passes on it.
-  VSS drop fell from 2.62% to 1.65% with a wider M8 grid, since the VSS bumps stand 25 um west of the FIFO pair and
-  the ring ([runs/rf1200.rst](runs/rf1200.rst), the specification's Speed grade rmm_rf_1200).
-- From empty build folders, commit 0bcb8b8, with every flow change of the grade, gave the releases' three DEFs
-  unchanged (`b0bfd6f1...`, `59a11b29...`, `2652ecdc...`) and route g2's DEF (`70e96156...`) exactly.
+- The grade `rmm_rf_1200` (release 1.3). Its RTL (release 1.2's with one patch, the holdoff of 3,002 cycles)
+  froze at dd8f0f6 with no change for timing. The locked bench passes its twelve runs at 0.833 ns. The grade's
+  directed bench checks the holdoff in nanoseconds, the reserve table's worst case (`d2_worst`, peak 110 beats
+  against the table's 118 of 128) and the joint envelope with reads, with burst events and with both (flush
+  2,453.9 ns at most), and fails on a planted 2,652-cycle holdoff and on a table figure of 108 beats. Route g4
+  gives `SIGNOFF PASS rmm_rf_1200: 29 passed` (run `g4`) with every project check passing, its LEF and Liberty are
+  in [views/release-1.3](views/release-1.3) and its cell audit in [doc/cell_audit_rf1200.rst](doc/cell_audit_rf1200.rst).
+- The grade's findings at their causes ([runs/rf1200.rst](runs/rf1200.rst), Closure: route g4). The routed
+  hold repair padded ends that met its margin by default, so it now pads only those that miss: 156 hold cells
+  instead of 1,186. The repairs aimed at 0 ps of setup, so the near-critical paths took their Vt by chance and
+  route g2 fell 23 ps on paths that had not moved; they now keep 40 ps in hand, and setup is +83.5 ps. VSS drop
+  fell from 2.62% to 1.65% with a wider M8 grid, since the VSS bumps stand 25 um west of the FIFO pair and the ring.
+- The reserve tables of releases 1.1, 1.2 and the grade count against the depth as the core side sees it, with the
+  sink's whole export edges as a row. The grade takes 118 of 128 beats, and the clock limits follow (the
+  specification's FIFO depth and reserves and the grade's Reserves, design review V5).
+- The reference model has release 1.1's function as an option (`ID` 0x524D4D02 and the sticky burst seen flag),
+  with cases at both periods. `make g-flush-timing` measures the locked bench's flush rounding in the simulator:
+  0.371 ns below to 0.629 ns above the exact time, 280.7 ns at least from the 2,500 ns limit.
 
 Open:
 
-- The grade is not released. Release 1.3 needs its closure: its own hand-off views and cell audit for the release,
-  its DRC draws, a release run, and the setup margin, which fell from +63.2 ps on route g1 to +40.0 ps on route
-  g2 when the grid changed the detailed placement. The burst channels' window sums are again the worst paths.
-- On route g2 the routed hold repair added 1,176 cells (938 on route g1), 934 of them on flop inputs, and global
-  routing ends with 24 single tracks of overflow, all with free tracks.
-- The grade's directed bench raises no burst events in its envelope runs, and in the pure D2 case it measures 98
-  beats where the reserve table's rows add to 92; the table still holds with room (111 of 117 with responses).
-- The locked bench takes its flush figures from a product of simulated time that the simulator was seen to round to
-  whole nanoseconds in a small test. The effect on the locked bench was not measured.
-- The reference model is release 1.0's function, so its cases at 0.833 ns leave out release 1.1's additions.
+- Release 1.3's release run and a clean-clone `make signoff` of all four levels, to be recorded in
+  [runs/signoff.rst](runs/signoff.rst).
+- Global routing on route g4 ends with 12 single tracks of overflow, all with free tracks, on two gcell columns at
+  the west edge of the burst channels, where every route of the grade has them. The M8 grid was shown not to be the
+  cause, and the cause was not found. Detailed routing is clean.
+- Hold on route g4 is +4.9 ps at FF, on the repair's 3 ps margin.
+- The D2 worst case that the bench drives leaves out 5 beats of the table (sweep records in flight and a closing
+  beside the header), which rest on the derivation.
+- The bench builds against internal signal names of the grade's RTL, so a renaming patch breaks its build.
 
 - Two single tracks of global routing overflow stay on route rf 12, inside the formatter's first queue.
   Detailed routing takes them with no violation.
@@ -132,10 +137,11 @@ installs what it needs and calls it as `make -j2 check`.
 |---|---|
 | `make signoff` | rebuilds route 13, the ECO layout, the derivative and the grade from a clean checkout to GDS, and runs the sign-off command and the project's checks on each |
 | `make final`, `make eco-layout`, `make rf-final`, `make g-final` | the routed layout of each release and of the grade |
-| `make handoff`, `make eco-handoff`, `make rf-handoff` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) |
+| `make handoff`, `make eco-handoff`, `make rf-handoff`, `make g-handoff` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) |
 | `make long-runs`, `make rf-long-runs` | the testbench's long runs |
 | `make rf-fifo-bench`, `make rf-fifo-faults` | the extra bench of the derivative's FIFO and its planted faults |
-| `make g-bench`, `make g-bench-fault`, `make g-fifo-bench` | the grade's directed bench, its planted holdoff fault and the FIFO bench at 0.833 ns |
+| `make g-bench`, `make g-bench-fault`, `make g-fifo-bench` | the grade's directed bench, its planted holdoff and reserve table faults and the FIFO bench at 0.833 ns |
+| `make g-flush-timing` | the locked bench's flush figures against exact times, at 0.833 and 0.943 ns |
 
 [runs/history.rst](runs/history.rst) lists the other targets and keeps the account of each release, commit by
 commit. The runs and their records are in [runs/](runs/).
