@@ -376,6 +376,17 @@ review's rows V1 to V4 give its review. Its first layouts are recorded in ``runs
   three releases' DEFs unchanged, and the grade's DEF of run ``g2`` (``70e96156...``) exactly, so the grade's flow
   repeats. CI passed on 6ce000a in 17 min 3 s, beside other runs.
 
+Release 1.3 closes the grade's findings at their causes (``runs/rf1200.rst``, Closure: route g4):
+
+- df459f4 gives the reference model release 1.1's function as an option, with cases at both periods.
+- 4962772 restates the reserve tables against the depth as the core side counts it (review row V5) and adds the
+  bench's ``d2_worst`` and the envelope runs with burst events. 83b4382 measures the locked bench's flush rounding
+  (``make g-flush-timing``), and a3a4a80 builds the grade's hand-off views with its SLVT libraries and 833 ps
+  constraints.
+- 48b3dd4 and eba79bc pad only the hold ends that miss and keep 40 ps of setup in hand. Route g4 (eba79bc) has
+  156 hold cells where route g2 had 1,186, and sign-off setup +83.5 ps where it had +40.0 ps.
+- 734971f commits route g4's views in ``views/release-1.3``, its cell audit and the records of run ``g4``.
+
 Make targets
 ------------
 
@@ -392,7 +403,8 @@ timing of each corner and mode from the routed DEF). It builds the LEF and Liber
 whose ``rebuilt`` check compares them with ``views/``, runs the whole sign-off command and then the project's
 own checks: scan shift, unknown outputs after reset, cell audit, clock tree, update latency and the hand-off
 views. It then builds release 1.1 and runs the same on it (``make eco-signoff``), and last it signs off the
-derivative (``make rf-signoff``). ``make eco-signoff`` runs ``eco-src``, ``eco-synth``, ``eco-layout`` and
+derivative (``make rf-signoff``) and the grade (``make g-signoff``, which builds the grade's views first and adds
+its hand-off check, directed bench, planted faults, FIFO bench and flush timing). ``make eco-signoff`` runs ``eco-src``, ``eco-synth``, ``eco-layout`` and
 ``eco-handoff``, the command on ``signoff/rmm_eco1.toml``, and then ``eco-checks``, ``eco-handoff-check``,
 ``eco-equivalence`` and ``eco-timing``.
 

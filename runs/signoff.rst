@@ -645,3 +645,47 @@ and 1.65% on VSS. Its figures replace run g2's in ``runs/signoff.csv``::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS rmm_rf_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Release run of release 1.3
+--------------------------
+
+``signoff run signoff/rmm_rf_1200.toml --release -j 6`` on commit 734971f and route g4
+(``build/signoff_runs/g4_release``, 38 min 8 s while the clean-clone ``make signoff`` of the same commit and two
+DRC draws shared the machine) gave SIGNOFF PASS with nothing pending. Its record check held the 18 figures of run
+``g4`` within 2%, so commit 734971f is release 1.3::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  size         2 of 2 items passed, 49 s
+    PASS  structure    6 of 6 items passed, 53 s
+    PASS  design       14 of 14 items passed, 57 s
+    PASS  grid         7 of 7 items passed, 62 s
+    PASS  equiv        6 of 6 items passed, 135 s
+    PASS  rtl          6 of 6 items passed, 195 s
+    PASS  lvs          7 of 7 items passed, 231 s
+    PASS  crossings    6 of 6 items passed, 239 s
+    PASS  electrical   13 of 13 items passed, 327 s
+    PASS  parasitics   3 of 3 items passed, 329 s
+    PASS  slack        42 of 42 items passed, 332 s
+    PASS  corners      11 of 11 items passed, 333 s
+    PASS  macros       11 of 11 items passed, 550 s
+    PASS  exceptions   3 of 3 items passed, 808 s
+    PASS  constrained  19 of 19 items passed, 809 s
+    PASS  clocks       16 of 16 items passed, 810 s
+    PASS  sdc          21 of 21 items passed, 810 s
+    PASS  coverage     3 of 3 items passed, 1162 s
+    PASS  routing      5 of 5 items passed, 1268 s
+    PASS  bench        16 of 16 items passed, 1462 s
+    PASS  power        4 of 4 items passed, 1573 s
+    PASS  drc          3 of 3 items passed, 1801 s
+    PASS  ir           2 of 2 items passed, 1944 s
+    PASS  gatesim      24 of 24 items passed, 2000 s
+    PASS  mutants      2 of 2 items passed, 2277 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rmm_rf_1200: 30 passed; not applicable: frozen, antenna, levels, faults
