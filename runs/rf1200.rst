@@ -285,9 +285,12 @@ M7 straps, V6 and V7 arrays                            18 tracks
 =====================================================  ==============
 
 The M8 grid therefore takes no capacity from these edges, and the rise from route g1 to route g2 came with the
-placement, not the grid. The columns are not on an M5, M6 or M7 strap. We did not find the cause beyond the demand
-of the east-west nets at the west edge of the burst channels, and did not change the placement for it. Every edge
-has free tracks, and detailed routing ends with no violation on every route:
+placement, not the grid. The cause is the east-west demand on M6 in the band between the south banks and the
+burst channels. On route g4's routed DEF, 177 M6 wires cross x 88.6 um and x 99.5 um between y 37 and 54 um, of
+about 225 free M6 tracks there (79%), against 164 to 171 at x 91 to 97 um, and M4 carries 62 to 68% of its
+tracks across the same band. Global routing keeps 25% of each layer for detailed routing, so the two peaks read
+as overflow. We did not move that traffic, since every edge has free tracks and detailed routing ends with no
+violation on every route:
 
 ==============================  ========  ========  ========  ========
 overflow, tracks                route g1  route g2  route g3  route g4
@@ -326,6 +329,25 @@ Rest of the logic                3.23      3.72      3.69
 Standard-cell leakage            0.13      0.30      0.30
 Total                            47.36     48.33     48.29
 ===============================  ========  ========  ========
+
+DRC draws on route g4
+---------------------
+
+Each sign-off run draws 39 of the die's 192 windows. Beside runs ``g4`` and ``g4_release`` we drew seeds 2 to 19
+(``signoff run signoff/rmm_rf_1200.toml --only drc --seed N -j 3``, 12 min 21 s to 20 min 16 s each, two at a
+time beside the other runs), and every draw passed. ``scripts/drc_windows.py --columns 16 --rows 12`` places 16
+of the 20 draws on 144 distinct windows. Seeds 8, 10, 12 and 18 each hold a window at the east edge whose centre
+the script finds within a fifth of a window of a grid line, so it refuses them, and their windows are not counted.
+The 48 windows never counted, as (column, row) from the south-west corner::
+
+    (3,0) (5,0) (6,0) (7,0) (8,0) (12,0) (14,0) (5,1) (8,1) (12,1) (13,1) (14,1) (5,2) (8,2) (12,2) (13,2)
+    (14,2) (15,4) (15,6) (13,7) (14,7) (15,7) (6,8) (8,8) (12,8) (13,8) (14,8) (15,8) (3,9) (5,9) (8,9) (11,9)
+    (12,9) (13,9) (14,9) (15,9) (3,10) (5,10) (8,10) (13,10) (14,10) (15,10) (5,11) (6,11) (8,11) (12,11)
+    (13,11) (14,11)
+
+45 of them touch a macro. Of the windows over each macro, the draws counted 5 of 8 over ``u_high``, 3 of 8 over
+``u_low``, 3 of 20 over the ring, and 2 to 7 of each bank's 4 to 8, so the ring's and the FIFO pair's windows,
+where the grade's M8 grid meets the macros' own straps, are the least covered.
 
 Directed bench
 --------------

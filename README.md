@@ -12,7 +12,7 @@ the speed grade `rmm_rf_1200` of release 1.2, runs the core clock at 1.2 GHz (0.
 | 1.0 | 889ae28 | route 13 of `rmm` (commit f1a9902) |
 | 1.1 | af5f400 | ECO 1 on route 13, which adds a sticky burst flag to each channel (`CHANNEL_STATUS` bit 2) and sets `ID` to 0x524D4D02 |
 | 1.2 | 2fb7453 | route rf 12 of the derivative `rmm_rf`: release 1.1 with the export FIFO in two 128x64 register files, 128 beats deep, on a die 23% smaller |
-| 1.3 | see Status | route g4 of the grade `rmm_rf_1200` (commit eba79bc): release 1.2's function at a 0.833 ns core clock, with SLVT, hold repaired on routed wires, 40 ps of setup kept in hand and a wider M8 grid |
+| 1.3 | 734971f | route g4 of the grade `rmm_rf_1200` (commit eba79bc): release 1.2's function at a 0.833 ns core clock, with SLVT, hold repaired on routed wires, 40 ps of setup kept in hand and a wider M8 grid |
 
 ![rmm_rf_1200, route g4](doc/rf1200_layout.png)
 
@@ -23,7 +23,7 @@ releases 1.0 and 1.1 place the banks and the ring the same way in a larger die (
 
 ## Targets and results
 
-| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`) |
+| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) |
 |---|---|---|---|---|---|
 | core clock period | 0.943 ns (grade: 0.833 ns) | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns |
 | setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +83.5 ps |
@@ -46,7 +46,7 @@ area is the outline (175.176 x 135.81 um, 153.468 x 119.34 um). Timing, power an
 typical-only views, so those figures are estimates. The guarantees hold only with the core clock at 0.943 ns and
 the export clock at 2.0 ns, because the FIFO reserves, the flush bound and the timebase's holdoff have almost no
 room left there (the integration notes, Clock range). Release 1.3's column is run `g4` on route g4 (the layout of
-commit eba79bc), recorded with the commit that brings its views. The grade keeps its guarantees only at 0.833 ns
+commit eba79bc), recorded at 734971f, and its release run (`g4_release`) held the figures within 2%. The grade keeps its guarantees only at 0.833 ns
 and 2.0 ns (the integration notes, Speed grade rmm_rf_1200), and its bench ran the twelve runs at 0.833 ns.
 
 ## Status
@@ -77,6 +77,8 @@ Closed:
   2,453.9 ns at most), and fails on a planted 2,652-cycle holdoff and on a table figure of 108 beats. Route g4
   gives `SIGNOFF PASS rmm_rf_1200: 29 passed` (run `g4`) with every project check passing, its LEF and Liberty are
   in [views/release-1.3](views/release-1.3) and its cell audit in [doc/cell_audit_rf1200.rst](doc/cell_audit_rf1200.rst).
+  Release 1.3 is commit 734971f: `signoff run signoff/rmm_rf_1200.toml --release` on it gave
+  `SIGNOFF PASS rmm_rf_1200: 30 passed` with nothing pending ([runs/signoff.rst](runs/signoff.rst)).
 - The grade's findings at their causes ([runs/rf1200.rst](runs/rf1200.rst), Closure: route g4). The routed
   hold repair padded ends that met its margin by default, so it now pads only those that miss: 156 hold cells
   instead of 1,186. The repairs aimed at 0 ps of setup, so the near-critical paths took their Vt by chance and
@@ -91,11 +93,11 @@ Closed:
 
 Open:
 
-- Release 1.3's release run and a clean-clone `make signoff` of all four levels, to be recorded in
-  [runs/signoff.rst](runs/signoff.rst).
+- A clean-clone `make signoff` of release 1.3 across the four levels is not yet recorded.
 - Global routing on route g4 ends with 12 single tracks of overflow, all with free tracks, on two gcell columns at
   the west edge of the burst channels, where every route of the grade has them. The M8 grid was shown not to be the
-  cause, and the cause was not found. Detailed routing is clean.
+  cause. East-west demand on M6 there is 79% of the free tracks, above the router's 75% derating, and was not moved.
+  Detailed routing is clean.
 - Hold on route g4 is +4.9 ps at FF, on the repair's 3 ps margin.
 - The D2 worst case that the bench drives leaves out 5 beats of the table (sweep records in flight and a closing
   beside the header), which rest on the derivation.
@@ -113,8 +115,9 @@ Open:
 - Route 13's worst core register skew is 49 ps against 31 ps on route 11. The derivative's cause, macro clock
   gates hung on register trunk nets, most likely holds there too, and was not measured on route 13 (G1).
 - The scan outputs keep the smallest setup margin in every release.
-- DRC is sampled. Seventeen draws on each of route 13 and the ECO layout cover 210 of the 252 windows, and
-  eleven on route rf 12 cover 143 of 192, all clean. Most windows never drawn touch a macro (41 of 42, 46 of 49).
+- DRC is sampled. Seventeen draws on each of route 13 and the ECO layout cover 210 of the 252 windows, eleven on
+  route rf 12 cover 143 of 192, and sixteen counted draws on route g4 cover 144 of 192, all clean. Most windows
+  never drawn touch a macro (41 of 42, 46 of 49, 45 of 48), and on route g4 only 3 of the ring's 20 were drawn.
 - At the ports, a read whose response is lost to an export reset cannot be told from a dropped one, so the bench
   accepts either value of the next read.
 - In `rmm_rf` the FIFO words cross between the clocks inside the register files, which the crossing check does
