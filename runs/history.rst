@@ -385,7 +385,9 @@ Release 1.3 closes the grade's findings at their causes (``runs/rf1200.rst``, Cl
   constraints.
 - 48b3dd4 and eba79bc pad only the hold ends that miss and keep 40 ps of setup in hand. Route g4 (eba79bc) has
   156 hold cells where route g2 had 1,186, and sign-off setup +83.5 ps where it had +40.0 ps.
-- 734971f commits route g4's views in ``views/release-1.3``, its cell audit and the records of run ``g4``.
+- 734971f commits route g4's views in ``views/release-1.3``, its cell audit and the records of run ``g4``. Its
+  release run passed, and ``make signoff`` from a clean clone of it gave SIGNOFF PASS on all four levels with the
+  DEFs of route 13, the ECO layout, route rf 12 and route g4 unchanged, so 734971f is release 1.3.
 
 Make targets
 ------------

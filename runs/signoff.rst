@@ -689,3 +689,28 @@ DRC draws shared the machine) gave SIGNOFF PASS with nothing pending. Its record
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rmm_rf_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Rebuild of release 1.3 from a clean checkout
+--------------------------------------------
+
+``make signoff`` in a fresh clone of 734971f with an empty build folder and an empty HOME finished in 143 min 41 s,
+beside the release run above, 18 DRC draws and a CI run. It built all four levels and gave:
+
+=============  ===========================================  ===================================
+level          verdict                                      routed DEF (SHA-256)
+=============  ===========================================  ===================================
+rmm            SIGNOFF PASS rmm: 30 passed                  ``b0bfd6f150e5691b...`` (route 13)
+rmm_eco1       SIGNOFF PASS rmm_eco1: 32 passed             ``59a11b298b13fa80...`` (ECO 1)
+rmm_rf         SIGNOFF PASS rmm_rf: 30 passed               ``2652ecdcd44e29b1...`` (route rf 12)
+rmm_rf_1200    SIGNOFF PASS rmm_rf_1200: 30 passed          ``dac552119adc23e0...`` (route g4)
+=============  ===========================================  ===================================
+
+The releases' three DEFs are unchanged by every flow change of release 1.3 (``flow/config.mk``,
+``flow/detail_route.tcl``, ``flow/handoff.mk`` and ``tools/router_steps.tcl`` among them), and the grade's DEF is
+route g4's exactly. Every project check passed on each level: scan shift, reset X on the RTL and the routed
+netlist, cell audit, clock tree, update latency, the hand-off check (20 items each), the equivalence proofs of the
+ECO's, the derivative's and the grade's routed netlists (EQUIVALENT, exit 0), and on the grade its directed bench,
+both planted faults, the FIFO bench on five seeds and the flush timing with its two bad inputs.
+
+CI (``.ci/run`` in a fresh clone of 8977bce, empty HOME) passed in 24 min 3 s while the clean ``make signoff`` and
+two DRC draws shared the machine.

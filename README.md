@@ -78,7 +78,10 @@ Closed:
   gives `SIGNOFF PASS rmm_rf_1200: 29 passed` (run `g4`) with every project check passing, its LEF and Liberty are
   in [views/release-1.3](views/release-1.3) and its cell audit in [doc/cell_audit_rf1200.rst](doc/cell_audit_rf1200.rst).
   Release 1.3 is commit 734971f: `signoff run signoff/rmm_rf_1200.toml --release` on it gave
-  `SIGNOFF PASS rmm_rf_1200: 30 passed` with nothing pending ([runs/signoff.rst](runs/signoff.rst)).
+  `SIGNOFF PASS rmm_rf_1200: 30 passed` with nothing pending. `make signoff` from a clean clone of it (143 min
+  41 s) rebuilt all four levels with the DEFs of route 13, the ECO layout, route rf 12 and route g4 unchanged,
+  passed every project check and gave `SIGNOFF PASS` on `rmm` (30), `rmm_eco1` (32), `rmm_rf` (30) and
+  `rmm_rf_1200` (30) ([runs/signoff.rst](runs/signoff.rst)).
 - The grade's findings at their causes ([runs/rf1200.rst](runs/rf1200.rst), Closure: route g4). The routed
   hold repair padded ends that met its margin by default, so it now pads only those that miss: 156 hold cells
   instead of 1,186. The repairs aimed at 0 ps of setup, so the near-critical paths took their Vt by chance and
@@ -93,12 +96,13 @@ Closed:
 
 Open:
 
-- A clean-clone `make signoff` of release 1.3 across the four levels is not yet recorded.
 - Global routing on route g4 ends with 12 single tracks of overflow, all with free tracks, on two gcell columns at
   the west edge of the burst channels, where every route of the grade has them. The M8 grid was shown not to be the
   cause. East-west demand on M6 there is 79% of the free tracks, above the router's 75% derating, and was not moved.
   Detailed routing is clean.
 - Hold on route g4 is +4.9 ps at FF, on the repair's 3 ps margin.
+- CI passed on 8977bce in 24 min 3 s, above its 20 minute aim, while a clean `make signoff` and DRC draws shared
+  the machine. It was not timed alone after this release's additions (17 min 3 s before them, also shared).
 - The D2 worst case that the bench drives leaves out 5 beats of the table (sweep records in flight and a closing
   beside the header), which rest on the derivation.
 - The bench builds against internal signal names of the grade's RTL, so a renaming patch breaks its build.
