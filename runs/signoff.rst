@@ -713,4 +713,4 @@ ECO's, the derivative's and the grade's routed netlists (EQUIVALENT, exit 0), an
 both planted faults, the FIFO bench on five seeds and the flush timing with its two bad inputs.
 
 CI (``.ci/run`` in a fresh clone of 8977bce, empty HOME) passed in 24 min 3 s while the clean ``make signoff`` and
-two DRC draws shared the machine.
+two DRC draws shared the machine, and in a fresh clone of 4b2aecf, alone on the machine, in 14 min 38 s.

@@ -81,7 +81,8 @@ Closed:
   `SIGNOFF PASS rmm_rf_1200: 30 passed` with nothing pending. `make signoff` from a clean clone of it (143 min
   41 s) rebuilt all four levels with the DEFs of route 13, the ECO layout, route rf 12 and route g4 unchanged,
   passed every project check and gave `SIGNOFF PASS` on `rmm` (30), `rmm_eco1` (32), `rmm_rf` (30) and
-  `rmm_rf_1200` (30) ([runs/signoff.rst](runs/signoff.rst)).
+  `rmm_rf_1200` (30) ([runs/signoff.rst](runs/signoff.rst)). CI passed on 4b2aecf in 14 min 38 s alone on the
+  machine.
 - The grade's findings at their causes ([runs/rf1200.rst](runs/rf1200.rst), Closure: route g4). The routed
   hold repair padded ends that met its margin by default, so it now pads only those that miss: 156 hold cells
   instead of 1,186. The repairs aimed at 0 ps of setup, so the near-critical paths took their Vt by chance and
@@ -101,8 +102,6 @@ Open:
   cause. East-west demand on M6 there is 79% of the free tracks, above the router's 75% derating, and was not moved.
   Detailed routing is clean.
 - Hold on route g4 is +4.9 ps at FF, on the repair's 3 ps margin.
-- CI passed on 8977bce in 24 min 3 s, above its 20 minute aim, while a clean `make signoff` and DRC draws shared
-  the machine. It was not timed alone after this release's additions (17 min 3 s before them, also shared).
 - The D2 worst case that the bench drives leaves out 5 beats of the table (sweep records in flight and a closing
   beside the header), which rest on the derivation.
 - The bench builds against internal signal names of the grade's RTL, so a renaming patch breaks its build.
