@@ -54,9 +54,11 @@ CHECK_DIR := build/check
 check: model-check doc-check function-check eco-function floorplan-check equivalence early-check update-latency reset-x-rtl \
 	cell-audit scan-shift rf-check rf-fifo-bench
 	$(MAKE) --no-print-directory g-check
+	$(MAKE) --no-print-directory s-early
 	@echo "check: model, documents, function of releases 1.0 and 1.1, floorplan, equivalence, early sign-off, latency, reset, cell audit and scan shift passed"
 	@echo "check: the derivative's function, FIFO bench, floorplan, equivalence and early sign-off passed"
 	@echo "check: the grade's floorplan, equivalence, early sign-off and directed bench passed"
+	@echo "check: early sign-off of release 1.4 passed"
 
 model-check:
 	$(PYTHON) model/run_cases.py
@@ -82,3 +84,5 @@ include rf/fifo_bench.mk
 include rf1200/rf1200.mk
 include rf1200/grade_bench.mk
 include tools/rf1200.mk
+include spare/spare.mk
+include spare/distance.mk

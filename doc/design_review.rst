@@ -708,6 +708,80 @@ and the runs are in the project's record of the grade (route g1, sign-off run ``
      - 118 of 128 beats; ``d2_worst`` peak 110 (111 with the beat register) over eight
        export phases, no drop
 
+Spare cells and metal-only ECO
+==============================
+
+One reviewer with no part in the plan of releases 1.4 (spare cells on route g4) and 1.5 (a
+summary burst flag as a metal-only ECO on release 1.4) read it against the requirements,
+release 1.3's specification, interface, layout records and cell audit, ECO 1's configuration
+and patch, and the sign-off command's notes on frozen layouts and ECOs, and recomputed its
+figures. The cluster size (1.53 um\ :sup:`2` with ties), the count (1% of 41,379 instances is
+414), the utilization and the four clusters or so that the summary flag needs held. Rows P2,
+P3, P4 and P6 concern release 1.4 and are covered by its runs (``runs/spare.rst``). Rows P1 and
+P5 concern release 1.5, which is not built yet, and stay open until it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - The locked bench judges every ``STATUS`` bit above [2:0] as a known 0. In ``resets``
+       channel 1's flag stays set from edge f+107 and ``STATUS`` is read at f+110, so with
+       the summary flag in bit 3 the read fails, as do ``workload`` and ``backpressure``
+     - high
+     - Release 1.5's bench patch changes the model's view of ``STATUS`` to the OR of its own
+       flags over the read's live window, as well as the identifier
+     - The locked runs on release 1.5's RTL and netlists
+     - open (release 1.5)
+   * - P2
+     - Spare flops with their clock pins on a tie are unclocked register pins, which the
+       constrained check fails in both modes, and no tree is built after route g4 to take them
+     - high
+     - Each spare flop joins the nearest ungated leaf net of the clock around it, with data,
+       scan input and scan enable tied. The frozen table lists the spares as the tree's only
+       exceptions, and the run record gives the leaves' arrival against route g4
+     - Sign-off of ``rmm_rf_1200_spare``; ``make s-clock``
+     - passes
+   * - P3
+     - A 15 um branch of M2 (about 2.8 fF) costs a small spare gate 13 to 26 ps at SS, not
+       about 10 ps
+     - low
+     - The specification's Cost of a spare branch derives the cost from the SS Liberty of
+       each master of the mix (8 to 37 ps for 15 um) for release 1.5's path budgets
+     - The specification; release 1.5's setup report of its new paths
+     - stated
+   * - P4
+     - A cell at (43.8, 117) lies 18.8 to 20 um in a straight line from the nearest clusters,
+       through a bank, where the route on M1 to M4 goes round the bank, about 83 um
+     - low
+     - Distance is a Manhattan path round the macros and their halos, with the closed halves
+       of the macro channels held to 40 um
+     - ``make spare-distance`` on release 1.4, and ``make spare-distance-case``, which
+       fails on the layout without cluster ``spare08`` and without ``spare21_xor2``
+     - passes
+   * - P5
+     - A net that the ECO joins can already run on M5 to M7 (ECO 1 routed 132 of its 274 nets
+       partly on M5), so destroying and rerouting it changes frozen layers
+     - medium
+     - Release 1.5 keeps the joined nets' wiring, routes only the new branches and holds every
+       other net's wiring, with M5 to M9 and V4 to V8 as frozen layers
+     - Sign-off's frozen check of ``rmm_rf_1200_eco2``
+     - open (release 1.5)
+   * - P6
+     - The record check compares a level only with its own rows, so release 1.4's first run
+       records its own figures and holds nothing to run ``g4``
+     - low
+     - Release 1.4's setup, hold, power and IR are compared with run ``g4`` by hand in its run
+       record, against 2% of the period for slack and 2% for power and IR
+     - ``runs/spare.rst``
+     - passes
+
 Long runs
 =========
 

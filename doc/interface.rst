@@ -927,3 +927,12 @@ D + 2.12 B at most 1,497. The flush target stays 2.5 us. The port delays are tho
 ``rmm_rf``, except that in functional mode the core chain outputs ``scan_out[0]`` to
 ``scan_out[14]``, which carry no meaning there, are held to an output delay of 600 ps on
 ``core_clk`` instead of 800 ps.
+
+Release 1.4
+===========
+
+Release 1.4 is the grade ``rmm_rf_1200`` with spare cells. Its ports, pin edges, formats,
+registers, identifier (0x524D4D02), resets and timing at the ports are release 1.3's, and
+nothing that this document specifies differs. The spare cells carry no function: their
+inputs are tied, their outputs are open and their flip-flops are outside the scan chains, so
+no port, register or scan pattern can see them.

@@ -1773,3 +1773,153 @@ clocks: the worst setup slack was +30.0 ps, on the window sum of burst channel 6
 
 The grade uses 12.7 um\ :sup:`2` of its 107 um\ :sup:`2` budget. The outline, macro places,
 halos, pins and bumps are release 1.2's, and the floorplan check passes at that outline.
+
+Spare cells of release 1.4
+==========================
+
+Release 1.4 is route g4 of the grade with spare cells, so that a later change of function
+can be made on the metal and via layers alone. The function, RTL, constraints, flow and every
+target of ``rmm_rf_1200`` stay as they are. A scripted stage adds the spares to route g4's
+routed database in place of fill, and no cell of route g4 moves, is removed or is resized.
+
+Clusters
+--------
+
+The spares stand in clusters, each with the same mix of RVT masters of the approved list at
+small drive. No xp33 master is in the approved list, so the NOR2 is ``NOR2xp67`` and the
+3-input gates are ``x1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 30
+
+   * - Cell
+     - Master
+     - Count
+     - Inputs tied to
+   * - Inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - 2-input NAND
+     - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+     - high
+   * - 2-input NOR
+     - ``NOR2xp67_ASAP7_75t_R``
+     - 2
+     - low
+   * - 3-input NAND
+     - ``NAND3x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - 3-input NOR
+     - ``NOR3x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - AOI22
+     - ``AOI22xp5_ASAP7_75t_R``
+     - 1
+     - high
+   * - OAI22
+     - ``OAI22xp5_ASAP7_75t_R``
+     - 1
+     - low
+   * - XOR2
+     - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - low
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low
+   * - Scan flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - low (D, SI, SE)
+   * - Ties
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - 
+
+A cluster takes 1.531 um\ :sup:`2`, 1.443 um\ :sup:`2` of spares and 0.087 um\ :sup:`2` of
+ties. Every spare input is tied to a tie cell of its own cluster, the high tie with 11 loads
+and the low tie with 19, and every output is left open. The cells of a cluster are named
+``spareNN_ROLE`` (``spare07_nand2_1``, ``spare07_tie_low``) and its tie nets ``spareNN_high``
+and ``spareNN_low``. All of them are dont_touch, so that no repair or fill step removes or
+resizes them.
+
+Each spare flop is clocked. A register pin that no clock reaches fails the constrained check
+in both modes, and a clocked flop with its data tied low holds a known 0 one edge after
+power-up. Its clock pin joins the nearest ungated leaf net of the clock that clocks most of the
+20 registers nearest to it, so the tree's buffers, gates and places stay route g4's and only
+these sinks are added. The flops stay out of the scan chains, because their data, scan input
+and scan enable are tied and their outputs are open, so they hold nothing that a test could
+observe, and a chain through them would rewire route g4's chains. The floorplan and scan
+check, the scan shift check, the reset check and the clock tree check leave them out for that
+reason.
+
+Places and distance
+-------------------
+
+Late changes of function land where the control logic is: the west band (register file, input
+decode, timebase), the formatter's control and the burst channels' judgement logic. The
+clusters are placed so that every standard cell has one within these distances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Cells
+     - Distance
+   * - In the west band (centre less than 25 um east of the core's west edge)
+     - 15 um
+   * - The formatter's control, that is every cell of ``u_formatter`` but its queue
+       entries, control entries, delay entries and ``beat_data``
+     - 15 um
+   * - The burst channels' judgement logic (``match``, ``judged``, ``start_reached``,
+       ``below_end``, ``above_peak``, ``in_burst``, ``event_held``, ``event_end``)
+     - 15 um
+   * - In a macro channel, the closed half
+     - 40 um
+   * - In a macro channel, the open half, and every other cell
+     - 25 um
+
+Distance is the length of a Manhattan path from the cell's centre to the cluster's place (the
+mean of its cells' centres) that goes round every macro and its 2 um halo, since they block M1
+to M4, where a spare's new branches run. A straight line would count a cell at the closed end
+of a bank channel as reached through the bank, where the route goes round it (design review
+P4). A macro channel is the gap of less than 12 um between two facing macros of one row, the
+bank pairs' and the FIFO pair's. Its closed half, at the die edge, lies 19 to 38 um from the
+channel's mouth. No cluster goes inside a channel, since the channels hold the macros' hold
+buffers, so those cells are held to 40 um.
+
+The places are found on route g4's routed DEF by ``scripts/spare_places.py``: on a 1 um grid
+it keeps a 1 um margin on each limit and picks the fewest places that cover every cell, from
+places 2 um apart on the rows outside macros, halos and channels. Over 30 tries the smallest
+cover has 37 clusters, 481 spare cells and 74 ties, 1.16% and 1.34% of route g4's 41,379
+instances. The stage puts each cell of a cluster on the free sites nearest to its place, the
+flop first, so that no cell lies more than 3.74 um from its cluster's place. The project's
+spare distance check (``make spare-distance``) measures the distances again on the routed DEF
+on a 0.5 um grid with no margin.
+
+Cost of a spare branch
+----------------------
+
+A new branch to a spare runs on M2 to M4. M2 carries 0.185 fF/um in the kit's RC settings, so
+15 um adds about 2.8 fF. At SS with a 20 ps input slew the spares' delay rises with load by
+2.7 to 3.4 ps/fF for the buffer, 4.3 to 9.8 ps/fF for the inverter, NAND and NOR, and 6 to
+13.4 ps/fF for the XOR2, AOI22 and OAI22 (the RVT SS Liberty). A 15 um branch out of a spare
+therefore costs it 8 to 37 ps. A change that goes out to a spare and back also loads the
+driving net with the branch out, so it pays about twice that on top of the spare's own delay,
+and release 1.5 budgets its new paths with these figures against the 0.803 ns that the core
+period leaves after the uncertainty (design review P3).
+
+Area
+----
+
+The 37 clusters take 56.64 um\ :sup:`2` of the rows' 11,009.1 um\ :sup:`2`. Route g4's cells,
+taps included and decaps and fill aside, take 6,775.5 um\ :sup:`2` (61.54%), and release 1.4's
+6,832.2 um\ :sup:`2` (62.06%), so the spares take 0.51 points from fill. The starting
+utilization of the floorplan check (56.16%) is route g4's and does not change, since the
+outline and placement are frozen.

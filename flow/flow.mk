@@ -154,8 +154,8 @@ doc/layout_placement.png: $(FLOW_RESULTS)/6_final.def flow/placement_picture.tcl
 # SIGN-OFF
 # A whole run from a clean checkout: every view is rebuilt first. SIGNOFF_CHECKS lists the make targets of
 # the project's own checks, which run after the command whatever its verdict. The ECO layout of release 1.1
-# follows with its own configuration and checks (eco/eco1.mk), then the derivative rmm_rf (rf/rf.mk) and its
-# 1.2 GHz grade rmm_rf_1200 (rf1200/rf1200.mk).
+# follows with its own configuration and checks (eco/eco1.mk), then the derivative rmm_rf (rf/rf.mk), its
+# 1.2 GHz grade rmm_rf_1200 (rf1200/rf1200.mk) and the grade's spare cells of release 1.4 (spare/spare.mk).
 SIGNOFF_OUT ?= build/signoff_runs/full
 SIGNOFF_CHECKS ?=
 
@@ -166,4 +166,5 @@ signoff: final
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory rf-signoff || status=1; \
 	$(MAKE) --no-print-directory g-signoff || status=1; \
+	$(MAKE) --no-print-directory s-signoff || status=1; \
 	exit $$status

@@ -15,6 +15,7 @@ FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$")
 FAMILY = re.compile(r"^(.*?)x[0-9p]+[A-Za-z]*_")
 SYNTHESIS_NAME = re.compile(r"_\d+_")
+SPARE = re.compile(r"spare[0-9]{2}_.*")       # spare gates, flops and ties of a cluster
 EXAMPLES = 3                          # instance names shown for each offending master
 
 # Names that the flow's own steps give to the cells they insert. Resized cells keep their old names.
@@ -27,8 +28,11 @@ INSERTED = [
 ]
 LIBERTY_CLASSES = {"scan_flop": "scan flops", "flop": "flops without scan", "clock_gate": "clock gates",
                    "latch": "latches"}
+TIE_CLASSES = ("CORE TIEHIGH", "CORE TIELOW")
 CLASSES = ["scan flops", "flops without scan", "clock buffers", "clock gates", "scan enable tree", "hold buffers",
-           "timing repair", "port buffers", "tie cells", "latches", "plain logic", "other inserted", "macros"]
+           "timing repair", "port buffers", "tie cells", "spare cells", "spare ties", "latches", "plain logic",
+           "other inserted", "macros"]
+SPARE_CLASSES = ("spare cells", "spare ties")                        # reported only where the layout has them
 PHYSICAL = ["fill", "decap", "tap"]
 
 
@@ -140,12 +144,15 @@ def physical_kind(master, lef_class):
 def instance_class(name, master, source, model, lef_class):
     if model["class"] == "macro":
         return "macros"
+    # Spares go by name before their masters, so a spare flop or tie is never counted with the design's own.
+    if SPARE.fullmatch(name):
+        return "spare ties" if lef_class in TIE_CLASSES else "spare cells"
     for label, pattern in INSERTED:
         if pattern.fullmatch(name):
             return label
     if model["class"] in LIBERTY_CLASSES:
         return LIBERTY_CLASSES[model["class"]]
-    if lef_class in ("CORE TIEHIGH", "CORE TIELOW"):
+    if lef_class in TIE_CLASSES:
         return "tie cells"
     if source == "TIMING" and not SYNTHESIS_NAME.fullmatch(name):
         return "other inserted"
@@ -303,6 +310,7 @@ def bullets(items):
 def write_document(path, audit, facts):
     counted = audit.counted()
     macros = sum(audit.classes["macros"].values())
+    spares = {label: sum(audit.classes[label].values()) for label in SPARE_CLASSES}
     apart = {kind: sum(audit.physical[kind].values()) for kind in PHYSICAL}
     failures = facts["failures"]
 
@@ -317,6 +325,10 @@ def write_document(path, audit, facts):
         f"{counted - macros:,} standard cells and {macros:,} SRAM macros. We class every instance by the name "
         f"that the flow gave it and by its master, count the Vt mix, and hold each master to the rules of the "
         f"approved cell list. Shares in this note are of those {counted:,} instances.")
+    if any(spares.values()):
+        lines += paragraph(
+            f"The standard cells include {spares['spare cells']:,} spare cells and the {spares['spare ties']:,} tie "
+            f"cells that hold their inputs, which are counted apart from the design's logic and ties.")
     netlist = facts["netlist"]
     if netlist is None:
         lines += paragraph("The final netlist was not read for this audit.")
@@ -338,8 +350,9 @@ def write_document(path, audit, facts):
     # CLASSES
     lines += heading("Cell classes", "=")
     lines += paragraph("The classes come from the DEF's names and masters, in this order:")
-    lines += bullets([
-        "SRAM macros by their Liberty model.",
+    spare_rule = ["Spare cells of a cluster by their instance names (``spareNN_*``), as spare ties where the LEF "
+                  "class is a tie and as spare cells otherwise."] if any(spares.values()) else []
+    lines += bullets(["SRAM macros by their Liberty model."] + spare_rule + [
         "Cells that the flow inserted by their instance names: ``hold*`` as hold buffers, ``clkbuf*`` as clock "
         "buffers, ``scan_en_tree_*`` as the scan enable tree, ``rebuffer*``, "
         "``split*``, ``load_slew*`` and ``remap*`` as timing repair, and ``input*`` and ``output*`` as port "
@@ -357,7 +370,7 @@ def write_document(path, audit, facts):
     for label in CLASSES:
         counts = audit.classes[label]
         total = sum(counts.values())
-        if total or label not in ("latches", "other inserted"):
+        if total or label not in ("latches", "other inserted") + SPARE_CLASSES:
             rows.append([label, f"{total:,}", f"{percent(total, counted):.1f}%"] + flavour_cells(counts))
     rows.append(["all", f"{counted:,}", "100.0%"] + flavour_cells(audit.flavours))
     lines += table(["class", "instances", "share", "RVT", "LVT", "SLVT"], rows)
@@ -484,6 +497,8 @@ def main():
     print(f"{'class':<20}{'instances':>10}{'share':>9}")
     for label in CLASSES:
         total = sum(audit.classes[label].values())
+        if not total and label in SPARE_CLASSES:
+            continue
         print(f"{label:<20}{total:>10}{percent(total, counted):>8.1f}%")
     print(f"{'flavour':<20}{'instances':>10}{'share':>9}")
     for flavour in ("RVT", "LVT", "SLVT", "SRAM", "macro"):

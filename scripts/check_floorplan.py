@@ -11,6 +11,7 @@ RATIO_TOLERANCE = 0.01                # relative
 BANK = "fakeregfile_128x64"
 RING = "fakeram7_64x256"
 FIFO_PREFIX = "u_export_fifo."        # the derivative's FIFO register files
+SPARE_FLOP = re.compile(r"spare[0-9]{2}_flop")
 CORE_CHAINS = 15
 PIN_EDGES = [
     (("desc_*", "tod_*", "core_clk", "core_rst_n"), "west", {"M4", "M6"}),
@@ -390,15 +391,23 @@ def check_pins(report, layout):
 
 def check_scan(report, layout, masters):
     netlist = Netlist(layout, masters)
-    flops = {name for name, component in layout.components.items() if component[0].startswith("SDF")}
+    every_scan_flop = {name for name, component in layout.components.items() if component[0].startswith("SDF")}
+
+    # Spare flops stay off the chains and out of the count. Their data, scan input and scan enable are tied and
+    # their outputs are open, so they hold no state that a test could observe, and chaining them would change
+    # the routed chain wiring.
+    spares = {name for name in every_scan_flop if SPARE_FLOP.fullmatch(name)}
+    flops = every_scan_flop - spares
     plain = [name for name, component in layout.components.items()
              if re.match(r"DFF[HL]Q|DHL|DLL", component[0])]
     report.item(not plain, f"every flop with a scan twin is a scan flop ({len(flops)})" +
                 (f": {len(plain)} are not, such as {plain[0]}" if plain else ""))
     unscanned = [name for name, component in layout.components.items() if component[0].startswith("DFFASRHQN")]
     print(f"info  {len(unscanned)} flops with an asynchronous clear stay off the chains")
+    if spares:
+        print(f"info  {len(spares)} spare flops stay off the chains")
 
-    clocks = {flop: netlist.clock(flop) for flop in flops}
+    clocks = {flop: netlist.clock(flop) for flop in every_scan_flop}
     chained = set()
     lengths = {}
     for number in range(CORE_CHAINS + 1):

@@ -56,6 +56,8 @@ foreach net [sta::find_all_clk_nets] {
   foreach pin [get_pins -of_objects $net] {
     set master [master_of $pin]
     set direction [get_property $pin direction]
+    # Spare flops count as registers. They are real sinks on leaf nets of the tree, so their arrival and slew
+    # are judged like any other.
     if {$direction eq "input" && ![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
       set kind [expr {[regexp {^(fakeram|fakeregfile)} $master] ? "macro" : "register"}]
     } else {

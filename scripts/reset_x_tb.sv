@@ -67,6 +67,8 @@ module reset_x_tb;
     idle(1);
     repeat (RUN_EXPORT_CYCLES) @(posedge export_clk);
 
+    // Spare flops are on no chain and drive no port, and they hold a known 0 from the first clock edge, so no
+    // output here can show them.
     foreach (scan_out[bit_index]) begin
       unknown_scan_bits += $isunknown(scan_out[bit_index]);
     end

@@ -56,6 +56,7 @@ module scan_shift_tb;
         $display("FAIL scan shift: chain %0d has an expected length of %0d", chain, length[chain]);
         $fatal(1, "scan shift");
       end
+      // Spare flops are on no chain, since their inputs are tied and their outputs open, so no length counts them.
       flops += length[chain];
     end
     cycles = 0;
