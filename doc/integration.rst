@@ -572,3 +572,22 @@ The grade uses SLVT cells as well, at 6.4% of its 41,379 instances (RVT 82.2%, L
 under the approved list's 28% cap (``doc/cell_audit_rf1200.rst``). Its LEF and Liberty at SS,
 TT and FF are in ``views/release-1.3``, and ``make g-handoff`` builds them with the GDS, the
 netlists, the SPEF of each corner and the constraints of each mode from the routed layout.
+
+Release 1.4
+===========
+
+Release 1.4 is route g4 of the grade with 37 clusters of spare cells, so that a later change
+of function can be made on M1 to M4 and V1 to V3 alone. It is release 1.3 for the chip: the
+same outline, pins, pin order, supply pins, bumps, ports, registers, identifier and timing
+at the ports. Its LEF equals release 1.3's, and its Liberty at SS, TT and FF is in
+``views/release-1.4``. Its GDS differs from release 1.3's in the base layers, where the spares
+stand in place of fill, so release 1.4 replaces release 1.3 before the chip's first masks.
+
+The spares carry no function. Their inputs are tied to tie cells of their own cluster, their
+outputs are open and their flip-flops are outside the scan chains, so the scan patterns, the
+chain lengths (15 core chains and the export chain) and the scan ports are release 1.3's.
+Each spare flop is clocked from a leaf net of ``core_clk``, which adds 0.3 to 5.3 ps of
+insertion delay at SS on the 31 leaves that took one. Power at SS on the workload is
+48.35 mW (48.29 mW in release 1.3) and the static IR drop 1.25% on ``VDD`` and 1.65% on
+``VSS``. The cell audit (``doc/cell_audit_spare.rst``) lists the spares and their ties in
+classes of their own.

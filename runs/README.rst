@@ -52,6 +52,8 @@ rf 2            GDS, derivative         +27.6      0          +12.4             
 rf 3            GDS, derivative         +28.4      0          +12.4             --        0      --
 rf 4            GDS, derivative,        +28.4      0          +12.8 (+12.8)     37        0      11,336 um2, 66%
                 frozen outline          (+27.4)
+spare 1         GDS, spare stage on     +77.4      0          +3.3 (+3.4)       0 (c)     0      6,731 um2, 65%
+                route g4                (+83.5)
 ==============  ======================  =========  =========  ================  ========  =====  ==================
 
 Routes 6a to 6c stopped on faults of the new scan reorder script (``scan-chains.rst``). Route 6 stitches the
@@ -69,7 +71,11 @@ The rows rf 1 to rf 4 are the derivative ``rmm_rf`` (``rf.rst``), whose figures 
 with sign-off's in brackets. Routes rf 2 and rf 3 change which flops may end a scan chain, and rf 4 is rf 3 at
 the frozen outline, signed off. Its overflow is the global router's last pass, which detailed routing cleared.
 
-(a) A trial global route of the placed design. (b) At global route, since detailed routing did not close.
+The grade's routes g1 to g4 are recorded in ``rf1200.rst``. Row spare 1 is release 1.4, the spare stage on route g4
+(``spare.rst``), whose area is the cell area without fill, taps and decaps.
+
+(a) A trial global route of the placed design. (b) At global route, since detailed routing did not close. (c) The
+router's incremental pass over the new nets; route g4's own global route ended with 12 tracks.
 
 Records
 -------
@@ -92,9 +98,13 @@ record                            runs
                                   power and IR before and after, and the trials on the way
 ``rf.rst``                        the derivative ``rmm_rf``: synthesis, the outline at its RTL freeze, the
                                   bumps, placement and routes rf 1 to rf 4 with their sign-off runs
+``rf1200.rst``                    the grade ``rmm_rf_1200``: routes g1, g2 and g4 with their sign-off runs,
+                                  the findings at their causes and the DRC draws on route g4
+``spare.rst``                     release 1.4: the spare stage on route g4, the distance check, the frozen
+                                  figures, the spare flops' leaves, and timing, power and IR against run g4
 ``history.rst``                   each release commit by commit, as the README told it up to the
                                   derivative's first sign-off, with the open items of that time
 ================================  ==================================================================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each configuration (``rmm``,
-``rmm_eco1`` and ``rmm_rf``), written by its ``--record`` option.
+``rmm_eco1``, ``rmm_rf``, ``rmm_rf_1200`` and ``rmm_rf_1200_spare``), written by its ``--record`` option.

@@ -389,6 +389,20 @@ Release 1.3 closes the grade's findings at their causes (``runs/rf1200.rst``, Cl
   release run passed, and ``make signoff`` from a clean clone of it gave SIGNOFF PASS on all four levels with the
   DEFs of route 13, the ECO layout, route rf 12 and route g4 unchanged, so 734971f is release 1.3.
 
+Release 1.4
+-----------
+
+Release 1.4 (``rmm_rf_1200_spare``) adds spare cells to route g4 before the chip's first masks, so that a later
+change of function needs new masks for M1 to M4 and V1 to V3 alone (``runs/spare.rst``). The design review's rows
+P1 to P6 give its review.
+
+- 6553813 (tools only) and abe181a add the spare stage: ``scripts/spare_places.py`` covers route g4's cells with
+  37 cluster places under the distance rule, and ``flow/spare_cells.tcl`` puts 481 spare cells and 74 ties on
+  free sites in place of fill, with each spare flop on the nearest ungated leaf of ``core_clk``. The
+  configuration ``signoff/rmm_rf_1200_spare.toml`` freezes route g4's ports, pins, placement and clock tree, and
+  ``scripts/spare_distance.py`` checks the rule on the routed DEF. Sign-off run ``spare1`` on the layout of
+  abe181a (DEF ``780b4332...``) gave SIGNOFF PASS with no cell of route g4 moved, removed or resized.
+
 Make targets
 ------------
 
@@ -471,7 +485,14 @@ its hand-off check, directed bench, planted faults, FIFO bench and flush timing)
      - the FIFO bench with its period option, at 0.833 ns on the grade and at 0.943 ns on the derivative
    * - ``make g-cell-audit-doc``
      - writes the grade's cell audit into ``doc/cell_audit_rf1200.rst``
+   * - ``make s-layout``, ``make s-checks``, ``make s-timing``, ``make s-equivalence``
+     - release 1.4's spare layout, the project's checks, the flow's timing by corner and mode, and equivalence on it
+   * - ``make s-handoff``, ``make s-handoff-check``, ``make s-views``, ``make s-cell-audit-doc``
+     - release 1.4's hand-off views, their check, its committed LEF and Liberty and its cell audit
+   * - ``make s-clock``, ``make spare-distance``, ``make spare-distance-case``
+     - the clock arrival at the spare flops' leaves against route g4, the spare distance check and its faults
 
 ``make rf-signoff`` runs the command on ``signoff/rmm_rf.toml`` and, besides the targets above, the timing of
 each corner and mode and the bump check. ``make g-signoff`` does the same for ``signoff/rmm_rf_1200.toml`` with
-the grade's directed bench, its fault and the FIFO bench at 0.833 ns.
+the grade's directed bench, its fault and the FIFO bench at 0.833 ns. ``make s-signoff`` runs it on
+``signoff/rmm_rf_1200_spare.toml`` with the checks of release 1.4 above.

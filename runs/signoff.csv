@@ -63,3 +63,19 @@ rmm_rf_1200,setup_slack_ns,0.083469
 rmm_rf_1200,synth_cells,36507
 rmm_rf_1200,timed_endpoints,46952
 rmm_rf_1200,wire_length_um,359111
+rmm_rf_1200_spare,bench_descriptors_per_cycle,1
+rmm_rf_1200_spare,bench_flush_ns,1221
+rmm_rf_1200_spare,bench_late_flush_ns,10013
+rmm_rf_1200_spare,cell_area_um2,6730.59
+rmm_rf_1200_spare,core_area_um2,17155
+rmm_rf_1200_spare,die_area_um2,18314.9
+rmm_rf_1200_spare,excepted_endpoints,100
+rmm_rf_1200_spare,exceptions,10
+rmm_rf_1200_spare,hold_slack_ns,0.003427
+rmm_rf_1200_spare,max_delays_ns,2.833
+rmm_rf_1200_spare,period_ns,0.833
+rmm_rf_1200_spare,power_mw,48.3476
+rmm_rf_1200_spare,setup_slack_ns,0.083488
+rmm_rf_1200_spare,synth_cells,36507
+rmm_rf_1200_spare,timed_endpoints,46952
+rmm_rf_1200_spare,wire_length_um,359670

@@ -5,7 +5,8 @@ carries eight copies. It counts the bytes and frames of 1,024 streams in time bi
 64-bit descriptor bus, watches 13 groups of streams for microbursts, and sends rate records, burst events and
 register responses on a 128-bit AXI4-Stream. The block is closed flat as the level `rmm` on ASAP7 with the
 yield-approved cell list, with the core clock at 1.06 GHz (0.943 ns) and the export clock at 500 MHz. Release 1.3,
-the speed grade `rmm_rf_1200` of release 1.2, runs the core clock at 1.2 GHz (0.833 ns) in the same outline.
+the speed grade `rmm_rf_1200` of release 1.2, runs the core clock at 1.2 GHz (0.833 ns) in the same outline, and
+release 1.4 adds spare cells to it for later metal-only changes.
 
 | release | commit | layout |
 |---|---|---|
@@ -13,6 +14,7 @@ the speed grade `rmm_rf_1200` of release 1.2, runs the core clock at 1.2 GHz (0.
 | 1.1 | af5f400 | ECO 1 on route 13, which adds a sticky burst flag to each channel (`CHANNEL_STATUS` bit 2) and sets `ID` to 0x524D4D02 |
 | 1.2 | 2fb7453 | route rf 12 of the derivative `rmm_rf`: release 1.1 with the export FIFO in two 128x64 register files, 128 beats deep, on a die 23% smaller |
 | 1.3 | 734971f | route g4 of the grade `rmm_rf_1200` (commit eba79bc): release 1.2's function at a 0.833 ns core clock, with SLVT, hold repaired on routed wires, 40 ps of setup kept in hand and a wider M8 grid |
+| 1.4 | candidate | `rmm_rf_1200_spare`: route g4 with 37 clusters of spare cells (481 spares and 74 ties) in place of fill, added by a scripted stage that moves, removes and resizes no cell of route g4 ([doc/spare_layout.png](doc/spare_layout.png)) |
 
 ![rmm_rf_1200, route g4](doc/rf1200_layout.png)
 
@@ -23,20 +25,20 @@ releases 1.0 and 1.1 place the banks and the ring the same way in a larger die (
 
 ## Targets and results
 
-| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) |
-|---|---|---|---|---|---|
-| core clock period | 0.943 ns (grade: 0.833 ns) | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns |
-| setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +83.5 ps |
-| hold slack at SS, TT and FF | at least 0 | +11.2 ps | +11.2 ps | +10.5 ps | +4.9 ps |
-| port budgets (425, 470, 800 and 1,200 ps) | as given | pass | pass | pass | pass (core chain ends 600 ps) |
-| block power at SS, workload | no limit | 38.46 mW | 38.50 mW | 47.36 mW | 48.29 mW |
-| static IR drop at SS, VDD and VSS | at most 3% | 1.63%, 2.19% | 1.63%, 2.19% | 1.81%, 2.61% | 1.25%, 1.65% |
-| die area | 23,790.66 um2 (1.2: 18,314.88 um2) | 23,790.65 um2 | 23,790.65 um2 | 18,314.87 um2 | 18,314.87 um2 |
-| cells at synthesis | 100,000 (1.2: 70,000) | 49,770 | 49,781 | 36,370 | 36,507 |
-| descriptors per cycle, flush after a boundary (bench) | 1.0, 2,500 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,221 ns |
-| SLVT share, cells off the approved list | at most 28%, none | 0%, none | 0%, none | 0%, none | 6.4%, none |
-| descriptor capture to bank write | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass |
+| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) | 1.4 (`spare1`, abe181a) |
+|---|---|---|---|---|---|---|
+| core clock period | 0.943 ns (grade: 0.833 ns) | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.833 ns |
+| setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +83.5 ps | +83.5 ps |
+| hold slack at SS, TT and FF | at least 0 | +11.2 ps | +11.2 ps | +10.5 ps | +4.9 ps | +3.4 ps |
+| port budgets (425, 470, 800 and 1,200 ps) | as given | pass | pass | pass | pass (core chain ends 600 ps) | pass (core chain ends 600 ps) |
+| block power at SS, workload | no limit | 38.46 mW | 38.50 mW | 47.36 mW | 48.29 mW | 48.35 mW |
+| static IR drop at SS, VDD and VSS | at most 3% | 1.63%, 2.19% | 1.63%, 2.19% | 1.81%, 2.61% | 1.25%, 1.65% | 1.25%, 1.65% |
+| die area | 23,790.66 um2 (1.2: 18,314.88 um2) | 23,790.65 um2 | 23,790.65 um2 | 18,314.87 um2 | 18,314.87 um2 | 18,314.87 um2 |
+| cells at synthesis | 100,000 (1.2: 70,000) | 49,770 | 49,781 | 36,370 | 36,507 | 36,507 |
+| descriptors per cycle, flush after a boundary (bench) | 1.0, 2,500 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,221 ns | 1.0, 1,221 ns |
+| SLVT share, cells off the approved list | at most 28%, none | 0%, none | 0%, none | 0%, none | 6.4%, none | 6.3%, none |
+| descriptor capture to bank write | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass | pass |
 
 Each column is the sign-off run that wrote the release's rows of [runs/signoff.csv](runs/signoff.csv), and the
 commit that recorded them. The release runs of 1.0 (`release3`, 889ae28) and 1.1 (`eco1_release2`, af5f400) held
@@ -48,6 +50,9 @@ the export clock at 2.0 ns, because the FIFO reserves, the flush bound and the t
 room left there (the integration notes, Clock range). Release 1.3's column is run `g4` on route g4 (the layout of
 commit eba79bc), recorded at 734971f, and its release run (`g4_release`) held the figures within 2%. The grade keeps its guarantees only at 0.833 ns
 and 2.0 ns (the integration notes, Speed grade rmm_rf_1200), and its bench ran the twelve runs at 0.833 ns.
+Release 1.4's column is run `spare1` on the spare layout of commit abe181a. The record check compares a level only
+with its own rows, so [runs/spare.rst](runs/spare.rst) compares it with run `g4` by hand: slack within 2% of the
+period and power and IR within 2%.
 
 ## Status
 
@@ -91,12 +96,24 @@ Closed:
 - The reserve tables of releases 1.1, 1.2 and the grade count against the depth as the core side sees it, with the
   sink's whole export edges as a row. The grade takes 118 of 128 beats, and the clock limits follow (the
   specification's FIFO depth and reserves and the grade's Reserves, design review V5).
+- Release 1.4 (`rmm_rf_1200_spare`): 37 spare clusters on route g4, each of two inverters, two NAND2, two
+  NOR2, a NAND3, a NOR3, an AOI22, an OAI22, an XOR2, a buffer and a scan flip-flop with its two ties, added by
+  a scripted stage on route g4's routed database ([runs/spare.rst](runs/spare.rst)). Sign-off's frozen check
+  against route g4's DEF finds no cell moved, removed or resized and 555 cells added. Every standard cell lies
+  within the specification's distance of a complete cluster (`make spare-distance`, which fails on a layout
+  without one cluster). The spare flops hang on 31 ungated leaf nets, whose arrival rose by 5.3 ps at most at
+  SS. Against run `g4`, setup stays +83.5 ps, hold at FF falls from +4.9 to +3.4 ps, power rises 0.13% and
+  IR by 0.05% at most. Its LEF and Liberty are in [views/release-1.4](views/release-1.4) and its cell audit in
+  [doc/cell_audit_spare.rst](doc/cell_audit_spare.rst).
 - The reference model has release 1.1's function as an option (`ID` 0x524D4D02 and the sticky burst seen flag),
   with cases at both periods. `make g-flush-timing` measures the locked bench's flush rounding in the simulator:
   0.371 ns below to 0.629 ns above the exact time, 280.7 ns at least from the 2,500 ns limit.
 
 Open:
 
+- Hold on release 1.4 is +3.4 ps at FF, where route g4 had +4.9 ps, because a leaf net that took three spare
+  flops arrives 2.2 ps later at the scan input of burst channel 8's `match`.
+- Release 1.5, the first metal-only ECO on release 1.4, is not built, so review rows P1 and P5 stay open.
 - Global routing on route g4 ends with 12 single tracks of overflow, all with free tracks, on two gcell columns at
   the west edge of the burst channels, where every route of the grade has them. The M8 grid was shown not to be the
   cause. East-west demand on M6 there is 79% of the free tracks, above the router's 75% derating, and was not moved.
@@ -134,20 +151,23 @@ The test command is
 
 It runs the model's cases, builds the documents, and runs the sign-off command's bench, coverage and mutant checks
 on all three releases. It takes `rmm`, `rmm_rf` and `rmm_rf_1200` through placement, checks their floorplan and scan
-targets, proves each placed netlist equal to its RTL and runs the early sign-off checks. On `rmm` it adds the
+targets, proves each placed netlist equal to its RTL and runs the early sign-off checks, on release 1.4 too with the
+grade's placement, which its spare stage keeps. On `rmm` it adds the
 latency, reset, cell audit and scan shift checks, on `rmm_rf` the bump check and the extra FIFO bench, and on the
 grade the short form of its directed bench. `.ci/run`
 installs what it needs and calls it as `make -j2 check`.
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds route 13, the ECO layout, the derivative and the grade from a clean checkout to GDS, and runs the sign-off command and the project's checks on each |
+| `make signoff` | rebuilds route 13, the ECO layout, the derivative, the grade and release 1.4 from a clean checkout to GDS, and runs the sign-off command and the project's checks on each |
 | `make final`, `make eco-layout`, `make rf-final`, `make g-final` | the routed layout of each release and of the grade |
 | `make handoff`, `make eco-handoff`, `make rf-handoff`, `make g-handoff` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) |
 | `make long-runs`, `make rf-long-runs` | the testbench's long runs |
 | `make rf-fifo-bench`, `make rf-fifo-faults` | the extra bench of the derivative's FIFO and its planted faults |
 | `make g-bench`, `make g-bench-fault`, `make g-fifo-bench` | the grade's directed bench, its planted holdoff and reserve table faults and the FIFO bench at 0.833 ns |
 | `make g-flush-timing` | the locked bench's flush figures against exact times, at 0.833 and 0.943 ns |
+| `make s-layout`, `make s-handoff`, `make s-signoff` | release 1.4's spare layout, its hand-off views and its sign-off with the project's checks |
+| `make spare-distance`, `make spare-distance-case`, `make s-clock` | the spare distance check, its planted faults, and the clock arrival at the leaves of the spare flops against route g4 |
 
 [runs/history.rst](runs/history.rst) lists the other targets and keeps the account of each release, commit by
 commit. The runs and their records are in [runs/](runs/).
