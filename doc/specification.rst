@@ -1891,8 +1891,8 @@ to M4, where a spare's new branches run. A straight line would count a cell at t
 of a bank channel as reached through the bank, where the route goes round it (design review
 P4). A macro channel is the gap of less than 12 um between two facing macros of one row, the
 bank pairs' and the FIFO pair's. Its closed half, at the die edge, lies 19 to 38 um from the
-channel's mouth. No cluster goes inside a channel, since the channels hold the macros' hold
-buffers, so those cells are held to 40 um.
+channel's mouth. No cluster goes inside a channel, which holds the macros' hold buffers, so the
+cells of a closed half are reached from the mouth and are held to 40 um.
 
 The places are found on route g4's routed DEF by ``scripts/spare_places.py``: on a 1 um grid
 it keeps a 1 um margin on each limit and picks the fewest places that cover every cell, from
@@ -1910,10 +1910,10 @@ A new branch to a spare runs on M2 to M4. M2 carries 0.185 fF/um in the kit's RC
 15 um adds about 2.8 fF. At SS with a 20 ps input slew the spares' delay rises with load by
 2.7 to 3.4 ps/fF for the buffer, 4.3 to 9.8 ps/fF for the inverter, NAND and NOR, and 6 to
 13.4 ps/fF for the XOR2, AOI22 and OAI22 (the RVT SS Liberty). A 15 um branch out of a spare
-therefore costs it 8 to 37 ps. A change that goes out to a spare and back also loads the
-driving net with the branch out, so it pays about twice that on top of the spare's own delay,
-and release 1.5 budgets its new paths with these figures against the 0.803 ns that the core
-period leaves after the uncertainty (design review P3).
+therefore costs it 8 to 37 ps. A change that goes out to a spare and back also adds the
+branch out to the driving net, whose driver pays its own slope on the same 2.8 fF, besides the
+spare's own delay. Release 1.5 budgets its new paths with these figures against the 0.803 ns
+that the core period leaves after the uncertainty (design review P3).
 
 Area
 ----

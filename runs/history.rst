@@ -402,6 +402,8 @@ P1 to P6 give its review.
   configuration ``signoff/rmm_rf_1200_spare.toml`` freezes route g4's ports, pins, placement and clock tree, and
   ``scripts/spare_distance.py`` checks the rule on the routed DEF. Sign-off run ``spare1`` on the layout of
   abe181a (DEF ``780b4332...``) gave SIGNOFF PASS with no cell of route g4 moved, removed or resized.
+- 921799f records run ``spare1`` with the cell audit, layout picture and notes of release 1.4. Its release run
+  (``spare_release``) gave SIGNOFF PASS with nothing pending, so 921799f is release 1.4.
 
 Make targets
 ------------

@@ -714,3 +714,58 @@ both planted faults, the FIFO bench on five seeds and the flush timing with its 
 
 CI (``.ci/run`` in a fresh clone of 8977bce, empty HOME) passed in 24 min 3 s while the clean ``make signoff`` and
 two DRC draws shared the machine, and in a fresh clone of 4b2aecf, alone on the machine, in 14 min 38 s.
+
+Release 1.4, runs spare1 and spare_release
+------------------------------------------
+
+``signoff run signoff/rmm_rf_1200_spare.toml --record -j 6`` on the spare layout of commit abe181a
+(``build/signoff_runs/spare1``, 33 min 45 s beside a clean-clone ``make signoff``) gave SIGNOFF PASS
+rmm_rf_1200_spare, 30 passed, and wrote the level's first 16 rows of ``signoff.csv``. Its frozen check against
+route g4's DEF passed with 555 cells added and none moved, removed or resized, and its figures equal those of the
+first whole run ``spare_d1``, which failed only the views that were not yet committed and the record with no rows
+(``spare.rst``).
+
+``signoff run signoff/rmm_rf_1200_spare.toml --release -j 6`` on commit 921799f
+(``build/signoff_runs/spare_release``, 32 min 33 s beside the clean-clone ``make signoff`` and two DRC draws)
+gave SIGNOFF PASS with nothing pending. Its record check held run ``spare1``'s 18 figures within 2%, so commit
+921799f is release 1.4::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 61 s
+    PASS  size         2 of 2 items passed, 82 s
+    PASS  structure    6 of 6 items passed, 92 s
+    PASS  design       14 of 14 items passed, 152 s
+    PASS  frozen       7 of 7 items passed, 244 s
+    PASS  equiv        6 of 6 items passed, 270 s
+    PASS  lvs          7 of 7 items passed, 362 s
+    PASS  crossings    6 of 6 items passed, 408 s
+    PASS  parasitics   3 of 3 items passed, 464 s
+    PASS  electrical   13 of 13 items passed, 465 s
+    PASS  slack        42 of 42 items passed, 471 s
+    PASS  corners      11 of 11 items passed, 472 s
+    PASS  grid         7 of 7 items passed, 788 s
+    PASS  rtl          6 of 6 items passed, 1245 s
+    PASS  bench        16 of 16 items passed, 1249 s
+    PASS  coverage     3 of 3 items passed, 1305 s
+    PASS  routing      5 of 5 items passed, 1364 s
+    PASS  power        4 of 4 items passed, 1471 s
+    PASS  macros       11 of 11 items passed, 1609 s
+    PASS  exceptions   3 of 3 items passed, 1618 s
+    PASS  constrained  19 of 19 items passed, 1618 s
+    PASS  clocks       16 of 16 items passed, 1619 s
+    PASS  sdc          21 of 21 items passed, 1619 s
+    PASS  drc          3 of 3 items passed, 1743 s
+    PASS  gatesim      24 of 24 items passed, 1793 s
+    PASS  ir           2 of 2 items passed, 1804 s
+    PASS  mutants      2 of 2 items passed, 1945 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rmm_rf_1200_spare: 31 passed; not applicable: antenna, levels, faults
+
+CI (``.ci/run`` in a fresh clone of 921799f, empty HOME) passed in 23 min 0 s while the clean-clone ``make signoff``
+and two DRC draws shared the machine. Its new step, the early checks of release 1.4 on the grade's placed DEF, gave
+SIGNOFF PARTIAL with lock, sdc, constrained, exceptions and placement (taps) passed.

@@ -14,7 +14,7 @@ release 1.4 adds spare cells to it for later metal-only changes.
 | 1.1 | af5f400 | ECO 1 on route 13, which adds a sticky burst flag to each channel (`CHANNEL_STATUS` bit 2) and sets `ID` to 0x524D4D02 |
 | 1.2 | 2fb7453 | route rf 12 of the derivative `rmm_rf`: release 1.1 with the export FIFO in two 128x64 register files, 128 beats deep, on a die 23% smaller |
 | 1.3 | 734971f | route g4 of the grade `rmm_rf_1200` (commit eba79bc): release 1.2's function at a 0.833 ns core clock, with SLVT, hold repaired on routed wires, 40 ps of setup kept in hand and a wider M8 grid |
-| 1.4 | candidate | `rmm_rf_1200_spare`: route g4 with 37 clusters of spare cells (481 spares and 74 ties) in place of fill, added by a scripted stage that moves, removes and resizes no cell of route g4 ([doc/spare_layout.png](doc/spare_layout.png)) |
+| 1.4 | 921799f | `rmm_rf_1200_spare`: route g4 with 37 clusters of spare cells (481 spares and 74 ties) in place of fill, added by a scripted stage that moves, removes and resizes no cell of route g4 ([doc/spare_layout.png](doc/spare_layout.png)) |
 
 ![rmm_rf_1200, route g4](doc/rf1200_layout.png)
 
@@ -25,7 +25,7 @@ releases 1.0 and 1.1 place the banks and the ring the same way in a larger die (
 
 ## Targets and results
 
-| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) | 1.4 (`spare1`, abe181a) |
+| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) | 1.4 (`spare1`, 921799f) |
 |---|---|---|---|---|---|---|
 | core clock period | 0.943 ns (grade: 0.833 ns) | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.833 ns |
 | setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +83.5 ps | +83.5 ps |
@@ -50,8 +50,8 @@ the export clock at 2.0 ns, because the FIFO reserves, the flush bound and the t
 room left there (the integration notes, Clock range). Release 1.3's column is run `g4` on route g4 (the layout of
 commit eba79bc), recorded at 734971f, and its release run (`g4_release`) held the figures within 2%. The grade keeps its guarantees only at 0.833 ns
 and 2.0 ns (the integration notes, Speed grade rmm_rf_1200), and its bench ran the twelve runs at 0.833 ns.
-Release 1.4's column is run `spare1` on the spare layout of commit abe181a. The record check compares a level only
-with its own rows, so [runs/spare.rst](runs/spare.rst) compares it with run `g4` by hand: slack within 2% of the
+Release 1.4's column is run `spare1` on the spare layout of commit abe181a, recorded at 921799f, and its release
+run (`spare_release`) held the figures within 2%. The record check compares a level only with its own rows, so [runs/spare.rst](runs/spare.rst) compares it with run `g4` by hand: slack within 2% of the
 period and power and IR within 2%.
 
 ## Status
@@ -104,7 +104,9 @@ Closed:
   without one cluster). The spare flops hang on 31 ungated leaf nets, whose arrival rose by 5.3 ps at most at
   SS. Against run `g4`, setup stays +83.5 ps, hold at FF falls from +4.9 to +3.4 ps, power rises 0.13% and
   IR by 0.05% at most. Its LEF and Liberty are in [views/release-1.4](views/release-1.4) and its cell audit in
-  [doc/cell_audit_spare.rst](doc/cell_audit_spare.rst).
+  [doc/cell_audit_spare.rst](doc/cell_audit_spare.rst). Release 1.4 is commit 921799f:
+  `signoff run signoff/rmm_rf_1200_spare.toml --release` on it gave `SIGNOFF PASS rmm_rf_1200_spare: 31 passed`
+  with nothing pending ([runs/signoff.rst](runs/signoff.rst)).
 - The reference model has release 1.1's function as an option (`ID` 0x524D4D02 and the sticky burst seen flag),
   with cases at both periods. `make g-flush-timing` measures the locked bench's flush rounding in the simulator:
   0.371 ns below to 0.629 ns above the exact time, 280.7 ns at least from the 2,500 ns limit.
