@@ -769,3 +769,26 @@ gave SIGNOFF PASS with nothing pending. Its record check held run ``spare1``'s 1
 CI (``.ci/run`` in a fresh clone of 921799f, empty HOME) passed in 23 min 0 s while the clean-clone ``make signoff``
 and two DRC draws shared the machine. Its new step, the early checks of release 1.4 on the grade's placed DEF, gave
 SIGNOFF PARTIAL with lock, sdc, constrained, exceptions and placement (taps) passed.
+
+Rebuild of release 1.4 from a clean checkout
+--------------------------------------------
+
+``make signoff`` in a fresh clone of abe181a with an empty build folder and an empty HOME finished in 168 min
+49 s, beside runs ``spare1`` and ``spare_release``, CI and DRC draws. It built all five levels, and every routed
+DEF equals its release's:
+
+==================  ====================================================  ===================================
+level               verdict                                               routed DEF (SHA-256)
+==================  ====================================================  ===================================
+rmm                 SIGNOFF PASS rmm: 30 passed                           ``b0bfd6f150e5691b...`` (route 13)
+rmm_eco1            SIGNOFF PASS rmm_eco1: 32 passed                      ``59a11b298b13fa80...`` (ECO 1)
+rmm_rf              SIGNOFF PASS rmm_rf: 30 passed                        ``2652ecdcd44e29b1...`` (route rf 12)
+rmm_rf_1200         SIGNOFF PASS rmm_rf_1200: 30 passed                   ``dac552119adc23e0...`` (route g4)
+rmm_rf_1200_spare   SIGNOFF FAIL rmm_rf_1200_spare: 30 passed; failed:    ``780b43325414a107...`` (release 1.4)
+                    record
+==================  ====================================================  ===================================
+
+The new level failed only its record check, because abe181a came before the commit that holds the level's first
+rows of ``signoff.csv`` (921799f), and the check fails a level with no rows. Every project check passed on each
+level, on release 1.4 the scan shift, reset, cell audit, clock tree, update latency, hand-off (20 items),
+equivalence of the routed netlist (EQUIVALENT, exit 0), the spare distance check and both of its planted faults.

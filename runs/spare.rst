@@ -138,4 +138,27 @@ What was not checked
 
 - The first whole run on the layout (``spare_d1``) failed only the rebuilt views, which were not committed yet,
   and the record, which had no rows. Every other check passed with the figures above.
-- Each sign-off run checks DRC on 39 of the 192 windows. The draws on release 1.4 are in the section below.
+- Each sign-off run checks DRC on 39 of the 192 windows, so DRC is sampled (below). 22 windows were never drawn.
+
+DRC draws
+---------
+
+The windows of a draw follow from its seed alone: seed 1 drew the same 39 windows on route g4 and on release 1.4.
+A draw writes its window GDS files within about a minute, so we started the draws of seeds 20 to 66, read their
+windows with ``scripts/drc_windows.py``'s placement and stopped them, and then ran to the end the seeds that add
+most windows, those over macros first. Beside run ``spare1`` we ran 18 whole draws (``signoff run
+signoff/rmm_rf_1200_spare.toml --only drc --seed N -j 3``, seeds 7, 9, 13, 27, 28, 29, 30, 34, 39, 40, 51, 52, 53,
+59, 63, 64, 65 and 66, 10 min 42 s to 29 min 45 s each, two or three at a time beside the other runs), and every
+draw passed::
+
+    $ python scripts/drc_windows.py --def .../spare/6_final.def --columns 16 --rows 12 \
+        --lef fakeregfile_128x64.lef --lef fakeram7_64x256.lef spare1 spare_drc_s7 ... spare_drc_s66
+    19 runs, 741 windows checked, 170 distinct of 192
+    11 macros touch 92 windows; of the 22 not checked, 21 touch a macro
+
+The draws counted 71 of the 92 windows over macros: 11 of the ring's 20, 8 of 8 over ``u_high``, 5 of 8 over
+``u_low`` and 3 to 8 of each bank's 4 to 8. On route g4, 16 draws counted 144 windows and 3 of the ring's. The 22
+windows never drawn, as (column, row) from the south-west corner::
+
+    (14,0) (5,1) (8,1) (14,1) (8,2) (14,2) (15,4) (13,7) (14,7) (15,7) (14,8) (15,8) (5,9) (8,9) (14,9)
+    (5,10) (8,10) (14,10) (15,10) (6,11) (8,11) (13,11)

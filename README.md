@@ -106,7 +106,10 @@ Closed:
   IR by 0.05% at most. Its LEF and Liberty are in [views/release-1.4](views/release-1.4) and its cell audit in
   [doc/cell_audit_spare.rst](doc/cell_audit_spare.rst). Release 1.4 is commit 921799f:
   `signoff run signoff/rmm_rf_1200_spare.toml --release` on it gave `SIGNOFF PASS rmm_rf_1200_spare: 31 passed`
-  with nothing pending ([runs/signoff.rst](runs/signoff.rst)).
+  with nothing pending ([runs/signoff.rst](runs/signoff.rst)). `make signoff` from a clean clone of abe181a
+  (168 min 49 s) rebuilt all five levels with every release's DEF unchanged and passed every project check. It gave
+  `SIGNOFF PASS` on the four earlier levels, and on release 1.4 failed only the record check, since abe181a
+  precedes the commit with the level's rows.
 - The reference model has release 1.1's function as an option (`ID` 0x524D4D02 and the sticky burst seen flag),
   with cases at both periods. `make g-flush-timing` measures the locked bench's flush rounding in the simulator:
   0.371 ns below to 0.629 ns above the exact time, 280.7 ns at least from the 2,500 ns limit.
@@ -138,8 +141,9 @@ Open:
   gates hung on register trunk nets, most likely holds there too, and was not measured on route 13 (G1).
 - The scan outputs keep the smallest setup margin in every release.
 - DRC is sampled. Seventeen draws on each of route 13 and the ECO layout cover 210 of the 252 windows, eleven on
-  route rf 12 cover 143 of 192, and sixteen counted draws on route g4 cover 144 of 192, all clean. Most windows
-  never drawn touch a macro (41 of 42, 46 of 49, 45 of 48), and on route g4 only 3 of the ring's 20 were drawn.
+  route rf 12 cover 143 of 192, sixteen counted draws on route g4 cover 144 of 192, and nineteen on release 1.4,
+  chosen by seed for the windows over macros, cover 170 of 192 (71 of the 92 over macros, 11 of the ring's 20),
+  all clean. Most windows never drawn touch a macro (41 of 42, 46 of 49, 45 of 48, 21 of 22).
 - At the ports, a read whose response is lost to an export reset cannot be told from a dropped one, so the bench
   accepts either value of the next read.
 - In `rmm_rf` the FIFO words cross between the clocks inside the register files, which the crossing check does
