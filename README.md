@@ -119,6 +119,8 @@ Open:
 - Hold on release 1.4 is +3.4 ps at FF, where route g4 had +4.9 ps, because a leaf net that took three spare
   flops arrives 2.2 ps later at the scan input of burst channel 8's `match`.
 - Release 1.5, the first metal-only ECO on release 1.4, is not built, so review rows P1 and P5 stay open.
+- A clean `make signoff` with `SIGNOFF PASS` on all five levels has not been seen yet. The one of abe181a failed
+  release 1.4's record check alone, since its rows came in a later commit.
 - Global routing on route g4 ends with 12 single tracks of overflow, all with free tracks, on two gcell columns at
   the west edge of the burst channels, where every route of the grade has them. The M8 grid was shown not to be the
   cause. East-west demand on M6 there is 79% of the free tracks, above the router's 75% derating, and was not moved.
