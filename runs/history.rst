@@ -404,6 +404,8 @@ P1 to P6 give its review.
   abe181a (DEF ``780b4332...``) gave SIGNOFF PASS with no cell of route g4 moved, removed or resized.
 - 921799f records run ``spare1`` with the cell audit, layout picture and notes of release 1.4. Its release run
   (``spare_release``) gave SIGNOFF PASS with nothing pending, so 921799f is release 1.4.
+- ``make signoff`` from a clean clone of 4163bbe (records after 921799f) gave SIGNOFF PASS on all five levels with
+  the DEFs of route 13, the ECO layout, route rf 12, route g4 and release 1.4 unchanged.
 
 Make targets
 ------------

@@ -792,3 +792,9 @@ The new level failed only its record check, because abe181a came before the comm
 rows of ``signoff.csv`` (921799f), and the check fails a level with no rows. Every project check passed on each
 level, on release 1.4 the scan shift, reset, cell audit, clock tree, update latency, hand-off (20 items),
 equivalence of the routed netlist (EQUIVALENT, exit 0), the spare distance check and both of its planted faults.
+
+``make signoff`` in a fresh clone of 4163bbe, whose changes after 921799f are records and a wording fix of the
+specification, with an empty build folder and an empty HOME, finished in 128 min 1 s with the machine otherwise
+idle and exit status 0. It gave SIGNOFF PASS on all five levels: ``rmm`` (30), ``rmm_eco1`` (32), ``rmm_rf`` (30),
+``rmm_rf_1200`` (30) and ``rmm_rf_1200_spare`` (31, its record check holding run ``spare1``'s figures), with the
+same five DEFs as above and every project check passing on each level.

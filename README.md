@@ -109,7 +109,8 @@ Closed:
   with nothing pending ([runs/signoff.rst](runs/signoff.rst)). `make signoff` from a clean clone of abe181a
   (168 min 49 s) rebuilt all five levels with every release's DEF unchanged and passed every project check. It gave
   `SIGNOFF PASS` on the four earlier levels, and on release 1.4 failed only the record check, since abe181a
-  precedes the commit with the level's rows.
+  precedes the commit with the level's rows. From a clean clone of 4163bbe (records added) it finished in 128 min
+  1 s with `SIGNOFF PASS` on all five levels, the same DEFs and every project check passing.
 - The reference model has release 1.1's function as an option (`ID` 0x524D4D02 and the sticky burst seen flag),
   with cases at both periods. `make g-flush-timing` measures the locked bench's flush rounding in the simulator:
   0.371 ns below to 0.629 ns above the exact time, 280.7 ns at least from the 2,500 ns limit.
@@ -119,8 +120,6 @@ Open:
 - Hold on release 1.4 is +3.4 ps at FF, where route g4 had +4.9 ps, because a leaf net that took three spare
   flops arrives 2.2 ps later at the scan input of burst channel 8's `match`.
 - Release 1.5, the first metal-only ECO on release 1.4, is not built, so review rows P1 and P5 stay open.
-- A clean `make signoff` with `SIGNOFF PASS` on all five levels has not been seen yet. The one of abe181a failed
-  release 1.4's record check alone, since its rows came in a later commit.
 - Global routing on route g4 ends with 12 single tracks of overflow, all with free tracks, on two gcell columns at
   the west edge of the burst channels, where every route of the grade has them. The M8 grid was shown not to be the
   cause. East-west demand on M6 there is 79% of the free tracks, above the router's 75% derating, and was not moved.
