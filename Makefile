@@ -5,7 +5,7 @@ PYTHON ?= python3
 RTL_FILES := rtl/rmm_pkg.sv $(sort $(filter-out rtl/rmm_pkg.sv,$(wildcard rtl/*.sv)))
 
 .PHONY: all approved FORCE
-all: synth
+all: s-layout
 
 FORCE:
 
@@ -46,19 +46,18 @@ include tools/equivalence.mk
 
 # CONTINUOUS INTEGRATION
 
-# The grade's checks run after the rest, since its sources and layout depend on the derivative's, which the
-# other checks build beside it under make -j.
+# Continuous integration builds what make signoff builds, release 1.5 and release 1.0's configuration with the
+# mends, up to the grade's placement. The grade's sources depend on the derivative's, which the other checks build
+# beside them under make -j, so its checks run after the rest.
 CHECK_DIR := build/check
 
-.PHONY: check model-check doc-check function-check early-check
-check: model-check doc-check function-check eco-function floorplan-check equivalence early-check update-latency reset-x-rtl \
-	cell-audit scan-shift rf-check rf-fifo-bench
+.PHONY: check model-check doc-check
+check: model-check doc-check fix-base-function fifo-reset fifo-reset-case fix-flush
+	$(MAKE) --no-print-directory g-function
 	$(MAKE) --no-print-directory g-check
-	$(MAKE) --no-print-directory s-early
-	@echo "check: model, documents, function of releases 1.0 and 1.1, floorplan, equivalence, early sign-off, latency, reset, cell audit and scan shift passed"
-	@echo "check: the derivative's function, FIFO bench, floorplan, equivalence and early sign-off passed"
-	@echo "check: the grade's floorplan, equivalence, early sign-off and directed bench passed"
-	@echo "check: early sign-off of release 1.4 passed"
+	$(MAKE) --no-print-directory g-fifo-bench
+	@echo "check: model, documents, function of release 1.0's configuration with the mends, the FIFO reset bench and the flush runs passed"
+	@echo "check: the grade's function, floorplan, equivalence, early sign-off, directed bench and FIFO bench passed"
 
 model-check:
 	$(PYTHON) model/run_cases.py
@@ -67,17 +66,13 @@ model-check:
 doc-check:
 	@for file in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$file /dev/null || exit 1; done
 
-function-check:
-	signoff run signoff/rmm.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
-
-early-check: $(FLOW_WORK)/placed.def
-	signoff run signoff/rmm.toml --early $< --out $(CHECK_DIR)/early
-
 -include tools/checks.mk
 -include scripts/checks.mk
 include tb/long.mk
 include eco/eco1.mk
 include tools/eco1.mk
+include fix/fix.mk
+include fix/fifo_reset.mk
 include rf/rf.mk
 include tools/rf.mk
 include rf/fifo_bench.mk
@@ -86,3 +81,4 @@ include rf1200/grade_bench.mk
 include tools/rf1200.mk
 include spare/spare.mk
 include spare/distance.mk
+include fix/flush.mk

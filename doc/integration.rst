@@ -129,6 +129,11 @@ Resets
 - A reset of the export side alone keeps all counts, and the sink sees ``m_axis_tvalid``
   low until it ends. A reset of the core side alone lets the sink take a beat already
   offered.
+- An ``export_rst_n`` that falls inside the setup and hold window of an ``export_clk`` edge at
+  which the output register loads can offer the beat last sent once more at that edge, because
+  the register's valid flag and its data gate take the reset's rise on their own. This holds
+  for every release. A sink that must not see it should assert ``export_rst_n`` on the export
+  clock.
 
 Port budgets
 ============
@@ -591,3 +596,19 @@ insertion delay at SS on the 31 leaves that took one. Power at SS on the workloa
 48.35 mW (48.29 mW in release 1.3) and the static IR drop 1.25% on ``VDD`` and 1.65% on
 ``VSS``. The cell audit (``doc/cell_audit_spare.rst``) lists the spares and their ties in
 classes of their own.
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with the two mends of the RTL that the interface's section Release
+1.5 gives, placed and routed anew by the grade's flow and given spare cells by the same stage.
+It replaces release 1.4 in the chip: its LEF equals release 1.4's, so the outline, pins, pin
+order, supply pins and blockages are the same, as are the bumps, ports, registers, identifier
+and timing at the ports. Its Liberty at SS, TT and FF is in ``views/release-1.5``. Every base
+layer of its GDS differs from release 1.4's.
+
+It has 35 spare clusters, 455 spares and 70 ties, with the mix and rules of release 1.4. The 11
+spare flops that stand more than 5 um from their leaf's nearest register take their clock
+through a buffer of their own beside that register. Power at SS on the workload is 48.30 mW
+and the static IR drop 1.26% on ``VDD`` and 1.66% on ``VSS``. SLVT cells make 5.6% of its
+42,478 instances (RVT 83.2%, LVT 11.2%), and the cell audit is ``doc/cell_audit_fix.rst``.

@@ -936,3 +936,17 @@ registers, identifier (0x524D4D02), resets and timing at the ports are release 1
 nothing that this document specifies differs. The spare cells carry no function: their
 inputs are tied, their outputs are open and their flip-flops are outside the scan chains, so
 no port, register or scan pattern can see them.
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with two mends of its RTL. Its ports, pin edges, formats,
+registers, identifier (0x524D4D02), resets and timing at the ports are release 1.4's. Releases
+1.0 to 1.4 can miss two promises of this document, which release 1.5 keeps:
+
+- At the joint limit of the traffic envelope with the sink the limit, rate records could leave
+  one to a beat, so a flush could end after 2.5 us (Traffic envelope), and a boundary that the
+  holdoff allowed 2.5 us after the last could then cut a sweep short.
+- A core reset whose pin fell inside the setup and hold window of a core clock edge at which a
+  beat was written could split the FIFO's write pointer, so that beats written before the
+  reset, or rows never written, left after it (Resets).

@@ -114,7 +114,9 @@ Clocks, resets and modes
 The two functional clocks are asynchronous. Only these cross between them: the FIFO's
 Gray-coded write pointer into the export domain, its read pointer into the core domain,
 each domain's reset into the other, and the export side's acknowledgement of a core reset.
-All pass two-stage synchronizers (``rmm_sync``). Nothing else crosses.
+All pass two-stage synchronizers (``rmm_sync``). Nothing else crosses. The FIFO's write
+side also takes the core reset through one of its own, because the reset rises with its pin
+(Formatter and export FIFO).
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clock ports
 run at 100 MHz.
@@ -544,10 +546,14 @@ sweeper's pattern above never puts a record beside its own header. Headers and c
 enter the control queue 2 cycles after they arrive, when the report's drop counters hold
 every drop up to the closing.
 
-The formatter pairs records of one report into a beat. A lone record waits up to 3 cycles
-for a partner, and leaves alone when none comes. When the sink is the limit, records queue
-faster than that wait and each beat carries two, which the flush budget counts on. Lone
-records leave only while records arrive more slowly than the sink takes them.
+The formatter pairs records of one report into a beat, and while the sink is the limit each
+beat carries two, which the flush budget counts on. A record at a queue head waits at least
+3 cycles for a partner. After that it leaves alone only once the FIFO and the beat register
+hold at most 8 beats, a flag registered like the space flags. Until then the sink has at
+least 16 ns of beats ahead of it, which covers the few cycles that the sweep takes to resume
+below 16 used beats and the slots that responses, events and headers take meanwhile. Waiting
+therefore costs the sink nothing, and a partner that comes meanwhile saves it a beat. A lone
+record of a report whose closing waits at the control queue's head still leaves at once.
 
 Per report, the formatter counts records sent and the words, frames and bytes dropped, and
 puts them in the closing beat. The cumulative drop registers count all dropped words. The
@@ -567,6 +573,11 @@ Only the export reset zeroes both pointers. A core reset alone keeps the write p
 and the export side empties the FIFO by taking the write pointer it sees as its read
 pointer. After its own reset the core side also waits until the export side has seen that
 reset end, so that no beat is written while the export side still drops the old contents.
+The core reset rises with its pin at any point of the cycle, and the write pointer, its Gray
+copy and the storage keep their state through it. The write side therefore takes the core
+reset through a two-stage synchronizer of its own, so that no pointer flop or write gate can
+sample the rise inside its setup and hold window. Beats accepted in the two cycles before
+the write closes are dropped with the rest when the export side takes up the write pointer.
 The pointers are therefore defined only after an export reset, which is why both resets
 are needed at power-up. The core side sees an export reset only through a two-stage
 synchronizer, which is why the interface lets beats sent in the first 3 core cycles of an
@@ -679,7 +690,10 @@ bench's simulator evaluates in whole nanoseconds. Its flush figures there lie be
 below and 0.629 ns above the exact time, and ``make g-flush-timing`` holds them to within 1 ns of
 it. A check against 2,500 ns or the late bound can therefore only go wrong for a flush within
 0.63 ns of the limit. The bench's largest flush is 2,219.3 ns at 0.943 ns and 2,048.7 ns at
-0.833 ns.
+0.833 ns in the sign-off runs. Its flush runs hold the joint limit with reads alone
+(D = 0, B = 706), where the bound is 2,499.4 ns, with the sink the limit throughout, and
+measure at most 2,351.3 ns at 0.943 ns and 2,357.5 ns at 0.833 ns, with every rate-record beat
+carrying two records.
 
 Late flush above the envelope
 -----------------------------
@@ -1730,8 +1744,10 @@ pins' budgets as Clock range gives them.
 Repair margins of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Hold is repaired on the routed wires alone, with release 1.2's margins: 3 ps at every end and
-13 ps of hold uncertainty at the macro clock pins. The repair pads only the ends that miss the
+Hold is repaired on the routed wires alone, with 6 ps at every end and 13 ps of hold
+uncertainty at the macro clock pins. Sign-off's extraction reads the descriptor inputs about
+2 ps tighter than the flow's, and the spare flops' clock branches add to some leaves, so
+release 1.2's 3 ps left too little at those inputs. The repair pads only the ends that miss the
 margin. Its default also keeps slack in hand at ends that meet it, which on route g2 took about
 1,030 of 1,176 hold cells and no end needed.
 
@@ -1774,13 +1790,27 @@ clocks: the worst setup slack was +30.0 ps, on the window sum of burst channel 6
 The grade uses 12.7 um\ :sup:`2` of its 107 um\ :sup:`2` budget. The outline, macro places,
 halos, pins and bumps are release 1.2's, and the floorplan check passes at that outline.
 
-Spare cells of release 1.4
-==========================
+Release 1.5
+===========
 
-Release 1.4 is route g4 of the grade with spare cells, so that a later change of function
-can be made on the metal and via layers alone. The function, RTL, constraints, flow and every
-target of ``rmm_rf_1200`` stay as they are. A scripted stage adds the spares to route g4's
-routed database in place of fill, and no cell of route g4 moves, is removed or is resized.
+Release 1.5 is the grade with the mends of Formatter and export FIFO: a lone record leaves
+only once the FIFO is nearly empty, and the FIFO's write side takes the core reset through a
+synchronizer of its own. Both are one RTL patch, which applies to release 1.0's RTL as well
+and is checked there for function at 0.943 ns with the 64-beat flip-flop FIFO. The grade's
+flow places and routes the mended RTL anew, with every signal pin where release 1.4's LEF has
+it, so that release 1.5 replaces release 1.4 in the chip, and with hold repaired to 6 ps
+(Repair margins of the grade). The spare stage then adds its clusters (Spare cells). The
+function, constraints and targets are otherwise the grade's, and releases 1.0 to 1.4 keep
+their layouts.
+
+Spare cells
+===========
+
+The grade's layout carries spare cells, so that a later change of function can be made on the
+metal and via layers alone. A scripted stage adds the spares to the routed database of the
+grade's route in place of fill, and no cell of the route moves, is removed or is resized. The
+function, constraints and targets are the grade's. Release 1.4 put them on route g4, and
+release 1.5 on the route of the mended RTL (Release 1.5).
 
 Clusters
 --------
@@ -1852,12 +1882,15 @@ resizes them.
 Each spare flop is clocked. A register pin that no clock reaches fails the constrained check
 in both modes, and a clocked flop with its data tied low holds a known 0 one edge after
 power-up. Its clock pin joins the nearest ungated leaf net of the clock that clocks most of the
-20 registers nearest to it, so the tree's buffers, gates and places stay route g4's and only
-these sinks are added. The flops stay out of the scan chains, because their data, scan input
-and scan enable are tied and their outputs are open, so they hold nothing that a test could
-observe, and a chain through them would rewire route g4's chains. The floorplan and scan
-check, the scan shift check, the reset check and the clock tree check leave them out for that
-reason.
+20 registers nearest to it, so the tree's buffers, gates and places stay the route's. A flop
+more than 5 um from that leaf's nearest register takes its clock through a
+``BUFx2_ASAP7_75t_R`` of its own (``spareNN_clock_buffer``) placed beside that register,
+because a long branch on the leaf net delays the leaf's registers and takes their hold
+margin. The buffer is no spare, and the distance check leaves it out. The flops stay out of
+the scan chains, because their data, scan input and scan enable are tied and their outputs
+are open, so they hold nothing that a test could observe, and a chain through them would
+rewire the route's chains. The floorplan and scan check, the scan shift check, the reset check
+and the clock tree check leave them out for that reason.
 
 Places and distance
 -------------------
@@ -1894,14 +1927,14 @@ bank pairs' and the FIFO pair's. Its closed half, at the die edge, lies 19 to 38
 channel's mouth. No cluster goes inside a channel, which holds the macros' hold buffers, so the
 cells of a closed half are reached from the mouth and are held to 40 um.
 
-The places are found on route g4's routed DEF by ``scripts/spare_places.py``: on a 1 um grid
+The places are found on the route's routed DEF by ``scripts/spare_places.py``: on a 1 um grid
 it keeps a 1 um margin on each limit and picks the fewest places that cover every cell, from
 places 2 um apart on the rows outside macros, halos and channels. Over 30 tries the smallest
-cover has 37 clusters, 481 spare cells and 74 ties, 1.16% and 1.34% of route g4's 41,379
-instances. The stage puts each cell of a cluster on the free sites nearest to its place, the
-flop first, so that no cell lies more than 3.74 um from its cluster's place. The project's
-spare distance check (``make spare-distance``) measures the distances again on the routed DEF
-on a 0.5 um grid with no margin.
+cover of release 1.5's route has 35 clusters, 455 spare cells and 70 ties, 1.08% and 1.25% of
+the route's 41,942 instances, and 11 of the flops take a clock buffer. The stage puts each cell
+of a cluster on the free sites nearest to its place, the flop first, within 5 um of the
+cluster's place. The project's spare distance check (``make spare-distance``) measures the
+distances again on the routed DEF on a 0.5 um grid with no margin.
 
 Cost of a spare branch
 ----------------------
@@ -1912,14 +1945,14 @@ A new branch to a spare runs on M2 to M4. M2 carries 0.185 fF/um in the kit's RC
 13.4 ps/fF for the XOR2, AOI22 and OAI22 (the RVT SS Liberty). A 15 um branch out of a spare
 therefore costs it 8 to 37 ps. A change that goes out to a spare and back also adds the
 branch out to the driving net, whose driver pays its own slope on the same 2.8 fF, besides the
-spare's own delay. Release 1.5 budgets its new paths with these figures against the 0.803 ns
-that the core period leaves after the uncertainty (design review P3).
+spare's own delay. A metal-only change budgets its new paths with these figures against the
+0.803 ns that the core period leaves after the uncertainty (design review P3).
 
 Area
 ----
 
-The 37 clusters take 56.64 um\ :sup:`2` of the rows' 11,009.1 um\ :sup:`2`. Route g4's cells,
-taps included and decaps and fill aside, take 6,775.5 um\ :sup:`2` (61.54%), and release 1.4's
-6,832.2 um\ :sup:`2` (62.06%), so the spares take 0.51 points from fill. The starting
-utilization of the floorplan check (56.16%) is route g4's and does not change, since the
-outline and placement are frozen.
+On release 1.5 the 35 clusters and 11 clock buffers take 54.38 um\ :sup:`2` of the rows'
+11,009.1 um\ :sup:`2`. The route's cells, taps included and decaps and fill aside, take
+6,814.5 um\ :sup:`2` (61.90%), and release 1.5's 6,868.8 um\ :sup:`2` (62.39%), so the spares
+take 0.49 points from fill. The starting utilization of the floorplan check is the route's and
+does not change, since the outline and placement are frozen.

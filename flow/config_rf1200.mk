@@ -7,9 +7,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_rf.mk
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # REPAIR
-# Hold is repaired on the routed wires alone, with release 1.2's margins (the specification, Speed grade
-# rmm_rf_1200): 3 ps everywhere and 13 ps of hold uncertainty at the macro clock pins.
+# Hold is repaired on the routed wires alone, with 6 ps everywhere and 13 ps of hold uncertainty at the macro clock
+# pins (the specification, Speed grade rmm_rf_1200). Release 1.2's 3 ps left the descriptor inputs at +0.7 ps in
+# sign-off, whose extraction reads them about 2 ps tighter than the flow's.
 export RMM_HOLD_ON_ROUTED_WIRES = 1
+export RMM_ROUTED_HOLD_MARGIN = 6
 export RMM_ROUTED_MACRO_HOLD_UNCERTAINTY = 13
 
 # The repair pads only the ends that miss the margin (runs/rf1200.rst, Hold cells of route g2).
@@ -20,6 +22,10 @@ export RMM_HOLD_MISSED_ONLY = 1
 RMM_SETUP_MARGIN ?= 40
 export SETUP_SLACK_MARGIN = $(RMM_SETUP_MARGIN)
 export RMM_ROUTED_SETUP_MARGIN = $(RMM_SETUP_MARGIN)
+
+# PINS
+# Release 1.5 replaces release 1.4 in the chip, so its pins are release 1.4's exactly (flow/pins.tcl).
+export RMM_PIN_LEF = $(abspath $(RMM_FLOW)/../views/release-1.4/rmm.lef)
 
 # POWER GRID
 # M8 straps at the layer's maximum width of 2 um, a pair every 6 um. The nearest VSS bumps lie 25 um west of the

@@ -152,19 +152,14 @@ doc/layout_placement.png: $(FLOW_RESULTS)/6_final.def flow/placement_picture.tcl
 		$(OPENROAD) -exit -no_splash flow/placement_picture.tcl
 
 # SIGN-OFF
-# A whole run from a clean checkout: every view is rebuilt first. SIGNOFF_CHECKS lists the make targets of
-# the project's own checks, which run after the command whatever its verdict. The ECO layout of release 1.1
-# follows with its own configuration and checks (eco/eco1.mk), then the derivative rmm_rf (rf/rf.mk), its
-# 1.2 GHz grade rmm_rf_1200 (rf1200/rf1200.mk) and the grade's spare cells of release 1.4 (spare/spare.mk).
+# A whole run from a clean checkout. Release 1.5 is built to GDS with every view and signed off, with the project's
+# checks of its layout and of the grade's RTL (spare/spare.mk). Release 1.0's configuration with the mends is then
+# checked for function (fix/fix.mk), both FIFOs run the reset bench (fix/fifo_reset.mk), and both configurations
+# run the flush runs (fix/flush.mk), each with and without the mends.
 SIGNOFF_OUT ?= build/signoff_runs/full
-SIGNOFF_CHECKS ?=
 
-signoff: final
+signoff:
 	status=0; \
-	signoff run signoff/rmm.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory rf-signoff || status=1; \
-	$(MAKE) --no-print-directory g-signoff || status=1; \
 	$(MAKE) --no-print-directory s-signoff || status=1; \
+	$(MAKE) --no-print-directory -k fix-base-function fifo-reset fifo-reset-case fix-flush fix-flush-case || status=1; \
 	exit $$status

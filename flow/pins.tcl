@@ -5,6 +5,46 @@ set core [$block getCoreArea]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set halo 2.0
 
+# PINS OF A RELEASED LEF
+# A layout that replaces a release in the chip takes every signal pin exactly where that release's LEF has it,
+# with its layer and size, and the placer then has none left to place.
+if {[info exists ::env(RMM_PIN_LEF)]} {
+  set lef [open $::env(RMM_PIN_LEF)]
+  set pin ""
+  set placed 0
+  while {[gets $lef line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set pin [lindex $words 1]
+        set signal 1
+      }
+      USE {
+        set signal [expr {[lindex $words 1] eq "SIGNAL"}]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin ne "" && $signal} {
+          lassign [lrange $words 1 4] x_low y_low x_high y_high
+          place_pin -pin_name $pin -layer $layer \
+            -location [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]] \
+            -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+          incr placed
+          set pin ""
+        }
+      }
+    }
+  }
+  close $lef
+  if {$placed != [llength [$block getBTerms]] - 2} {
+    error "pins: $placed signal pins in $::env(RMM_PIN_LEF) for [expr {[llength [$block getBTerms]] - 2}] signal ports"
+  }
+  puts "pins: $placed signal pins placed from $::env(RMM_PIN_LEF)"
+  return
+}
+
 proc ports {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -240,11 +240,46 @@ proc nearest_leaf {port place} {
     foreach sink [lindex $leaf 1] {
       set distance [manhattan $sink $place]
       if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance [lindex $leaf 0]]
+        set best [list $distance [lindex $leaf 0] $sink]
       }
     }
   }
   return $best
+}
+
+# A new cell on the free sites nearest to a place, within 11 rows, with the fill under it removed.
+proc place_cell {master_name name x_target y_target} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spare: no master $master_name"
+  }
+  set width [$master getWidth]
+  set best {}
+  foreach y $::row_heights {
+    if {abs($y + $::row_height / 2 - $y_target) > 11 * $::row_height} {
+      continue
+    }
+    set free [nearest_free $y [expr {$x_target - $width / 2}] $width]
+    if {$free eq {}} {
+      continue
+    }
+    lassign $free cost x orient
+    set cost [expr {$cost + abs($y + $::row_height / 2 - $y_target)}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $x $y $orient]
+    }
+  }
+  if {$best eq {}} {
+    error "spare: no free site for $name"
+  }
+  lassign $best cost x y orient
+  incr ::fill_removed [claim $y $x [expr {$x + $width}]]
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::spare_cells $inst
+  return $inst
 }
 
 # CLUSTERS
@@ -254,6 +289,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set spare_cells {}
 set new_nets {}
 set fill_removed 0
+set clock_stub 5000
+set clock_buffer BUFx2_ASAP7_75t_R
 set clusters [open $::env(SPARE_CLUSTERS)]
 while {[gets $clusters line] >= 0} {
   lassign $line cluster x_um y_um
@@ -261,39 +298,9 @@ while {[gets $clusters line] >= 0} {
   set y_target [expr {round($y_um * 1000)}]
   set members {}
 
-  # Each member takes the free sites nearest to the cluster's place, the largest first, within 11 rows.
+  # Each member takes the free sites nearest to the cluster's place, the largest first.
   foreach {role master_name pins} $mix {
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "spare: no master $master_name"
-    }
-    set width [$master getWidth]
-    set best {}
-    foreach y $row_heights {
-      if {abs($y + $row_height / 2 - $y_target) > 11 * $row_height} {
-        continue
-      }
-      set free [nearest_free $y [expr {$x_target - $width / 2}] $width]
-      if {$free eq {}} {
-        continue
-      }
-      lassign $free cost x orient
-      set cost [expr {$cost + abs($y + $row_height / 2 - $y_target)}]
-      if {$best eq {} || $cost < [lindex $best 0]} {
-        set best [list $cost $x $y $orient]
-      }
-    }
-    if {$best eq {}} {
-      error "spare: no free site for $cluster $role"
-    }
-    lassign $best cost x y orient
-    incr fill_removed [claim $y $x [expr {$x + $width}]]
-    set inst [odb::dbInst_create $block $master ${cluster}_$role]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    dict set members $role $inst
-    lappend spare_cells $inst
+    dict set members $role [place_cell $master_name ${cluster}_$role $x_target $y_target]
   }
 
   # Ties
@@ -309,18 +316,31 @@ while {[gets $clusters line] >= 0} {
   }
 
   # The flop joins the nearest ungated leaf of the clock around it, so that it has a known state one edge after
-  # power-up and no register pin goes unclocked. The tree's buffers stay as they are.
+  # power-up and no register pin goes unclocked. The tree's buffers stay as they are. A flop farther than
+  # 5 um from the leaf's nearest register takes its clock through a buffer of its own beside that register,
+  # because a long branch on the leaf net delays the leaf's registers and eats their hold margin.
   set flop [dict get $members flop]
   set port [local_clock [centre $flop]]
-  lassign [nearest_leaf $port [centre $flop]] leaf_distance leaf
-  [$flop findITerm CLK] connect $leaf
+  lassign [nearest_leaf $port [centre $flop]] leaf_distance leaf sink
   lappend new_nets $leaf
+  if {$leaf_distance > $clock_stub} {
+    set buffer [place_cell $clock_buffer ${cluster}_clock_buffer {*}$sink]
+    [$buffer findITerm A] connect $leaf
+    set flop_clock [odb::dbNet_create $block ${cluster}_clock]
+    $flop_clock setSigType CLOCK
+    [$buffer findITerm Y] connect $flop_clock
+    [$flop findITerm CLK] connect $flop_clock
+    lappend new_nets $flop_clock
+    dict set members clock_buffer $buffer
+  } else {
+    [$flop findITerm CLK] connect $leaf
+  }
 
   foreach inst [dict values $members] {
     $inst setDoNotTouch 1
   }
-  note [format "%s at (%.2f, %.2f) um: clock %s from %s, its nearest sink %.1f um away" $cluster $x_um $y_um $port \
-    [$leaf getName] [expr {$leaf_distance / 1000.0}]]
+  note [format "%s at (%.2f, %.2f) um: clock %s from %s, its nearest sink %.1f um away%s" $cluster $x_um $y_um $port \
+    [$leaf getName] [expr {$leaf_distance / 1000.0}] [expr {$leaf_distance > $clock_stub ? ", through a buffer" : ""}]]
 }
 close $clusters
 global_connect

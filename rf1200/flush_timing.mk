@@ -3,7 +3,7 @@
 # The locked bench takes its flush times from $realtime in a product, which the sign-off bench's simulator
 # evaluates in whole nanoseconds. A patched copy also prints each flush from the time held in a real variable and
 # from the clock edges counted, and the check holds the bench's figures to those.
-G_FLUSH_DIR ?= build/rf1200/flush_timing
+G_FLUSH_DIR ?= $(G_DIR)/flush_timing
 G_FLUSH_BENCH := $(G_FLUSH_DIR)/bench
 G_FLUSH_RUNS ?= workload full_rate same_stream descending slice_accuracy time_steps saturation backpressure \
 	registers resets reset_phase envelope

@@ -3,7 +3,7 @@
 # The whole block at the grade's clocks, for the cases that the locked bench cannot show there: the holdoff
 # after a step in nanoseconds, the D2 case against the reserve table and the joint envelope, with burst events
 # in B as well as reads.
-G_BENCH_DIR ?= build/rf1200/grade_bench
+G_BENCH_DIR ?= $(G_DIR)/grade_bench
 G_BENCH_PERIOD_NS ?= $(G_PERIOD_NS)
 G_BENCH_SEED ?= 1
 G_BENCH_CPUS ?= 12-13
@@ -103,7 +103,7 @@ g-bench-fault-%: $(G_BENCH_FILES) $(G_BENCH) tests/cases/faults/%.patch
 
 # The derivative's FIFO bench is locked, so a patch applied to a copy gives it the nominal core period as an
 # option. It runs on the grade's RTL at 0.833 ns, and at its own default on the derivative's RTL.
-G_FIFO_DIR ?= build/rf1200/fifo_bench
+G_FIFO_DIR ?= $(G_DIR)/fifo_bench
 G_FIFO_SEEDS ?= 1 2 3 4 5
 G_FIFO_PERIOD_NS ?= $(G_PERIOD_NS)
 G_FIFO_BENCH := $(G_FIFO_DIR)/fifo_tb.sv

@@ -1,30 +1,33 @@
 # SOURCES OF THE 1.2 GHZ GRADE
 
-# The grade rmm_rf_1200 is release 1.2's RTL (build/rf/rtl) with one more patch, which carries the constants that
-# the 0.833 ns core period derives again, applied to a copy. It runs release 1.1's bench unchanged at that period.
-G_DIR := build/rf1200
+# The grade is release 1.2's RTL (build/rf/rtl) with the patch that carries the constants that the 0.833 ns core
+# period derives again, and the mends of release 1.5 (fix/fix.mk), applied to a copy. It runs release 1.1's bench
+# with the mends' runs at that period.
+G_DIR := build/fix
 G_PERIOD_NS := 0.833
 G_RTL_FILES := $(addprefix $(G_DIR)/,$(RTL_FILES) $(RF_NEW_FILES))
 G_DESIGN := $(G_DIR)/design.json
 G_SYNTH_DIR := $(G_DIR)/synth
 G_SDC := constraints/func_1200.sdc
+G_TOML := signoff/rmm_rf_1200_fix.toml
 
 .PHONY: g-src g-function
-g-src: $(G_DIR)/rtl.done $(G_DESIGN) $(ECO_BENCH)/bench.done
+g-src: $(G_DIR)/rtl.done $(G_DESIGN) $(FIX_BENCH)/bench.done
 
 $(G_DIR)/rtl.sha: $(RF_DIR)/rtl.done FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard rtl/sim/*.sv) eco/rtl.patch rf/rtl.patch rf1200/rtl.patch)
+	$(call stamp,$(RTL_FILES) $(wildcard rtl/sim/*.sv) eco/rtl.patch rf/rtl.patch rf1200/rtl.patch $(FIX_RTL_PATCH))
 
 $(G_DIR)/rtl.done: $(G_DIR)/rtl.sha
 	rm -rf $(G_DIR)/rtl $@
 	mkdir -p $(G_DIR)
 	cp -r $(RF_DIR)/rtl $(G_DIR)/rtl
 	patch -s -p1 -d $(G_DIR) < rf1200/rtl.patch
+	patch -s -p1 -d $(G_DIR) < $(FIX_RTL_PATCH)
 	touch $@
 
-$(G_DESIGN): design.json eco/design_copy.py rf1200/rf1200.mk
+$(G_DESIGN): design.json eco/design_copy.py rf1200/rf1200.mk fix/fix.mk
 	mkdir -p $(dir $@)
-	$(PYTHON) eco/design_copy.py --design design.json --rtl-root $(G_DIR) --bench-root $(ECO_BENCH) \
+	$(PYTHON) eco/design_copy.py --design design.json --rtl-root $(G_DIR) --bench-root $(FIX_BENCH) \
 	  $(foreach file,$(RF_NEW_FILES),--add-file $(file):rtl/rmm_export_fifo.sv) --period core_clk:$(G_PERIOD_NS) \
 	  --flow-sdc $(G_SDC) > $@
 
@@ -35,7 +38,7 @@ $(G_DIR)/rtl/sim/fakeregfile_128x64.sv $(G_DIR)/rtl/sim/fakeram7_64x256.sv: $(G_
 
 # The locked bench's twelve runs at 0.833 ns, with coverage and mutants.
 g-function: g-src
-	signoff run signoff/rmm_rf_1200.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/g_function
+	signoff run $(G_TOML) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/g_function
 
 # LAYOUT
 
@@ -60,7 +63,7 @@ g-placed-netlist: g-synth
 
 .PHONY: g-check g-early
 g-early: g-placed-def
-	signoff run signoff/rmm_rf_1200.toml --early $(G_FLOW)/placed.def --out $(CHECK_DIR)/g_early
+	signoff run $(G_TOML) --early $(G_FLOW)/placed.def --out $(CHECK_DIR)/g_early
 
 # The layout steps run one after another, as the derivative's do, since each calls the grade's make in one folder.
 g-check: g-src g-synth
@@ -80,7 +83,7 @@ G_SIGNOFF_OUT ?= build/signoff_runs/rf1200
 G_SUBMAKE = $(G_LAYOUT) CHECKS_DIR=$(G_CHECKS_DIR) CHECK_RTL_FILES="$(G_RTL_FILES)" SIGNOFF_OUT=$(G_SIGNOFF_OUT) \
 	HANDOFF_DIR=$(G_HANDOFF_DIR) HANDOFF_DESIGN=$(G_DESIGN)
 
-.PHONY: g-checks g-handoff g-handoff-check g-timing g-signoff
+.PHONY: g-checks g-handoff g-handoff-check g-timing
 g-checks: g-synth
 	rm -rf $(G_CHECKS_DIR)
 	$(G_SUBMAKE) -k $(RF_CHECKS)
@@ -94,34 +97,4 @@ g-handoff-check: g-synth
 g-timing: g-synth
 	$(G_SUBMAKE) TIMING_CORNERS="SS TT FF" corner-timing hold-cells
 
-# The grade's committed LEF and Liberty of release 1.3, and its cell audit. G_CELL_AUDIT_RUN names the route and
-# commit for the audit's first line (for example G_CELL_AUDIT_RUN="route g2 of 0bcb8b8").
-G_VIEWS_DIR := views/release-1.3
-G_CELL_AUDIT_RUN ?=
-
-.PHONY: g-views g-cell-audit-doc
-g-views: g-synth
-	$(G_SUBMAKE) VIEWS_DIR=$(G_VIEWS_DIR) views
-
-g-cell-audit-doc: g-synth
-	$(G_SUBMAKE) CELL_AUDIT_DOC=doc/cell_audit_rf1200.rst CELL_AUDIT_RUN="$(G_CELL_AUDIT_RUN)" cell-audit-doc
-
-# SIGN-OFF OF THE GRADE
-
-# The hand-off views come first, since the command holds the committed ones to them. It judges the grade's routed
-# layout against its own limits, then the project's checks, the hand-off check, the directed bench and the
-# equivalence proof of its routed netlist run, whatever the verdict.
-g-signoff: g-src g-final
-	$(MAKE) --no-print-directory g-handoff
-	status=0; \
-	signoff run signoff/rmm_rf_1200.toml --out $(G_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k g-checks g-handoff-check g-equivalence g-timing g-bench g-bench-fault \
-	  g-fifo-bench g-flush-timing g-flush-timing-case || status=1; \
-	exit $$status
-
-# PICTURE
-
-doc/rf1200_layout.png: $(G_RESULTS)/6_final.def flow/placement_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
-		$(OPENROAD) -exit -no_splash flow/placement_picture.tcl
 include rf1200/flush_timing.mk

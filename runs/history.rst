@@ -410,23 +410,26 @@ P1 to P6 give its review.
 Make targets
 ------------
 
-``make check`` runs the model's cases, builds the documents, runs the sign-off command's bench, coverage and
-mutant checks, synthesizes and places the design, checks the floorplan and scan targets, proves the placed
-netlist equal to the RTL, runs the early sign-off checks on the placed design, and runs the latency, reset,
-cell audit and scan shift checks on it. It also runs the bench, coverage and mutant checks on the RTL and bench
-of release 1.1 (``make eco-function``). For the derivative it runs its function (``make rf-function``), the
-extra FIFO bench, and its flow through placement with the floorplan and scan check, the bump check, equivalence
-of its placed netlist and the early sign-off checks (``make rf-check``).
+``make check`` runs the model's cases and builds the documents. On release 1.0's configuration with the mends of
+release 1.5 (``fix/fix.mk``) it runs the sign-off command's bench, coverage and mutant checks
+(``make fix-base-function``), and it runs the FIFO reset bench on both FIFOs with and without the mends
+(``fix/fifo_reset.mk``) and the flush runs on both configurations (``fix/flush.mk``). On the grade with the mends
+it runs the same sign-off checks (``make g-function``), its flow through placement with the floorplan and scan
+check, equivalence of the placed netlist and the early sign-off checks (``make g-check``, with the directed
+bench's short form), and the FIFO bench at 0.833 ns.
 
-``make signoff`` builds every view from a clean checkout to GDS (``make final``, which ends with the flow's
-timing of each corner and mode from the routed DEF). It builds the LEF and Liberty views before the command,
-whose ``rebuilt`` check compares them with ``views/``, runs the whole sign-off command and then the project's
-own checks: scan shift, unknown outputs after reset, cell audit, clock tree, update latency and the hand-off
-views. It then builds release 1.1 and runs the same on it (``make eco-signoff``), and last it signs off the
-derivative (``make rf-signoff``) and the grade (``make g-signoff``, which builds the grade's views first and adds
-its hand-off check, directed bench, planted faults, FIFO bench and flush timing). ``make eco-signoff`` runs ``eco-src``, ``eco-synth``, ``eco-layout`` and
-``eco-handoff``, the command on ``signoff/rmm_eco1.toml``, and then ``eco-checks``, ``eco-handoff-check``,
-``eco-equivalence`` and ``eco-timing``.
+``make signoff`` builds release 1.5 from a clean checkout to GDS and its hand-off views, runs the command on
+``signoff/rmm_rf_1200_fix.toml``, and then the project's checks of the layout (scan shift, unknown outputs after
+reset, cell audit, clock tree, update latency, hand-off check, equivalence, the flow's timing by corner and mode,
+the spare flops' clock and the spare distance check with its faults) and of the grade's RTL (directed bench, its
+faults, FIFO bench and flush timing). Last it runs the function, flush and FIFO reset checks of release 1.0's
+configuration with the mends, and the flush runs without them.
+
+The targets of releases 1.0 to 1.4 below stay in the makefiles, but ``make check`` and ``make signoff`` no longer
+call them, and from release 1.5 on the grade's targets build the mended RTL in ``build/fix``. At commit 3517825
+``make signoff`` builds and signs off those five levels, and ``make eco-signoff`` runs ``eco-src``,
+``eco-synth``, ``eco-layout`` and ``eco-handoff``, the command on ``signoff/rmm_eco1.toml``, and then
+``eco-checks``, ``eco-handoff-check``, ``eco-equivalence`` and ``eco-timing``.
 
 .. list-table::
    :header-rows: 1
@@ -487,16 +490,17 @@ its hand-off check, directed bench, planted faults, FIFO bench and flush timing)
      - the grade's directed bench, its short form and its planted holdoff fault
    * - ``make g-fifo-bench``, ``make g-fifo-bench-default``
      - the FIFO bench with its period option, at 0.833 ns on the grade and at 0.943 ns on the derivative
-   * - ``make g-cell-audit-doc``
-     - writes the grade's cell audit into ``doc/cell_audit_rf1200.rst``
    * - ``make s-layout``, ``make s-checks``, ``make s-timing``, ``make s-equivalence``
-     - release 1.4's spare layout, the project's checks, the flow's timing by corner and mode, and equivalence on it
+     - release 1.5's spare layout, the project's checks, the flow's timing by corner and mode, and equivalence on it
    * - ``make s-handoff``, ``make s-handoff-check``, ``make s-views``, ``make s-cell-audit-doc``
-     - release 1.4's hand-off views, their check, its committed LEF and Liberty and its cell audit
+     - release 1.5's hand-off views, their check, its committed LEF and Liberty and its cell audit
    * - ``make s-clock``, ``make spare-distance``, ``make spare-distance-case``
-     - the clock arrival at the spare flops' leaves against route g4, the spare distance check and its faults
+     - the clock arrival at the spare flops' leaves with and without them, the spare distance check and its faults
+   * - ``make fix-flush``, ``make fix-flush-case``, ``make fix-lone-case``
+     - the flush and lone-record runs with the mends, the flush runs without them, the lone-record run on a fault
+   * - ``make fifo-reset``, ``make fifo-reset-case``, ``make fix-base-function``
+     - the FIFO reset bench with and without the mends, and release 1.0's configuration with the mends
 
 ``make rf-signoff`` runs the command on ``signoff/rmm_rf.toml`` and, besides the targets above, the timing of
-each corner and mode and the bump check. ``make g-signoff`` does the same for ``signoff/rmm_rf_1200.toml`` with
-the grade's directed bench, its fault and the FIFO bench at 0.833 ns. ``make s-signoff`` runs it on
-``signoff/rmm_rf_1200_spare.toml`` with the checks of release 1.4 above.
+each corner and mode and the bump check. ``make s-signoff`` runs it on ``signoff/rmm_rf_1200_fix.toml`` with the
+checks of release 1.5 above.

@@ -63,6 +63,22 @@ rmm_rf_1200,setup_slack_ns,0.083469
 rmm_rf_1200,synth_cells,36507
 rmm_rf_1200,timed_endpoints,46952
 rmm_rf_1200,wire_length_um,359111
+rmm_rf_1200_fix,bench_descriptors_per_cycle,1
+rmm_rf_1200_fix,bench_flush_ns,1211
+rmm_rf_1200_fix,bench_late_flush_ns,10013
+rmm_rf_1200_fix,cell_area_um2,6767.25
+rmm_rf_1200_fix,core_area_um2,17155
+rmm_rf_1200_fix,die_area_um2,18314.9
+rmm_rf_1200_fix,excepted_endpoints,100
+rmm_rf_1200_fix,exceptions,10
+rmm_rf_1200_fix,hold_slack_ns,0.00597
+rmm_rf_1200_fix,max_delays_ns,2.833
+rmm_rf_1200_fix,period_ns,0.833
+rmm_rf_1200_fix,power_mw,48.2959
+rmm_rf_1200_fix,setup_slack_ns,0.067052
+rmm_rf_1200_fix,synth_cells,36723
+rmm_rf_1200_fix,timed_endpoints,46964
+rmm_rf_1200_fix,wire_length_um,360884
 rmm_rf_1200_spare,bench_descriptors_per_cycle,1
 rmm_rf_1200_spare,bench_flush_ns,1221
 rmm_rf_1200_spare,bench_late_flush_ns,10013

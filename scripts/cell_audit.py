@@ -16,6 +16,7 @@ KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$")
 FAMILY = re.compile(r"^(.*?)x[0-9p]+[A-Za-z]*_")
 SYNTHESIS_NAME = re.compile(r"_\d+_")
 SPARE = re.compile(r"spare[0-9]{2}_.*")       # spare gates, flops and ties of a cluster
+SPARE_CLOCK = re.compile(r"spare[0-9]{2}_clock_buffer")  # clocks a far spare flop, and is no spare
 EXAMPLES = 3                          # instance names shown for each offending master
 
 # Names that the flow's own steps give to the cells they insert. Resized cells keep their old names.
@@ -145,6 +146,8 @@ def instance_class(name, master, source, model, lef_class):
     if model["class"] == "macro":
         return "macros"
     # Spares go by name before their masters, so a spare flop or tie is never counted with the design's own.
+    if SPARE_CLOCK.fullmatch(name):
+        return "clock buffers"
     if SPARE.fullmatch(name):
         return "spare ties" if lef_class in TIE_CLASSES else "spare cells"
     for label, pattern in INSERTED:
@@ -351,7 +354,8 @@ def write_document(path, audit, facts):
     lines += heading("Cell classes", "=")
     lines += paragraph("The classes come from the DEF's names and masters, in this order:")
     spare_rule = ["Spare cells of a cluster by their instance names (``spareNN_*``), as spare ties where the LEF "
-                  "class is a tie and as spare cells otherwise."] if any(spares.values()) else []
+                  "class is a tie and as spare cells otherwise. A far spare flop's own clock buffer "
+                  "(``spareNN_clock_buffer``) is a clock buffer."] if any(spares.values()) else []
     lines += bullets(["SRAM macros by their Liberty model."] + spare_rule + [
         "Cells that the flow inserted by their instance names: ``hold*`` as hold buffers, ``clkbuf*`` as clock "
         "buffers, ``scan_en_tree_*`` as the scan enable tree, ``rebuffer*``, "

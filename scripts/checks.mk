@@ -17,7 +17,6 @@ endif
 
 CHECKS := scan-shift reset-x-rtl reset-x-netlist cell-audit clock-tree update-latency handoff-check
 CHECK_CASES := scan-shift-case reset-x-case cell-audit-case clock-tree-case update-latency-case handoff-check-case
-SIGNOFF_CHECKS += $(CHECKS)
 
 .PHONY: checks check-cases $(CHECKS) $(CHECK_CASES)
 checks: $(CHECKS)

@@ -30,6 +30,8 @@ MIX = {
 }
 
 SPARE_MEMBER = re.compile(r"(spare\d\d)_\w+$")
+# A far spare flop's clock buffer stands beside its leaf's register, not in the cluster, and is no spare.
+CLOCK_BUFFER = re.compile(r"spare\d\d_clock_buffer$")
 STANDARD_CELL = re.compile(r".+_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_CELL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 
@@ -205,6 +207,8 @@ def main():
         spare = SPARE_MEMBER.match(name)
         if classes.get(master) == "BLOCK":
             macros.append(box)
+        elif CLOCK_BUFFER.match(name):
+            continue
         elif spare:
             members[spare.group(1)].append((name, master, *centre(box)))
         elif STANDARD_CELL.match(master) and not PHYSICAL_CELL.match(master):

@@ -1,7 +1,7 @@
 # SPARE CELL DISTANCE
 
-SPARE_DEF ?= build/rf1200/flow/results/asap7/rmm/spare/6_final.def
-SPARE_DISTANCE_DIR := build/rf1200/spare_distance
+SPARE_DEF ?= $(S_RESULTS)/6_final.def
+SPARE_DISTANCE_DIR := $(G_DIR)/spare_distance
 SPARE_DISTANCE_CASES := west_cluster missing_xor2
 SPARE_DISTANCE_EXPECT_west_cluster := spare distance: west band,
 SPARE_DISTANCE_EXPECT_missing_xor2 := spare distance: spare[0-9]* is incomplete

@@ -1,8 +1,8 @@
-# SPARE CELLS OF RELEASE 1.4
+# SPARE CELLS
 
-# Release 1.4 is route g4 with spare cell clusters added by a scripted stage on its routed database. The rules
-# below run inside the grade's make, where FLOW_RESULTS is route g4's folder, and hand the stage's database to the
-# flow's last steps as variant spare.
+# Release 1.5 is the grade's route with spare cell clusters added by a scripted stage on its routed database. The
+# rules below run inside the grade's make, where FLOW_RESULTS is the route's folder, and hand the stage's database
+# to the flow's last steps as variant spare.
 S_RESULTS := $(G_FLOW)/results/asap7/rmm/spare
 S_REPORTS := $(G_FLOW)/reports/asap7/rmm/spare
 SPARE_RESULTS = $(FLOW_WORK)/results/asap7/rmm/spare
@@ -44,23 +44,15 @@ $(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/6_final.def
 	$(call layout_step,FLOW_VARIANT=spare do-gds)
 endif
 
-# EARLY CHECKS IN CONTINUOUS INTEGRATION
-
-# The spare stage starts from route g4, which continuous integration does not route, so the early checks of
-# release 1.4 read the grade's placed DEF, the placement that the stage keeps.
-.PHONY: s-early
-s-early: g-placed-def
-	signoff run signoff/rmm_rf_1200_spare.toml --early $(G_FLOW)/placed.def --out $(CHECK_DIR)/spare_early
-
-# CHECKS, VIEWS AND TIMING OF RELEASE 1.4
+# CHECKS, VIEWS AND TIMING OF RELEASE 1.5
 
 # The base rules run again on the spare layout in the grade's make. Its layout files, the grade's netlist and
-# route g4's database are taken as they are, so that a sub-make never rebuilds them, and the reports are written
-# anew each time. The chains are traced on the routed DEF, as for ECO 1.
+# the route's database are taken as they are, so that a sub-make never rebuilds them, and the reports are written
+# anew each time. The chains are traced on the routed DEF.
 S_CHECKS_DIR := $(G_DIR)/spare_checks
 S_HANDOFF_DIR := $(G_DIR)/handoff_spare
-S_VIEWS_DIR := views/release-1.4
-S_SIGNOFF_OUT ?= build/signoff_runs/spare
+S_VIEWS_DIR := views/release-1.5
+S_SIGNOFF_OUT ?= build/signoff_runs/release
 S_SUBMAKE = $(G_LAYOUT) $(foreach file,def v odb gds spef,-o $(S_RESULTS)/6_final.$(file)) \
 	$(foreach file,$(G_SYNTH_DIR)/rmm.v $(G_SYNTH_DIR)/rmm.sdc $(G_RESULTS)/6_1_fill.odb $(G_FLOW)/floorplan.def,-o $(file)) \
 	FLOW_RESULTS=$(S_RESULTS) FLOW_REPORTS=$(S_REPORTS) CHECKS_DIR=$(S_CHECKS_DIR) CHECK_RTL_FILES="$(G_RTL_FILES)" \
@@ -69,9 +61,14 @@ S_SUBMAKE = $(G_LAYOUT) $(foreach file,def v odb gds spef,-o $(S_RESULTS)/6_fina
 .PHONY: s-checks s-handoff s-handoff-check s-views s-timing s-cell-audit-doc
 s-checks: g-src s-layout
 	rm -rf $(S_CHECKS_DIR)
+	$(G_LAYOUT) $(G_FLOW)/floorplan.def
 	$(S_SUBMAKE) -k CHECK_STAGE=final SCAN_DEF=$(S_RESULTS)/6_final.def $(RF_CHECKS)
 
+# The sub-make takes the layout files as old, so the views follow the layout's content: a new DEF clears them.
 s-handoff: s-layout
+	@sum=$$(sha256sum $(S_RESULTS)/6_final.def | cut -d ' ' -f 1); \
+	if [ "$$(cat $(S_HANDOFF_DIR)/layout.sha 2>/dev/null)" != "$$sum" ]; then \
+	  rm -rf $(S_HANDOFF_DIR); mkdir -p $(S_HANDOFF_DIR); echo $$sum > $(S_HANDOFF_DIR)/layout.sha; fi
 	$(S_SUBMAKE) handoff
 
 s-handoff-check: s-layout
@@ -86,35 +83,37 @@ s-timing: s-layout
 
 S_CELL_AUDIT_RUN ?=
 s-cell-audit-doc: s-layout
-	$(S_SUBMAKE) CELL_AUDIT_DOC=doc/cell_audit_spare.rst CELL_AUDIT_RUN="$(S_CELL_AUDIT_RUN)" cell-audit-doc
+	$(S_SUBMAKE) CELL_AUDIT_DOC=doc/cell_audit_fix.rst CELL_AUDIT_RUN="$(S_CELL_AUDIT_RUN)" cell-audit-doc
 
-# EQUIVALENCE OF RELEASE 1.4
+# EQUIVALENCE OF RELEASE 1.5
 
 .PHONY: s-equivalence
 s-equivalence: s-layout
 	$(MAKE) --no-print-directory G_EQUIVALENCE_NETLIST=$(S_RESULTS)/6_final.v G_EQCHECK_DIR=$(G_DIR)/eqcheck_spare g-equivalence
 
-# SIGN-OFF OF RELEASE 1.4
+# SIGN-OFF OF RELEASE 1.5
 
 # The hand-off views come first, since the command holds the committed ones to them. It judges the spare layout
-# against the grade's limits and its own frozen table and goals, then the project's checks run, whatever the verdict.
+# against the grade's limits and its own frozen table and goals, then the project's checks of the layout and of the
+# grade's RTL run, whatever the verdict.
 .PHONY: s-signoff
 s-signoff: g-src s-layout
 	$(MAKE) --no-print-directory s-handoff
 	status=0; \
-	signoff run signoff/rmm_rf_1200_spare.toml --out $(S_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k s-checks s-handoff-check s-equivalence s-timing s-clock spare-distance spare-distance-case || status=1; \
+	signoff run $(G_TOML) --out $(S_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k s-checks s-handoff-check s-equivalence s-timing s-clock spare-distance spare-distance-case \
+	  g-bench g-bench-fault g-fifo-bench g-flush-timing g-flush-timing-case || status=1; \
 	exit $$status
 
 # PICTURE
 
-doc/spare_layout.png: $(S_RESULTS)/6_final.def flow/spare_picture.tcl
+doc/fix_layout.png: $(S_RESULTS)/6_final.def flow/spare_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
 		$(OPENROAD) -exit -no_splash flow/spare_picture.tcl
 
 # CLOCK OF THE SPARE FLOPS
 
-# Arrival at the registers of every leaf net that gained a spare flop, on release 1.4 and on route g4, at SS and FF.
+# Arrival at the registers of every leaf net that gained a spare flop, with and without the spares, at SS and FF.
 S_LEAVES = $(shell sed -n 's/.* from \([^,]*\), its nearest.*/\1/p' $(S_REPORTS)/spare_cells.txt)
 spare_clock = TIMING_DEF=$(1)/6_final.def TIMING_LEFS="$(FLOW_LEFS)" TIMING_SPEF=$(1)/6_final.spef \
 	TIMING_CORNER=$(2) TIMING_LIBS="$(call corner_libs,$(2))" TIMING_SDC=$(abspath $(G_SDC)) \
@@ -124,4 +123,4 @@ spare_clock = TIMING_DEF=$(1)/6_final.def TIMING_LEFS="$(FLOW_LEFS)" TIMING_SPEF
 
 .PHONY: s-clock
 s-clock: s-layout flow/spare_clock.tcl flow/timing_session.tcl
-	@$(foreach corner,SS FF,$(call spare_clock,$(S_RESULTS),$(corner),spare) $(call spare_clock,$(G_RESULTS),$(corner),g4))
+	@$(foreach corner,SS FF,$(call spare_clock,$(S_RESULTS),$(corner),spare) $(call spare_clock,$(G_RESULTS),$(corner),route))

@@ -6,7 +6,8 @@ carries eight copies. It counts the bytes and frames of 1,024 streams in time bi
 register responses on a 128-bit AXI4-Stream. The block is closed flat as the level `rmm` on ASAP7 with the
 yield-approved cell list, with the core clock at 1.06 GHz (0.943 ns) and the export clock at 500 MHz. Release 1.3,
 the speed grade `rmm_rf_1200` of release 1.2, runs the core clock at 1.2 GHz (0.833 ns) in the same outline, and
-release 1.4 adds spare cells to it for later metal-only changes.
+release 1.4 adds spare cells to it for later metal-only changes. Release 1.5, the delivered design, mends two faults
+of the RTL that every earlier release shares and is the grade routed anew with release 1.4's pins and spare cells.
 
 | release | commit | layout |
 |---|---|---|
@@ -15,30 +16,40 @@ release 1.4 adds spare cells to it for later metal-only changes.
 | 1.2 | 2fb7453 | route rf 12 of the derivative `rmm_rf`: release 1.1 with the export FIFO in two 128x64 register files, 128 beats deep, on a die 23% smaller |
 | 1.3 | 734971f | route g4 of the grade `rmm_rf_1200` (commit eba79bc): release 1.2's function at a 0.833 ns core clock, with SLVT, hold repaired on routed wires, 40 ps of setup kept in hand and a wider M8 grid |
 | 1.4 | 921799f | `rmm_rf_1200_spare`: route g4 with 37 clusters of spare cells (481 spares and 74 ties) in place of fill, added by a scripted stage that moves, removes and resizes no cell of route g4 ([doc/spare_layout.png](doc/spare_layout.png)) |
+| 1.5 | candidate | `rmm_rf_1200_fix`: the grade's RTL with the mends of [fix/](fix/), routed anew with every pin where release 1.4 has it, and 35 spare clusters added by the same stage |
 
-![rmm_rf_1200, route g4](doc/rf1200_layout.png)
+Releases 1.0 to 1.4 share two faults that release 1.5 mends (the interface, Release 1.5). At the joint limit of the
+traffic envelope, rate records could leave one to a beat while the sink was the limit, so a flush could take up to
+2,544 ns at 0.943 ns and a boundary at the first sample that the holdoff allows could cut a sweep short. A core reset
+whose pin fell inside a write edge's setup and hold window could split the FIFO's write pointer, so beats from
+before the reset or rows never written could leave after it.
 
-The picture shows the grade's route g4 on M1 to M5 with only the wiring that reaches a macro. The banks face each
-other in pairs along the north and south edges, the slice ring is placed in the north-east corner and the FIFO
-pair beside the stream pins. Release 1.2 ([doc/rf_layout.png](doc/rf_layout.png)) has the same places, and
-releases 1.0 and 1.1 place the banks and the ring the same way in a larger die ([doc/layout.png](doc/layout.png)).
+![release 1.5](doc/fix_layout.png)
+
+The picture shows release 1.5 with its macros and the cells of its spare clusters. The banks face each other in
+pairs along the north and south edges, the slice ring is placed in the north-east corner and the FIFO pair beside
+the stream pins. Route g4 ([doc/rf1200_layout.png](doc/rf1200_layout.png)) and release 1.2
+([doc/rf_layout.png](doc/rf_layout.png)) have the same places, and releases 1.0 and 1.1 place the banks and the ring
+the same way in a larger die ([doc/layout.png](doc/layout.png)).
 
 ## Targets and results
 
-| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) | 1.4 (`spare1`, 921799f) |
-|---|---|---|---|---|---|---|
-| core clock period | 0.943 ns (grade: 0.833 ns) | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.833 ns |
-| setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +83.5 ps | +83.5 ps |
-| hold slack at SS, TT and FF | at least 0 | +11.2 ps | +11.2 ps | +10.5 ps | +4.9 ps | +3.4 ps |
-| port budgets (425, 470, 800 and 1,200 ps) | as given | pass | pass | pass | pass (core chain ends 600 ps) | pass (core chain ends 600 ps) |
-| block power at SS, workload | no limit | 38.46 mW | 38.50 mW | 47.36 mW | 48.29 mW | 48.35 mW |
-| static IR drop at SS, VDD and VSS | at most 3% | 1.63%, 2.19% | 1.63%, 2.19% | 1.81%, 2.61% | 1.25%, 1.65% | 1.25%, 1.65% |
-| die area | 23,790.66 um2 (1.2: 18,314.88 um2) | 23,790.65 um2 | 23,790.65 um2 | 18,314.87 um2 | 18,314.87 um2 | 18,314.87 um2 |
-| cells at synthesis | 100,000 (1.2: 70,000) | 49,770 | 49,781 | 36,370 | 36,507 | 36,507 |
-| descriptors per cycle, flush after a boundary (bench) | 1.0, 2,500 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,221 ns | 1.0, 1,221 ns |
-| SLVT share, cells off the approved list | at most 28%, none | 0%, none | 0%, none | 0%, none | 6.4%, none | 6.3%, none |
-| descriptor capture to bank write | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass | pass |
+| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) | 1.4 (`spare1`, 921799f) | 1.5 (`fix2`, candidate) |
+|---|---|---|---|---|---|---|---|
+| core clock period | 0.943 ns (grade: 0.833 ns) | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.833 ns | 0.833 ns |
+| setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +83.5 ps | +83.5 ps | +67.1 ps |
+| hold slack at SS, TT and FF | at least 0 | +11.2 ps | +11.2 ps | +10.5 ps | +4.9 ps | +3.4 ps | +6.0 ps |
+| port budgets (425, 470, 800 and 1,200 ps) | as given | pass | pass | pass | pass (core chain ends 600 ps) | pass (core chain ends 600 ps) | pass (core chain ends 600 ps) |
+| block power at SS, workload | no limit | 38.46 mW | 38.50 mW | 47.36 mW | 48.29 mW | 48.35 mW | 48.30 mW |
+| static IR drop at SS, VDD and VSS | at most 3% | 1.63%, 2.19% | 1.63%, 2.19% | 1.81%, 2.61% | 1.25%, 1.65% | 1.25%, 1.65% | 1.26%, 1.66% |
+| die area | 23,790.66 um2 (1.2: 18,314.88 um2) | 23,790.65 um2 | 23,790.65 um2 | 18,314.87 um2 | 18,314.87 um2 | 18,314.87 um2 | 18,314.87 um2 |
+| cells at synthesis | 100,000 (1.2: 70,000) | 49,770 | 49,781 | 36,370 | 36,507 | 36,507 | 36,723 |
+| descriptors per cycle, flush after a boundary (bench) | 1.0, 2,500 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,221 ns | 1.0, 1,221 ns | 1.0, 1,211 ns |
+| SLVT share, cells off the approved list | at most 28%, none | 0%, none | 0%, none | 0%, none | 6.4%, none | 6.3%, none | 5.6%, none |
+| descriptor capture to bank write | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | pass |
+| flush at the joint limit with reads alone (flush runs) | 2,500 ns | 2,509.7 to 2,543.9 ns | not measured | not measured | 2,501.4 to 2,518.9 ns | 2,501.4 to 2,518.9 ns | 2,338.4 to 2,357.5 ns |
+| FIFO after a core reset in a write edge (FIFO reset bench) | no beat lost, repeated or never written | 1,393 of 2,000 trials fail | 1.0's FIFO RTL | not measured | 1,351 of 2,000 trials fail | 1,351 of 2,000 trials fail | 2,000 of 2,000 pass |
 
 Each column is the sign-off run that wrote the release's rows of [runs/signoff.csv](runs/signoff.csv), and the
 commit that recorded them. The release runs of 1.0 (`release3`, 889ae28) and 1.1 (`eco1_release2`, af5f400) held
@@ -52,14 +63,36 @@ commit eba79bc), recorded at 734971f, and its release run (`g4_release`) held th
 and 2.0 ns (the integration notes, Speed grade rmm_rf_1200), and its bench ran the twelve runs at 0.833 ns.
 Release 1.4's column is run `spare1` on the spare layout of commit abe181a, recorded at 921799f, and its release
 run (`spare_release`) held the figures within 2%. The record check compares a level only with its own rows, so [runs/spare.rst](runs/spare.rst) compares it with run `g4` by hand: slack within 2% of the
-period and power and IR within 2%.
+period and power and IR within 2%. Release 1.5's column is run `fix2` on the spare layout of the commit that records
+it, and [runs/fix.rst](runs/fix.rst) compares it with release 1.4. The last two rows come from the benches of
+release 1.5's commit, run on each release's RTL, where 1.3 and 1.4 share the grade's.
 
 ## Status
 
 Closed:
 
-- The specification, interface, integration notes and design review ([doc/](doc/)), the RTL, the self-checking
-  testbench ([tb/README.rst](tb/README.rst)) and the reference model.
+- Release 1.5 (`rmm_rf_1200_fix`), the delivered design. The mends are one patch, [fix/rtl.patch](fix/rtl.patch),
+  which make applies to the grade's RTL and to release 1.0's ([runs/fix.rst](runs/fix.rst)):
+  - A lone rate record leaves alone only once the FIFO and the beat register hold at most 8 beats, or when its
+    report's closing waits at the control queue's head, so records leave two to a beat while the sink is the
+    limit. The bench patch [fix/bench.patch](fix/bench.patch) adds the flush runs at the joint limit with reads
+    alone. With the mends they close in 2,338.4 to 2,357.5 ns with no record lost, against up to 2,543.9 ns and
+    lost records without them (`make fix-flush`, `make fix-flush-case`).
+  - The FIFO's write side takes the core reset through a two-stage synchronizer of its own. The FIFO reset bench
+    ([fix/fifo_reset_tb.sv](fix/fifo_reset_tb.sv)) lets every state bit that the reset's rise reaches take its
+    held or its next value at a write edge. Both FIFOs pass 2,000 trials with the mends and fail over 1,350 of
+    them without (`make fifo-reset`, `make fifo-reset-case`).
+  - The grade is routed anew with every signal pin where release 1.4's LEF has it, so release 1.5's LEF equals
+    release 1.4's, and with hold repaired to 6 ps. The spare stage adds 35 clusters (455 spares and 70 ties), and
+    the 11 spare flops farther than 5 um from their leaf's nearest register take their clock through a buffer of
+    their own there. Sign-off's frozen check against the route finds no cell moved, removed or resized and 536
+    cells added, and every standard cell lies within the specification's distance of a complete cluster.
+  - Run `fix2` (`signoff run signoff/rmm_rf_1200_fix.toml --record`) gave `SIGNOFF PASS rmm_rf_1200_fix: 30
+    passed`: setup +67.1 ps at SS, hold +6.0 ps at FF, 48.30 mW, IR 1.26% and 1.66%.
+  - Release 1.0's configuration with the mends (64-beat flip-flop FIFO at 0.943 ns) passes the sign-off command's
+    bench, coverage and mutant checks (`make fix-base-function`), the flush runs and the FIFO reset bench.
+  - Its LEF and Liberty are in [views/release-1.5](views/release-1.5), its cell audit in
+    [doc/cell_audit_fix.rst](doc/cell_audit_fix.rst).
 - Releases 1.0 and 1.1, each with `SIGNOFF PASS` in its whole and release runs, every project check passing and
   its LEF and Liberty in [views/](views/) and [views/release-1.1](views/release-1.1). Release 1.1 is made of
   patches in [eco/](eco/) and a scripted ECO on route 13's database that adds 158 cells and moves, removes or
@@ -119,7 +152,17 @@ Open:
 
 - Hold on release 1.4 is +3.4 ps at FF, where route g4 had +4.9 ps, because a leaf net that took three spare
   flops arrives 2.2 ps later at the scan input of burst channel 8's `match`.
-- Release 1.5, the first metal-only ECO on release 1.4, is not built, so review rows P1 and P5 stay open.
+- ECO 2, the summary burst flag planned as the first metal-only change (design review P1 and P5), is not built.
+- The export reset has the fault that the FIFO's write side had: its rise reaches the output register's data
+  gate through the FIFO's `read_valid` while it also clears `m_axis_tvalid`, so at the first export edge the two
+  can disagree and a beat already sent can be offered again. It was found by reading the RTL, was not simulated,
+  and is not mended.
+- The flush runs, the lone-record run and the FIFO reset bench run outside the sign-off command's bench, which
+  takes twelve runs at most. The lone-record run is an extra bench of both configurations with the mends, so
+  their mutant checks catch the mutant of the mend that keeps `space_lone` low in cycles without a beat (28 of
+  30). A release run counts the design's own bench alone, where that mutant survives (27 of 30).
+- The FIFO reset bench runs in Verilator only, and the flush runs were not all run in the four-state simulator.
+- DRC on release 1.5 is sampled: run `fix2` drew 39 of the 192 windows.
 - Global routing on route g4 ends with 12 single tracks of overflow, all with free tracks, on two gcell columns at
   the west edge of the burst channels, where every route of the grade has them. The M8 grid was shown not to be the
   cause. East-west demand on M6 there is 79% of the free tracks, above the router's 75% derating, and was not moved.
@@ -156,28 +199,31 @@ The test command is
 
     make check
 
-It runs the model's cases, builds the documents, and runs the sign-off command's bench, coverage and mutant checks
-on all three releases. It takes `rmm`, `rmm_rf` and `rmm_rf_1200` through placement, checks their floorplan and scan
-targets, proves each placed netlist equal to its RTL and runs the early sign-off checks, on release 1.4 too with the
-grade's placement, which its spare stage keeps. On `rmm` it adds the
-latency, reset, cell audit and scan shift checks, on `rmm_rf` the bump check and the extra FIFO bench, and on the
-grade the short form of its directed bench. `.ci/run`
-installs what it needs and calls it as `make -j2 check`.
+It runs the model's cases and builds the documents. On release 1.0's configuration with the mends it runs the
+sign-off command's bench, coverage and mutant checks, and on both FIFOs the reset bench with and without the mends.
+On both configurations it runs the flush runs and the lone-record run. On the grade with the mends, the RTL of
+release 1.5, it runs the same sign-off checks, takes the grade through placement, checks its floorplan and scan
+targets, proves the placed netlist equal to its RTL, runs the early sign-off checks, the short form of the grade's
+directed bench and its FIFO bench. `.ci/run` installs what it needs and calls it as `make -j2 check`.
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds route 13, the ECO layout, the derivative, the grade and release 1.4 from a clean checkout to GDS, and runs the sign-off command and the project's checks on each |
-| `make final`, `make eco-layout`, `make rf-final`, `make g-final` | the routed layout of each release and of the grade |
-| `make handoff`, `make eco-handoff`, `make rf-handoff`, `make g-handoff` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) |
-| `make long-runs`, `make rf-long-runs` | the testbench's long runs |
-| `make rf-fifo-bench`, `make rf-fifo-faults` | the extra bench of the derivative's FIFO and its planted faults |
+| `make signoff` | builds release 1.5 from a clean checkout to GDS with its hand-off views, runs the sign-off command and the project's checks on it, then the function, flush and FIFO reset checks of release 1.0's configuration with the mends |
+| `make g-final`, `make s-layout` | the grade's route of the mended RTL, and release 1.5's spare layout on it |
+| `make s-handoff`, `make s-views`, `make s-signoff` | release 1.5's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), their committed copies, and its sign-off with the project's checks |
+| `make fix-flush`, `make fix-flush-case`, `make fix-lone-case` | the flush and lone-record runs with the mends, the flush runs without them, and the lone-record run on a planted fault |
+| `make fifo-reset`, `make fifo-reset-case` | the FIFO reset bench with and without the mends |
+| `make fix-base-function` | the sign-off command's bench, coverage and mutants on release 1.0's configuration with the mends |
 | `make g-bench`, `make g-bench-fault`, `make g-fifo-bench` | the grade's directed bench, its planted holdoff and reserve table faults and the FIFO bench at 0.833 ns |
 | `make g-flush-timing` | the locked bench's flush figures against exact times, at 0.833 and 0.943 ns |
-| `make s-layout`, `make s-handoff`, `make s-signoff` | release 1.4's spare layout, its hand-off views and its sign-off with the project's checks |
-| `make spare-distance`, `make spare-distance-case`, `make s-clock` | the spare distance check, its planted faults, and the clock arrival at the leaves of the spare flops against route g4 |
+| `make spare-distance`, `make spare-distance-case`, `make s-clock` | the spare distance check, its planted faults, and the clock arrival at the leaves of the spare flops with and without them |
 
-[runs/history.rst](runs/history.rst) lists the other targets and keeps the account of each release, commit by
-commit. The runs and their records are in [runs/](runs/).
+Releases 1.0 to 1.4 keep their layouts, and `make signoff` at commit 3517825 builds and signs off all five from a
+clean checkout. The rules and scripts that only they need stay in the tree outside the build and continuous
+integration, among them ECO 1's layout script `flow/eco1.tcl` with `eco/eco1.mk`'s layout rules, and the
+configurations `signoff/rmm.toml`, `rmm_eco1.toml`, `rmm_rf.toml`, `rmm_rf_1200.toml` and `rmm_rf_1200_spare.toml`,
+whose build folders this commit no longer fills. [runs/history.rst](runs/history.rst) keeps the account of each
+release, commit by commit. The runs and their records are in [runs/](runs/).
 
 ## Tools
 
