@@ -5,7 +5,8 @@ Release 1.5 mends two faults of the RTL that every earlier release shares, and c
 route of the grade with release 1.4's pins and a new set of spare clusters. The mends are ``fix/rtl.patch``,
 which make applies to the grade's RTL (``build/fix``) and to release 1.0's (``build/fix_base``). The layout
 figures below come from run ``fix2`` (``signoff run signoff/rmm_rf_1200_fix.toml --record``) on the spare
-layout of the commit that records it (DEF SHA-256 5e3bb157..., route 60d38494...) unless a row says otherwise.
+layout of commit 36cc5d5 (DEF SHA-256 5e3bb157..., route 60d38494...) unless a row says otherwise. The release
+run on 36cc5d5 held them within 2% (``signoff.rst``).
 
 Lone records and the flush
 --------------------------

@@ -407,6 +407,21 @@ P1 to P6 give its review.
 - ``make signoff`` from a clean clone of 4163bbe (records after 921799f) gave SIGNOFF PASS on all five levels with
   the DEFs of route 13, the ECO layout, route rf 12, route g4 and release 1.4 unchanged.
 
+Release 1.5
+-----------
+
+Release 1.5 (``rmm_rf_1200_fix``) mends two faults of the RTL that releases 1.0 to 1.4 share, lone records that
+left one to a beat while the sink was the limit and a FIFO write pointer that a core reset's rise could split,
+and carries the mends on a new route of the grade with release 1.4's pins and new spare clusters
+(``runs/fix.rst``).
+
+- 769573b (tools only) and 36cc5d5 add ``fix/``: the RTL patch, the bench patch with the flush and lone-record
+  runs, the FIFO reset bench and their make rules, and move the grade's build to ``build/fix`` with the mends.
+  The flow places the pins from release 1.4's LEF, repairs hold to 6 ps and gives a far spare flop a clock
+  buffer of its own. ``make check`` and ``make signoff`` cover release 1.5 and release 1.0's configuration with
+  the mends only. Run ``fix2`` recorded the level's rows, and the release run on 36cc5d5 (``fix_release``) gave
+  SIGNOFF PASS with nothing pending, so 36cc5d5 is release 1.5.
+
 Make targets
 ------------
 

@@ -16,7 +16,7 @@ of the RTL that every earlier release shares and is the grade routed anew with r
 | 1.2 | 2fb7453 | route rf 12 of the derivative `rmm_rf`: release 1.1 with the export FIFO in two 128x64 register files, 128 beats deep, on a die 23% smaller |
 | 1.3 | 734971f | route g4 of the grade `rmm_rf_1200` (commit eba79bc): release 1.2's function at a 0.833 ns core clock, with SLVT, hold repaired on routed wires, 40 ps of setup kept in hand and a wider M8 grid |
 | 1.4 | 921799f | `rmm_rf_1200_spare`: route g4 with 37 clusters of spare cells (481 spares and 74 ties) in place of fill, added by a scripted stage that moves, removes and resizes no cell of route g4 ([doc/spare_layout.png](doc/spare_layout.png)) |
-| 1.5 | candidate | `rmm_rf_1200_fix`: the grade's RTL with the mends of [fix/](fix/), routed anew with every pin where release 1.4 has it, and 35 spare clusters added by the same stage |
+| 1.5 | 36cc5d5 | `rmm_rf_1200_fix`: the grade's RTL with the mends of [fix/](fix/), routed anew with every pin where release 1.4 has it, and 35 spare clusters added by the same stage |
 
 Releases 1.0 to 1.4 share two faults that release 1.5 mends (the interface, Release 1.5). At the joint limit of the
 traffic envelope, rate records could leave one to a beat while the sink was the limit, so a flush could take up to
@@ -34,7 +34,7 @@ the same way in a larger die ([doc/layout.png](doc/layout.png)).
 
 ## Targets and results
 
-| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) | 1.4 (`spare1`, 921799f) | 1.5 (`fix2`, candidate) |
+| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) | 1.4 (`spare1`, 921799f) | 1.5 (`fix2`, 36cc5d5) |
 |---|---|---|---|---|---|---|---|
 | core clock period | 0.943 ns (grade: 0.833 ns) | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.833 ns | 0.833 ns |
 | setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +83.5 ps | +83.5 ps | +67.1 ps |
@@ -63,8 +63,8 @@ commit eba79bc), recorded at 734971f, and its release run (`g4_release`) held th
 and 2.0 ns (the integration notes, Speed grade rmm_rf_1200), and its bench ran the twelve runs at 0.833 ns.
 Release 1.4's column is run `spare1` on the spare layout of commit abe181a, recorded at 921799f, and its release
 run (`spare_release`) held the figures within 2%. The record check compares a level only with its own rows, so [runs/spare.rst](runs/spare.rst) compares it with run `g4` by hand: slack within 2% of the
-period and power and IR within 2%. Release 1.5's column is run `fix2` on the spare layout of the commit that records
-it, and [runs/fix.rst](runs/fix.rst) compares it with release 1.4. The last two rows come from the benches of
+period and power and IR within 2%. Release 1.5's column is run `fix2` on the spare layout of commit 36cc5d5, which
+records it, and its release run (`fix_release`) held the figures within 2%. [runs/fix.rst](runs/fix.rst) compares it with release 1.4. The last two rows come from the benches of
 release 1.5's commit, run on each release's RTL, where 1.3 and 1.4 share the grade's.
 
 ## Status
@@ -88,7 +88,9 @@ Closed:
     their own there. Sign-off's frozen check against the route finds no cell moved, removed or resized and 536
     cells added, and every standard cell lies within the specification's distance of a complete cluster.
   - Run `fix2` (`signoff run signoff/rmm_rf_1200_fix.toml --record`) gave `SIGNOFF PASS rmm_rf_1200_fix: 30
-    passed`: setup +67.1 ps at SS, hold +6.0 ps at FF, 48.30 mW, IR 1.26% and 1.66%.
+    passed`: setup +67.1 ps at SS, hold +6.0 ps at FF, 48.30 mW, IR 1.26% and 1.66%. Release 1.5 is commit
+    36cc5d5: `signoff run signoff/rmm_rf_1200_fix.toml --release` on it gave `SIGNOFF PASS rmm_rf_1200_fix: 31
+    passed` with nothing pending ([runs/signoff.rst](runs/signoff.rst)). CI passed on it in 16 min 36 s.
   - Release 1.0's configuration with the mends (64-beat flip-flop FIFO at 0.943 ns) passes the sign-off command's
     bench, coverage and mutant checks (`make fix-base-function`), the flush runs and the FIFO reset bench.
   - Its LEF and Liberty are in [views/release-1.5](views/release-1.5), its cell audit in
