@@ -163,9 +163,12 @@ Port budgets
    * - ``scan_in[15]``, ``scan_out[15]``
      - export
      - In the functional mode, input delay 425 ps and output delay 800 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - shift
      - 4 ns each way in ``shift``
+   * - ``scan_en``
+     - none
+     - Held at 0 in ``func`` and at 1 in ``shift``, so neither mode times it
 
 Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, and every output as loaded with
 4 fF. A chip-level driver that is weaker, or a load that is heavier, needs its own buffer
@@ -276,10 +279,11 @@ chain starts and ends near its own ``scan_in`` and ``scan_out`` pins on the sout
 inverts or not as the final netlist gives it. The chain order follows the clock tree and is
 in the final netlist.
 
-In ``shift``, ``scan_en`` is 1 and both clock ports run at 100 MHz, with the 4 ns budgets
-of the port table. ``scan_en`` reaches every scan flop through a buffer tree of its own and
-also enables every clock gate of the block. In functional mode ``scan_en`` must be held at
-0.
+In ``shift``, ``scan_en`` is 1 and both clock ports run at 100 MHz, with the port table's
+4 ns budgets on ``scan_in`` and ``scan_out``. ``scan_en`` is held at 0 in ``func`` and at 1 in
+``shift``, so neither mode times it. It reaches every scan flop through a buffer tree of its
+own and also enables every clock gate of the block. In functional mode ``scan_en`` must be
+held at 0.
 
 Software bring-up
 =================

@@ -179,8 +179,9 @@ running sweep then takes the words of the new bin 0 for stale ones and may drop 
 At every later sample c while armed, the timebase applies these rules in order:
 
 #. **Step detection.** T(c) < T(c-1) is a step back. T(c) >= next + ``BIN_PERIOD`` is a
-   forward step. Either marks a step boundary as pending. A further step while one is
-   pending changes nothing, and the cause stays that of the first.
+   forward step. Either marks a step boundary as pending, and a sample that is both gives
+   cause 2. A further step while one is pending changes nothing, and the cause stays that of
+   the first.
 #. **Holdoff.** No boundary of any cause is taken at a sample less than 2,652 core cycles
    (2.5 us rounded up) after the edge of the previous boundary. If no boundary has happened
    since arming, the holdoff counts from edge a, so the first boundary is taken at sample
@@ -190,6 +191,8 @@ At every later sample c while armed, the timebase applies these rules in order:
 #. **Step boundary.** A pending step boundary is taken at the first sample that the holdoff
    allows. The bin index goes up by one and next becomes T(c) + ``BIN_PERIOD``. While a step
    boundary is pending, no normal boundary is taken.
+
+Sums with ``BIN_PERIOD`` are 64 bits and wrap at 2\ :sup:`64`.
 
 Sample a+2, and the sample right after a boundary, test for a step back only. A forward step
 that first shows there is found one sample later, which changes nothing because it waits for
@@ -311,6 +314,8 @@ also counted in the closing beat of a report:
 - A record that a lost report would have sent counts only in the cumulative registers. A
   lost report is never open, so other drops during it count in the next report that is
   sent.
+- After a re-arm, an eviction record of a bin that has no report (bin 255 when the numbering
+  restarts) is dropped and counts only in ``DROPPED_WORDS`` and ``DROPPED_FRAMES``.
 
 The closing beat of report k gives the records that entered the FIFO between header k and
 closing k, and the words, frames and bytes dropped in report k, each saturating.
@@ -640,11 +645,15 @@ give release 1.0, and Release 1.1 (ECO 1) at the end of this document gives the 
 - The clamps of ``BIN_PERIOD`` and ``SLICE_SHIFT`` apply to the whole 32-bit write data, and
   a read returns the clamped value.
 - ``STATUS`` (every bit), ``BIN_INDEX``, ``DROPPED_RESPONSES``, ``DROPPED_EVENTS``,
-  ``WINDOW_SUM``, ``PEAK_SUM`` and ``CHANNEL_STATUS`` are live values. A read of one of them
-  may return any value that the register held from 16 core cycles before the edge of the
-  read to 16 core cycles after it. This includes ``STATUS.armed`` around the arming write.
-- ``STATUS.sweep_running`` is 1 from a boundary until its closing beat is queued. The ports
-  do not show when that happens, so a read is free while it may be so.
+  ``LOST_REPORTS``, ``WINDOW_SUM``, ``PEAK_SUM`` and ``CHANNEL_STATUS`` are live values. A
+  read of one of them may return any value that the register held from 16 core cycles before
+  the edge of the read to 16 core cycles after it. This includes ``STATUS.armed`` around the
+  arming write.
+- A dropped response or event is counted within 9 core cycles of its read or of its slice
+  boundary.
+- ``STATUS.sweep_running`` is 1 from a boundary until its closing beat is queued. For a lost
+  report it reads 1 until that report's sweep ends. The ports do not show when either
+  happens, so a read is free while it may be so.
 - ``DROPPED_WORDS`` and ``DROPPED_FRAMES`` read during a sweep may include any part of that
   sweep's own drops.
 
@@ -689,7 +698,8 @@ Where requests meet
    * - Two or more sources ready in one cycle
      - Taken in the priority order of Sources and space. One beat per core cycle
    * - Several channels with an event held
-     - Served in round-robin order. The order across channels is free
+     - Served in round-robin order. While a channel holds an event, at most one later event
+       of each other channel leaves before it. The order across channels is otherwise free
    * - FIFO written and read in one cycle
      - Both happen. The core counts the entry as free only once the read has crossed the
        synchronizer, and the export side sees a new beat only once the write has crossed
@@ -720,7 +730,9 @@ The clocks must run while a reset is low.
      - The ring (64 cycles) and the banks (128 cycles) are cleared, then ``STATUS.ready``
        rises. Frames before ready count in ``IGNORED_FRAMES``
    * - ``export_rst_n`` alone
-     - ``m_axis_tvalid`` is 0 and ``m_axis_tready`` is ignored. The FIFO is emptied. The core
+     - ``m_axis_tvalid`` falls at the first ``export_clk`` edge after ``export_rst_n`` falls,
+       and a beat that the sink takes at that edge is transferred. ``m_axis_tvalid`` then
+       stays 0 and ``m_axis_tready`` is ignored. The FIFO is emptied. The core
        sees a full FIFO, so beats wait in their queues or are dropped as Sources and space
        says. Core state is kept
      - The core sees free space once the release has crossed to it, and the stream resumes

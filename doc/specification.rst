@@ -769,7 +769,8 @@ Input and output budgets
 - **Sink ready.** ``m_axis_tready`` arrives 1.2 ns after the export clock, which leaves
   2,000 - 1,200 - 60 = 740 ps to the output register's load enable and the FIFO read
   pointer.
-- **Scan.** 4 ns each way in ``shift``.
+- **Scan.** 4 ns each way in ``shift`` on ``scan_in`` and ``scan_out``. ``scan_en`` is held at
+  0 in ``func`` and at 1 in ``shift``, so neither mode times it.
 
 Minimum input delays are 0, so the clock insertion delay at the input registers is covered
 by hold repair.
