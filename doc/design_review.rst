@@ -711,14 +711,14 @@ and the runs are in the project's record of the grade (route g1, sign-off run ``
 Spare cells and metal-only ECO
 ==============================
 
-One reviewer with no part in the plan of releases 1.4 (spare cells on route g4) and 1.5 (a
+One reviewer with no part in the plan of release 1.4 (spare cells on route g4) and ECO 2 (a
 summary burst flag as a metal-only ECO on release 1.4) read it against the requirements,
 release 1.3's specification, interface, layout records and cell audit, ECO 1's configuration
 and patch, and the sign-off command's notes on frozen layouts and ECOs, and recomputed its
 figures. The cluster size (1.53 um\ :sup:`2` with ties), the count (1% of 41,379 instances is
 414), the utilization and the four clusters or so that the summary flag needs held. Rows P2,
 P3, P4 and P6 concern release 1.4 and are covered by its runs (``runs/spare.rst``). Rows P1 and
-P5 concern release 1.5, which is not built yet, and stay open until it is.
+P5 concern ECO 2, which is not built yet, and stay open until it is.
 
 .. list-table::
    :header-rows: 1
@@ -735,10 +735,10 @@ P5 concern release 1.5, which is not built yet, and stay open until it is.
        channel 1's flag stays set from edge f+107 and ``STATUS`` is read at f+110, so with
        the summary flag in bit 3 the read fails, as do ``workload`` and ``backpressure``
      - high
-     - Release 1.5's bench patch changes the model's view of ``STATUS`` to the OR of its own
+     - ECO 2's bench patch changes the model's view of ``STATUS`` to the OR of its own
        flags over the read's live window, as well as the identifier
-     - The locked runs on release 1.5's RTL and netlists
-     - open (release 1.5)
+     - The locked runs on ECO 2's RTL and netlists
+     - open (ECO 2)
    * - P2
      - Spare flops with their clock pins on a tie are unclocked register pins, which the
        constrained check fails in both modes, and no tree is built after route g4 to take them
@@ -753,8 +753,8 @@ P5 concern release 1.5, which is not built yet, and stay open until it is.
        about 10 ps
      - low
      - The specification's Cost of a spare branch derives the cost from the SS Liberty of
-       each master of the mix (8 to 37 ps for 15 um) for release 1.5's path budgets
-     - The specification; release 1.5's setup report of its new paths
+       each master of the mix (8 to 37 ps for 15 um) for ECO 2's path budgets
+     - The specification; ECO 2's setup report of its new paths
      - stated
    * - P4
      - A cell at (43.8, 117) lies 18.8 to 20 um in a straight line from the nearest clusters,
@@ -769,10 +769,10 @@ P5 concern release 1.5, which is not built yet, and stay open until it is.
      - A net that the ECO joins can already run on M5 to M7 (ECO 1 routed 132 of its 274 nets
        partly on M5), so destroying and rerouting it changes frozen layers
      - medium
-     - Release 1.5 keeps the joined nets' wiring, routes only the new branches and holds every
+     - ECO 2 keeps the joined nets' wiring, routes only the new branches and holds every
        other net's wiring, with M5 to M9 and V4 to V8 as frozen layers
      - Sign-off's frozen check of ``rmm_rf_1200_eco2``
-     - open (release 1.5)
+     - open (ECO 2)
    * - P6
      - The record check compares a level only with its own rows, so release 1.4's first run
        records its own figures and holds nothing to run ``g4``
