@@ -109,7 +109,8 @@ hold cells                  156                  151
 ==========================  ===================  ===============  ========================
 
 The worst setup path is burst channel 4's ``match`` to its ``accumulator[13]``, with 40 ps kept in hand by the
-repairs. The worst hold is the scan input of ``desc_q[53]`` from ``scan_in[5]``. Synthesis gave 216 more cells
+repairs. Global routing ends with 1 track of overflow on 1 gcell edge, which has free tracks (route g4: 12),
+and detailed routing is clean. The worst hold is the scan input of ``desc_q[53]`` from ``scan_in[5]``. Synthesis gave 216 more cells
 for the 3 new flops and their logic. The record check compares a level only with its own rows, and the
 specification bounds slack at zero, so the setup change is a comparison and no target.
 

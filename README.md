@@ -91,6 +91,8 @@ Closed:
     passed`: setup +67.1 ps at SS, hold +6.0 ps at FF, 48.30 mW, IR 1.26% and 1.66%. Release 1.5 is commit
     36cc5d5: `signoff run signoff/rmm_rf_1200_fix.toml --release` on it gave `SIGNOFF PASS rmm_rf_1200_fix: 31
     passed` with nothing pending ([runs/signoff.rst](runs/signoff.rst)). CI passed on it in 16 min 36 s.
+    `make signoff` from a clean clone of it (54 min 57 s, empty build folder and HOME) rebuilt release 1.5 with
+    run `fix2`'s DEFs, gave `SIGNOFF PASS rmm_rf_1200_fix: 31 passed` and passed every project check.
   - Release 1.0's configuration with the mends (64-beat flip-flop FIFO at 0.943 ns) passes the sign-off command's
     bench, coverage and mutant checks (`make fix-base-function`), the flush runs and the FIFO reset bench.
   - Its LEF and Liberty are in [views/release-1.5](views/release-1.5), its cell audit in
