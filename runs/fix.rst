@@ -163,7 +163,18 @@ elsewhere              27,748  ``_42628_`` at (59.59, 52.78)                    
 What was not checked
 --------------------
 
-- DRC is sampled: run ``fix2`` drew 39 of the 192 windows.
+- DRC is sampled. Beside run ``fix2`` we ran 18 whole draws with the seeds that release 1.4's draws took
+  (``signoff run signoff/rmm_rf_1200_fix.toml --only drc --seed N -j 3``, seeds 7, 9, 13, 27 to 30, 34, 39, 40,
+  51 to 53, 59 and 63 to 66, 472 to 677 s each, two at a time), and every draw passed::
+
+      $ python scripts/drc_windows.py --def .../spare/6_final.def --columns 16 --rows 12 \
+          --lef fakeregfile_128x64.lef --lef fakeram7_64x256.lef fix2 fix_drc_s7 ... fix_drc_s66
+      19 runs, 741 windows checked, 168 distinct of 192
+      11 macros touch 92 windows; of the 24 not checked, 24 touch a macro
+
+  The 24 windows never drawn, as (column, row) from the south-west corner, are (14,0) (5,1) (8,1) (14,1) (8,2)
+  (14,2) (13,7) (14,7) (15,7) (14,8) (15,8) (5,9) (8,9) (13,9) (14,9) (5,10) (6,10) (8,10) (13,10) (14,10)
+  (15,10) (6,11) (8,11) (13,11).
 - The FIFO reset bench ran in Verilator only. The flush runs were built in the four-state simulator, where
   their cases were not all run.
 - The export reset has the same kind of path: its rise reaches the output register's data gate through the

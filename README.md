@@ -166,7 +166,8 @@ Open:
   their mutant checks catch the mutant of the mend that keeps `space_lone` low in cycles without a beat (28 of
   30). A release run counts the design's own bench alone, where that mutant survives (27 of 30).
 - The FIFO reset bench runs in Verilator only, and the flush runs were not all run in the four-state simulator.
-- DRC on release 1.5 is sampled: run `fix2` drew 39 of the 192 windows.
+- DRC on release 1.5 is sampled: run `fix2` and 18 draws cover 168 of the 192 windows, all clean. The 24 never
+  drawn all touch a macro ([runs/fix.rst](runs/fix.rst)).
 - Global routing on route g4 ends with 12 single tracks of overflow, all with free tracks, on two gcell columns at
   the west edge of the burst channels, where every route of the grade has them. The M8 grid was shown not to be the
   cause. East-west demand on M6 there is 79% of the free tracks, above the router's 75% derating, and was not moved.
