@@ -71,6 +71,7 @@ doc-check:
 include tb/long.mk
 include eco/eco1.mk
 include tools/eco1.mk
+include reset/reset.mk
 include fix/fix.mk
 include fix/fifo_reset.mk
 include rf/rf.mk

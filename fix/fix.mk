@@ -22,7 +22,8 @@ $(FIX_BENCH)/bench.done: $(FIX_BENCH)/bench.sha
 
 # RELEASE 1.0'S CONFIGURATION WITH THE MENDS
 
-# The 64-beat flip-flop FIFO at 0.943 ns, checked for function only: release 1.0 keeps its layout.
+# The 64-beat flip-flop FIFO at 0.943 ns with the mends of releases 1.5 and 1.6, checked for function only: release
+# 1.0 keeps its layout.
 FIX_BASE_DIR := build/fix_base
 FIX_BASE_BENCH := $(FIX_BASE_DIR)/bench
 FIX_BASE_RTL_FILES := $(addprefix $(FIX_BASE_DIR)/,$(RTL_FILES))
@@ -32,12 +33,13 @@ FIX_BASE_DESIGN := $(FIX_BASE_DIR)/design.json
 fix-base-src: $(FIX_BASE_DIR)/rtl.done $(FIX_BASE_BENCH)/bench.done $(FIX_BASE_DESIGN)
 
 $(FIX_BASE_DIR)/rtl.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard rtl/sim/*.sv) $(FIX_RTL_PATCH))
+	$(call stamp,$(RTL_FILES) $(wildcard rtl/sim/*.sv) $(FIX_RTL_PATCH) $(RESET_RTL_PATCH))
 
 $(FIX_BASE_DIR)/rtl.done: $(FIX_BASE_DIR)/rtl.sha
 	rm -rf $(FIX_BASE_DIR)/rtl $@
 	cp -r rtl $(FIX_BASE_DIR)/rtl
 	patch -s -p1 -d $(FIX_BASE_DIR) < $(FIX_RTL_PATCH)
+	patch -s -p1 --no-backup-if-mismatch -d $(FIX_BASE_DIR) < $(RESET_RTL_PATCH)
 	touch $@
 
 $(FIX_BASE_BENCH)/bench.sha: FORCE

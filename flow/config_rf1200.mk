@@ -24,7 +24,7 @@ export SETUP_SLACK_MARGIN = $(RMM_SETUP_MARGIN)
 export RMM_ROUTED_SETUP_MARGIN = $(RMM_SETUP_MARGIN)
 
 # PINS
-# Release 1.5 replaces release 1.4 in the chip, so its pins are release 1.4's exactly (flow/pins.tcl).
+# Releases 1.5 and 1.6 replace release 1.4 in the chip, so their pins are release 1.4's exactly (flow/pins.tcl).
 export RMM_PIN_LEF = $(abspath $(RMM_FLOW)/../views/release-1.4/rmm.lef)
 
 # POWER GRID

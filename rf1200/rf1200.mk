@@ -1,21 +1,22 @@
 # SOURCES OF THE 1.2 GHZ GRADE
 
 # The grade is release 1.2's RTL (build/rf/rtl) with the patch that carries the constants that the 0.833 ns core
-# period derives again, and the mends of release 1.5 (fix/fix.mk), applied to a copy. It runs release 1.1's bench
-# with the mends' runs at that period.
-G_DIR := build/fix
+# period derives again, and the mends of releases 1.5 (fix/fix.mk) and 1.6 (reset/reset.mk), applied to a copy. It
+# runs release 1.1's bench with release 1.5's runs at that period.
+G_DIR := build/reset
 G_PERIOD_NS := 0.833
 G_RTL_FILES := $(addprefix $(G_DIR)/,$(RTL_FILES) $(RF_NEW_FILES))
 G_DESIGN := $(G_DIR)/design.json
 G_SYNTH_DIR := $(G_DIR)/synth
 G_SDC := constraints/func_1200.sdc
-G_TOML := signoff/rmm_rf_1200_fix.toml
+G_TOML := signoff/rmm_rf_1200_reset.toml
 
 .PHONY: g-src g-function
 g-src: $(G_DIR)/rtl.done $(G_DESIGN) $(FIX_BENCH)/bench.done
 
 $(G_DIR)/rtl.sha: $(RF_DIR)/rtl.done FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard rtl/sim/*.sv) eco/rtl.patch rf/rtl.patch rf1200/rtl.patch $(FIX_RTL_PATCH))
+	$(call stamp,$(RTL_FILES) $(wildcard rtl/sim/*.sv) eco/rtl.patch rf/rtl.patch rf1200/rtl.patch $(FIX_RTL_PATCH) \
+	  $(RESET_RTL_PATCH))
 
 $(G_DIR)/rtl.done: $(G_DIR)/rtl.sha
 	rm -rf $(G_DIR)/rtl $@
@@ -23,9 +24,10 @@ $(G_DIR)/rtl.done: $(G_DIR)/rtl.sha
 	cp -r $(RF_DIR)/rtl $(G_DIR)/rtl
 	patch -s -p1 -d $(G_DIR) < rf1200/rtl.patch
 	patch -s -p1 -d $(G_DIR) < $(FIX_RTL_PATCH)
+	patch -s -p1 --no-backup-if-mismatch -d $(G_DIR) < $(RESET_RTL_PATCH)
 	touch $@
 
-$(G_DESIGN): design.json eco/design_copy.py rf1200/rf1200.mk fix/fix.mk
+$(G_DESIGN): design.json eco/design_copy.py rf1200/rf1200.mk fix/fix.mk reset/reset.mk
 	mkdir -p $(dir $@)
 	$(PYTHON) eco/design_copy.py --design design.json --rtl-root $(G_DIR) --bench-root $(FIX_BENCH) \
 	  $(foreach file,$(RF_NEW_FILES),--add-file $(file):rtl/rmm_export_fifo.sv) --period core_clk:$(G_PERIOD_NS) \

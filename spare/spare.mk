@@ -1,6 +1,6 @@
 # SPARE CELLS
 
-# Release 1.5 is the grade's route with spare cell clusters added by a scripted stage on its routed database. The
+# Release 1.6 is the grade's route with spare cell clusters added by a scripted stage on its routed database. The
 # rules below run inside the grade's make, where FLOW_RESULTS is the route's folder, and hand the stage's database
 # to the flow's last steps as variant spare.
 S_RESULTS := $(G_FLOW)/results/asap7/rmm/spare
@@ -44,14 +44,14 @@ $(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/6_final.def
 	$(call layout_step,FLOW_VARIANT=spare do-gds)
 endif
 
-# CHECKS, VIEWS AND TIMING OF RELEASE 1.5
+# CHECKS, VIEWS AND TIMING OF RELEASE 1.6
 
 # The base rules run again on the spare layout in the grade's make. Its layout files, the grade's netlist and
 # the route's database are taken as they are, so that a sub-make never rebuilds them, and the reports are written
 # anew each time. The chains are traced on the routed DEF.
 S_CHECKS_DIR := $(G_DIR)/spare_checks
 S_HANDOFF_DIR := $(G_DIR)/handoff_spare
-S_VIEWS_DIR := views/release-1.5
+S_VIEWS_DIR := views/release-1.6
 S_SIGNOFF_OUT ?= build/signoff_runs/release
 S_SUBMAKE = $(G_LAYOUT) $(foreach file,def v odb gds spef,-o $(S_RESULTS)/6_final.$(file)) \
 	$(foreach file,$(G_SYNTH_DIR)/rmm.v $(G_SYNTH_DIR)/rmm.sdc $(G_RESULTS)/6_1_fill.odb $(G_FLOW)/floorplan.def,-o $(file)) \
@@ -83,15 +83,15 @@ s-timing: s-layout
 
 S_CELL_AUDIT_RUN ?=
 s-cell-audit-doc: s-layout
-	$(S_SUBMAKE) CELL_AUDIT_DOC=doc/cell_audit_fix.rst CELL_AUDIT_RUN="$(S_CELL_AUDIT_RUN)" cell-audit-doc
+	$(S_SUBMAKE) CELL_AUDIT_DOC=doc/cell_audit_reset.rst CELL_AUDIT_RUN="$(S_CELL_AUDIT_RUN)" cell-audit-doc
 
-# EQUIVALENCE OF RELEASE 1.5
+# EQUIVALENCE OF RELEASE 1.6
 
 .PHONY: s-equivalence
 s-equivalence: s-layout
 	$(MAKE) --no-print-directory G_EQUIVALENCE_NETLIST=$(S_RESULTS)/6_final.v G_EQCHECK_DIR=$(G_DIR)/eqcheck_spare g-equivalence
 
-# SIGN-OFF OF RELEASE 1.5
+# SIGN-OFF OF RELEASE 1.6
 
 # The hand-off views come first, since the command holds the committed ones to them. It judges the spare layout
 # against the grade's limits and its own frozen table and goals, then the project's checks of the layout and of the
@@ -107,7 +107,7 @@ s-signoff: g-src s-layout
 
 # PICTURE
 
-doc/fix_layout.png: $(S_RESULTS)/6_final.def flow/spare_picture.tcl
+doc/reset_layout.png: $(S_RESULTS)/6_final.def flow/spare_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(FLOW_LEFS)" \
 		$(OPENROAD) -exit -no_splash flow/spare_picture.tcl
 
