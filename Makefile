@@ -52,11 +52,11 @@ include tools/equivalence.mk
 CHECK_DIR := build/check
 
 .PHONY: check model-check doc-check
-check: model-check doc-check fix-base-function fifo-reset fifo-reset-case fix-flush
+check: model-check doc-check fix-base-function fifo-reset fifo-reset-case export-reset export-reset-case fix-flush
 	$(MAKE) --no-print-directory g-function
 	$(MAKE) --no-print-directory g-check
 	$(MAKE) --no-print-directory g-fifo-bench
-	@echo "check: model, documents, function of release 1.0's configuration with the mends, the FIFO reset bench and the flush runs passed"
+	@echo "check: model, documents, function of release 1.0's configuration with the mends, the FIFO and export reset benches and the flush runs passed"
 	@echo "check: the grade's function, floorplan, equivalence, early sign-off, directed bench and FIFO bench passed"
 
 model-check:
@@ -74,6 +74,7 @@ include tools/eco1.mk
 include reset/reset.mk
 include fix/fix.mk
 include fix/fifo_reset.mk
+include reset/export_reset.mk
 include rf/rf.mk
 include tools/rf.mk
 include rf/fifo_bench.mk

@@ -2,12 +2,13 @@
 
 # The bench runs on two FIFOs, each from its own copy of rtl/ with the patches of its level applied in order:
 # release 1.0's 64 beats of flip-flops at 0.943 ns, and the grade's 128 beats in register files at 0.833 ns.
-# FIFO_RESET_MEND names the mends, which go onto both copies last; fifo-reset-case leaves them out and must fail.
+# FIFO_RESET_MEND names the mends of releases 1.5 and 1.6, which go onto both copies last; fifo-reset-case leaves
+# them out and must fail.
 # FIFO_RESET_PLUSARGS=+unsplit runs the same trials with each copy keeping its own state at the write edge, as a
 # zero-delay simulation does, and must pass.
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FIFO_RESET_DIR ?= build/fifo_reset
-FIFO_RESET_MEND ?= fix/rtl.patch
+FIFO_RESET_MEND ?= fix/rtl.patch $(RESET_RTL_PATCH)
 FIFO_RESET_SEED ?= 1
 FIFO_RESET_PLUSARGS ?=
 FIFO_RESET_TRIALS ?= 2000
@@ -73,7 +74,7 @@ $(FIFO_RESET_DIR)/$(1)/rtl.done: $(FIFO_RESET_DIR)/$(1)/patches.txt $(wildcard r
 	rm -rf $(FIFO_RESET_DIR)/$(1)/rtl $$@
 	cp -r rtl $(FIFO_RESET_DIR)/$(1)/rtl
 	for patch in $(FIFO_RESET_PATCHES_$(1)) $(FIFO_RESET_MEND); do \
-	  patch -s -p1 -d $(FIFO_RESET_DIR)/$(1) < $$$$patch || exit 1; \
+	  patch -s -p1 --no-backup-if-mismatch -d $(FIFO_RESET_DIR)/$(1) < $$$$patch || exit 1; \
 	done
 	touch $$@
 
