@@ -152,14 +152,16 @@ doc/layout_placement.png: $(FLOW_RESULTS)/6_final.def flow/placement_picture.tcl
 		$(OPENROAD) -exit -no_splash flow/placement_picture.tcl
 
 # SIGN-OFF
-# A whole run from a clean checkout. Release 1.5 is built to GDS with every view and signed off, with the project's
+# A whole run from a clean checkout. Release 1.6 is built to GDS with every view and signed off, with the project's
 # checks of its layout and of the grade's RTL (spare/spare.mk). Release 1.0's configuration with the mends is then
-# checked for function (fix/fix.mk), both FIFOs run the reset bench (fix/fifo_reset.mk), and both configurations
-# run the flush runs (fix/flush.mk), each with and without the mends, and the lone-record run on a planted fault.
+# checked for function (fix/fix.mk), both FIFOs run the core reset bench (fix/fifo_reset.mk) and both export sides
+# the export reset bench (reset/export_reset.mk), and both configurations run the flush runs (fix/flush.mk), each
+# with and without the mends, and the lone-record run on a planted fault.
 SIGNOFF_OUT ?= build/signoff_runs/full
 
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory s-signoff || status=1; \
-	$(MAKE) --no-print-directory -k fix-base-function fifo-reset fifo-reset-case fix-flush fix-flush-case fix-lone-case || status=1; \
+	$(MAKE) --no-print-directory -k fix-base-function fifo-reset fifo-reset-case export-reset export-reset-case \
+	  fix-flush fix-flush-case fix-lone-case || status=1; \
 	exit $$status

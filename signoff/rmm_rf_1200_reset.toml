@@ -18,11 +18,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare*"]
 reason = "the spare clusters are new cells in free sites, and each spare flop is a new sink on a leaf net of the tree or on a buffer of its own there"
 
-# The planner's 35 clusters of 13 spare cells and 2 ties, and a clock buffer for each of the 10 spare flops farther
+# The planner's 34 clusters of 13 spare cells and 2 ties, and a clock buffer for each of the 10 spare flops farther
 # than 5 um from their leaf.
 [[goal]]
 figure = "cells_added"
-max = 535
+max = 520
 
 [[goal]]
 figure = "cells_moved"
