@@ -18,6 +18,7 @@ FIFO_RESET_THREADS ?= 3
 FIFO_RESET_SECONDS ?= 600
 FIFO_RESET_CELLS ?= $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 FIFO_RESET_BENCH := fix/fifo_reset_tb.sv
+FIFO_RESET_INCLUDE := fix/reset_bench.svh
 FIFO_RESET_MODULES := rmm_pkg.sv rmm_sync.sv rmm_reset_sync.sv rmm_clock_gate.sv rmm_export_fifo.sv
 
 FIFO_RESET_PATCHES_release :=
@@ -78,10 +79,11 @@ $(FIFO_RESET_DIR)/$(1)/rtl.done: $(FIFO_RESET_DIR)/$(1)/patches.txt $(wildcard r
 	done
 	touch $$@
 
-$(FIFO_RESET_DIR)/$(1)/obj/bench: $(FIFO_RESET_DIR)/$(1)/rtl.done $(FIFO_RESET_BENCH)
+$(FIFO_RESET_DIR)/$(1)/obj/bench: $(FIFO_RESET_DIR)/$(1)/rtl.done $(FIFO_RESET_BENCH) $(FIFO_RESET_INCLUDE)
 	@cd $(FIFO_RESET_DIR)/$(1) && rm -rf obj && timeout $(FIFO_RESET_SECONDS) taskset -c $(FIFO_RESET_CPUS) \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  --x-assign unique --x-initial unique -j $(FIFO_RESET_THREADS) --top-module fifo_reset_tb -Mdir obj -o bench \
+	  -I$(abspath $(dir $(FIFO_RESET_INCLUDE))) \
 	  $(FIFO_RESET_DEFINES_$(1)) $(addprefix rtl/,$(FIFO_RESET_FILES_$(1))) $(abspath $(FIFO_RESET_BENCH)) \
 	  -v $(FIFO_RESET_CELLS) > build.log 2>&1 \
 	  || { grep -E '%Error' build.log | head -20; echo "FAIL fifo-reset-$(1): the bench did not build"; exit 1; }

@@ -3,96 +3,22 @@
 module fifo_reset_tb;
   import rmm_pkg::*;
 
-  localparam int DEPTH = FIFO_DEPTH;
-  localparam int POINTER_WIDTH = FIFO_ADDRESS_WIDTH + 1;
   localparam int NEW_BEATS = 5;
   localparam int LEARN_EDGES = 4;               // export cycles in which a core reset may still let an old beat out
-  localparam int QUIET_EDGES = 16;
-  localparam int OPEN_EDGES = 400;
-  localparam realtime RESET_LENGTH = 16.0;
-  localparam realtime DRIVE = 0.1;
   localparam realtime LEAD_LEAST = 0.00002;
   localparam realtime LEAD_MOST = 0.0004;
   localparam realtime MIX_DELAY = 0.00045;      // after the write edge, short of the nearest export edge
-  localparam int FAILURES_SHOWN = 200;
+  localparam int TRIALS_DEFAULT = 600;
+  localparam string TORN_LABEL = "unreadable";
 
-  localparam int IDLE = 0;
-  localparam int TRAFFIC = 1;
-  localparam int HELD = 2;
-  localparam int RELEASED = 3;
+  // Far above the longest trial, which fills the FIFO at the slowest sink and then drains twice its depth.
+  localparam realtime TRIAL_TIME_MOST = 5000.0;
 
-  localparam logic [7:0] OLD_KIND = 8'h0b;
-  localparam logic [7:0] NEW_KIND = 8'h0e;
+`include "reset_bench.svh"
 
-  // RANDOM NUMBERS
-  longint unsigned random_state = 64'h2545f4914f6cdd1d;
-
-  function automatic int unsigned random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[63:32];
-  endfunction
-
-  function automatic int random_below(input int limit);
-    return int'(random32() % limit);
-  endfunction
-
-  function automatic realtime random_between(input realtime low, input realtime high);
-    return low + (high - low) * (real'(random32()) / 4294967296.0);
-  endfunction
-
-  function automatic logic [BEAT_WIDTH-1:0] random_bits();
-    return {random32(), random32(), random32(), random32()};
-  endfunction
-
-  // CLOCKS
-  // Both periods are whole picoseconds and the export clock starts half a picosecond off the
-  // picosecond grid of the core clock, so no export edge ever comes within 0.5 ps of a core edge.
-  realtime core_period = 0.943;
-  realtime export_period = 2.0;
-  realtime core_start = 1.0;
-  realtime export_start = 1.0;
-  bit      clocks_set = 1'b0;
-  logic    core_clk = 1'b0;
-  logic    export_clk = 1'b0;
-  realtime last_export_edge = -1.0;
-
-  initial begin : core_generator
-    longint n;
-    wait (clocks_set);
-    n = 0;
-    forever begin
-      #(core_start + real'(n) * core_period - $realtime);
-      core_clk = 1'b1;
-      #(core_start + (real'(n) + 0.5) * core_period - $realtime);
-      core_clk = 1'b0;
-      n++;
-    end
-  end
-
-  initial begin : export_generator
-    longint n;
-    wait (clocks_set);
-    n = 0;
-    forever begin
-      #(export_start + real'(n) * export_period - $realtime);
-      last_export_edge = $realtime;
-      export_clk = 1'b1;
-      #(export_start + (real'(n) + 0.5) * export_period - $realtime);
-      export_clk = 1'b0;
-      n++;
-    end
-  end
-
-  function automatic realtime next_core_edge(input realtime now);
-    return core_start + $ceil((now - core_start) / core_period) * core_period;
-  endfunction
-
-  function automatic realtime export_distance(input realtime when);
-    realtime previous;
-    previous = export_start + $floor((when - export_start) / export_period) * export_period;
-    return (when - previous < previous + export_period - when) ? when - previous : previous + export_period - when;
+  // ERRORS
+  function automatic void show_error(input string name);
+    $display("ERROR %0.3f ns, trial %0d: %s", $realtime, trial_number, name);
   endfunction
 
   // DESIGN
@@ -170,58 +96,8 @@ module fifo_reset_tb;
   assign read_valid = late_base ? late_read_valid : early_read_valid;
   assign read_data = late_base ? late_read_data : early_read_data;
 
-  // CHECK COUNTS
-  int unsigned trial_number = 0;
-  int    check_count [string];
-  int    failure_count [string];
-  string check_order [$];
-  int    checks = 0;
-  int    failures = 0;
-
-  function automatic bit check(input bit ok, input string name);
-    if (!check_count.exists(name)) begin
-      check_count[name] = 0;
-      failure_count[name] = 0;
-      check_order.push_back(name);
-    end
-    check_count[name]++;
-    checks++;
-    if (!ok) begin
-      failure_count[name]++;
-      failures++;
-      if (failures <= FAILURES_SHOWN) begin
-        $display("ERROR %0.3f ns, trial %0d: %s", $realtime, trial_number, name);
-      end
-    end
-    return ok;
-  endfunction
-
   // STATE MIXING
-  // Every bit in which the two copies differ right after the write edge is taken from one of
-  // them at random and written into the base copy. State missing from these lists keeps the
-  // base copy's value, and the base is drawn at random too.
-  int    split_bits = 0;
-  string split_names = "";
-  bit    unsplit = 1'b0;                        // each copy keeps its own state, as in a zero-delay simulation
-
-  function automatic logic [BEAT_WIDTH-1:0] blend(input logic [BEAT_WIDTH-1:0] base, input logic [BEAT_WIDTH-1:0] other,
-                                                  input int width, input string name);
-    logic [BEAT_WIDTH-1:0] differ;
-    logic [BEAT_WIDTH-1:0] used;
-    logic [BEAT_WIDTH-1:0] pick;
-    used = (width >= BEAT_WIDTH) ? '1 : ((BEAT_WIDTH'(1) << width) - 1'b1);
-    differ = (base ^ other) & used;
-    if (differ != '0) begin
-      split_bits += $countones(differ);
-      split_names = {split_names, " ", name};
-    end
-    pick = random_bits();
-    if (unsplit) begin
-      pick = '0;
-    end
-    return (base ^ (differ & pick)) & used;
-  endfunction
-
+  // State missing from these lists keeps the value of the base copy, which is drawn at random.
   function automatic void deposit_check(input logic [BEAT_WIDTH-1:0] seen, input logic [BEAT_WIDTH-1:0] meant,
                                         input string name);
     if (!check(seen == meant, "the simulator keeps a value written into the design")) begin
@@ -233,11 +109,11 @@ module fifo_reset_tb;
   begin \
     logic [BEAT_WIDTH-1:0] meant; \
     if (late_base) begin \
-      meant = blend(BEAT_WIDTH'(late), BEAT_WIDTH'(early), $bits(late), name); \
+      meant = blend(BEAT_WIDTH'(late), BEAT_WIDTH'(early), $bits(late), name, random_bits()); \
       late = meant; \
       deposit_check(BEAT_WIDTH'(late), meant, name); \
     end else begin \
-      meant = blend(BEAT_WIDTH'(early), BEAT_WIDTH'(late), $bits(early), name); \
+      meant = blend(BEAT_WIDTH'(early), BEAT_WIDTH'(late), $bits(early), name, random_bits()); \
       early = meant; \
       deposit_check(BEAT_WIDTH'(early), meant, name); \
     end \
@@ -354,40 +230,11 @@ module fifo_reset_tb;
   endtask
 `endif
 
-  // BEATS
-  function automatic logic [BEAT_WIDTH-1:0] make_beat(input logic [7:0] kind, input int unsigned number);
-    logic [31:0] label;
-    label = {kind, 24'(number)};
-    return {32'(trial_number), label, ~32'(trial_number), ~label};
-  endfunction
-
-  function automatic string describe(input logic [BEAT_WIDTH-1:0] data);
-    string kind;
-    if (data[127:96] != ~data[63:32] || data[95:64] != ~data[31:0]) begin
-      return $sformatf("unreadable %h", data);
-    end
-    case (data[95:88])
-      NEW_KIND: kind = "new";
-      OLD_KIND: kind = "old";
-      default:  kind = "unknown";
-    endcase
-    return $sformatf("trial %0d %s %0d", data[127:96], kind, data[87:64]);
-  endfunction
-
   // TRIAL STATE
-  int                    phase = IDLE;
-  bit                    alike = 1'b0;          // both copies still take the same inputs to the same state
-  int                    write_percent = 100;
   int                    read_percent = 100;
-  int                    old_accepted = 0;
-  int                    new_accepted = 0;
   logic [BEAT_WIDTH-1:0] old_waiting [$];
-  logic [BEAT_WIDTH-1:0] new_written [$];
-  logic [BEAT_WIDTH-1:0] after_reset [$];
   int                    old_in_window = 0;
   int                    free_most = 0;
-  int                    quiet = 0;
-  realtime               fall_time = 0.0;
   realtime               window_end = 0.0;
 
   // CORE SIDE
@@ -500,16 +347,10 @@ module fifo_reset_tb;
   endtask
 
   // TRIAL
-  int      trials_run = 0;
-  int      trials_failed = 0;
-  int      split_trials = 0;
-  int      old_window_most = 0;
-  int      target_trials [int];
-  int      target_failures [int];
+  int old_window_most = 0;
 
   task automatic run_trial(input int target);
     int                          edges;
-    bit                          ok;
     realtime                     edge_time;
     realtime                     late_lag;
     logic [POINTER_WIDTH-1:0]    early_pointer;
@@ -520,28 +361,16 @@ module fifo_reset_tb;
     logic [POINTER_WIDTH-1:0]    mixed_gray;
     string                       base_name;
     logic [POINTER_WIDTH-1:0]    read_pointer_after;
-    int                          new_seen;
-    int                          old_seen;
-    int                          foreign_seen;
-    int                          failures_before;
-    string                       first_beats;
 
     // both resets, then the two copies made alike
     phase = IDLE;
     all_resets();
     copy_state();
     late_base = random_below(2);
-    trial_number++;
+    start_trial();
     old_waiting.delete();
-    new_written.delete();
-    after_reset.delete();
-    old_accepted = 0;
-    new_accepted = 0;
     old_in_window = 0;
     free_most = 0;
-    split_bits = 0;
-    split_names = "";
-    failures_before = failures;
     write_percent = (random_below(3) == 0) ? 100 : 40 + random_below(61);
     read_percent = (random_below(3) == 0) ? 100 : 20 + random_below(81);
     window_end = 1.0e12;
@@ -572,7 +401,8 @@ module fifo_reset_tb;
     #(edge_time + late_lag - $realtime);
     late_rst_n = 1'b0;
     #(edge_time + MIX_DELAY - $realtime);
-    if (!check(export_distance(edge_time) > MIX_DELAY && last_export_edge < fall_time, "no export edge near the write edge")) begin
+    if (!check(edge_distance(edge_time, export_start, export_period) > MIX_DELAY && last_export_edge < fall_time,
+               "no export edge near the write edge")) begin
       $display("      write edge %0.6f ns, last export edge %0.6f ns", edge_time, last_export_edge);
     end
 
@@ -622,73 +452,28 @@ module fifo_reset_tb;
     end
 
     // judge
-    new_seen = 0;
-    old_seen = 0;
-    foreign_seen = 0;
-    first_beats = "";
-    foreach (after_reset[i]) begin
-      if (after_reset[i] == make_beat(NEW_KIND, after_reset[i][87:64])) begin
-        new_seen++;
-      end else if (after_reset[i] == make_beat(OLD_KIND, after_reset[i][87:64]) && after_reset[i][87:64] <= old_accepted) begin
-        old_seen++;
-      end else begin
-        foreign_seen++;
-      end
-      if (i < 8) begin
-        first_beats = {first_beats, (i > 0) ? ", " : "", describe(after_reset[i])};
-      end
-    end
-    ok = after_reset.size() == new_written.size();
-    foreach (after_reset[i]) begin
-      if (ok && after_reset[i] != new_written[i]) begin
-        ok = 1'b0;
-      end
-    end
-    void'(check(ok, "beats after a core reset are those written after it, each once, in order"));
+    sort_beats(old_accepted);
+    void'(check(beats_as_written(), "beats after a core reset are those written after it, each once, in order"));
     void'(check(free_most <= DEPTH, "core_free never above the depth"));
     old_window_most = (old_in_window > old_window_most) ? old_in_window : old_window_most;
 
-    trials_run++;
-    if (!target_trials.exists(target)) begin
-      target_trials[target] = 0;
-      target_failures[target] = 0;
-    end
-    target_trials[target]++;
-    if (failures != failures_before) begin
-      trials_failed++;
-      target_failures[target]++;
-      if (trials_failed <= FAILURES_SHOWN) begin
-        base_name = late_base ? "late" : "early";
-        $display("FAILED trial %0d: write pointer 0x%h to 0x%h at the edge, %s copy as base", trial_number, POINTER_WIDTH'(target),
-                 POINTER_WIDTH'(target + 1), base_name);
-        $display("      write_pointer early 0x%h late 0x%h mixed 0x%h, write_gray early 0x%h late 0x%h mixed 0x%h, read pointer 0x%h after the reset",
-                 early_pointer, late_pointer, mixed_pointer, early_gray, late_gray, mixed_gray, read_pointer_after);
-        $display("      %0d beats after the reset for %0d written (%0d new, %0d old, %0d torn or not written in this trial), %0d old in the window, core_free up to %0d of %0d",
-                 after_reset.size(), new_written.size(), new_seen, old_seen, foreign_seen, old_in_window, free_most, DEPTH);
-        $display("      split at the edge (%0d bits):%s", split_bits, split_names);
-        $display("      first beats: %s", first_beats);
-      end
+    if (finish_trial(target)) begin
+      base_name = late_base ? "late" : "early";
+      $display("FAILED trial %0d: write pointer 0x%h to 0x%h at the edge, %s copy as base", trial_number, POINTER_WIDTH'(target),
+               POINTER_WIDTH'(target + 1), base_name);
+      $display("      write_pointer early 0x%h late 0x%h mixed 0x%h, write_gray early 0x%h late 0x%h mixed 0x%h, read pointer 0x%h after the reset",
+               early_pointer, late_pointer, mixed_pointer, early_gray, late_gray, mixed_gray, read_pointer_after);
+      $display("      %0d beats after the reset for %0d written (%0d new, %0d old, %0d torn or not written in this trial), %0d old in the window, core_free up to %0d of %0d",
+               after_reset.size(), new_written.size(), new_seen, old_seen, foreign_seen, old_in_window, free_most, DEPTH);
+      $display("      split at the edge (%0d bits):%s", split_bits, split_names);
+      $display("      first beats: %s", first_beats);
     end
   endtask
 
   // RUN
-  int seed = 1;
-  int trials = 600;
-  int targets [$];
-
   initial begin
-    real period_ns;
-    int  picked;
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state ^= 64'(seed) * 64'h9e3779b97f4a7c15;
-    end
-    repeat (4) void'(random32());
-    void'($value$plusargs("trials=%d", trials));
-    unsplit = $test$plusargs("unsplit");
-    if ($value$plusargs("core_period_ns=%f", period_ns)) begin
-      core_period = real'($rtoi(period_ns * 1000.0 + 0.5)) / 1000.0;
-    end
-    export_start = core_start + (real'(random_below(2000)) + 0.5) / 1000.0;
+    int picked;
+    read_plusargs();
     $display("seed %0d: core period %0.3f ns, export period %0.3f ns from %0.4f ns, depth %0d, %0d trials",
              seed, core_period, export_period, export_start, DEPTH, trials);
     clocks_set = 1'b1;
@@ -705,44 +490,12 @@ module fifo_reset_tb;
     report();
   end
 
-  // Far above the longest trial, which fills the FIFO at the slowest sink and then drains twice its depth.
-  initial begin
-    wait (clocks_set);
-    #(5000.0 * real'(trials + 1));
-    void'(check(1'b0, "bench finishes in time"));
-    report();
-  end
-
   task automatic report();
-    $display("CHECKS");
-    foreach (check_order[i]) begin
-      $display("  %s: %0d, %0d failed", check_order[i], check_count[check_order[i]], failure_count[check_order[i]]);
-    end
-    foreach (target_trials[target]) begin
-      if (is_directed(target)) begin
-        $display("write pointer 0x%h at the edge: %0d trials, %0d failed", POINTER_WIDTH'(target), target_trials[target],
-                 target_failures[target]);
-      end
-    end
+    report_checks();
+    report_targets("write pointer", "the edge");
     $display("trials: %0d run, %0d failed, %0d with state split at the write edge, at most %0d old beats in a reset's window",
              trials_run, trials_failed, split_trials, old_window_most);
-    if (failures == 0 && checks > 0 && trials_run == trials) begin
-      $display("PASS fifo_reset_tb seed %0d depth %0d: %0d trials, %0d checks", seed, DEPTH, trials_run, checks);
-      $finish;
-    end else begin
-      $display("FAIL fifo_reset_tb seed %0d depth %0d: %0d of %0d trials failed, %0d of %0d checks failed", seed, DEPTH,
-               trials_failed, trials_run, failures, checks);
-      $fatal(1, "fifo_reset_tb failed");
-    end
+    report_verdict("fifo_reset_tb");
   endtask
-
-  function automatic bit is_directed(input int target);
-    foreach (targets[i]) begin
-      if (targets[i] % (2 * DEPTH) == target) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
 
 endmodule

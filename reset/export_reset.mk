@@ -17,6 +17,7 @@ EXPORT_RESET_THREADS ?= 3
 EXPORT_RESET_SECONDS ?= 600
 EXPORT_RESET_CELLS ?= $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 EXPORT_RESET_BENCH := reset/export_reset_tb.sv
+EXPORT_RESET_INCLUDE := fix/reset_bench.svh
 EXPORT_RESET_MODULES := rmm_pkg.sv rmm_sync.sv rmm_reset_sync.sv rmm_clock_gate.sv rmm_export_fifo.sv rmm_axis_out.sv
 
 # The mend adds a synchronizer on the read side, whose flops the bench must mix as well.
@@ -81,10 +82,11 @@ $(EXPORT_RESET_DIR)/$(1)/rtl.done: $(EXPORT_RESET_DIR)/$(1)/patches.txt $(wildca
 	done
 	touch $$@
 
-$(EXPORT_RESET_DIR)/$(1)/obj/bench: $(EXPORT_RESET_DIR)/$(1)/rtl.done $(EXPORT_RESET_BENCH)
+$(EXPORT_RESET_DIR)/$(1)/obj/bench: $(EXPORT_RESET_DIR)/$(1)/rtl.done $(EXPORT_RESET_BENCH) $(EXPORT_RESET_INCLUDE)
 	@cd $(EXPORT_RESET_DIR)/$(1) && rm -rf obj && timeout $(EXPORT_RESET_SECONDS) taskset -c $(EXPORT_RESET_CPUS) \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  --x-assign unique --x-initial unique -j $(EXPORT_RESET_THREADS) --top-module export_reset_tb -Mdir obj -o bench \
+	  -I$(abspath $(dir $(EXPORT_RESET_INCLUDE))) \
 	  $(EXPORT_RESET_DEFINES_$(1)) $(EXPORT_RESET_MEND_DEFINES) $(addprefix rtl/,$(EXPORT_RESET_FILES_$(1))) \
 	  $(abspath $(EXPORT_RESET_BENCH)) -v $(EXPORT_RESET_CELLS) > build.log 2>&1 \
 	  || { grep -E '%Error' build.log | head -20; echo "FAIL export-reset-$(1): the bench did not build"; exit 1; }

@@ -58,10 +58,6 @@ endmodule
 module export_reset_tb;
   import rmm_pkg::*;
 
-  localparam int DEPTH = FIFO_DEPTH;
-  localparam int POINTER_WIDTH = FIFO_ADDRESS_WIDTH + 1;
-  localparam realtime RESET_LENGTH = 16.0;
-  localparam realtime DRIVE = 0.1;
   localparam realtime LEAD_LEAST = 0.000005;
   localparam realtime LEAD_MOST = 0.0009;
   localparam realtime MIX_DELAY = 0.00095;      // after the late fall, still short of any core edge
@@ -69,100 +65,22 @@ module export_reset_tb;
   localparam realtime CORE_MARGIN = 0.005;      // least distance from the loading edge to a core edge
   localparam int CORE_EDGES_OPEN = 3;           // core edges after the fall at which a write may still be taken
   localparam int RELEASE_EDGES = 3;
-  localparam int QUIET_EDGES = 16;
-  localparam int OPEN_EDGES = 400;
   localparam int NEW_BEATS_MOST = 40;
-  localparam int FAILURES_SHOWN = 200;
+  localparam int TRIALS_DEFAULT = 400;
+  localparam string TORN_LABEL = "torn";
 
-  localparam int IDLE = 0;
-  localparam int TRAFFIC = 1;
-  localparam int HELD = 2;
-  localparam int RELEASED = 3;
+  // Far above the longest trial, which waits up to 8 depths of export edges for its loading edge.
+  localparam realtime TRIAL_TIME_MOST = 10000.0;
 
   localparam int MIX = 0;
   localparam int KEEP = 1;
   localparam int COPY = 2;
 
-  localparam logic [7:0] OLD_KIND = 8'h0b;
-  localparam logic [7:0] NEW_KIND = 8'h0e;
+`include "reset_bench.svh"
 
-  // RANDOM NUMBERS
-  longint unsigned random_state = 64'h2545f4914f6cdd1d;
-
-  function automatic int unsigned random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[63:32];
-  endfunction
-
-  function automatic int random_below(input int limit);
-    return int'(random32() % limit);
-  endfunction
-
-  function automatic realtime random_between(input realtime low, input realtime high);
-    return low + (high - low) * (real'(random32()) / 4294967296.0);
-  endfunction
-
-  function automatic logic [BEAT_WIDTH-1:0] random_bits();
-    return {random32(), random32(), random32(), random32()};
-  endfunction
-
-  // CLOCKS
-  // Both periods are whole picoseconds and the export clock starts half a picosecond off the
-  // picosecond grid of the core clock, so no export edge ever meets a core edge.
-  realtime core_period = 0.943;
-  realtime export_period = 2.0;
-  realtime core_start = 1.0;
-  realtime export_start = 1.0;
-  bit      clocks_set = 1'b0;
-  logic    core_clk = 1'b0;
-  logic    export_clk = 1'b0;
-  realtime last_core_edge = -1.0;
-  realtime last_export_edge = -1.0;
-  int      export_edges = 0;
-
-  initial begin : core_generator
-    longint n;
-    wait (clocks_set);
-    n = 0;
-    forever begin
-      #(core_start + real'(n) * core_period - $realtime);
-      last_core_edge = $realtime;
-      core_clk = 1'b1;
-      #(core_start + (real'(n) + 0.5) * core_period - $realtime);
-      core_clk = 1'b0;
-      n++;
-    end
-  end
-
-  initial begin : export_generator
-    longint n;
-    wait (clocks_set);
-    n = 0;
-    forever begin
-      #(export_start + real'(n) * export_period - $realtime);
-      last_export_edge = $realtime;
-      export_edges++;
-      export_clk = 1'b1;
-      #(export_start + (real'(n) + 0.5) * export_period - $realtime);
-      export_clk = 1'b0;
-      n++;
-    end
-  end
-
-  function automatic realtime core_distance(input realtime when);
-    realtime previous;
-    previous = core_start + $floor((when - core_start) / core_period) * core_period;
-    return (when - previous < previous + core_period - when) ? when - previous : previous + core_period - when;
-  endfunction
-
-  function automatic realtime next_core_edge(input realtime now);
-    return core_start + $ceil((now - core_start) / core_period) * core_period;
-  endfunction
-
-  function automatic realtime next_export_edge(input realtime now);
-    return export_start + $ceil((now - export_start) / export_period) * export_period;
+  // ERRORS
+  function automatic void show_error(input string name);
+    $display("ERROR %0.6f ns, trial %0d: %s", $realtime, trial_number, name);
   endfunction
 
   // DESIGN
@@ -224,68 +142,24 @@ module export_reset_tb;
   assign m_axis_tdata = late_base ? late_tdata : early_tdata;
   assign m_axis_tvalid = late_base ? late_tvalid : early_tvalid;
 
-  // CHECK COUNTS
-  int unsigned trial_number = 0;
-  int    check_count [string];
-  int    failure_count [string];
-  string check_order [$];
-  int    checks = 0;
-  int    failures = 0;
-
-  function automatic bit check(input bit ok, input string name);
-    if (!check_count.exists(name)) begin
-      check_count[name] = 0;
-      failure_count[name] = 0;
-      check_order.push_back(name);
-    end
-    check_count[name]++;
-    checks++;
-    if (!ok) begin
-      failure_count[name]++;
-      failures++;
-      if (failures <= FAILURES_SHOWN) begin
-        $display("ERROR %0.6f ns, trial %0d: %s", $realtime, trial_number, name);
-      end
-    end
-    return ok;
-  endfunction
-
   // STATE MIXING
-  // Every bit in which the two copies differ right after the loading edge is taken from one of
-  // them at random and written into the base copy, which is drawn at random too. The clock
-  // gate's latch is a primitive of the cell model and cannot be written. It only holds the
-  // gated clock high or low until the falling edge, where it opens again in both copies, so
-  // its choice at the edge is made on m_axis_tdata instead: in most trials the whole register
-  // comes from one copy, as when the gate pulses or not, and in the rest bit by bit, as a
-  // runt pulse can leave it.
-  int    state_action = MIX;
-  bit    data_whole = 1'b1;
-  int    split_bits = 0;
-  string split_names = "";
-  int    split_count [string];
-  bit    unsplit = 1'b0;                        // each copy keeps its own state, as in a zero-delay simulation
+  // The clock gate's latch is a primitive of the cell model and cannot be written. It only
+  // holds the gated clock high or low until the falling edge, where it opens again in both
+  // copies, so its choice at the edge is made on m_axis_tdata instead: in most trials the
+  // whole register comes from one copy, as when the gate pulses or not, and in the rest bit by
+  // bit, as a runt pulse can leave it.
+  int                    state_action = MIX;
+  bit                    data_whole = 1'b1;
   logic [BEAT_WIDTH-1:0] written [string];
 
-  function automatic logic [BEAT_WIDTH-1:0] blend(input logic [BEAT_WIDTH-1:0] base, input logic [BEAT_WIDTH-1:0] other,
-                                                  input int width, input string name, input bit whole);
-    logic [BEAT_WIDTH-1:0] differ;
-    logic [BEAT_WIDTH-1:0] used;
-    logic [BEAT_WIDTH-1:0] pick;
-    used = (width >= BEAT_WIDTH) ? '1 : ((BEAT_WIDTH'(1) << width) - 1'b1);
-    differ = (base ^ other) & used;
-    if (differ != '0) begin
-      split_bits += $countones(differ);
-      split_names = {split_names, " ", name};
-      if (!split_count.exists(name)) begin
-        split_count[name] = 0;
-      end
-      split_count[name]++;
-    end
-    pick = whole ? {BEAT_WIDTH{random32() >= 32'h8000_0000}} : random_bits();
-    if (unsplit) begin
-      pick = '0;
-    end
-    return (base ^ (differ & pick)) & used;
+  // A register takes one draw for the whole and four for single bits, whichever it uses, and a
+  // flip-flop row takes the four alone. The seeds' trials depend on this order of draws.
+  function automatic logic [BEAT_WIDTH-1:0] register_pick(input bit whole);
+    logic [BEAT_WIDTH-1:0] one_copy;
+    logic [BEAT_WIDTH-1:0] bits;
+    one_copy = {BEAT_WIDTH{random32() >= 32'h8000_0000}};
+    bits = random_bits();
+    return whole ? one_copy : bits;
   endfunction
 
   function automatic void written_check(input logic [BEAT_WIDTH-1:0] seen, input string name);
@@ -294,15 +168,15 @@ module export_reset_tb;
     end
   endfunction
 
-`define STATE_PAIR(late, early, name, whole) \
+`define STATE_PAIR(late, early, name, pick) \
   case (state_action) \
     MIX: begin \
       if (late_base) begin \
-        written[name] = blend(BEAT_WIDTH'(late), BEAT_WIDTH'(early), $bits(late), name, whole); \
+        written[name] = blend(BEAT_WIDTH'(late), BEAT_WIDTH'(early), $bits(late), name, pick); \
         late = written[name]; \
         written_check(BEAT_WIDTH'(late), name); \
       end else begin \
-        written[name] = blend(BEAT_WIDTH'(early), BEAT_WIDTH'(late), $bits(early), name, whole); \
+        written[name] = blend(BEAT_WIDTH'(early), BEAT_WIDTH'(late), $bits(early), name, pick); \
         early = written[name]; \
         written_check(BEAT_WIDTH'(early), name); \
       end \
@@ -319,7 +193,7 @@ module export_reset_tb;
     end \
   endcase
 
-`define STATE(path) `STATE_PAIR(u_late.path, u_early.path, `"path`", 1'b0)
+`define STATE(path) `STATE_PAIR(u_late.path, u_early.path, `"path`", register_pick(1'b0))
 
   task automatic visit_state(input int action);
     state_action = action;
@@ -341,7 +215,8 @@ module export_reset_tb;
     `STATE(u_export_fifo.u_ram.u_high.rdata_out)
 `endif
     `STATE(u_axis_out.m_axis_tvalid)
-    `STATE_PAIR(u_late.u_axis_out.m_axis_tdata, u_early.u_axis_out.m_axis_tdata, "u_axis_out.m_axis_tdata", data_whole)
+    `STATE_PAIR(u_late.u_axis_out.m_axis_tdata, u_early.u_axis_out.m_axis_tdata, "u_axis_out.m_axis_tdata",
+                register_pick(data_whole))
 
     // core side
     `STATE(u_export_fifo.write_pointer)
@@ -363,9 +238,9 @@ module export_reset_tb;
   task automatic visit_rows();
     for (int row = 0; row < DEPTH; row++) begin
       `STATE_PAIR(u_late.u_export_fifo.u_ram.u_low.memory[row], u_early.u_export_fifo.u_ram.u_low.memory[row],
-                  $sformatf("u_low row %0d", row), 1'b0)
+                  $sformatf("u_low row %0d", row), register_pick(1'b0))
       `STATE_PAIR(u_late.u_export_fifo.u_ram.u_high.memory[row], u_early.u_export_fifo.u_ram.u_high.memory[row],
-                  $sformatf("u_high row %0d", row), 1'b0)
+                  $sformatf("u_high row %0d", row), register_pick(1'b0))
     end
   endtask
 `else
@@ -376,7 +251,7 @@ module export_reset_tb;
   for (genvar e = 0; e < DEPTH; e++) begin : g_row
     always @(row_request) begin
       `STATE_PAIR(u_late.u_export_fifo.g_entry[e].entry, u_early.u_export_fifo.g_entry[e].entry,
-                  $sformatf("entry %0d", e), 1'b0)
+                  $sformatf("entry %0d", e), random_bits())
       rows_done++;
     end
   end
@@ -388,7 +263,7 @@ module export_reset_tb;
   endtask
 `endif
 
-  // BEATS
+  // POINTERS
   function automatic logic [POINTER_WIDTH-1:0] from_gray(input logic [POINTER_WIDTH-1:0] value);
     logic [POINTER_WIDTH-1:0] result;
     result[POINTER_WIDTH-1] = value[POINTER_WIDTH-1];
@@ -398,44 +273,16 @@ module export_reset_tb;
     return result;
   endfunction
 
-  function automatic logic [BEAT_WIDTH-1:0] make_beat(input logic [7:0] kind, input int unsigned number);
-    logic [31:0] label;
-    label = {kind, 24'(number)};
-    return {32'(trial_number), label, ~32'(trial_number), ~label};
-  endfunction
-
-  function automatic string describe(input logic [BEAT_WIDTH-1:0] data);
-    string kind;
-    if (data[127:96] != ~data[63:32] || data[95:64] != ~data[31:0]) begin
-      return $sformatf("torn %h", data);
-    end
-    case (data[95:88])
-      NEW_KIND: kind = "new";
-      OLD_KIND: kind = "old";
-      default:  kind = "unknown";
-    endcase
-    return $sformatf("trial %0d %s %0d", data[127:96], kind, data[87:64]);
-  endfunction
-
   // TRIAL STATE
-  int                    phase = IDLE;
-  bit                    alike = 1'b0;          // both copies still take the same inputs to the same state
   bit                    writing = 1'b0;
-  int                    write_percent = 100;
-  int                    old_accepted = 0;
-  int                    new_accepted = 0;
   int                    old_expected = 1;
-  logic [BEAT_WIDTH-1:0] new_written [$];
-  logic [BEAT_WIDTH-1:0] after_reset [$];
   bit                    transferred [string];
   int                    loading_edge = 0;
   int unsigned           loaded_number = 0;
   logic [BEAT_WIDTH-1:0] window_offer = '0;
   bit                    window_valid = 1'b0;
-  int                    quiet = 0;
   bit                    fallen = 1'b0;
   bit                    risen = 1'b0;
-  realtime               fall_time = 0.0;
   realtime               rise_time = 0.0;
   realtime               reset_end = 0.0;
   int                    late_writes = 0;
@@ -565,17 +412,12 @@ module export_reset_tb;
   endtask
 
   // TRIAL
-  int      trials_run = 0;
-  int      trials_failed = 0;
-  int      split_trials = 0;
-  int      late_base_trials = 0;
-  int      window_beats = 0;
-  int      visible_least = 1 << 30;
-  int      visible_most = 0;
-  int      whole_trials = 0;
-  int      whole_failed = 0;
-  int      target_trials [int];
-  int      target_failures [int];
+  int late_base_trials = 0;
+  int window_beats = 0;
+  int visible_least = 1 << 30;
+  int visible_most = 0;
+  int whole_trials = 0;
+  int whole_failed = 0;
 
   task automatic run_trial(input int target);
     int                       edges;
@@ -583,17 +425,11 @@ module export_reset_tb;
     int                       visible;
     int                       new_target;
     bit                       found;
-    bit                       ok;
     realtime                  edge_time;
     realtime                  lead;
     realtime                  lag;
     realtime                  late_fall;
     logic [POINTER_WIDTH-1:0] pointer;
-    int                       new_seen;
-    int                       old_seen;
-    int                       foreign_seen;
-    int                       failures_before;
-    string                    first_beats;
     string                    base_name;
     string                    mix_name;
 
@@ -604,20 +440,13 @@ module export_reset_tb;
     visit_state(COPY);
     late_base = random_below(2);
     late_base_trials += late_base ? 1 : 0;
-    trial_number++;
-    new_written.delete();
-    after_reset.delete();
+    start_trial();
     transferred.delete();
-    old_accepted = 0;
-    new_accepted = 0;
     old_expected = 1;
     late_writes = 0;
     fallen = 1'b0;
     risen = 1'b0;
     loading_edge = 1 << 30;
-    split_bits = 0;
-    split_names = "";
-    failures_before = failures;
     write_percent = is_directed(target) ? 100 : 30 + random_below(71);
     first_number = (target == 0) ? 2 * DEPTH : target;
     new_target = 1 + random_below(NEW_BEATS_MOST);
@@ -634,7 +463,7 @@ module export_reset_tb;
       edge_time = last_export_edge + export_period;
       loaded_number = m_axis_tdata[87:64];
       found = m_axis_tvalid && m_axis_tdata == make_beat(OLD_KIND, loaded_number) && int'(loaded_number) >= first_number
-              && u_early.read_valid && u_late.read_valid && core_distance(edge_time) >= CORE_MARGIN;
+              && u_early.read_valid && u_late.read_valid && edge_distance(edge_time, core_start, core_period) >= CORE_MARGIN;
       if (is_directed(target) && found && loaded_number % (2 * DEPTH) != target) begin
         found = int'(loaded_number) >= first_number + 2 * DEPTH;
       end
@@ -663,7 +492,8 @@ module export_reset_tb;
     late_fall = $realtime;
     #(edge_time + MIX_DELAY - $realtime);
     if (!check(last_export_edge - edge_time < LEAD_LEAST && edge_time - last_export_edge < LEAD_LEAST
-               && core_distance(edge_time) >= CORE_MARGIN && next_core_edge(fall_time) > $realtime + KEEP_DELAY,
+               && edge_distance(edge_time, core_start, core_period) >= CORE_MARGIN
+               && next_core_edge(fall_time) > $realtime + KEEP_DELAY,
                "no core edge near the loading edge")) begin
       $display("      loading edge %0.6f ns, last export edge %0.6f ns", edge_time, last_export_edge);
     end
@@ -701,76 +531,31 @@ module export_reset_tb;
 
     // judge
     void'(check(late_writes == 0, "no write taken while the export reset is held"));
-    new_seen = 0;
-    old_seen = 0;
-    foreign_seen = 0;
-    first_beats = "";
-    foreach (after_reset[i]) begin
-      if (after_reset[i] == make_beat(NEW_KIND, after_reset[i][87:64])) begin
-        new_seen++;
-      end else if (after_reset[i] == make_beat(OLD_KIND, after_reset[i][87:64])) begin
-        old_seen++;
-      end else begin
-        foreign_seen++;
-      end
-      if (i < 8) begin
-        first_beats = {first_beats, (i > 0) ? ", " : "", describe(after_reset[i])};
-      end
-    end
-    ok = after_reset.size() == new_written.size();
-    foreach (after_reset[i]) begin
-      if (ok && after_reset[i] != new_written[i]) begin
-        ok = 1'b0;
-      end
-    end
-    void'(check(ok, "after the release the beats written after the reset leave in order, none lost, none older"));
+    sort_beats(24'hff_ffff);
+    void'(check(beats_as_written(), "after the release the beats written after the reset leave in order, none lost, none older"));
     window_beats += window_valid ? 1 : 0;
 
-    trials_run++;
-    if (!target_trials.exists(target)) begin
-      target_trials[target] = 0;
-      target_failures[target] = 0;
-    end
-    target_trials[target]++;
-    if (failures != failures_before) begin
-      trials_failed++;
-      whole_failed += data_whole ? 1 : 0;
-      target_failures[target]++;
-      if (trials_failed <= FAILURES_SHOWN) begin
-        base_name = late_base ? "late" : "early";
-        $display("FAILED trial %0d: beat %0d out and beat %0d loading at E, read pointer 0x%h, %0d beats seen by the read side, %s copy as base",
-                 trial_number, loaded_number, loaded_number + 1, pointer, visible, base_name);
-        $display("      fall %0.1f fs before E, %0.1f fs after E, held %0.3f ns", lead * 1.0e6, lag * 1.0e6,
-                 rise_time - late_fall);
-        $display("      offered between E and E+1: %s", window_valid ? describe(window_offer) : "nothing");
-        $display("      %0d beats after the reset for %0d written (%0d new, %0d old, %0d torn or foreign)",
-                 after_reset.size(), new_written.size(), new_seen, old_seen, foreign_seen);
-        mix_name = data_whole ? "whole" : "bit by bit";
-        $display("      split at the edge (%0d bits, m_axis_tdata %s):%s", split_bits, mix_name, split_names);
-        $display("      first beats after the reset: %s", first_beats);
-      end
+    whole_failed += (data_whole && failures != failures_before) ? 1 : 0;
+    if (finish_trial(target)) begin
+      base_name = late_base ? "late" : "early";
+      $display("FAILED trial %0d: beat %0d out and beat %0d loading at E, read pointer 0x%h, %0d beats seen by the read side, %s copy as base",
+               trial_number, loaded_number, loaded_number + 1, pointer, visible, base_name);
+      $display("      fall %0.1f fs before E, %0.1f fs after E, held %0.3f ns", lead * 1.0e6, lag * 1.0e6,
+               rise_time - late_fall);
+      $display("      offered between E and E+1: %s", window_valid ? describe(window_offer) : "nothing");
+      $display("      %0d beats after the reset for %0d written (%0d new, %0d old, %0d torn or foreign)",
+               after_reset.size(), new_written.size(), new_seen, old_seen, foreign_seen);
+      mix_name = data_whole ? "whole" : "bit by bit";
+      $display("      split at the edge (%0d bits, m_axis_tdata %s):%s", split_bits, mix_name, split_names);
+      $display("      first beats after the reset: %s", first_beats);
     end
   endtask
 
   // RUN
-  int seed = 1;
-  int trials = 400;
-  int targets [$];
-
   initial begin
-    real   period_ns;
     int    picked;
     string mode_name;
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state ^= 64'(seed) * 64'h9e3779b97f4a7c15;
-    end
-    repeat (4) void'(random32());
-    void'($value$plusargs("trials=%d", trials));
-    unsplit = $test$plusargs("unsplit");
-    if ($value$plusargs("core_period_ns=%f", period_ns)) begin
-      core_period = real'($rtoi(period_ns * 1000.0 + 0.5)) / 1000.0;
-    end
-    export_start = core_start + (real'(random_below(2000)) + 0.5) / 1000.0;
+    read_plusargs();
     mode_name = unsplit ? ", unsplit" : "";
     $display("seed %0d: core period %0.3f ns, export period %0.3f ns from %0.4f ns, depth %0d, %0d trials%s",
              seed, core_period, export_period, export_start, DEPTH, trials, mode_name);
@@ -788,49 +573,17 @@ module export_reset_tb;
     report();
   end
 
-  // Far above the longest trial, which waits up to 8 depths of export edges for its loading edge.
-  initial begin
-    wait (clocks_set);
-    #(10000.0 * real'(trials + 1));
-    void'(check(1'b0, "bench finishes in time"));
-    report();
-  end
-
   task automatic report();
-    $display("CHECKS");
-    foreach (check_order[i]) begin
-      $display("  %s: %0d, %0d failed", check_order[i], check_count[check_order[i]], failure_count[check_order[i]]);
-    end
+    report_checks();
     foreach (split_count[name]) begin
       $display("split at E in %0d trials: %s", split_count[name], name);
     end
-    foreach (target_trials[target]) begin
-      if (is_directed(target)) begin
-        $display("read pointer 0x%h at E: %0d trials, %0d failed", POINTER_WIDTH'(target), target_trials[target],
-                 target_failures[target]);
-      end
-    end
+    report_targets("read pointer", "E");
     $display("trials: %0d run, %0d failed, %0d with state split at E, %0d with the late copy as base, %0d with a beat offered between E and E+1, %0d to %0d beats seen by the read side at E",
              trials_run, trials_failed, split_trials, late_base_trials, window_beats, visible_least, visible_most);
     $display("trials: %0d with m_axis_tdata mixed whole, %0d of them failed, %0d mixed bit by bit, %0d of them failed",
              whole_trials, whole_failed, trials_run - whole_trials, trials_failed - whole_failed);
-    if (failures == 0 && checks > 0 && trials_run == trials) begin
-      $display("PASS export_reset_tb seed %0d depth %0d: %0d trials, %0d checks", seed, DEPTH, trials_run, checks);
-      $finish;
-    end else begin
-      $display("FAIL export_reset_tb seed %0d depth %0d: %0d of %0d trials failed, %0d of %0d checks failed", seed, DEPTH,
-               trials_failed, trials_run, failures, checks);
-      $fatal(1, "export_reset_tb failed");
-    end
+    report_verdict("export_reset_tb");
   endtask
-
-  function automatic bit is_directed(input int target);
-    foreach (targets[i]) begin
-      if (targets[i] % (2 * DEPTH) == target) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
 
 endmodule
