@@ -129,11 +129,6 @@ Resets
 - A reset of the export side alone keeps all counts, and the sink sees ``m_axis_tvalid``
   low until it ends. A reset of the core side alone lets the sink take a beat already
   offered.
-- An ``export_rst_n`` that falls inside the setup and hold window of an ``export_clk`` edge at
-  which the output register loads can offer the beat last sent once more at that edge, because
-  the register's valid flag and its data gate take the reset's rise on their own. This holds
-  for every release. A sink that must not see it should assert ``export_rst_n`` on the export
-  clock.
 
 Port budgets
 ============
@@ -616,3 +611,18 @@ spare flops that stand more than 5 um from their leaf's nearest register take th
 through a buffer of their own beside that register. Power at SS on the workload is 48.30 mW
 and the static IR drop 1.26% on ``VDD`` and 1.66% on ``VSS``. SLVT cells make 5.6% of its
 42,478 instances (RVT 83.2%, LVT 11.2%), and the cell audit is ``doc/cell_audit_fix.rst``.
+
+Release 1.6
+===========
+
+Release 1.6 is release 1.5 with the mend of the export reset that the interface's section
+Release 1.6 gives, placed and routed anew by the grade's flow and given spare cells by the
+same stage. It replaces release 1.5 in the chip: its LEF equals release 1.5's and release
+1.4's, and the bumps, ports, registers, identifier and timing at the ports are the same. Its
+Liberty at SS, TT and FF is in ``views/release-1.6``. Every base layer of its GDS differs
+from release 1.5's.
+
+It has 34 spare clusters, 442 spares and 68 ties, with the mix and rules of release 1.4, and 10
+spare flops take their clock through a buffer of their own. Power at SS on the workload is
+48.14 mW and the static IR drop 1.25% on ``VDD`` and 1.65% on ``VSS``. SLVT cells make 5.2% of
+its 42,422 instances (RVT 84.1%, LVT 10.7%), and the cell audit is ``doc/cell_audit_reset.rst``.

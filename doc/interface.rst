@@ -962,3 +962,14 @@ registers, identifier (0x524D4D02), resets and timing at the ports are release 1
 - A core reset whose pin fell inside the setup and hold window of a core clock edge at which a
   beat was written could split the FIFO's write pointer, so that beats written before the
   reset, or rows never written, left after it (Resets).
+
+Release 1.6
+===========
+
+Release 1.6 is release 1.5 with one more mend of its RTL. Its ports, pin edges, formats,
+registers, identifier (0x524D4D02), resets and timing at the ports are release 1.5's.
+Releases 1.0 to 1.5 can miss one promise of this document, which release 1.6 keeps:
+
+- An ``export_rst_n`` that fell inside the setup and hold window of an ``export_clk`` edge at
+  which the output register loaded could leave ``m_axis_tvalid`` high over the data of the
+  beat just transferred, so that a ready sink took that beat twice (Resets, Output stream).

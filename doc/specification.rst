@@ -583,6 +583,16 @@ are needed at power-up. The core side sees an export reset only through a two-st
 synchronizer, which is why the interface lets beats sent in the first 3 core cycles of an
 export reset go uncounted (R6).
 
+Like the core reset, the export reset rises with its pin, and the output register's data, which
+no reset clears, is loaded through a clock gate that must agree with ``m_axis_tvalid``. The
+read side (``read_valid``, the read pointer and the write pointer's synchronizer) therefore
+takes the rise through a two-stage synchronizer of its own, and the release, which comes at
+an export edge, directly. The output register's load and the storage's read then change only
+at an export edge, and ``m_axis_tvalid`` alone takes the rise, so it still falls at the first
+edge. The read side stops within three export edges of the pin, and beats it reads before
+then are dropped with the rest. After the release it starts as before, so a beat written
+into the empty FIFO then still loads at e3 (Read-ahead).
+
 Saturation
 ==========
 
@@ -1804,6 +1814,16 @@ it, so that release 1.5 replaces release 1.4 in the chip, and with hold repaired
 function, constraints and targets are otherwise the grade's, and releases 1.0 to 1.4 keep
 their layouts.
 
+Release 1.6
+===========
+
+Release 1.6 is release 1.5 with the export reset's mend of the export FIFO: the read side
+takes the export reset through a synchronizer of its own. The mend is an RTL patch of its
+own, which applies after release 1.5's, to release 1.0's RTL as well, and is checked there
+for function at 0.943 ns. The grade's flow places and routes the mended RTL anew with release
+1.5's rules, pins and margins, and the spare stage adds its clusters. Releases 1.0 to 1.5 keep
+their layouts.
+
 Spare cells
 ===========
 
@@ -1811,7 +1831,7 @@ The grade's layout carries spare cells, so that a later change of function can b
 metal and via layers alone. A scripted stage adds the spares to the routed database of the
 grade's route in place of fill, and no cell of the route moves, is removed or is resized. The
 function, constraints and targets are the grade's. Release 1.4 put them on route g4, and
-release 1.5 on the route of the mended RTL (Release 1.5).
+releases 1.5 and 1.6 on the routes of their mended RTL.
 
 Clusters
 --------
@@ -1931,8 +1951,8 @@ cells of a closed half are reached from the mouth and are held to 40 um.
 The places are found on the route's routed DEF by ``scripts/spare_places.py``: on a 1 um grid
 it keeps a 1 um margin on each limit and picks the fewest places that cover every cell, from
 places 2 um apart on the rows outside macros, halos and channels. Over 30 tries the smallest
-cover of release 1.5's route has 35 clusters, 455 spare cells and 70 ties, 1.08% and 1.25% of
-the route's 41,942 instances, and 11 of the flops take a clock buffer. The stage puts each cell
+cover of release 1.6's route has 34 clusters, 442 spare cells and 68 ties, 1.05% and 1.22% of
+the route's 41,902 instances, and 10 of the flops take a clock buffer. The stage puts each cell
 of a cluster on the free sites nearest to its place, the flop first, within 5 um of the
 cluster's place. The project's spare distance check (``make spare-distance``) measures the
 distances again on the routed DEF on a 0.5 um grid with no margin.
@@ -1952,8 +1972,8 @@ spare's own delay. A metal-only change budgets its new paths with these figures 
 Area
 ----
 
-On release 1.5 the 35 clusters and 11 clock buffers take 54.38 um\ :sup:`2` of the rows'
+On release 1.6 the 34 clusters and 10 clock buffers take 52.78 um\ :sup:`2` of the rows'
 11,009.1 um\ :sup:`2`. The route's cells, taps included and decaps and fill aside, take
-6,814.5 um\ :sup:`2` (61.90%), and release 1.5's 6,868.8 um\ :sup:`2` (62.39%), so the spares
-take 0.49 points from fill. The starting utilization of the floorplan check is the route's and
+6,799.5 um\ :sup:`2` (61.76%), and release 1.6's 6,852.3 um\ :sup:`2` (62.24%), so the spares
+take 0.48 points from fill. The starting utilization of the floorplan check is the route's and
 does not change, since the outline and placement are frozen.

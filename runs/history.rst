@@ -422,26 +422,44 @@ and carries the mends on a new route of the grade with release 1.4's pins and ne
   the mends only. Run ``fix2`` recorded the level's rows, and the release run on 36cc5d5 (``fix_release``) gave
   SIGNOFF PASS with nothing pending, so 36cc5d5 is release 1.5.
 
+Release 1.6
+-----------
+
+Release 1.6 (``rmm_rf_1200_reset``) mends a fault of the export FIFO's read side that releases 1.0 to 1.5 share:
+the export reset's rise reached the output register's load, which also clocks its data, so a ready sink could take
+a beat twice. It carries the mend on a new route of the grade with release 1.4's pins and new spare clusters
+(``runs/reset.rst``).
+
+- ba328f5 adds ``reset/``: the RTL patch, applied after release 1.5's, and moves the grade's build to
+  ``build/reset``. Its first form passed sign-off on its layout (run ``reset2``, after 38a3548 dropped the rows of
+  ``tb/pending`` that no longer failed), but failed the locked FIFO bench.
+- 04a5784 and 98bc9f4 add the export reset bench and its make rules, and share the two reset benches' common code.
+- e2b2227 holds the mend's final form, which takes the rise late and the release directly, and its new route. Run
+  ``reset3`` recorded the level's rows, and the commit that adds its records and documents is the candidate for
+  release 1.6.
+
 Make targets
 ------------
 
 ``make check`` runs the model's cases and builds the documents. On release 1.0's configuration with the mends of
-release 1.5 (``fix/fix.mk``) it runs the sign-off command's bench, coverage and mutant checks
-(``make fix-base-function``), and it runs the FIFO reset bench on both FIFOs with and without the mends
-(``fix/fifo_reset.mk``) and the flush runs on both configurations (``fix/flush.mk``). On the grade with the mends
+releases 1.5 and 1.6 (``fix/fix.mk``) it runs the sign-off command's bench, coverage and mutant checks
+(``make fix-base-function``), and it runs the FIFO reset bench and the export reset bench on both configurations
+with and without the mends (``fix/fifo_reset.mk``, ``reset/export_reset.mk``) and the flush runs on both
+(``fix/flush.mk``). On the grade with the mends
 it runs the same sign-off checks (``make g-function``), its flow through placement with the floorplan and scan
 check, equivalence of the placed netlist and the early sign-off checks (``make g-check``, with the directed
 bench's short form), and the FIFO bench at 0.833 ns.
 
-``make signoff`` builds release 1.5 from a clean checkout to GDS and its hand-off views, runs the command on
-``signoff/rmm_rf_1200_fix.toml``, and then the project's checks of the layout (scan shift, unknown outputs after
+``make signoff`` builds release 1.6 from a clean checkout to GDS and its hand-off views, runs the command on
+``signoff/rmm_rf_1200_reset.toml``, and then the project's checks of the layout (scan shift, unknown outputs after
 reset, cell audit, clock tree, update latency, hand-off check, equivalence, the flow's timing by corner and mode,
 the spare flops' clock and the spare distance check with its faults) and of the grade's RTL (directed bench, its
-faults, FIFO bench and flush timing). Last it runs the function, flush and FIFO reset checks of release 1.0's
-configuration with the mends, and the flush runs without them.
+faults, FIFO bench and flush timing). Last it runs the function, flush, FIFO reset and export reset checks of
+release 1.0's configuration with the mends, and the flush and reset benches without them.
 
 The targets of releases 1.0 to 1.4 below stay in the makefiles, but ``make check`` and ``make signoff`` no longer
-call them, and from release 1.5 on the grade's targets build the mended RTL in ``build/fix``. At commit 3517825
+call them, and from release 1.6 on the grade's targets build the mended RTL in ``build/reset`` (release 1.5 built
+it in ``build/fix``, and ``make signoff`` at c60a124 builds and signs off release 1.5). At commit 3517825
 ``make signoff`` builds and signs off those five levels, and ``make eco-signoff`` runs ``eco-src``,
 ``eco-synth``, ``eco-layout`` and ``eco-handoff``, the command on ``signoff/rmm_eco1.toml``, and then
 ``eco-checks``, ``eco-handoff-check``, ``eco-equivalence`` and ``eco-timing``.
@@ -506,16 +524,18 @@ call them, and from release 1.5 on the grade's targets build the mended RTL in `
    * - ``make g-fifo-bench``, ``make g-fifo-bench-default``
      - the FIFO bench with its period option, at 0.833 ns on the grade and at 0.943 ns on the derivative
    * - ``make s-layout``, ``make s-checks``, ``make s-timing``, ``make s-equivalence``
-     - release 1.5's spare layout, the project's checks, the flow's timing by corner and mode, and equivalence on it
+     - release 1.6's spare layout, the project's checks, the flow's timing by corner and mode, and equivalence on it
    * - ``make s-handoff``, ``make s-handoff-check``, ``make s-views``, ``make s-cell-audit-doc``
-     - release 1.5's hand-off views, their check, its committed LEF and Liberty and its cell audit
+     - release 1.6's hand-off views, their check, its committed LEF and Liberty and its cell audit
    * - ``make s-clock``, ``make spare-distance``, ``make spare-distance-case``
      - the clock arrival at the spare flops' leaves with and without them, the spare distance check and its faults
    * - ``make fix-flush``, ``make fix-flush-case``, ``make fix-lone-case``
      - the flush and lone-record runs with the mends, the flush runs without them, the lone-record run on a fault
    * - ``make fifo-reset``, ``make fifo-reset-case``, ``make fix-base-function``
      - the FIFO reset bench with and without the mends, and release 1.0's configuration with the mends
+   * - ``make export-reset``, ``make export-reset-case``
+     - the export reset bench with and without release 1.6's mend
 
 ``make rf-signoff`` runs the command on ``signoff/rmm_rf.toml`` and, besides the targets above, the timing of
-each corner and mode and the bump check. ``make s-signoff`` runs it on ``signoff/rmm_rf_1200_fix.toml`` with the
-checks of release 1.5 above.
+each corner and mode and the bump check. ``make s-signoff`` runs it on ``signoff/rmm_rf_1200_reset.toml`` with the
+checks of release 1.6 above.

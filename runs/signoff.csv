@@ -79,6 +79,22 @@ rmm_rf_1200_fix,setup_slack_ns,0.067052
 rmm_rf_1200_fix,synth_cells,36723
 rmm_rf_1200_fix,timed_endpoints,46964
 rmm_rf_1200_fix,wire_length_um,360884
+rmm_rf_1200_reset,bench_descriptors_per_cycle,1
+rmm_rf_1200_reset,bench_flush_ns,1211
+rmm_rf_1200_reset,bench_late_flush_ns,10013
+rmm_rf_1200_reset,cell_area_um2,6750.71
+rmm_rf_1200_reset,core_area_um2,17155
+rmm_rf_1200_reset,die_area_um2,18314.9
+rmm_rf_1200_reset,excepted_endpoints,100
+rmm_rf_1200_reset,exceptions,10
+rmm_rf_1200_reset,hold_slack_ns,0.004116
+rmm_rf_1200_reset,max_delays_ns,2.833
+rmm_rf_1200_reset,period_ns,0.833
+rmm_rf_1200_reset,power_mw,48.1404
+rmm_rf_1200_reset,setup_slack_ns,0.062393
+rmm_rf_1200_reset,synth_cells,36587
+rmm_rf_1200_reset,timed_endpoints,46972
+rmm_rf_1200_reset,wire_length_um,361200
 rmm_rf_1200_spare,bench_descriptors_per_cycle,1
 rmm_rf_1200_spare,bench_flush_ns,1221
 rmm_rf_1200_spare,bench_late_flush_ns,10013

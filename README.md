@@ -6,8 +6,9 @@ carries eight copies. It counts the bytes and frames of 1,024 streams in time bi
 register responses on a 128-bit AXI4-Stream. The block is closed flat as the level `rmm` on ASAP7 with the
 yield-approved cell list, with the core clock at 1.06 GHz (0.943 ns) and the export clock at 500 MHz. Release 1.3,
 the speed grade `rmm_rf_1200` of release 1.2, runs the core clock at 1.2 GHz (0.833 ns) in the same outline, and
-release 1.4 adds spare cells to it for later metal-only changes. Release 1.5, the delivered design, mends two faults
-of the RTL that every earlier release shares and is the grade routed anew with release 1.4's pins and spare cells.
+release 1.4 adds spare cells to it for later metal-only changes. Release 1.5 mends two faults of the RTL that every
+earlier release shares. Release 1.6, the delivered design, mends a third, at the export reset, and is the grade
+routed anew with release 1.4's pins and spare cells.
 
 | release | commit | layout |
 |---|---|---|
@@ -17,16 +18,20 @@ of the RTL that every earlier release shares and is the grade routed anew with r
 | 1.3 | 734971f | route g4 of the grade `rmm_rf_1200` (commit eba79bc): release 1.2's function at a 0.833 ns core clock, with SLVT, hold repaired on routed wires, 40 ps of setup kept in hand and a wider M8 grid |
 | 1.4 | 921799f | `rmm_rf_1200_spare`: route g4 with 37 clusters of spare cells (481 spares and 74 ties) in place of fill, added by a scripted stage that moves, removes and resizes no cell of route g4 ([doc/spare_layout.png](doc/spare_layout.png)) |
 | 1.5 | 36cc5d5 | `rmm_rf_1200_fix`: the grade's RTL with the mends of [fix/](fix/), routed anew with every pin where release 1.4 has it, and 35 spare clusters added by the same stage |
+| 1.6 | candidate (layout of e2b2227) | `rmm_rf_1200_reset`: release 1.5's RTL with the export reset's mend of [reset/](reset/), routed anew with the same pins, and 34 spare clusters |
 
 Releases 1.0 to 1.4 share two faults that release 1.5 mends (the interface, Release 1.5). At the joint limit of the
 traffic envelope, rate records could leave one to a beat while the sink was the limit, so a flush could take up to
 2,544 ns at 0.943 ns and a boundary at the first sample that the holdoff allows could cut a sweep short. A core reset
 whose pin fell inside a write edge's setup and hold window could split the FIFO's write pointer, so beats from
-before the reset or rows never written could leave after it.
+before the reset or rows never written could leave after it. Releases 1.0 to 1.5 share a third fault that release
+1.6 mends (the interface, Release 1.6): an export reset whose pin fell inside the window of an export edge at which
+the output register loaded could leave `m_axis_tvalid` high over the beat just transferred, so a ready sink took it
+twice.
 
-![release 1.5](doc/fix_layout.png)
+![release 1.6](doc/reset_layout.png)
 
-The picture shows release 1.5 with its macros and the cells of its spare clusters. The banks face each other in
+The picture shows release 1.6 with its macros and the cells of its spare clusters. The banks face each other in
 pairs along the north and south edges, the slice ring is placed in the north-east corner and the FIFO pair beside
 the stream pins. Route g4 ([doc/rf1200_layout.png](doc/rf1200_layout.png)) and release 1.2
 ([doc/rf_layout.png](doc/rf_layout.png)) have the same places, and releases 1.0 and 1.1 place the banks and the ring
@@ -34,22 +39,23 @@ the same way in a larger die ([doc/layout.png](doc/layout.png)).
 
 ## Targets and results
 
-| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) | 1.4 (`spare1`, 921799f) | 1.5 (`fix2`, 36cc5d5) |
-|---|---|---|---|---|---|---|---|
-| core clock period | 0.943 ns (grade: 0.833 ns) | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.833 ns | 0.833 ns |
-| setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +83.5 ps | +83.5 ps | +67.1 ps |
-| hold slack at SS, TT and FF | at least 0 | +11.2 ps | +11.2 ps | +10.5 ps | +4.9 ps | +3.4 ps | +6.0 ps |
-| port budgets (425, 470, 800 and 1,200 ps) | as given | pass | pass | pass | pass (core chain ends 600 ps) | pass (core chain ends 600 ps) | pass (core chain ends 600 ps) |
-| block power at SS, workload | no limit | 38.46 mW | 38.50 mW | 47.36 mW | 48.29 mW | 48.35 mW | 48.30 mW |
-| static IR drop at SS, VDD and VSS | at most 3% | 1.63%, 2.19% | 1.63%, 2.19% | 1.81%, 2.61% | 1.25%, 1.65% | 1.25%, 1.65% | 1.26%, 1.66% |
-| die area | 23,790.66 um2 (1.2: 18,314.88 um2) | 23,790.65 um2 | 23,790.65 um2 | 18,314.87 um2 | 18,314.87 um2 | 18,314.87 um2 | 18,314.87 um2 |
-| cells at synthesis | 100,000 (1.2: 70,000) | 49,770 | 49,781 | 36,370 | 36,507 | 36,507 | 36,723 |
-| descriptors per cycle, flush after a boundary (bench) | 1.0, 2,500 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,221 ns | 1.0, 1,221 ns | 1.0, 1,211 ns |
-| SLVT share, cells off the approved list | at most 28%, none | 0%, none | 0%, none | 0%, none | 6.4%, none | 6.3%, none | 5.6%, none |
-| descriptor capture to bank write | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | pass |
-| flush at the joint limit with reads alone (flush runs) | 2,500 ns | 2,509.7 to 2,543.9 ns | not measured | not measured | 2,501.4 to 2,518.9 ns | 2,501.4 to 2,518.9 ns | 2,338.4 to 2,357.5 ns |
-| FIFO after a core reset in a write edge (FIFO reset bench) | no beat lost, repeated or never written | 1,393 of 2,000 trials fail | 1.0's FIFO RTL | not measured | 1,351 of 2,000 trials fail | 1,351 of 2,000 trials fail | 2,000 of 2,000 pass |
+| target (the specification's) | limit | 1.0 (`full13`, 889ae28) | 1.1 (`eco1_full1`, cdea287) | 1.2 (`rf12`, e135b6b) | 1.3 (`g4`, 734971f) | 1.4 (`spare1`, 921799f) | 1.5 (`fix2`, 36cc5d5) | 1.6 (`reset3`, e2b2227) |
+|---|---|---|---|---|---|---|---|---|
+| core clock period | 0.943 ns (grade: 0.833 ns) | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.833 ns | 0.833 ns | 0.833 ns |
+| setup slack at SS, TT and FF, both modes, 5% OCV | at least 0 | +16.8 ps | +17.5 ps | +24.9 ps | +83.5 ps | +83.5 ps | +67.1 ps | +62.4 ps |
+| hold slack at SS, TT and FF | at least 0 | +11.2 ps | +11.2 ps | +10.5 ps | +4.9 ps | +3.4 ps | +6.0 ps | +4.1 ps |
+| port budgets (425, 470, 800 and 1,200 ps) | as given | pass | pass | pass | pass (core chain ends 600 ps) | pass (core chain ends 600 ps) | pass (core chain ends 600 ps) | pass (core chain ends 600 ps) |
+| block power at SS, workload | no limit | 38.46 mW | 38.50 mW | 47.36 mW | 48.29 mW | 48.35 mW | 48.30 mW | 48.14 mW |
+| static IR drop at SS, VDD and VSS | at most 3% | 1.63%, 2.19% | 1.63%, 2.19% | 1.81%, 2.61% | 1.25%, 1.65% | 1.25%, 1.65% | 1.26%, 1.66% | 1.25%, 1.65% |
+| die area | 23,790.66 um2 (1.2: 18,314.88 um2) | 23,790.65 um2 | 23,790.65 um2 | 18,314.87 um2 | 18,314.87 um2 | 18,314.87 um2 | 18,314.87 um2 | 18,314.87 um2 |
+| cells at synthesis | 100,000 (1.2: 70,000) | 49,770 | 49,781 | 36,370 | 36,507 | 36,507 | 36,723 | 36,587 |
+| descriptors per cycle, flush after a boundary (bench) | 1.0, 2,500 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,266 ns | 1.0, 1,221 ns | 1.0, 1,221 ns | 1.0, 1,211 ns | 1.0, 1,211 ns |
+| SLVT share, cells off the approved list | at most 28%, none | 0%, none | 0%, none | 0%, none | 6.4%, none | 6.3%, none | 5.6%, none | 5.2%, none |
+| descriptor capture to bank write | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | pass |
+| flush at the joint limit with reads alone (flush runs) | 2,500 ns | 2,509.7 to 2,543.9 ns | not measured | not measured | 2,501.4 to 2,518.9 ns | 2,501.4 to 2,518.9 ns | 2,338.4 to 2,357.5 ns | 2,338.4 to 2,357.5 ns |
+| FIFO after a core reset in a write edge (FIFO reset bench) | no beat lost, repeated or never written | 1,393 of 2,000 trials fail | 1.0's FIFO RTL | not measured | 1,351 of 2,000 trials fail | 1,351 of 2,000 trials fail | 2,000 of 2,000 pass | 2,000 of 2,000 pass |
+| beat at an export reset in a loading edge (export reset bench) | no beat transferred twice | not measured | not measured | not measured | not measured | not measured | 131 of 400 trials fail | 400 of 400 pass |
 
 Each column is the sign-off run that wrote the release's rows of [runs/signoff.csv](runs/signoff.csv), and the
 commit that recorded them. The release runs of 1.0 (`release3`, 889ae28) and 1.1 (`eco1_release2`, af5f400) held
@@ -64,14 +70,39 @@ and 2.0 ns (the integration notes, Speed grade rmm_rf_1200), and its bench ran t
 Release 1.4's column is run `spare1` on the spare layout of commit abe181a, recorded at 921799f, and its release
 run (`spare_release`) held the figures within 2%. The record check compares a level only with its own rows, so [runs/spare.rst](runs/spare.rst) compares it with run `g4` by hand: slack within 2% of the
 period and power and IR within 2%. Release 1.5's column is run `fix2` on the spare layout of commit 36cc5d5, which
-records it, and its release run (`fix_release`) held the figures within 2%. [runs/fix.rst](runs/fix.rst) compares it with release 1.4. The last two rows come from the benches of
-release 1.5's commit, run on each release's RTL, where 1.3 and 1.4 share the grade's.
+records it, and its release run (`fix_release`) held the figures within 2%. [runs/fix.rst](runs/fix.rst) compares it with release 1.4. Release 1.6's column is
+run `reset3` on the spare layout of commit e2b2227, and [runs/reset.rst](runs/reset.rst) compares it with release
+1.5. The flush and FIFO reset rows come from the benches of release 1.5's commit, run on each release's RTL, where
+1.3 and 1.4 share the grade's, and release 1.6's from its own. The export reset bench needs release 1.5's mends, so
+it ran on release 1.5's RTL and not on earlier releases; on release 1.0's configuration with release 1.5's mends
+it fails 109 of 400 trials.
 
 ## Status
 
 Closed:
 
-- Release 1.5 (`rmm_rf_1200_fix`), the delivered design. The mends are one patch, [fix/rtl.patch](fix/rtl.patch),
+- Release 1.6 (`rmm_rf_1200_reset`), the delivered design. The mend is one patch,
+  [reset/rtl.patch](reset/rtl.patch), which make applies after release 1.5's to the grade's RTL and to release
+  1.0's ([runs/reset.rst](runs/reset.rst)):
+  - The FIFO's read side (`read_valid`, the read pointer and the write pointer's export synchronizer) takes the
+    export reset's rise through a two-stage synchronizer of its own and its release directly, so the output
+    register's load and the storage's read change only at an export edge and `m_axis_tvalid` alone takes the rise.
+  - The export reset bench ([reset/export_reset_tb.sv](reset/export_reset_tb.sv)) lets every state bit that the
+    rise reaches take its held or its next value at a loading edge and checks the port. Both configurations pass
+    400 trials with the mend and fail 109 and 131 without it (`make export-reset`, `make export-reset-case`). The
+    locked FIFO bench passes its five seeds (`make g-fifo-bench`), which two earlier forms of the mend failed.
+  - The grade is routed anew with release 1.4's pins, so release 1.6's LEF equals release 1.5's. The spare stage
+    adds 34 clusters (442 spares and 68 ties) and 10 clock buffers. Sign-off's frozen check against the route finds
+    no cell moved, removed or resized and 520 cells added, and every standard cell lies within the
+    specification's distance of a complete cluster.
+  - Run `reset3` (`signoff run signoff/rmm_rf_1200_reset.toml --record`) gave `SIGNOFF PASS rmm_rf_1200_reset: 30
+    passed`: setup +62.4 ps at SS, hold +4.1 ps at FF, 48.14 mW, IR 1.25% and 1.65%. The release run
+    (`signoff run signoff/rmm_rf_1200_reset.toml --release`) on this commit is still to be made.
+  - Release 1.0's configuration with both mends passes the sign-off command's bench, coverage and mutant checks
+    (`make fix-base-function`), the flush runs, the FIFO reset bench and the export reset bench.
+  - Its LEF and Liberty are in [views/release-1.6](views/release-1.6), its cell audit in
+    [doc/cell_audit_reset.rst](doc/cell_audit_reset.rst).
+- Release 1.5 (`rmm_rf_1200_fix`). The mends are one patch, [fix/rtl.patch](fix/rtl.patch),
   which make applies to the grade's RTL and to release 1.0's ([runs/fix.rst](runs/fix.rst)):
   - A lone rate record leaves alone only once the FIFO and the beat register hold at most 8 beats, or when its
     report's closing waits at the control queue's head, so records leave two to a beat while the sink is the
@@ -154,18 +185,25 @@ Closed:
 
 Open:
 
+- Release 1.6 has 481 hold cells against release 1.5's 151. The macro clock gates of every bank but bank 2 took
+  their clock from third-level buffers of a deeper tree, where release 1.5 fed them all from a first-level buffer,
+  so the macro pins arrive up to 123 ps apart at SS and the repair pads the late banks' inputs. Timing meets, and
+  the feed rule was not changed. Hold at FF is +4.1 ps, under the repair's 6 ps margin.
+- The export reset bench mixes the state at the loading edge alone, so later synchronizer samples, the release and
+  a core reset during a trial run with zero delay. That a write pointer torn while the core side clears it never
+  reaches `read_valid` rests on reading.
+- DRC on release 1.6 is sampled: run `reset3` and the whole draws beside it, all clean so far, are counted in
+  [runs/reset.rst](runs/reset.rst).
 - Hold on release 1.4 is +3.4 ps at FF, where route g4 had +4.9 ps, because a leaf net that took three spare
   flops arrives 2.2 ps later at the scan input of burst channel 8's `match`.
 - ECO 2, the summary burst flag planned as the first metal-only change (design review P1 and P5), is not built.
-- The export reset has the fault that the FIFO's write side had: its rise reaches the output register's data
-  gate through the FIFO's `read_valid` while it also clears `m_axis_tvalid`, so at the first export edge the two
-  can disagree and a beat already sent can be offered again. It was found by reading the RTL, was not simulated,
-  and is not mended.
-- The flush runs, the lone-record run and the FIFO reset bench run outside the sign-off command's bench, which
+- The flush runs, the lone-record run and the FIFO and export reset benches run outside the sign-off command's bench, which
   takes twelve runs at most. The lone-record run is an extra bench of both configurations with the mends, so
   their mutant checks catch the mutant of the mend that keeps `space_lone` low in cycles without a beat (28 of
   30). A release run counts the design's own bench alone, where that mutant survives (27 of 30).
 - The FIFO reset bench runs in Verilator only, and the flush runs were not all run in the four-state simulator.
+  The export reset bench ran by hand in the four-state simulator, not in make: with the mend both configurations
+  pass 400 trials, and without it 105 and 138 fail.
 - DRC on release 1.5 is sampled: run `fix2` and 18 draws cover 168 of the 192 windows, all clean. The 24 never
   drawn all touch a macro ([runs/fix.rst](runs/fix.rst)).
 - Global routing on route g4 ends with 12 single tracks of overflow, all with free tracks, on two gcell columns at
@@ -205,29 +243,31 @@ The test command is
     make check
 
 It runs the model's cases and builds the documents. On release 1.0's configuration with the mends it runs the
-sign-off command's bench, coverage and mutant checks, and on both FIFOs the reset bench with and without the mends.
-On both configurations it runs the flush runs and the lone-record run. On the grade with the mends, the RTL of
-release 1.5, it runs the same sign-off checks, takes the grade through placement, checks its floorplan and scan
+sign-off command's bench, coverage and mutant checks. On both configurations it runs the FIFO reset bench and the
+export reset bench, each with and without the mends, the flush runs and the lone-record run. On the grade with the
+mends, the RTL of release 1.6, it runs the same sign-off checks, takes the grade through placement, checks its floorplan and scan
 targets, proves the placed netlist equal to its RTL, runs the early sign-off checks, the short form of the grade's
 directed bench and its FIFO bench. `.ci/run` installs what it needs and calls it as `make -j2 check`.
 
 | target | what it does |
 |---|---|
-| `make signoff` | builds release 1.5 from a clean checkout to GDS with its hand-off views, runs the sign-off command and the project's checks on it, then the function, flush and FIFO reset checks of release 1.0's configuration with the mends |
-| `make g-final`, `make s-layout` | the grade's route of the mended RTL, and release 1.5's spare layout on it |
-| `make s-handoff`, `make s-views`, `make s-signoff` | release 1.5's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), their committed copies, and its sign-off with the project's checks |
+| `make signoff` | builds release 1.6 from a clean checkout to GDS with its hand-off views, runs the sign-off command and the project's checks on it, then the function, flush, FIFO reset and export reset checks of release 1.0's configuration with the mends |
+| `make g-final`, `make s-layout` | the grade's route of the mended RTL, and release 1.6's spare layout on it |
+| `make s-handoff`, `make s-views`, `make s-signoff` | release 1.6's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), their committed copies, and its sign-off with the project's checks |
 | `make fix-flush`, `make fix-flush-case`, `make fix-lone-case` | the flush and lone-record runs with the mends, the flush runs without them, and the lone-record run on a planted fault |
 | `make fifo-reset`, `make fifo-reset-case` | the FIFO reset bench with and without the mends |
+| `make export-reset`, `make export-reset-case` | the export reset bench with and without release 1.6's mend |
 | `make fix-base-function` | the sign-off command's bench, coverage and mutants on release 1.0's configuration with the mends |
 | `make g-bench`, `make g-bench-fault`, `make g-fifo-bench` | the grade's directed bench, its planted holdoff and reserve table faults and the FIFO bench at 0.833 ns |
 | `make g-flush-timing` | the locked bench's flush figures against exact times, at 0.833 and 0.943 ns |
 | `make spare-distance`, `make spare-distance-case`, `make s-clock` | the spare distance check, its planted faults, and the clock arrival at the leaves of the spare flops with and without them |
 
-Releases 1.0 to 1.4 keep their layouts, and `make signoff` at commit 3517825 builds and signs off all five from a
-clean checkout. The rules and scripts that only they need stay in the tree outside the build and continuous
-integration, among them ECO 1's layout script `flow/eco1.tcl` with `eco/eco1.mk`'s layout rules, and the
-configurations `signoff/rmm.toml`, `rmm_eco1.toml`, `rmm_rf.toml`, `rmm_rf_1200.toml` and `rmm_rf_1200_spare.toml`,
-whose build folders this commit no longer fills. [runs/history.rst](runs/history.rst) keeps the account of each
+Releases 1.0 to 1.5 keep their layouts. `make signoff` at commit 3517825 builds and signs off releases 1.0 to 1.4
+from a clean checkout, and at commit c60a124 release 1.5 (in `build/fix`). The rules and scripts that only they
+need stay in the tree outside the build and continuous integration, among them ECO 1's layout script
+`flow/eco1.tcl` with `eco/eco1.mk`'s layout rules, and the configurations `signoff/rmm.toml`, `rmm_eco1.toml`,
+`rmm_rf.toml`, `rmm_rf_1200.toml`, `rmm_rf_1200_spare.toml` and `rmm_rf_1200_fix.toml`, whose build folders this
+commit no longer fills. [runs/history.rst](runs/history.rst) keeps the account of each
 release, commit by commit. The runs and their records are in [runs/](runs/).
 
 ## Tools
