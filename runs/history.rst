@@ -435,8 +435,8 @@ a beat twice. It carries the mend on a new route of the grade with release 1.4's
   ``tb/pending`` that no longer failed), but failed the locked FIFO bench.
 - 04a5784 and 98bc9f4 add the export reset bench and its make rules, and share the two reset benches' common code.
 - e2b2227 holds the mend's final form, which takes the rise late and the release directly, and its new route. Run
-  ``reset3`` recorded the level's rows, and the commit that adds its records and documents is the candidate for
-  release 1.6.
+  ``reset3`` recorded the level's rows at f875eea, which adds the run record and documents. The release run on
+  f875eea (``reset_release``) gave SIGNOFF PASS with nothing pending, so f875eea is release 1.6.
 
 Make targets
 ------------

@@ -18,7 +18,7 @@ routed anew with release 1.4's pins and spare cells.
 | 1.3 | 734971f | route g4 of the grade `rmm_rf_1200` (commit eba79bc): release 1.2's function at a 0.833 ns core clock, with SLVT, hold repaired on routed wires, 40 ps of setup kept in hand and a wider M8 grid |
 | 1.4 | 921799f | `rmm_rf_1200_spare`: route g4 with 37 clusters of spare cells (481 spares and 74 ties) in place of fill, added by a scripted stage that moves, removes and resizes no cell of route g4 ([doc/spare_layout.png](doc/spare_layout.png)) |
 | 1.5 | 36cc5d5 | `rmm_rf_1200_fix`: the grade's RTL with the mends of [fix/](fix/), routed anew with every pin where release 1.4 has it, and 35 spare clusters added by the same stage |
-| 1.6 | candidate (layout of e2b2227) | `rmm_rf_1200_reset`: release 1.5's RTL with the export reset's mend of [reset/](reset/), routed anew with the same pins, and 34 spare clusters |
+| 1.6 | f875eea | `rmm_rf_1200_reset`: release 1.5's RTL with the export reset's mend of [reset/](reset/), routed anew with the same pins, and 34 spare clusters |
 
 Releases 1.0 to 1.4 share two faults that release 1.5 mends (the interface, Release 1.5). At the joint limit of the
 traffic envelope, rate records could leave one to a beat while the sink was the limit, so a flush could take up to
@@ -71,8 +71,8 @@ Release 1.4's column is run `spare1` on the spare layout of commit abe181a, reco
 run (`spare_release`) held the figures within 2%. The record check compares a level only with its own rows, so [runs/spare.rst](runs/spare.rst) compares it with run `g4` by hand: slack within 2% of the
 period and power and IR within 2%. Release 1.5's column is run `fix2` on the spare layout of commit 36cc5d5, which
 records it, and its release run (`fix_release`) held the figures within 2%. [runs/fix.rst](runs/fix.rst) compares it with release 1.4. Release 1.6's column is
-run `reset3` on the spare layout of commit e2b2227, and [runs/reset.rst](runs/reset.rst) compares it with release
-1.5. The flush and FIFO reset rows come from the benches of release 1.5's commit, run on each release's RTL, where
+run `reset3` on the spare layout of commit e2b2227, recorded at f875eea, and its release run (`reset_release`) held
+the figures within 2%. [runs/reset.rst](runs/reset.rst) compares it with release 1.5. The flush and FIFO reset rows come from the benches of release 1.5's commit, run on each release's RTL, where
 1.3 and 1.4 share the grade's, and release 1.6's from its own. The export reset bench needs release 1.5's mends, so
 it ran on release 1.5's RTL and not on earlier releases; on release 1.0's configuration with release 1.5's mends
 it fails 109 of 400 trials.
@@ -96,8 +96,9 @@ Closed:
     no cell moved, removed or resized and 520 cells added, and every standard cell lies within the
     specification's distance of a complete cluster.
   - Run `reset3` (`signoff run signoff/rmm_rf_1200_reset.toml --record`) gave `SIGNOFF PASS rmm_rf_1200_reset: 30
-    passed`: setup +62.4 ps at SS, hold +4.1 ps at FF, 48.14 mW, IR 1.25% and 1.65%. The release run
-    (`signoff run signoff/rmm_rf_1200_reset.toml --release`) on this commit is still to be made.
+    passed`: setup +62.4 ps at SS, hold +4.1 ps at FF, 48.14 mW, IR 1.25% and 1.65%. Release 1.6 is commit
+    f875eea: `signoff run signoff/rmm_rf_1200_reset.toml --release` on it gave `SIGNOFF PASS rmm_rf_1200_reset:
+    31 passed` with nothing pending ([runs/signoff.rst](runs/signoff.rst)). CI passed on it in 19 min 0 s.
   - Release 1.0's configuration with both mends passes the sign-off command's bench, coverage and mutant checks
     (`make fix-base-function`), the flush runs, the FIFO reset bench and the export reset bench.
   - Its LEF and Liberty are in [views/release-1.6](views/release-1.6), its cell audit in
