@@ -140,7 +140,18 @@ elsewhere              27,560  ``load_slew6296`` at (87.32, 109.75)             
 What was not checked
 --------------------
 
-- DRC is sampled: run ``reset3`` passed on the windows that it drew.
+- DRC is sampled. Beside run ``reset3`` we ran 18 whole draws with release 1.5's seeds
+  (``signoff run signoff/rmm_rf_1200_reset.toml --only drc --seed N -j 3``, seeds 7, 9, 13, 27 to 30, 34, 39, 40,
+  51 to 53, 59 and 63 to 66, 459 to 765 s each, two at a time), and every draw passed::
+
+      $ python scripts/drc_windows.py --def .../spare/6_final.def --columns 16 --rows 12 \
+          --lef fakeregfile_128x64.lef --lef fakeram7_64x256.lef reset3 reset_drc_s7 ... reset_drc_s66
+      19 runs, 741 windows checked, 169 distinct of 192
+      11 macros touch 92 windows; of the 23 not checked, 22 touch a macro
+
+  The 23 windows never drawn, as (column, row) from the south-west corner, are (14,0) (5,1) (8,1) (14,1) (8,2)
+  (14,2) (15,4) (13,7) (14,7) (15,7) (14,8) (15,8) (5,9) (8,9) (14,9) (5,10) (8,10) (13,10) (14,10) (15,10)
+  (6,11) (8,11) (13,11).
 - The export reset bench mixes the state at the edge E alone. Later synchronizer samples, the release and a core
   reset during a trial are simulated with zero delay, and with the sink ready the register files' read gates
   never differ between the copies. That a torn write pointer, sampled while the core side clears it, never

@@ -99,6 +99,8 @@ Closed:
     passed`: setup +62.4 ps at SS, hold +4.1 ps at FF, 48.14 mW, IR 1.25% and 1.65%. Release 1.6 is commit
     f875eea: `signoff run signoff/rmm_rf_1200_reset.toml --release` on it gave `SIGNOFF PASS rmm_rf_1200_reset:
     31 passed` with nothing pending ([runs/signoff.rst](runs/signoff.rst)). CI passed on it in 19 min 0 s.
+    `make signoff` from a clean clone of it (67 min 48 s, empty build folder and HOME) rebuilt release 1.6 with
+    run `reset3`'s DEFs, gave `SIGNOFF PASS rmm_rf_1200_reset: 31 passed` and passed every project check.
   - Release 1.0's configuration with both mends passes the sign-off command's bench, coverage and mutant checks
     (`make fix-base-function`), the flush runs, the FIFO reset bench and the export reset bench.
   - Its LEF and Liberty are in [views/release-1.6](views/release-1.6), its cell audit in
@@ -193,8 +195,8 @@ Open:
 - The export reset bench mixes the state at the loading edge alone, so later synchronizer samples, the release and
   a core reset during a trial run with zero delay. That a write pointer torn while the core side clears it never
   reaches `read_valid` rests on reading.
-- DRC on release 1.6 is sampled: run `reset3` and the whole draws beside it, all clean so far, are counted in
-  [runs/reset.rst](runs/reset.rst).
+- DRC on release 1.6 is sampled: run `reset3` and 18 draws cover 169 of the 192 windows, all clean. Of the 23
+  never drawn, 22 touch a macro ([runs/reset.rst](runs/reset.rst)).
 - Hold on release 1.4 is +3.4 ps at FF, where route g4 had +4.9 ps, because a leaf net that took three spare
   flops arrives 2.2 ps later at the scan input of burst channel 8's `match`.
 - ECO 2, the summary burst flag planned as the first metal-only change (design review P1 and P5), is not built.
