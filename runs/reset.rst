@@ -58,10 +58,10 @@ the integration notes by others than the mend's author, joins the export reset s
 output register as ``rmm.sv`` does, twice. With the sink ready and the register loading at E, the pin falls 5 to
 900 fs before E in one copy and as long after it in the other. At E + 0.95 ps every state bit in which the two
 differ is taken from one of them at random (``m_axis_tdata`` whole in most trials, as its gate pulses or not,
-bit by bit in the rest), and the mixed copy runs on through a reset of 16 to 40 ns and new traffic. The checks
-at the port: no beat is transferred twice, E to E+1 offers nothing or the FIFO's head, ``m_axis_tvalid`` is 0
-from the second export edge after the fall until the reset ends, and the beats written after the reset leave
-complete and in order.
+bit by bit in the rest), and the mixed copy runs on through a reset of 16 to 40 ns and new traffic. At the port
+it checks that no beat is transferred twice, that E to E+1 offers nothing or the FIFO's head, that
+``m_axis_tvalid`` is 0 from the second export edge after the fall until the reset ends, and that the beats
+written after the reset leave complete and in order.
 
 =====================================  ============================  ============================
 configuration                          without the mend              with the mend
@@ -155,7 +155,7 @@ What was not checked
 - The export reset bench mixes the state at the edge E alone. Later synchronizer samples, the release and a core
   reset during a trial are simulated with zero delay, and with the sink ready the register files' read gates
   never differ between the copies. That a torn write pointer, sampled while the core side clears it, never
-  reaches ``read_valid`` rests on reading: the read side's reset holds it and gates ``read_valid`` from the edge
+  reaches ``read_valid`` rests on reading. The read side's reset holds it and gates ``read_valid`` from the edge
   after the sample.
 - The bench's mixing list is written by hand, so a flop missing from it keeps the base copy's value.
 - The export reset bench runs in Verilator in make. Run by hand in the four-state simulator (seed 1, 400 trials,

@@ -74,8 +74,8 @@ records it, and its release run (`fix_release`) held the figures within 2%. [run
 run `reset3` on the spare layout of commit e2b2227, recorded at f875eea, and its release run (`reset_release`) held
 the figures within 2%. [runs/reset.rst](runs/reset.rst) compares it with release 1.5. The flush and FIFO reset rows come from the benches of release 1.5's commit, run on each release's RTL, where
 1.3 and 1.4 share the grade's, and release 1.6's from its own. The export reset bench needs release 1.5's mends, so
-it ran on release 1.5's RTL and not on earlier releases; on release 1.0's configuration with release 1.5's mends
-it fails 109 of 400 trials.
+it ran on release 1.5's RTL and not on earlier releases. On release 1.0's configuration with release 1.5's mends it
+fails 109 of 400 trials.
 
 ## Status
 
@@ -205,7 +205,7 @@ Open:
   their mutant checks catch the mutant of the mend that keeps `space_lone` low in cycles without a beat (28 of
   30). A release run counts the design's own bench alone, where that mutant survives (27 of 30).
 - The FIFO reset bench runs in Verilator only, and the flush runs were not all run in the four-state simulator.
-  The export reset bench ran by hand in the four-state simulator, not in make: with the mend both configurations
+  The export reset bench ran by hand in the four-state simulator, not in make. With the mend both configurations
   pass 400 trials, and without it 105 and 138 fail.
 - DRC on release 1.5 is sampled: run `fix2` and 18 draws cover 168 of the 192 windows, all clean. The 24 never
   drawn all touch a macro ([runs/fix.rst](runs/fix.rst)).
